@@ -1,0 +1,49 @@
+// ----------------------------------------------------------------------------
+// sram_256x48.sv   256x48 single-port SRAM with read capture
+// ----------------------------------------------------------------------------
+
+module sram_256x48 (
+  input  logic          clk,
+
+  input  logic          enable,
+  input  logic          write,
+  input  logic [7:0] address,
+  input  logic [47:0] write_data,
+  output logic [47:0] read_data,
+
+  input  logic          bist_enable,
+  input  logic          bist_select,
+  input  logic          bist_write,
+  input  logic [7:0] bist_address,
+  input  logic [47:0] bist_write_data
+);
+
+  logic [47:0] macro_data_out;
+
+  // Functional writes are whole words, so the mask pins are tied high.
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (address),
+    .A_DIN       (write_data),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_data_out),
+    .A_BM        ({48{1'b1}}),
+    .A_BIST_CLK  (clk),
+    .A_BIST_EN   (bist_enable),
+    .A_BIST_MEN  (bist_select),
+    .A_BIST_WEN  (bist_write),
+    .A_BIST_REN  (~bist_write),
+    .A_BIST_ADDR (bist_address),
+    .A_BIST_DIN  (bist_write_data),
+    .A_BIST_BM   ({48{1'b1}})
+  );
+
+  // Read capture at the pins
+  always_ff @(posedge clk) begin
+    read_data <= macro_data_out;
+  end
+
+endmodule
