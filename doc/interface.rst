@@ -177,6 +177,10 @@ dropped is judged again at once, and its next decision comes four cycles after
 the drop. The decision reported at edge ``d`` uses ``time_ns`` as sampled at
 edge ``d - 3``, which is written ``now`` below.
 
+The reset value of ``LEAD`` (128 ns) covers the three cycles from ``now`` to the
+decision at the pin, 5.4 ns of external delay, and a MAC that puts the first
+preamble bit on the wire at most 96 ns after it samples ``tx_valid``.
+
 Decision rule
 =============
 
@@ -280,12 +284,15 @@ Address        Name                Type  Reset     Fields
 0x001          STATUS              W1C   1         [0] CONTENTS_LOST, [1] TIME_STEP, [2] AGING_FORCED (RO)
 0x002          CONTROL             RW    0         [0] ENABLE
 0x003          LEAD                RW    128       [15:0] lead time (ns)
-0x004          FREE_SLOTS          RO    2048      [11:0] free descriptor slots
+0x004          FREE_SLOTS          RO    2048      [11:0] descriptor slots holding no frame
 0x010 + 2p     GATE_BASE_TIME[p]   RW    0         [31:0] start of entry 0 of port p's list (ns)
 0x011 + 2p     GATE_LENGTH[p]      RW    1         [6:0] entries in port p's list, 1 to 64
 0x040 + q      QUEUE_LIMIT[q]      RW    32        [11:0] most frames held in queue q
 0x080 + q      QUEUE_DEPTH[q]      RO    0         [11:0] frames held in queue q
 =============  ==================  ====  ========  ===================================================
+
+A frame held as a prefetched head holds no descriptor slot, so ``FREE_SLOTS``
+reads 2,048 whenever every queue is empty.
 
 ``STATUS.CONTENTS_LOST`` is set by a core reset and at the end of a BIST run,
 and cleared by writing 1. ``STATUS.TIME_STEP`` is set by a time step and
@@ -347,7 +354,7 @@ register write of a gate entry that the      the engine uses the old or the new 
 engine or its look-ahead is reading
 register write of a limit during an          the descriptor gets the old or the new limit, whole; a limit
 enqueue of that stream                       applies to frames transferred after the write
-every descriptor slot in use                 ``enq_ready`` is low until a frame leaves
+every descriptor slot in use                 ``enq_ready`` is low until a refill frees a slot
 ``free_ready`` low                           decisions and enqueues wait for a reservable entry; no handle is lost
 queue at ``QUEUE_LIMIT``                     the descriptor is accepted and discarded, handle returned
 register access during core reset or BIST    acknowledged after the reset or the run
@@ -377,6 +384,9 @@ Bits     Name        Function
 17       CORE_READY  the core is out of reset
 49:18    SIGNATURE   CRC-32 of the compare words of the last run
 =======  ==========  =======================================================
+
+DONE is cleared when a run starts, and a capture at least four ``tck`` cycles
+after the Update-DR that starts a run reflects the new run.
 
 Update-DR takes RUN only while CORE_READY is 1, so a run requested during a
 core reset is refused, and the tester sees CORE_READY 0 and tries again. A core

@@ -1,0 +1,203 @@
+=====================================
+yoakum_qm design review
+=====================================
+
+.. sectnum::
+
+Review
+======
+
+The architecture plan of yoakum_qm was reviewed against the statement of work
+before design work started, by reading only. The review worked concrete cases
+through the plan in three areas: ordinary operation, limits and mode changes,
+and budgets. It found eleven faults, R1 to R11. A second review of the fixed
+plan found four more cases, S1 to S4, each of which also held for the plan.
+The block specification and the interface specification contain the fixes.
+
+Findings
+========
+
+The findings are listed in the following table. Bench runs are named by their
+plusarg. A row marked planned has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 31 15 7
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A queue holds A and B in head_store and C in a bank (``HEAD_DEPTH``
+       2). A is sent, the refill of C starts, and D is enqueued to the same
+       queue. Linking D behind C writes C's link while the refill reads it and
+       C returns to the free list, so D is lost or its slot is given out
+       twice.
+     - high
+     - RAM counts are kept net of issued refills, so the refill of the last
+       RAM frame empties the list. An enqueue into an empty list starts a new
+       list and writes no link, and no link of a slot whose refill is issued
+       is written.
+     - ``+test=refill_race``, slot conservation at the end of each run
+     - planned
+   * - R2
+     - Window end and reopening are taken from the current and next entry
+       only. A class open in three entries in a row drops a 1,500-byte frame
+       that would fit, and a class closed for 2 us and then 500 us keeps a
+       frame 400 us past its limit. A one-entry list never closes.
+     - high
+     - Each gate engine keeps, per class, the end of the current open run
+       and the start of the next, from a look-ahead walk of up to one list
+       cycle. A time not yet found is replaced by a lower bound. The minimum
+       entry interval is stated.
+     - ``+test=gate_lists``
+     - planned
+   * - R3
+     - A single requesting port is sent a frame at edge 6 and the MAC lowers
+       its request, but edge 8 is the first to sample it low. The next slot at
+       edge 6 still sees the request and sends a second frame. A none has the
+       same fault.
+     - high
+     - After a send or a none the checker ignores the port's request until it
+       has been sampled low. The request protocol and its minimum low time
+       are specified.
+     - ``+test=latency``, with a bench assertion that no decision comes without a
+       request
+     - planned
+   * - R4
+     - A port's link is down, or a class is opened by no entry. A stream of
+       64-byte frames to that queue takes all 2,048 slots in 1.4 ms, and
+       ``enq_ready`` then stays low for all queues.
+     - high
+     - A per-queue limit register. An enqueue above it is discarded, its
+       handle returned and the frame counted as dropped.
+     - ``+test=unserved_queue``
+     - planned
+   * - R5
+     - The fit test uses ``now`` from edge 3, but the first bit leaves no
+       earlier than edge 7 plus the MAC's start delay. A 64-byte frame that
+       fits at 672 ns before the window end ends 33 ns into a closed entry.
+     - medium
+     - A frame fits if ``now + LEAD + frame_time`` is not after the window
+       end. The reset value of ``LEAD`` covers the pipeline and the MAC's
+       start delay, as derived in the integration notes.
+     - ``+test=lead_boundary``
+     - planned
+   * - R6
+     - In the power virus, with all decisions drops and ``free_ready`` low
+       for 20 cycles, the four-entry return buffer fills from edge 5 to
+       edge 17 and the drop at edge 21 loses its handle.
+     - medium
+     - The checker starts a port only when the return buffer can take a
+       drop, so back-pressure on ``free_`` slows decisions.
+     - ``+test=free_stall``
+     - planned
+   * - R7
+     - Times compare modulo 2^32. Two entries of 1.5 s put the window end
+       3.0e9 ns ahead, which reads as negative, so a class sends nothing for
+       0.85 s of every entry. A frame held 3 s behind a dead port looks fresh
+       and is sent.
+     - medium
+     - Limits, intervals and list cycles stay below 2^30 ns. An aging sweep
+       sets the expired bit of each queued frame past its deadline well
+       within 2^30 ns, and an expired frame always outlives its limit.
+     - ``+test=time_step``
+     - planned
+   * - R8
+     - (a) The TAP leaves RUN at 1, and a later core reset alone restarts
+       BIST, which wipes gate lists and limits and leaks queued handles
+       unseen. (b) Held crossing data reset by their own domain while the
+       other side samples them. A register-port reset just after the core saw
+       a request makes the core write zeros to address 0.
+     - medium
+     - BIST starts on a 0-to-1 change of the synchronized RUN, whose previous
+       value resets to 1. A sticky status bit reports lost contents. Held
+       crossing registers carry no reset, and each side ignores a handshake
+       level that it did not start.
+     - ``+test=resets``, ``+test=bist``
+     - planned
+   * - R9
+     - SRAM data and mask pins need 1.03 to 1.08 ns of hold at the slow
+       corner. With macros and flip-flops clocked together this needs about
+       1,200 delay cells in the pin channels, which neither the size nor the
+       channels allowed for.
+     - medium
+     - The macro clock pins lead the flip-flop mean by about 0.3 ns.
+       Functional writes are whole words with the mask pins tied high. The
+       remaining delay cells are budgeted in the channels.
+     - hold at slow and fast in all modes after the clock tree (sign-off
+       timing), macro lead from the project's skew script
+     - planned
+   * - R10
+     - Clock-gate pins counted as skew sinks. One gate and its fanout-8
+       subtree put 0.59 ns between the gate pin and its flip-flops, so a
+       0.6 ns skew cannot be met.
+     - medium
+     - Skew is measured over flip-flop and SRAM clock pins. Clock gates are
+       judged by the gating checks.
+     - the project's skew and insertion script on each routed run
+     - planned
+   * - R11
+     - One more head entry per queue costs 4,736 flip-flops and their muxes,
+       about 9,500 cells and 0.39 mm2, not 6,500 cells. Standard cells reach
+       1.3 mm2 or more, which puts a 4.85 mm2 core above 53%.
+     - medium
+     - The size table is rebuilt from flip-flop counts and says what it
+       counts. The outline is derived at RTL freeze from the measured area.
+     - first synthesis, cell count by unit and area recorded in the run table
+     - planned
+   * - S1
+     - A window end not yet found is replaced by the walk's position. Entry 0
+       opens class 3 for 5 us and entry 1 keeps it open for 100 us. A
+       1,500-byte head with a deadline 2 us away does not fit the bound, the
+       bound on the next opening is past the deadline, and the head is
+       dropped although it would finish in the 105 us run. For a class that
+       never closes the error is permanent.
+     - high
+     - A head is dropped only when the window end of its class has been
+       found. A class open in every entry has no window end and always fits.
+     - ``+test=gate_lists``
+     - planned
+   * - S2
+     - Enqueue discards (R4) also enter the four-entry return buffer, which
+       the checker's room test does not count. With ``free_ready`` low,
+       discards and drops together overflow the buffer and lose handles.
+     - high
+     - An entry is reserved at enqueue acceptance and when a port starts,
+       and released when no discard follows. ``enq_ready`` is low while none
+       can be reserved.
+     - ``+test=free_stall``
+     - planned
+   * - S3
+     - An asynchronous core reset during a register write to a gate list or a
+       limit can corrupt the macro word, and nothing reports it.
+     - medium
+     - ``STATUS.CONTENTS_LOST`` is set by any core reset and
+       ``CONTROL.ENABLE`` resets to 0, so enqueue and the gates stay stopped
+       until the lists are reloaded.
+     - ``+test=resets``
+     - planned
+   * - S4
+     - If the core-side copy of RUN resets to 0, a core reset with RUN at 1
+       restarts BIST. If it resets to 1, a start written while the core is in
+       reset is absorbed without a run and without notice.
+     - medium
+     - The RUN synchronizer and its previous value reset to 1. Update-DR
+       takes RUN only while a synchronized CORE_READY shows the core out of
+       reset, so a refused start is visible.
+     - ``+test=bist``
+     - planned
+
+Figures without a fault
+=======================
+
+The review recomputed the following figures of the plan and found no fault:
+the SRAM read path (about 0.66 ns of slack at the slow corner with 5% derate),
+the transmit interface (about 1.5 ns of slack each way), the latency and
+throughput counts, the floorplan heights, the pins per edge and the IR
+estimate (5 to 10 mV against 19.2 mV). The first two and the last are
+estimates. A clock insertion of 3.0 ns over a trunk of about 2.9 mm was judged
+tight but not shown to fail. It is settled by the first clock tree run.
