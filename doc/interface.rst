@@ -385,8 +385,11 @@ Bits     Name        Function
 49:18    SIGNATURE   CRC-32 of the compare words of the last run
 =======  ==========  =======================================================
 
-DONE is cleared when a run starts, and a capture at least four ``tck`` cycles
-after the Update-DR that starts a run reflects the new run.
+DONE is cleared when a run starts. From the Update-DR that raises RUN until the
+core's DONE has been seen low, captures read DONE, FAIL and SIGNATURE as 0, so
+a capture never shows the previous run's result as the new one's. A run with an
+empty mask tests nothing, clears the queues as any run does, and ends within 70
+cycles with the signature FFFFFFFF.
 
 Update-DR takes RUN only while CORE_READY is 1, so a run requested during a
 core reset is refused, and the tester sees CORE_READY 0 and tries again. A core

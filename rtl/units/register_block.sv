@@ -58,4 +58,327 @@ module register_block
   input  logic [31:0]                  count_access_read_data
 );
 
+  // --------------------------------------------------------------------------
+  // clk_reg side
+  // --------------------------------------------------------------------------
+
+  logic        request_level;
+  logic        held_write;
+  logic [11:0] held_address;
+  logic [31:0] held_write_data;
+  logic        acknowledge_level;
+  logic [31:0] response_data;
+
+  register_front_end u_front_end (
+    .clk_reg            (clk_reg),
+    .rst_reg_n          (rst_reg_n),
+    .scan_enable        (scan_enable),
+    .reg_request        (reg_request),
+    .reg_write          (reg_write),
+    .reg_address        (reg_address),
+    .reg_write_data     (reg_write_data),
+    .reg_acknowledge    (reg_acknowledge),
+    .reg_read_data      (reg_read_data),
+    .request_level      (request_level),
+    .command_write      (held_write),
+    .command_address    (held_address),
+    .command_write_data (held_write_data),
+    .acknowledge_level  (acknowledge_level),
+    .response_data      (response_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Request crossing
+  // --------------------------------------------------------------------------
+
+  logic request_sync;
+
+  sync_cell u_request_sync (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (request_level),
+    .data_out (request_sync)
+  );
+
+  // Settling time after core reset
+  // A request is taken only 15 cycles after reset. An acknowledge cut short
+  // by the reset may already have been seen on clk_reg, and the request that
+  // it ends needs about eight cycles to fall here, so taking it earlier would
+  // repeat a finished access.
+  logic [3:0] settle_count;
+  logic       ready;
+
+  assign ready = &settle_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+    end else if (!ready) begin
+      settle_count <= settle_count + 4'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Access sequence
+  // --------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DECODE,
+    SETTLE,
+    MEMORY,
+    HOLD,
+    RESPOND
+  } access_state_t;
+
+  access_state_t state;
+
+  logic        command_write;
+  logic [11:0] command_address;
+  logic [31:0] command_write_data;
+  logic        withdrawn;
+  logic        proceed;
+  logic        capture;
+  logic        region_register;
+  logic        region_gate;
+  logic        region_limit;
+  logic        region_count;
+  logic        high_word;
+  logic        memory_access;
+  logic        access_done;
+  logic        register_write;
+  logic        gate_stage_write;
+  logic        limit_stage_write;
+  logic        response_load;
+  logic [31:0] register_value;
+  logic [31:0] memory_value;
+
+  // Accesses wait out a BIST run and its final cycle, so that a write held
+  // through the run lands after the run has cleared ENABLE.
+  assign proceed = !bist_active && !bist_finished;
+  assign capture = (state == IDLE) && request_sync && ready && proceed;
+
+  // Address regions
+  assign region_register = (command_address[11:8]  == 4'h0);
+  assign region_gate     = (command_address[11:10] == 2'b01);
+  assign region_limit    = (command_address[11:9]  == 3'b100);
+  assign region_count    = (command_address[11:9]  == 3'b101);
+  assign high_word       = command_address[0];
+
+  // Low words are staged, high words and reads go to the memory.
+  assign memory_access = region_count
+                      || ((region_gate || region_limit) && (high_word || !command_write));
+
+  assign register_write    = (state == DECODE) && proceed && command_write && region_register;
+  assign gate_stage_write  = (state == DECODE) && proceed && command_write && region_gate && !high_word;
+  assign limit_stage_write = (state == DECODE) && proceed && command_write && region_limit && !high_word;
+
+  assign access_done = (region_gate  && gate_access_done)
+                    || (region_limit && limit_access_done)
+                    || (region_count && count_access_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state                <= IDLE;
+      withdrawn            <= 1'b0;
+      acknowledge_level    <= 1'b0;
+      gate_access_request  <= 1'b0;
+      limit_access_request <= 1'b0;
+      count_access_request <= 1'b0;
+    end else begin
+      gate_access_request  <= 1'b0;
+      limit_access_request <= 1'b0;
+      count_access_request <= 1'b0;
+
+      if (capture) begin
+        withdrawn <= 1'b0;
+      end else if (!request_sync) begin
+        withdrawn <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (capture) begin
+            state <= DECODE;
+          end
+        end
+
+        DECODE: begin
+          if (proceed) begin
+            if (memory_access) begin
+              gate_access_request  <= region_gate;
+              limit_access_request <= region_limit;
+              count_access_request <= region_count;
+              state                <= MEMORY;
+            end else begin
+              state <= SETTLE;
+            end
+          end
+        end
+
+        SETTLE: begin
+          state <= HOLD;
+        end
+
+        // The end of a BIST run stands in for a done that the run may have
+        // swallowed, since the units return to their reset state then.
+        MEMORY: begin
+          if (access_done || bist_finished) begin
+            state <= HOLD;
+          end
+        end
+
+        // A request that fell while it was served was withdrawn by a clk_reg
+        // reset and gets no acknowledge.
+        HOLD: begin
+          if (withdrawn || !request_sync) begin
+            state <= IDLE;
+          end else if (proceed) begin
+            acknowledge_level <= 1'b1;
+            state             <= RESPOND;
+          end
+        end
+
+        RESPOND: begin
+          if (!request_sync) begin
+            acknowledge_level <= 1'b0;
+            state             <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Command copy
+  // --------------------------------------------------------------------------
+
+  logic command_clk;
+
+  clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_enable),
+    .gated_clk   (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_write      <= held_write;
+    command_address    <= held_address;
+    command_write_data <= held_write_data;
+  end
+
+  assign depth_select = command_address[QUEUE_BITS-1:0];
+
+  // --------------------------------------------------------------------------
+  // Registers
+  // --------------------------------------------------------------------------
+
+  control_registers u_control_registers (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_enable   (scan_enable),
+    .write_strobe  (register_write),
+    .address       (command_address[7:0]),
+    .write_data    (command_write_data),
+    .read_value    (register_value),
+    .time_step     (time_step),
+    .aging_forced  (aging_forced),
+    .bist_finished (bist_finished),
+    .free_slots    (free_slots),
+    .depth_value   (depth_value),
+    .core_enable   (core_enable),
+    .lead_ns       (lead_ns),
+    .queue_limit   (queue_limit),
+    .base_time     (base_time),
+    .list_length   (list_length),
+    .restart       (restart)
+  );
+
+  // --------------------------------------------------------------------------
+  // Staging of 64-bit words
+  // --------------------------------------------------------------------------
+
+  logic        gate_stage_clk;
+  logic        limit_stage_clk;
+  logic [29:0] gate_stage;
+  logic [29:0] limit_stage;
+
+  clock_gate u_gate_stage_gate (
+    .clk         (clk),
+    .enable      (gate_stage_write),
+    .test_enable (scan_enable),
+    .gated_clk   (gate_stage_clk)
+  );
+
+  clock_gate u_limit_stage_gate (
+    .clk         (clk),
+    .enable      (limit_stage_write),
+    .test_enable (scan_enable),
+    .gated_clk   (limit_stage_clk)
+  );
+
+  always_ff @(posedge gate_stage_clk) begin
+    gate_stage <= command_write_data[29:0];
+  end
+
+  always_ff @(posedge limit_stage_clk) begin
+    limit_stage <= command_write_data[29:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Memory accesses
+  // --------------------------------------------------------------------------
+
+  // Bits outside the listed fields are written as 0.
+  assign gate_access_write       = command_write;
+  assign gate_access_address     = {command_address[9:7], command_address[6:1]};
+  assign gate_access_write_data  = {8'd0, command_write_data[7:0], 2'd0, gate_stage};
+
+  assign limit_access_write      = command_write;
+  assign limit_access_address    = command_address[8:1];
+  assign limit_access_write_data = {command_write_data, 2'd0, limit_stage};
+
+  assign count_access_write      = command_write;
+  assign count_access_select     = command_address[8];
+  assign count_access_address    = command_address[7:0];
+  assign count_access_write_data = command_write_data;
+
+  always_comb begin
+    memory_value = count_access_read_data;
+    if (region_gate) begin
+      memory_value = high_word ? {24'd0, gate_access_read_data[39:32]}
+                               : {2'd0, gate_access_read_data[29:0]};
+    end else if (region_limit) begin
+      memory_value = high_word ? limit_access_read_data[63:32]
+                               : {2'd0, limit_access_read_data[29:0]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read data
+  // --------------------------------------------------------------------------
+
+  // Held until the acknowledge has fallen, so clk_reg samples it stable.
+  logic response_clk;
+
+  assign response_load = (state == SETTLE) || ((state == MEMORY) && access_done);
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (scan_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    response_data <= (state == MEMORY) ? memory_value
+                   : region_register   ? register_value
+                   : 32'd0;
+  end
+
 endmodule

@@ -28,4 +28,130 @@ module tap_register
   input  logic [31:0]                  signature
 );
 
+  localparam int REGISTER_BITS = 50;
+
+  // --------------------------------------------------------------------------
+  // Core levels
+  // --------------------------------------------------------------------------
+
+  logic core_ready_sync;
+  logic busy_sync;
+  logic done_sync;
+
+  // These follow the core alone, so trst_n leaves them running and a capture
+  // right after a test reset already shows the state of the core.
+
+  sync_cell u_core_ready_sync (
+    .clk      (tck),
+    .rst_n    (1'b1),
+    .data_in  (core_ready),
+    .data_out (core_ready_sync)
+  );
+
+  sync_cell u_busy_sync (
+    .clk      (tck),
+    .rst_n    (1'b1),
+    .data_in  (busy),
+    .data_out (busy_sync)
+  );
+
+  sync_cell u_done_sync (
+    .clk      (tck),
+    .rst_n    (1'b1),
+    .data_in  (done),
+    .data_out (done_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Run and mask
+  // --------------------------------------------------------------------------
+
+  logic [REGISTER_BITS-1:0] shift_register;
+  logic                     update;
+  logic                     run_taken;
+  logic                     start_pending;
+  logic                     result_valid;
+
+  assign update    = tap_select && tap_update;
+  assign run_taken = update && core_ready_sync;
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      run_request <= 1'b0;
+    end else if (run_taken) begin
+      run_request <= shift_register[0];
+    end
+  end
+
+  // Gated registers also take their clock during reset, so that a reset that
+  // is already low when a simulation starts still loads their reset values.
+  logic mask_clk;
+
+  clock_gate u_mask_gate (
+    .clk         (tck),
+    .enable      (update || !trst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge trst_n) begin
+    if (!trst_n) begin
+      macro_mask <= '0;
+    end else begin
+      macro_mask <= shift_register[13:1];
+    end
+  end
+
+  // Result qualification
+  // DONE of the previous run is still high here for a few cycles after a new
+  // start, while the core already rewrites the signature. The result is
+  // hidden from the start until DONE has been seen low.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      start_pending <= 1'b0;
+    end else if (run_taken && shift_register[0] && !run_request) begin
+      start_pending <= 1'b1;
+    end else if (!done_sync) begin
+      start_pending <= 1'b0;
+    end
+  end
+
+  assign result_valid = done_sync && !start_pending;
+
+  // --------------------------------------------------------------------------
+  // Shift register
+  // --------------------------------------------------------------------------
+
+  logic                     shift_clk;
+  logic [REGISTER_BITS-1:0] capture_value;
+
+  assign capture_value = {
+    result_valid ? signature : 32'd0,
+    core_ready_sync,
+    result_valid && fail,
+    result_valid,
+    busy_sync,
+    macro_mask,
+    run_request
+  };
+
+  clock_gate u_shift_gate (
+    .clk         (tck),
+    .enable      ((tap_select && (tap_capture || tap_shift)) || !trst_n),
+    .test_enable (scan_enable),
+    .gated_clk   (shift_clk)
+  );
+
+  always_ff @(posedge shift_clk or negedge trst_n) begin
+    if (!trst_n) begin
+      shift_register <= '0;
+    end else if (tap_capture) begin
+      shift_register <= capture_value;
+    end else begin
+      shift_register <= {tap_tdi, shift_register[REGISTER_BITS-1:1]};
+    end
+  end
+
+  assign tap_tdo = shift_register[0];
+
 endmodule
