@@ -244,7 +244,9 @@ Handle return
 
 A handle is transferred on each rising edge at which ``free_valid`` and
 ``free_ready`` are both high. ``free_valid`` stays high and ``free_handle``
-stays the same until the transfer. The return buffer holds four handles. An
+stays the same until the transfer. The return buffer holds four handles. While ``enq_ready`` is high one entry is
+held for a possible discard, so a decision is started only when another entry
+is free. An
 entry is reserved when a port is started for a decision and when a descriptor
 is accepted, and the reservation is released when no discard follows. So a low
 ``free_ready`` slows decisions and enqueues and never loses a handle. Handles
@@ -291,8 +293,9 @@ Address        Name                Type  Reset     Fields
 0x080 + q      QUEUE_DEPTH[q]      RO    0         [11:0] frames held in queue q
 =============  ==================  ====  ========  ===================================================
 
-A frame held as a prefetched head holds no descriptor slot, so ``FREE_SLOTS``
-reads 2,048 whenever every queue is empty.
+A frame held as a prefetched head, or written straight into one, holds no
+descriptor slot, so ``FREE_SLOTS`` reads 2,048 whenever every queue is empty and
+up to 2,048 + 64 x ``HEAD_DEPTH`` frames can be queued.
 
 ``STATUS.CONTENTS_LOST`` is set by a core reset and at the end of a BIST run,
 and cleared by writing 1. ``STATUS.TIME_STEP`` is set by a time step and

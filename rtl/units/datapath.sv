@@ -111,4 +111,360 @@ module datapath
   input  logic [1:0][31:0]             count_b_read_data
 );
 
+  localparam int HEAD_COUNT_BITS = $clog2(HEAD_DEPTH + 1);
+
+  // BIST destroys the queues, so everything stops while it runs and
+  // starts again from the reset state.
+  logic                                    flush;
+
+  // Decision register
+  logic                                    grant_pending;
+  logic                                    checker_claim;
+  logic                                    checker_room;
+  logic                                    decision_valid;
+  logic [1:0]                              decision_kind;
+  logic [QUEUE_BITS-1:0]                   decision_queue;
+  logic [HANDLE_BITS-1:0]                  decision_handle;
+  logic [STREAM_BITS-1:0]                  decision_stream;
+  logic                                    take_valid;
+  logic                                    drop_valid;
+  logic                                    sent_valid;
+
+  // Heads
+  logic [QUEUES-1:0]                       head_valid;
+  descriptor_t [QUEUES-1:0]                head_word;
+  logic [QUEUES-1:0][HEAD_COUNT_BITS-1:0]  head_count;
+
+  // Enqueue outcome and commit
+  logic [QUEUES-1:0][COUNT_BITS-1:0]       queue_count;
+  logic                                    accept_valid;
+  logic [QUEUE_BITS-1:0]                   check_queue;
+  logic [COUNT_BITS-1:0]                   check_count;
+  logic                                    discard_valid;
+  logic [HANDLE_BITS-1:0]                  discard_handle;
+  logic [STREAM_BITS-1:0]                  discard_stream;
+  logic                                    enqueue_claim;
+  logic                                    enqueue_room;
+  logic                                    commit_pending;
+  logic [QUEUE_BITS-1:0]                   commit_queue;
+  logic [63:0]                             commit_word;
+  logic                                    commit_bypass;
+  logic                                    commit_store;
+  logic                                    link_valid;
+  logic [SLOT_BITS-1:0]                    link_slot;
+
+  // Slots
+  logic [SLOT_BITS-1:0]                    free_slot;
+  logic [2:0]                              slot_count;
+  logic                                    push_valid;
+  logic [SLOT_BITS-1:0]                    push_slot;
+  logic [15:0]                             push_word;
+  logic                                    pop_valid;
+  logic [SLOT_BITS-1:0]                    pop_slot;
+
+  // Refills
+  logic                                    refill_valid;
+  logic [SLOT_BITS-1:0]                    refill_slot;
+  logic                                    landing_valid;
+  logic [QUEUE_BITS-1:0]                   landing_queue;
+  logic [1:0]                              landing_bank;
+  logic                                    release_valid;
+  logic [SLOT_BITS-1:0]                    release_slot;
+
+  // Aging
+  logic                                    sweep_read_valid;
+  logic [SLOT_BITS-1:0]                    sweep_read_slot;
+  logic                                    sweep_write_valid;
+  logic [SLOT_BITS-1:0]                    sweep_write_slot;
+  logic                                    sweep_busy;
+  logic [1:0]                              sweep_bank;
+  logic                                    visit_valid;
+  logic [QUEUE_BITS-1:0]                   visit_queue;
+
+  assign flush       = core_clear || bist_active;
+  assign take_valid  = decision_valid && decision_kind != KIND_NONE;
+  assign drop_valid  = decision_valid && decision_kind == KIND_DROP;
+  assign sent_valid  = decision_valid && decision_kind == KIND_SEND;
+  assign depth_value = queue_count[depth_select];
+
+  // --------------------------------------------------------------------------
+  // Time and aging
+  // --------------------------------------------------------------------------
+
+  time_base u_time_base (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .time_ns   (time_ns),
+    .time_now  (time_now),
+    .time_step (time_step)
+  );
+
+  aging_sweep u_aging_sweep (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (flush),
+    .time_now       (time_now),
+    .time_step      (time_step),
+    .aging_forced   (aging_forced),
+    .grant_pending  (grant_pending),
+    .take_valid     (take_valid),
+    .commit_pending (commit_pending),
+    .commit_bank    (free_slot[1:0]),
+    .store_valid    (commit_store),
+    .store_slot     (free_slot),
+    .read_valid     (sweep_read_valid),
+    .read_slot      (sweep_read_slot),
+    .rewrite_valid  (sweep_write_valid),
+    .rewrite_slot   (sweep_write_slot),
+    .rewrite_busy   (sweep_busy),
+    .rewrite_bank   (sweep_bank),
+    .desc_read_data (desc_read_data),
+    .visit_valid    (visit_valid),
+    .visit_queue    (visit_queue)
+  );
+
+  // --------------------------------------------------------------------------
+  // Enqueue
+  // --------------------------------------------------------------------------
+
+  enqueue u_enqueue (
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .clear                   (flush),
+    .core_enable             (core_enable),
+    .aging_forced            (aging_forced),
+    .enq_valid               (enq_valid),
+    .enq_ready               (enq_ready),
+    .enq_handle              (enq_handle),
+    .enq_length              (enq_length),
+    .enq_timestamp           (enq_timestamp),
+    .enq_stream              (enq_stream),
+    .enq_queue               (enq_queue),
+    .queue_limit             (queue_limit),
+    .check_queue             (check_queue),
+    .check_count             (check_count),
+    .accept_valid            (accept_valid),
+    .discard_valid           (discard_valid),
+    .discard_handle          (discard_handle),
+    .discard_stream          (discard_stream),
+    .enqueue_room            (enqueue_room),
+    .claim                   (enqueue_claim),
+    .slot_count              (slot_count),
+    .commit_pending          (commit_pending),
+    .commit_queue            (commit_queue),
+    .commit_word             (commit_word),
+    .commit_done             (commit_bypass || commit_store),
+    .limit_access_request    (limit_access_request),
+    .limit_access_write      (limit_access_write),
+    .limit_access_address    (limit_access_address),
+    .limit_access_write_data (limit_access_write_data),
+    .limit_access_done       (limit_access_done),
+    .limit_access_read_data  (limit_access_read_data),
+    .limit_enable            (limit_enable),
+    .limit_write             (limit_write),
+    .limit_address           (limit_address),
+    .limit_write_data        (limit_write_data),
+    .limit_read_data         (limit_read_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Queues, slots and heads
+  // --------------------------------------------------------------------------
+
+  queue_table u_queue_table (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
+    .clear          (flush),
+    .take_valid     (take_valid),
+    .take_queue     (decision_queue),
+    .check_queue    (check_queue),
+    .check_count    (check_count),
+    .accept_valid   (accept_valid),
+    .commit_request (commit_pending),
+    .commit_queue   (commit_queue),
+    .commit_slot    (free_slot),
+    .slot_ready     (slot_count != '0),
+    .sweep_busy     (sweep_busy),
+    .sweep_bank     (sweep_bank),
+    .head_count     (head_count),
+    .commit_bypass  (commit_bypass),
+    .commit_store   (commit_store),
+    .link_valid     (link_valid),
+    .link_slot      (link_slot),
+    .refill_valid   (refill_valid),
+    .refill_slot    (refill_slot),
+    .landing_valid  (landing_valid),
+    .landing_queue  (landing_queue),
+    .landing_bank   (landing_bank),
+    .release_valid  (release_valid),
+    .release_slot   (release_slot),
+    .link_read_data (link_a_read_data),
+    .queue_count    (queue_count)
+  );
+
+  free_list u_free_list (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (flush),
+    .allocate       (commit_store),
+    .slot           (free_slot),
+    .slot_count     (slot_count),
+    .release_valid  (release_valid),
+    .release_slot   (release_slot),
+    .link_valid     (link_valid),
+    .link_bank      (link_slot[1:0]),
+    .push_valid     (push_valid),
+    .push_slot      (push_slot),
+    .push_word      (push_word),
+    .pop_valid      (pop_valid),
+    .pop_slot       (pop_slot),
+    .link_read_data (link_b_read_data),
+    .free_count     (free_slots)
+  );
+
+  head_store u_head_store (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_enable    (scan_enable),
+    .clear          (flush),
+    .take_valid     (take_valid),
+    .take_queue     (decision_queue),
+    .landing_valid  (landing_valid),
+    .landing_queue  (landing_queue),
+    .landing_bank   (landing_bank),
+    .desc_read_data (desc_read_data),
+    .bypass_valid   (commit_bypass),
+    .bypass_queue   (commit_queue),
+    .bypass_word    (commit_word),
+    .aging_forced   (aging_forced),
+    .time_now       (time_now),
+    .visit_valid    (visit_valid),
+    .visit_queue    (visit_queue),
+    .head_valid     (head_valid),
+    .head_word      (head_word),
+    .head_count     (head_count)
+  );
+
+  bank_port u_bank_port (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
+    .refill_valid      (refill_valid),
+    .refill_slot       (refill_slot),
+    .store_valid       (commit_store),
+    .store_slot        (free_slot),
+    .store_word        (commit_word),
+    .sweep_read_valid  (sweep_read_valid),
+    .sweep_read_slot   (sweep_read_slot),
+    .sweep_write_valid (sweep_write_valid),
+    .sweep_write_slot  (sweep_write_slot),
+    .link_valid        (link_valid),
+    .link_slot         (link_slot),
+    .link_next         (free_slot),
+    .push_valid        (push_valid),
+    .push_slot         (push_slot),
+    .push_word         (push_word),
+    .pop_valid         (pop_valid),
+    .pop_slot          (pop_slot),
+    .desc_enable       (desc_enable),
+    .desc_write        (desc_write),
+    .desc_address      (desc_address),
+    .desc_write_data   (desc_write_data),
+    .desc_read_data    (desc_read_data),
+    .link_a_enable     (link_a_enable),
+    .link_a_write      (link_a_write),
+    .link_a_address    (link_a_address),
+    .link_a_write_data (link_a_write_data),
+    .link_b_enable     (link_b_enable),
+    .link_b_write      (link_b_write),
+    .link_b_address    (link_b_address),
+    .link_b_write_data (link_b_write_data)
+  );
+
+  // --------------------------------------------------------------------------
+  // Decisions
+  // --------------------------------------------------------------------------
+
+  decision_checker u_decision_checker (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_enable      (scan_enable),
+    .clear            (flush),
+    .core_enable      (core_enable),
+    .lead_ns          (lead_ns),
+    .time_now         (time_now),
+    .tx_request       (tx_request),
+    .tx_valid         (tx_valid),
+    .tx_kind          (tx_kind),
+    .tx_port          (tx_port),
+    .tx_class         (tx_class),
+    .tx_handle        (tx_handle),
+    .tx_length        (tx_length),
+    .head_valid       (head_valid),
+    .head_word        (head_word),
+    .gate_open        (gate_open),
+    .gate_always_open (gate_always_open),
+    .gate_end_found   (gate_end_found),
+    .gate_end         (gate_end),
+    .gate_next_open   (gate_next_open),
+    .room             (checker_room),
+    .claim            (checker_claim),
+    .grant_pending    (grant_pending),
+    .decision_valid   (decision_valid),
+    .decision_kind    (decision_kind),
+    .decision_queue   (decision_queue),
+    .decision_handle  (decision_handle),
+    .decision_stream  (decision_stream)
+  );
+
+  // --------------------------------------------------------------------------
+  // Handle return and counts
+  // --------------------------------------------------------------------------
+
+  handle_return u_handle_return (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .clear          (core_clear),
+    .drop_valid     (drop_valid),
+    .drop_handle    (decision_handle),
+    .discard_valid  (discard_valid),
+    .discard_handle (discard_handle),
+    .checker_claim  (checker_claim),
+    .enqueue_claim  (enqueue_claim),
+    .checker_room   (checker_room),
+    .enqueue_room   (enqueue_room),
+    .free_valid     (free_valid),
+    .free_ready     (free_ready),
+    .free_handle    (free_handle)
+  );
+
+  statistics u_statistics (
+    .clk                     (clk),
+    .rst_n                   (rst_n),
+    .clear                   (flush),
+    .sent_valid              (sent_valid),
+    .dropped_valid           (drop_valid),
+    .decision_stream         (decision_stream),
+    .discard_valid           (discard_valid),
+    .discard_stream          (discard_stream),
+    .count_access_request    (count_access_request),
+    .count_access_write      (count_access_write),
+    .count_access_select     (count_access_select),
+    .count_access_address    (count_access_address),
+    .count_access_write_data (count_access_write_data),
+    .count_access_done       (count_access_done),
+    .count_access_read_data  (count_access_read_data),
+    .count_a_enable          (count_a_enable),
+    .count_a_write           (count_a_write),
+    .count_a_address         (count_a_address),
+    .count_a_write_data      (count_a_write_data),
+    .count_a_read_data       (count_a_read_data),
+    .count_b_enable          (count_b_enable),
+    .count_b_write           (count_b_write),
+    .count_b_address         (count_b_address),
+    .count_b_write_data      (count_b_write_data),
+    .count_b_read_data       (count_b_read_data)
+  );
+
 endmodule

@@ -1,0 +1,163 @@
+// ----------------------------------------------------------------------------
+// bank_port.sv   Descriptor and link bank input registers
+// ----------------------------------------------------------------------------
+
+module bank_port
+  import yoakum_qm_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           scan_enable,
+
+  // Refill read of a descriptor and its next pointer
+  input  logic                           refill_valid,
+  input  logic [SLOT_BITS-1:0]           refill_slot,
+
+  // Enqueue write of a descriptor
+  input  logic                           store_valid,
+  input  logic [SLOT_BITS-1:0]           store_slot,
+  input  logic [63:0]                    store_word,
+
+  // Aging sweep read and rewrite
+  input  logic                           sweep_read_valid,
+  input  logic [SLOT_BITS-1:0]           sweep_read_slot,
+  input  logic                           sweep_write_valid,
+  input  logic [SLOT_BITS-1:0]           sweep_write_slot,
+
+  // Link port B: tail link, free stack push and pop
+  input  logic                           link_valid,
+  input  logic [SLOT_BITS-1:0]           link_slot,
+  input  logic [SLOT_BITS-1:0]           link_next,
+  input  logic                           push_valid,
+  input  logic [SLOT_BITS-1:0]           push_slot,
+  input  logic [15:0]                    push_word,
+  input  logic                           pop_valid,
+  input  logic [SLOT_BITS-1:0]           pop_slot,
+
+  // Descriptor banks
+  output logic [BANKS-1:0]               desc_enable,
+  output logic [BANKS-1:0]               desc_write,
+  output logic [BANKS-1:0][ROW_BITS-1:0] desc_address,
+  output logic [BANKS-1:0][63:0]         desc_write_data,
+  input  logic [BANKS-1:0][63:0]         desc_read_data,
+
+  // Link banks
+  output logic [BANKS-1:0]               link_a_enable,
+  output logic [BANKS-1:0]               link_a_write,
+  output logic [BANKS-1:0][ROW_BITS-1:0] link_a_address,
+  output logic [BANKS-1:0][15:0]         link_a_write_data,
+  output logic [BANKS-1:0]               link_b_enable,
+  output logic [BANKS-1:0]               link_b_write,
+  output logic [BANKS-1:0][ROW_BITS-1:0] link_b_address,
+  output logic [BANKS-1:0][15:0]         link_b_write_data
+);
+
+  // The requesters never meet on one bank port in one cycle, so the
+  // selection below is a plain priority mux.
+
+  // Port A only reads, at the descriptor row of the refill
+  assign link_a_write      = '0;
+  assign link_a_write_data = '0;
+  assign link_a_address    = desc_address;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+
+    logic refill_here;
+    logic store_here;
+    logic read_here;
+    logic rewrite_here;
+    logic link_here;
+    logic push_here;
+    logic pop_here;
+    logic                desc_clock;
+    logic                link_clock;
+    logic [ROW_BITS-1:0] desc_row;
+    logic [63:0]         desc_word;
+    logic [ROW_BITS-1:0] link_row;
+    logic [15:0]         link_word;
+
+    assign refill_here  = refill_valid && refill_slot[1:0] == 2'(bank);
+    assign store_here   = store_valid && store_slot[1:0] == 2'(bank);
+    assign read_here    = sweep_read_valid && sweep_read_slot[1:0] == 2'(bank);
+    assign rewrite_here = sweep_write_valid && sweep_write_slot[1:0] == 2'(bank);
+    assign link_here    = link_valid && link_slot[1:0] == 2'(bank);
+    assign push_here    = push_valid && push_slot[1:0] == 2'(bank);
+    assign pop_here     = pop_valid && pop_slot[1:0] == 2'(bank);
+
+    // Descriptor bank
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        desc_enable[bank]   <= 1'b0;
+        desc_write[bank]    <= 1'b0;
+        link_a_enable[bank] <= 1'b0;
+      end else begin
+        desc_enable[bank]   <= refill_here || store_here || read_here || rewrite_here;
+        desc_write[bank]    <= store_here || rewrite_here;
+        link_a_enable[bank] <= refill_here;
+      end
+    end
+
+    clock_gate u_desc_gate (
+      .clk         (clk),
+      .enable      (refill_here || store_here || read_here || rewrite_here),
+      .test_enable (scan_enable),
+      .gated_clk   (desc_clock)
+    );
+
+    always_ff @(posedge desc_clock) begin
+      if (refill_here) begin
+        desc_row <= refill_slot[SLOT_BITS-1:2];
+      end else if (store_here) begin
+        desc_row <= store_slot[SLOT_BITS-1:2];
+      end else if (rewrite_here) begin
+        desc_row <= sweep_write_slot[SLOT_BITS-1:2];
+      end else begin
+        desc_row <= sweep_read_slot[SLOT_BITS-1:2];
+      end
+    end
+
+    // A rewrite puts back the word that the sweep read, now expired
+    always_ff @(posedge desc_clock) begin
+      desc_word <= store_here ? store_word : {1'b1, desc_read_data[bank][62:0]};
+    end
+
+    assign desc_address[bank]    = desc_row;
+    assign desc_write_data[bank] = desc_word;
+
+    // Link bank port B
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        link_b_enable[bank] <= 1'b0;
+        link_b_write[bank]  <= 1'b0;
+      end else begin
+        link_b_enable[bank] <= link_here || push_here || pop_here;
+        link_b_write[bank]  <= link_here || push_here;
+      end
+    end
+
+    clock_gate u_link_gate (
+      .clk         (clk),
+      .enable      (link_here || push_here || pop_here),
+      .test_enable (scan_enable),
+      .gated_clk   (link_clock)
+    );
+
+    always_ff @(posedge link_clock) begin
+      if (link_here) begin
+        link_row  <= link_slot[SLOT_BITS-1:2];
+        link_word <= 16'(link_next);
+      end else if (push_here) begin
+        link_row  <= push_slot[SLOT_BITS-1:2];
+        link_word <= push_word;
+      end else begin
+        link_row  <= pop_slot[SLOT_BITS-1:2];
+        link_word <= push_word;
+      end
+    end
+
+    assign link_b_address[bank]    = link_row;
+    assign link_b_write_data[bank] = link_word;
+
+  end
+
+endmodule

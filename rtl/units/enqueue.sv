@@ -1,0 +1,259 @@
+// ----------------------------------------------------------------------------
+// enqueue.sv   Descriptor intake, deadline and queue-limit discard
+// ----------------------------------------------------------------------------
+
+module enqueue
+  import yoakum_qm_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              clear,
+  input  logic                              core_enable,
+  input  logic                              aging_forced,
+
+  // Enqueue pins
+  input  logic                              enq_valid,
+  output logic                              enq_ready,
+  input  logic [HANDLE_BITS-1:0]            enq_handle,
+  input  logic [LENGTH_BITS-1:0]            enq_length,
+  input  logic [TIME_BITS-1:0]              enq_timestamp,
+  input  logic [STREAM_BITS-1:0]            enq_stream,
+  input  logic [QUEUE_BITS-1:0]             enq_queue,
+
+  // Queue limit check
+  input  logic [QUEUES-1:0][COUNT_BITS-1:0] queue_limit,
+  output logic [QUEUE_BITS-1:0]             check_queue,
+  input  logic [COUNT_BITS-1:0]             check_count,
+
+  // Outcome of each frame
+  output logic                              accept_valid,
+  output logic                              discard_valid,
+  output logic [HANDLE_BITS-1:0]            discard_handle,
+  output logic [STREAM_BITS-1:0]            discard_stream,
+
+  // Handle-return reservation and free slots
+  input  logic                              enqueue_room,
+  output logic                              claim,
+  input  logic [2:0]                        slot_count,
+
+  // Held descriptor
+  output logic                              commit_pending,
+  output logic [QUEUE_BITS-1:0]             commit_queue,
+  output logic [63:0]                       commit_word,
+  input  logic                              commit_done,
+
+  // Register access to the residence limits
+  input  logic                              limit_access_request,
+  input  logic                              limit_access_write,
+  input  logic [STREAM_BITS-1:0]            limit_access_address,
+  input  logic [63:0]                       limit_access_write_data,
+  output logic                              limit_access_done,
+  output logic [63:0]                       limit_access_read_data,
+
+  // Residence limit memory
+  output logic                              limit_enable,
+  output logic                              limit_write,
+  output logic [STREAM_BITS-1:0]            limit_address,
+  output logic [63:0]                       limit_write_data,
+  input  logic [63:0]                       limit_read_data
+);
+
+  localparam int LIMIT_BITS = 30;
+
+  // Input register
+  logic                     transfer;
+  logic                     input_valid;
+  logic [HANDLE_BITS-1:0]   input_handle;
+  logic [LENGTH_BITS-1:0]   input_length;
+  logic [TIME_BITS-1:0]     input_timestamp;
+  logic [STREAM_BITS-1:0]   input_stream;
+  logic [QUEUE_BITS-1:0]    input_queue;
+
+  // Queue check and limit read
+  logic                     over_limit;
+  logic [2:0]               wait_valid;
+  descriptor_t              held;
+
+  // Ready
+  logic                     enabled;
+  logic [1:0]               cooldown;
+  logic [1:0]               in_flight;
+  logic                     claim_next;
+  logic                     ready_next;
+
+  // Register access
+  logic                     access_pending;
+  logic                     access_write;
+  logic [STREAM_BITS-1:0]   access_address;
+  logic [63:0]              access_data;
+  logic                     access_issue;
+  logic [2:0]               access_stage;
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  assign transfer = enq_valid && enq_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else if (clear) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= transfer;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      input_handle    <= enq_handle;
+      input_length    <= enq_length;
+      input_timestamp <= enq_timestamp;
+      input_stream    <= enq_stream;
+      input_queue     <= enq_queue;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Queue check
+  // --------------------------------------------------------------------------
+
+  assign check_queue = input_queue;
+  assign over_limit  = check_count >= queue_limit[input_queue];
+
+  assign accept_valid   = input_valid && !over_limit;
+  assign discard_valid  = input_valid && over_limit;
+  assign discard_handle = input_handle;
+  assign discard_stream = input_stream;
+
+  // Accepted frames wait for their limit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_valid <= '0;
+    end else if (clear) begin
+      wait_valid <= '0;
+    end else begin
+      wait_valid <= {wait_valid[1:0], accept_valid};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Held descriptor
+  // --------------------------------------------------------------------------
+
+  // The next frame loads four cycles after this one at the earliest, and a
+  // commit waits at most three cycles, so the register is free in time.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_pending <= 1'b0;
+    end else if (clear) begin
+      commit_pending <= 1'b0;
+    end else if (wait_valid[2]) begin
+      commit_pending <= 1'b1;
+    end else if (commit_done) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (wait_valid[2]) begin
+      held.expired  <= 1'b0;
+      held.deadline <= input_timestamp + TIME_BITS'(limit_read_data[LIMIT_BITS-1:0]);
+      held.stream   <= input_stream;
+      held.length   <= input_length;
+      held.handle   <= input_handle;
+      commit_queue  <= input_queue;
+    end
+  end
+
+  // Frames accepted during a forced pass start out expired
+  assign commit_word = {held.expired || aging_forced, held[62:0]};
+
+  // --------------------------------------------------------------------------
+  // Ready
+  // --------------------------------------------------------------------------
+
+  assign enabled   = core_enable && !aging_forced && !clear;
+  assign in_flight = 2'(input_valid) + 2'(wait_valid != '0) + 2'(commit_pending);
+
+  // The claim on a handle-return entry is held from one frame to the next
+  // and given up only by a discard or when intake stops.
+  always_comb begin
+    if (clear) begin
+      claim_next = 1'b0;
+    end else if (claim) begin
+      claim_next = !discard_valid && (enabled || transfer || input_valid);
+    end else begin
+      claim_next = enabled && enqueue_room;
+    end
+  end
+
+  // Low for three cycles after each transfer. A prefetched slot is set
+  // aside for each frame still in the pipeline, in case it goes to the banks.
+  assign ready_next = enabled && claim_next && !transfer && cooldown <= 2'd1
+                      && slot_count > 3'(in_flight);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      claim     <= 1'b0;
+      enq_ready <= 1'b0;
+      cooldown  <= '0;
+    end else begin
+      claim     <= claim_next;
+      enq_ready <= ready_next;
+      if (transfer) begin
+        cooldown <= 2'd3;
+      end else if (cooldown != '0) begin
+        cooldown <= cooldown - 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Residence limit memory
+  // --------------------------------------------------------------------------
+
+  // A register access takes the port in any cycle but the frame's own
+  // read. The frame's limit is used before a later read reaches the pins.
+  assign access_issue = access_pending && !input_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_pending <= 1'b0;
+      access_stage   <= '0;
+      limit_enable   <= 1'b0;
+      limit_write    <= 1'b0;
+    end else begin
+      if (limit_access_request) begin
+        access_pending <= 1'b1;
+      end else if (access_issue) begin
+        access_pending <= 1'b0;
+      end
+      access_stage <= {access_stage[1:0], access_issue};
+      limit_enable <= input_valid || access_issue;
+      limit_write  <= !input_valid && access_issue && access_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (limit_access_request) begin
+      access_write   <= limit_access_write;
+      access_address <= limit_access_address;
+      access_data    <= limit_access_write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      limit_address <= input_stream;
+    end else if (access_issue) begin
+      limit_address    <= access_address;
+      limit_write_data <= access_data;
+    end
+  end
+
+  assign limit_access_done      = access_stage[2];
+  assign limit_access_read_data = limit_read_data;
+
+endmodule

@@ -1,0 +1,188 @@
+// ----------------------------------------------------------------------------
+// head_store.sv   Prefetched head descriptors of every queue
+// ----------------------------------------------------------------------------
+
+module head_store
+  import yoakum_qm_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        scan_enable,
+  input  logic                                        clear,
+
+  // Head taken by a decision
+  input  logic                                        take_valid,
+  input  logic [QUEUE_BITS-1:0]                       take_queue,
+
+  // Refill from the banks and bypass from the enqueue
+  input  logic                                        landing_valid,
+  input  logic [QUEUE_BITS-1:0]                       landing_queue,
+  input  logic [1:0]                                  landing_bank,
+  input  logic [BANKS-1:0][63:0]                      desc_read_data,
+  input  logic                                        bypass_valid,
+  input  logic [QUEUE_BITS-1:0]                       bypass_queue,
+  input  logic [63:0]                                 bypass_word,
+
+  // Aging
+  input  logic                                        aging_forced,
+  input  logic [TIME_BITS-1:0]                        time_now,
+  input  logic                                        visit_valid,
+  input  logic [QUEUE_BITS-1:0]                       visit_queue,
+
+  output logic [QUEUES-1:0]                           head_valid,
+  output descriptor_t [QUEUES-1:0]                    head_word,
+  output logic [QUEUES-1:0][$clog2(HEAD_DEPTH+1)-1:0] head_count
+);
+
+  localparam int HEAD_COUNT_BITS = $clog2(HEAD_DEPTH + 1);
+  localparam int PAYLOAD_BITS    = 63;
+  localparam int AGE_LSB         = 16;
+  localparam int AGE_BITS        = TIME_BITS - AGE_LSB;
+
+  // Fill register
+  logic                             fill_valid;
+  logic [QUEUE_BITS-1:0]            fill_queue;
+  descriptor_t                      fill_word;
+
+  // One-hot selects
+  logic [QUEUES-1:0]                take_select;
+  logic [QUEUES-1:0]                fill_select;
+  logic [QUEUES-1:0]                visit_select;
+
+  // Deadline upper halves, for the aging visit
+  logic [QUEUES-1:0][HEAD_DEPTH-1:0][AGE_BITS-1:0] age_deadline;
+  logic [HEAD_DEPTH-1:0]                           passed;
+
+  assign take_select  = QUEUES'(1) << take_queue;
+  assign fill_select  = QUEUES'(1) << fill_queue;
+  assign visit_select = QUEUES'(1) << visit_queue;
+
+  // --------------------------------------------------------------------------
+  // Fill register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+    end else if (clear) begin
+      fill_valid <= 1'b0;
+    end else begin
+      fill_valid <= landing_valid || bypass_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (landing_valid) begin
+      fill_queue <= landing_queue;
+      fill_word  <= desc_read_data[landing_bank];
+    end else if (bypass_valid) begin
+      fill_queue <= bypass_queue;
+      fill_word  <= bypass_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Aging visit
+  // --------------------------------------------------------------------------
+
+  // Only the upper halves are compared, with a margin of two units, to keep
+  // the 64-queue mux small. A mark can then come up to 131 us late, well
+  // inside the sweep period.
+  for (genvar i = 0; i < HEAD_DEPTH; i++) begin : g_visit
+    logic [AGE_BITS-1:0] age;
+
+    assign age       = time_now[TIME_BITS-1:AGE_LSB] - age_deadline[visit_queue][i];
+    assign passed[i] = !age[AGE_BITS-1] && age > AGE_BITS'(1);
+  end
+
+  // --------------------------------------------------------------------------
+  // Queues
+  // --------------------------------------------------------------------------
+
+  for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
+
+    logic [HEAD_COUNT_BITS-1:0]                  count;
+    logic [HEAD_COUNT_BITS-1:0]                  kept;
+    logic                                        taken;
+    logic                                        filled;
+    logic [HEAD_DEPTH-1:0]                       marked;
+    logic [HEAD_DEPTH-1:0][PAYLOAD_BITS-1:0]     payload;
+    logic [HEAD_DEPTH-1:0]                       expired;
+    logic [HEAD_DEPTH:0]                         aged;
+
+    assign taken  = take_valid && take_select[queue];
+    assign filled = fill_valid && fill_select[queue];
+    assign kept   = count - HEAD_COUNT_BITS'(taken);
+
+    assign aged[HEAD_DEPTH] = 1'b0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (clear) begin
+        count <= '0;
+      end else begin
+        count <= kept + HEAD_COUNT_BITS'(filled);
+      end
+    end
+
+    for (genvar i = 0; i < HEAD_DEPTH; i++) begin : g_entry
+
+      logic                    entry_fill;
+      logic                    entry_enable;
+      logic                    entry_clock;
+      logic [PAYLOAD_BITS-1:0] value;
+      logic                    stale;
+
+      assign marked[i]     = visit_valid && visit_select[queue] && passed[i];
+      assign aged[i]       = expired[i] || marked[i];
+      assign entry_fill    = filled && kept == HEAD_COUNT_BITS'(i);
+      assign entry_enable  = taken || entry_fill;
+
+      assign age_deadline[queue][i] = payload[i][PAYLOAD_BITS-1:PAYLOAD_BITS-AGE_BITS];
+
+      clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (entry_enable),
+        .test_enable (scan_enable),
+        .gated_clk   (entry_clock)
+      );
+
+      // Entries shift toward entry 0 on a take, so the last one only ever
+      // loads from the fill register.
+      if (i == HEAD_DEPTH - 1) begin : g_last
+        always_ff @(posedge entry_clock) begin
+          value <= fill_word[PAYLOAD_BITS-1:0];
+        end
+      end else begin : g_inner
+        always_ff @(posedge entry_clock) begin
+          value <= entry_fill ? fill_word[PAYLOAD_BITS-1:0] : payload[i+1];
+        end
+      end
+
+      assign payload[i] = value;
+      assign expired[i] = stale;
+
+      // Expired bits stay on the free-running clock, since the sweep and a
+      // forced pass set them without a take or a fill.
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          stale <= 1'b0;
+        end else if (entry_fill) begin
+          stale <= fill_word.expired || aging_forced;
+        end else if (taken) begin
+          stale <= aged[i+1] || aging_forced;
+        end else begin
+          stale <= aged[i] || aging_forced;
+        end
+      end
+
+    end
+
+    assign head_valid[queue] = count != '0;
+    assign head_count[queue] = count;
+    assign head_word[queue]  = {expired[0], payload[0]};
+
+  end
+
+endmodule
