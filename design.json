@@ -10,8 +10,21 @@
     "rtl/mem/sram_256x48.sv",
     "rtl/mem/sram_256x64.sv",
     "rtl/mem/sram_2p_256x32.sv",
+    "rtl/units/time_base.sv",
+    "rtl/units/handle_return.sv",
+    "rtl/units/free_list.sv",
+    "rtl/units/bank_port.sv",
+    "rtl/units/queue_table.sv",
+    "rtl/units/head_store.sv",
+    "rtl/units/aging_sweep.sv",
+    "rtl/units/enqueue.sv",
+    "rtl/units/statistics.sv",
+    "rtl/units/decision_checker.sv",
     "rtl/units/datapath.sv",
+    "rtl/units/gate_engine.sv",
     "rtl/units/gate_control.sv",
+    "rtl/units/register_front_end.sv",
+    "rtl/units/control_registers.sv",
     "rtl/units/register_block.sv",
     "rtl/units/memory_bist.sv",
     "rtl/units/tap_register.sv",
@@ -55,14 +68,25 @@
   "bench": {
     "top": "yoakum_qm_tb",
     "files": [
+      "tb/yoakum_qm_model.sv",
       "tb/yoakum_qm_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=refill_race",
+      "+test=gate_lists",
+      "+test=unserved_queue",
+      "+test=lead_boundary",
+      "+test=free_stall",
+      "+test=time_step",
+      "+test=resets",
+      "+test=bist",
+      "+test=registers",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -87,7 +87,8 @@ Reset           Effect
 ==============  =================================================================================
 ``rst_n``       Every queue is emptied and every descriptor slot is free. The handles of the
                 frames that were queued are not returned, because the buffer manager is reset
-                with the switch. ``enq_ready``, ``tx_valid`` and ``free_valid`` are low while
+                with the switch, and handles not yet taken on ``free_`` and count updates in
+                progress are lost too. ``enq_ready``, ``tx_valid`` and ``free_valid`` are low while
                 the reset is asserted and until it has been released. Control registers take
                 their reset values, so ``CONTROL.ENABLE`` is 0, and ``STATUS.CONTENTS_LOST``
                 is set, since a write in progress to a gate list or a limit can be corrupted.
@@ -174,8 +175,10 @@ round robin among ports, and issues at most one port every four cycles. A
 decision appears on ``tx_`` at edge 6 after an uncontended request, so the
 first decision is at most 7 edges after the request. A port whose head was
 dropped is judged again at once, and its next decision comes four cycles after
-the drop. The decision reported at edge ``d`` uses ``time_ns`` as sampled at
-edge ``d - 3``, which is written ``now`` below.
+the drop. Edges are counted where the ports sample, so the first decision is
+the one that the MAC samples at edge 6. The decision that the MAC samples at
+edge ``s`` uses ``time_ns`` as the block sampled it at edge ``s - 4``, which is
+written ``now`` below.
 
 The reset value of ``LEAD`` (128 ns) covers the three cycles from ``now`` to the
 decision at the pin, 5.4 ns of external delay, and a MAC that puts the first
@@ -212,9 +215,12 @@ ahead of time. A time that it has not found yet is replaced by the furthest
 time that it has read, which is earlier than the true time. The block drops a
 head only when the window end of its class has been found. With that bound a
 send or a drop can only come later than the rule gives, never wrongly. After a
-list starts, everything is found within 64 reads of the list, which take at
-most 4 us. The gate state used by a decision reflects ``time_ns`` at most 8
-cycles before ``now``.
+list starts, the window end and next opening of every class are found within
+2L - 1 reads of a list of L entries (at most 4.3 us for 64 entries). After each
+closing of a class, its next window end and the opening after it are found
+again by reading ahead. In lists with many short entries this can take up to
+one list cycle of reads, and until then the bounds are used. The gate state used
+by a decision reflects ``time_ns`` at most 8 cycles before ``now``.
 
 Expiry and aging
 ----------------
@@ -237,7 +243,8 @@ than 2^20 ns, as a time step. On a time step the block
 * closes every gate of every port until its list is restarted by a write to
   ``GATE_BASE_TIME[p]``,
 * runs a forced aging pass that marks every queued frame expired, with
-  ``enq_ready`` low until the pass ends (at most 4,096 cycles).
+  ``enq_ready`` low from at most 8 cycles after the step until the pass ends
+  (at most 4,096 cycles).
 
 Handle return
 =============
@@ -334,7 +341,8 @@ Gate lists
 
 Entry ``e`` of port ``p`` lasts ``interval`` ns and opens the classes whose
 gate bits are set. The entries ``0`` to ``GATE_LENGTH[p] - 1`` run in order
-from the start time, and the list then repeats. The list cycle is the sum of
+from the start time, and the list then repeats. A write to ``GATE_LENGTH[p]``
+takes effect when the list is next started. The list cycle is the sum of
 the intervals. Each interval must be at least 256 ns and the list cycle below
 2^30 ns.
 
@@ -372,7 +380,9 @@ its Capture-DR, Shift-DR and Update-DR states, as in the reference lecture on
 design for test (section Boundary Scan, TAP data registers). On a rising edge
 of ``tck`` with ``tap_select`` high, ``tap_capture`` loads the shift register,
 ``tap_shift`` shifts it one place toward bit 0 with ``tap_tdi`` entering bit 49,
-and ``tap_update`` copies bits 13 to 0 into the run and mask registers.
+and ``tap_update`` copies bits 13 to 0 into the run and mask registers. Capture-DR
+loads RUN and MASK as last taken at Update-DR, and the status fields are valid
+from the first capture after ``trst_n`` is released.
 ``tap_tdo`` is bit 0 of the shift register. The layout is given in the
 following table.
 

@@ -1,24 +1,2378 @@
+// ----------------------------------------------------------------------------
+// yoakum_qm_tb.sv   Self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
 module yoakum_qm_tb;
-  logic clk=0, clk_reg=0, tck=0, rst_n=0, rst_reg_n=0, trst_n=0;
-  real period_ns = 8.333;
+  import yoakum_qm_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+
+  localparam logic [31:0] ID_VALUE       = 32'h59514D01;
+  localparam int          REG_CYCLES     = 32;
+  localparam int          BIST_CYCLES    = 2560;
+  localparam int          PASS_CYCLES    = 4096;
+  localparam int          WORDS_256      = 256;
+
+  localparam logic [11:0] ADDRESS_ID        = 12'h000;
+  localparam logic [11:0] ADDRESS_STATUS    = 12'h001;
+  localparam logic [11:0] ADDRESS_CONTROL   = 12'h002;
+  localparam logic [11:0] ADDRESS_LEAD      = 12'h003;
+  localparam logic [11:0] ADDRESS_FREE      = 12'h004;
+  localparam logic [11:0] ADDRESS_BASE      = 12'h010;
+  localparam logic [11:0] ADDRESS_LENGTH    = 12'h011;
+  localparam logic [11:0] ADDRESS_LIMIT_Q   = 12'h040;
+  localparam logic [11:0] ADDRESS_DEPTH     = 12'h080;
+  localparam logic [11:0] ADDRESS_GATE      = 12'h400;
+  localparam logic [11:0] ADDRESS_LIMIT_S   = 12'h800;
+  localparam logic [11:0] ADDRESS_SENT      = 12'hA00;
+  localparam logic [11:0] ADDRESS_DROPPED   = 12'hB00;
+
+  localparam int REQUEST_OFF        = 0;
+  localparam int REQUEST_CONTINUOUS = 1;
+  localparam int REQUEST_PERIODIC   = 2;
+  localparam int REQUEST_SINGLE     = 3;
+  localparam int REQUEST_RANDOM     = 4;
+
+  localparam int FREE_ALWAYS = 0;
+  localparam int FREE_RANDOM = 1;
+  localparam int FREE_LOW    = 2;
+
+  // Fresh and long-expired residence limits (ns)
+  localparam logic [29:0] LIMIT_FRESH   = 30'd300000;
+  localparam logic [29:0] LIMIT_EXPIRED = 30'd1;
+
+  typedef struct {
+    logic [11:0] handle;
+    logic [10:0] length;
+    logic [31:0] timestamp;
+    logic [7:0]  stream;
+    logic [5:0]  queue;
+    longint      not_before;
+  } offer_t;
+
+  // --------------------------------------------------------------------------
+  // Clocks, resets and time
+  // --------------------------------------------------------------------------
+
+  logic   clk;
+  logic   clk_reg;
+  logic   tck;
+  logic   rst_n;
+  logic   rst_reg_n;
+  logic   trst_n;
+
+  real    period_ns;
+  longint period_ps;
+  longint cycle;
+  longint time_origin_ns;
+  longint time_jump_ns;
+  longint time_now;
+  logic [31:0] time_ns;
+
   initial begin
-    if ($value$plusargs("period_ns=%f", period_ns)) ;
-    forever #(period_ns/2) clk = ~clk;
+    period_ns = 8.333;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = longint'(period_ns * 1000.0);
+    clk = 1'b0;
+    #1.0;
+    forever begin
+      #((period_ps / 2) / 1000.0);
+      clk = 1'b1;
+      #((period_ps - period_ps / 2) / 1000.0);
+      clk = 1'b0;
+    end
   end
-  always #10 clk_reg = ~clk_reg;
-  always #20 tck = ~tck;
-  logic enq_ready, tx_valid, free_valid, reg_acknowledge, tap_tdo;
-  logic [1:0] tx_kind; logic [2:0] tx_port, tx_class; logic [11:0] tx_handle, free_handle; logic [10:0] tx_length;
-  logic [31:0] reg_read_data; logic [15:0] scan_out;
-  yoakum_qm dut(.clk, .clk_reg, .tck, .rst_n, .rst_reg_n, .trst_n, .test_mode(1'b0),
-    .enq_valid(1'b0), .enq_ready, .enq_handle(12'd0), .enq_length(11'd0), .enq_timestamp(32'd0), .enq_stream(8'd0), .enq_queue(6'd0),
-    .tx_request(8'd0), .tx_valid, .tx_kind, .tx_port, .tx_class, .tx_handle, .tx_length,
-    .free_valid, .free_ready(1'b1), .free_handle, .time_ns(32'd0),
-    .reg_request(1'b0), .reg_write(1'b0), .reg_address(12'd0), .reg_write_data(32'd0), .reg_acknowledge, .reg_read_data,
-    .tap_tdi(1'b0), .tap_tdo, .tap_select(1'b0), .tap_capture(1'b0), .tap_shift(1'b0), .tap_update(1'b0),
-    .scan_enable(1'b0), .scan_in(16'd0), .scan_out);
+
+  // The other two clocks start out of phase with clk and with each other
   initial begin
-    #100 rst_n = 1; rst_reg_n = 1; trst_n = 1;
-    #1000 $display("BENCH PASS"); $finish;
+    clk_reg = 1'b0;
+    #3.1;
+    forever #10.0 clk_reg = ~clk_reg;
   end
+
+  initial begin
+    tck = 1'b0;
+    #7.3;
+    forever #20.0 tck = ~tck;
+  end
+
+  function automatic longint time_for_cycle(longint at_cycle);
+    return time_origin_ns + (at_cycle * period_ps) / 1000 + time_jump_ns;
+  endfunction
+
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+
+  logic        enq_valid;
+  logic        enq_ready;
+  logic [11:0] enq_handle;
+  logic [10:0] enq_length;
+  logic [31:0] enq_timestamp;
+  logic [7:0]  enq_stream;
+  logic [5:0]  enq_queue;
+  logic [7:0]  tx_request;
+  logic        tx_valid;
+  logic [1:0]  tx_kind;
+  logic [2:0]  tx_port;
+  logic [2:0]  tx_class;
+  logic [11:0] tx_handle;
+  logic [10:0] tx_length;
+  logic        free_valid;
+  logic        free_ready;
+  logic [11:0] free_handle;
+  logic        reg_request;
+  logic        reg_write;
+  logic [11:0] reg_address;
+  logic [31:0] reg_write_data;
+  logic        reg_acknowledge;
+  logic [31:0] reg_read_data;
+  logic        tap_tdi;
+  logic        tap_tdo;
+  logic        tap_select;
+  logic        tap_capture;
+  logic        tap_shift;
+  logic        tap_update;
+  logic [15:0] scan_out;
+
+  yoakum_qm dut (
+    .clk             (clk),
+    .clk_reg         (clk_reg),
+    .tck             (tck),
+    .rst_n           (rst_n),
+    .rst_reg_n       (rst_reg_n),
+    .trst_n          (trst_n),
+    .test_mode       (1'b0),
+    .enq_valid       (enq_valid),
+    .enq_ready       (enq_ready),
+    .enq_handle      (enq_handle),
+    .enq_length      (enq_length),
+    .enq_timestamp   (enq_timestamp),
+    .enq_stream      (enq_stream),
+    .enq_queue       (enq_queue),
+    .tx_request      (tx_request),
+    .tx_valid        (tx_valid),
+    .tx_kind         (tx_kind),
+    .tx_port         (tx_port),
+    .tx_class        (tx_class),
+    .tx_handle       (tx_handle),
+    .tx_length       (tx_length),
+    .free_valid      (free_valid),
+    .free_ready      (free_ready),
+    .free_handle     (free_handle),
+    .time_ns         (time_ns),
+    .reg_request     (reg_request),
+    .reg_write       (reg_write),
+    .reg_address     (reg_address),
+    .reg_write_data  (reg_write_data),
+    .reg_acknowledge (reg_acknowledge),
+    .reg_read_data   (reg_read_data),
+    .tap_tdi         (tap_tdi),
+    .tap_tdo         (tap_tdo),
+    .tap_select      (tap_select),
+    .tap_capture     (tap_capture),
+    .tap_shift       (tap_shift),
+    .tap_update      (tap_update),
+    .scan_enable     (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+
+  yoakum_qm_model model;
+  string          test_name;
+  int unsigned    seed;
+  int unsigned    random_state;
+  int             bench_errors;
+
+  // Enqueue source
+  offer_t      offers [$];
+  bit          virus_on;
+  int          virus_count;
+  logic [5:0]  virus_queue;
+  logic [11:0] virus_handle;
+  int          random_enqueue_percent;
+  int          random_ports;
+  int          random_streams;
+  longint      last_transfer;
+  bit          expect_no_enqueue;
+  bit          enable_pending;
+
+  // MACs
+  int          request_mode   [PORTS];
+  bit          request_level  [PORTS];
+  bit          request_answer [PORTS];
+  bit          request_go     [PORTS];
+  int          request_low    [PORTS];
+  int          request_hold   [PORTS];
+  int          low_left       [PORTS];
+  int          hold_left      [PORTS];
+  longint      next_raise     [PORTS];
+  bit          raise_due      [PORTS];
+
+  // Inputs planned at a rising edge and driven at the falling edge after it
+  logic        next_enq_valid;
+  offer_t      next_offer;
+  logic [7:0]  next_request;
+  logic        next_free_ready;
+
+  // Forced aging pass
+  bit          pass_watch;
+  longint      pass_end_cycle;
+
+  // Accesses started in a forked process
+  bit          forked_done;
+  longint      forked_cycle;
+  logic [31:0] forked_data;
+  logic [11:0] forked_address;
+  logic [31:0] forked_write_data;
+
+  // Handle return
+  int          free_mode;
+  int          free_percent;
+  logic        free_valid_last;
+  logic        free_ready_last;
+  logic [11:0] free_handle_last;
+
+  // Resets and holds
+  int          core_release_count;
+  bit          core_in_reset;
+  bit          core_held;
+  bit          outputs_settled;
+  longint      core_release_cycle;
+
+  // Register port
+  bit          reg_busy;
+  logic [31:0] gate_staged;
+  logic [31:0] limit_staged;
+  bit          background_reads;
+  bit          background_scans;
+
+  // Workload figures
+  bit          window_on;
+  longint      window_first_enqueue;
+  longint      window_last_enqueue;
+  int          window_enqueues;
+  longint      window_first_decision;
+  longint      window_last_decision;
+  int          window_decisions;
+  int          window_drops;
+
+  // Decisions seen, by port
+  int          decisions_seen [PORTS];
+  longint      last_decision_seen;
+
+  // --------------------------------------------------------------------------
+  // Helpers
+  // --------------------------------------------------------------------------
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 40)
+      $display("MISMATCH cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic int unsigned random_next();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % (high - low + 1));
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_time(longint target);
+    while (time_for_cycle(cycle + 1) < target)
+      @(negedge clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Monitor, at every rising edge of clk
+  // --------------------------------------------------------------------------
+
+  always @(posedge clk) begin
+    decision_t seen;
+    bit        transfer;
+    bit        returned;
+
+    cycle = cycle + 1;
+    model.record_time(cycle, time_now);
+
+    // Core reset, held until the second edge after the pin rises
+    if (!rst_n) begin
+      if (core_release_count != 0)
+        model.core_reset(cycle);
+      core_release_count = 0;
+    end
+    else if (core_release_count < 3) begin
+      core_release_count++;
+      if (core_release_count == 3)
+        core_release_cycle = cycle;
+    end
+    core_in_reset = !rst_n || core_release_count <= 2;
+
+    if (core_in_reset) begin
+      if (enq_ready !== 1'b0 || tx_valid !== 1'b0 || free_valid !== 1'b0)
+        fail($sformatf("enq_ready %b tx_valid %b free_valid %b during core reset",
+                       enq_ready, tx_valid, free_valid));
+      for (int p = 0; p < PORTS; p++)
+        model.request_state[p] = REQUEST_IDLE;
+      free_valid_last = 1'b0;
+    end
+    else begin
+      if (outputs_settled &&
+          $isunknown({enq_ready, tx_valid, free_valid, tx_kind, tx_port, tx_class,
+                      tx_handle, tx_length, free_handle, scan_out}))
+        fail("unknown value on a clk output");
+      if (scan_out !== 16'h0000)
+        fail($sformatf("scan_out %04h outside scan test", scan_out));
+
+      // Decisions
+      if (tx_valid === 1'b1) begin
+        seen.kind          = tx_kind;
+        seen.port          = tx_port;
+        seen.traffic_class = tx_class;
+        seen.handle        = tx_handle;
+        seen.length        = tx_length;
+        model.decision(seen, cycle);
+        decisions_seen[tx_port]++;
+        last_decision_seen = cycle;
+        if (tx_kind != KIND_DROP)
+          request_answer[tx_port] = 1'b1;
+        if (window_on) begin
+          if (window_decisions == 0)
+            window_first_decision = cycle;
+          window_last_decision = cycle;
+          window_decisions++;
+          if (tx_kind == KIND_DROP)
+            window_drops++;
+        end
+      end
+      model.request_sample(tx_request, cycle);
+
+      // Enqueue
+      if (pass_watch && enq_ready === 1'b1) begin
+        pass_watch        = 0;
+        pass_end_cycle    = cycle;
+        expect_no_enqueue = 0;
+      end
+      transfer = enq_valid === 1'b1 && enq_ready === 1'b1;
+      if (enq_ready === 1'b1 && cycle - last_transfer <= 3)
+        fail($sformatf("enq_ready high %0d cycles after a transfer", cycle - last_transfer));
+      if (transfer) begin
+        if (offers.size() == 0) begin
+          fail("transfer with no descriptor offered");
+        end
+        else begin
+          if (expect_no_enqueue)
+            fail("descriptor accepted while the enqueue port must be closed");
+          if (!model.enabled && !enable_pending)
+            fail("descriptor accepted while CONTROL.ENABLE is 0");
+          model.enqueue(enq_handle, enq_length, enq_timestamp, enq_stream, enq_queue, cycle);
+          void'(offers.pop_front());
+          if (window_on) begin
+            if (window_enqueues == 0)
+              window_first_enqueue = cycle;
+            window_last_enqueue = cycle;
+            window_enqueues++;
+          end
+        end
+        last_transfer = cycle;
+      end
+
+      // Handle return
+      returned = free_valid === 1'b1 && free_ready === 1'b1;
+      if (free_valid_last && !free_ready_last) begin
+        if (free_valid !== 1'b1)
+          fail("free_valid fell before its handle was taken");
+        else if (free_handle !== free_handle_last)
+          fail($sformatf("free_handle changed from %03h to %03h before it was taken",
+                         free_handle_last, free_handle));
+      end
+      if (returned)
+        model.returned(free_handle, cycle);
+      free_valid_last  = free_valid;
+      free_ready_last  = free_ready;
+      free_handle_last = free_handle;
+
+      model.settle_races(cycle);
+      model.check_return_space();
+    end
+
+    plan_inputs();
+  end
+
+  // --------------------------------------------------------------------------
+  // Drivers
+  // --------------------------------------------------------------------------
+
+  // Power virus source: every field flips to its complement on each transfer
+  function automatic void virus_offer();
+    offer_t offer;
+    int     handle;
+    bit     odd;
+    odd = virus_count[0];
+    if (!odd) begin
+      virus_queue  = 6'(virus_count / 2 % 32);
+      virus_handle = 12'(virus_count / 2 % 2048);
+    end
+    else begin
+      virus_queue  = ~virus_queue;
+      virus_handle = ~virus_handle;
+    end
+    handle = model.take_handle(virus_handle);
+    if (handle < 0)
+      return;
+    virus_handle      = 12'(handle);
+    offer.handle      = virus_handle;
+    offer.queue       = virus_queue;
+    offer.stream      = odd ? 8'hAA : 8'h55;
+    offer.length      = odd ? 11'h555 : 11'h2AA;
+    offer.timestamp   = odd ? 32'hD5555555 : 32'h2AAAAAAA;
+    offer.not_before  = 0;
+    offers.push_back(offer);
+    virus_count++;
+  endfunction
+
+  function automatic void random_offer();
+    offer_t offer;
+    int     handle;
+    int     port;
+    handle = model.take_handle(12'(random_next()));
+    if (handle < 0)
+      return;
+    port             = random_range(0, random_ports - 1);
+    offer.handle     = 12'(handle);
+    offer.queue      = 6'(port * CLASSES + random_range(0, CLASSES - 1));
+    offer.stream     = 8'(random_range(0, random_streams - 1));
+    case (random_range(0, 19))
+      0:       offer.length = 11'(random_range(1, 2047));
+      1, 2, 3: offer.length = 11'(random_range(800, 1522));
+      4, 5, 6,
+      7, 8, 9: offer.length = 11'(random_range(200, 800));
+      default: offer.length = 11'(random_range(64, 200));
+    endcase
+    offer.timestamp  = 32'(time_for_cycle(cycle) - random_range(0, 3000));
+    offer.not_before = 0;
+    offers.push_back(offer);
+  endfunction
+
+  function automatic void plan_inputs();
+    // Enqueue
+    if (offers.size() == 0 && virus_on)
+      virus_offer();
+    if (offers.size() == 0 && random_enqueue_percent > 0 &&
+        random_range(1, 100) <= random_enqueue_percent)
+      random_offer();
+    next_enq_valid = offers.size() > 0 && offers[0].not_before <= cycle + 1;
+    if (next_enq_valid)
+      next_offer = offers[0];
+
+    // MACs
+    for (int p = 0; p < PORTS; p++) begin
+      if (request_mode[p] == REQUEST_PERIODIC && time_for_cycle(cycle + 1) >= next_raise[p]) begin
+        raise_due[p]  = 1'b1;
+        next_raise[p] = next_raise[p] + 672;
+      end
+      if (!rst_n) begin
+        request_answer[p] = 1'b0;
+      end
+      else if (request_level[p]) begin
+        if (request_answer[p]) begin
+          if (hold_left[p] > 0) begin
+            hold_left[p]--;
+          end
+          else begin
+            request_level[p]  = 1'b0;
+            request_answer[p] = 1'b0;
+            low_left[p]       = request_low[p];
+            if (request_mode[p] == REQUEST_RANDOM)
+              low_left[p] = random_range(1, 6);
+          end
+        end
+      end
+      else begin
+        if (low_left[p] > 0)
+          low_left[p]--;
+        if (low_left[p] == 0) begin
+          case (request_mode[p])
+            REQUEST_CONTINUOUS: request_level[p] = 1'b1;
+            REQUEST_PERIODIC:   request_level[p] = raise_due[p];
+            REQUEST_SINGLE:     request_level[p] = request_go[p];
+            REQUEST_RANDOM:     request_level[p] = random_range(0, 3) == 0;
+            default:            request_level[p] = 1'b0;
+          endcase
+          if (request_level[p]) begin
+            raise_due[p]  = 1'b0;
+            request_go[p] = 1'b0;
+            hold_left[p]  = request_hold[p];
+            if (request_mode[p] == REQUEST_RANDOM)
+              hold_left[p] = random_range(0, 2);
+          end
+        end
+      end
+      next_request[p] = request_level[p];
+    end
+
+    // Handle return
+    case (free_mode)
+      FREE_RANDOM: next_free_ready = random_range(1, 100) <= free_percent;
+      FREE_LOW:    next_free_ready = 1'b0;
+      default:     next_free_ready = 1'b1;
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    time_now      = time_for_cycle(cycle + 1);
+    time_ns       = time_now[31:0];
+    enq_valid     = next_enq_valid;
+    enq_handle    = next_offer.handle;
+    enq_length    = next_offer.length;
+    enq_timestamp = next_offer.timestamp;
+    enq_stream    = next_offer.stream;
+    enq_queue     = next_offer.queue;
+    tx_request    = next_request;
+    free_ready    = next_free_ready;
+  end
+
+  // Register port reset: acknowledge stays low while the pin is low
+  always @(negedge clk_reg)
+    if (!rst_reg_n && reg_acknowledge !== 1'b0)
+      fail("reg_acknowledge high during register port reset");
+
+  // --------------------------------------------------------------------------
+  // Register port
+  // --------------------------------------------------------------------------
+
+  task automatic register_access(input bit write, input logic [11:0] address,
+                                 input logic [31:0] data, output logic [31:0] read_data,
+                                 output bit completed);
+    int waited;
+    bit held;
+    while (reg_busy)
+      @(negedge clk_reg);
+    reg_busy = 1;
+    @(negedge clk_reg);
+    reg_write      = write;
+    reg_address    = address;
+    reg_write_data = data;
+    reg_request    = 1'b1;
+    if (write && address == ADDRESS_CONTROL && data[0])
+      enable_pending = 1;
+    waited    = 0;
+    held      = core_held || core_in_reset;
+    completed = 0;
+    read_data = '0;
+    forever begin
+      @(negedge clk_reg);
+      waited++;
+      held = held || core_held || core_in_reset;
+      if (!rst_reg_n)
+        break;
+      if (reg_acknowledge === 1'b1) begin
+        completed = 1;
+        break;
+      end
+      if (waited > (held ? 400000 : 4 * REG_CYCLES))
+        break;
+    end
+
+    if (completed) begin
+      read_data = reg_read_data;
+      if (!held && waited > REG_CYCLES + 1)
+        fail($sformatf("access to %03h acknowledged after %0d clk_reg cycles", address, waited));
+      if (write) begin
+        model.register_write(address, data,
+                             (address >= ADDRESS_LIMIT_S) ? limit_staged : gate_staged, cycle);
+        if (address >= ADDRESS_GATE && address < ADDRESS_LIMIT_S && !address[0])
+          gate_staged = data;
+        if (address >= ADDRESS_LIMIT_S && address < ADDRESS_SENT && !address[0])
+          limit_staged = data;
+      end
+    end
+    else if (rst_reg_n) begin
+      fail($sformatf("access to %03h never acknowledged", address));
+    end
+    reg_request = 1'b0;
+    enable_pending = 0;
+
+    if (completed) begin
+      waited = 0;
+      while (reg_acknowledge === 1'b1 && rst_reg_n && waited < 400000) begin
+        @(negedge clk_reg);
+        waited++;
+        if (!held && !core_held && waited > 4 * REG_CYCLES)
+          break;
+      end
+      if (reg_acknowledge === 1'b1 && rst_reg_n)
+        fail($sformatf("reg_acknowledge stays high after the access to %03h", address));
+    end
+    reg_busy = 0;
+  endtask
+
+  task automatic register_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit          completed;
+    register_access(1'b1, address, data, ignored, completed);
+  endtask
+
+  task automatic register_read(logic [11:0] address, output logic [31:0] data);
+    bit completed;
+    register_access(1'b0, address, '0, data, completed);
+  endtask
+
+  task automatic register_expect(logic [11:0] address, logic [31:0] expected, string name);
+    logic [31:0] data;
+    register_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, data, expected));
+  endtask
+
+  task automatic write_gate_entry(int port, int entry, logic [29:0] interval, logic [7:0] gates);
+    logic [11:0] address;
+    address = ADDRESS_GATE + 12'(128 * port + 2 * entry);
+    register_write(address, {2'b00, interval});
+    register_write(address + 12'd1, {24'h0, gates});
+  endtask
+
+  task automatic load_list(int port, int entries, logic [29:0] intervals [GATE_ENTRIES],
+                           logic [7:0] gates [GATE_ENTRIES]);
+    for (int e = 0; e < entries; e++)
+      write_gate_entry(port, e, intervals[e], gates[e]);
+    register_write(ADDRESS_LENGTH + 12'(2 * port), 32'(entries));
+  endtask
+
+  // One entry, one set of gates, for the whole list
+  task automatic load_simple(int port, logic [7:0] gates);
+    write_gate_entry(port, 0, 30'd1000, gates);
+    register_write(ADDRESS_LENGTH + 12'(2 * port), 32'd1);
+  endtask
+
+  task automatic write_limit(int stream, logic [29:0] limit);
+    register_write(ADDRESS_LIMIT_S + 12'(2 * stream), {2'b00, limit});
+    register_write(ADDRESS_LIMIT_S + 12'(2 * stream) + 12'd1, 32'(stream));
+  endtask
+
+  task automatic clear_counts(int stream);
+    register_write(ADDRESS_SENT + 12'(stream), 32'h0);
+    register_write(ADDRESS_DROPPED + 12'(stream), 32'h0);
+  endtask
+
+  // Every list starts 12 us after its base time is written
+  task automatic start_lists(output longint start);
+    start = time_for_cycle(cycle) + 12000;
+    for (int p = 0; p < PORTS; p++)
+      register_write(ADDRESS_BASE + 12'(2 * p), start[31:0]);
+    register_write(ADDRESS_CONTROL, 32'h1);
+  endtask
+
+  task automatic restart_list(int port, output longint start);
+    start = time_for_cycle(cycle) + 10000;
+    register_write(ADDRESS_BASE + 12'(2 * port), start[31:0]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test data register
+  // --------------------------------------------------------------------------
+
+  task automatic tap_scan(input logic [49:0] shift_in, input bit update,
+                          output logic [49:0] captured);
+    @(negedge tck);
+    tap_select  = 1'b1;
+    tap_capture = 1'b1;
+    tap_shift   = 1'b0;
+    tap_update  = 1'b0;
+    for (int i = 0; i < 50; i++) begin
+      @(negedge tck);
+      captured[i] = tap_tdo;
+      tap_capture = 1'b0;
+      tap_shift   = 1'b1;
+      tap_tdi     = shift_in[i];
+    end
+    @(negedge tck);
+    tap_shift  = 1'b0;
+    tap_update = update;
+    @(negedge tck);
+    tap_update = 1'b0;
+    tap_select = 1'b0;
+    tap_tdi    = 1'b0;
+  endtask
+
+  function automatic logic [49:0] tap_word(bit run, int macro);
+    logic [49:0] word;
+    word    = '0;
+    word[0] = run;
+    if (macro >= 0)
+      word[1 + macro] = 1'b1;
+    return word;
+  endfunction
+
+  task automatic tap_capture_only(output logic [49:0] captured);
+    tap_scan('0, 1'b0, captured);
+  endtask
+
+  // Starts a run on one macro, from a run bit of 0
+  task automatic bist_start(int macro, output longint started);
+    logic [49:0] captured;
+    tap_scan(tap_word(1'b0, macro), 1'b1, captured);
+    tap_scan(tap_word(1'b1, macro), 1'b1, captured);
+    started   = cycle;
+    core_held = 1;
+  endtask
+
+  task automatic bist_wait(longint started, output logic [49:0] captured);
+    bit busy_seen;
+    bit first;
+    busy_seen = 0;
+    first     = 1;
+    forever begin
+      tap_capture_only(captured);
+      if (first && (captured[15] || captured[16] || captured[49:18] !== 32'h0))
+        fail($sformatf("first capture of a run shows DONE %b FAIL %b SIGNATURE %08h",
+                       captured[15], captured[16], captured[49:18]));
+      first = 0;
+      if (captured[14])
+        busy_seen = 1;
+      if (captured[15] && !captured[14])
+        break;
+      if (cycle - started > 20 * BIST_CYCLES) begin
+        fail("BIST run never reports DONE");
+        break;
+      end
+    end
+    if (!busy_seen)
+      fail("BUSY never seen during a BIST run");
+    if (cycle - started < BIST_CYCLES)
+      fail($sformatf("BIST run reports DONE after %0d cycles, shorter than its march",
+                     cycle - started));
+    core_held = 0;
+  endtask
+
+  task automatic bist_check(logic [49:0] captured, string name);
+    logic [31:0] expected;
+    expected = clean_signature(5 * WORDS_256);
+    if (captured[16])
+      fail($sformatf("%s: FAIL set on a good macro", name));
+    if (!captured[17])
+      fail($sformatf("%s: CORE_READY 0 after the run", name));
+    if (captured[49:18] !== expected)
+      fail($sformatf("%s: SIGNATURE %08h, expected %08h", name, captured[49:18], expected));
+    else
+      $display("%s: SIGNATURE %08h as expected", name, captured[49:18]);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Traffic helpers
+  // --------------------------------------------------------------------------
+
+  function automatic void push_frame(int queue, int stream, int length, longint timestamp,
+                                     longint not_before);
+    offer_t offer;
+    int     handle;
+    handle = model.take_handle(12'(random_next()));
+    if (handle < 0) begin
+      fail("bench error: no free handle");
+      return;
+    end
+    offer.handle     = 12'(handle);
+    offer.queue      = 6'(queue);
+    offer.stream     = 8'(stream);
+    offer.length     = 11'(length);
+    offer.timestamp  = timestamp[31:0];
+    offer.not_before = not_before;
+    offers.push_back(offer);
+  endfunction
+
+  function automatic void drop_offers();
+    foreach (offers[i])
+      model.handle_state[offers[i].handle] = HANDLE_FREE;
+    offers.delete();
+  endfunction
+
+  task automatic wait_offers(int limit_cycles);
+    int waited;
+    waited = 0;
+    while (offers.size() > 0 && waited < limit_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (offers.size() > 0)
+      fail($sformatf("%0d descriptors still offered after %0d cycles", offers.size(), waited));
+  endtask
+
+  function automatic bit requests_idle();
+    for (int p = 0; p < PORTS; p++)
+      if (request_level[p])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic stop_requests(int limit_cycles);
+    int waited;
+    for (int p = 0; p < PORTS; p++)
+      request_mode[p] = REQUEST_OFF;
+    waited = 0;
+    while (!requests_idle() && waited < limit_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!requests_idle())
+      fail("a request was never answered");
+  endtask
+
+  // Single request on one port, answered before the task returns
+  task automatic request_once(int port, int limit_cycles);
+    int waited;
+    request_mode[port]  = REQUEST_SINGLE;
+    request_go[port]    = 1'b1;
+    @(negedge clk);
+    waited = 0;
+    while ((request_level[port] || request_go[port]) && waited < limit_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (request_level[port])
+      fail($sformatf("request on port %0d not answered in %0d cycles", port, limit_cycles));
+  endtask
+
+  task automatic drain_returns();
+    int waited;
+    free_mode = FREE_ALWAYS;
+    waited    = 0;
+    while ((model.returns.size() > 0 || model.maybe_total > 0) && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (model.returns.size() > 0)
+      fail($sformatf("%0d discarded handles never returned, first %03h",
+                     model.returns.size(), model.returns[0].handle));
+    wait_cycles(20);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Background activity on clk_reg and tck
+  // --------------------------------------------------------------------------
+
+  task automatic background_reader();
+    logic [31:0] data;
+    int          step;
+    step = 0;
+    while (background_reads) begin
+      case (step % 4)
+        0: begin
+          register_read(ADDRESS_ID, data);
+          if (data !== ID_VALUE)
+            fail($sformatf("ID reads %08h during traffic", data));
+        end
+        1: register_read(ADDRESS_DEPTH + 12'(step % 64), data);
+        2: register_read(ADDRESS_SENT + 12'h55, data);
+        default: register_read(ADDRESS_FREE, data);
+      endcase
+      step++;
+    end
+  endtask
+
+  task automatic background_scanner();
+    logic [49:0] captured;
+    logic [49:0] pattern;
+    int          step;
+    step = 0;
+    while (background_scans) begin
+      pattern    = step[0] ? 50'h2AAAAAAAAAAAA : 50'h1555555555555;
+      pattern[0] = 1'b0;
+      tap_scan(pattern, 1'b1, captured);
+      if (!captured[17] || captured[14])
+        fail($sformatf("test data register shows CORE_READY %b BUSY %b in traffic",
+                       captured[17], captured[14]));
+      step++;
+    end
+    tap_scan('0, 1'b1, captured);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common setup and end of run
+  // --------------------------------------------------------------------------
+
+  task automatic bring_up();
+    rst_n     = 1'b0;
+    rst_reg_n = 1'b0;
+    trst_n    = 1'b0;
+    #200.0;
+    @(negedge clk);
+    rst_n     = 1'b1;
+    rst_reg_n = 1'b1;
+    trst_n    = 1'b1;
+    wait_cycles(8);
+    outputs_settled = 1;
+    repeat (4) @(negedge clk_reg);
+    repeat (4) @(negedge tck);
+  endtask
+
+  // Plain lists on every port: a one-entry list that opens the given classes
+  task automatic plain_lists(logic [7:0] gates);
+    for (int p = 0; p < PORTS; p++)
+      load_simple(p, gates);
+  endtask
+
+  // FREE_SLOTS counts frames outside the prefetched heads, of which each queue holds 1 to 4
+  function automatic void check_free_slots(logic [31:0] free_slots);
+    int heads;
+    heads = model.heads_held(int'(free_slots));
+    if (heads < 0)
+      fail($sformatf("FREE_SLOTS reads %0d, which no count of prefetched heads explains with %0d frames queued",
+                     free_slots, model.queued_total));
+    else if (heads > 0)
+      $display("FREE_SLOTS %0d: %0d prefetched heads per queue hold no slot", free_slots, heads);
+  endfunction
+
+  task automatic final_checks();
+    logic [31:0] data;
+    int          slack;
+    virus_on               = 0;
+    random_enqueue_percent = 0;
+    stop_requests(20000);
+    if (model.enabled)
+      wait_offers(2000);
+    drop_offers();
+    drain_returns();
+
+    for (int q = 0; q < QUEUES; q++) begin
+      register_read(ADDRESS_DEPTH + 12'(q), data);
+      if (data !== 32'(model.depth(q)))
+        fail($sformatf("QUEUE_DEPTH[%0d] reads %0d, model holds %0d", q, data, model.depth(q)));
+    end
+    register_read(ADDRESS_FREE, data);
+    check_free_slots(data);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!model.count_known[s])
+        continue;
+      slack = model.count_slack[s];
+      register_read(ADDRESS_SENT + 12'(s), data);
+      if ($signed(data - model.sent_count[s]) < -slack ||
+          $signed(data - model.sent_count[s]) > slack)
+        fail($sformatf("SENT_COUNT[%0d] reads %0d, expected %0d", s, data, model.sent_count[s]));
+      register_read(ADDRESS_DROPPED + 12'(s), data);
+      if ($signed(data - model.dropped_count[s]) < -slack ||
+          $signed(data - model.dropped_count[s]) > slack)
+        fail($sformatf("DROPPED_COUNT[%0d] reads %0d, expected %0d",
+                       s, data, model.dropped_count[s]));
+    end
+  endtask
+
+  task automatic finish_run();
+    int errors;
+    $display("decisions %0d (send %0d, drop %0d, none %0d), enqueues %0d, discards %0d",
+             model.decisions, model.sends, model.drops, model.nones, model.enqueues,
+             model.discards);
+    errors = bench_errors + model.errors;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d mismatches", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Power virus
+  // --------------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    real         per_enqueue;
+    real         per_decision;
+
+    write_limit(8'h55, 30'd256);
+    write_limit(8'hAA, 30'd256);
+    clear_counts(8'h55);
+    clear_counts(8'hAA);
+    for (int p = 0; p < PORTS; p++) begin
+      intervals[0] = 30'(296 + 8 * p);
+      gates[0]     = 8'h0F;
+      intervals[1] = 30'(304 + 8 * p);
+      gates[1]     = 8'hF0;
+      load_list(p, 2, intervals, gates);
+    end
+    start_lists(start);
+    wait_time(start + 5000);
+
+    background_reads = 1;
+    background_scans = 1;
+    fork
+      background_reader();
+      background_scanner();
+    join_none
+
+    virus_on = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      next_raise[p]   = time_for_cycle(cycle) + 84 * p;
+      request_low[p]  = 1;
+      request_mode[p] = REQUEST_PERIODIC;
+    end
+
+    wait_cycles(1500);
+    window_on = 1;
+    wait_cycles(4000);
+    window_on = 0;
+
+    if (window_enqueues < 2 || window_decisions < 2) begin
+      fail("no sustained traffic in the workload window");
+    end
+    else begin
+      per_enqueue  = real'(window_last_enqueue - window_first_enqueue) / (window_enqueues - 1);
+      per_decision = real'(window_last_decision - window_first_decision) / (window_decisions - 1);
+      $display("FIGURE cycles_per_enqueue %.3f", per_enqueue);
+      $display("FIGURE cycles_per_decision %.3f", per_decision);
+      $display("window: %0d enqueues, %0d decisions of which %0d drops",
+               window_enqueues, window_decisions, window_drops);
+      if (window_drops != window_decisions)
+        $display("window: %0d decisions found no head in an open class",
+                 window_decisions - window_drops);
+    end
+
+    background_reads = 0;
+    background_scans = 0;
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Latency and the request protocol
+  // --------------------------------------------------------------------------
+
+  task automatic test_latency();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    longint      offset;
+    int          sends;
+
+    write_limit(1, LIMIT_FRESH);
+    write_limit(2, LIMIT_EXPIRED);
+    clear_counts(1);
+    clear_counts(2);
+    plain_lists(8'h00);
+    load_simple(2, 8'hFF);
+    intervals[0] = 30'd10000;
+    gates[0]     = 8'hFF;
+    intervals[1] = 30'd256;
+    gates[1]     = 8'h00;
+    load_list(3, 2, intervals, gates);
+    start_lists(start);
+    wait_time(start + 5000);
+    model.measure_latency = 1;
+
+    // Back-to-back sends, the MAC low for one cycle between requests
+    for (int i = 0; i < 12; i++)
+      push_frame(16 + i % 8, 1, 64 + 40 * i, time_for_cycle(cycle) - 200, 0);
+    wait_offers(200);
+    wait_cycles(20);
+    request_low[2]  = 1;
+    request_hold[2] = 0;
+    sends           = model.sends;
+    request_mode[2] = REQUEST_CONTINUOUS;
+    while (model.sends - sends < 6)
+      @(negedge clk);
+
+    // The MAC keeps the request high for a while after the answer
+    request_hold[2] = 3;
+    while (model.sends - sends < 12)
+      @(negedge clk);
+    wait_cycles(60);
+    stop_requests(200);
+    request_hold[2] = 0;
+
+    // Drops back to back from one queue, most of them refilled from RAM
+    for (int i = 0; i < 10; i++)
+      push_frame(3 * 8 + 6, 2, 1500, time_for_cycle(cycle) - 100, 0);
+    for (int i = 0; i < 6; i++)
+      push_frame(3 * 8 + (i % 2 ? 4 : 1), 2, 1500, time_for_cycle(cycle) - 100, 0);
+    wait_offers(400);
+    wait_cycles(30);
+    offset = (time_for_cycle(cycle) - start) % 10256;
+    if (offset < 1000 || offset > 7000)
+      wait_time(time_for_cycle(cycle) + (11256 - offset));
+    request_once(3, 400);
+
+    // An empty port answers none
+    request_once(5, 100);
+    wait_cycles(20);
+
+    if (model.worst_first == 0 || model.worst_after_drop == 0)
+      fail("latency not measured");
+    $display("FIGURE first_decision_cycles %0d", model.worst_first);
+    $display("FIGURE head_drop_cycles %0d", model.worst_after_drop);
+    model.measure_latency = 0;
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Enqueue against a refill of the same queue
+  // --------------------------------------------------------------------------
+
+  task automatic test_refill_race();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    longint      offset;
+    longint      sample;
+    logic [31:0] data;
+    int          port;
+    int          queue;
+    int          stream;
+    int          length;
+
+    write_limit(1, LIMIT_FRESH);
+    write_limit(2, LIMIT_EXPIRED);
+    clear_counts(1);
+    clear_counts(2);
+    plain_lists(8'h00);
+    load_simple(0, 8'hFF);
+    intervals[0] = 30'd10000;
+    gates[0]     = 8'hFF;
+    intervals[1] = 30'd256;
+    gates[1]     = 8'h00;
+    load_list(1, 2, intervals, gates);
+    start_lists(start);
+    wait_time(start + 5000);
+
+    for (int dropping = 0; dropping < 2; dropping++) begin
+      port   = dropping;
+      queue  = port * CLASSES + 3;
+      stream = dropping ? 2 : 1;
+      length = dropping ? 1500 : 100;
+      request_low[port] = 1;
+      for (int k = -3; k <= 7; k++) begin
+        // Two frames in the head store and one in RAM
+        for (int i = 0; i < 3; i++)
+          push_frame(queue, stream, length + i, time_for_cycle(cycle) - 100, 0);
+        wait_offers(100);
+        wait_cycles(40);
+        if (dropping) begin
+          offset = (time_for_cycle(cycle) - start) % 10256;
+          if (offset < 1000 || offset > 8000)
+            wait_time(time_for_cycle(cycle) + (11256 - offset));
+        end
+
+        // Request sampled at edge sample, decision inside at sample + 4
+        sample = cycle + 2;
+        push_frame(queue, stream, length + 10, time_for_cycle(cycle) - 100, sample + 4 + k);
+        push_frame(queue, stream, length + 11, time_for_cycle(cycle) - 100, sample + 8 + k);
+        request_mode[port] = REQUEST_SINGLE;
+        request_go[port]   = 1'b1;
+        wait_offers(100);
+
+        // Then drain in order with back-to-back requests
+        request_mode[port] = REQUEST_CONTINUOUS;
+        while (model.depth(queue) > 0 || cycle - last_transfer < 24)
+          @(negedge clk);
+        wait_cycles(10);
+        stop_requests(200);
+      end
+      register_read(ADDRESS_DEPTH + 12'(queue), data);
+      if (data !== 32'h0)
+        fail($sformatf("QUEUE_DEPTH[%0d] reads %0d after the race sweep", queue, data));
+      register_read(ADDRESS_FREE, data);
+      if (data !== 32'(SLOTS))
+        fail($sformatf("FREE_SLOTS reads %0d after the race sweep", data));
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Gate lists whose open runs span entries
+  // --------------------------------------------------------------------------
+
+  task automatic gate_port_0(longint start);
+    push_frame(0 * 8 + 4, 1, 1500, start, 0);
+    push_frame(0 * 8 + 4, 1, 1500, start, 0);
+    wait_time(start + 4500);
+    request_once(0, 100);
+    wait_time(start + 6500);
+    request_once(0, 100);
+  endtask
+
+  task automatic gate_port_1(longint start);
+    push_frame(1 * 8 + 4, 3, 1500, start + 9000, 0);
+    push_frame(1 * 8 + 4, 4, 1500, start + 9000, 0);
+    push_frame(1 * 8 + 2, 1, 64, start + 9000, 0);
+    wait_time(start + 10000);
+    request_once(1, 100);
+    wait_time(start + 11000);
+    request_once(1, 100);
+  endtask
+
+  task automatic gate_port_2(longint start);
+    push_frame(2 * 8 + 3, 1, 1500, start, 0);
+    push_frame(2 * 8 + 5, 1, 64, start, 0);
+    push_frame(2 * 8 + 3, 2, 1500, start, 0);
+    wait_time(start + 4500);
+    request_once(2, 100);
+    wait_time(start + 33000);
+    request_once(2, 100);
+    wait_time(start + 34000);
+    request_once(2, 100);
+  endtask
+
+  task automatic gate_port_3(longint start);
+    wait_time(start + 4000);
+    push_frame(3 * 8 + 3, 5, 1500, time_for_cycle(cycle), 0);
+    wait_time(start + 4500);
+    request_once(3, 100);
+    wait_time(start + 98000);
+    push_frame(3 * 8 + 3, 5, 1500, time_for_cycle(cycle), 0);
+    wait_time(start + 100000);
+    request_once(3, 100);
+  endtask
+
+  task automatic gate_port_4(longint start);
+    push_frame(4 * 8 + 7, 4, 1500, start, 0);
+    push_frame(4 * 8 + 6, 2, 1500, start, 0);
+    push_frame(4 * 8 + 5, 1, 64, start, 0);
+    push_frame(4 * 8 + 1, 1, 64, start, 0);
+    wait_time(start + 5000);
+    request_once(4, 100);
+    wait_time(start + 5500);
+    request_once(4, 100);
+    wait_time(start + 6000);
+    request_once(4, 100);
+  endtask
+
+  task automatic gate_port_5(longint start);
+    wait_time(start + 5000);
+    request_low[5]  = 2;
+    request_mode[5] = REQUEST_CONTINUOUS;
+    for (int i = 0; i < 40; i++) begin
+      push_frame(5 * 8 + random_range(0, 7), random_range(1, 2), random_range(64, 300),
+                 time_for_cycle(cycle) - 100, 0);
+      wait_cycles(random_range(20, 90));
+    end
+    wait_cycles(200);
+    request_mode[5] = REQUEST_OFF;
+  endtask
+
+  task automatic gate_port_6(longint start);
+    push_frame(6 * 8 + 5, 1, 1500, start, 0);
+    push_frame(6 * 8 + 1, 2, 1500, start, 0);
+    push_frame(6 * 8 + 1, 1, 1500, start, 0);
+    push_frame(6 * 8 + 0, 1, 1500, start, 0);
+    wait_time(start + 4500);
+    request_once(6, 100);
+    wait_time(start + 7500);
+    request_once(6, 100);
+    wait_time(start + 14000);
+    request_once(6, 100);
+    wait_time(start + 15000);
+    request_once(6, 100);
+  endtask
+
+  task automatic gate_port_7(longint start);
+    push_frame(7 * 8 + 1, 1, 605, start, 0);
+    push_frame(7 * 8 + 1, 2, 605, start, 0);
+    wait_time(start + 14000 + 500);
+    request_once(7, 100);
+    wait_time(start + 14000 + 2500);
+    request_once(7, 100);
+  endtask
+
+  task automatic test_gate_lists();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+
+    write_limit(1, LIMIT_FRESH);
+    write_limit(2, LIMIT_EXPIRED);
+    write_limit(3, 30'd100000);
+    write_limit(4, 30'd600000);
+    write_limit(5, 30'd2000);
+    for (int s = 1; s <= 5; s++)
+      clear_counts(s);
+
+    // Class 4 open across three entries
+    intervals[0] = 30'd5000;    gates[0] = 8'h10;
+    intervals[1] = 30'd2000;    gates[1] = 8'h10;
+    intervals[2] = 30'd200000;  gates[2] = 8'h10;
+    intervals[3] = 30'd10000;   gates[3] = 8'h00;
+    load_list(0, 4, intervals, gates);
+
+    // Class 4 closed for 502 us after its run
+    intervals[0] = 30'd20000;   gates[0] = 8'h14;
+    intervals[1] = 30'd2000;    gates[1] = 8'h00;
+    intervals[2] = 30'd500000;  gates[2] = 8'h00;
+    load_list(1, 3, intervals, gates);
+
+    load_simple(2, 8'h08);
+
+    // Class 3 opened for 5 us, kept open for 100 us, then closed
+    intervals[0] = 30'd5000;    gates[0] = 8'h08;
+    intervals[1] = 30'd100000;  gates[1] = 8'h08;
+    intervals[2] = 30'd50000;   gates[2] = 8'h00;
+    load_list(3, 3, intervals, gates);
+
+    intervals[0] = 30'd10000;   gates[0] = 8'hFF;
+    intervals[1] = 30'd300;     gates[1] = 8'h00;
+    load_list(4, 2, intervals, gates);
+
+    intervals[0] = 30'd700;     gates[0] = 8'h81;
+    intervals[1] = 30'd600;     gates[1] = 8'h42;
+    intervals[2] = 30'd900;     gates[2] = 8'h24;
+    intervals[3] = 30'd800;     gates[3] = 8'h18;
+    load_list(5, 4, intervals, gates);
+
+    // Classes 0 and 5 open in every entry
+    intervals[0] = 30'd1000;    gates[0] = 8'h21;
+    intervals[1] = 30'd2000;    gates[1] = 8'h23;
+    load_list(6, 2, intervals, gates);
+
+    // Class 1 open across the end of the list
+    intervals[0] = 30'd3000;    gates[0] = 8'h02;
+    intervals[1] = 30'd2000;    gates[1] = 8'h00;
+    intervals[2] = 30'd4000;    gates[2] = 8'h02;
+    load_list(7, 3, intervals, gates);
+
+    start_lists(start);
+    for (int p = 0; p < PORTS; p++)
+      request_low[p] = 1;
+    fork
+      gate_port_0(start);
+      gate_port_1(start);
+      gate_port_2(start);
+      gate_port_3(start);
+      gate_port_4(start);
+      gate_port_5(start);
+      gate_port_6(start);
+      gate_port_7(start);
+    join
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A queue whose class never opens
+  // --------------------------------------------------------------------------
+
+  task automatic test_unserved_queue();
+    localparam int BLOCKED = 6 * 8 + 1;
+    logic [31:0] data;
+    longint      start;
+
+    write_limit(0, LIMIT_FRESH);
+    write_limit(1, LIMIT_FRESH);
+    write_limit(16, LIMIT_FRESH);
+    clear_counts(0);
+    clear_counts(1);
+    clear_counts(16);
+    plain_lists(8'hFF);
+    load_simple(6, 8'hFD);
+    start_lists(start);
+    wait_time(start + 5000);
+
+    random_ports   = PORTS;
+    random_streams = 2;
+    for (int p = 0; p < PORTS; p++) begin
+      request_low[p]  = 1;
+      request_mode[p] = REQUEST_CONTINUOUS;
+    end
+
+    // 60 frames to the blocked queue among other traffic
+    for (int i = 0; i < 60; i++) begin
+      push_frame(BLOCKED, 16, 64 + i, time_for_cycle(cycle) - 100, 0);
+      push_frame(random_range(0, QUEUES - 1), 1, random_range(64, 1522),
+                 time_for_cycle(cycle) - 100, 0);
+      if (offers[offers.size() - 1].queue == BLOCKED)
+        offers[offers.size() - 1].queue = 6'(BLOCKED + 1);
+      wait_offers(200);
+    end
+    wait_cycles(40);
+    register_expect(ADDRESS_DEPTH + 12'(BLOCKED), 32'd32, "QUEUE_DEPTH of the blocked queue");
+    register_expect(ADDRESS_DROPPED + 12'd16, 32'd28, "DROPPED_COUNT[16]");
+
+    // A higher limit admits more, a lower one keeps what is held
+    register_write(ADDRESS_LIMIT_Q + 12'(BLOCKED), 32'd40);
+    for (int i = 0; i < 15; i++)
+      push_frame(BLOCKED, 16, 100, time_for_cycle(cycle) - 100, 0);
+    wait_offers(200);
+    wait_cycles(40);
+    register_expect(ADDRESS_DEPTH + 12'(BLOCKED), 32'd40, "QUEUE_DEPTH after raising the limit");
+    register_write(ADDRESS_LIMIT_Q + 12'(BLOCKED), 32'd10);
+    random_enqueue_percent = 20;
+    for (int i = 0; i < 5; i++)
+      push_frame(BLOCKED, 16, 100, time_for_cycle(cycle) - 100, 0);
+    wait_offers(200);
+    wait_cycles(800);
+    random_enqueue_percent = 0;
+    wait_cycles(40);
+    register_expect(ADDRESS_DEPTH + 12'(BLOCKED), 32'd40, "QUEUE_DEPTH after lowering the limit");
+    register_read(ADDRESS_DROPPED + 12'd16, data);
+    if (data !== 32'd40)
+      fail($sformatf("DROPPED_COUNT[16] reads %0d after 40 discards", data));
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Frames that end one cycle either side of the window end
+  // --------------------------------------------------------------------------
+
+  task automatic test_lead_boundary();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    longint      window_end;
+    longint      sample;
+    longint      now;
+    longint      room;
+    longint      margin;
+    longint      latency;
+    int          lead;
+    int          length;
+    int          below;
+    int          exact;
+    int          above;
+    int          decided;
+    int          leads [3];
+
+    write_limit(3, LIMIT_EXPIRED);
+    clear_counts(3);
+    plain_lists(8'h00);
+    intervals[0] = 30'd3000;
+    gates[0]     = 8'h04;
+    intervals[1] = 30'd1000;
+    gates[1]     = 8'h00;
+    load_list(5, 2, intervals, gates);
+    start_lists(start);
+    request_low[5] = 1;
+
+    // Uncontended latency, from a request on an empty port
+    wait_time(start + 5000);
+    decided = model.decisions;
+    sample  = cycle + 2;
+    request_once(5, 100);
+    latency = last_decision_seen - sample;
+    if (model.decisions == decided)
+      latency = 6;
+
+    leads[0] = 128;
+    leads[1] = 600;
+    leads[2] = 0;
+    below    = 0;
+    exact    = 0;
+    above    = 0;
+    window_end = start + 3000;
+    for (int l = 0; l < 3; l++) begin
+      lead = leads[l];
+      if (l > 0)
+        register_write(ADDRESS_LEAD, 32'(lead));
+      for (int c = 0; c < 3; c++) begin
+        // The next window end with room for the frame ahead of it
+        while (window_end < time_for_cycle(cycle) + 5000 || window_end < start + 8000)
+          window_end += 4000;
+
+        // Choose the request edge so that now lies about 2 us before the window end
+        sample = cycle + 1;
+        while (time_for_cycle(sample + latency - NOW_CYCLES) < window_end - 2000)
+          sample++;
+        sample = sample - 60;
+        if (c == 1)
+          while ((window_end - time_for_cycle(sample + latency - NOW_CYCLES) - lead) % 8 != 0)
+            sample++;
+        now  = time_for_cycle(sample + latency - NOW_CYCLES);
+        room = window_end - now - lead;
+        case (c)
+          0:       length = int'((room - 1) / 8) - 20;
+          1:       length = int'(room / 8) - 20;
+          default: length = int'(room / 8) - 20 + 1;
+        endcase
+        push_frame(5 * 8 + 2, 3, length, time_for_cycle(cycle) - 100, 0);
+        wait_offers(40);
+        while (cycle + 2 < sample)
+          @(negedge clk);
+        decided = model.decisions;
+        request_mode[5] = REQUEST_SINGLE;
+        request_go[5]   = 1'b1;
+        while (model.decisions == decided && cycle < sample + 40)
+          @(negedge clk);
+        margin = time_for_cycle(last_decision_seen - NOW_CYCLES) + lead + (length + 20) * 8 -
+                 window_end;
+        $display("lead %0d: frame end %0d ns from the window end, decision %0d cycles after the request",
+                 lead, margin, last_decision_seen - sample);
+        if (margin < 0 && margin >= -9)
+          below++;
+        if (margin == 0)
+          exact++;
+        if (margin > 0 && margin <= 9)
+          above++;
+        wait_cycles(20);
+        stop_requests(100);
+        window_end += 4000;
+      end
+    end
+    if (below == 0 || above == 0 || exact == 0)
+      fail($sformatf("boundary not exercised: %0d below, %0d at, %0d above the window end",
+                     below, exact, above));
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Return buffer back-pressure under the virus
+  // --------------------------------------------------------------------------
+
+  task automatic test_free_stall();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    int          lows [5];
+
+    write_limit(8'h55, 30'd256);
+    write_limit(8'hAA, 30'd256);
+    clear_counts(8'h55);
+    clear_counts(8'hAA);
+    for (int p = 0; p < PORTS; p++)
+      register_write(ADDRESS_LIMIT_Q + 12'(p * CLASSES), 32'd0);
+    for (int p = 0; p < PORTS; p++) begin
+      intervals[0] = 30'(296 + 8 * p);
+      gates[0]     = 8'h0F;
+      intervals[1] = 30'(304 + 8 * p);
+      gates[1]     = 8'hF0;
+      load_list(p, 2, intervals, gates);
+    end
+    start_lists(start);
+    wait_time(start + 5000);
+
+    virus_on = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      next_raise[p]   = time_for_cycle(cycle) + 84 * p;
+      request_low[p]  = 1;
+      request_mode[p] = REQUEST_PERIODIC;
+    end
+    wait_cycles(800);
+
+    lows[0] = 40;
+    lows[1] = 3;
+    lows[2] = 25;
+    lows[3] = 60;
+    lows[4] = 90;
+    for (int i = 0; i < 5; i++) begin
+      free_mode = FREE_LOW;
+      wait_cycles(lows[i]);
+      free_mode = FREE_ALWAYS;
+      wait_cycles(i * 4 + 1);
+    end
+    free_mode    = FREE_RANDOM;
+    free_percent = 30;
+    wait_cycles(600);
+    free_mode = FREE_ALWAYS;
+    wait_cycles(200);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Time wrap and time steps
+  // --------------------------------------------------------------------------
+
+  task automatic test_time_step();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    logic [31:0] data;
+    longint      start;
+    longint      restart;
+    longint      jump;
+    longint      rise;
+    bit          forced_seen;
+    int          sent;
+
+    write_limit(4, 30'd50000);
+    write_limit(5, LIMIT_EXPIRED);
+    write_limit(6, 30'd500000);
+    for (int s = 4; s <= 6; s++)
+      clear_counts(s);
+    register_write(ADDRESS_STATUS, 32'h7);
+    register_expect(ADDRESS_STATUS, 32'h0, "STATUS after clearing");
+    plain_lists(8'h00);
+    load_simple(0, 8'hFF);
+    intervals[0] = 30'd10000;
+    gates[0]     = 8'hFF;
+    intervals[1] = 30'd256;
+    gates[1]     = 8'h00;
+    load_list(1, 2, intervals, gates);
+    load_simple(2, 8'h04);
+    load_simple(3, 8'h00);
+    start_lists(start);
+    wait_time(start + 5000);
+
+    // Traffic on ports 0 and 1 through the wrap of time_ns
+    for (int i = 0; i < 5; i++)
+      push_frame(2 * 8 + 2, 6, 1500, time_for_cycle(cycle) - 100, 0);
+    for (int p = 0; p < 2; p++) begin
+      request_low[p]  = 1;
+      request_mode[p] = REQUEST_CONTINUOUS;
+    end
+    while (time_for_cycle(cycle) < 64'h1_0000_0000 + 10000) begin
+      push_frame(random_range(0, 7), 4, random_range(64, 1500), time_for_cycle(cycle) - 200, 0);
+      push_frame(8 + random_range(0, 7), random_range(4, 5), random_range(64, 1500),
+                 time_for_cycle(cycle) - 200, 0);
+      wait_offers(100);
+      wait_cycles(random_range(10, 60));
+    end
+    register_expect(ADDRESS_STATUS, 32'h0, "STATUS after time_ns wrapped");
+    stop_requests(2000);
+    for (int i = 0; i < 3; i++)
+      push_frame(0 * 8 + 4, 4, 200, time_for_cycle(cycle) - 100, 0);
+    wait_offers(100);
+    wait_cycles(40);
+
+    // Forward by more than 2^31 ns
+    @(negedge clk);
+    time_jump_ns = time_jump_ns + (64'd1 << 31) + (64'd1 << 29);
+    jump = cycle + 1;
+    model.time_step();
+    wait_cycles(8);
+    expect_no_enqueue = 1;
+    pass_end_cycle    = 0;
+    pass_watch        = 1;
+    for (int i = 0; i < 4; i++)
+      push_frame(3 * 8 + i, 6, 300, time_for_cycle(cycle) - 100, 0);
+    forced_seen = 0;
+    while (pass_watch && cycle - jump < PASS_CYCLES + 400) begin
+      register_read(ADDRESS_STATUS, data);
+      if (pass_watch && data[2])
+        forced_seen = 1;
+      if (!data[1])
+        fail("STATUS.TIME_STEP clear after a time step");
+    end
+    pass_watch        = 0;
+    expect_no_enqueue = 0;
+    rise = (pass_end_cycle > 0) ? pass_end_cycle : cycle;
+    if (rise - jump > PASS_CYCLES + 16)
+      fail($sformatf("enq_ready low for %0d cycles after the time step", rise - jump));
+    if (!forced_seen)
+      fail("STATUS.AGING_FORCED never read 1 during the forced aging pass");
+    $display("forced aging pass: enq_ready high again %0d cycles after the step", rise - jump);
+    wait_offers(200);
+    wait_cycles(100);
+    register_expect(ADDRESS_STATUS, 32'h2, "STATUS after the forced aging pass");
+
+    // Gates stay closed until a list is restarted
+    request_once(0, 100);
+    request_once(2, 100);
+    intervals[0] = 30'd5000;
+    gates[0]     = 8'h04;
+    intervals[1] = 30'd300;
+    gates[1]     = 8'h00;
+    load_list(2, 2, intervals, gates);
+    restart_list(2, restart);
+    push_frame(2 * 8 + 2, 6, 1500, time_for_cycle(cycle) - 100, 0);
+    wait_time(restart + 5800);
+    sent = model.drops;
+    request_once(2, 200);
+    if (model.drops - sent != 5)
+      fail($sformatf("%0d expired heads dropped after the restart, expected 5", model.drops - sent));
+    request_once(0, 100);
+
+    // A backward step sets TIME_STEP again
+    register_write(ADDRESS_STATUS, 32'h2);
+    register_expect(ADDRESS_STATUS, 32'h0, "STATUS after clearing TIME_STEP");
+    @(negedge clk);
+    time_jump_ns = time_jump_ns - 1000;
+    model.time_step();
+    wait_cycles(PASS_CYCLES + 100);
+    register_expect(ADDRESS_STATUS, 32'h2, "STATUS after a backward step");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Each reset alone
+  // --------------------------------------------------------------------------
+
+  task automatic reset_traffic(bit on);
+    random_enqueue_percent = on ? 30 : 0;
+    for (int p = 0; p < 5; p++) begin
+      request_low[p]  = 1;
+      request_mode[p] = on ? REQUEST_RANDOM : REQUEST_OFF;
+    end
+  endtask
+
+  task automatic reset_configure(output longint start);
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    for (int p = 0; p < PORTS; p++)
+      register_write(ADDRESS_LENGTH + 12'(2 * p), 32'd1);
+    intervals[0] = 30'd10000;
+    gates[0]     = 8'hFF;
+    intervals[1] = 30'd256;
+    gates[1]     = 8'h00;
+    load_list(4, 2, intervals, gates);
+    start_lists(start);
+  endtask
+
+  task automatic test_resets();
+    logic [49:0] captured;
+    logic [31:0] data;
+    logic [31:0] lead_before;
+    longint      start;
+
+    write_limit(0, 30'h1234567);
+    write_limit(1, LIMIT_FRESH);
+    write_limit(2, LIMIT_EXPIRED);
+    clear_counts(1);
+    clear_counts(2);
+    plain_lists(8'hFF);
+    reset_configure(start);
+    wait_time(start + 5000);
+    register_write(ADDRESS_STATUS, 32'h1);
+    random_ports   = 5;
+    random_streams = 3;
+    write_limit(0, 30'h1234567);
+    clear_counts(0);
+    reset_traffic(1);
+    wait_cycles(600);
+
+    // Core reset in mid-traffic and in mid-access
+    forked_done = 0;
+    fork
+      begin
+        register_access(1'b1, ADDRESS_LEAD, 32'h0222, forked_data, forked_done);
+        forked_cycle = cycle;
+      end
+    join_none
+    wait (reg_request === 1'b1);
+    @(negedge clk);
+    #1.3;
+    rst_n     = 1'b0;
+    core_held = 1;
+    wait_cycles(6);
+    #2.1;
+    rst_n = 1'b1;
+    expect_no_enqueue = 1;
+    wait (core_release_count == 3);
+    core_held = 0;
+    push_frame(0, 1, 64, time_for_cycle(cycle), 0);
+    for (int p = 0; p < 5; p++)
+      request_mode[p] = REQUEST_CONTINUOUS;
+    random_enqueue_percent = 0;
+    wait (!reg_busy);
+    if (!forked_done || forked_cycle <= core_release_cycle - 2)
+      fail("register write that met the core reset did not complete after it");
+    wait_cycles(40);
+    stop_requests(200);
+    drop_offers();
+    expect_no_enqueue = 0;
+
+    register_expect(ADDRESS_LEAD, 32'h0222, "LEAD written across the core reset");
+    register_expect(ADDRESS_CONTROL, 32'h0, "CONTROL after core reset");
+    register_expect(ADDRESS_STATUS, 32'h1, "STATUS after core reset");
+    register_expect(ADDRESS_FREE, 32'd2048, "FREE_SLOTS after core reset");
+    for (int p = 0; p < PORTS; p++) begin
+      register_expect(ADDRESS_BASE + 12'(2 * p), 32'h0, "GATE_BASE_TIME after core reset");
+      register_expect(ADDRESS_LENGTH + 12'(2 * p), 32'h1, "GATE_LENGTH after core reset");
+    end
+    for (int q = 0; q < QUEUES; q += 9) begin
+      register_expect(ADDRESS_LIMIT_Q + 12'(q), 32'd32, "QUEUE_LIMIT after core reset");
+      register_expect(ADDRESS_DEPTH + 12'(q), 32'd0, "QUEUE_DEPTH after core reset");
+    end
+    register_expect(ADDRESS_GATE + 12'(128 * 4 + 2), 32'd256, "gate entry kept by core reset");
+    register_expect(ADDRESS_GATE + 12'(128 * 4 + 1), 32'hFF, "gate entry kept by core reset");
+    register_expect(ADDRESS_LIMIT_S + 12'd4, 32'(LIMIT_EXPIRED), "LIMIT kept by core reset");
+    register_expect(ADDRESS_LIMIT_S + 12'd0, 32'h1234567, "LIMIT kept by core reset");
+    model.release_stale();
+
+    // Register port reset at each point of an access, traffic running
+    register_write(ADDRESS_LEAD, 32'd128);
+    reset_configure(start);
+    wait_time(start + 5000);
+    register_write(ADDRESS_STATUS, 32'h1);
+    reset_traffic(1);
+    for (int i = 1; i <= 8; i++) begin
+      lead_before       = model.lead_ns;
+      forked_address    = (i % 2) ? ADDRESS_LEAD : ADDRESS_LIMIT_Q + 12'd5;
+      forked_write_data = 32'h100 + i;
+      fork
+        register_access(1'b1, forked_address, forked_write_data, forked_data, forked_done);
+      join_none
+      wait (reg_request === 1'b1);
+      repeat (i - 1) @(negedge clk_reg);
+      #4.3;
+      rst_reg_n = 1'b0;
+      repeat (3) @(negedge clk_reg);
+      #1.1;
+      rst_reg_n = 1'b1;
+      wait (!reg_busy);
+      @(posedge clk_reg);
+      @(posedge clk_reg);
+      register_read((i % 2) ? ADDRESS_LEAD : ADDRESS_LIMIT_Q + 12'd5, data);
+      if (i % 2) begin
+        if (data !== lead_before && data !== 32'h100 + i)
+          fail($sformatf("LEAD reads %08h after a register port reset", data));
+        model.lead_ns = data[15:0];
+      end
+      else begin
+        if (data !== 32'd32 && data !== 32'h100 + i)
+          fail($sformatf("QUEUE_LIMIT[5] reads %08h after a register port reset", data));
+        model.queue_limit[5] = data[11:0];
+        register_write(ADDRESS_LIMIT_Q + 12'd5, 32'd32);
+      end
+      wait_cycles(random_range(50, 150));
+    end
+    register_expect(ADDRESS_CONTROL, 32'h1, "CONTROL after register port resets");
+    register_expect(ADDRESS_STATUS, 32'h0, "STATUS after register port resets");
+    register_expect(ADDRESS_GATE + 12'd0, 32'd1000, "gate entry after register port resets");
+    register_expect(ADDRESS_GATE + 12'd1, 32'hFF, "gate entry after register port resets");
+    register_expect(ADDRESS_LIMIT_S + 12'd0, 32'h1234567, "LIMIT[0] after register port resets");
+    register_expect(ADDRESS_LIMIT_Q + 12'd0, 32'd32, "QUEUE_LIMIT[0] after register port resets");
+
+    // Test reset in mid-shift, across the update of a run request
+    fork
+      begin
+        logic [49:0] ignored;
+        tap_scan(tap_word(1'b1, 10), 1'b1, ignored);
+      end
+    join_none
+    repeat (48) @(negedge tck);
+    #3.3;
+    trst_n = 1'b0;
+    repeat (6) @(negedge tck);
+    #5.5;
+    trst_n = 1'b1;
+    @(posedge tck);
+    @(posedge tck);
+    tap_capture_only(captured);
+    if (captured[13:0] !== 14'h0)
+      fail($sformatf("run and mask capture as %04h after trst_n", captured[13:0]));
+    if (!captured[17] || captured[14])
+      fail($sformatf("CORE_READY %b BUSY %b after trst_n", captured[17], captured[14]));
+    wait_cycles(BIST_CYCLES + 1000);
+    register_expect(ADDRESS_STATUS, 32'h0, "STATUS after trst_n, no BIST run");
+    register_expect(ADDRESS_CONTROL, 32'h1, "CONTROL after trst_n");
+    reset_traffic(0);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Memory BIST through the test data register
+  // --------------------------------------------------------------------------
+
+  task automatic test_bist();
+    logic [49:0] captured;
+    logic [31:0] data;
+    longint      start;
+    longint      started;
+
+    write_limit(1, LIMIT_FRESH);
+    clear_counts(1);
+    plain_lists(8'hFF);
+    start_lists(start);
+    wait_time(start + 5000);
+    for (int i = 0; i < 10; i++)
+      push_frame(i % 2 * 8 + i % 8, 1, 100, time_for_cycle(cycle), 0);
+    wait_offers(200);
+    wait_cycles(40);
+    register_write(ADDRESS_STATUS, 32'h1);
+
+    tap_capture_only(captured);
+    if (captured[17] !== 1'b1 || captured[14] !== 1'b0 || captured[13:0] !== 14'h0)
+      fail($sformatf("test data register captures %013h before any run", captured));
+
+    // Run on a gate-list macro, with a test reset in the middle
+    bist_start(8, started);
+    wait_cycles(30);
+    expect_no_enqueue = 1;
+    push_frame(0, 1, 100, time_for_cycle(cycle), 0);
+    request_mode[2] = REQUEST_SINGLE;
+    request_go[2]   = 1'b1;
+    fork
+      begin
+        wait_cycles(70);
+        register_access(1'b0, ADDRESS_ID, 32'h0, forked_data, forked_done);
+        forked_cycle = cycle;
+      end
+    join_none
+    wait_cycles(600);
+    if (decisions_seen[2] != 0)
+      fail("request answered during a BIST run");
+    trst_n = 1'b0;
+    repeat (4) @(negedge tck);
+    trst_n = 1'b1;
+    bist_wait(started, captured);
+    bist_check(captured, "macro 8 run across trst_n");
+    if (captured[13:0] !== 14'h0)
+      fail($sformatf("run and mask capture as %04h after trst_n", captured[13:0]));
+    model.bist_cleared();
+    wait (!reg_busy);
+    if (forked_cycle - started < BIST_CYCLES - 200)
+      fail($sformatf("register access during BIST acknowledged %0d cycles after the start",
+                     forked_cycle - started));
+    if (forked_data !== ID_VALUE)
+      fail($sformatf("ID read across a BIST run returns %08h", forked_data));
+    wait_cycles(40);
+    drop_offers();
+    expect_no_enqueue = 0;
+    stop_requests(200);
+    register_expect(ADDRESS_STATUS, 32'h1, "STATUS after BIST");
+    register_expect(ADDRESS_CONTROL, 32'h0, "CONTROL after BIST");
+    register_expect(ADDRESS_FREE, 32'd2048, "FREE_SLOTS after BIST");
+    for (int q = 0; q < 16; q++)
+      register_expect(ADDRESS_DEPTH + 12'(q), 32'h0, "QUEUE_DEPTH after BIST");
+
+    // Run on the limit macro, leaving RUN at 1
+    bist_start(10, started);
+    bist_wait(started, captured);
+    bist_check(captured, "macro 10 run");
+
+    // A core reset alone starts no run
+    write_limit(7, 30'h2345678);
+    register_write(ADDRESS_STATUS, 32'h1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_cycles(5);
+    rst_n = 1'b1;
+    wait_cycles(BIST_CYCLES + 1000);
+    tap_capture_only(captured);
+    if (captured[14] || !captured[17] || !captured[0])
+      fail($sformatf("after a core reset RUN %b BUSY %b CORE_READY %b",
+                     captured[0], captured[14], captured[17]));
+    register_expect(ADDRESS_LIMIT_S + 12'd14, 32'h2345678, "LIMIT[7] after a core reset");
+
+    // A run requested during core reset is refused
+    tap_scan(tap_word(1'b0, 10), 1'b1, captured);
+    @(negedge clk);
+    rst_n     = 1'b0;
+    core_held = 1;
+    repeat (4) @(negedge tck);
+    tap_capture_only(captured);
+    if (captured[17])
+      fail("CORE_READY 1 during core reset");
+    tap_scan(tap_word(1'b1, 10), 1'b1, captured);
+    @(negedge clk);
+    rst_n     = 1'b1;
+    core_held = 0;
+    wait_cycles(BIST_CYCLES + 1000);
+    tap_capture_only(captured);
+    if (captured[0] || captured[14])
+      fail($sformatf("run request during core reset taken: RUN %b BUSY %b",
+                     captured[0], captured[14]));
+    register_expect(ADDRESS_LIMIT_S + 12'd14, 32'h2345678, "LIMIT[7] after a refused run");
+
+    // Tried again once the core is ready
+    tap_scan(tap_word(1'b1, 10), 1'b1, captured);
+    started   = cycle;
+    core_held = 1;
+    bist_wait(started, captured);
+    bist_check(captured, "macro 10 run after a refusal");
+    register_expect(ADDRESS_STATUS, 32'h1, "STATUS after the last BIST run");
+
+    // An empty mask tests nothing but still clears the queues
+    register_write(ADDRESS_STATUS, 32'h1);
+    start_lists(start);
+    wait_time(start + 1000);
+    for (int i = 0; i < 6; i++)
+      push_frame(3 * 8 + i, 1, 100, time_for_cycle(cycle), 0);
+    wait_offers(200);
+    wait_cycles(40);
+    bist_start(-1, started);
+    repeat (20) @(negedge tck);
+    tap_capture_only(captured);
+    core_held = 0;
+    if (!captured[15] || captured[14] || captured[16] || captured[49:18] !== 32'hFFFFFFFF)
+      fail($sformatf("empty run %0d cycles after its start: BUSY %b DONE %b FAIL %b SIGNATURE %08h",
+                     cycle - started, captured[14], captured[15], captured[16], captured[49:18]));
+    model.bist_cleared();
+    register_expect(ADDRESS_STATUS, 32'h1, "STATUS after an empty run");
+    register_expect(ADDRESS_CONTROL, 32'h0, "CONTROL after an empty run");
+    register_expect(ADDRESS_DEPTH + 12'd27, 32'h0, "QUEUE_DEPTH after an empty run");
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register map and the orderings seen at the ports
+  // --------------------------------------------------------------------------
+
+  task automatic test_registers();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    logic [11:0] reserved  [8];
+    logic [31:0] data;
+    longint      start;
+    longint      first;
+    int          heads;
+    int          enqueued;
+
+    // Reset values
+    register_expect(ADDRESS_ID, ID_VALUE, "ID");
+    register_expect(ADDRESS_STATUS, 32'h1, "STATUS");
+    register_expect(ADDRESS_CONTROL, 32'h0, "CONTROL");
+    register_expect(ADDRESS_LEAD, 32'd128, "LEAD");
+    register_expect(ADDRESS_FREE, 32'd2048, "FREE_SLOTS");
+    for (int p = 0; p < PORTS; p++) begin
+      register_expect(ADDRESS_BASE + 12'(2 * p), 32'h0, "GATE_BASE_TIME");
+      register_expect(ADDRESS_LENGTH + 12'(2 * p), 32'h1, "GATE_LENGTH");
+    end
+    for (int q = 0; q < QUEUES; q++) begin
+      register_expect(ADDRESS_LIMIT_Q + 12'(q), 32'd32, "QUEUE_LIMIT");
+      register_expect(ADDRESS_DEPTH + 12'(q), 32'd0, "QUEUE_DEPTH");
+    end
+
+    // Field widths and write one to clear
+    register_write(ADDRESS_ID, 32'hFFFFFFFF);
+    register_expect(ADDRESS_ID, ID_VALUE, "ID after a write");
+    register_write(ADDRESS_STATUS, 32'h0);
+    register_expect(ADDRESS_STATUS, 32'h1, "STATUS after writing 0");
+    register_write(ADDRESS_STATUS, 32'hFFFFFFFE);
+    register_expect(ADDRESS_STATUS, 32'h1, "STATUS after writing 1 to other bits");
+    register_write(ADDRESS_STATUS, 32'h1);
+    register_expect(ADDRESS_STATUS, 32'h0, "STATUS after clearing");
+    register_write(ADDRESS_CONTROL, 32'hFFFFFFFE);
+    register_expect(ADDRESS_CONTROL, 32'h0, "CONTROL");
+    register_write(ADDRESS_LEAD, 32'hFFFF1234);
+    register_expect(ADDRESS_LEAD, 32'h1234, "LEAD");
+    register_write(ADDRESS_LEAD, 32'd128);
+    register_write(ADDRESS_BASE + 12'd6, 32'hDEADBEEF);
+    register_expect(ADDRESS_BASE + 12'd6, 32'hDEADBEEF, "GATE_BASE_TIME[3]");
+    register_write(ADDRESS_LENGTH + 12'd6, 32'h185);
+    register_expect(ADDRESS_LENGTH + 12'd6, 32'h5, "GATE_LENGTH[3]");
+    register_write(ADDRESS_LENGTH + 12'd6, 32'd64);
+    register_expect(ADDRESS_LENGTH + 12'd6, 32'd64, "GATE_LENGTH[3]");
+    register_write(ADDRESS_LIMIT_Q + 12'd9, 32'hFFFFF123);
+    register_expect(ADDRESS_LIMIT_Q + 12'd9, 32'h123, "QUEUE_LIMIT[9]");
+    register_write(ADDRESS_LIMIT_Q + 12'd9, 32'd32);
+    register_write(ADDRESS_FREE, 32'h0);
+    register_expect(ADDRESS_FREE, 32'd2048, "FREE_SLOTS after a write");
+    register_write(ADDRESS_DEPTH + 12'd3, 32'h5);
+    register_expect(ADDRESS_DEPTH + 12'd3, 32'h0, "QUEUE_DEPTH after a write");
+
+    // Reserved addresses
+    reserved[0] = 12'h005;
+    reserved[1] = 12'h00F;
+    reserved[2] = 12'h020;
+    reserved[3] = 12'h03F;
+    reserved[4] = 12'h0C0;
+    reserved[5] = 12'h3FF;
+    reserved[6] = 12'hC00;
+    reserved[7] = 12'hFFF;
+    foreach (reserved[i]) begin
+      register_write(reserved[i], 32'hFFFFFFFF);
+      register_expect(reserved[i], 32'h0, $sformatf("reserved %03h", reserved[i]));
+    end
+    register_expect(ADDRESS_CONTROL, 32'h0, "CONTROL after reserved writes");
+    register_expect(ADDRESS_LEAD, 32'd128, "LEAD after reserved writes");
+
+    // Staged 64-bit words: the low word waits for the high one
+    register_write(ADDRESS_GATE + 12'(128 * 3 + 20), 32'hFFFFFFFF);
+    register_write(ADDRESS_GATE + 12'(128 * 3 + 21), 32'hFFFFFFA5);
+    register_expect(ADDRESS_GATE + 12'(128 * 3 + 20), 32'h3FFFFFFF, "gate entry low");
+    register_expect(ADDRESS_GATE + 12'(128 * 3 + 21), 32'hA5, "gate entry high");
+    register_write(ADDRESS_GATE + 12'(128 * 3 + 20), 32'h00012345);
+    register_expect(ADDRESS_GATE + 12'(128 * 3 + 20), 32'h3FFFFFFF, "gate entry low before its high word");
+    register_write(ADDRESS_GATE + 12'(128 * 3 + 21), 32'h5A);
+    register_expect(ADDRESS_GATE + 12'(128 * 3 + 20), 32'h00012345, "gate entry low");
+    register_expect(ADDRESS_GATE + 12'(128 * 3 + 21), 32'h5A, "gate entry high");
+    register_write(ADDRESS_LIMIT_S + 12'(2 * 200), 32'hC0000777);
+    register_write(ADDRESS_LIMIT_S + 12'(2 * 200 + 1), 32'hCAFEF00D);
+    register_expect(ADDRESS_LIMIT_S + 12'(2 * 200), 32'h777, "LIMIT low");
+    register_expect(ADDRESS_LIMIT_S + 12'(2 * 200 + 1), 32'hCAFEF00D, "LIMIT high");
+    register_write(ADDRESS_LIMIT_S + 12'(2 * 200), 32'h888);
+    register_expect(ADDRESS_LIMIT_S + 12'(2 * 200), 32'h777, "LIMIT low before its high word");
+    register_write(ADDRESS_LIMIT_S + 12'(2 * 200 + 1), 32'h0);
+    register_expect(ADDRESS_LIMIT_S + 12'(2 * 200), 32'h888, "LIMIT low");
+
+    // Counts set by a write
+    register_write(ADDRESS_SENT + 12'd77, 32'h89ABCDEF);
+    register_write(ADDRESS_DROPPED + 12'd77, 32'h76543210);
+    register_expect(ADDRESS_SENT + 12'd77, 32'h89ABCDEF, "SENT_COUNT[77]");
+    register_expect(ADDRESS_DROPPED + 12'd77, 32'h76543210, "DROPPED_COUNT[77]");
+
+    // Traffic setup: port 0 sends class 0, port 1 drops, every other class stays closed
+    write_limit(10, LIMIT_FRESH);
+    write_limit(11, LIMIT_FRESH);
+    write_limit(12, LIMIT_FRESH);
+    write_limit(13, LIMIT_EXPIRED);
+    clear_counts(10);
+    clear_counts(12);
+    clear_counts(13);
+    register_write(ADDRESS_SENT + 12'd11, 32'hFFFFFFFF);
+    register_write(ADDRESS_DROPPED + 12'd11, 32'hFFFFFFFF);
+    plain_lists(8'h00);
+    load_simple(0, 8'h01);
+    intervals[0] = 30'd5000;
+    gates[0]     = 8'h02;
+    intervals[1] = 30'd300;
+    gates[1]     = 8'h00;
+    load_list(1, 2, intervals, gates);
+    start_lists(start);
+    wait_time(start + 5000);
+    request_low[0] = 1;
+    request_low[1] = 1;
+
+    // A limit applies to frames transferred after its write
+    push_frame(1 * 8 + 1, 13, 1500, time_for_cycle(cycle) - 100, 0);
+    wait_offers(40);
+    write_limit(13, LIMIT_FRESH);
+    push_frame(1 * 8 + 1, 13, 1500, time_for_cycle(cycle) - 100, 0);
+    wait_offers(40);
+    wait_cycles(40);
+    if ((time_for_cycle(cycle) - start) % 5300 > 4000)
+      wait_cycles(200);
+    request_once(1, 200);
+    register_expect(ADDRESS_DEPTH + 12'd9, 32'd1, "QUEUE_DEPTH with the frame after the limit write");
+
+    // Count wrap: one send and one discard on stream 11
+    push_frame(0, 11, 64, time_for_cycle(cycle) - 100, 0);
+    wait_offers(40);
+    wait_cycles(30);
+    request_once(0, 100);
+    register_write(ADDRESS_LIMIT_Q + 12'd63, 32'd0);
+    push_frame(63, 11, 64, time_for_cycle(cycle) - 100, 0);
+    wait_offers(40);
+    drain_returns();
+    register_expect(ADDRESS_SENT + 12'd11, 32'h0, "SENT_COUNT[11] after wrapping");
+    register_expect(ADDRESS_DROPPED + 12'd11, 32'h0, "DROPPED_COUNT[11] after wrapping");
+    register_write(ADDRESS_LIMIT_Q + 12'd63, 32'd32);
+
+    // Every slot in use: port 0 takes what the other queues leave, two discards at queue 63
+    for (int q = 0; q < CLASSES; q++)
+      register_write(ADDRESS_LIMIT_Q + 12'(q), 32'd400);
+    for (int i = 0; i < 32; i++)
+      for (int q = CLASSES; q < QUEUES; q++)
+        if (model.depth(q) + i < 32)
+          push_frame(q, 10, 64 + q, time_for_cycle(cycle) - 100, 0);
+    push_frame(63, 10, 99, time_for_cycle(cycle) - 100, 0);
+    push_frame(63, 10, 99, time_for_cycle(cycle) - 100, 0);
+    for (int i = 0; i < 70; i++)
+      for (int q = 0; q < CLASSES; q++)
+        push_frame(q, 10, 64, time_for_cycle(cycle) - 100, 0);
+    first = cycle;
+    while (cycle - last_transfer < 300 && cycle - first < 12000)
+      @(negedge clk);
+    drain_returns();
+    heads = model.queued_total - SLOTS;
+    if (heads <= 0 || heads % QUEUES != 0 || heads / QUEUES > 4)
+      fail($sformatf("enqueue stopped with %0d frames queued", model.queued_total));
+    else
+      $display("every slot in use with %0d frames queued, %0d prefetched heads per queue",
+               model.queued_total, heads / QUEUES);
+    register_expect(ADDRESS_FREE, 32'd0, "FREE_SLOTS with every slot in use");
+
+    // A send refills its queue from RAM, which frees one slot for one waiting descriptor
+    enqueued = model.enqueues;
+    request_once(0, 200);
+    wait_cycles(300);
+    if (model.enqueues - enqueued != 1)
+      fail($sformatf("%0d descriptors taken after a refill freed one slot", model.enqueues - enqueued));
+    drop_offers();
+
+    // Counts read while they change
+    register_write(ADDRESS_SENT + 12'd12, 32'h0000FFF0);
+    register_write(ADDRESS_LIMIT_Q + 12'd8, 32'd100);
+    load_simple(1, 8'h01);
+    restart_list(1, start);
+    wait_time(start + 5000);
+    for (int i = 0; i < 40; i++)
+      push_frame(1 * 8 + 0, 12, 64, time_for_cycle(cycle) - 100, 0);
+    request_mode[1] = REQUEST_CONTINUOUS;
+    for (int i = 0; i < 30; i++) begin
+      longint requested;
+      requested = cycle;
+      register_read(ADDRESS_SENT + 12'd12, data);
+      model.count_read_check(12, 0, data, 32'h0000FFF0, requested, cycle);
+    end
+    wait_offers(3000);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Mixed random traffic
+  // --------------------------------------------------------------------------
+
+  task automatic test_random();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    logic [29:0] limits    [6];
+    longint      start;
+    int          entries;
+
+    limits[0] = 30'd1;
+    limits[1] = 30'd300;
+    limits[2] = 30'd1000;
+    limits[3] = 30'd3000;
+    limits[4] = 30'd20000;
+    limits[5] = 30'd1000000;
+    random_streams = 16;
+    for (int s = 0; s < random_streams; s++) begin
+      write_limit(s, limits[random_range(0, 5)]);
+      clear_counts(s);
+    end
+    register_write(ADDRESS_LEAD, 32'(random_range(0, 400)));
+    for (int i = 0; i < 12; i++)
+      register_write(ADDRESS_LIMIT_Q + 12'(random_range(0, 55)), 32'(random_range(1, 12)));
+    for (int q = 56; q < QUEUES; q++)
+      register_write(ADDRESS_LIMIT_Q + 12'(q), 32'd4);
+    for (int p = 0; p < PORTS; p++) begin
+      entries = random_range(1, 6);
+      for (int e = 0; e < entries; e++) begin
+        intervals[e] = 30'(random_range(256, 3000));
+        gates[e]     = 8'(random_next());
+      end
+      load_list(p, entries, intervals, gates);
+    end
+    start_lists(start);
+    wait_time(start + 5000);
+
+    random_ports           = PORTS;
+    random_enqueue_percent = 30;
+    free_mode              = FREE_RANDOM;
+    free_percent           = 85;
+    for (int p = 0; p < PORTS - 1; p++)
+      request_mode[p] = REQUEST_RANDOM;
+    background_reads = 1;
+    fork
+      background_reader();
+    join_none
+    wait_cycles(25000);
+    background_reads = 0;
+    final_checks();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    model        = new();
+    cycle        = 0;
+    bench_errors = 0;
+    seed         = 1;
+    test_name    = "random";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (random_state == 0)
+      random_state = 1;
+
+    time_origin_ns = 64'd1000000;
+    if (test_name == "workload" || test_name == "free_stall")
+      time_origin_ns = 64'h40000000 - 64'd60000;
+    if (test_name == "time_step")
+      time_origin_ns = 64'h1_0000_0000 - 64'd90000;
+    time_jump_ns = 0;
+    time_now     = time_for_cycle(1);
+    time_ns      = time_now[31:0];
+
+    enq_valid      = 1'b0;
+    enq_handle     = '0;
+    enq_length     = '0;
+    enq_timestamp  = '0;
+    enq_stream     = '0;
+    enq_queue      = '0;
+    tx_request     = '0;
+    free_ready     = 1'b1;
+    reg_request    = 1'b0;
+    reg_write      = 1'b0;
+    reg_address    = '0;
+    reg_write_data = '0;
+    tap_tdi        = 1'b0;
+    tap_select     = 1'b0;
+    tap_capture    = 1'b0;
+    tap_shift      = 1'b0;
+    tap_update     = 1'b0;
+
+    virus_on               = 0;
+    virus_count            = 0;
+    virus_queue            = '0;
+    virus_handle           = '0;
+    random_enqueue_percent = 0;
+    random_ports           = PORTS;
+    random_streams         = 1;
+    last_transfer          = -100;
+    expect_no_enqueue      = 0;
+    enable_pending         = 0;
+    free_mode              = FREE_ALWAYS;
+    free_percent           = 100;
+    free_valid_last        = 1'b0;
+    free_ready_last        = 1'b1;
+    free_handle_last       = '0;
+    core_release_count     = 0;
+    core_in_reset          = 1;
+    core_held              = 0;
+    outputs_settled        = 0;
+    core_release_cycle     = 0;
+    reg_busy               = 0;
+    gate_staged            = '0;
+    limit_staged           = '0;
+    background_reads       = 0;
+    background_scans       = 0;
+    window_on              = 0;
+    window_first_enqueue   = 0;
+    window_last_enqueue    = 0;
+    window_enqueues        = 0;
+    window_first_decision  = 0;
+    window_last_decision   = 0;
+    window_decisions       = 0;
+    window_drops           = 0;
+    last_decision_seen     = 0;
+    next_enq_valid         = 1'b0;
+    next_offer             = '{default: 0};
+    next_request           = '0;
+    next_free_ready        = 1'b1;
+    pass_watch             = 0;
+    pass_end_cycle         = 0;
+    forked_done            = 0;
+    forked_cycle           = 0;
+    forked_data            = '0;
+    forked_address         = '0;
+    forked_write_data      = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      request_mode[p]   = REQUEST_OFF;
+      request_level[p]  = 1'b0;
+      request_answer[p] = 1'b0;
+      request_go[p]     = 1'b0;
+      request_low[p]    = 1;
+      request_hold[p]   = 0;
+      low_left[p]       = 0;
+      hold_left[p]      = 0;
+      next_raise[p]     = 0;
+      raise_due[p]      = 1'b0;
+      decisions_seen[p] = 0;
+    end
+
+    bring_up();
+    $display("test %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
+    case (test_name)
+      "workload":       test_workload();
+      "latency":        test_latency();
+      "refill_race":    test_refill_race();
+      "gate_lists":     test_gate_lists();
+      "unserved_queue": test_unserved_queue();
+      "lead_boundary":  test_lead_boundary();
+      "free_stall":     test_free_stall();
+      "time_step":      test_time_step();
+      "resets":         test_resets();
+      "bist":           test_bist();
+      "registers":      test_registers();
+      "random":         test_random();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #500000.0;
+    fail("watchdog: run did not finish in 500 us of simulated time");
+    finish_run();
+  end
+
 endmodule

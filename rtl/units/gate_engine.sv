@@ -1,0 +1,421 @@
+// ----------------------------------------------------------------------------
+// gate_engine.sv   Gate list walk and window times of one port
+// ----------------------------------------------------------------------------
+
+module gate_engine
+  import yoakum_qm_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_enable,
+
+  input  logic [1:0]                         phase,
+  input  logic                               stop,
+  input  logic                               restart,
+  input  logic [TIME_BITS-1:0]               base_time,
+  input  logic [6:0]                         list_length,
+
+  // List reads, one slot in four
+  output logic                               read_request,
+  output logic [5:0]                         read_entry,
+  input  logic                               read_grant,
+  input  logic [CLASSES-1:0]                 read_gates,
+  input  logic                               entry_written,
+  input  logic [5:0]                         written_entry,
+
+  // Adder and comparator shared by the engines of one memory
+  output logic [TIME_BITS-1:0]               entry_start,
+  input  logic [TIME_BITS-1:0]               entry_end,
+  output logic [TIME_BITS-1:0]               current_end,
+  input  logic                               due,
+
+  output logic [CLASSES-1:0]                 gate_open,
+  output logic [CLASSES-1:0]                 gate_always_open,
+  output logic [CLASSES-1:0]                 gate_end_found,
+  output logic [CLASSES-1:0][TIME_BITS-1:0]  gate_end,
+  output logic [CLASSES-1:0][TIME_BITS-1:0]  gate_next_open
+);
+
+  localparam logic [1:0] READ_NONE     = 2'd0;
+  localparam logic [1:0] READ_PREFETCH = 2'd1;
+  localparam logic [1:0] READ_WALK     = 2'd2;
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  // Current entry and the one after it
+  logic                          running;
+  logic [5:0]                    last_entry;
+  logic [5:0]                    next_entry;
+  logic [CLASSES-1:0]            current_gates;
+  logic                          next_valid;
+  logic [CLASSES-1:0]            next_gates;
+  logic [TIME_BITS-1:0]          next_end;
+
+  // Look-ahead walk
+  logic [5:0]                    walk_entry;
+  logic [TIME_BITS-1:0]          walk_time;
+  logic [CLASSES-1:0]            walk_gates;
+  logic signed [7:0]             walk_lead;    // at most 127, two cycles of 64
+  logic [1:0]                    read_kind;
+  logic                          reload;
+  logic [5:0]                    rewritten_entry;
+  logic                          refresh;
+  logic                          use_current_end;
+  logic                          filled;
+  logic                          visited;
+
+  // Whole-list pass for classes that never change
+  logic [5:0]                    pass_count;
+  logic                          pass_done;
+  logic [CLASSES-1:0]            open_in_all;
+  logic [CLASSES-1:0]            open_in_any;
+
+  // Per class
+  logic [CLASSES-1:0]            end_found;
+  logic [CLASSES-1:0]            next_found;
+  logic [CLASSES-1:0][2:0]       seen;
+  logic [CLASSES-1:0]            lost;
+
+  // --------------------------------------------------------------------------
+  // Events
+  // --------------------------------------------------------------------------
+
+  logic                          slot_phase;
+  logic                          sweep_phase;
+  logic                          advance_phase;
+  logic                          start;
+  logic                          fill;
+  logic                          visit;
+  logic                          visit_ahead;
+  logic                          advance;
+  logic                          sweep;
+  logic [CLASSES-1:0]            passed;
+  logic [CLASSES-1:0]            consumed;
+  logic [CLASSES-1:0]            settled;
+  logic                          demand;
+  logic                          prefetch_wanted;
+  logic [5:0]                    walk_step;
+  logic [5:0]                    next_step;
+  logic [CLASSES-1:0]            load_end;
+  logic [CLASSES-1:0]            load_next;
+
+  assign slot_phase    = (phase == 2'd0);
+  assign sweep_phase   = (phase == 2'd1);
+  assign advance_phase = (phase == 2'd2);
+
+  // The next walk read is issued while the last one is processed. Its data is
+  // dropped once nothing wants it, because an extra visit can pass a
+  // transition that a class still needs and cost it a sweep.
+  assign start       = restart & ~stop;
+  assign fill        = running & slot_phase & (read_kind == READ_PREFETCH);
+  assign visit       = running & slot_phase & (read_kind == READ_WALK) & demand;
+  assign visit_ahead = visit & ~walk_lead[7];
+  assign advance     = running & advance_phase & next_valid & due;
+
+  // A class that lost the transition it needs waits until the walk has no
+  // other work, so that a long search is never starved by repeated restarts.
+  assign sweep = running & sweep_phase & (reload | ((|lost) & ~demand));
+
+  assign passed   = walk_gates ^ read_gates;
+  assign consumed = current_gates ^ next_gates;
+  assign settled  = {CLASSES{pass_done}} & (open_in_all | ~open_in_any);
+  assign demand   = |(~lost & ~(end_found & next_found) & ~settled);
+
+  assign walk_step = (walk_entry == last_entry) ? 6'd0 : walk_entry + 6'd1;
+  assign next_step = (next_entry == last_entry) ? 6'd0 : next_entry + 6'd1;
+
+  // Read request
+  assign prefetch_wanted = ~next_valid & ~fill;
+  assign read_request    = running & slot_phase & (prefetch_wanted | demand);
+  assign read_entry      = prefetch_wanted ? next_entry
+                         : (visit ? walk_step : walk_entry);
+
+  // Outside fills the current end is also the bound that refresh loads. The
+  // select is registered a cycle early to keep it off the adder path.
+  assign entry_start = use_current_end ? current_end : walk_time;
+
+  // --------------------------------------------------------------------------
+  // Current entry
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running       <= 1'b0;
+      last_entry    <= 6'd0;
+      next_entry    <= 6'd0;
+      current_gates <= '0;
+      next_valid    <= 1'b0;
+      next_gates    <= '0;
+    end else if (stop) begin
+      running       <= 1'b0;
+      current_gates <= '0;
+      next_valid    <= 1'b0;
+    end else if (start) begin
+      running       <= 1'b1;
+      next_entry    <= 6'd0;
+      current_gates <= '0;
+      next_valid    <= 1'b0;
+      if (list_length == 7'd0) begin
+        last_entry <= 6'd0;
+      end else if (list_length[6]) begin
+        last_entry <= 6'd63;
+      end else begin
+        last_entry <= list_length[5:0] - 6'd1;
+      end
+    end else if (fill) begin
+      next_gates <= read_gates;
+      next_valid <= 1'b1;
+    end else if (advance) begin
+      current_gates <= next_gates;
+      next_entry    <= next_step;
+      next_valid    <= 1'b0;
+    end else if (sweep & reload & (rewritten_entry == next_entry)) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  // Gates stay closed until the list starts at its base time.
+  logic current_clock;
+  logic next_clock;
+  logic walk_clock;
+
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (start | advance),
+    .test_enable (scan_enable),
+    .gated_clk   (current_clock)
+  );
+
+  clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (filled),
+    .test_enable (scan_enable),
+    .gated_clk   (next_clock)
+  );
+
+  clock_gate u_walk_gate (
+    .clk         (clk),
+    .enable      (sweep | visited),
+    .test_enable (scan_enable),
+    .gated_clk   (walk_clock)
+  );
+
+  always_ff @(posedge current_clock) begin
+    current_end <= start ? base_time : next_end;
+  end
+
+  always_ff @(posedge next_clock) begin
+    next_end <= entry_end;
+  end
+
+  always_ff @(posedge walk_clock) begin
+    walk_time <= sweep ? current_end : entry_end;
+  end
+
+  // --------------------------------------------------------------------------
+  // Walk
+  // --------------------------------------------------------------------------
+
+  // The shared adder returns an entry's end in the cycle after its data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filled  <= 1'b0;
+      visited <= 1'b0;
+    end else begin
+      filled  <= fill;
+      visited <= visit;
+    end
+  end
+
+  // A start reloads like a rewrite, so the first sweep places the walk.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_entry      <= 6'd0;
+      walk_gates      <= '0;
+      walk_lead       <= 8'sd0;
+      read_kind       <= READ_NONE;
+      reload          <= 1'b0;
+      rewritten_entry <= 6'd0;
+      refresh         <= 1'b0;
+      use_current_end <= 1'b0;
+      pass_count      <= 6'd0;
+      pass_done       <= 1'b0;
+      open_in_all     <= '1;
+      open_in_any     <= '0;
+    end else if (stop) begin
+      read_kind       <= READ_NONE;
+      reload          <= 1'b0;
+      refresh         <= 1'b0;
+      use_current_end <= 1'b0;
+      pass_done       <= 1'b0;
+    end else if (start) begin
+      read_kind       <= READ_NONE;
+      reload          <= 1'b1;
+      refresh         <= 1'b1;
+      use_current_end <= 1'b1;
+      pass_done       <= 1'b0;
+    end else begin
+      refresh         <= sweep | advance;
+      use_current_end <= sweep | advance
+                       | ((phase == 2'd3) & (read_kind == READ_PREFETCH));
+
+      if (entry_written) begin
+        reload          <= 1'b1;
+        rewritten_entry <= written_entry;
+      end else if (sweep) begin
+        reload <= 1'b0;
+      end
+
+      // Read issue
+      if (slot_phase) begin
+        if (read_request & read_grant) begin
+          read_kind <= prefetch_wanted ? READ_PREFETCH : READ_WALK;
+        end else begin
+          read_kind <= READ_NONE;
+        end
+      end else if (sweep & (read_kind == READ_WALK)) begin
+        read_kind <= READ_NONE;
+      end
+
+      // Walk position
+      if (sweep) begin
+        walk_entry <= next_entry;
+        walk_gates <= current_gates;
+        walk_lead  <= 8'sd0;
+      end else if (visit) begin
+        walk_entry <= walk_step;
+        walk_gates <= read_gates;
+        walk_lead  <= walk_lead + 8'sd1;
+      end else if (advance) begin
+        walk_lead <= walk_lead - 8'sd1;
+      end
+
+      // Whole-list pass
+      if (sweep & (reload | ~pass_done)) begin
+        pass_count  <= 6'd0;
+        pass_done   <= pass_done & ~reload;
+        open_in_all <= '1;
+        open_in_any <= '0;
+      end else if (visit & ~pass_done) begin
+        pass_count  <= pass_count + 6'd1;
+        pass_done   <= (pass_count == last_entry);
+        open_in_all <= open_in_all & read_gates;
+        open_in_any <= open_in_any | read_gates;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Class transitions
+  // --------------------------------------------------------------------------
+
+  // seen counts the transitions of a class that lie after the current entry
+  // and that the walk has passed, up to four. An open class stores the first
+  // two, its window end and the opening after it. A closed class skips its
+  // next opening and stores the two after it, so that both are ready when it
+  // opens. A closing therefore needs the third and fourth, and if the walk
+  // has already passed the third, the class waits for a sweep.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      end_found  <= '0;
+      next_found <= '0;
+      seen       <= '0;
+      lost       <= '0;
+    end else if (stop | start) begin
+      end_found  <= '0;
+      next_found <= '0;
+      seen       <= '0;
+      lost       <= '0;
+    end else if (sweep) begin
+      seen <= '0;
+      lost <= '0;
+      if (reload) begin
+        end_found  <= '0;
+        next_found <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CLASSES; c++) begin
+        if (visit_ahead & ~lost[c] & passed[c]) begin
+          if (seen[c] != 3'd4) begin
+            seen[c] <= seen[c] + 3'd1;
+          end
+          if (current_gates[c] | (seen[c] != 3'd0)) begin
+            if (walk_gates[c]) begin
+              end_found[c] <= 1'b1;
+            end else begin
+              next_found[c] <= 1'b1;
+            end
+          end
+        end
+
+        if (advance & consumed[c]) begin
+          if (seen[c] != 3'd0) begin
+            seen[c] <= seen[c] - 3'd1;
+          end
+          if (current_gates[c]) begin
+            end_found[c]  <= 1'b0;
+            next_found[c] <= 1'b0;
+            if (seen[c] >= 3'd3) begin
+              lost[c] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Window times
+  // --------------------------------------------------------------------------
+
+  // An unfound time holds a bound. A visit loads the walk position and a
+  // refresh, after each sweep and advance, the end of the current entry,
+  // which no transition still ahead can precede.
+  assign load_end  = ~end_found & ({CLASSES{refresh}} | (visit_ahead ? ~lost : '0));
+  assign load_next = ~next_found & ({CLASSES{refresh}} | (visit_ahead ? ~lost : '0));
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_class
+
+    logic                 end_clock;
+    logic                 open_clock;
+    logic [TIME_BITS-1:0] window_end;
+    logic [TIME_BITS-1:0] next_open;
+
+    clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (load_end[c]),
+      .test_enable (scan_enable),
+      .gated_clk   (end_clock)
+    );
+
+    clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (load_next[c]),
+      .test_enable (scan_enable),
+      .gated_clk   (open_clock)
+    );
+
+    always_ff @(posedge end_clock) begin
+      window_end <= entry_start;
+    end
+
+    always_ff @(posedge open_clock) begin
+      next_open <= entry_start;
+    end
+
+    assign gate_end[c]       = window_end;
+    assign gate_next_open[c] = next_open;
+
+  end
+
+  // --------------------------------------------------------------------------
+  // Outputs
+  // --------------------------------------------------------------------------
+
+  assign gate_open        = current_gates;
+  assign gate_always_open = current_gates & open_in_all & {CLASSES{pass_done}};
+  assign gate_end_found   = end_found;
+
+endmodule
