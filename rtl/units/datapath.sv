@@ -181,11 +181,21 @@ module datapath
   logic                                    visit_valid;
   logic [QUEUE_BITS-1:0]                   visit_queue;
 
-  assign flush       = core_clear || bist_active;
   assign take_valid  = decision_valid && decision_kind != KIND_NONE;
   assign drop_valid  = decision_valid && decision_kind == KIND_DROP;
   assign sent_valid  = decision_valid && decision_kind == KIND_SEND;
   assign depth_value = queue_count[depth_select];
+
+  // The BIST controls are registered here, so that they reach the deep
+  // logic of every unit from one local flop. The queues are then cleared
+  // one cycle later, which no port can tell.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush <= 1'b0;
+    end else begin
+      flush <= core_clear || bist_active;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Time and aging

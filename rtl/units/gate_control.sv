@@ -73,9 +73,21 @@ module gate_control
   logic [2:0]           access_stage;
   logic                 access_half;
   logic [HALVES-1:0]    access_issue;
+  logic                 halt;
   logic                 stop;
 
-  assign stop        = time_step | core_clear | bist_active | ~core_enable;
+  // The BIST controls stop the engines a cycle late, from a local flop. A
+  // read that the engines issue in that cycle finds the macros in BIST mode,
+  // and its data is discarded when they stop.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      halt <= 1'b0;
+    end else begin
+      halt <= core_clear | bist_active;
+    end
+  end
+
+  assign stop        = time_step | halt | ~core_enable;
   assign access_half = access_address[8];
 
   for (genvar half = 0; half < HALVES; half++) begin : g_issue

@@ -60,10 +60,20 @@ module queue_table
   logic [STAGES-2:0][SLOT_BITS-1:0]  stage_slot;
   logic [STAGES-2:0]                 stage_last;
 
-  // Commit decision
+  // Commit decision, from the lookup registered a cycle ahead
+  logic [2:0]                        accepted;
+  logic [QUEUE_BITS-1:0]             lookup_queue;
+  logic                              lookup_take;
+  logic                              lookup_fill;
+  logic                              lookup_commit;
+  logic                              lookup_bypass;
+  logic                              lookup_landing;
+  logic                              bypassed;
+  logic [QUEUE_BITS-1:0]             bypassed_queue;
   logic                              target_filled;
   logic                              target_in_flight;
-  logic [HEAD_COUNT_BITS-1:0]        target_heads;
+  logic [HEAD_COUNT_BITS:0]          target_heads;
+  logic [SLOT_BITS-1:0]              target_tail;
   logic                              bypass_open;
   logic                              store_open;
   logic                              returning;
@@ -94,23 +104,57 @@ module queue_table
   // Commit
   // --------------------------------------------------------------------------
 
-  assign target_filled = list_filled[commit_queue];
-  assign target_heads  = head_count[commit_queue];
-
-  always_comb begin
-    target_in_flight = 1'b0;
-    for (int s = 0; s < STAGES; s++) begin
-      if (stage_valid[s] && stage_queue[s] == commit_queue) begin
-        target_in_flight = 1'b1;
-      end
+  // The state of the commit queue is looked up a cycle ahead and brought
+  // up to date with this cycle's events, so that the commit decision and
+  // the clock-gate enables behind it start from flops. The lookup follows
+  // the held descriptor, which loads three cycles after its accept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted <= '0;
+    end else if (clear) begin
+      accepted <= '0;
+    end else begin
+      accepted <= {accepted[1:0], accept_valid};
     end
+  end
+
+  assign lookup_queue   = accepted[2] ? check_queue : commit_queue;
+  assign lookup_take    = take_valid && take_queue == lookup_queue;
+  assign lookup_commit  = commit_store && commit_queue == lookup_queue;
+  assign lookup_bypass  = commit_bypass && commit_queue == lookup_queue;
+  assign lookup_landing = stage_valid[STAGES-1] && stage_queue[STAGES-1] == lookup_queue;
+  assign lookup_fill    = lookup_landing || (bypassed && bypassed_queue == lookup_queue);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bypassed <= 1'b0;
+    end else begin
+      bypassed <= commit_bypass;
+    end
+  end
+
+  // A bypass still in the head_store fill register counts as a head, so
+  // that two bypasses in a row cannot overfill the queue's entries.
+  always_ff @(posedge clk) begin
+    bypassed_queue   <= commit_queue;
+    target_filled    <= (list_filled[lookup_queue] && !(lookup_take && refill_valid && last_taken))
+                        || lookup_commit;
+    target_tail      <= lookup_commit ? commit_slot : list_tail[lookup_queue];
+    target_heads     <= (HEAD_COUNT_BITS + 1)'(head_count[lookup_queue])
+                        - (HEAD_COUNT_BITS + 1)'(lookup_take)
+                        + (HEAD_COUNT_BITS + 1)'(lookup_fill)
+                        + (HEAD_COUNT_BITS + 1)'(lookup_bypass);
+    target_in_flight <= (lookup_take && refill_valid)
+                        || (stage_valid[0] && stage_queue[0] == lookup_queue)
+                        || (stage_valid[1] && stage_queue[1] == lookup_queue)
+                        || (stage_valid[2] && stage_queue[2] == lookup_queue);
   end
 
   // A frame goes straight to head_store only behind frames that are all
   // there already. Otherwise it joins the list, or starts a new one when
   // a refill has just taken the last frame of the list.
   assign bypass_open = !target_filled && !target_in_flight
-                       && target_heads < HEAD_COUNT_BITS'(HEAD_DEPTH);
+                       && target_heads < (HEAD_COUNT_BITS + 1)'(HEAD_DEPTH);
 
   // No bank write in a take cycle: the refill owns the bank, and a refill
   // that takes the last frame must not have its link written. None in a
@@ -121,7 +165,7 @@ module queue_table
   assign commit_bypass = commit_request && !clear && bypass_open && !landing_valid;
   assign commit_store  = commit_request && !clear && store_open;
   assign link_valid    = commit_store && target_filled;
-  assign link_slot     = list_tail[commit_queue];
+  assign link_slot     = target_tail;
 
   // --------------------------------------------------------------------------
   // Refill

@@ -120,9 +120,10 @@ module statistics
     logic [2:0][1:0]                stage_op;
     logic [2:0][STREAM_BITS-1:0]    stage_stream;
     logic [1:0]                     older_valid;
-    logic [1:0][STREAM_BITS-1:0]    older_stream;
+    logic [STREAM_BITS-1:0]         older_stream;
     logic [1:0][31:0]               older_value;
 
+    logic [2:0]                 match;
     logic [STREAM_BITS-1:0]     result_stream;
     logic [31:0]                base;
     logic [31:0]                result;
@@ -205,12 +206,21 @@ module statistics
     // Forwarding from the newest matching write
     assign result_stream = stage_stream[2];
 
+    // The stream compares are made a cycle ahead, against the streams that
+    // will be at the pin register and in the two older entries, to keep
+    // them off the adder path.
+    always_ff @(posedge clk) begin
+      match[0] <= stage_stream[1] == result_stream;
+      match[1] <= stage_stream[1] == count_b_address[kind];
+      match[2] <= stage_stream[1] == older_stream;
+    end
+
     always_comb begin
-      if (count_b_enable[kind] && count_b_address[kind] == result_stream) begin
+      if (count_b_enable[kind] && match[0]) begin
         base = count_b_write_data[kind];
-      end else if (older_valid[0] && older_stream[0] == result_stream) begin
+      end else if (older_valid[0] && match[1]) begin
         base = older_value[0];
-      end else if (older_valid[1] && older_stream[1] == result_stream) begin
+      end else if (older_valid[1] && match[2]) begin
         base = older_value[1];
       end else begin
         base = count_a_read_data[kind];
@@ -233,7 +243,7 @@ module statistics
     always_ff @(posedge clk) begin
       count_b_address[kind]    <= result_stream;
       count_b_write_data[kind] <= result;
-      older_stream             <= {older_stream[0], count_b_address[kind]};
+      older_stream             <= count_b_address[kind];
       older_value              <= {older_value[0], count_b_write_data[kind]};
     end
 
