@@ -227,7 +227,9 @@ Expiry and aging
 
 A frame's expired bit is set once ``now`` is after its deadline. The aging
 sweep visits every descriptor slot and every prefetched head at least once
-every 2^17 cycles (1.1 ms). A frame that has waited past its deadline is
+every 2^17 cycles (1.1 ms). A prefetched head is compared on the upper bits of
+its deadline only, so its bit is set within 2^17 cycles after the deadline has
+passed by more than 131 us. A frame that has waited past its deadline is
 therefore marked expired long before the 2^31 ns at which the modulo
 comparison would make it look fresh again.
 

@@ -21,6 +21,7 @@ package yoakum_qm_model_pkg;
   localparam longint SETTLE_NS        = 4000;
   localparam longint FIRST_DECISION   = 6;
   localparam longint ISSUE_CYCLES     = 4;
+  localparam longint SWEEP_CYCLES     = 64'd1 << 17;
 
   // Slack for events whose internal cycle is not seen at the ports
   localparam longint RACE_CYCLES      = 8;
@@ -51,6 +52,7 @@ package yoakum_qm_model_pkg;
     logic [31:0] deadline;
     longint      transfer;
     bit          expired;
+    bit          late_at_transfer;
     bit          maybe_discard;
   } frame_t;
 
@@ -110,6 +112,7 @@ package yoakum_qm_model_pkg;
   class yoakum_qm_model;
 
     longint          cycle;
+    longint          judged_cycle;
     int              errors;
     int              reported;
     longint          time_ring [TIME_RING];
@@ -480,6 +483,8 @@ package yoakum_qm_model_pkg;
       bit          bounded;
       bit          fits;
       bit          outlives;
+      bit          past;
+      bit          marked;
       bit          loose;
       longint      window_end;
       longint      next_open;
@@ -501,9 +506,16 @@ package yoakum_qm_model_pkg;
         open32   = next_open[31:0];
         finish   = now32 + lead_ns + (32'(head.length) + 32'd20) * 32'd8;
         fits     = !bounded || $signed(finish - end32) <= 0;
-        outlives = head.expired || (bounded && $signed(open32 - head.deadline) > 0);
-        if (!fits && !outlives)
+        past     = $signed(now32 - head.deadline) > 0;
+        marked   = head.expired ||
+                   (past && head.late_at_transfer && judged_cycle - head.transfer > SWEEP_CYCLES);
+        outlives = marked || (bounded && $signed(open32 - head.deadline) > 0);
+        if (!fits && !outlives) begin
+          // The sweep may already have set the expired bit of a late head
+          if (past && bounded)
+            add_option(options, make_decision(KIND_DROP, p, c, head));
           continue;
+        end
         add_option(options, make_decision(fits ? KIND_SEND : KIND_DROP, p, c, head));
         if (!loose)
           return;
@@ -526,6 +538,7 @@ package yoakum_qm_model_pkg;
       empty     = '{default: 0};
       decidable = 1;
       options.delete();
+      judged_cycle = d;
       now   = time_at(d - NOW_CYCLES);
       lagged = time_at(d - NOW_CYCLES - GATE_LAG_CYCLES);
 
@@ -800,13 +813,14 @@ package yoakum_qm_model_pkg;
         fail($sformatf("bench error: stream %0d enqueued with no limit written", stream));
       if (handle_state[handle] != HANDLE_OFFERED)
         fail($sformatf("bench error: handle %03h offered twice", handle));
-      frame.handle        = handle;
-      frame.length        = length;
-      frame.stream        = stream;
-      frame.deadline      = timestamp + 32'(stream_limit[stream]);
-      frame.transfer      = at_cycle;
-      frame.expired       = 0;
-      frame.maybe_discard = 0;
+      frame.handle           = handle;
+      frame.length           = length;
+      frame.stream           = stream;
+      frame.deadline         = timestamp + 32'(stream_limit[stream]);
+      frame.transfer         = at_cycle;
+      frame.expired          = 0;
+      frame.late_at_transfer = $signed(32'(time_at(at_cycle)) - frame.deadline) > 0;
+      frame.maybe_discard    = 0;
 
       held = frames[queue].size();
       sure = 0;

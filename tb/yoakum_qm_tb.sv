@@ -719,6 +719,14 @@ module yoakum_qm_tb;
     return word;
   endfunction
 
+  function automatic logic [49:0] tap_mask_word(bit run, logic [12:0] mask);
+    logic [49:0] word;
+    word       = '0;
+    word[0]    = run;
+    word[13:1] = mask;
+    return word;
+  endfunction
+
   task automatic tap_capture_only(output logic [49:0] captured);
     tap_scan('0, 1'b0, captured);
   endtask
@@ -728,6 +736,14 @@ module yoakum_qm_tb;
     logic [49:0] captured;
     tap_scan(tap_word(1'b0, macro), 1'b1, captured);
     tap_scan(tap_word(1'b1, macro), 1'b1, captured);
+    started   = cycle;
+    core_held = 1;
+  endtask
+
+  task automatic bist_start_mask(logic [12:0] mask, output longint started);
+    logic [49:0] captured;
+    tap_scan(tap_mask_word(1'b0, mask), 1'b1, captured);
+    tap_scan(tap_mask_word(1'b1, mask), 1'b1, captured);
     started   = cycle;
     core_held = 1;
   endtask
@@ -760,9 +776,10 @@ module yoakum_qm_tb;
     core_held = 0;
   endtask
 
-  task automatic bist_check(logic [49:0] captured, string name);
+  // A good macro adds five zero compare words per word and port
+  task automatic bist_check(logic [49:0] captured, string name, int compare_words = 5 * WORDS_256);
     logic [31:0] expected;
-    expected = clean_signature(5 * WORDS_256);
+    expected = clean_signature(compare_words);
     if (captured[16])
       fail($sformatf("%s: FAIL set on a good macro", name));
     if (!captured[17])
@@ -1062,7 +1079,10 @@ module yoakum_qm_tb;
     logic [7:0]  gates     [GATE_ENTRIES];
     longint      start;
     longint      offset;
+    longint      decide;
+    longint      deadline;
     int          sends;
+    int          drops;
 
     write_limit(1, LIMIT_FRESH);
     write_limit(2, LIMIT_EXPIRED);
@@ -1115,6 +1135,28 @@ module yoakum_qm_tb;
     request_once(5, 100);
     wait_cycles(20);
 
+    // Heads whose deadlines lie just inside 2^31 ns behind at the decision. The
+    // next opening is after them in modulo terms, so only the expired bit set
+    // by the aging sweep drops them, one from head_store and one from a bank.
+    intervals[0] = 30'd3000;
+    gates[0]     = 8'h02;
+    intervals[1] = 30'd20000;
+    gates[1]     = 8'h00;
+    load_list(0, 2, intervals, gates);
+    restart_list(0, start);
+    decide   = start + 23000 * ((SWEEP_CYCLES + 2000) * period_ps / 1000 / 23000 + 2) + 500;
+    deadline = decide - (64'd1 << 31) + 3000;
+    push_frame(1, 1, 64, time_for_cycle(cycle) - 100, 0);
+    push_frame(1, 2, 1500, deadline - 1, 0);
+    push_frame(1, 2, 1400, deadline - 1, 0);
+    wait_offers(100);
+    wait_time(decide - 100);
+    drops = model.drops;
+    request_once(0, 100);
+    request_once(0, 100);
+    if (model.drops - drops != 2)
+      fail($sformatf("%0d long-expired heads dropped, expected 2", model.drops - drops));
+
     if (model.worst_first == 0 || model.worst_after_drop == 0)
       fail("latency not measured");
     $display("FIGURE first_decision_cycles %0d", model.worst_first);
@@ -1133,16 +1175,20 @@ module yoakum_qm_tb;
     longint      start;
     longint      offset;
     longint      sample;
+    longint      reopen;
     logic [31:0] data;
     int          port;
     int          queue;
     int          stream;
     int          length;
+    int          drops;
 
     write_limit(1, LIMIT_FRESH);
     write_limit(2, LIMIT_EXPIRED);
+    write_limit(4, 30'd600000);
     clear_counts(1);
     clear_counts(2);
+    clear_counts(4);
     plain_lists(8'h00);
     load_simple(0, 8'hFF);
     intervals[0] = 30'd10000;
@@ -1150,6 +1196,15 @@ module yoakum_qm_tb;
     intervals[1] = 30'd256;
     gates[1]     = 8'h00;
     load_list(1, 2, intervals, gates);
+
+    // Class 7 of port 2 open for 2 us, then closed for 300 us
+    intervals[0] = 30'd10000;
+    gates[0]     = 8'h00;
+    intervals[1] = 30'd2000;
+    gates[1]     = 8'h80;
+    intervals[2] = 30'd290000;
+    gates[2]     = 8'h00;
+    load_list(2, 3, intervals, gates);
     start_lists(start);
     wait_time(start + 5000);
 
@@ -1193,6 +1248,20 @@ module yoakum_qm_tb;
       if (data !== 32'(SLOTS))
         fail($sformatf("FREE_SLOTS reads %0d after the race sweep", data));
     end
+
+    // Deadlines 50 us either side of the next opening of class 7
+    restart_list(2, start);
+    reopen = start + 312000;
+    push_frame(2 * 8 + 7, 4, 1500, reopen - 50000 - 600000, 0);
+    push_frame(2 * 8 + 7, 4, 1400, reopen + 50000 - 600000, 0);
+    wait_offers(100);
+    wait_time(start + 10300);
+    drops = model.drops;
+    request_low[2] = 1;
+    request_once(2, 100);
+    if (model.drops - drops != 1 || model.depth(2 * 8 + 7) != 1)
+      fail($sformatf("%0d drops and %0d frames left against the next opening, expected 1 and 1",
+                     model.drops - drops, model.depth(2 * 8 + 7)));
     final_checks();
   endtask
 
@@ -1740,6 +1809,10 @@ module yoakum_qm_tb;
     write_limit(0, 30'h1234567);
     clear_counts(0);
     reset_traffic(1);
+
+    // Frames held in every queue of the idle ports
+    for (int q = 5 * CLASSES; q < QUEUES; q++)
+      push_frame(q, 1, 64 + q, time_for_cycle(cycle) - 100, 0);
     wait_cycles(600);
 
     // Core reset in mid-traffic and in mid-access
@@ -1781,10 +1854,10 @@ module yoakum_qm_tb;
       register_expect(ADDRESS_BASE + 12'(2 * p), 32'h0, "GATE_BASE_TIME after core reset");
       register_expect(ADDRESS_LENGTH + 12'(2 * p), 32'h1, "GATE_LENGTH after core reset");
     end
-    for (int q = 0; q < QUEUES; q += 9) begin
+    for (int q = 0; q < QUEUES; q += 9)
       register_expect(ADDRESS_LIMIT_Q + 12'(q), 32'd32, "QUEUE_LIMIT after core reset");
+    for (int q = 0; q < QUEUES; q++)
       register_expect(ADDRESS_DEPTH + 12'(q), 32'd0, "QUEUE_DEPTH after core reset");
-    end
     register_expect(ADDRESS_GATE + 12'(128 * 4 + 2), 32'd256, "gate entry kept by core reset");
     register_expect(ADDRESS_GATE + 12'(128 * 4 + 1), 32'hFF, "gate entry kept by core reset");
     register_expect(ADDRESS_LIMIT_S + 12'd4, 32'(LIMIT_EXPIRED), "LIMIT kept by core reset");
@@ -1994,6 +2067,36 @@ module yoakum_qm_tb;
     register_expect(ADDRESS_STATUS, 32'h1, "STATUS after an empty run");
     register_expect(ADDRESS_CONTROL, 32'h0, "CONTROL after an empty run");
     register_expect(ADDRESS_DEPTH + 12'd27, 32'h0, "QUEUE_DEPTH after an empty run");
+
+    // Link bank 0 through both ports and the sent counts, in one run
+    plain_lists(8'hFF);
+    write_limit(2, LIMIT_EXPIRED);
+    bist_start_mask(13'h0810, started);
+    bist_wait(started, captured);
+    bist_check(captured, "macros 4 and 11 run", 2 * 5 * 512 + 2 * 5 * WORDS_256);
+    if (cycle - started < 15360)
+      fail($sformatf("run over macros 4 and 11 ended after %0d cycles", cycle - started));
+    model.bist_cleared();
+    foreach (model.count_known[s])
+      model.count_known[s] = 0;
+    register_expect(ADDRESS_STATUS, 32'h1, "STATUS after the two-macro run");
+
+    // Late frames in the banks while the sweep, restarted by the run, rewrites them
+    start_lists(start);
+    wait_time(start + 5000);
+    for (int i = 0; i < 200; i++)
+      push_frame(4 * 8 + (i % 8) * 4, 2, 64 + i, time_for_cycle(cycle) - 100, 0);
+    wait_offers(1200);
+    wait_cycles(1600);
+    for (int p = 4; p < PORTS; p++) begin
+      request_low[p]  = 1;
+      request_mode[p] = REQUEST_CONTINUOUS;
+    end
+    started = cycle;
+    while (model.queued_total > 0 && cycle - started < 4000)
+      @(negedge clk);
+    if (model.queued_total > 0)
+      fail($sformatf("%0d late frames still queued after draining", model.queued_total));
     final_checks();
   endtask
 
@@ -2368,10 +2471,15 @@ module yoakum_qm_tb;
     finish_run();
   end
 
-  // Watchdog
+  // Watchdog, longer for the run that waits out a whole aging sweep
   initial begin
-    #500000.0;
-    fail("watchdog: run did not finish in 500 us of simulated time");
+    string name;
+    real   limit_ns;
+    limit_ns = 500000.0;
+    if ($value$plusargs("test=%s", name) && name == "latency")
+      limit_ns = 1800000.0;
+    #(limit_ns);
+    fail($sformatf("watchdog: run did not finish in %0.0f us of simulated time", limit_ns / 1000.0));
     finish_run();
   end
 
