@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------------
+# flow.mk   Synthesis, floorplan, grid and placement stages
+# ----------------------------------------------------------------------------
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_BUILD     := build/flow
+FLOW_THREADS   := 8
+FLOW_STAMPS    := $(FLOW_BUILD)/stamps
+FLOW_RESULTS   := $(FLOW_BUILD)/results
+FLOW_REPORTS   := $(FLOW_BUILD)/reports
+FLOW_LOGS      := $(FLOW_BUILD)/logs
+ORFS_WORK      := $(abspath $(FLOW_BUILD)/orfs)
+ORFS_RESULTS   := $(ORFS_WORK)/results/ihp-sg13g2/yoakum_qm/base
+
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES      := $(wildcard flow/constraints/*.sdc)
+STAGE_COMMON   := flow/settings.tcl flow/scripts/setup.tcl $(SDC_FILES)
+
+OPENROAD_RUN    = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
+                  openroad -no_init -threads $(FLOW_THREADS) -exit
+
+.PHONY: synth floorplan pdn global-place place flow-ci early targets FORCE
+
+# ----------------------------------------------------------------------------
+# Input stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so each stage
+# reruns on new content and never on a touched date. The previous result is
+# an order-only prerequisite: it is built first, then hashed like the rest.
+define input_stamp
+$(FLOW_STAMPS)/$(1).sha: FORCE | $(3)
+	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call input_stamp,synth,design.json $(RTL_FILES) flow/config.mk $(SDC_FILES)))
+$(eval $(call input_stamp,floorplan,$(FLOW_RESULTS)/1_synth.v flow/scripts/floorplan.tcl $(STAGE_COMMON),\
+  $(FLOW_RESULTS)/1_synth.v))
+$(eval $(call input_stamp,pdn,$(FLOW_RESULTS)/2_floorplan.odb flow/scripts/pdn.tcl $(STAGE_COMMON),\
+  $(FLOW_RESULTS)/2_floorplan.odb))
+$(eval $(call input_stamp,global-place,$(FLOW_RESULTS)/3_pdn.odb flow/scripts/global_place.tcl \
+  flow/scripts/scan_chains.tcl $(STAGE_COMMON),$(FLOW_RESULTS)/3_pdn.odb))
+$(eval $(call input_stamp,place,$(FLOW_RESULTS)/4_global_place.odb flow/scripts/place.tcl $(STAGE_COMMON),\
+  $(FLOW_RESULTS)/4_global_place.odb))
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+synth: $(FLOW_RESULTS)/1_synth.v
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+pdn: $(FLOW_RESULTS)/3_pdn.odb
+global-place: $(FLOW_RESULTS)/4_global_place.odb
+place: $(FLOW_RESULTS)/5_place.odb
+
+$(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sha
+	@mkdir -p $(FLOW_RESULTS)
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
+	  NUM_CORES=$(FLOW_THREADS) synth > $(FLOW_LOGS)/1_synth.log 2>&1
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.sha
+	$(OPENROAD_RUN) flow/scripts/floorplan.tcl > $(FLOW_LOGS)/2_floorplan.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/2_floorplan.log; mv -f $@ $(@:.odb=.failed.odb) 2>/dev/null; exit 1)
+
+$(FLOW_RESULTS)/3_pdn.odb: $(FLOW_STAMPS)/pdn.sha
+	$(OPENROAD_RUN) flow/scripts/pdn.tcl > $(FLOW_LOGS)/3_pdn.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/3_pdn.log; mv -f $@ $(@:.odb=.failed.odb) 2>/dev/null; exit 1)
+
+$(FLOW_RESULTS)/4_global_place.odb: $(FLOW_STAMPS)/global-place.sha
+	$(OPENROAD_RUN) flow/scripts/global_place.tcl > $(FLOW_LOGS)/4_global_place.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/4_global_place.log; mv -f $@ $(@:.odb=.failed.odb) 2>/dev/null; exit 1)
+
+$(FLOW_RESULTS)/5_place.odb: $(FLOW_STAMPS)/place.sha
+	$(OPENROAD_RUN) flow/scripts/place.tcl > $(FLOW_LOGS)/5_place.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/5_place.log; mv -f $@ $(@:.odb=.failed.odb) 2>/dev/null; exit 1)
+
+# ----------------------------------------------------------------------------
+# Landing checks
+# ----------------------------------------------------------------------------
+
+targets: $(FLOW_RESULTS)/4_global_place.odb
+	CHECK_DB=$(FLOW_RESULTS)/4_global_place.odb openroad -no_init -exit flow/scripts/check_targets.tcl
+
+early: $(FLOW_RESULTS)/4_global_place.odb
+	signoff run signoff/yoakum_qm.toml --early $(FLOW_RESULTS)/4_global_place.odb
+
+flow-ci: targets early

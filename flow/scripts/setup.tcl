@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# setup.tcl   Libraries, corners and paths shared by every stage
+# ----------------------------------------------------------------------------
+
+set design_home  [file normalize [file join [file dirname [info script]] .. ..]]
+set results      $::env(FLOW_RESULTS)
+set reports      $::env(FLOW_REPORTS)
+set platform     $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_home    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+source $design_home/flow/settings.tcl
+
+file mkdir $results $reports
+
+set sram_macros {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_2P_512x16_c2_bm_bist
+  RM_IHPSG13_1P_256x48_c2_bm_bist
+  RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+define_corners slow fast
+
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach macro $sram_macros {
+  read_liberty -corner slow $sram_home/lib/${macro}_slow_1p08V_125C.lib
+  read_liberty -corner fast $sram_home/lib/${macro}_fast_1p32V_m55C.lib
+}
+
+# ----------------------------------------------------------------------------
+# Checks shared by the stages
+# ----------------------------------------------------------------------------
+
+# Reads one mode's constraints and stops on any name that matches nothing.
+proc read_constraints {mode} {
+  global design_home
+  sta::redirect_string_begin
+  read_sdc $design_home/flow/constraints/$mode.sdc
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {[regexp {STA-\d+\] .*(not found|no valid objects)} $messages]} {
+    puts "Error: $mode.sdc names an object that does not exist."
+    exit 1
+  }
+}
+
+# Stops on any endpoint that no clock or path delay constrains.
+proc check_constrained {} {
+  sta::redirect_string_begin
+  check_setup -unconstrained_endpoints
+  set messages [sta::redirect_string_end]
+  if {[string trim $messages] ne ""} {
+    puts $messages
+    puts "Error: unconstrained endpoints."
+    exit 1
+  }
+}
