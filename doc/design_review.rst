@@ -18,7 +18,8 @@ Findings
 ========
 
 The findings are listed in the following table. Bench runs are named by their
-plusarg. A row marked planned has not been run yet.
+plusarg, and run records by their number in the runs folder. A row marked
+planned has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -42,7 +43,7 @@ plusarg. A row marked planned has not been run yet.
        list and writes no link, and no link of a slot whose refill is issued
        is written.
      - ``+test=refill_race``, slot conservation at the end of each run
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - R2
      - Window end and reopening are taken from the current and next entry
        only. A class open in three entries in a row drops a 1,500-byte frame
@@ -54,7 +55,7 @@ plusarg. A row marked planned has not been run yet.
        cycle. A time not yet found is replaced by a lower bound. The minimum
        entry interval is stated.
      - ``+test=gate_lists``
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - R3
      - A single requesting port is sent a frame at edge 6 and the MAC lowers
        its request, but edge 8 is the first to sample it low. The next slot at
@@ -66,7 +67,7 @@ plusarg. A row marked planned has not been run yet.
        are specified.
      - ``+test=latency``, with a bench assertion that no decision comes without a
        request
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - R4
      - A port's link is down, or a class is opened by no entry. A stream of
        64-byte frames to that queue takes all 2,048 slots in 1.4 ms, and
@@ -75,7 +76,7 @@ plusarg. A row marked planned has not been run yet.
      - A per-queue limit register. An enqueue above it is discarded, its
        handle returned and the frame counted as dropped.
      - ``+test=unserved_queue``
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - R5
      - The fit test uses ``now`` from edge 3, but the first bit leaves no
        earlier than edge 7 plus the MAC's start delay. A 64-byte frame that
@@ -85,7 +86,7 @@ plusarg. A row marked planned has not been run yet.
        end. The reset value of ``LEAD`` covers the pipeline and the MAC's
        start delay, as derived in the integration notes.
      - ``+test=lead_boundary``
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - R6
      - In the power virus, with all decisions drops and ``free_ready`` low
        for 20 cycles, the four-entry return buffer fills from edge 5 to
@@ -94,7 +95,7 @@ plusarg. A row marked planned has not been run yet.
      - The checker starts a port only when the return buffer can take a
        drop, so back-pressure on ``free_`` slows decisions.
      - ``+test=free_stall``
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - R7
      - Times compare modulo 2^32. Two entries of 1.5 s put the window end
        3.0e9 ns ahead, which reads as negative, so a class sends nothing for
@@ -105,7 +106,7 @@ plusarg. A row marked planned has not been run yet.
        sets the expired bit of each queued frame past its deadline well
        within 2^30 ns, and an expired frame always outlives its limit.
      - ``+test=time_step``
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - R8
      - (a) The TAP leaves RUN at 1, and a later core reset alone restarts
        BIST, which wipes gate lists and limits and leaks queued handles
@@ -118,7 +119,7 @@ plusarg. A row marked planned has not been run yet.
        crossing registers carry no reset, and each side ignores a handshake
        level that it did not start.
      - ``+test=resets``, ``+test=bist``
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - R9
      - SRAM data and mask pins need 1.03 to 1.08 ns of hold at the slow
        corner. With macros and flip-flops clocked together this needs about
@@ -130,7 +131,7 @@ plusarg. A row marked planned has not been run yet.
        remaining delay cells are budgeted in the channels.
      - hold at slow and fast in all modes after the clock tree (sign-off
        timing), macro lead from the project's skew script
-     - planned
+     - open: fast-corner hold on A_DIN is -0.29 ns before the clock tree (run r03)
    * - R10
      - Clock-gate pins counted as skew sinks. One gate and its fanout-8
        subtree put 0.59 ns between the gate pin and its flip-flops, so a
@@ -139,7 +140,7 @@ plusarg. A row marked planned has not been run yet.
      - Skew is measured over flip-flop and SRAM clock pins. Clock gates are
        judged by the gating checks.
      - the project's skew and insertion script on each routed run
-     - planned
+     - planned: needs the clock tree
    * - R11
      - One more head entry per queue costs 4,736 flip-flops and their muxes,
        about 9,500 cells and 0.39 mm2, not 6,500 cells. Standard cells reach
@@ -148,7 +149,7 @@ plusarg. A row marked planned has not been run yet.
      - The size table is rebuilt from flip-flop counts and says what it
        counts. The outline is derived at RTL freeze from the measured area.
      - first synthesis, cell count by unit and area recorded in the run table
-     - planned
+     - done (run r01); the size misses the estimate
    * - S1
      - A window end not yet found is replaced by the walk's position. Entry 0
        opens class 3 for 5 us and entry 1 keeps it open for 100 us. A
@@ -160,7 +161,7 @@ plusarg. A row marked planned has not been run yet.
      - A head is dropped only when the window end of its class has been
        found. A class open in every entry has no window end and always fits.
      - ``+test=gate_lists``
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - S2
      - Enqueue discards (R4) also enter the four-entry return buffer, which
        the checker's room test does not count. With ``free_ready`` low,
@@ -170,7 +171,7 @@ plusarg. A row marked planned has not been run yet.
        and released when no discard follows. ``enq_ready`` is low while none
        can be reserved.
      - ``+test=free_stall``
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - S3
      - An asynchronous core reset during a register write to a gate list or a
        limit can corrupt the macro word, and nothing reports it.
@@ -179,7 +180,7 @@ plusarg. A row marked planned has not been run yet.
        ``CONTROL.ENABLE`` resets to 0, so enqueue and the gates stay stopped
        until the lists are reloaded.
      - ``+test=resets``
-     - planned
+     - passes (bench, commit 9ae98e3)
    * - S4
      - If the core-side copy of RUN resets to 0, a core reset with RUN at 1
        restarts BIST. If it resets to 1, a start written while the core is in
@@ -189,7 +190,7 @@ plusarg. A row marked planned has not been run yet.
        takes RUN only while a synchronized CORE_READY shows the core out of
        reset, so a refused start is visible.
      - ``+test=bist``
-     - planned
+     - passes (bench, commit 9ae98e3)
 
 Figures without a fault
 =======================

@@ -449,6 +449,10 @@ freeze from the synthesized area. The planned outline is derived as follows.
 * With the 1.38 mm2 of macros, the core is (1.5 + 1.38) / 0.53 = 5.4 mm2.
 * At 1.5 to 1 this is 2.85 mm by 1.90 mm.
 
+The first synthesis measured 2.086 mm2 of standard cells, ties and scan
+flip-flops included, which gives a core of 3.13 mm by 2.08 mm and a die of
+3.15 mm by 2.11 mm (run r01).
+
 Bank cluster
 ------------
 
@@ -631,37 +635,39 @@ Ports       Period      Outside      Inside       Stage at the pins
 All values are in ns. The setup uncertainty of 0.25 ns comes off the inside
 share.
 
-Planned size
-============
+Size
+====
 
-The planned size by unit at ``HEAD_DEPTH`` 2 is given in the following table.
-The counts are synthesized cells without ties and buffers, estimated from
-about 18,000 flip-flops. The cell count of the first synthesis will replace
-this table.
+The measured size by unit at ``HEAD_DEPTH`` 2 is given in the following table,
+from the first synthesis at full size (run r01, commit 9b98c91, hierarchical,
+without ties and buffers). The plan's estimate stands beside it.
 
-=================================================  =======
-Unit                                               Cells
-=================================================  =======
-head_store                                         16,500
-gate_engine (8)                                    9,000
-checker                                            5,000
-queue_table                                        4,000
-register_block                                     1,800
-memory_bist and tap_register                       2,500
-enqueue                                            1,300
-statistics                                         600
-free_list                                          500
-aging_sweep                                        400
-handle_return                                      300
-total                                              41,900
-=================================================  =======
+=================================  =======  ======  =======
+Unit                               Cells    Flops   Planned
+=================================  =======  ======  =======
+head_store                         22,333   8,391   16,500
+checker                            21,304   1,298   5,000
+gate engines and gate_control      15,624   6,358   9,000
+queue_table                        9,555    2,330   4,000
+register_block                     3,818    1,342   1,800
+enqueue                            2,626    298     1,300
+memory_bist and tap_register       2,097    236     2,500
+statistics                         1,523    421     600
+bank_port                          1,584    412     .
+aging_sweep and time_base          1,225    143     400
+free_list                          618      98      500
+handle_return                      434      51      300
+other (glue, read capture)         2,434    679     .
+total                              85,175   22,057  41,900
+=================================  =======  ======  =======
 
-The total is above the 32,000 cells of the statement of work, mainly because
-the decision rule needs two 32-bit times per class and port (about 4,100
-flip-flops). Each step of ``HEAD_DEPTH`` moves about 9,500 cells (4,736
-flip-flops and their muxes). ``HEAD_DEPTH`` 1 misses the head-drop latency, so
-the block uses 2 unless the first synthesis comes out more than one step below
-32,000.
+The flat netlist of the flow has 81,902 logic cells, 2.6 times the statement's
+estimate of 32,000 and within the sign-off bar of 1.5 times the planned 64,000.
+The checker is four times its estimate, because stage 3 registers 1,192 bits of
+heads and gate state through 8:1 multiplexers and stage 4 holds eight sets of
+32-bit adders and comparators. ``HEAD_DEPTH`` 1 misses the head-drop latency,
+so ``HEAD_DEPTH`` stays at 2, the value nearest the estimate. Each further step
+would add about 9,500 cells.
 
 Known hazards
 =============

@@ -1,0 +1,24 @@
+=====================================
+yoakum_qm runs
+=====================================
+
+Each run that decided something has a record in this folder. The table below
+lists them with the stage they reached. Timing is at the slow corner
+(1.08 V, 125 C) in the func mode with ideal clocks and placement parasitics,
+hold at the fast corner. Area is standard-cell area as the placer counts it.
+
+=====  ==========  ======================  =========  ===========  ========  ========  ====  ============
+Run    Commit      Stage reached           WNS (ns)   TNS (ns)     Hold      Overflow  DRC   Area (mm2)
+=====  ==========  ======================  =========  ===========  ========  ========  ====  ============
+r01    9b98c91     synthesis               .          .            .         .         .     2.086
+r02    uncommitted placement, no repair    -14.98     -66,760      -0.69     n/a       n/a   .
+r03    9b98c91     placement, repair_des.  -13.75     -49,309      -0.69     n/a       n/a   2.19
+r04    36094fd     mutants                 .          .            .         .         .     .
+=====  ==========  ======================  =========  ===========  ========  ========  ====  ============
+
+Records:
+
+* r01_first_synthesis.rst: cell count by unit, HEAD_DEPTH, derived die
+* r02_trial_placement.rst: first placement of the full RTL and the RTL fixes it called for
+* r03_placement.rst: placement of the fixed RTL, and what still fails
+* r04_mutants.rst: mutant draws before and after the sharper bench checks
