@@ -564,7 +564,7 @@ fanout                                8 at most
 
 Clock-gate pins are not counted in the skew, because one gate and its
 fanout-8 subtree alone put about 0.59 ns between the gate and its flip-flops.
-The gates are judged by the gating checks instead. The lead of the SRAM clock
+The gates are judged by the gating checks instead. The early arrival at the SRAM clock
 pins serves the read path and reduces the delay cells that the macros' input
 hold would otherwise need. Skew, insertion and the SRAM lead are measured by
 the project's clock-tree script on each routed run.
