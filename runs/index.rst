@@ -7,14 +7,15 @@ lists them with the stage they reached. Timing is at the slow corner
 (1.08 V, 125 C) in the func mode with ideal clocks and placement parasitics,
 hold at the fast corner. Area is standard-cell area as the placer counts it.
 
-=====  ==========  ======================  =========  ===========  ========  ========  ====  ============
-Run    Commit      Stage reached           WNS (ns)   TNS (ns)     Hold      Overflow  DRC   Area (mm2)
-=====  ==========  ======================  =========  ===========  ========  ========  ====  ============
-r01    9b98c91     synthesis               .          .            .         .         .     2.086
-r02    uncommitted placement, no repair    -14.98     -66,760      -0.69     n/a       n/a   .
-r03    9b98c91     placement, repair_des.  -13.75     -49,309      -0.69     n/a       n/a   2.19
-r04    36094fd     mutants                 .          .            .         .         .     .
-=====  ==========  ======================  =========  ===========  ========  ========  ====  ============
+===  ===========  ========================  ========  ========  =========  ========  ===  ==========
+Run  Commit       Stage reached             WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)
+===  ===========  ========================  ========  ========  =========  ========  ===  ==========
+r01  9b98c91      synthesis                 .         .         .          .         .    2.086
+r02  uncommitted  placement, no repair      -14.98    -66,760   -0.69      n/a       n/a  .
+r03  9b98c91      placement, repair_design  -13.75    -49,309   -0.69      n/a       n/a  2.19
+r04  36094fd      mutants                   .         .         .          .         .    .
+r05  9b98c91      placement, repair trial   -6.93     -11,654   .          n/a       n/a  2.21
+===  ===========  ========================  ========  ========  =========  ========  ===  ==========
 
 Records:
 
@@ -22,3 +23,4 @@ Records:
 * r02_trial_placement.rst: first placement of the full RTL and the RTL fixes it called for
 * r03_placement.rst: placement of the fixed RTL, and what still fails
 * r04_mutants.rst: mutant draws before and after the sharper bench checks
+* r05_repair_trial.rst: what ``repair_timing`` takes of the placed miss

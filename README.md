@@ -24,7 +24,7 @@ design has not been routed.
 
 | Target | Specified | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz at slow, 1.08 V, 125 C | placed setup slack -13.75 ns (ideal clocks, before timing repair) | r03, commit 9b98c91 |
+| Core clock | 120 MHz at slow, 1.08 V, 125 C | placed setup slack -13.75 ns (ideal clocks, before timing repair), -6.93 ns after a repair trial | r03 and r05, commit 9b98c91 |
 | Hold at fast | 0 ns or more | -0.69 ns before the clock tree | r03 |
 | Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload` |
 | Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload` |
@@ -53,14 +53,16 @@ Open, each with its row in `signoff/pending`:
 - Placed setup timing is -13.75 ns at the slow corner (run r03). The register
   read multiplexer gathers data from across the die in one cycle, broadcast
   registers drive loads all over the die, and the place stage runs
-  `repair_design` but not yet `repair_timing`.
+  `repair_design` but not yet `repair_timing`. A repair trial took the miss
+  to -6.93 ns (run r05); the rest needs pipeline stages in the RTL.
 - The size is 2.6 times the statement's estimate (run r01).
 - Mutants: 23 of 30 caught over all modules, 26 needed (run r04).
 - Clock tree, routing, GDS, the whole `signoff run`, the IR maps, the scan
   and BIST netlist simulations and RTL freeze are still ahead.
 
-The twelve bench runs take about 33 s together, near the 40 s that the bench
-allows, because the latency run waits out one aging period.
+The twelve bench runs take 33 to 43 s together, depending on the load of the
+machine, against the 40 s that the bench should stay under, because the latency
+run waits out one aging period.
 
 ## Use
 
