@@ -48,7 +48,7 @@ coverage, the constraints for the func, scan and mbist modes, and the flow
 through placement with scan replacement and stitching, whose placed database
 passes `signoff run --early` (sdc, constrained and exceptions).
 
-Open, each with its row in `signoff/pending`:
+Open (the first three with their rows in `signoff/pending`):
 
 - Placed setup timing is -13.75 ns at the slow corner (run r03). The register
   read multiplexer gathers data from across the die in one cycle, broadcast
