@@ -4,6 +4,7 @@
     "rtl/yoakum_qm_pkg.sv",
     "rtl/lib/clock_gate.sv",
     "rtl/lib/sync_cell.sv",
+    "rtl/lib/copy_register.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/mem/sram_512x64.sv",
     "rtl/mem/sram_2p_512x16.sv",

@@ -90,6 +90,18 @@ module yoakum_qm
   // Nets between units
   // --------------------------------------------------------------------------
 
+  // BIST copies: units datapath, gate control, register block, and macro
+  // groups bank 0 to 3, gate lists, limits, counts
+  localparam int BIST_UNITS     = 3;
+  localparam int UNIT_DATAPATH  = 0;
+  localparam int UNIT_GATES     = 1;
+  localparam int UNIT_REGISTERS = 2;
+  localparam int BIST_GROUPS    = 7;
+  localparam int GROUP_BANK0    = 0;
+  localparam int GROUP_GATE     = 4;
+  localparam int GROUP_LIMIT    = 5;
+  localparam int GROUP_COUNT    = 6;
+
   logic [TIME_BITS-1:0]                time_now;
   logic                                time_step;
   logic                                aging_forced;
@@ -137,12 +149,12 @@ module yoakum_qm
   logic                                bist_done;
   logic                                bist_fail;
   logic [31:0]                         bist_signature;
-  logic                                bist_active;
-  logic                                bist_finished;
-  logic                                bist_enable;
-  logic                                bist_write;
-  logic                                bist_data;
-  logic [ROW_BITS-1:0]                 bist_address;
+  logic [BIST_UNITS-1:0]               bist_active;
+  logic [BIST_UNITS-1:0]               bist_finished;
+  logic [BIST_GROUPS-1:0]              bist_enable;
+  logic [BIST_GROUPS-1:0]              bist_write;
+  logic [BIST_GROUPS-1:0]              bist_data;
+  logic [BIST_GROUPS-1:0][ROW_BITS-1:0] bist_address;
   logic [MACRO_COUNT-1:0]              bist_select_a;
   logic [MACRO_COUNT-1:0]              bist_select_b;
 
@@ -218,8 +230,8 @@ module yoakum_qm
     .gate_end                (gate_end),
     .gate_next_open          (gate_next_open),
     .core_enable             (core_enable),
-    .core_clear              (bist_finished),
-    .bist_active             (bist_active),
+    .core_clear              (bist_finished[UNIT_DATAPATH]),
+    .bist_active             (bist_active[UNIT_DATAPATH]),
     .lead_ns                 (lead_ns),
     .queue_limit             (queue_limit),
     .depth_select            (depth_select),
@@ -277,8 +289,8 @@ module yoakum_qm
     .time_now               (time_now),
     .time_step              (time_step),
     .core_enable            (core_enable),
-    .core_clear             (bist_finished),
-    .bist_active            (bist_active),
+    .core_clear             (bist_finished[UNIT_GATES]),
+    .bist_active            (bist_active[UNIT_GATES]),
     .base_time              (base_time),
     .list_length            (list_length),
     .restart                (restart),
@@ -320,8 +332,8 @@ module yoakum_qm
     .free_slots              (free_slots),
     .time_step               (time_step),
     .aging_forced            (aging_forced),
-    .bist_active             (bist_active),
-    .bist_finished           (bist_finished),
+    .bist_active             (bist_active[UNIT_REGISTERS]),
+    .bist_finished           (bist_finished[UNIT_REGISTERS]),
     .base_time               (base_time),
     .list_length             (list_length),
     .restart                 (restart),
@@ -346,7 +358,10 @@ module yoakum_qm
     .count_access_read_data  (count_access_read_data)
   );
 
-  memory_bist u_memory_bist (
+  memory_bist #(
+    .BIST_GROUPS (BIST_GROUPS),
+    .BIST_UNITS  (BIST_UNITS)
+  ) u_memory_bist (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .scan_enable        (scan_enable),
@@ -406,11 +421,11 @@ module yoakum_qm
       .address         (desc_address[bank]),
       .write_data      (desc_write_data[bank]),
       .read_data       (desc_read_data[bank]),
-      .bist_enable     (bist_enable),
+      .bist_enable     (bist_enable[GROUP_BANK0 + bank]),
       .bist_select     (bist_select_a[MACRO_DESC0 + bank]),
-      .bist_write      (bist_write),
-      .bist_address    (bist_address),
-      .bist_write_data ({64{bist_data}})
+      .bist_write      (bist_write[GROUP_BANK0 + bank]),
+      .bist_address    (bist_address[GROUP_BANK0 + bank]),
+      .bist_write_data ({64{bist_data[GROUP_BANK0 + bank]}})
     );
 
     sram_2p_512x16 u_link (
@@ -425,15 +440,15 @@ module yoakum_qm
       .b_address         (link_b_address[bank]),
       .b_write_data      (link_b_write_data[bank]),
       .b_read_data       (link_b_read_data[bank]),
-      .bist_enable       (bist_enable),
+      .bist_enable       (bist_enable[GROUP_BANK0 + bank]),
       .bist_a_select     (bist_select_a[MACRO_LINK0 + bank]),
-      .bist_a_write      (bist_write),
-      .bist_a_address    (bist_address),
-      .bist_a_write_data ({16{bist_data}}),
+      .bist_a_write      (bist_write[GROUP_BANK0 + bank]),
+      .bist_a_address    (bist_address[GROUP_BANK0 + bank]),
+      .bist_a_write_data ({16{bist_data[GROUP_BANK0 + bank]}}),
       .bist_b_select     (bist_select_b[MACRO_LINK0 + bank]),
-      .bist_b_write      (bist_write),
-      .bist_b_address    (bist_address),
-      .bist_b_write_data ({16{bist_data}})
+      .bist_b_write      (bist_write[GROUP_BANK0 + bank]),
+      .bist_b_address    (bist_address[GROUP_BANK0 + bank]),
+      .bist_b_write_data ({16{bist_data[GROUP_BANK0 + bank]}})
     );
 
   end
@@ -447,11 +462,11 @@ module yoakum_qm
       .address         (gate_mem_address[half]),
       .write_data      (gate_mem_write_data[half]),
       .read_data       (gate_mem_read_data[half]),
-      .bist_enable     (bist_enable),
+      .bist_enable     (bist_enable[GROUP_GATE]),
       .bist_select     (bist_select_a[MACRO_GATE0 + half]),
-      .bist_write      (bist_write),
-      .bist_address    (bist_address[7:0]),
-      .bist_write_data ({48{bist_data}})
+      .bist_write      (bist_write[GROUP_GATE]),
+      .bist_address    (bist_address[GROUP_GATE][7:0]),
+      .bist_write_data ({48{bist_data[GROUP_GATE]}})
     );
 
   end
@@ -463,11 +478,11 @@ module yoakum_qm
     .address         (limit_address),
     .write_data      (limit_write_data),
     .read_data       (limit_read_data),
-    .bist_enable     (bist_enable),
+    .bist_enable     (bist_enable[GROUP_LIMIT]),
     .bist_select     (bist_select_a[MACRO_LIMIT]),
-    .bist_write      (bist_write),
-    .bist_address    (bist_address[7:0]),
-    .bist_write_data ({64{bist_data}})
+    .bist_write      (bist_write[GROUP_LIMIT]),
+    .bist_address    (bist_address[GROUP_LIMIT][7:0]),
+    .bist_write_data ({64{bist_data[GROUP_LIMIT]}})
   );
 
   // Index 0 holds the sent counts and index 1 the dropped counts.
@@ -485,15 +500,15 @@ module yoakum_qm
       .b_address         (count_b_address[kind]),
       .b_write_data      (count_b_write_data[kind]),
       .b_read_data       (count_b_read_data[kind]),
-      .bist_enable       (bist_enable),
+      .bist_enable       (bist_enable[GROUP_COUNT]),
       .bist_a_select     (bist_select_a[MACRO_SENT + kind]),
-      .bist_a_write      (bist_write),
-      .bist_a_address    (bist_address[7:0]),
-      .bist_a_write_data ({32{bist_data}}),
+      .bist_a_write      (bist_write[GROUP_COUNT]),
+      .bist_a_address    (bist_address[GROUP_COUNT][7:0]),
+      .bist_a_write_data ({32{bist_data[GROUP_COUNT]}}),
       .bist_b_select     (bist_select_b[MACRO_SENT + kind]),
-      .bist_b_write      (bist_write),
-      .bist_b_address    (bist_address[7:0]),
-      .bist_b_write_data ({32{bist_data}})
+      .bist_b_write      (bist_write[GROUP_COUNT]),
+      .bist_b_address    (bist_address[GROUP_COUNT][7:0]),
+      .bist_b_write_data ({32{bist_data[GROUP_COUNT]}})
     );
 
   end

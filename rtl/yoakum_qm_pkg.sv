@@ -8,6 +8,7 @@ package yoakum_qm_pkg;
   localparam int PORTS         = 8;
   localparam int CLASSES       = 8;
   localparam int QUEUES        = PORTS * CLASSES;
+  localparam int QUEUE_GROUPS  = QUEUES / 8;
   localparam int STREAMS       = 256;
   localparam int BANKS         = 4;
   localparam int BANK_ROWS     = 512;

@@ -10,6 +10,7 @@ module control_registers
   input  logic                              scan_enable,
 
   input  logic                              write_strobe,
+  input  logic                              read_region,
   input  logic [7:0]                        address,
   input  logic [31:0]                       write_data,
   output logic [31:0]                       read_value,
@@ -32,38 +33,98 @@ module control_registers
   localparam logic [15:0]           LEAD_RESET    = 16'd128;
   localparam logic [COUNT_BITS-1:0] LIMIT_RESET   = 12'd32;
   localparam logic [6:0]            LENGTH_RESET  = 7'd1;
+  localparam int                    LIMIT_GROUPS  = QUEUES / 8;
 
-  logic              contents_lost;
-  logic              time_step_seen;
+  // --------------------------------------------------------------------------
+  // Address decode
+  // --------------------------------------------------------------------------
+
+  // Every register has its own registered read and write select, so that
+  // neither the read multiplexer nor a clock-gate enable sees the address
+  // decode or the access state in the cycle that uses it.
+  logic              read_id;
+  logic              read_status;
+  logic              read_control;
+  logic              read_lead;
+  logic              read_free;
+  logic              read_depth;
+  logic [PORTS-1:0]  read_base;
+  logic [PORTS-1:0]  read_length;
+  logic [QUEUES-1:0] read_limit;
+
   logic              write_status;
   logic              write_control;
   logic              write_lead;
-  logic              enable_rise;
   logic [PORTS-1:0]  write_base;
   logic [PORTS-1:0]  write_length;
   logic [QUEUES-1:0] write_limit;
-  logic              resetting;
 
-  // Gated registers also take their clock during reset, so that a reset that
-  // is already low when a simulation starts still loads their reset values.
-  assign resetting = !rst_n;
-
-  // Write decode
-  assign write_status  = write_strobe && (address == 8'h01);
-  assign write_control = write_strobe && (address == 8'h02);
-  assign write_lead    = write_strobe && (address == 8'h03);
-  assign enable_rise   = write_control && write_data[0] && !core_enable;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_id       <= 1'b0;
+      read_status   <= 1'b0;
+      read_control  <= 1'b0;
+      read_lead     <= 1'b0;
+      read_free     <= 1'b0;
+      read_depth    <= 1'b0;
+      write_status  <= 1'b0;
+      write_control <= 1'b0;
+      write_lead    <= 1'b0;
+    end else begin
+      read_id       <= read_region && (address == 8'h00);
+      read_status   <= read_region && (address == 8'h01);
+      read_control  <= read_region && (address == 8'h02);
+      read_lead     <= read_region && (address == 8'h03);
+      read_free     <= read_region && (address == 8'h04);
+      read_depth    <= read_region && (address[7:6] == 2'b10);
+      write_status  <= write_strobe && (address == 8'h01);
+      write_control <= write_strobe && (address == 8'h02);
+      write_lead    <= write_strobe && (address == 8'h03);
+    end
+  end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port_decode
-    assign write_base[p]   = write_strobe && (address == 8'h10 + 8'(2 * p));
-    assign write_length[p] = write_strobe && (address == 8'h11 + 8'(2 * p));
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_base[p]    <= 1'b0;
+        read_length[p]  <= 1'b0;
+        write_base[p]   <= 1'b0;
+        write_length[p] <= 1'b0;
+      end else begin
+        read_base[p]    <= read_region && (address == 8'h10 + 8'(2 * p));
+        read_length[p]  <= read_region && (address == 8'h11 + 8'(2 * p));
+        write_base[p]   <= write_strobe && (address == 8'h10 + 8'(2 * p));
+        write_length[p] <= write_strobe && (address == 8'h11 + 8'(2 * p));
+      end
+    end
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue_decode
-    assign write_limit[q] = write_strobe && (address == 8'h40 + 8'(q));
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_limit[q]  <= 1'b0;
+        write_limit[q] <= 1'b0;
+      end else begin
+        read_limit[q]  <= read_region && (address == 8'h40 + 8'(q));
+        write_limit[q] <= write_strobe && (address == 8'h40 + 8'(q));
+      end
+    end
   end
 
+  // --------------------------------------------------------------------------
   // Status and control
+  // --------------------------------------------------------------------------
+
+  logic contents_lost;
+  logic time_step_seen;
+  logic enable_rise;
+  logic resetting;
+
+  // Gated registers also take their clock during reset, so that a reset that
+  // is already low when a simulation starts still loads their reset values.
+  assign resetting   = !rst_n;
+  assign enable_rise = write_control && write_data[0] && !core_enable;
+
   // An event in the cycle of a write-one-to-clear is kept, and the end of a
   // BIST run wins over an ENABLE write in the same cycle.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,7 +182,10 @@ module control_registers
     end
   end
 
+  // --------------------------------------------------------------------------
   // Gate list base times and lengths
+  // --------------------------------------------------------------------------
+
   for (genvar p = 0; p < PORTS; p++) begin : g_port
 
     logic                 base_clk;
@@ -164,7 +228,10 @@ module control_registers
 
   end
 
+  // --------------------------------------------------------------------------
   // Queue limits
+  // --------------------------------------------------------------------------
+
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
 
     logic                  limit_clk;
@@ -189,21 +256,61 @@ module control_registers
 
   end
 
-  // Read mux
+  // --------------------------------------------------------------------------
+  // Read multiplexer
+  // --------------------------------------------------------------------------
+
+  // Two registered AND-OR levels: one word per group of sources, then the OR
+  // of the groups. The value is read three cycles after the address settles.
+  logic [31:0]                               misc_word;
+  logic [31:0]                               port_word;
+  logic [COUNT_BITS-1:0]                     depth_word;
+  logic [LIMIT_GROUPS-1:0][COUNT_BITS-1:0]   limit_word;
+  logic [COUNT_BITS-1:0]                     limit_any;
+
+  always_ff @(posedge clk) begin
+    misc_word <= ({32{read_id}}      & BLOCK_ID)
+               | ({32{read_status}}  & {29'd0, aging_forced, time_step_seen, contents_lost})
+               | ({32{read_control}} & {31'd0, core_enable})
+               | ({32{read_lead}}    & {16'd0, lead_ns})
+               | ({32{read_free}}    & {20'd0, free_slots});
+    depth_word <= {COUNT_BITS{read_depth}} & depth_value;
+  end
+
+  always_ff @(posedge clk) begin
+    logic [31:0] port_any;
+    port_any = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_any = port_any
+               | ({32{read_base[p]}}   & base_time[p])
+               | ({32{read_length[p]}} & {25'd0, list_length[p]});
+    end
+    port_word <= port_any;
+  end
+
+  for (genvar g = 0; g < LIMIT_GROUPS; g++) begin : g_limit_read
+    always_ff @(posedge clk) begin
+      logic [COUNT_BITS-1:0] group_any;
+      group_any = '0;
+      for (int i = 0; i < 8; i++) begin
+        group_any = group_any | ({COUNT_BITS{read_limit[8 * g + i]}} & queue_limit[8 * g + i]);
+      end
+      limit_word[g] <= group_any;
+    end
+  end
+
   always_comb begin
-    read_value = '0;
-    casez (address)
-      8'h00:        read_value = BLOCK_ID;
-      8'h01:        read_value = {29'd0, aging_forced, time_step_seen, contents_lost};
-      8'h02:        read_value = {31'd0, core_enable};
-      8'h03:        read_value = {16'd0, lead_ns};
-      8'h04:        read_value = {20'd0, free_slots};
-      8'b0001_????: read_value = address[0] ? {25'd0, list_length[address[3:1]]}
-                                            : base_time[address[3:1]];
-      8'b01??_????: read_value = {20'd0, queue_limit[address[5:0]]};
-      8'b10??_????: read_value = {20'd0, depth_value};
-      default:      read_value = '0;
-    endcase
+    limit_any = '0;
+    for (int g = 0; g < LIMIT_GROUPS; g++) begin
+      limit_any = limit_any | limit_word[g];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_value <= misc_word
+                | port_word
+                | {20'd0, limit_any}
+                | {20'd0, depth_word};
   end
 
 endmodule

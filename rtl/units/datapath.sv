@@ -115,7 +115,16 @@ module datapath
 
   // BIST destroys the queues, so everything stops while it runs and
   // starts again from the reset state.
-  logic                                    flush;
+  logic                                    flush_request;
+  logic                                    flush_aging;
+  logic                                    flush_enqueue;
+  logic                                    flush_queues;
+  logic                                    flush_slots;
+  logic                                    flush_heads;
+  logic                                    flush_checker;
+  logic                                    flush_counts;
+  logic [QUEUE_GROUPS-1:0]                 flush_queue_group;
+  logic [QUEUE_GROUPS-1:0]                 flush_head_group;
 
   // Decision register
   logic                                    grant_pending;
@@ -126,6 +135,7 @@ module datapath
   logic [QUEUE_BITS-1:0]                   decision_queue;
   logic [HANDLE_BITS-1:0]                  decision_handle;
   logic [STREAM_BITS-1:0]                  decision_stream;
+  logic [QUEUES-1:0]                       decision_take;
   logic                                    take_valid;
   logic                                    drop_valid;
   logic                                    sent_valid;
@@ -171,6 +181,9 @@ module datapath
   logic                                    release_valid;
   logic [SLOT_BITS-1:0]                    release_slot;
 
+  // Checker copy of the time sample
+  logic [TIME_BITS-1:0]                    time_check;
+
   // Aging
   logic                                    sweep_read_valid;
   logic [SLOT_BITS-1:0]                    sweep_read_slot;
@@ -185,34 +198,102 @@ module datapath
   assign drop_valid  = decision_valid && decision_kind == KIND_DROP;
   assign sent_valid  = decision_valid && decision_kind == KIND_SEND;
   assign depth_value = queue_count[depth_select];
+  // --------------------------------------------------------------------------
+  // Flush copies
+  // --------------------------------------------------------------------------
 
-  // The BIST controls are registered here, so that they reach the deep
-  // logic of every unit from one local flop. The queues are then cleared
-  // one cycle later, which no port can tell.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      flush <= 1'b0;
-    end else begin
-      flush <= core_clear || bist_active;
-    end
+  // The flush is registered once for each unit and once for each group of
+  // 8 queues in queue_table and head_store, so that every copy sits by its
+  // loads. The copies are deliberate and copy_register keeps synthesis from
+  // merging them. All of them clear the queues one cycle after the request,
+  // which no port can tell.
+  assign flush_request = core_clear || bist_active;
+
+  copy_register u_flush_aging (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (flush_request),
+    .data_out (flush_aging)
+  );
+
+  copy_register u_flush_enqueue (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (flush_request),
+    .data_out (flush_enqueue)
+  );
+
+  copy_register u_flush_queues (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (flush_request),
+    .data_out (flush_queues)
+  );
+
+  copy_register u_flush_slots (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (flush_request),
+    .data_out (flush_slots)
+  );
+
+  copy_register u_flush_heads (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (flush_request),
+    .data_out (flush_heads)
+  );
+
+  copy_register u_flush_checker (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (flush_request),
+    .data_out (flush_checker)
+  );
+
+  copy_register u_flush_counts (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (flush_request),
+    .data_out (flush_counts)
+  );
+
+  for (genvar group = 0; group < QUEUE_GROUPS; group++) begin : g_flush
+
+    copy_register u_flush_queue_group (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (flush_request),
+      .data_out (flush_queue_group[group])
+    );
+
+    copy_register u_flush_head_group (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (flush_request),
+      .data_out (flush_head_group[group])
+    );
+
   end
+
 
   // --------------------------------------------------------------------------
   // Time and aging
   // --------------------------------------------------------------------------
 
   time_base u_time_base (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .time_ns   (time_ns),
-    .time_now  (time_now),
-    .time_step (time_step)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .time_ns    (time_ns),
+    .time_now   (time_now),
+    .time_check (time_check),
+    .time_step  (time_step)
   );
 
   aging_sweep u_aging_sweep (
     .clk            (clk),
     .rst_n          (rst_n),
-    .clear          (flush),
+    .clear          (flush_aging),
     .time_now       (time_now),
     .time_step      (time_step),
     .aging_forced   (aging_forced),
@@ -240,7 +321,7 @@ module datapath
   enqueue u_enqueue (
     .clk                     (clk),
     .rst_n                   (rst_n),
-    .clear                   (flush),
+    .clear                   (flush_enqueue),
     .core_enable             (core_enable),
     .aging_forced            (aging_forced),
     .enq_valid               (enq_valid),
@@ -285,9 +366,11 @@ module datapath
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_enable    (scan_enable),
-    .clear          (flush),
+    .clear          (flush_queues),
+    .group_clear    (flush_queue_group),
     .take_valid     (take_valid),
     .take_queue     (decision_queue),
+    .take_select    (decision_take),
     .check_queue    (check_queue),
     .check_count    (check_count),
     .accept_valid   (accept_valid),
@@ -316,7 +399,7 @@ module datapath
   free_list u_free_list (
     .clk            (clk),
     .rst_n          (rst_n),
-    .clear          (flush),
+    .clear          (flush_slots),
     .allocate       (commit_store),
     .slot           (free_slot),
     .slot_count     (slot_count),
@@ -337,9 +420,9 @@ module datapath
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_enable    (scan_enable),
-    .clear          (flush),
-    .take_valid     (take_valid),
-    .take_queue     (decision_queue),
+    .clear          (flush_heads),
+    .group_clear    (flush_head_group),
+    .take_select    (decision_take),
     .landing_valid  (landing_valid),
     .landing_queue  (landing_queue),
     .landing_bank   (landing_bank),
@@ -400,10 +483,10 @@ module datapath
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_enable      (scan_enable),
-    .clear            (flush),
+    .clear            (flush_checker),
     .core_enable      (core_enable),
     .lead_ns          (lead_ns),
-    .time_now         (time_now),
+    .time_now         (time_check),
     .tx_request       (tx_request),
     .tx_valid         (tx_valid),
     .tx_kind          (tx_kind),
@@ -425,7 +508,8 @@ module datapath
     .decision_kind    (decision_kind),
     .decision_queue   (decision_queue),
     .decision_handle  (decision_handle),
-    .decision_stream  (decision_stream)
+    .decision_stream  (decision_stream),
+    .decision_take    (decision_take)
   );
 
   // --------------------------------------------------------------------------
@@ -452,7 +536,7 @@ module datapath
   statistics u_statistics (
     .clk                     (clk),
     .rst_n                   (rst_n),
-    .clear                   (flush),
+    .clear                   (flush_counts),
     .sent_valid              (sent_valid),
     .dropped_valid           (drop_valid),
     .decision_stream         (decision_stream),

@@ -41,7 +41,8 @@ module decision_checker
   output logic [1:0]                       decision_kind,
   output logic [QUEUE_BITS-1:0]            decision_queue,
   output logic [HANDLE_BITS-1:0]           decision_handle,
-  output logic [STREAM_BITS-1:0]           decision_stream
+  output logic [STREAM_BITS-1:0]           decision_stream,
+  output logic [QUEUES-1:0]                decision_take
 );
 
   localparam int OFFSET_BITS = 17;
@@ -79,10 +80,20 @@ module decision_checker
   logic [CLASSES-1:0]                 eligible;
   logic [CLASSES-1:0]                 fits;
   logic [CLASSES-1:0]                 must_drop;
+  logic [CLASSES-1:0][HANDLE_BITS-1:0] check_handle;
+  logic [CLASSES-1:0][STREAM_BITS-1:0] check_stream;
+  logic [CLASSES-1:0][LENGTH_BITS-1:0] check_length;
 
   // Stage 5, choice
+  logic [CLASSES-1:0]                 wanted;
+  logic [CLASSES-1:0]                 pick;
   logic                               chosen;
   logic [2:0]                         chosen_class;
+  logic                               chosen_fits;
+  logic [HANDLE_BITS-1:0]             chosen_handle;
+  logic [STREAM_BITS-1:0]             chosen_stream;
+  logic [LENGTH_BITS-1:0]             chosen_length;
+  logic [PORTS-1:0]                   port_select;
   logic [LENGTH_BITS-1:0]             decision_length;
 
   // --------------------------------------------------------------------------
@@ -222,9 +233,17 @@ module decision_checker
 
   end
 
+  // The fields that stage 5 selects are copied here, so that the copies
+  // sit beside the decision register and the wide stage 3 register feeds
+  // nothing across the block.
   always_ff @(posedge clk) begin
     if (head_stage_valid) begin
       check_stage_port <= head_stage_port;
+      for (int c = 0; c < CLASSES; c++) begin
+        check_handle[c] <= head[c].handle;
+        check_stream[c] <= head[c].stream;
+        check_length[c] <= head[c].length;
+      end
     end
   end
 
@@ -232,17 +251,35 @@ module decision_checker
   // Stage 5
   // --------------------------------------------------------------------------
 
-  // Highest class that is sendable or must be dropped
+  // Highest class that is sendable or must be dropped, one-hot
+  assign wanted = eligible & (fits | must_drop);
+
   always_comb begin
-    chosen       = 1'b0;
-    chosen_class = '0;
-    for (int c = 0; c < CLASSES; c++) begin
-      if (eligible[c] && (fits[c] || must_drop[c])) begin
-        chosen       = 1'b1;
-        chosen_class = 3'(c);
+    pick = '0;
+    for (int c = CLASSES - 1; c >= 0; c--) begin
+      if (wanted[c] && (wanted >> (c + 1)) == '0) begin
+        pick[c] = 1'b1;
       end
     end
   end
+
+  always_comb begin
+    chosen_class  = '0;
+    chosen_fits   = 1'b0;
+    chosen_handle = '0;
+    chosen_stream = '0;
+    chosen_length = '0;
+    for (int c = 0; c < CLASSES; c++) begin
+      chosen_class  = chosen_class  | ({3{pick[c]}} & 3'(c));
+      chosen_fits   = chosen_fits   | (pick[c] & fits[c]);
+      chosen_handle = chosen_handle | ({HANDLE_BITS{pick[c]}} & check_handle[c]);
+      chosen_stream = chosen_stream | ({STREAM_BITS{pick[c]}} & check_stream[c]);
+      chosen_length = chosen_length | ({LENGTH_BITS{pick[c]}} & check_length[c]);
+    end
+  end
+
+  assign chosen      = wanted != '0;
+  assign port_select = PORTS'(1) << check_stage_port;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -254,15 +291,22 @@ module decision_checker
 
   always_ff @(posedge clk) begin
     if (check_stage_valid) begin
-      decision_queue <= {check_stage_port, chosen ? chosen_class : 3'd0};
-      if (!chosen) begin
-        decision_kind   <= KIND_NONE;
-        decision_handle <= '0;
-        decision_stream <= '0;
-      end else begin
-        decision_kind   <= fits[chosen_class] ? KIND_SEND : KIND_DROP;
-        decision_handle <= head[chosen_class].handle;
-        decision_stream <= head[chosen_class].stream;
+      decision_queue  <= {check_stage_port, chosen_class};
+      decision_kind   <= !chosen ? KIND_NONE : chosen_fits ? KIND_SEND : KIND_DROP;
+      decision_handle <= chosen_handle;
+      decision_stream <= chosen_stream;
+    end
+  end
+
+  // One flop for each queue taken by a send or a drop, so that the head
+  // entries see a take without a decoder or a broadcast in front of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decision_take <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        decision_take[q] <= check_stage_valid && !clear
+                            && port_select[q / CLASSES] && pick[q % CLASSES];
       end
     end
   end
@@ -275,7 +319,7 @@ module decision_checker
 
   always_ff @(posedge clk) begin
     if (check_stage_valid) begin
-      decision_length <= chosen ? head[chosen_class].length : '0;
+      decision_length <= chosen_length;
     end
   end
 

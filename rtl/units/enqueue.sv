@@ -70,8 +70,11 @@ module enqueue
   logic [QUEUE_BITS-1:0]    input_queue;
 
   // Queue check and limit read
+  logic                     check_valid;
+  logic [COUNT_BITS-1:0]    check_seen;
+  logic [COUNT_BITS-1:0]    limit_seen;
   logic                     over_limit;
-  logic [2:0]               wait_valid;
+  logic [1:0]               wait_valid;
   descriptor_t              held;
 
   // Ready
@@ -119,11 +122,32 @@ module enqueue
   // Queue check
   // --------------------------------------------------------------------------
 
+  // The count and limit of the frame's queue are registered first and
+  // compared a cycle later, to keep both 64-way muxes off the discard
+  // path. The count is the one a same-cycle compare would have used.
   assign check_queue = input_queue;
-  assign over_limit  = check_count >= queue_limit[input_queue];
 
-  assign accept_valid   = input_valid && !over_limit;
-  assign discard_valid  = input_valid && over_limit;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_valid <= 1'b0;
+    end else if (clear) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= input_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (input_valid) begin
+      check_seen <= check_count;
+      limit_seen <= queue_limit[input_queue];
+    end
+  end
+
+  assign over_limit = check_seen >= limit_seen;
+
+  assign accept_valid   = check_valid && !over_limit;
+  assign discard_valid  = check_valid && over_limit;
   assign discard_handle = input_handle;
   assign discard_stream = input_stream;
 
@@ -134,7 +158,7 @@ module enqueue
     end else if (clear) begin
       wait_valid <= '0;
     end else begin
-      wait_valid <= {wait_valid[1:0], accept_valid};
+      wait_valid <= {wait_valid[0], accept_valid};
     end
   end
 
@@ -149,7 +173,7 @@ module enqueue
       commit_pending <= 1'b0;
     end else if (clear) begin
       commit_pending <= 1'b0;
-    end else if (wait_valid[2]) begin
+    end else if (wait_valid[1]) begin
       commit_pending <= 1'b1;
     end else if (commit_done) begin
       commit_pending <= 1'b0;
@@ -157,7 +181,7 @@ module enqueue
   end
 
   always_ff @(posedge clk) begin
-    if (wait_valid[2]) begin
+    if (wait_valid[1]) begin
       held.expired  <= 1'b0;
       held.deadline <= input_timestamp + TIME_BITS'(limit_read_data[LIMIT_BITS-1:0]);
       held.stream   <= input_stream;
@@ -175,7 +199,7 @@ module enqueue
   // --------------------------------------------------------------------------
 
   assign enabled   = core_enable && !aging_forced && !clear;
-  assign in_flight = 2'(input_valid) + 2'(wait_valid != '0) + 2'(commit_pending);
+  assign in_flight = 2'(input_valid || check_valid) + 2'(wait_valid != '0) + 2'(commit_pending);
 
   // The claim on a handle-return entry is held from one frame to the next
   // and given up only by a discard or when intake stops.
@@ -183,7 +207,7 @@ module enqueue
     if (clear) begin
       claim_next = 1'b0;
     end else if (claim) begin
-      claim_next = !discard_valid && (enabled || transfer || input_valid);
+      claim_next = !discard_valid && (enabled || transfer || input_valid || check_valid);
     end else begin
       claim_next = enabled && enqueue_room;
     end

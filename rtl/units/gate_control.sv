@@ -73,21 +73,7 @@ module gate_control
   logic [2:0]           access_stage;
   logic                 access_half;
   logic [HALVES-1:0]    access_issue;
-  logic                 halt;
-  logic                 stop;
 
-  // The BIST controls stop the engines a cycle late, from a local flop. A
-  // read that the engines issue in that cycle finds the macros in BIST mode,
-  // and its data is discarded when they stop.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      halt <= 1'b0;
-    end else begin
-      halt <= core_clear | bist_active;
-    end
-  end
-
-  assign stop        = time_step | halt | ~core_enable;
   assign access_half = access_address[8];
 
   for (genvar half = 0; half < HALVES; half++) begin : g_issue
@@ -139,42 +125,90 @@ module gate_control
   logic [PORTS-1:0][5:0]             read_entry;
   logic [PORTS-1:0]                  read_grant;
   logic [PORTS-1:0]                  entry_written;
-  logic [PORTS-1:0][TIME_BITS-1:0]   entry_start;
+  logic [PORTS-1:0][TIME_BITS-1:0]   read_start;
   logic [PORTS-1:0][TIME_BITS-1:0]   current_end;
   logic [PORTS-1:0]                  due;
+  logic [PORTS-1:0]                  stop;
+  logic [PORTS-1:0][3:0]             engine_phase;
+  logic [PORTS-1:0]                  stop_hold;
+  logic                              stop_request;
+  logic [TIME_BITS-1:0]              time_local;
   logic [HALVES-1:0][29:0]           read_interval;
   logic [HALVES-1:0][CLASSES-1:0]    read_gates;
   logic [HALVES-1:0][TIME_BITS-1:0]  entry_end;
-  logic [HALVES-1:0][TIME_BITS-1:0]  time_past_end;
+  logic [HALVES-1:0]                 low_borrow;
+  logic [HALVES-1:0]                 due_exact;
+  logic [HALVES-1:0]                 due_less_one;
+
+  // Local time copy
+  // Time comes from across the die, so gate changes follow time_ns one cycle
+  // late and the step reaches the engines through their stop flops in the
+  // same cycle. A plain flop here would be merged with the time base's
+  // previous sample, hence the copy_register.
+  copy_register #(
+    .WIDTH (TIME_BITS)
+  ) u_time_copy (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (time_now),
+    .data_out (time_local)
+  );
+
+  assign stop_request = time_step | core_clear | bist_active;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_engine
 
     localparam int HALF = port / ENGINES_PER_HALF;
     localparam int SLOT = port % ENGINES_PER_HALF;
 
-    logic [1:0] engine_phase;
+    localparam logic [3:0] PHASE_RESET = 4'b0001 << ((4 - SLOT) % 4);
 
-    assign engine_phase        = phase - 2'(SLOT);
+    // Engine phase ring and stop copy
+    // Every engine keeps its own copy, as a copy_register so that synthesis
+    // does not merge the twins. The BIST controls stop the engines a cycle
+    // late, and a read issued in that cycle is discarded when they stop.
+    copy_register #(
+      .WIDTH       (5),
+      .RESET_VALUE ({PHASE_RESET, 1'b0})
+    ) u_engine_copy (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  ({engine_phase[port][2:0], engine_phase[port][3], stop_request}),
+      .data_out ({engine_phase[port], stop_hold[port]})
+    );
+
+    assign stop[port]          = stop_hold[port] | ~core_enable;
     assign read_grant[port]    = ~access_issue[HALF];
     assign entry_written[port] = access_issue[HALF] & access_write
                                & (access_address[7:6] == 2'(SLOT));
 
-    // The shared comparator serves this engine in the cycle before its
-    // advance phase.
+    // Due test, taken in the sweep phase
+    // The low-half borrow picks one of the two high-half results here, so no
+    // 32-bit carry runs in one cycle.
+    logic held_borrow;
+    logic held_exact;
+    logic held_less_one;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        due[port] <= 1'b0;
-      end else if (engine_phase == 2'd1) begin
-        due[port] <= ~time_past_end[HALF][TIME_BITS-1];
+        held_borrow   <= 1'b0;
+        held_exact    <= 1'b0;
+        held_less_one <= 1'b0;
+      end else if (engine_phase[port][1]) begin
+        held_borrow   <= low_borrow[HALF];
+        held_exact    <= due_exact[HALF];
+        held_less_one <= due_less_one[HALF];
       end
     end
+
+    assign due[port] = held_borrow ? held_less_one : held_exact;
 
     gate_engine u_engine (
       .clk              (clk),
       .rst_n            (rst_n),
       .scan_enable      (scan_enable),
-      .phase            (engine_phase),
-      .stop             (stop),
+      .phase            (engine_phase[port][2:0]),
+      .stop             (stop[port]),
       .restart          (restart[port]),
       .base_time        (base_time[port]),
       .list_length      (list_length[port]),
@@ -184,7 +218,7 @@ module gate_control
       .read_gates       (read_gates[HALF]),
       .entry_written    (entry_written[port]),
       .written_entry    (access_address[5:0]),
-      .entry_start      (entry_start[port]),
+      .read_start       (read_start[port]),
       .entry_end        (entry_end[HALF]),
       .current_end      (current_end[port]),
       .due              (due[port]),
@@ -197,24 +231,43 @@ module gate_control
 
   end
 
-  // One adder and one comparator per memory, because its engines take their
-  // read data, and test their current end, in turn. The operands of the
-  // engine in its slot phase are registered, so that the sum and the
-  // comparison reach it one cycle later with no phase select in the path.
+  // Adder and comparator per memory
+  // The engines of one memory use them in turn, selected by their one-hot
+  // phases.
   for (genvar half = 0; half < HALVES; half++) begin : g_shared
 
+    logic [TIME_BITS-1:0] start_select;
+    logic [TIME_BITS-1:0] end_select;
     logic [TIME_BITS-1:0] operand;
-    logic [29:0]          interval;
     logic [TIME_BITS-1:0] checked_end;
 
-    always_ff @(posedge clk) begin
-      operand     <= entry_start[{1'(half), phase}];
-      interval    <= read_interval[half];
-      checked_end <= current_end[{1'(half), phase}];
+    always_comb begin
+      start_select = '0;
+      end_select   = '0;
+      for (int slot = 0; slot < ENGINES_PER_HALF; slot++) begin
+        start_select = start_select
+                     | ({TIME_BITS{engine_phase[half * ENGINES_PER_HALF + slot][3]}}
+                        & read_start[half * ENGINES_PER_HALF + slot]);
+        end_select   = end_select
+                     | ({TIME_BITS{engine_phase[half * ENGINES_PER_HALF + slot][0]}}
+                        & current_end[half * ENGINES_PER_HALF + slot]);
+      end
     end
 
-    assign entry_end[half]     = operand + {2'b00, interval};
-    assign time_past_end[half] = time_now - checked_end;
+    // Entry end over three phases
+    // The start is selected in the cycle before the slot and added in the
+    // slot, and the engine loads the registered sum in its sweep phase, so
+    // the adder shares its cycle with neither the select nor the loads.
+    always_ff @(posedge clk) begin
+      operand         <= start_select;
+      entry_end[half] <= operand + {2'b00, read_interval[half]};
+      checked_end     <= end_select;
+    end
+
+    // Due compare in halves
+    assign low_borrow[half]   = time_local[15:0] < checked_end[15:0];
+    assign due_exact[half]    = 16'(time_local[31:16] - checked_end[31:16]) < 16'h8000;
+    assign due_less_one[half] = 16'(time_local[31:16] + ~checked_end[31:16]) < 16'h8000;
 
   end
 

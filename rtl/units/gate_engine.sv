@@ -9,7 +9,7 @@ module gate_engine
   input  logic                               rst_n,
   input  logic                               scan_enable,
 
-  input  logic [1:0]                         phase,
+  input  logic [2:0]                         phase,
   input  logic                               stop,
   input  logic                               restart,
   input  logic [TIME_BITS-1:0]               base_time,
@@ -24,7 +24,7 @@ module gate_engine
   input  logic [5:0]                         written_entry,
 
   // Adder and comparator shared by the engines of one memory
-  output logic [TIME_BITS-1:0]               entry_start,
+  output logic [TIME_BITS-1:0]               read_start,
   input  logic [TIME_BITS-1:0]               entry_end,
   output logic [TIME_BITS-1:0]               current_end,
   input  logic                               due,
@@ -62,7 +62,6 @@ module gate_engine
   logic                          reload;
   logic [5:0]                    rewritten_entry;
   logic                          refresh;
-  logic                          use_current_end;
   logic                          filled;
   logic                          visited;
 
@@ -100,10 +99,11 @@ module gate_engine
   logic [5:0]                    next_step;
   logic [CLASSES-1:0]            load_end;
   logic [CLASSES-1:0]            load_next;
+  logic [TIME_BITS-1:0]          entry_start;
 
-  assign slot_phase    = (phase == 2'd0);
-  assign sweep_phase   = (phase == 2'd1);
-  assign advance_phase = (phase == 2'd2);
+  assign slot_phase    = phase[0];
+  assign sweep_phase   = phase[1];
+  assign advance_phase = phase[2];
 
   // The next walk read is issued while the last one is processed. Its data is
   // dropped once nothing wants it, because an extra visit can pass a
@@ -132,9 +132,13 @@ module gate_engine
   assign read_entry      = prefetch_wanted ? next_entry
                          : (visit ? walk_step : walk_entry);
 
-  // Outside fills the current end is also the bound that refresh loads. The
-  // select is registered a cycle early to keep it off the adder path.
-  assign entry_start = use_current_end ? current_end : walk_time;
+  // A refresh loads the current end as the bound, a visit the walk position.
+  assign entry_start = refresh ? current_end : walk_time;
+
+  // Start of the entry read in the coming slot, valid in the cycle before
+  // it, where read_kind, current_end and walk_time already hold their slot
+  // values.
+  assign read_start = (read_kind == READ_PREFETCH) ? current_end : walk_time;
 
   // --------------------------------------------------------------------------
   // Current entry
@@ -239,7 +243,6 @@ module gate_engine
       reload          <= 1'b0;
       rewritten_entry <= 6'd0;
       refresh         <= 1'b0;
-      use_current_end <= 1'b0;
       pass_count      <= 6'd0;
       pass_done       <= 1'b0;
       open_in_all     <= '1;
@@ -248,18 +251,14 @@ module gate_engine
       read_kind       <= READ_NONE;
       reload          <= 1'b0;
       refresh         <= 1'b0;
-      use_current_end <= 1'b0;
       pass_done       <= 1'b0;
     end else if (start) begin
       read_kind       <= READ_NONE;
       reload          <= 1'b1;
       refresh         <= 1'b1;
-      use_current_end <= 1'b1;
       pass_done       <= 1'b0;
     end else begin
       refresh         <= sweep | advance;
-      use_current_end <= sweep | advance
-                       | ((phase == 2'd3) & (read_kind == READ_PREFETCH));
 
       if (entry_written) begin
         reload          <= 1'b1;

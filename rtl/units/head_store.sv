@@ -9,10 +9,10 @@ module head_store
   input  logic                                        rst_n,
   input  logic                                        scan_enable,
   input  logic                                        clear,
+  input  logic [QUEUE_GROUPS-1:0]                     group_clear,
 
-  // Head taken by a decision
-  input  logic                                        take_valid,
-  input  logic [QUEUE_BITS-1:0]                       take_queue,
+  // Head taken by a decision, one bit per queue
+  input  logic [QUEUES-1:0]                           take_select,
 
   // Refill from the banks and bypass from the enqueue
   input  logic                                        landing_valid,
@@ -45,7 +45,6 @@ module head_store
   descriptor_t                      fill_word;
 
   // One-hot selects
-  logic [QUEUES-1:0]                take_select;
   logic [QUEUES-1:0]                fill_select;
   logic [QUEUES-1:0]                visit_select;
 
@@ -53,7 +52,6 @@ module head_store
   logic [QUEUES-1:0][HEAD_DEPTH-1:0][AGE_BITS-1:0] age_deadline;
   logic [HEAD_DEPTH-1:0]                           passed;
 
-  assign take_select  = QUEUES'(1) << take_queue;
   assign fill_select  = QUEUES'(1) << fill_queue;
   assign visit_select = QUEUES'(1) << visit_queue;
 
@@ -110,7 +108,7 @@ module head_store
     logic [HEAD_DEPTH-1:0]                       expired;
     logic [HEAD_DEPTH:0]                         aged;
 
-    assign taken  = take_valid && take_select[queue];
+    assign taken  = take_select[queue];
     assign filled = fill_valid && fill_select[queue];
     assign kept   = count - HEAD_COUNT_BITS'(taken);
 
@@ -119,7 +117,7 @@ module head_store
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-      end else if (clear) begin
+      end else if (group_clear[queue / 8]) begin
         count <= '0;
       end else begin
         count <= kept + HEAD_COUNT_BITS'(filled);

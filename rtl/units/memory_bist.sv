@@ -4,6 +4,10 @@
 
 module memory_bist
   import yoakum_qm_pkg::*;
+#(
+  parameter int BIST_GROUPS = 7,
+  parameter int BIST_UNITS  = 3
+)
 (
   input  logic                         clk,
   input  logic                         rst_n,
@@ -20,15 +24,15 @@ module memory_bist
   output logic                         fail,
   output logic [31:0]                  signature,
 
-  // To the core
-  output logic                         bist_active,
-  output logic                         bist_finished,
+  // To the core, one copy per unit
+  output logic [BIST_UNITS-1:0]        bist_active,
+  output logic [BIST_UNITS-1:0]        bist_finished,
 
-  // BIST ports of every macro
-  output logic                         bist_enable,
-  output logic                         bist_write,
-  output logic                         bist_data,
-  output logic [ROW_BITS-1:0]          bist_address,
+  // BIST ports of every macro, one copy per macro group
+  output logic [BIST_GROUPS-1:0]       bist_enable,
+  output logic [BIST_GROUPS-1:0]       bist_write,
+  output logic [BIST_GROUPS-1:0]       bist_data,
+  output logic [BIST_GROUPS-1:0][ROW_BITS-1:0] bist_address,
   output logic [MACRO_COUNT-1:0]       bist_select_a,
   output logic [MACRO_COUNT-1:0]       bist_select_b,
 
@@ -135,23 +139,27 @@ module memory_bist
     end
   end
 
+  logic finish;
+  logic busy_next;
+
+  assign finish    = !start && (phase == DRAIN) && pipeline_empty && address[6];
+  assign busy_next = start || (busy && !finish);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase         <= STOPPED;
       busy          <= 1'b0;
       done          <= 1'b0;
-      bist_finished <= 1'b0;
       macro_index   <= '0;
       port_b        <= 1'b0;
       element       <= '0;
       second        <= 1'b0;
       address       <= '0;
     end else begin
-      bist_finished <= 1'b0;
+      busy <= busy_next;
 
       if (start) begin
         phase <= PICK;
-        busy  <= 1'b1;
         done  <= 1'b0;
       end else begin
         case (phase)
@@ -193,11 +201,9 @@ module memory_bist
           // empty mask keeps DONE low long enough for tck to see it.
           DRAIN: begin
             address <= address + 1'b1;
-            if (pipeline_empty && address[6]) begin
-              phase         <= STOPPED;
-              busy          <= 1'b0;
-              done          <= 1'b1;
-              bist_finished <= 1'b1;
+            if (finish) begin
+              phase <= STOPPED;
+              done  <= 1'b1;
             end
           end
 
@@ -221,8 +227,19 @@ module memory_bist
     end
   end
 
-  assign bist_active = busy;
-  assign bist_enable = busy;
+  // Unit copies
+  // One copy sits beside each unit that stops on it. They are copy_register
+  // instances because synthesis merges plain flops with equal inputs.
+  for (genvar u = 0; u < BIST_UNITS; u++) begin : g_unit_copy
+    copy_register #(
+      .WIDTH (2)
+    ) u_unit_copy (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  ({busy_next, finish}),
+      .data_out ({bist_active[u], bist_finished[u]})
+    );
+  end
 
   // --------------------------------------------------------------------------
   // Macro pins
@@ -237,13 +254,25 @@ module memory_bist
   // A start in mid-run drops the step in flight.
   assign issue = (phase == MARCH) && !start;
 
+  // Group copies
+  // The shared pins are driven from one copy per macro group, placed beside
+  // the group, because a single net across every macro is far too slow.
+  // Groups: banks 0 to 3 with their link macros, gate lists, limits, counts
+  for (genvar g = 0; g < BIST_GROUPS; g++) begin : g_group_copy
+    copy_register #(
+      .WIDTH (3 + ROW_BITS)
+    ) u_group_copy (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  ({busy_next, issue && op_write, op_data, address}),
+      .data_out ({bist_enable[g], bist_write[g], bist_data[g], bist_address[g]})
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_select_a  <= '0;
       bist_select_b  <= '0;
-      bist_write     <= 1'b0;
-      bist_data      <= 1'b0;
-      bist_address   <= '0;
       issue_read     <= 1'b0;
       issue_index    <= '0;
       issue_port_b   <= 1'b0;
@@ -253,9 +282,6 @@ module memory_bist
         bist_select_a[m] <= issue && !port_b && (macro_index == INDEX_BITS'(m));
         bist_select_b[m] <= issue && port_b && (macro_index == INDEX_BITS'(m));
       end
-      bist_write     <= issue && op_write;
-      bist_data      <= op_data;
-      bist_address   <= address;
       issue_read     <= issue && !op_write;
       issue_index    <= macro_index;
       issue_port_b   <= port_b;
@@ -268,15 +294,36 @@ module memory_bist
   // --------------------------------------------------------------------------
 
   // The macro samples one cycle after the pin flops and the wrapper captures
-  // one cycle later, so the tag waits two stages.
+  // one cycle later, so the tag waits two stages. The second stage holds the
+  // tag as a one-hot source select.
+  localparam int SOURCES = 19;
+
   logic                  return_read;
   logic [INDEX_BITS-1:0] return_index;
   logic                  return_port_b;
   logic                  return_expected;
+  logic [SOURCES-1:0]    return_source;
   logic                  arrive_read;
-  logic [INDEX_BITS-1:0] arrive_index;
-  logic                  arrive_port_b;
-  logic                  arrive_expected;
+  logic [SOURCES-1:0]    arrive_source;
+  logic [SOURCES-1:0]    arrive_ones;
+
+  // Sources: descriptor banks 0-3, link ports A 4-7 and B 8-11, gate lists
+  // 12-13, limits 14, count ports A 15-16 and B 17-18
+  always_comb begin
+    return_source = '0;
+    for (int m = 0; m < BANKS; m++) begin
+      return_source[m]     = (return_index == INDEX_BITS'(MACRO_DESC0 + m));
+      return_source[4 + m] = (return_index == INDEX_BITS'(MACRO_LINK0 + m)) && !return_port_b;
+      return_source[8 + m] = (return_index == INDEX_BITS'(MACRO_LINK0 + m)) && return_port_b;
+    end
+    return_source[12] = (return_index == INDEX_BITS'(MACRO_GATE0));
+    return_source[13] = (return_index == INDEX_BITS'(MACRO_GATE0 + 1));
+    return_source[14] = (return_index == INDEX_BITS'(MACRO_LIMIT));
+    return_source[15] = (return_index == INDEX_BITS'(MACRO_SENT)) && !return_port_b;
+    return_source[16] = (return_index == INDEX_BITS'(MACRO_DROP)) && !return_port_b;
+    return_source[17] = (return_index == INDEX_BITS'(MACRO_SENT)) && return_port_b;
+    return_source[18] = (return_index == INDEX_BITS'(MACRO_DROP)) && return_port_b;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -285,18 +332,16 @@ module memory_bist
       return_port_b   <= 1'b0;
       return_expected <= 1'b0;
       arrive_read     <= 1'b0;
-      arrive_index    <= '0;
-      arrive_port_b   <= 1'b0;
-      arrive_expected <= 1'b0;
+      arrive_source   <= '0;
+      arrive_ones     <= '0;
     end else begin
       return_read     <= issue_read && !start;
       return_index    <= issue_index;
       return_port_b   <= issue_port_b;
       return_expected <= issue_expected;
       arrive_read     <= return_read && !start;
-      arrive_index    <= return_index;
-      arrive_port_b   <= return_port_b;
-      arrive_expected <= return_expected;
+      arrive_source   <= return_source;
+      arrive_ones     <= return_source & {SOURCES{return_expected}};
     end
   end
 
@@ -304,65 +349,75 @@ module memory_bist
   // Compare
   // --------------------------------------------------------------------------
 
-  logic [63:0] read_word;
-  logic [63:0] word_ones;
-  logic [63:0] difference;
-  logic        compare_valid;
-  logic        compare_mismatch;
-  logic [31:0] compare_word;
-  logic        arrive_dropped;
+  // Each macro group compares its own read beside its macros and registers
+  // the folded word. Only the group of the read gives a nonzero result, so
+  // the central stage is an OR of the groups.
+  localparam int COMPARE_GROUPS = 7;
 
-  assign arrive_dropped = (arrive_index == INDEX_BITS'(MACRO_DROP));
+  logic [COMPARE_GROUPS-1:0][63:0] group_difference;
+  logic [COMPARE_GROUPS-1:0]       group_mismatch;
+  logic [COMPARE_GROUPS-1:0][31:0] group_word;
+  logic                            gather_valid;
+  logic                            compare_valid;
+  logic                            compare_mismatch;
+  logic [31:0]                     compare_word;
 
+  // Read XOR expected word per source, zero outside its width
+  function automatic logic [63:0] source_difference(
+    input logic [63:0] word,
+    input logic        selected,
+    input logic        ones,
+    input int          width
+  );
+    logic [63:0] mask;
+    mask = (width == 64) ? '1 : ((64'd1 << width) - 64'd1);
+    return ({64{selected}} & word & mask) ^ ({64{ones}} & mask);
+  endfunction
+
+  // Groups: banks 0 to 3 with their link ports, gate lists, limits, counts
   always_comb begin
-    read_word = '0;
-    word_ones = '0;
-    case (arrive_index)
-      4'd0, 4'd1, 4'd2, 4'd3: begin
-        read_word = desc_read_data[arrive_index[1:0]];
-        word_ones = {64{1'b1}};
-      end
-      4'd4, 4'd5, 4'd6, 4'd7: begin
-        read_word = {48'd0, arrive_port_b ? link_b_read_data[arrive_index[1:0]]
-                                          : link_a_read_data[arrive_index[1:0]]};
-        word_ones = {48'd0, 16'hFFFF};
-      end
-      4'd8, 4'd9: begin
-        read_word = {16'd0, gate_mem_read_data[arrive_index[0]]};
-        word_ones = {16'd0, 48'hFFFF_FFFF_FFFF};
-      end
-      4'd10: begin
-        read_word = limit_read_data;
-        word_ones = {64{1'b1}};
-      end
-      4'd11, 4'd12: begin
-        read_word = {32'd0, arrive_port_b ? count_b_read_data[arrive_dropped]
-                                          : count_a_read_data[arrive_dropped]};
-        word_ones = {32'd0, 32'hFFFF_FFFF};
-      end
-      default: begin
-        read_word = '0;
-        word_ones = '0;
-      end
-    endcase
+    for (int m = 0; m < BANKS; m++) begin
+      group_difference[m] = source_difference(desc_read_data[m], arrive_source[m], arrive_ones[m], 64)
+                          | source_difference({48'd0, link_a_read_data[m]}, arrive_source[4 + m], arrive_ones[4 + m], 16)
+                          | source_difference({48'd0, link_b_read_data[m]}, arrive_source[8 + m], arrive_ones[8 + m], 16);
+    end
+    group_difference[4] = source_difference({16'd0, gate_mem_read_data[0]}, arrive_source[12], arrive_ones[12], 48)
+                        | source_difference({16'd0, gate_mem_read_data[1]}, arrive_source[13], arrive_ones[13], 48);
+    group_difference[5] = source_difference(limit_read_data, arrive_source[14], arrive_ones[14], 64);
+    group_difference[6] = source_difference({32'd0, count_a_read_data[0]}, arrive_source[15], arrive_ones[15], 32)
+                        | source_difference({32'd0, count_a_read_data[1]}, arrive_source[16], arrive_ones[16], 32)
+                        | source_difference({32'd0, count_b_read_data[0]}, arrive_source[17], arrive_ones[17], 32)
+                        | source_difference({32'd0, count_b_read_data[1]}, arrive_source[18], arrive_ones[18], 32);
   end
 
-  assign difference = read_word ^ (arrive_expected ? word_ones : 64'd0);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      compare_valid <= 1'b0;
-    end else begin
-      compare_valid <= arrive_read && !start;
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < COMPARE_GROUPS; g++) begin
+      group_mismatch[g] <= |group_difference[g];
+      group_word[g]     <= group_difference[g][63:32] ^ group_difference[g][31:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    compare_mismatch <= |difference;
-    compare_word     <= difference[63:32] ^ difference[31:0];
+    logic [31:0] word_any;
+    word_any = '0;
+    for (int g = 0; g < COMPARE_GROUPS; g++) begin
+      word_any = word_any | group_word[g];
+    end
+    compare_mismatch <= |group_mismatch;
+    compare_word     <= word_any;
   end
 
-  assign pipeline_empty = !issue_read && !return_read && !arrive_read && !compare_valid;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gather_valid  <= 1'b0;
+      compare_valid <= 1'b0;
+    end else begin
+      gather_valid  <= arrive_read && !start;
+      compare_valid <= gather_valid && !start;
+    end
+  end
+
+  assign pipeline_empty = !issue_read && !return_read && !arrive_read && !gather_valid && !compare_valid;
 
   // --------------------------------------------------------------------------
   // Signature

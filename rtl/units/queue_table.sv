@@ -9,10 +9,12 @@ module queue_table
   input  logic                                        rst_n,
   input  logic                                        scan_enable,
   input  logic                                        clear,
+  input  logic [QUEUE_GROUPS-1:0]                     group_clear,
 
-  // Head taken by a decision
+  // Head taken by a decision, also one bit per queue
   input  logic                                        take_valid,
   input  logic [QUEUE_BITS-1:0]                       take_queue,
+  input  logic [QUEUES-1:0]                           take_select,
 
   // Queue-limit check and accept of an incoming frame
   input  logic [QUEUE_BITS-1:0]                       check_queue,
@@ -49,56 +51,65 @@ module queue_table
   localparam int STAGES          = 4;
 
   // Per-queue lists in the banks
-  logic [QUEUES-1:0][SLOT_BITS-1:0]  list_head;
-  logic [QUEUES-1:0][SLOT_BITS-1:0]  list_tail;
-  logic [QUEUES-1:0]                 list_filled;
+  logic [QUEUES-1:0][SLOT_BITS-1:0]       list_head;
+  logic [QUEUES-1:0][SLOT_BITS-1:0]       list_tail;
+  logic [QUEUES-1:0]                      list_filled;
 
   // Refills in flight. Stage 3 has the words in the bank capture flops and
   // stage 4 is the head_store fill register.
-  logic [STAGES-1:0]                 stage_valid;
-  logic [STAGES-1:0][QUEUE_BITS-1:0] stage_queue;
-  logic [STAGES-2:0][SLOT_BITS-1:0]  stage_slot;
-  logic [STAGES-2:0]                 stage_last;
+  logic [STAGES-1:0]                      stage_valid;
+  logic [STAGES-1:0][QUEUE_BITS-1:0]      stage_queue;
+  logic [STAGES-2:0][SLOT_BITS-1:0]       stage_slot;
+  logic [STAGES-3:0]                      stage_last;
 
   // Commit decision, from the lookup registered a cycle ahead
-  logic [2:0]                        accepted;
-  logic [QUEUE_BITS-1:0]             lookup_queue;
-  logic                              lookup_take;
-  logic                              lookup_fill;
-  logic                              lookup_commit;
-  logic                              lookup_bypass;
-  logic                              lookup_landing;
-  logic                              bypassed;
-  logic [QUEUE_BITS-1:0]             bypassed_queue;
-  logic                              target_filled;
-  logic                              target_in_flight;
-  logic [HEAD_COUNT_BITS:0]          target_heads;
-  logic [SLOT_BITS-1:0]              target_tail;
-  logic                              bypass_open;
-  logic                              store_open;
-  logic                              returning;
-  logic                              last_taken;
+  logic [1:0]                             accepted;
+  logic [QUEUE_BITS-1:0]                  lookup_next;
+  logic [QUEUE_BITS-1:0]                  lookup_queue;
+  logic [QUEUES-1:0]                      lookup_select;
+  logic [SLOT_BITS-1:0]                   lookup_tail;
+  logic                                   lookup_filled;
+  logic [HEAD_COUNT_BITS-1:0]             lookup_heads;
+  logic                                   lookup_take;
+  logic                                   lookup_fill;
+  logic                                   lookup_commit;
+  logic                                   lookup_bypass;
+  logic                                   lookup_landing;
+  logic                                   bypassed;
+  logic [QUEUE_BITS-1:0]                  bypassed_queue;
+  logic                                   target_filled;
+  logic                                   target_in_flight;
+  logic [HEAD_COUNT_BITS:0]               target_heads;
+  logic [SLOT_BITS-1:0]                   target_tail;
+  logic                                   bypass_open;
+  logic                                   store_open;
+  logic                                   landing_commit;
+  logic                                   last_taken;
+  logic [SLOT_BITS-1:0]                   taken_head;
+  logic [SLOT_BITS-1:0]                   taken_tail;
+  logic                                   taken_filled;
 
-  // Shared update buses
-  logic [SLOT_BITS-1:0]              head_update;
-  logic                              accept_waiting;
-  logic                              accepting;
-  logic                              cancel;
-  logic                              take_applied;
-  logic                              accept_applied;
-  logic [QUEUE_BITS-1:0]             count_queue;
-  logic [COUNT_BITS-1:0]             count_update;
+  // Head updates
+  logic                                   returning_next;
+  logic [QUEUES-1:0]                      head_return;
+  logic [QUEUE_GROUPS-1:0]                group_store;
+  logic [QUEUE_GROUPS-1:0][SLOT_BITS-1:0] head_update;
+
+  // Count updates
+  logic                                   accept_waiting;
+  logic                                   accepting;
+  logic                                   cancel;
+  logic                                   take_applied;
+  logic                                   accept_applied;
+  logic [COUNT_BITS-1:0]                  take_count;
+  logic [COUNT_BITS-1:0]                  accept_count;
+  logic [COUNT_BITS-1:0]                  count_update;
 
   // One-hot selects
-  logic [QUEUES-1:0]                 take_select;
-  logic [QUEUES-1:0]                 commit_select;
-  logic [QUEUES-1:0]                 landing_select;
-  logic [QUEUES-1:0]                 count_select;
+  logic [QUEUES-1:0]                      commit_select;
+  logic [QUEUES-1:0]                      check_select;
 
-  assign take_select    = QUEUES'(1) << take_queue;
-  assign commit_select  = QUEUES'(1) << commit_queue;
-  assign landing_select = QUEUES'(1) << landing_queue;
-  assign count_select   = QUEUES'(1) << count_queue;
+  assign commit_select = QUEUES'(1) << commit_queue;
 
   // --------------------------------------------------------------------------
   // Commit
@@ -107,18 +118,43 @@ module queue_table
   // The state of the commit queue is looked up a cycle ahead and brought
   // up to date with this cycle's events, so that the commit decision and
   // the clock-gate enables behind it start from flops. The lookup follows
-  // the held descriptor, which loads three cycles after its accept.
+  // the held descriptor, which loads two cycles after its accept.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       accepted <= '0;
     end else if (clear) begin
       accepted <= '0;
     end else begin
-      accepted <= {accepted[1:0], accept_valid};
+      accepted <= {accepted[0], accept_valid};
     end
   end
 
-  assign lookup_queue   = accepted[2] ? check_queue : commit_queue;
+  // The lookup queue is the held descriptor's queue, or the checked one in
+  // the cycle before it loads. It is registered, with a one-hot copy that
+  // drives the 64-way AND-OR selects.
+  assign lookup_next = ((accepted[0] && !clear) || accepted[1]) ? check_queue : commit_queue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_queue  <= '0;
+      lookup_select <= QUEUES'(1);
+    end else begin
+      lookup_queue  <= lookup_next;
+      lookup_select <= QUEUES'(1) << lookup_next;
+    end
+  end
+
+  always_comb begin
+    lookup_tail   = '0;
+    lookup_filled = 1'b0;
+    lookup_heads  = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      lookup_tail   = lookup_tail | ({SLOT_BITS{lookup_select[q]}} & list_tail[q]);
+      lookup_filled = lookup_filled | (lookup_select[q] & list_filled[q]);
+      lookup_heads  = lookup_heads | ({HEAD_COUNT_BITS{lookup_select[q]}} & head_count[q]);
+    end
+  end
+
   assign lookup_take    = take_valid && take_queue == lookup_queue;
   assign lookup_commit  = commit_store && commit_queue == lookup_queue;
   assign lookup_bypass  = commit_bypass && commit_queue == lookup_queue;
@@ -137,10 +173,10 @@ module queue_table
   // that two bypasses in a row cannot overfill the queue's entries.
   always_ff @(posedge clk) begin
     bypassed_queue   <= commit_queue;
-    target_filled    <= (list_filled[lookup_queue] && !(lookup_take && refill_valid && last_taken))
+    target_filled    <= (lookup_filled && !(lookup_take && refill_valid && last_taken))
                         || lookup_commit;
-    target_tail      <= lookup_commit ? commit_slot : list_tail[lookup_queue];
-    target_heads     <= (HEAD_COUNT_BITS + 1)'(head_count[lookup_queue])
+    target_tail      <= lookup_commit ? commit_slot : lookup_tail;
+    target_heads     <= (HEAD_COUNT_BITS + 1)'(lookup_heads)
                         - (HEAD_COUNT_BITS + 1)'(lookup_take)
                         + (HEAD_COUNT_BITS + 1)'(lookup_fill)
                         + (HEAD_COUNT_BITS + 1)'(lookup_bypass);
@@ -156,13 +192,22 @@ module queue_table
   assign bypass_open = !target_filled && !target_in_flight
                        && target_heads < (HEAD_COUNT_BITS + 1)'(HEAD_DEPTH);
 
+  // The commit sees the landing through its own copy of stage 3, kept apart
+  // from the widely loaded stage flop by copy_register.
+  copy_register u_landing_commit (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (stage_valid[1] && !clear),
+    .data_out (landing_commit)
+  );
+
   // No bank write in a take cycle: the refill owns the bank, and a refill
   // that takes the last frame must not have its link written. None in a
   // landing cycle either, so that the list heads share one update bus.
-  assign store_open = !bypass_open && slot_ready && !take_valid && !landing_valid
+  assign store_open = !bypass_open && slot_ready && !take_valid && !landing_commit
                       && !(sweep_busy && sweep_bank == commit_slot[1:0]);
 
-  assign commit_bypass = commit_request && !clear && bypass_open && !landing_valid;
+  assign commit_bypass = commit_request && !clear && bypass_open && !landing_commit;
   assign commit_store  = commit_request && !clear && store_open;
   assign link_valid    = commit_store && target_filled;
   assign link_slot     = target_tail;
@@ -171,17 +216,40 @@ module queue_table
   // Refill
   // --------------------------------------------------------------------------
 
-  assign refill_valid  = take_valid && !clear && list_filled[take_queue];
-  assign refill_slot   = list_head[take_queue];
-  assign last_taken    = list_head[take_queue] == list_tail[take_queue];
+  // Taken list through the decision's one-hot take select
+  always_comb begin
+    taken_head   = '0;
+    taken_tail   = '0;
+    taken_filled = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      taken_head   = taken_head | ({SLOT_BITS{take_select[q]}} & list_head[q]);
+      taken_tail   = taken_tail | ({SLOT_BITS{take_select[q]}} & list_tail[q]);
+      taken_filled = taken_filled | (take_select[q] & list_filled[q]);
+    end
+  end
+
+  assign refill_valid  = take_valid && !clear && taken_filled;
+  assign refill_slot   = taken_head;
+  assign last_taken    = taken_head == taken_tail;
 
   assign landing_valid = stage_valid[2];
   assign landing_queue = stage_queue[2];
   assign landing_bank  = stage_slot[2][1:0];
   assign release_valid = stage_valid[2];
   assign release_slot  = stage_slot[2];
-  assign returning     = landing_valid && !stage_last[2];
-  assign head_update   = returning ? link_read_data[landing_bank][SLOT_BITS-1:0] : commit_slot;
+  assign returning_next = stage_valid[1] && !stage_last[1] && !clear;
+
+  // The landing queue's head enable is decoded a cycle early, one flop per
+  // queue, so no decoder sits between the stage flops and the clock gates.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_return <= '0;
+    end else if (returning_next) begin
+      head_return <= QUEUES'(1) << stage_queue[1];
+    end else begin
+      head_return <= '0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -196,14 +264,40 @@ module queue_table
   always_ff @(posedge clk) begin
     stage_queue <= {stage_queue[STAGES-2:0], take_queue};
     stage_slot  <= {stage_slot[STAGES-3:0], refill_slot};
-    stage_last  <= {stage_last[STAGES-3:0], last_taken};
+    stage_last  <= {stage_last[STAGES-4:0], last_taken};
   end
 
   // --------------------------------------------------------------------------
   // Lists
   // --------------------------------------------------------------------------
 
+  // Each group of 8 queues has its own head update multiplexer and its own
+  // copies of the landing controls. The copies are deliberate and are kept
+  // apart by copy_register, because one shared update bus would fan out to
+  // all 704 head flops.
+  for (genvar group = 0; group < QUEUE_GROUPS; group++) begin : g_group
+
+    logic       group_returning;
+    logic [1:0] group_bank;
+
+    copy_register #(
+      .WIDTH (3)
+    ) u_landing_copy (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  ({returning_next, stage_slot[1][1:0]}),
+      .data_out ({group_returning, group_bank})
+    );
+
+    assign head_update[group] = group_returning ? link_read_data[group_bank][SLOT_BITS-1:0]
+                                                : commit_slot;
+    assign group_store[group] = commit_request && !group_clear[group] && store_open;
+
+  end
+
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_queue
+
+    localparam int GROUP = queue / 8;
 
     logic                 committed;
     logic                 started;
@@ -214,15 +308,15 @@ module queue_table
     logic [SLOT_BITS-1:0] head_slot;
     logic [SLOT_BITS-1:0] tail_slot;
 
-    assign committed   = commit_store && commit_select[queue];
+    assign committed   = group_store[GROUP] && commit_select[queue];
     assign started     = committed && !filled;
-    assign head_enable = started || (returning && landing_select[queue]);
+    assign head_enable = started || head_return[queue];
 
     // A refill that takes the last frame empties the list at once
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         filled <= 1'b0;
-      end else if (clear) begin
+      end else if (group_clear[GROUP]) begin
         filled <= 1'b0;
       end else if (committed) begin
         filled <= 1'b1;
@@ -246,7 +340,7 @@ module queue_table
     );
 
     always_ff @(posedge head_clock) begin
-      head_slot <= head_update;
+      head_slot <= head_update[GROUP];
     end
 
     always_ff @(posedge tail_clock) begin
@@ -281,8 +375,38 @@ module queue_table
     end
   end
 
-  assign count_queue  = take_valid ? take_queue : check_queue;
-  assign count_update = take_valid ? queue_count[take_queue] - 1'b1 : check_count + 1'b1;
+  // The checked queue stays put from the input register until the next
+  // transfer, so its one-hot select can be registered and still be in time
+  // for the accept.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_select <= '0;
+    end else begin
+      check_select <= QUEUES'(1) << check_queue;
+    end
+  end
+
+  // Old counts through the one-hot selects
+  always_comb begin
+    take_count   = '0;
+    accept_count = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      take_count   = take_count | ({COUNT_BITS{take_select[q]}} & queue_count[q]);
+      accept_count = accept_count | ({COUNT_BITS{check_select[q]}} & queue_count[q]);
+    end
+  end
+
+  // A clear goes through the shared update bus rather than into every
+  // count, to keep its fanout small.
+  always_comb begin
+    if (clear) begin
+      count_update = '0;
+    end else if (take_valid) begin
+      count_update = take_count - 1'b1;
+    end else begin
+      count_update = accept_count + 1'b1;
+    end
+  end
 
   for (genvar queue = 0; queue < QUEUES; queue++) begin : g_count
 
@@ -290,7 +414,11 @@ module queue_table
     logic                  count_clock;
     logic [COUNT_BITS-1:0] count;
 
-    assign count_enable = ((take_applied || accept_applied) && count_select[queue]) || clear;
+    localparam int GROUP = queue / 8;
+
+    assign count_enable = (take_select[queue] && !cancel)
+                          || (accept_applied && check_select[queue])
+                          || group_clear[GROUP];
 
     clock_gate u_count_gate (
       .clk         (clk),
@@ -301,8 +429,6 @@ module queue_table
 
     always_ff @(posedge count_clock or negedge rst_n) begin
       if (!rst_n) begin
-        count <= '0;
-      end else if (clear) begin
         count <= '0;
       end else begin
         count <= count_update;

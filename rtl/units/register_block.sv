@@ -127,6 +127,7 @@ module register_block
     DECODE,
     SETTLE,
     MEMORY,
+    COLLECT,
     HOLD,
     RESPOND
   } access_state_t;
@@ -149,13 +150,30 @@ module register_block
   logic        register_write;
   logic        gate_stage_write;
   logic        limit_stage_write;
-  logic        response_load;
+  logic        settle_last;
+  logic        from_memory;
+  logic        bist_hold;
   logic [31:0] register_value;
   logic [31:0] memory_value;
+  logic [31:0] memory_word;
+  logic        limit_done;
+  logic [31:0] limit_read_high;
+  logic [29:0] limit_read_low;
 
   // Accesses wait out a BIST run and its final cycle, so that a write held
-  // through the run lands after the run has cleared ENABLE.
-  assign proceed = !bist_active && !bist_finished;
+  // through the run lands after the run has cleared ENABLE. The BIST levels
+  // are taken through a local flop because they come from across the die,
+  // and a write decoded in the cycle after a run starts is harmless since
+  // the end of the run clears ENABLE anyway.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_hold <= 1'b0;
+    end else begin
+      bist_hold <= bist_active || bist_finished;
+    end
+  end
+
+  assign proceed = !bist_hold;
   assign capture = (state == IDLE) && request_sync && ready && proceed;
 
   // Address regions
@@ -174,7 +192,7 @@ module register_block
   assign limit_stage_write = (state == DECODE) && proceed && command_write && region_limit && !high_word;
 
   assign access_done = (region_gate  && gate_access_done)
-                    || (region_limit && limit_access_done)
+                    || (region_limit && limit_done)
                     || (region_count && count_access_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -185,6 +203,8 @@ module register_block
       gate_access_request  <= 1'b0;
       limit_access_request <= 1'b0;
       count_access_request <= 1'b0;
+      settle_last          <= 1'b0;
+      from_memory          <= 1'b0;
     end else begin
       gate_access_request  <= 1'b0;
       limit_access_request <= 1'b0;
@@ -204,6 +224,8 @@ module register_block
         end
 
         DECODE: begin
+          settle_last <= 1'b0;
+          from_memory <= memory_access;
           if (proceed) begin
             if (memory_access) begin
               gate_access_request  <= region_gate;
@@ -216,16 +238,24 @@ module register_block
           end
         end
 
+        // Two cycles for the registered read multiplexer
         SETTLE: begin
-          state <= HOLD;
+          settle_last <= 1'b1;
+          if (settle_last) begin
+            state <= COLLECT;
+          end
         end
 
         // The end of a BIST run stands in for a done that the run may have
         // swallowed, since the units return to their reset state then.
         MEMORY: begin
           if (access_done || bist_finished) begin
-            state <= HOLD;
+            state <= COLLECT;
           end
+        end
+
+        COLLECT: begin
+          state <= HOLD;
         end
 
         // A request that fell while it was served was withdrawn by a clk_reg
@@ -272,7 +302,11 @@ module register_block
     command_write_data <= held_write_data;
   end
 
-  assign depth_select = command_address[QUEUE_BITS-1:0];
+  // Own copy of the queue index, because the depth multiplexer is in the
+  // queue table across the die.
+  always_ff @(posedge clk) begin
+    depth_select <= command_address[QUEUE_BITS-1:0];
+  end
 
   // --------------------------------------------------------------------------
   // Registers
@@ -283,6 +317,7 @@ module register_block
     .rst_n         (rst_n),
     .scan_enable   (scan_enable),
     .write_strobe  (register_write),
+    .read_region   (region_register),
     .address       (command_address[7:0]),
     .write_data    (command_write_data),
     .read_value    (register_value),
@@ -348,15 +383,45 @@ module register_block
   assign count_access_address    = command_address[7:0];
   assign count_access_write_data = command_write_data;
 
+  // Limit read capture
+  // Limit read data comes straight from the macro's capture flop across the
+  // die, so it is registered here and its done is delayed to match.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_done <= 1'b0;
+    end else begin
+      limit_done <= limit_access_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    limit_read_high <= limit_access_read_data[63:32];
+    limit_read_low  <= limit_access_read_data[29:0];
+  end
+
   always_comb begin
     memory_value = count_access_read_data;
     if (region_gate) begin
       memory_value = high_word ? {24'd0, gate_access_read_data[39:32]}
                                : {2'd0, gate_access_read_data[29:0]};
     end else if (region_limit) begin
-      memory_value = high_word ? limit_access_read_data[63:32]
-                               : {2'd0, limit_access_read_data[29:0]};
+      memory_value = high_word ? limit_read_high
+                               : {2'd0, limit_read_low};
     end
+  end
+
+  // Memory read data is valid only in the cycle of its done.
+  logic memory_clk;
+
+  clock_gate u_memory_word_gate (
+    .clk         (clk),
+    .enable      ((state == MEMORY) && access_done),
+    .test_enable (scan_enable),
+    .gated_clk   (memory_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
+    memory_word <= memory_value;
   end
 
   // --------------------------------------------------------------------------
@@ -366,19 +431,15 @@ module register_block
   // Held until the acknowledge has fallen, so clk_reg samples it stable.
   logic response_clk;
 
-  assign response_load = (state == SETTLE) || ((state == MEMORY) && access_done);
-
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (response_load),
+    .enable      (state == COLLECT),
     .test_enable (scan_enable),
     .gated_clk   (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    response_data <= (state == MEMORY) ? memory_value
-                   : region_register   ? register_value
-                   : 32'd0;
+    response_data <= from_memory ? memory_word : register_value;
   end
 
 endmodule

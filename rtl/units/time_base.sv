@@ -9,6 +9,7 @@ module time_base
   input  logic                 rst_n,
   input  logic [TIME_BITS-1:0] time_ns,
   output logic [TIME_BITS-1:0] time_now,
+  output logic [TIME_BITS-1:0] time_check,
   output logic                 time_step
 );
 
@@ -29,6 +30,15 @@ module time_base
       time_now      <= time_ns;
       time_previous <= time_now;
     end
+  end
+
+  // The checker has its own copy of the sample, so that its window
+  // compares do not wait on the tree that carries time_now across the
+  // block. The copy has no reset, which also keeps synthesis from merging
+  // it with time_now. The checker reads it only for a granted request,
+  // several cycles after any reset.
+  always_ff @(posedge clk) begin
+    time_check <= time_ns;
   end
 
   // A step counts only once both registers hold samples taken after reset.
