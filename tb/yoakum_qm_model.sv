@@ -22,6 +22,8 @@ package yoakum_qm_model_pkg;
   localparam longint FIRST_DECISION   = 6;
   localparam longint ISSUE_CYCLES     = 4;
   localparam longint SWEEP_CYCLES     = 64'd1 << 17;
+  localparam longint READ_CYCLES      = 4;
+  localparam longint WRITE_SETTLE     = 16;
 
   // Slack for events whose internal cycle is not seen at the ports
   localparam longint RACE_CYCLES      = 8;
@@ -50,6 +52,8 @@ package yoakum_qm_model_pkg;
     logic [10:0] length;
     logic [7:0]  stream;
     logic [31:0] deadline;
+    logic [31:0] other_deadline;
+    bit          two_deadlines;
     longint      transfer;
     bit          expired;
     bit          late_at_transfer;
@@ -120,24 +124,40 @@ package yoakum_qm_model_pkg;
     // Registers mirrored from completed writes
     bit              enabled;
     int unsigned     lead_ns;
+    int unsigned     prior_lead;
+    longint          lead_until;
+    int unsigned     lead_eval;
+    real             period_ns;
     int unsigned     queue_limit   [QUEUES];
     logic [29:0]     stream_limit  [STREAMS];
+    logic [29:0]     prior_limit   [STREAMS];
+    longint          limit_until   [STREAMS];
+    bit              use_other;
     bit              limit_known   [STREAMS];
     logic [31:0]     sent_count    [STREAMS];
     logic [31:0]     dropped_count [STREAMS];
     bit              count_known   [STREAMS];
     int              count_slack   [STREAMS];
+    longint          slack_until   [STREAMS];
     longint          last_event    [STREAMS];
 
     // Gate lists
     logic [29:0]     gate_interval [PORTS][GATE_ENTRIES];
     logic [7:0]      gate_bits     [PORTS][GATE_ENTRIES];
     int              list_length   [PORTS];
+    int              length_written [PORTS];
     logic [31:0]     base_time     [PORTS];
     bit              list_running  [PORTS];
     bit              list_closed   [PORTS];
     bit              list_unknown  [PORTS];
     longint          list_start    [PORTS];
+
+    // A list before its latest rewrite, which the engines may still use
+    logic [29:0]     prior_interval [PORTS][GATE_ENTRIES];
+    logic [7:0]      prior_bits     [PORTS][GATE_ENTRIES];
+    longint          rewrite_until  [PORTS];
+    bit              use_prior;
+    bit              force_loose;
 
     // Queues and handles
     frame_t          frames   [QUEUES][$];
@@ -173,6 +193,10 @@ package yoakum_qm_model_pkg;
       errors           = 0;
       reported         = 0;
       last_decision    = -1000;
+      period_ns        = 8.333;
+      use_prior        = 0;
+      force_loose      = 0;
+      use_other        = 0;
       decisions        = 0;
       sends            = 0;
       drops            = 0;
@@ -188,16 +212,21 @@ package yoakum_qm_model_pkg;
         handle_state[h] = HANDLE_FREE;
       foreach (stream_limit[s]) begin
         stream_limit[s]  = '0;
+        prior_limit[s]   = '0;
+        limit_until[s]   = -1000;
         limit_known[s]   = 0;
         sent_count[s]    = '0;
         dropped_count[s] = '0;
         count_known[s]   = 0;
         count_slack[s]   = 0;
+        slack_until[s]   = -1000;
         last_event[s]    = -1000;
       end
       foreach (gate_interval[p, e]) begin
-        gate_interval[p][e] = '0;
-        gate_bits[p][e]     = '0;
+        gate_interval[p][e]  = '0;
+        gate_bits[p][e]      = '0;
+        prior_interval[p][e] = '0;
+        prior_bits[p][e]     = '0;
       end
       for (int p = 0; p < PORTS; p++) begin
         request_state[p]      = REQUEST_IDLE;
@@ -248,13 +277,17 @@ package yoakum_qm_model_pkg;
     // ------------------------------------------------------------------------
 
     function void reset_core();
-      enabled = 0;
-      lead_ns = 128;
+      enabled    = 0;
+      lead_ns    = 128;
+      prior_lead = 128;
+      lead_until = -1000;
       foreach (queue_limit[q])
         queue_limit[q] = 32;
       for (int p = 0; p < PORTS; p++) begin
-        list_length[p]  = 1;
-        base_time[p]    = '0;
+        list_length[p]    = 1;
+        length_written[p] = 1;
+        rewrite_until[p]  = -1000;
+        base_time[p]      = '0;
         list_running[p] = 0;
         list_closed[p]  = 0;
         list_unknown[p] = 0;
@@ -317,11 +350,58 @@ package yoakum_qm_model_pkg;
     // Register writes, applied when acknowledged
     // ------------------------------------------------------------------------
 
+    // Cycles for which a rewritten entry may still be in use: one list cycle
+    // and a search of the whole list, as the engine reads one entry in four
+    function longint rewrite_cycles(int p);
+      longint list_cycle;
+      list_cycle = 0;
+      for (int k = 0; k < list_length[p]; k++)
+        list_cycle += longint'(gate_interval[p][k]) + longint'(prior_interval[p][k]);
+      return longint'(real'(list_cycle) / period_ns) +
+             (2 * list_length[p] + 2) * READ_CYCLES + GATE_LAG_CYCLES + NOW_CYCLES;
+    endfunction
+
+    // Between request and acknowledge the block may use the old or the new value
+    function void register_request(logic [11:0] address, logic [31:0] data,
+                                   logic [31:0] staged, longint at_cycle);
+      int p;
+      int e;
+      if (address == 12'h003) begin
+        if (at_cycle > lead_until)
+          prior_lead = lead_ns;
+        lead_ns    = data[15:0];
+        lead_until = at_cycle + 64'd1000000;
+      end
+      else if (address >= 12'h800 && address < 12'hA00 && address[0]) begin
+        e = (address - 12'h800) >> 1;
+        if (at_cycle > limit_until[e])
+          prior_limit[e] = stream_limit[e];
+        stream_limit[e] = staged[29:0];
+        limit_until[e]  = at_cycle + 64'd1000000;
+      end
+      else if (address >= 12'h400 && address < 12'h800 && address[0]) begin
+        p = (address - 12'h400) >> 7;
+        e = ((address - 12'h400) & 12'h07F) >> 1;
+        if (enabled && list_running[p] && e < list_length[p]) begin
+          if (at_cycle > rewrite_until[p]) begin
+            prior_interval[p] = gate_interval[p];
+            prior_bits[p]     = gate_bits[p];
+          end
+          gate_interval[p][e] = staged[29:0];
+          gate_bits[p][e]     = data[7:0];
+          rewrite_until[p]    = at_cycle + 64'd1000000;
+        end
+      end
+    endfunction
+
     function void register_write(logic [11:0] address, logic [31:0] data,
-                                 logic [31:0] staged, longint at_cycle);
+                                 logic [31:0] staged, longint at_cycle,
+                                 longint request_cycle = -1);
       int p;
       int e;
       int s;
+      if (request_cycle < 0)
+        request_cycle = at_cycle;
       if (address == 12'h002) begin
         if (data[0] && !enabled) begin
           for (p = 0; p < PORTS; p++)
@@ -330,7 +410,10 @@ package yoakum_qm_model_pkg;
         enabled = data[0];
       end
       else if (address == 12'h003) begin
-        lead_ns = data[15:0];
+        if (request_cycle > lead_until)
+          prior_lead = lead_ns;
+        lead_ns    = data[15:0];
+        lead_until = at_cycle + WRITE_SETTLE;
       end
       else if (address >= 12'h010 && address < 12'h020) begin
         p = (address - 12'h010) >> 1;
@@ -340,9 +423,8 @@ package yoakum_qm_model_pkg;
             start_list(p, data, at_cycle);
         end
         else begin
-          list_length[p] = data[6:0];
-          if (enabled)
-            list_unknown[p] = 1;
+          // Takes effect when the list is next started
+          length_written[p] = data[6:0];
         end
       end
       else if (address >= 12'h040 && address < 12'h080) begin
@@ -353,30 +435,44 @@ package yoakum_qm_model_pkg;
         e = ((address - 12'h400) & 12'h07F) >> 1;
         gate_interval[p][e] = staged[29:0];
         gate_bits[p][e]     = data[7:0];
-        if (enabled && e < list_length[p])
-          list_unknown[p] = 1;
+        if (rewrite_until[p] > at_cycle)
+          rewrite_until[p] = at_cycle + rewrite_cycles(p);
       end
       else if (address >= 12'h800 && address < 12'hA00 && address[0]) begin
         s = (address - 12'h800) >> 1;
+        if (request_cycle > limit_until[s])
+          prior_limit[s] = stream_limit[s];
         stream_limit[s] = staged[29:0];
         limit_known[s]  = 1;
+        limit_until[s]  = at_cycle + WRITE_SETTLE;
       end
       else if (address >= 12'hA00 && address < 12'hB00) begin
         s = address - 12'hA00;
-        sent_count[s]  = data;
-        count_known[s] = 1;
-        count_slack[s] = 0;
+        sent_count[s] = data;
+        count_written(s, request_cycle, at_cycle);
       end
       else if (address >= 12'hB00 && address < 12'hC00) begin
         s = address - 12'hB00;
         dropped_count[s] = data;
-        count_known[s]   = 1;
-        count_slack[s]   = 0;
+        count_written(s, request_cycle, at_cycle);
       end
+    endfunction
+
+    // An update that meets the write may land on the old or the new value
+    function void count_written(int s, longint request_cycle, longint at_cycle);
+      count_known[s] = 1;
+      count_slack[s] = 0;
+      for (int dropped = 0; dropped < 2; dropped++)
+        foreach (count_watch[2 * s + dropped][i])
+          if (count_watch[2 * s + dropped][i] >= request_cycle - WRITE_SETTLE)
+            count_slack[s]++;
+      slack_until[s] = at_cycle + WRITE_SETTLE;
     endfunction
 
     function void start_list(int p, logic [31:0] start, longint at_cycle);
       longint lead;
+      list_length[p]   = length_written[p];
+      rewrite_until[p] = -1000;
       list_start[p]   = unwrap(start, at_cycle);
       list_running[p] = 1;
       list_closed[p]  = 0;
@@ -398,22 +494,39 @@ package yoakum_qm_model_pkg;
     // Gate lists
     // ------------------------------------------------------------------------
 
+    // Every time of a started list is found within 2L - 1 reads
     function bit settled(int p, longint gate_time);
-      return gate_time >= list_start[p] + SETTLE_NS;
+      longint search_ns;
+      search_ns = longint'(real'((2 * list_length[p] - 1) * READ_CYCLES + GATE_LAG_CYCLES) * period_ns);
+      return gate_time >= list_start[p] + SETTLE_NS && gate_time >= list_start[p] + search_ns;
     endfunction
 
-    // Class c of port p as the list stands at gate_time
+    function logic [29:0] interval_of(int p, int e);
+      return use_prior ? prior_interval[p][e] : gate_interval[p][e];
+    endfunction
+
+    function bit opens(int p, int e, int c);
+      return use_prior ? prior_bits[p][e][c] : gate_bits[p][e][c];
+    endfunction
+
+    // Class c of port p as the list stands at gate_time. recent is set when the
+    // class closed so shortly before that its engine may still be searching
+    // for the end of the run that followed.
     function void gate_class(int p, longint gate_time, int c,
                              output bit open, output bit bounded,
-                             output longint window_end, output longint next_open);
+                             output longint window_end, output longint next_open,
+                             output bit recent);
       longint list_cycle;
       longint offset;
       longint start;
+      longint closing;
+      longint search_ns;
       int     entry;
       int     k;
       int     n;
       open       = 0;
       bounded    = 0;
+      recent     = 0;
       window_end = 0;
       next_open  = 0;
       if (!enabled || !list_running[p] || list_closed[p] || gate_time < list_start[p])
@@ -421,24 +534,24 @@ package yoakum_qm_model_pkg;
 
       list_cycle = 0;
       for (k = 0; k < list_length[p]; k++)
-        list_cycle += longint'(gate_interval[p][k]);
+        list_cycle += longint'(interval_of(p, k));
       offset = (gate_time - list_start[p]) % list_cycle;
       start  = gate_time - offset;
       entry  = 0;
-      while (offset >= longint'(gate_interval[p][entry])) begin
-        offset -= longint'(gate_interval[p][entry]);
-        start  += longint'(gate_interval[p][entry]);
+      while (offset >= longint'(interval_of(p, entry))) begin
+        offset -= longint'(interval_of(p, entry));
+        start  += longint'(interval_of(p, entry));
         entry++;
       end
-      if (!gate_bits[p][entry][c])
+      if (!opens(p, entry, c))
         return;
       open = 1;
 
       window_end = start;
       k          = entry;
       n          = 0;
-      while (gate_bits[p][k][c] && n < list_length[p]) begin
-        window_end += longint'(gate_interval[p][k]);
+      while (opens(p, k, c) && n < list_length[p]) begin
+        window_end += longint'(interval_of(p, k));
         k           = (k + 1) % list_length[p];
         n++;
       end
@@ -447,10 +560,24 @@ package yoakum_qm_model_pkg;
       bounded = 1;
 
       next_open = window_end;
-      while (!gate_bits[p][k][c]) begin
-        next_open += longint'(gate_interval[p][k]);
+      while (!opens(p, k, c)) begin
+        next_open += longint'(interval_of(p, k));
         k          = (k + 1) % list_length[p];
       end
+
+      // Back to the start of this run, then over the closed entries before it
+      closing = start;
+      k       = entry;
+      while (opens(p, (k + list_length[p] - 1) % list_length[p], c)) begin
+        k        = (k + list_length[p] - 1) % list_length[p];
+        closing -= longint'(interval_of(p, k));
+      end
+      while (!opens(p, (k + list_length[p] - 1) % list_length[p], c)) begin
+        k        = (k + list_length[p] - 1) % list_length[p];
+        closing -= longint'(interval_of(p, k));
+      end
+      search_ns = longint'(real'(list_length[p] * READ_CYCLES + GATE_LAG_CYCLES) * period_ns);
+      recent    = closing >= list_start[p] && gate_time - closing < search_ns;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -486,6 +613,7 @@ package yoakum_qm_model_pkg;
       bit          past;
       bit          marked;
       bit          loose;
+      bit          recent;
       longint      window_end;
       longint      next_open;
       logic [31:0] now32;
@@ -493,18 +621,20 @@ package yoakum_qm_model_pkg;
       logic [31:0] end32;
       logic [31:0] open32;
       empty = '{default: 0};
-      loose = !settled(p, gate_time);
+      loose = force_loose || !settled(p, gate_time);
       now32 = now[31:0];
       for (int c = CLASSES - 1; c >= 0; c--) begin
         if (heads[c] < 0)
           continue;
         head = frames[p * CLASSES + c][heads[c]];
-        gate_class(p, gate_time, c, open, bounded, window_end, next_open);
+        gate_class(p, gate_time, c, open, bounded, window_end, next_open, recent);
         if (!open)
           continue;
         end32    = window_end[31:0];
         open32   = next_open[31:0];
-        finish   = now32 + lead_ns + (32'(head.length) + 32'd20) * 32'd8;
+        finish   = now32 + lead_eval + (32'(head.length) + 32'd20) * 32'd8;
+        if (use_other && head.two_deadlines)
+          head.deadline = head.other_deadline;
         fits     = !bounded || $signed(finish - end32) <= 0;
         past     = $signed(now32 - head.deadline) > 0;
         marked   = head.expired ||
@@ -517,7 +647,7 @@ package yoakum_qm_model_pkg;
           continue;
         end
         add_option(options, make_decision(fits ? KIND_SEND : KIND_DROP, p, c, head));
-        if (!loose)
+        if (!loose && !recent)
           return;
       end
       add_option(options, make_decision(KIND_NONE, p, 0, empty));
@@ -532,6 +662,9 @@ package yoakum_qm_model_pkg;
       bit     any;
       bit     ended;
       bit     done;
+      bit     rewritten;
+      bit     relead;
+      bit     either;
       longint now;
       longint lagged;
       frame_t empty;
@@ -572,14 +705,36 @@ package yoakum_qm_model_pkg;
         return;
       end
 
+      // A rewritten entry or LEAD may be taken old or new, and the engine may
+      // be searching again after a rewrite
+      rewritten = d <= rewrite_until[p];
+      relead    = d <= lead_until;
+      either    = 0;
+      for (int c = 0; c < CLASSES; c++)
+        foreach (choices[c][i])
+          if (choices[c][i] >= 0 && frames[p * CLASSES + c][choices[c][i]].two_deadlines)
+            either = 1;
       for (int c = 0; c < CLASSES; c++)
         pick[c] = 0;
       done = 0;
       while (!done) begin
         for (int c = 0; c < CLASSES; c++)
           heads[c] = choices[c][pick[c]];
-        judge(p, now, lagged, heads, options);
-        judge(p, now, now, heads, options);
+        for (int version = 0; version <= int'(rewritten); version++) begin
+          for (int lead = 0; lead <= int'(relead); lead++) begin
+            for (int other = 0; other <= int'(either); other++) begin
+              use_prior   = version == 1;
+              force_loose = rewritten;
+              lead_eval   = (lead == 1) ? prior_lead : lead_ns;
+              use_other   = other == 1;
+              judge(p, now, lagged, heads, options);
+              judge(p, now, now, heads, options);
+            end
+          end
+        end
+        use_prior   = 0;
+        force_loose = 0;
+        use_other   = 0;
         done = 1;
         for (int c = 0; c < CLASSES; c++) begin
           if (pick[c] + 1 < choices[c].size()) begin
@@ -600,6 +755,7 @@ package yoakum_qm_model_pkg;
       bit     bounded;
       longint window_end;
       longint next_open;
+      bit     recent;
       longint now;
       longint offset;
       longint list_cycle;
@@ -613,11 +769,16 @@ package yoakum_qm_model_pkg;
       text = {text, "\n           entries"};
       for (int k = 0; k < list_length[p] && k < 8; k++)
         text = {text, $sformatf(" %0d:%02h", gate_interval[p][k], gate_bits[p][k])};
+      if (d <= rewrite_until[p]) begin
+        text = {text, "\n           before the rewrite"};
+        for (int k = 0; k < list_length[p] && k < 8; k++)
+          text = {text, $sformatf(" %0d:%02h", prior_interval[p][k], prior_bits[p][k])};
+      end
       for (int c = CLASSES - 1; c >= 0; c--) begin
         if (frames[p * CLASSES + c].size() == 0)
           continue;
         head = frames[p * CLASSES + c][0];
-        gate_class(p, now, c, open, bounded, window_end, next_open);
+        gate_class(p, now, c, open, bounded, window_end, next_open, recent);
         text = {text, $sformatf("\n           class %0d head %03h length %0d age %0d cycles, deadline %0d, expired %b, open %b",
                                 c, head.handle, head.length, d - head.transfer,
                                 $signed(head.deadline - now[31:0]), head.expired, open)};
@@ -742,6 +903,8 @@ package yoakum_qm_model_pkg;
       int index;
       index = 2 * stream + dropped;
       last_event[stream] = at_cycle;
+      if (at_cycle <= slack_until[stream])
+        count_slack[stream]++;
       if (count_watch[index].size() < 65536)
         count_watch[index].push_back(int'(at_cycle));
     endfunction
@@ -817,9 +980,13 @@ package yoakum_qm_model_pkg;
       frame.length           = length;
       frame.stream           = stream;
       frame.deadline         = timestamp + 32'(stream_limit[stream]);
+      frame.other_deadline   = timestamp + 32'(prior_limit[stream]);
+      frame.two_deadlines    = at_cycle <= limit_until[stream];
       frame.transfer         = at_cycle;
       frame.expired          = 0;
-      frame.late_at_transfer = $signed(32'(time_at(at_cycle)) - frame.deadline) > 0;
+      frame.late_at_transfer = $signed(32'(time_at(at_cycle)) - frame.deadline) > 0 &&
+                               (!frame.two_deadlines ||
+                                $signed(32'(time_at(at_cycle)) - frame.other_deadline) > 0);
       frame.maybe_discard    = 0;
 
       held = frames[queue].size();

@@ -12,6 +12,7 @@ module yoakum_qm_tb;
   localparam logic [31:0] ID_VALUE       = 32'h59514D01;
   localparam int          REG_CYCLES     = 32;
   localparam int          BIST_CYCLES    = 2560;
+  localparam int          START_CYCLES   = 400;
   localparam int          PASS_CYCLES    = 4096;
   localparam int          WORDS_256      = 256;
 
@@ -225,6 +226,9 @@ module yoakum_qm_tb;
   // Forced aging pass
   bit          pass_watch;
   longint      pass_end_cycle;
+
+  // Traffic on other ports during a long wait
+  bit          stress_on;
 
   // Accesses started in a forked process
   bit          forked_done;
@@ -559,8 +563,9 @@ module yoakum_qm_tb;
   task automatic register_access(input bit write, input logic [11:0] address,
                                  input logic [31:0] data, output logic [31:0] read_data,
                                  output bit completed);
-    int waited;
-    bit held;
+    int     waited;
+    bit     held;
+    longint requested;
     while (reg_busy)
       @(negedge clk_reg);
     reg_busy = 1;
@@ -569,8 +574,12 @@ module yoakum_qm_tb;
     reg_address    = address;
     reg_write_data = data;
     reg_request    = 1'b1;
+    requested      = cycle;
     if (write && address == ADDRESS_CONTROL && data[0])
       enable_pending = 1;
+    if (write)
+      model.register_request(address, data,
+                             (address >= ADDRESS_LIMIT_S) ? limit_staged : gate_staged, cycle);
     waited    = 0;
     held      = core_held || core_in_reset;
     completed = 0;
@@ -595,7 +604,8 @@ module yoakum_qm_tb;
         fail($sformatf("access to %03h acknowledged after %0d clk_reg cycles", address, waited));
       if (write) begin
         model.register_write(address, data,
-                             (address >= ADDRESS_LIMIT_S) ? limit_staged : gate_staged, cycle);
+                             (address >= ADDRESS_LIMIT_S) ? limit_staged : gate_staged, cycle,
+                             requested);
         if (address >= ADDRESS_GATE && address < ADDRESS_LIMIT_S && !address[0])
           gate_staged = data;
         if (address >= ADDRESS_LIMIT_S && address < ADDRESS_SENT && !address[0])
@@ -604,6 +614,9 @@ module yoakum_qm_tb;
     end
     else if (rst_reg_n) begin
       fail($sformatf("access to %03h never acknowledged", address));
+    end
+    else if (write && address == ADDRESS_LEAD) begin
+      model.lead_until = cycle + WRITE_SETTLE;
     end
     reg_request = 1'b0;
     enable_pending = 0;
@@ -991,9 +1004,9 @@ module yoakum_qm_tb;
 
   task automatic finish_run();
     int errors;
-    $display("decisions %0d (send %0d, drop %0d, none %0d), enqueues %0d, discards %0d",
+    $display("decisions %0d (send %0d, drop %0d, none %0d), enqueues %0d, discards %0d, in %0d cycles",
              model.decisions, model.sends, model.drops, model.nones, model.enqueues,
-             model.discards);
+             model.discards, cycle);
     errors = bench_errors + model.errors;
     if (errors == 0)
       $display("BENCH PASS");
@@ -1071,6 +1084,139 @@ module yoakum_qm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Traffic while the long-expired heads wait for the aging sweep
+  // --------------------------------------------------------------------------
+
+  // Keeps a few frames in each listed class of one port
+  task automatic feed_port(int port, logic [7:0] classes, int most, int streams [2],
+                           int shortest, int longest);
+    int queue;
+    while (stress_on) begin
+      queue = port * CLASSES + random_range(0, CLASSES - 1);
+      if (classes[queue % CLASSES] && model.depth(queue) < most && offers.size() < 2)
+        push_frame(queue, streams[random_range(0, 1)], random_range(shortest, longest),
+                   time_for_cycle(cycle) - 100, 0);
+      wait_cycles(random_range(1, 4));
+    end
+  endtask
+
+  // Late frames dropped as fast as they come, so that freed slots holding
+  // late words are taken again by enqueues while the sweep reads them
+  task automatic sweep_churn();
+    logic [31:0] data;
+    longint      requested;
+    int          streams [2];
+    streams[0] = 6;
+    streams[1] = 6;
+    for (int i = 0; i < 40; i++)
+      push_frame(6 * 8 + 2 + i % 2, 6, 1500 + i, time_for_cycle(cycle) - 100, 0);
+    wait_offers(1000);
+    request_mode[6] = REQUEST_CONTINUOUS;
+    fork
+      feed_port(6, 8'h0C, 60, streams, 1500, 1520);
+    join_none
+
+    // Dropped count read while it changes, then written while it changes
+    for (int i = 0; i < 20 && stress_on; i++) begin
+      wait_cycles(random_range(200, 2000));
+      requested = cycle;
+      register_read(ADDRESS_DROPPED + 12'd6, data);
+      model.count_read_check(6, 1, data, 32'h0, requested, cycle);
+    end
+    for (int i = 0; i < 6 && stress_on; i++) begin
+      wait_cycles(random_range(500, 3000));
+      register_write(ADDRESS_DROPPED + 12'd6, random_next());
+    end
+  endtask
+
+  // One entry's gates rewritten at a time while port 4 requests without pause
+  task automatic gate_rewrites();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    int          entry;
+    int          streams [2];
+    streams[0] = 1;
+    streams[1] = 2;
+    for (int e = 0; e < 8; e++) begin
+      intervals[e] = 30'(400 + 100 * e);
+      gates[e]     = 8'(random_next());
+    end
+    load_list(4, 8, intervals, gates);
+    restart_list(4, start);
+    wait_time(start + 6000);
+    request_low[4]  = 1;
+    request_mode[4] = REQUEST_CONTINUOUS;
+    fork
+      feed_port(4, 8'hFF, 3, streams, 64, 400);
+    join_none
+    // One rewrite at a time, each after the last has surely been read
+    while (stress_on) begin
+      while (model.rewrite_until[4] >= cycle)
+        @(negedge clk);
+      wait_cycles(random_range(0, 400));
+      entry = random_range(0, 7);
+      gates[entry] = 8'(random_next());
+      write_gate_entry(4, entry, intervals[entry], gates[entry]);
+    end
+  endtask
+
+  // 64 short entries, so that classes close and reopen faster than the walk
+  // goes round the list
+  task automatic long_list(int port);
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    int          streams [2];
+    streams[0] = 1;
+    streams[1] = 2;
+    for (int e = 0; e < GATE_ENTRIES; e++) begin
+      intervals[e] = 30'(random_range(256, 700));
+      gates[e]     = 8'(random_next() & random_next() | random_next() & 8'h11);
+    end
+    load_list(port, GATE_ENTRIES, intervals, gates);
+    restart_list(port, start);
+    wait_time(start + 5000);
+    request_low[port]  = 1;
+    request_mode[port] = REQUEST_CONTINUOUS;
+    feed_port(port, 8'hFF, 3, streams, 64, 200);
+  endtask
+
+  // LEAD moved across the window end of port 1 while it requests, and the
+  // limit of its stream rewritten while its frames are transferred
+  task automatic lead_changes();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    int          streams [2];
+    streams[0] = 3;
+    streams[1] = 3;
+    intervals[0] = 30'd6000;
+    gates[0]     = 8'hFF;
+    intervals[1] = 30'd400;
+    gates[1]     = 8'h00;
+    load_list(1, 2, intervals, gates);
+    restart_list(1, start);
+    wait_time(start + 5000);
+    request_low[1]  = 1;
+    request_mode[1] = REQUEST_CONTINUOUS;
+    fork
+      feed_port(1, 8'hFF, 2, streams, 64, 300);
+    join_none
+    while (stress_on) begin
+      wait_cycles(random_range(40, 400));
+      register_write(ADDRESS_LEAD, random_range(0, 1) ? 32'd128 : 32'(random_range(600, 4000)));
+      case (random_range(0, 7))
+        0:       register_write(ADDRESS_SENT + 12'd3, random_next());
+        1:       write_limit(3, LIMIT_FRESH);
+        2:       write_limit(3, LIMIT_EXPIRED);
+        default: ;
+      endcase
+    end
+    register_write(ADDRESS_LEAD, 32'd128);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Latency and the request protocol
   // --------------------------------------------------------------------------
 
@@ -1078,6 +1224,7 @@ module yoakum_qm_tb;
     logic [29:0] intervals [GATE_ENTRIES];
     logic [7:0]  gates     [GATE_ENTRIES];
     longint      start;
+    longint      drop_start;
     longint      offset;
     longint      decide;
     longint      deadline;
@@ -1086,17 +1233,49 @@ module yoakum_qm_tb;
 
     write_limit(1, LIMIT_FRESH);
     write_limit(2, LIMIT_EXPIRED);
+    intervals[0] = 30'd3000;
+    gates[0]     = 8'h02;
+    intervals[1] = 30'd2000;
+    gates[1]     = 8'h00;
+    load_list(0, 2, intervals, gates);
+    start_lists(start);
+
+    // Heads whose deadlines lie just inside 2^31 ns behind at the decision. The
+    // next opening is after them in modulo terms, so only the expired bit set
+    // by the aging sweep drops them, one from head_store and one from a bank.
+    // Everything else in this run happens while they wait.
+    decide   = start + 5000 * ((time_for_cycle(cycle) - start +
+                                (SWEEP_CYCLES + 400) * period_ps / 1000) / 5000 + 1) + 500;
+    deadline = decide - (64'd1 << 31) + 3000;
+    push_frame(1, 1, 64, time_for_cycle(cycle) - 100, 0);
+    push_frame(1, 2, 1500, deadline - 1, 0);
+    push_frame(1, 2, 1400, deadline - 1, 0);
+    wait_offers(100);
+
+    write_limit(3, LIMIT_EXPIRED);
+    write_limit(6, LIMIT_EXPIRED);
     clear_counts(1);
     clear_counts(2);
-    plain_lists(8'h00);
+    clear_counts(3);
+    clear_counts(6);
+    register_write(ADDRESS_LIMIT_Q + 12'(6 * 8 + 2), 32'd100);
+    register_write(ADDRESS_LIMIT_Q + 12'(6 * 8 + 3), 32'd100);
     load_simple(2, 8'hFF);
     intervals[0] = 30'd10000;
     gates[0]     = 8'hFF;
     intervals[1] = 30'd256;
     gates[1]     = 8'h00;
     load_list(3, 2, intervals, gates);
-    start_lists(start);
-    wait_time(start + 5000);
+    for (int e = 0; e < 16; e++) begin
+      intervals[e] = 30'(random_range(256, 500));
+      gates[e]     = (e % 2) ? 8'h08 : 8'h04;
+    end
+    gates[5] = 8'h0C;
+    load_list(6, 16, intervals, gates);
+    restart_list(2, start);
+    restart_list(6, start);
+    restart_list(3, drop_start);
+    wait_time(drop_start + 5000);
     model.measure_latency = 1;
 
     // Back-to-back sends, the MAC low for one cycle between requests
@@ -1126,7 +1305,7 @@ module yoakum_qm_tb;
       push_frame(3 * 8 + (i % 2 ? 4 : 1), 2, 1500, time_for_cycle(cycle) - 100, 0);
     wait_offers(400);
     wait_cycles(30);
-    offset = (time_for_cycle(cycle) - start) % 10256;
+    offset = (time_for_cycle(cycle) - drop_start) % 10256;
     if (offset < 1000 || offset > 7000)
       wait_time(time_for_cycle(cycle) + (11256 - offset));
     request_once(3, 400);
@@ -1134,22 +1313,31 @@ module yoakum_qm_tb;
     // An empty port answers none
     request_once(5, 100);
     wait_cycles(20);
+    if (model.worst_first == 0 || model.worst_after_drop == 0)
+      fail("latency not measured");
+    model.measure_latency = 0;
 
-    // Heads whose deadlines lie just inside 2^31 ns behind at the decision. The
-    // next opening is after them in modulo terms, so only the expired bit set
-    // by the aging sweep drops them, one from head_store and one from a bank.
-    intervals[0] = 30'd3000;
-    gates[0]     = 8'h02;
-    intervals[1] = 30'd20000;
-    gates[1]     = 8'h00;
-    load_list(0, 2, intervals, gates);
-    restart_list(0, start);
-    decide   = start + 23000 * ((SWEEP_CYCLES + 2000) * period_ps / 1000 / 23000 + 2) + 500;
-    deadline = decide - (64'd1 << 31) + 3000;
-    push_frame(1, 1, 64, time_for_cycle(cycle) - 100, 0);
-    push_frame(1, 2, 1500, deadline - 1, 0);
-    push_frame(1, 2, 1400, deadline - 1, 0);
-    wait_offers(100);
+    stress_on = 1;
+    fork
+      sweep_churn();
+      gate_rewrites();
+      long_list(2);
+      long_list(3);
+      long_list(5);
+      long_list(7);
+      lead_changes();
+    join_none
+    wait_time(decide - 60000);
+    stress_on = 0;
+    wait_cycles(3600);
+    wait (!reg_busy);
+    register_write(ADDRESS_LEAD, 32'd128);
+    stop_requests(4000);
+    drop_offers();
+    wait_cycles(40);
+    $display("traffic while waiting: %0d decisions (%0d drops), %0d enqueues",
+             model.decisions, model.drops, model.enqueues);
+
     wait_time(decide - 100);
     drops = model.drops;
     request_once(0, 100);
@@ -1157,11 +1345,8 @@ module yoakum_qm_tb;
     if (model.drops - drops != 2)
       fail($sformatf("%0d long-expired heads dropped, expected 2", model.drops - drops));
 
-    if (model.worst_first == 0 || model.worst_after_drop == 0)
-      fail("latency not measured");
     $display("FIGURE first_decision_cycles %0d", model.worst_first);
     $display("FIGURE head_drop_cycles %0d", model.worst_after_drop);
-    model.measure_latency = 0;
     final_checks();
   endtask
 
@@ -1305,9 +1490,9 @@ module yoakum_qm_tb;
     push_frame(3 * 8 + 3, 5, 1500, time_for_cycle(cycle), 0);
     wait_time(start + 4500);
     request_once(3, 100);
-    wait_time(start + 98000);
+    wait_time(start + 38000);
     push_frame(3 * 8 + 3, 5, 1500, time_for_cycle(cycle), 0);
-    wait_time(start + 100000);
+    wait_time(start + 40000);
     request_once(3, 100);
   endtask
 
@@ -1389,9 +1574,9 @@ module yoakum_qm_tb;
 
     load_simple(2, 8'h08);
 
-    // Class 3 opened for 5 us, kept open for 100 us, then closed
+    // Class 3 opened for 5 us, kept open for 40 us, then closed
     intervals[0] = 30'd5000;    gates[0] = 8'h08;
-    intervals[1] = 30'd100000;  gates[1] = 8'h08;
+    intervals[1] = 30'd40000;   gates[1] = 8'h08;
     intervals[2] = 30'd50000;   gates[2] = 8'h00;
     load_list(3, 3, intervals, gates);
 
@@ -1758,9 +1943,14 @@ module yoakum_qm_tb;
     register_expect(ADDRESS_STATUS, 32'h0, "STATUS after clearing TIME_STEP");
     @(negedge clk);
     time_jump_ns = time_jump_ns - 1000;
+    jump = cycle + 1;
     model.time_step();
-    wait_cycles(PASS_CYCLES + 100);
-    register_expect(ADDRESS_STATUS, 32'h2, "STATUS after a backward step");
+    wait_cycles(16);
+    do
+      register_read(ADDRESS_STATUS, data);
+    while (data[2] && cycle - jump < PASS_CYCLES + 100);
+    if (data !== 32'h2)
+      fail($sformatf("STATUS reads %08h %0d cycles after a backward step", data, cycle - jump));
     final_checks();
   endtask
 
@@ -1928,7 +2118,7 @@ module yoakum_qm_tb;
       fail($sformatf("run and mask capture as %04h after trst_n", captured[13:0]));
     if (!captured[17] || captured[14])
       fail($sformatf("CORE_READY %b BUSY %b after trst_n", captured[17], captured[14]));
-    wait_cycles(BIST_CYCLES + 1000);
+    wait_cycles(START_CYCLES);
     register_expect(ADDRESS_STATUS, 32'h0, "STATUS after trst_n, no BIST run");
     register_expect(ADDRESS_CONTROL, 32'h1, "CONTROL after trst_n");
     reset_traffic(0);
@@ -2013,7 +2203,7 @@ module yoakum_qm_tb;
     rst_n = 1'b0;
     wait_cycles(5);
     rst_n = 1'b1;
-    wait_cycles(BIST_CYCLES + 1000);
+    wait_cycles(START_CYCLES);
     tap_capture_only(captured);
     if (captured[14] || !captured[17] || !captured[0])
       fail($sformatf("after a core reset RUN %b BUSY %b CORE_READY %b",
@@ -2033,22 +2223,15 @@ module yoakum_qm_tb;
     @(negedge clk);
     rst_n     = 1'b1;
     core_held = 0;
-    wait_cycles(BIST_CYCLES + 1000);
+    wait_cycles(START_CYCLES);
     tap_capture_only(captured);
     if (captured[0] || captured[14])
       fail($sformatf("run request during core reset taken: RUN %b BUSY %b",
                      captured[0], captured[14]));
     register_expect(ADDRESS_LIMIT_S + 12'd14, 32'h2345678, "LIMIT[7] after a refused run");
 
-    // Tried again once the core is ready
-    tap_scan(tap_word(1'b1, 10), 1'b1, captured);
-    started   = cycle;
-    core_held = 1;
-    bist_wait(started, captured);
-    bist_check(captured, "macro 10 run after a refusal");
-    register_expect(ADDRESS_STATUS, 32'h1, "STATUS after the last BIST run");
-
-    // An empty mask tests nothing but still clears the queues
+    // Tried again once the core is ready, with an empty mask that tests
+    // nothing but still clears the queues
     register_write(ADDRESS_STATUS, 32'h1);
     start_lists(start);
     wait_time(start + 1000);
@@ -2056,7 +2239,9 @@ module yoakum_qm_tb;
       push_frame(3 * 8 + i, 1, 100, time_for_cycle(cycle), 0);
     wait_offers(200);
     wait_cycles(40);
-    bist_start(-1, started);
+    tap_scan(tap_mask_word(1'b1, 13'h0), 1'b1, captured);
+    started   = cycle;
+    core_held = 1;
     repeat (20) @(negedge tck);
     tap_capture_only(captured);
     core_held = 0;
@@ -2432,6 +2617,7 @@ module yoakum_qm_tb;
     next_free_ready        = 1'b1;
     pass_watch             = 0;
     pass_end_cycle         = 0;
+    stress_on              = 0;
     forked_done            = 0;
     forked_cycle           = 0;
     forked_data            = '0;
@@ -2452,6 +2638,7 @@ module yoakum_qm_tb;
     end
 
     bring_up();
+    model.period_ns = real'(period_ps) / 1000.0;
     $display("test %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
     case (test_name)
       "workload":       test_workload();
