@@ -40,7 +40,9 @@ export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(m)_t
 
 export CORNERS                = slow fast
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 8333
+# ABC maps for 5.5 ns of logic, because placed paths across this die spend
+# 2 to 3 ns of the 8.333 ns period in wires and fanout trees.
+export ABC_CLOCK_PERIOD_IN_PS = 5500
 export REMOVE_ABC_BUFFERS     = 1
 export SYNTH_HIERARCHICAL    ?= 0
 export SYNTH_REPEATABLE_BUILD = 1

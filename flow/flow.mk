@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flow.mk   Synthesis, floorplan, grid and placement stages
+# flow.mk   Flow stages from synthesis to GDS
 # ----------------------------------------------------------------------------
 
 FLOW_HOME      ?= /opt/orfs/flow
@@ -15,11 +15,13 @@ ORFS_RESULTS   := $(ORFS_WORK)/results/ihp-sg13g2/yoakum_qm/base
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES      := $(wildcard flow/constraints/*.sdc)
 STAGE_COMMON   := flow/settings.tcl flow/scripts/setup.tcl $(SDC_FILES)
+BACKEND_COMMON := $(STAGE_COMMON) flow/scripts/stage_report.tcl
 
 OPENROAD_RUN    = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
                   openroad -no_init -threads $(FLOW_THREADS) -exit
 
-.PHONY: synth floorplan pdn global-place place flow-ci early targets FORCE
+.PHONY: synth floorplan pdn global-place place cts global-route detail-route final eco \
+        flow-ci early targets FORCE
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -44,6 +46,14 @@ $(eval $(call input_stamp,global-place,$(FLOW_RESULTS)/3_pdn.odb flow/scripts/gl
   flow/scripts/scan_chains.tcl $(STAGE_COMMON),$(FLOW_RESULTS)/3_pdn.odb))
 $(eval $(call input_stamp,place,$(FLOW_RESULTS)/4_global_place.odb flow/scripts/place.tcl $(STAGE_COMMON),\
   $(FLOW_RESULTS)/4_global_place.odb))
+$(eval $(call input_stamp,cts,$(FLOW_RESULTS)/5_place.odb flow/scripts/cts.tcl $(BACKEND_COMMON),\
+  $(FLOW_RESULTS)/5_place.odb))
+$(eval $(call input_stamp,global-route,$(FLOW_RESULTS)/6_cts.odb flow/scripts/global_route.tcl $(BACKEND_COMMON),\
+  $(FLOW_RESULTS)/6_cts.odb))
+$(eval $(call input_stamp,detail-route,$(FLOW_RESULTS)/7_global_route.odb flow/scripts/detail_route.tcl \
+  $(BACKEND_COMMON),$(FLOW_RESULTS)/7_global_route.odb))
+$(eval $(call input_stamp,final,$(FLOW_RESULTS)/8_detail_route.odb flow/scripts/finish.tcl $(BACKEND_COMMON),\
+  $(FLOW_RESULTS)/8_detail_route.odb))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -54,6 +64,10 @@ floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 pdn: $(FLOW_RESULTS)/3_pdn.odb
 global-place: $(FLOW_RESULTS)/4_global_place.odb
 place: $(FLOW_RESULTS)/5_place.odb
+cts: $(FLOW_RESULTS)/6_cts.odb
+global-route: $(FLOW_RESULTS)/7_global_route.odb
+detail-route: $(FLOW_RESULTS)/8_detail_route.odb
+final: $(FLOW_RESULTS)/final.gds
 
 $(FLOW_RESULTS)/1_synth.v: $(FLOW_STAMPS)/synth.sha
 	@mkdir -p $(FLOW_RESULTS)
@@ -77,6 +91,32 @@ $(FLOW_RESULTS)/4_global_place.odb: $(FLOW_STAMPS)/global-place.sha
 $(FLOW_RESULTS)/5_place.odb: $(FLOW_STAMPS)/place.sha
 	$(OPENROAD_RUN) flow/scripts/place.tcl > $(FLOW_LOGS)/5_place.log 2>&1 \
 	  || (tail -20 $(FLOW_LOGS)/5_place.log; mv -f $@ $(@:.odb=.failed.odb) 2>/dev/null; exit 1)
+
+$(FLOW_RESULTS)/6_cts.odb: $(FLOW_STAMPS)/cts.sha
+	$(OPENROAD_RUN) flow/scripts/cts.tcl > $(FLOW_LOGS)/6_cts.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/6_cts.log; mv -f $@ $(@:.odb=.failed.odb) 2>/dev/null; exit 1)
+
+$(FLOW_RESULTS)/7_global_route.odb: $(FLOW_STAMPS)/global-route.sha
+	$(OPENROAD_RUN) flow/scripts/global_route.tcl > $(FLOW_LOGS)/7_global_route.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/7_global_route.log; mv -f $@ $(@:.odb=.failed.odb) 2>/dev/null; exit 1)
+
+$(FLOW_RESULTS)/8_detail_route.odb: $(FLOW_STAMPS)/detail-route.sha
+	$(OPENROAD_RUN) flow/scripts/detail_route.tcl > $(FLOW_LOGS)/8_detail_route.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/8_detail_route.log; mv -f $@ $(@:.odb=.failed.odb) 2>/dev/null; exit 1)
+
+# One run writes the final database, netlist, SPEF and GDS.
+$(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/final.gds &: $(FLOW_STAMPS)/final.sha
+	$(OPENROAD_RUN) flow/scripts/finish.tcl > $(FLOW_LOGS)/final.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/final.log; rm -f $(FLOW_RESULTS)/final.gds; \
+	      mv -f $(FLOW_RESULTS)/final.odb $(FLOW_RESULTS)/final.failed.odb 2>/dev/null; exit 1)
+
+# Run only when asked. It repairs the routed database and writes the final
+# views again from its result.
+eco: $(FLOW_RESULTS)/final.odb
+	$(OPENROAD_RUN) flow/scripts/eco.tcl > $(FLOW_LOGS)/9_eco.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/9_eco.log; exit 1)
+	FINISH_INPUT=9_eco.odb $(OPENROAD_RUN) flow/scripts/finish.tcl > $(FLOW_LOGS)/9_eco_final.log 2>&1 \
+	  || (tail -20 $(FLOW_LOGS)/9_eco_final.log; exit 1)
 
 # ----------------------------------------------------------------------------
 # Landing checks

@@ -46,6 +46,8 @@ set scan_chains {
 # ----------------------------------------------------------------------------
 
 set place_density        0.60
+set place_setup_passes   4
+set place_repair_tns     20
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -53,3 +55,65 @@ set place_density        0.60
 
 set signal_layer_bottom  Metal2
 set signal_layer_top     Metal5
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set cts_root_buffer       sg13g2_buf_16
+set cts_buffers           {sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size      8
+set cts_cluster_diameter  100
+set cts_buffer_distance   400
+
+# SRAM clock pins lead the flip-flop mean. The two delays are slow-corner
+# estimates that serve only to pick each SRAM's tap.
+set sram_clock_lead       0.3
+set sram_clock_buffer     sg13g2_buf_8
+set sram_buffer_offset    12.0
+set sram_buffer_delay     0.08
+set sram_wire_delay       0.30
+
+set cts_setup_passes      2
+set cts_repair_tns        20
+set cts_hold_margin       0.03
+set cts_hold_allow_setup  1
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+# Metal2 carries pin access and crowding it slows detailed routing most
+set route_adjustments {
+  Metal2  0.65
+  Metal3  0.50
+  Metal4  0.15
+  Metal5  0.15
+}
+
+set route_overflow_passes  50
+set route_allow_overflow   0
+
+set route_diode_cell      sg13g2_antennanp
+set route_antenna_passes  5
+set route_antenna_margin  10
+
+set route_setup_passes    0
+set route_repair_tns      20
+set route_hold_margin     0.03
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iterations  64
+set route_antenna_rounds  1
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+set eco_setup_passes      2
+set eco_repair_tns        20
+set eco_hold_margin       0.03

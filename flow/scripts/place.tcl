@@ -27,6 +27,12 @@ repair_design
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# Setup repair on placement parasitics. The pass count is bounded because
+# each pass over a missed design costs several minutes at this size.
+estimate_parasitics -placement
+repair_timing -setup -max_passes $place_setup_passes -repair_tns $place_repair_tns
+detailed_placement
 check_placement -verbose
 
 if {[llength [get_cells -filter "ref_name == sg13g2_slgcp_1" *]] != $clock_gates} {

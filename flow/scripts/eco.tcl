@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------------
+# eco.tcl   Incremental timing repair of the routed database
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+read_db $results/final.odb
+set ::clock_tree_built 1
+read_constraints func
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Test pins are freed as in global routing, so that shift paths keep their
+# hold repair.
+unset_case_analysis [get_ports {scan_enable test_mode}]
+unset_case_analysis [get_ports scan_in*]
+
+read_spef -corner slow $results/final.spef
+read_spef -corner fast $results/final.spef
+report_stage_slack eco_before
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design
+if {$eco_setup_passes > 0} {
+  repair_timing -setup -max_passes $eco_setup_passes -repair_tns $eco_repair_tns
+}
+repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+
+# Unchanged cells are locked so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Every net on a new, moved or resized cell loses its wires and is routed
+# again. The router would otherwise keep wires that end on old pin places.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Cells changed: [expr {[llength [$block getInsts]] - [llength $locked]}], nets rerouted: [dict size $touched]"
+
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+detailed_route \
+  -output_drc              $reports/eco_drc.rpt \
+  -bottom_routing_layer    $signal_layer_bottom \
+  -top_routing_layer       $signal_layer_top \
+  -droute_end_iter         $route_end_iterations \
+  -verbose                 1
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+write_db $results/9_eco.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $reports/eco_drc.rpt]]]
+set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
+puts [format "%-24s %8d" "router violations" $violations]
+puts [format "%-24s %8d" "antenna nets" $antenna_nets]
+
+estimate_parasitics -global_routing
+report_stage_slack eco
+
+if {![design_is_routed] || $violations > 0} {
+  puts "Error: the ECO left unrouted nets or router violations."
+  exit 1
+}

@@ -1,0 +1,158 @@
+# ----------------------------------------------------------------------------
+# global_route.tcl   Macro pin diodes, global routing and antenna repair
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] stage_report.tcl]
+
+read_db $results/6_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ----------------------------------------------------------------------------
+# Test pins
+# ----------------------------------------------------------------------------
+
+# The functional constraints hold scan_enable and test_mode by case
+# analysis, which leaves their nets unbuffered and the shift paths without
+# hold repair. Both are freed here so that the repairs of this stage cover
+# scan too.
+unset_case_analysis [get_ports {scan_enable test_mode}]
+unset_case_analysis [get_ports scan_in*]
+
+estimate_parasitics -placement
+repair_design
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Macro pin diodes
+# ----------------------------------------------------------------------------
+
+# The SRAM abstracts carry no antenna values, so check_antennas cannot see
+# a long wire into an SRAM input or out of an SRAM output. Each such pin
+# gets a diode beside the gate it protects: at the SRAM input pin, or at
+# every cell input that an SRAM output drives.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster $route_diode_cell]
+set diode_offset [expr {round($macro_halo * $dbu)}]
+set diodes 0
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_box [$macro getBBox]
+  foreach term [$macro getITerms] {
+    set net [$term getNet]
+    set mterm [$term getMTerm]
+    if {$net eq "NULL" || [$mterm getSigType] ne "SIGNAL"} continue
+
+    set places {}
+    if {[$mterm getIoType] eq "INPUT"} {
+      set box [$term getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y - [$macro_box yMin] < [$macro_box yMax] - $y} {
+        set y [expr {[$macro_box yMin] - $diode_offset}]
+      } else {
+        set y [expr {[$macro_box yMax] + $diode_offset}]
+      }
+      lappend places [list $x $y]
+    } else {
+      foreach sink [$net getITerms] {
+        if {[$sink getInst] eq $macro || ![$sink isInputSignal]} continue
+        lappend places [[$sink getInst] getLocation]
+      }
+    }
+
+    foreach place $places {
+      set diode [odb::dbInst_create $block $diode_master macro_diode_$diodes]
+      $diode setLocation {*}$place
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diodes
+    }
+  }
+}
+puts "Macro pin diodes: $diodes"
+
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Global routing
+# ----------------------------------------------------------------------------
+
+set congestion_report $reports/global_route_congestion.rpt
+set route_arguments [list \
+  -congestion_iterations    $route_overflow_passes \
+  -congestion_report_file   $congestion_report \
+  -verbose]
+
+# A run far from timing closure may go on with overflow and leave it to the
+# detailed router, which the setting must allow.
+if {$route_allow_overflow} {
+  lappend route_arguments -allow_congestion
+}
+if {[catch {global_route {*}$route_arguments} message]} {
+  write_db $results/7_global_route.failed.odb
+  puts "Error: global routing left overflow ($message). See $congestion_report."
+  exit 1
+}
+
+estimate_parasitics -global_routing
+report_stage_slack global_route_before_repair
+
+# ----------------------------------------------------------------------------
+# Repair on routing parasitics
+# ----------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}[lrange $route_arguments 2 end]
+
+estimate_parasitics -global_routing
+if {$route_setup_passes > 0} {
+  repair_timing -setup -max_passes $route_setup_passes -repair_tns $route_repair_tns
+}
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental {*}[lrange $route_arguments 2 end]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $route_diode_cell -iterations $route_antenna_passes -ratio_margin $route_antenna_margin
+check_placement -verbose
+global_connect
+set antenna_nets [check_antennas -report_file $reports/global_route_antenna.rpt]
+puts "Antenna violations after repair: $antenna_nets"
+
+write_guides $results/7_route.guide
+write_db $results/7_global_route.odb
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_stage_slack global_route
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/global_route_electrical.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 3 > $reports/global_route_timing.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 \
+  -digits 3 >> $reports/global_route_timing.rpt
+report_design_area >> $reports/global_route_summary.rpt
