@@ -15,6 +15,7 @@ r02  uncommitted  placement, no repair      -14.98    -66,760   -0.69      n/a  
 r03  9b98c91      placement, repair_design  -13.75    -49,309   -0.69      n/a       n/a  2.19
 r04  36094fd      mutants                   .         .         .          .         .    .
 r05  9b98c91      placement, repair trial   -6.93     -11,654   .          n/a       n/a  2.21
+r06  uncommitted  placement, repair_timing  -8.25     -12,487   -0.69      n/a       n/a  2.16
 ===  ===========  ========================  ========  ========  =========  ========  ===  ==========
 
 Records:
@@ -24,3 +25,4 @@ Records:
 * r03_placement.rst: placement of the fixed RTL, and what still fails
 * r04_mutants.rst: mutant draws before and after the sharper bench checks
 * r05_repair_trial.rst: what ``repair_timing`` takes of the placed miss
+* r06_placement.rst: placement with ``repair_timing`` after the first RTL timing fixes
