@@ -8,8 +8,8 @@ Run
 ``make place FLOW_BUILD=build/flow_r06`` with 8 threads on the working tree
 that followed commit 1146126, holding the first set of RTL timing fixes, ABC
 mapped for 5.5 ns, and ``repair_timing`` (4 passes) in the place stage. The
-RTL of this run was not committed as such; commit 0000000 holds it with the
-flow settings. Synthesis took 3 min 22 s, floorplan 47 s, grid 17 s, global
+RTL of this run was not committed as such. Commit ba9f80a holds it together
+with a second set of fixes, and commit 163bad7 holds the flow settings. Synthesis took 3 min 22 s, floorplan 47 s, grid 17 s, global
 placement with scan stitching 6 min 23 s on a loaded machine, and the place
 stage 36 min, most of it in ``repair_timing``.
 
