@@ -29,6 +29,7 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 -include flow/flow.mk
+-include sim/sim.mk
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,111 @@
+# ----------------------------------------------------------------------------
+# sim.mk   Netlist simulations and the project's own measurements
+# ----------------------------------------------------------------------------
+
+SIM_RESULTS   ?= build/flow/results
+SIM_REPORTS   ?= build/flow/reports
+SIM_THREADS   ?= 3
+PYTHON        ?= python3
+
+NETSIM_DB     ?= $(SIM_RESULTS)/final.odb
+NETSIM_CHAINS ?= $(SIM_REPORTS)/scan_chains.txt
+CLOCK_DB      ?= $(SIM_RESULTS)/final.odb
+SIGNOFF_OUT   ?= build/signoff/yoakum_qm
+IR_MAP        ?= build/ir_map.png
+
+# The outline was sized for global placement with scan, before timing repair
+# and the clock tree add cells, so utilization is judged there.
+OUTLINE_DB    ?= $(SIM_RESULTS)/4_global_place.odb
+
+CASES_BUILD   := build/cases
+CASE_DB       ?= $(NETSIM_DB)
+
+OWN_OPENROAD   = openroad -no_init -threads $(SIM_THREADS) -exit
+
+.PHONY: netsim scan-shift memory-bist reset-check clock-tree outline ir-map own-checks failure-cases
+
+# ----------------------------------------------------------------------------
+# Netlist simulations
+# ----------------------------------------------------------------------------
+
+scan-shift:
+	TMPDIR=/tmp sim/scan_shift.sh $(NETSIM_DB) $(NETSIM_CHAINS)
+
+memory-bist:
+	TMPDIR=/tmp sim/memory_bist.sh $(NETSIM_DB)
+
+reset-check:
+	TMPDIR=/tmp sim/reset_check.sh $(NETSIM_DB)
+
+netsim:
+	TMPDIR=/tmp sim/run_all.sh $(NETSIM_DB) $(NETSIM_CHAINS)
+
+# ----------------------------------------------------------------------------
+# Measurements
+# ----------------------------------------------------------------------------
+
+clock-tree:
+	CLOCK_DB=$(CLOCK_DB) $(OWN_OPENROAD) scripts/clock_tree.tcl
+
+outline:
+	OUTLINE_DB=$(OUTLINE_DB) $(OWN_OPENROAD) scripts/outline.tcl
+
+ir-map:
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) $(IR_MAP)
+
+# Counted like make check, so that one miss does not hide the rest
+OWN_CHECKS := netsim clock-tree outline ir-map
+
+own-checks:
+	@passed=0; failed=0; \
+	for target in $(OWN_CHECKS); do \
+	  echo "=== make $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== make $$target failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# ----------------------------------------------------------------------------
+# Bad inputs
+# ----------------------------------------------------------------------------
+
+# Each own check runs on its bad input from tests/cases and must fail on the
+# planted fault. A pass, or a failure for another reason, stops the target.
+define expect_failure
+	@echo "=== $(1) on its bad input"
+	@if $(2) > $(CASES_BUILD)/$(1).log 2>&1; then \
+	  echo "$(1) passed on its bad input, see $(CASES_BUILD)/$(1).log"; exit 1; fi
+	@grep -E -q '$(3)' $(CASES_BUILD)/$(1).log || \
+	  { echo "$(1) failed for another reason, see $(CASES_BUILD)/$(1).log"; exit 1; }
+	@grep -E '$(3)' $(CASES_BUILD)/$(1).log
+endef
+
+define faulty_db
+	@mkdir -p $(CASES_BUILD)
+	NETSIM_FAULT=$(1) NETSIM_DB=$(CASE_DB) NETSIM_FAULTY_DB=$(CASES_BUILD)/$(1).odb \
+	  $(OWN_OPENROAD) tests/cases/netsim_faults.tcl > $(CASES_BUILD)/$(1)_db.log 2>&1
+endef
+
+# What each check must print on its bad input
+CHAIN_MISS   := ^chain  3 .*MISS
+RESET_MISS   := tx_valid +MISS unknown
+MEMORY_MISS  := ^10 residence limits .*MISS
+CLOCK_MISS   := ^clk insertion.*FAIL
+OUTLINE_MISS := ^tap at 0.50, 0.50 of the die, VDD .*FAIL
+IR_MISS      := line 3: cannot read
+CASE_CLOCK    = CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=tests/cases/clock_tree_late_source.sdc
+CASE_NETSIM   = NETSIM_BUILD=$(abspath $(CASES_BUILD))/netsim TMPDIR=/tmp
+
+failure-cases:
+	$(call faulty_db,chain)
+	$(call faulty_db,reset)
+	$(call faulty_db,memory)
+	OUTLINE_DB=$(OUTLINE_DB) OUTLINE_FAULTY_DB=$(CASES_BUILD)/moved_tap.odb \
+	  $(OWN_OPENROAD) tests/cases/outline_moved_tap.tcl > $(CASES_BUILD)/moved_tap_db.log 2>&1
+	$(call expect_failure,scan_shift,$(CASE_NETSIM) sim/scan_shift.sh $(CASES_BUILD)/chain.odb $(NETSIM_CHAINS),$(CHAIN_MISS))
+	$(call expect_failure,reset_check,$(CASE_NETSIM) sim/reset_check.sh $(CASES_BUILD)/reset.odb,$(RESET_MISS))
+	$(call expect_failure,memory_bist,$(CASE_NETSIM) sim/memory_bist.sh $(CASES_BUILD)/memory.odb,$(MEMORY_MISS))
+	$(call expect_failure,clock_tree,$(CASE_CLOCK) $(OWN_OPENROAD) scripts/clock_tree.tcl,$(CLOCK_MISS))
+	$(call expect_failure,outline,OUTLINE_DB=$(CASES_BUILD)/moved_tap.odb $(OWN_OPENROAD) scripts/outline.tcl,$(OUTLINE_MISS))
+	$(call expect_failure,ir_map,$(PYTHON) scripts/ir_map.py tests/cases/ir_map_bad $(CASES_BUILD)/ir_map.png,$(IR_MISS))
