@@ -15,6 +15,7 @@ import numpy
 
 DESIGN_HOME = pathlib.Path(__file__).resolve().parent.parent
 LIMITS      = DESIGN_HOME / "signoff" / "yoakum_qm.limits.toml"
+CONFIG      = DESIGN_HOME / "signoff" / "yoakum_qm.toml"
 
 MAP_PIXELS  = 900
 MARGIN      = 12
@@ -46,11 +47,14 @@ GLYPHS = {
     ":": "00 0C 0C 00 0C 0C 00", "(": "02 04 08 08 08 04 02", ")": "08 04 02 02 02 04 08",
     "-": "00 00 00 1F 00 00 00", "/": "00 01 02 04 08 10 00", "%": "18 19 02 04 08 13 03",
     "=": "00 00 1F 00 1F 00 00", "+": "00 04 04 1F 04 04 00",
+    "m": "00 00 1A 15 15 11 11", "u": "00 00 11 11 11 13 0D",
 }
 
 
 def draw_text(image, x, y, text, scale=2, colour=(255, 255, 255)):
-    for character in text.upper():
+    for character in text:
+        if character not in GLYPHS:
+            character = character.upper()
         rows = [int(value, 16) for value in GLYPHS.get(character, GLYPHS[" "]).split()]
         for row, bits in enumerate(rows):
             for column in range(5):
@@ -137,7 +141,7 @@ def read_voltages(path):
 # Map
 # ----------------------------------------------------------------------------
 
-def draw_net(net, points, supply, limit_mv, extent):
+def draw_net(net, points, supply, limit_mv, extent, sources):
     x_low, y_low, x_high, y_high = extent
     pitch  = max(x_high - x_low, y_high - y_low) / MAP_PIXELS
     width  = int((x_high - x_low) / pitch) + 1
@@ -173,6 +177,17 @@ def draw_net(net, points, supply, limit_mv, extent):
     panel[max(peak_row - 8, 0):peak_row + 9, peak_column - 1:peak_column + 2] = MARK
     panel[peak_row - 1:peak_row + 2, max(peak_column - 8, 0):peak_column + 9] = MARK
 
+    # Supply taps as hollow squares
+    for _, x, y in sources:
+        row    = TITLE_ROWS + MARGIN + height - 1 - int((y - y_low) / pitch)
+        column = MARGIN + int((x - x_low) / pitch)
+        top, bottom = max(row - 6, 0), row + 7
+        left, right = max(column - 6, 0), column + 7
+        panel[top:bottom, left:left + 2] = MARK
+        panel[top:bottom, right - 2:right] = MARK
+        panel[top:top + 2, left:right] = MARK
+        panel[bottom - 2:bottom, left:right] = MARK
+
     # Colour bar, with the limit drawn across it
     bar_left = 2 * MARGIN + width
     for row in range(height):
@@ -181,13 +196,13 @@ def draw_net(net, points, supply, limit_mv, extent):
     limit_row = TITLE_ROWS + MARGIN + int((1 - limit_mv / scale_mv) * (height - 1))
     panel[limit_row - 1:limit_row + 1, bar_left - 4:bar_left + BAR_WIDTH + 4] = MARK
     label_left = bar_left + BAR_WIDTH + 8
-    draw_text(panel, label_left, TITLE_ROWS + MARGIN, f"{scale_mv:.1f} MV")
+    draw_text(panel, label_left, TITLE_ROWS + MARGIN, f"{scale_mv:.1f} mV")
     draw_text(panel, label_left, limit_row + 4, f"LIMIT {limit_mv:.1f}")
-    draw_text(panel, label_left, TITLE_ROWS + MARGIN + height - 14, "0 MV")
+    draw_text(panel, label_left, TITLE_ROWS + MARGIN + height - 14, "0 mV")
 
     kind = "RISE" if ground else "DROP"
-    title = (f"{net} {kind}, WORST {drop[peak]:.2f} MV AT ({points[peak, 0]:.0f}, {points[peak, 1]:.0f}) UM,"
-             f" LIMIT {limit_mv:.1f} MV")
+    title = (f"{net} {kind}, WORST {drop[peak]:.2f} mV AT ({points[peak, 0]:.0f}, {points[peak, 1]:.0f}) um,"
+             f" LIMIT {limit_mv:.1f} mV")
     draw_text(panel, MARGIN, MARGIN, title)
     print(f"{net:6s} {len(points):8d} nodes  worst {kind.lower()} {drop[peak]:7.2f} mV at "
           f"({points[peak, 0]:.1f}, {points[peak, 1]:.1f}) um  limit {limit_mv:.1f} mV")
@@ -204,6 +219,8 @@ def main():
 
     with open(LIMITS, "rb") as source:
         limit_mv = 10 * arguments.supply * tomllib.load(source)["limits"]["ir_drop_pct"]
+    with open(CONFIG, "rb") as source:
+        sources = tomllib.load(source).get("power", {}).get("sources", {})
 
     nets = {}
     try:
@@ -222,7 +239,8 @@ def main():
         print("IR MAP NOT DRAWN")
         return 1
 
-    panels = [draw_net(net, points, arguments.supply, limit_mv, extent) for net, points in nets.items()]
+    panels = [draw_net(net, points, arguments.supply, limit_mv, extent, sources.get(net, []))
+              for net, points in nets.items()]
     write_png(arguments.picture, numpy.concatenate(panels, axis=0))
     print(f"IR map written to {arguments.picture}")
     return 0

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# outline.tcl   Outline, utilization and supply taps of a database
+# outline.tcl   Outline, utilization, supply taps and grid layers
 # ----------------------------------------------------------------------------
 
 proc cannot_measure {message} {
@@ -169,6 +169,31 @@ foreach {fraction_x fraction_y} $taps {
   lassign $ground distance dx dy
   judge "$item, VSS" "one pitch east, 0.5 um" [format "off by %.2f um" $distance] \
     [expr {$distance <= 0.5}]
+}
+
+# ----------------------------------------------------------------------------
+# Grid layers
+# ----------------------------------------------------------------------------
+
+set grid_layers {Metal1 Metal5 TopMetal1}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    cannot_measure "no $net_name net"
+  }
+  set found {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia]} continue
+      lappend found [[$box getTechLayer] getName]
+    }
+  }
+  set found [lsort -unique $found]
+  if {$found eq ""} {
+    cannot_measure "$net_name has no grid"
+  }
+  set extra [lmap layer $found {expr {$layer in $grid_layers ? [continue] : $layer}}]
+  judge "$net_name grid layers" [join $grid_layers ", "] [join $found ", "] [expr {$extra eq ""}]
 }
 
 # ----------------------------------------------------------------------------

@@ -91,7 +91,7 @@ endef
 CHAIN_MISS   := ^chain  3 .*MISS
 RESET_MISS   := tx_valid +MISS unknown
 MEMORY_MISS  := ^10 residence limits .*MISS
-CLOCK_MISS   := ^clk insertion.*FAIL
+CLOCK_MISS   := ^clk_reg insertion.*FAIL
 OUTLINE_MISS := ^tap at 0.50, 0.50 of the die, VDD .*FAIL
 IR_MISS      := line 3: cannot read
 CASE_CLOCK    = CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=tests/cases/clock_tree_late_source.sdc
