@@ -152,7 +152,7 @@ if {[llength $sram_arrivals] < 13} {
   cannot_measure "only [llength $sram_arrivals] SRAM clock pins carry a clock"
 }
 
-# Port registers: the flops that a port reaches or is reached from
+# Port registers, the flops that a port reaches or is reached from
 set ports [get_ports $port_patterns]
 set port_flops {}
 foreach cell [get_fanout -from [get_ports -filter "direction == input" $ports] -endpoints_only -only_cells -flat] {

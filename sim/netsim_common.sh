@@ -59,7 +59,7 @@ netlist_from() {
   esac
 }
 
-# Flat netlist for Verilator: cells from Liberty, flattened, tie cells and
+# Flat netlist for Verilator, with cells from Liberty and the tie cells and
 # buffers folded. Every flop behind a tie cell would otherwise have its own
 # reset net, and Verilator would schedule over 20,000 reset edges. The result
 # is kept by the netlist's checksum, so the next check on it starts at once.
@@ -90,7 +90,7 @@ flat_netlist() {
 }
 
 # Verilator build of one bench over the flat netlist. The C++ is compiled
-# at -O0 and DFG is off: that halves the build, and the runs take seconds.
+# at -O0 with DFG off, which halves the build, and the runs still take seconds.
 verilator_build() {
   local top=$1
   local folder=$2

@@ -212,7 +212,7 @@ module reset_check_tb;
     errors   = 0;
     watching = 0;
 
-    // Power-up: every flop unknown, every reset low, clocks running
+    // Power-up with every flop unknown, every reset low and the clocks running
     rst_n     = 1'b0;
     rst_reg_n = 1'b0;
     trst_n    = 1'b0;

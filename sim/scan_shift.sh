@@ -35,7 +35,7 @@ CHAINS=$(wc -w <<< "$LENGTHS")
 
 netlist_from "$DESIGN" "$FOLDER"
 
-# Full scan: every flop of the netlist is a scan flop on one of the chains.
+# Every flop of the netlist must be a scan flop on one of the chains.
 FLOPS=$(grep -c -E '^ *sg13g2_[a-z]*df[a-z0-9_]* ' "$NETLIST")
 SCAN_FLOPS=$(grep -c -E '^ *sg13g2_sdf[a-z0-9_]* ' "$NETLIST")
 CHAINED=$(awk 'NF == 5 && $1 ~ /^[0-9]+$/ && $3 ~ /^[0-9]+$/ {total += $3} END {print total + 0}' "$REPORT")

@@ -14,6 +14,13 @@ read_db $::env(NETSIM_DB)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
+# Hold repair puts delay cells on the scan paths, so they are looked
+# through like buffers.
+proc is_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
 # Load pin of a net on the given pin name, looking through buffers
 proc find_load {net pin_name} {
   foreach term [$net getITerms] {
@@ -22,7 +29,7 @@ proc find_load {net pin_name} {
     }
   }
   foreach term [$net getITerms] {
-    if {[$term isInputSignal] && [string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+    if {[$term isInputSignal] && [is_buffer [$term getInst]]} {
       set found [find_load [[[$term getInst] findITerm X] getNet] $pin_name]
       if {$found ne ""} {
         return $found
@@ -41,7 +48,7 @@ proc find_driver_flop {net} {
       if {[string match sg13g2_sdf* $master]} {
         return $inst
       }
-      if {[string match sg13g2_buf_* $master]} {
+      if {[is_buffer $inst]} {
         return [find_driver_flop [[$inst findITerm A] getNet]]
       }
     }
