@@ -6,7 +6,7 @@ SHELL    := /bin/bash
 CONFIG   := signoff/yoakum_qm.toml
 THREADS  ?= 8
 
-.PHONY: check bench function clean
+.PHONY: check bench function signoff full-signoff clean
 
 # Checks run on every landing, each counted
 CHECKS   := function flow-ci
@@ -27,6 +27,18 @@ bench:
 
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# Whole sign-off from a clean checkout: every stage to GDS, the command on
+# every group, mode and corner, then the project's own checks. Both halves
+# run even when the first fails, so that one miss does not hide the rest.
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory full-signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+full-signoff:
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
 
 -include flow/flow.mk
 -include sim/sim.mk
