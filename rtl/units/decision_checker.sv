@@ -45,7 +45,9 @@ module decision_checker
   output logic [QUEUES-1:0]                decision_take
 );
 
-  localparam int OFFSET_BITS = 17;
+  localparam int LOW_BITS    = 17;
+  localparam int HIGH_BITS   = TIME_BITS - LOW_BITS;
+  localparam int MARGIN_BITS = LOW_BITS + 2;
   localparam int GAP_BYTES   = 20;
 
   // Stage 1, requests at the east edge
@@ -60,6 +62,9 @@ module decision_checker
   logic [2:0]                         last_port;
   logic                               port_valid;
   logic [2:0]                         port;
+  logic [PORTS-1:0]                   grant_select;
+  logic [CLASSES-1:0][PORTS-1:0]      head_select;
+  logic [CLASSES-1:0][PORTS-1:0]      gate_select;
 
   // Stage 3, heads and gate state of the port
   logic                               head_stage_valid;
@@ -67,7 +72,7 @@ module decision_checker
   logic [2:0]                         head_stage_port;
   logic [CLASSES-1:0]                 present;
   descriptor_t [CLASSES-1:0]          head;
-  logic [CLASSES-1:0][OFFSET_BITS-1:0] offset;
+  logic [LOW_BITS-1:0]                lead_gap;
   logic [CLASSES-1:0]                 open;
   logic [CLASSES-1:0]                 always_open;
   logic [CLASSES-1:0]                 end_found;
@@ -159,6 +164,32 @@ module decision_checker
 
   assign grant_pending = port_valid;
 
+  // One-hot port selects, one copy per class for the heads and one for the
+  // gate state, so that no select fans out over all 64 queues.
+  assign grant_select = PORTS'(1) << grant_port;
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_select
+
+    copy_register #(
+      .WIDTH (PORTS)
+    ) u_head_select (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (grant_select),
+      .data_out (head_select[c])
+    );
+
+    copy_register #(
+      .WIDTH (PORTS)
+    ) u_gate_select (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (grant_select),
+      .data_out (gate_select[c])
+    );
+
+  end
+
   // --------------------------------------------------------------------------
   // Stage 3
   // --------------------------------------------------------------------------
@@ -178,19 +209,55 @@ module decision_checker
     .gated_clk   (head_stage_clock)
   );
 
+  for (genvar c = 0; c < CLASSES; c++) begin : g_head
+
+    logic                 head_present;
+    descriptor_t          head_chosen;
+    logic                 gate_opens;
+    logic                 gate_always;
+    logic                 gate_found;
+    logic [TIME_BITS-1:0] gate_close;
+    logic [TIME_BITS-1:0] gate_reopen;
+
+    // Port select
+    always_comb begin
+      head_present = 1'b0;
+      head_chosen  = '0;
+      gate_opens   = 1'b0;
+      gate_always  = 1'b0;
+      gate_found   = 1'b0;
+      gate_close   = '0;
+      gate_reopen  = '0;
+      for (int p = 0; p < PORTS; p++) begin
+        head_present = head_present | (head_select[c][p] & head_valid[p * CLASSES + c]);
+        head_chosen  = head_chosen  | ({$bits(descriptor_t){head_select[c][p]}} & head_word[p * CLASSES + c]);
+        gate_opens   = gate_opens   | (gate_select[c][p] & gate_open[p * CLASSES + c]);
+        gate_always  = gate_always  | (gate_select[c][p] & gate_always_open[p * CLASSES + c]);
+        gate_found   = gate_found   | (gate_select[c][p] & gate_end_found[p * CLASSES + c]);
+        gate_close   = gate_close   | ({TIME_BITS{gate_select[c][p]}} & gate_end[p * CLASSES + c]);
+        gate_reopen  = gate_reopen  | ({TIME_BITS{gate_select[c][p]}} & gate_next_open[p * CLASSES + c]);
+      end
+    end
+
+    always_ff @(posedge head_stage_clock) begin
+      present[c]     <= head_present;
+      head[c]        <= head_chosen;
+      open[c]        <= gate_opens;
+      always_open[c] <= gate_always;
+      end_found[c]   <= gate_found;
+      window_end[c]  <= gate_close;
+      next_open[c]   <= gate_reopen;
+    end
+
+  end
+
   always_ff @(posedge head_stage_clock) begin
     head_stage_port <= port;
-    for (int c = 0; c < CLASSES; c++) begin
-      present[c]     <= head_valid[{port, 3'(c)}];
-      head[c]        <= head_word[{port, 3'(c)}];
-      offset[c]      <= OFFSET_BITS'(lead_ns)
-                        + ((OFFSET_BITS'(head_word[{port, 3'(c)}].length) + OFFSET_BITS'(GAP_BYTES)) << 3);
-      open[c]        <= gate_open[{port, 3'(c)}];
-      always_open[c] <= gate_always_open[{port, 3'(c)}];
-      end_found[c]   <= gate_end_found[{port, 3'(c)}];
-      window_end[c]  <= gate_end[{port, 3'(c)}];
-      next_open[c]   <= gate_next_open[{port, 3'(c)}];
-    end
+  end
+
+  // LEAD and the inter-frame gap, taken with the heads
+  always_ff @(posedge clk) begin
+    lead_gap <= LOW_BITS'(lead_ns) + LOW_BITS'(GAP_BYTES * 8);
   end
 
   // --------------------------------------------------------------------------
@@ -208,20 +275,39 @@ module decision_checker
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
 
-    logic [TIME_BITS-1:0] remaining;
-    logic [TIME_BITS-1:0] reopen;
-    logic                 late_finish;
-    logic                 outlives;
+    logic                   borrow;
+    logic [MARGIN_BITS-1:0] margin;
+    logic                   short_plain;
+    logic                   short_wrapped;
+    logic [HIGH_BITS-1:0]   high_plain;
+    logic [HIGH_BITS-1:0]   high_wrapped;
+    logic                   late_plain;
+    logic                   late_wrapped;
+    logic                   late_finish;
+    logic [TIME_BITS-1:0]   reopen;
+    logic                   outlives;
 
-    // Late when less than LEAD plus the frame time is left in the window
-    assign remaining   = window_end[c] - time_now;
-    assign late_finish = remaining[TIME_BITS-1]
-                         || (remaining[TIME_BITS-2:OFFSET_BITS] == '0
-                             && remaining[OFFSET_BITS-1:0] < offset[c]);
+    // The window end minus now is never formed whole. The low 17 bits are
+    // checked against LEAD plus the frame time in one sum, and the upper
+    // bits for both values of the low borrow, which then picks one.
+    assign borrow        = window_end[c][LOW_BITS-1:0] < time_now[LOW_BITS-1:0];
+    assign margin        = MARGIN_BITS'(window_end[c][LOW_BITS-1:0])
+                           - MARGIN_BITS'(time_now[LOW_BITS-1:0])
+                           - MARGIN_BITS'(lead_gap)
+                           - (MARGIN_BITS'(head[c].length) << 3);
+    assign short_plain   = margin[MARGIN_BITS-1];
+    assign short_wrapped = margin[MARGIN_BITS-1] && !margin[MARGIN_BITS-2];
+
+    // Upper bits, without and with the borrow
+    assign high_plain    = window_end[c][TIME_BITS-1:LOW_BITS] - time_now[TIME_BITS-1:LOW_BITS];
+    assign high_wrapped  = window_end[c][TIME_BITS-1:LOW_BITS] + ~time_now[TIME_BITS-1:LOW_BITS];
+    assign late_plain    = high_plain[HIGH_BITS-1] || (high_plain == '0 && short_plain);
+    assign late_wrapped  = high_wrapped[HIGH_BITS-1] || (high_wrapped == '0 && short_wrapped);
+    assign late_finish   = borrow ? late_wrapped : late_plain;
 
     // Next opening after the deadline
-    assign reopen      = next_open[c] - head[c].deadline;
-    assign outlives    = head[c].expired || (!reopen[TIME_BITS-1] && reopen != '0);
+    assign reopen        = next_open[c] - head[c].deadline;
+    assign outlives      = head[c].expired || (!reopen[TIME_BITS-1] && reopen != '0);
 
     always_ff @(posedge clk) begin
       if (head_stage_valid) begin
