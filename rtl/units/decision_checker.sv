@@ -58,8 +58,13 @@ module decision_checker
 
   // Stage 2, granted port
   logic                               grant;
+  logic                               busy;
+  logic [PORTS-1:0]                   after_last;
+  logic [PORTS-1:0]                   after_grant;
+  logic [PORTS-1:0]                   later;
+  logic [PORTS-1:0]                   first_later;
+  logic [PORTS-1:0]                   first_any;
   logic [2:0]                         grant_port;
-  logic [2:0]                         last_port;
   logic                               port_valid;
   logic [2:0]                         port;
   logic [PORTS-1:0]                   grant_select;
@@ -82,15 +87,13 @@ module decision_checker
   // Stage 4, checks
   logic                               check_stage_valid;
   logic [2:0]                         check_stage_port;
-  logic [CLASSES-1:0]                 eligible;
+  logic [CLASSES-1:0]                 wanted;
   logic [CLASSES-1:0]                 fits;
-  logic [CLASSES-1:0]                 must_drop;
   logic [CLASSES-1:0][HANDLE_BITS-1:0] check_handle;
   logic [CLASSES-1:0][STREAM_BITS-1:0] check_stream;
   logic [CLASSES-1:0][LENGTH_BITS-1:0] check_length;
 
   // Stage 5, choice
-  logic [CLASSES-1:0]                 wanted;
   logic [CLASSES-1:0]                 pick;
   logic                               chosen;
   logic [2:0]                         chosen_class;
@@ -107,14 +110,7 @@ module decision_checker
 
   // After a send or a none the port is not served again until its request
   // has been seen low, so a request still high from the MAC's side is
-  // never answered twice.
-  always_comb begin
-    answered = '0;
-    if (decision_valid && decision_kind != KIND_DROP) begin
-      answered[decision_queue[5:3]] = 1'b1;
-    end
-  end
-
+  // never answered twice. answered is set with the decision register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= '0;
@@ -131,29 +127,52 @@ module decision_checker
   // Stage 2
   // --------------------------------------------------------------------------
 
-  // Round robin from the port after the last one granted
+  // Round robin from the port after the last one granted, lowest first
+  assign later = candidate & after_last;
+
   always_comb begin
-    grant_port = last_port;
-    for (int step = PORTS; step >= 1; step--) begin
-      if (candidate[3'(last_port + 3'(step))]) begin
-        grant_port = 3'(last_port + 3'(step));
-      end
+    logic seen_later;
+    logic seen_any;
+    seen_later  = 1'b0;
+    seen_any    = 1'b0;
+    first_later = '0;
+    first_any   = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      first_later[p] = later[p] && !seen_later;
+      first_any[p]   = candidate[p] && !seen_any;
+      seen_later     = seen_later || later[p];
+      seen_any       = seen_any || candidate[p];
+    end
+  end
+
+  assign grant_select = later != '0 ? first_later : first_any;
+
+  always_comb begin
+    logic seen;
+    seen        = 1'b0;
+    grant_port  = '0;
+    after_grant = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      grant_port     = grant_port | ({3{grant_select[p]}} & 3'(p));
+      after_grant[p] = seen;
+      seen           = seen || grant_select[p];
     end
   end
 
   // One port is in stages 2 to 4 at a time, so the next grant comes with
   // the previous decision's updates, four cycles after the last.
-  assign grant = candidate != '0 && room && !clear
-                 && !port_valid && !head_stage_valid && !check_stage_valid;
+  assign grant = candidate != '0 && room && !clear && !busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
-      last_port  <= '0;
+      busy       <= 1'b0;
+      after_last <= ~PORTS'(1);
     end else begin
       port_valid <= grant;
+      busy       <= grant || ((port_valid || head_stage_valid) && !clear);
       if (grant) begin
-        last_port <= grant_port;
+        after_last <= after_grant;
       end
     end
   end
@@ -166,7 +185,6 @@ module decision_checker
 
   // One-hot port selects, one copy per class for the heads and one for the
   // gate state, so that no select fans out over all 64 queues.
-  assign grant_select = PORTS'(1) << grant_port;
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_select
 
@@ -309,11 +327,12 @@ module decision_checker
     assign reopen        = next_open[c] - head[c].deadline;
     assign outlives      = head[c].expired || (!reopen[TIME_BITS-1] && reopen != '0);
 
+    // Sendable, or must be dropped because it is late and outlives its limit
     always_ff @(posedge clk) begin
       if (head_stage_valid) begin
-        eligible[c]  <= present[c] && open[c] && core_enable;
-        fits[c]      <= always_open[c] || !late_finish;
-        must_drop[c] <= !always_open[c] && late_finish && end_found[c] && outlives;
+        wanted[c] <= present[c] && open[c] && core_enable
+                     && (always_open[c] || !late_finish || (end_found[c] && outlives));
+        fits[c]   <= always_open[c] || !late_finish;
       end
     end
 
@@ -338,8 +357,6 @@ module decision_checker
   // --------------------------------------------------------------------------
 
   // Highest class that is sendable or must be dropped, one-hot
-  assign wanted = eligible & (fits | must_drop);
-
   always_comb begin
     pick = '0;
     for (int c = CLASSES - 1; c >= 0; c--) begin
@@ -398,6 +415,17 @@ module decision_checker
   end
 
   assign claim = port_valid || head_stage_valid || check_stage_valid || decision_valid;
+
+  // Ports answered by a send or a none
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answered <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        answered[p] <= check_stage_valid && !clear && port_select[p] && (!chosen || chosen_fits);
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Stage 6, east edge
