@@ -87,14 +87,21 @@ module decision_checker
   // Stage 4, checks
   logic                               check_stage_valid;
   logic [2:0]                         check_stage_port;
-  logic [CLASSES-1:0]                 wanted;
+  logic [CLASSES-1:0]                 qualifies;
+  logic [CLASSES-1:0]                 wanted_handle;
+  logic [CLASSES-1:0]                 wanted_stream;
+  logic [CLASSES-1:0]                 wanted_fields;
+  logic [CLASSES-1:0]                 wanted_take;
   logic [CLASSES-1:0]                 fits;
   logic [CLASSES-1:0][HANDLE_BITS-1:0] check_handle;
   logic [CLASSES-1:0][STREAM_BITS-1:0] check_stream;
   logic [CLASSES-1:0][LENGTH_BITS-1:0] check_length;
 
   // Stage 5, choice
-  logic [CLASSES-1:0]                 pick;
+  logic [CLASSES-1:0]                 pick_handle;
+  logic [CLASSES-1:0]                 pick_stream;
+  logic [CLASSES-1:0]                 pick_fields;
+  logic [CLASSES-1:0]                 pick_take;
   logic                               chosen;
   logic [2:0]                         chosen_class;
   logic                               chosen_fits;
@@ -328,15 +335,53 @@ module decision_checker
     assign outlives      = head[c].expired || (!reopen[TIME_BITS-1] && reopen != '0);
 
     // Sendable, or must be dropped because it is late and outlives its limit
+    assign qualifies[c] = present[c] && open[c] && core_enable
+                          && (always_open[c] || !late_finish || (end_found[c] && outlives));
+
+    // Read only in the cycle after stage 3 loads, so no enable
     always_ff @(posedge clk) begin
-      if (head_stage_valid) begin
-        wanted[c] <= present[c] && open[c] && core_enable
-                     && (always_open[c] || !late_finish || (end_found[c] && outlives));
-        fits[c]   <= always_open[c] || !late_finish;
-      end
+      fits[c] <= always_open[c] || !late_finish;
     end
 
   end
+
+  // One copy of the qualifying classes for each group of fields that
+  // stage 5 selects, so that no class pick drives every field.
+  copy_register #(
+    .WIDTH (CLASSES)
+  ) u_wanted_handle (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (qualifies),
+    .data_out (wanted_handle)
+  );
+
+  copy_register #(
+    .WIDTH (CLASSES)
+  ) u_wanted_stream (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (qualifies),
+    .data_out (wanted_stream)
+  );
+
+  copy_register #(
+    .WIDTH (CLASSES)
+  ) u_wanted_fields (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (qualifies),
+    .data_out (wanted_fields)
+  );
+
+  copy_register #(
+    .WIDTH (CLASSES)
+  ) u_wanted_take (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (qualifies),
+    .data_out (wanted_take)
+  );
 
   // The fields that stage 5 selects are copied here, so that the copies
   // sit beside the decision register and the wide stage 3 register feeds
@@ -357,14 +402,21 @@ module decision_checker
   // --------------------------------------------------------------------------
 
   // Highest class that is sendable or must be dropped, one-hot
-  always_comb begin
+  function automatic logic [CLASSES-1:0] highest(input logic [CLASSES-1:0] wanted);
+    logic [CLASSES-1:0] pick;
     pick = '0;
     for (int c = CLASSES - 1; c >= 0; c--) begin
       if (wanted[c] && (wanted >> (c + 1)) == '0) begin
         pick[c] = 1'b1;
       end
     end
-  end
+    return pick;
+  endfunction
+
+  assign pick_handle = highest(wanted_handle);
+  assign pick_stream = highest(wanted_stream);
+  assign pick_fields = highest(wanted_fields);
+  assign pick_take   = highest(wanted_take);
 
   always_comb begin
     chosen_class  = '0;
@@ -373,15 +425,15 @@ module decision_checker
     chosen_stream = '0;
     chosen_length = '0;
     for (int c = 0; c < CLASSES; c++) begin
-      chosen_class  = chosen_class  | ({3{pick[c]}} & 3'(c));
-      chosen_fits   = chosen_fits   | (pick[c] & fits[c]);
-      chosen_handle = chosen_handle | ({HANDLE_BITS{pick[c]}} & check_handle[c]);
-      chosen_stream = chosen_stream | ({STREAM_BITS{pick[c]}} & check_stream[c]);
-      chosen_length = chosen_length | ({LENGTH_BITS{pick[c]}} & check_length[c]);
+      chosen_class  = chosen_class  | ({3{pick_fields[c]}} & 3'(c));
+      chosen_fits   = chosen_fits   | (pick_fields[c] & fits[c]);
+      chosen_handle = chosen_handle | ({HANDLE_BITS{pick_handle[c]}} & check_handle[c]);
+      chosen_stream = chosen_stream | ({STREAM_BITS{pick_stream[c]}} & check_stream[c]);
+      chosen_length = chosen_length | ({LENGTH_BITS{pick_fields[c]}} & check_length[c]);
     end
   end
 
-  assign chosen      = wanted != '0;
+  assign chosen      = wanted_fields != '0;
   assign port_select = PORTS'(1) << check_stage_port;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -409,7 +461,7 @@ module decision_checker
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
         decision_take[q] <= check_stage_valid && !clear
-                            && port_select[q / CLASSES] && pick[q % CLASSES];
+                            && port_select[q / CLASSES] && pick_take[q % CLASSES];
       end
     end
   end
@@ -422,7 +474,8 @@ module decision_checker
       answered <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        answered[p] <= check_stage_valid && !clear && port_select[p] && (!chosen || chosen_fits);
+        answered[p] <= check_stage_valid && !clear && port_select[p]
+                       && (wanted_take == '0 || (pick_take & fits) != '0);
       end
     end
   end
