@@ -167,17 +167,21 @@ module decision_checker
   end
 
   // One port is in stages 2 to 4 at a time, so the next grant comes with
-  // the previous decision's updates, four cycles after the last.
+  // the previous decision's updates, four cycles after the last. busy
+  // follows stages 2 to 4 and claim stages 2 to 5, both registered because
+  // the handle-return room that gates the grant is formed from claim.
   assign grant = candidate != '0 && room && !clear && !busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
       busy       <= 1'b0;
+      claim      <= 1'b0;
       after_last <= ~PORTS'(1);
     end else begin
       port_valid <= grant;
       busy       <= grant || ((port_valid || head_stage_valid) && !clear);
+      claim      <= grant || ((port_valid || head_stage_valid || check_stage_valid) && !clear);
       if (grant) begin
         after_last <= after_grant;
       end
@@ -192,7 +196,6 @@ module decision_checker
 
   // One-hot port selects, one copy per class for the heads and one for the
   // gate state, so that no select fans out over all 64 queues.
-
   for (genvar c = 0; c < CLASSES; c++) begin : g_select
 
     copy_register #(
@@ -465,8 +468,6 @@ module decision_checker
       end
     end
   end
-
-  assign claim = port_valid || head_stage_valid || check_stage_valid || decision_valid;
 
   // Ports answered by a send or a none
   always_ff @(posedge clk or negedge rst_n) begin
