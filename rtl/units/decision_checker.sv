@@ -48,6 +48,10 @@ module decision_checker
   localparam int LOW_BITS    = 17;
   localparam int HIGH_BITS   = TIME_BITS - LOW_BITS;
   localparam int MARGIN_BITS = LOW_BITS + 2;
+  localparam int LOW_SPLIT    = 9;
+  localparam int HIGH_SPLIT   = 7;
+  localparam int REOPEN_SPLIT = 16;
+  localparam int REOPEN_CHUNK = 8;
   localparam int GAP_BYTES   = 20;
 
   // Stage 1, requests at the east edge
@@ -303,39 +307,132 @@ module decision_checker
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
 
-    logic                   borrow;
-    logic [MARGIN_BITS-1:0] margin;
-    logic                   short_plain;
-    logic                   short_wrapped;
-    logic [HIGH_BITS-1:0]   high_plain;
-    logic [HIGH_BITS-1:0]   high_wrapped;
-    logic                   late_plain;
-    logic                   late_wrapped;
-    logic                   late_finish;
-    logic [TIME_BITS-1:0]   reopen;
-    logic                   outlives;
+    logic [LOW_BITS-1:0]               end_low;
+    logic [LOW_BITS-1:0]               now_low;
+    logic [HIGH_BITS-1:0]              end_high;
+    logic [HIGH_BITS-1:0]              now_high;
+    logic [MARGIN_BITS-1:0]            term_end;
+    logic [MARGIN_BITS-1:0]            term_now;
+    logic [MARGIN_BITS-1:0]            term_lead;
+    logic [MARGIN_BITS-1:0]            term_frame;
+    logic [MARGIN_BITS-1:0]            sum_first;
+    logic [MARGIN_BITS-2:0]            majority_first;
+    logic [MARGIN_BITS-1:0]            carry_first;
+    logic [MARGIN_BITS-1:0]            sum_second;
+    logic [MARGIN_BITS-2:0]            majority_second;
+    logic [MARGIN_BITS-1:0]            carry_second;
+    logic [LOW_SPLIT:0]                margin_low;
+    logic [MARGIN_BITS-LOW_SPLIT-1:0]  margin_plain;
+    logic [MARGIN_BITS-LOW_SPLIT-1:0]  margin_carried;
+    logic [MARGIN_BITS-LOW_SPLIT-1:0]  margin_high;
+    logic                              borrow;
+    logic                              short_plain;
+    logic                              short_wrapped;
+    logic                              carry_plain;
+    logic                              carry_wrapped;
+    logic [HIGH_BITS-HIGH_SPLIT-1:0]   upper_less;
+    logic [HIGH_BITS-HIGH_SPLIT-1:0]   upper_exact;
+    logic                              negative_plain;
+    logic                              negative_wrapped;
+    logic                              zero_plain;
+    logic                              zero_wrapped;
+    logic                              late_plain;
+    logic                              late_wrapped;
+    logic                              late_finish;
+    logic [REOPEN_SPLIT-1:0]           open_low;
+    logic [REOPEN_SPLIT-1:0]           deadline_low;
+    logic [TIME_BITS-REOPEN_SPLIT-1:0] open_high;
+    logic [TIME_BITS-REOPEN_SPLIT-1:0] deadline_high;
+    logic                              reopen_borrow;
+    logic                              reopen_carry_plain;
+    logic                              reopen_carry_borrowed;
+    logic [REOPEN_CHUNK-1:0]           reopen_top_exact;
+    logic [REOPEN_CHUNK-1:0]           reopen_top_less;
+    logic                              reopen_negative_plain;
+    logic                              reopen_negative_borrowed;
+    logic                              reopen_negative;
+    logic                              outlives;
 
-    // The window end minus now is never formed whole. The low 17 bits are
-    // checked against LEAD plus the frame time in one sum, and the upper
-    // bits for both values of the low borrow, which then picks one.
-    assign borrow        = window_end[c][LOW_BITS-1:0] < time_now[LOW_BITS-1:0];
-    assign margin        = MARGIN_BITS'(window_end[c][LOW_BITS-1:0])
-                           - MARGIN_BITS'(time_now[LOW_BITS-1:0])
-                           - MARGIN_BITS'(lead_gap)
-                           - (MARGIN_BITS'(head[c].length) << 3);
-    assign short_plain   = margin[MARGIN_BITS-1];
-    assign short_wrapped = margin[MARGIN_BITS-1] && !margin[MARGIN_BITS-2];
+    assign end_low  = window_end[c][LOW_BITS-1:0];
+    assign now_low  = time_now[LOW_BITS-1:0];
+    assign end_high = window_end[c][TIME_BITS-1:LOW_BITS];
+    assign now_high = time_now[TIME_BITS-1:LOW_BITS];
 
-    // Upper bits, without and with the borrow
-    assign high_plain    = window_end[c][TIME_BITS-1:LOW_BITS] - time_now[TIME_BITS-1:LOW_BITS];
-    assign high_wrapped  = window_end[c][TIME_BITS-1:LOW_BITS] + ~time_now[TIME_BITS-1:LOW_BITS];
-    assign late_plain    = high_plain[HIGH_BITS-1] || (high_plain == '0 && short_plain);
-    assign late_wrapped  = high_wrapped[HIGH_BITS-1] || (high_wrapped == '0 && short_wrapped);
-    assign late_finish   = borrow ? late_wrapped : late_plain;
+    // The window end minus now is never formed whole, and no carry runs
+    // more than ten bits. The low 17 bits less now, LEAD and the frame time
+    // are summed in carry-save form, with a select on the carry at bit 9.
+    // The three subtractions need three added ones, which go into the free
+    // low bits of the carry vectors and the carry-in of the low half.
+    assign term_end        = MARGIN_BITS'(end_low);
+    assign term_now        = ~MARGIN_BITS'(now_low);
+    assign term_lead       = ~MARGIN_BITS'(lead_gap);
+    assign term_frame      = ~(MARGIN_BITS'(head[c].length) << 3);
+    assign sum_first       = term_end ^ term_now ^ term_lead;
+    assign majority_first  = (term_end[MARGIN_BITS-2:0] & term_now[MARGIN_BITS-2:0])
+                             | (term_end[MARGIN_BITS-2:0] & term_lead[MARGIN_BITS-2:0])
+                             | (term_now[MARGIN_BITS-2:0] & term_lead[MARGIN_BITS-2:0]);
+    assign carry_first     = {majority_first, 1'b1};
+    assign sum_second      = sum_first ^ carry_first ^ term_frame;
+    assign majority_second = (sum_first[MARGIN_BITS-2:0] & carry_first[MARGIN_BITS-2:0])
+                             | (sum_first[MARGIN_BITS-2:0] & term_frame[MARGIN_BITS-2:0])
+                             | (carry_first[MARGIN_BITS-2:0] & term_frame[MARGIN_BITS-2:0]);
+    assign carry_second    = {majority_second, 1'b1};
+    assign margin_low      = (LOW_SPLIT + 1)'(sum_second[LOW_SPLIT-1:0])
+                             + (LOW_SPLIT + 1)'(carry_second[LOW_SPLIT-1:0]) + (LOW_SPLIT + 1)'(1);
+    assign margin_plain    = sum_second[MARGIN_BITS-1:LOW_SPLIT] + carry_second[MARGIN_BITS-1:LOW_SPLIT];
+    assign margin_carried  = sum_second[MARGIN_BITS-1:LOW_SPLIT] + carry_second[MARGIN_BITS-1:LOW_SPLIT] + 1'b1;
+    assign margin_high     = margin_low[LOW_SPLIT] ? margin_carried : margin_plain;
+    assign short_plain     = margin_high[MARGIN_BITS-LOW_SPLIT-1];
+    assign short_wrapped   = margin_high[MARGIN_BITS-LOW_SPLIT-1] && !margin_high[MARGIN_BITS-LOW_SPLIT-2];
 
-    // Next opening after the deadline
-    assign reopen        = next_open[c] - head[c].deadline;
-    assign outlives      = head[c].expired || (!reopen[TIME_BITS-1] && reopen != '0);
+    // Borrow out of the low 17 bits
+    assign borrow = end_low[LOW_BITS-1:LOW_SPLIT] < now_low[LOW_BITS-1:LOW_SPLIT]
+                    || (end_low[LOW_BITS-1:LOW_SPLIT] == now_low[LOW_BITS-1:LOW_SPLIT]
+                        && end_low[LOW_SPLIT-1:0] < now_low[LOW_SPLIT-1:0]);
+
+    // Upper bits without the borrow (end - now) and with it (end - now - 1)
+    assign carry_plain      = end_high[HIGH_SPLIT-1:0] >= now_high[HIGH_SPLIT-1:0];
+    assign carry_wrapped    = end_high[HIGH_SPLIT-1:0] > now_high[HIGH_SPLIT-1:0];
+    assign upper_exact      = end_high[HIGH_BITS-1:HIGH_SPLIT] - now_high[HIGH_BITS-1:HIGH_SPLIT];
+    assign upper_less       = end_high[HIGH_BITS-1:HIGH_SPLIT] + ~now_high[HIGH_BITS-1:HIGH_SPLIT];
+    assign negative_plain   = carry_plain ? upper_exact[HIGH_BITS-HIGH_SPLIT-1] : upper_less[HIGH_BITS-HIGH_SPLIT-1];
+    assign negative_wrapped = carry_wrapped ? upper_exact[HIGH_BITS-HIGH_SPLIT-1] : upper_less[HIGH_BITS-HIGH_SPLIT-1];
+
+    // end + ~now is zero exactly when every sum bit equals the carry that
+    // the bits below would produce, which needs no carry chain.
+    assign zero_plain   = end_high == now_high;
+    assign zero_wrapped = (end_high ^ ~now_high) == {end_high[HIGH_BITS-2:0] | ~now_high[HIGH_BITS-2:0], 1'b0};
+
+    // Late when less than LEAD plus the frame time is left in the window
+    assign late_plain   = negative_plain || (zero_plain && short_plain);
+    assign late_wrapped = negative_wrapped || (zero_wrapped && short_wrapped);
+    assign late_finish  = borrow ? late_wrapped : late_plain;
+
+    // Next opening after the deadline, in the same way: the sign of the
+    // upper half is formed without and with the borrow of the lower half,
+    // each from 8-bit pieces.
+    assign open_low      = next_open[c][REOPEN_SPLIT-1:0];
+    assign deadline_low  = head[c].deadline[REOPEN_SPLIT-1:0];
+    assign open_high     = next_open[c][TIME_BITS-1:REOPEN_SPLIT];
+    assign deadline_high = head[c].deadline[TIME_BITS-1:REOPEN_SPLIT];
+
+    assign reopen_borrow = open_low[REOPEN_SPLIT-1:REOPEN_CHUNK] < deadline_low[REOPEN_SPLIT-1:REOPEN_CHUNK]
+                           || (open_low[REOPEN_SPLIT-1:REOPEN_CHUNK] == deadline_low[REOPEN_SPLIT-1:REOPEN_CHUNK]
+                               && open_low[REOPEN_CHUNK-1:0] < deadline_low[REOPEN_CHUNK-1:0]);
+
+    assign reopen_carry_plain       = open_high[REOPEN_CHUNK-1:0] >= deadline_high[REOPEN_CHUNK-1:0];
+    assign reopen_carry_borrowed    = open_high[REOPEN_CHUNK-1:0] > deadline_high[REOPEN_CHUNK-1:0];
+    assign reopen_top_exact         = open_high[TIME_BITS-REOPEN_SPLIT-1:REOPEN_CHUNK]
+                                      - deadline_high[TIME_BITS-REOPEN_SPLIT-1:REOPEN_CHUNK];
+    assign reopen_top_less          = open_high[TIME_BITS-REOPEN_SPLIT-1:REOPEN_CHUNK]
+                                      + ~deadline_high[TIME_BITS-REOPEN_SPLIT-1:REOPEN_CHUNK];
+    assign reopen_negative_plain    = reopen_carry_plain ? reopen_top_exact[REOPEN_CHUNK-1]
+                                                         : reopen_top_less[REOPEN_CHUNK-1];
+    assign reopen_negative_borrowed = reopen_carry_borrowed ? reopen_top_exact[REOPEN_CHUNK-1]
+                                                            : reopen_top_less[REOPEN_CHUNK-1];
+    assign reopen_negative          = reopen_borrow ? reopen_negative_borrowed : reopen_negative_plain;
+
+    assign outlives = head[c].expired || (!reopen_negative && next_open[c] != head[c].deadline);
 
     // Sendable, or must be dropped because it is late and outlives its limit
     assign qualifies[c] = present[c] && open[c] && core_enable
