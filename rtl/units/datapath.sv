@@ -368,6 +368,7 @@ module datapath
     .scan_enable    (scan_enable),
     .clear          (flush_queues),
     .group_clear    (flush_queue_group),
+    .grant_pending  (grant_pending),
     .take_valid     (take_valid),
     .take_queue     (decision_queue),
     .take_select    (decision_take),

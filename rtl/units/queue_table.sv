@@ -11,7 +11,9 @@ module queue_table
   input  logic                                        clear,
   input  logic [QUEUE_GROUPS-1:0]                     group_clear,
 
-  // Head taken by a decision, also one bit per queue
+  // Head taken by a decision, also one bit per queue. The grant marks a
+  // possible decision three cycles ahead.
+  input  logic                                        grant_pending,
   input  logic                                        take_valid,
   input  logic [QUEUE_BITS-1:0]                       take_queue,
   input  logic [QUEUES-1:0]                           take_select,
@@ -54,6 +56,7 @@ module queue_table
   logic [QUEUES-1:0][SLOT_BITS-1:0]       list_head;
   logic [QUEUES-1:0][SLOT_BITS-1:0]       list_tail;
   logic [QUEUES-1:0]                      list_filled;
+  logic [QUEUES-1:0]                      list_single;
 
   // Refills in flight. Stage 3 has the words in the bank capture flops and
   // stage 4 is the head_store fill register.
@@ -69,6 +72,7 @@ module queue_table
   logic [QUEUES-1:0]                      lookup_select;
   logic [SLOT_BITS-1:0]                   lookup_tail;
   logic                                   lookup_filled;
+  logic                                   lookup_single;
   logic [HEAD_COUNT_BITS-1:0]             lookup_heads;
   logic                                   lookup_take;
   logic                                   lookup_fill;
@@ -82,11 +86,12 @@ module queue_table
   logic [HEAD_COUNT_BITS:0]               target_heads;
   logic [SLOT_BITS-1:0]                   target_tail;
   logic                                   bypass_open;
+  logic [2:0]                             grant_stage;
+  logic                                   decision_slot;
   logic                                   store_open;
   logic                                   landing_commit;
   logic                                   last_taken;
   logic [SLOT_BITS-1:0]                   taken_head;
-  logic [SLOT_BITS-1:0]                   taken_tail;
   logic                                   taken_filled;
 
   // Head updates
@@ -95,7 +100,10 @@ module queue_table
   logic [QUEUE_GROUPS-1:0]                group_store;
   logic [QUEUE_GROUPS-1:0][SLOT_BITS-1:0] head_update;
 
-  // Count updates
+  // Count updates, from the take registered once
+  logic                                   counted_valid;
+  logic [QUEUE_BITS-1:0]                  counted_queue;
+  logic [QUEUES-1:0]                      counted_select;
   logic                                   accept_waiting;
   logic                                   accepting;
   logic                                   cancel;
@@ -147,10 +155,12 @@ module queue_table
   always_comb begin
     lookup_tail   = '0;
     lookup_filled = 1'b0;
+    lookup_single = 1'b0;
     lookup_heads  = '0;
     for (int q = 0; q < QUEUES; q++) begin
       lookup_tail   = lookup_tail | ({SLOT_BITS{lookup_select[q]}} & list_tail[q]);
       lookup_filled = lookup_filled | (lookup_select[q] & list_filled[q]);
+      lookup_single = lookup_single | (lookup_select[q] & list_single[q]);
       lookup_heads  = lookup_heads | ({HEAD_COUNT_BITS{lookup_select[q]}} & head_count[q]);
     end
   end
@@ -173,14 +183,13 @@ module queue_table
   // that two bypasses in a row cannot overfill the queue's entries.
   always_ff @(posedge clk) begin
     bypassed_queue   <= commit_queue;
-    target_filled    <= (lookup_filled && !(lookup_take && refill_valid && last_taken))
-                        || lookup_commit;
+    target_filled    <= (lookup_filled && !(lookup_take && lookup_single)) || lookup_commit;
     target_tail      <= lookup_commit ? commit_slot : lookup_tail;
     target_heads     <= (HEAD_COUNT_BITS + 1)'(lookup_heads)
                         - (HEAD_COUNT_BITS + 1)'(lookup_take)
                         + (HEAD_COUNT_BITS + 1)'(lookup_fill)
                         + (HEAD_COUNT_BITS + 1)'(lookup_bypass);
-    target_in_flight <= (lookup_take && refill_valid)
+    target_in_flight <= (lookup_take && lookup_filled)
                         || (stage_valid[0] && stage_queue[0] == lookup_queue)
                         || (stage_valid[1] && stage_queue[1] == lookup_queue)
                         || (stage_valid[2] && stage_queue[2] == lookup_queue);
@@ -201,10 +210,23 @@ module queue_table
     .data_out (landing_commit)
   );
 
-  // No bank write in a take cycle: the refill owns the bank, and a refill
-  // that takes the last frame must not have its link written. None in a
-  // landing cycle either, so that the list heads share one update bus.
-  assign store_open = !bypass_open && slot_ready && !take_valid && !landing_commit
+  // The checker's stages are followed from its grant, so that every
+  // decision cycle is known from a local flop. Clears are not followed,
+  // which can only mark a cycle that has no decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_stage <= '0;
+    end else begin
+      grant_stage <= {grant_stage[1:0], grant_pending};
+    end
+  end
+
+  assign decision_slot = grant_stage[2];
+
+  // No bank write in a decision cycle: the refill owns the bank, and a
+  // refill that takes the last frame must not have its link written. None
+  // in a landing cycle either, so that the list heads share one update bus.
+  assign store_open = !bypass_open && slot_ready && !decision_slot && !landing_commit
                       && !(sweep_busy && sweep_bank == commit_slot[1:0]);
 
   assign commit_bypass = commit_request && !clear && bypass_open && !landing_commit;
@@ -219,18 +241,17 @@ module queue_table
   // Taken list through the decision's one-hot take select
   always_comb begin
     taken_head   = '0;
-    taken_tail   = '0;
     taken_filled = 1'b0;
+    last_taken   = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
       taken_head   = taken_head | ({SLOT_BITS{take_select[q]}} & list_head[q]);
-      taken_tail   = taken_tail | ({SLOT_BITS{take_select[q]}} & list_tail[q]);
       taken_filled = taken_filled | (take_select[q] & list_filled[q]);
+      last_taken   = last_taken | (take_select[q] & list_single[q]);
     end
   end
 
   assign refill_valid  = take_valid && !clear && taken_filled;
   assign refill_slot   = taken_head;
-  assign last_taken    = taken_head == taken_tail;
 
   assign landing_valid = stage_valid[2];
   assign landing_queue = stage_queue[2];
@@ -305,6 +326,7 @@ module queue_table
     logic                 head_clock;
     logic                 tail_clock;
     logic                 filled;
+    logic                 single;
     logic [SLOT_BITS-1:0] head_slot;
     logic [SLOT_BITS-1:0] tail_slot;
 
@@ -320,8 +342,21 @@ module queue_table
         filled <= 1'b0;
       end else if (committed) begin
         filled <= 1'b1;
-      end else if (refill_valid && take_select[queue] && last_taken) begin
+      end else if (take_select[queue] && single) begin
         filled <= 1'b0;
+      end
+    end
+
+    // One frame left in the list, so that a take knows without comparing
+    // head and tail through the 64-way select. A commit never meets a head
+    // return, because both use the landing cycle's update bus.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        single <= 1'b0;
+      end else if (committed) begin
+        single <= !filled;
+      end else if (head_return[queue]) begin
+        single <= head_update[GROUP] == tail_slot;
       end
     end
 
@@ -348,6 +383,7 @@ module queue_table
     end
 
     assign list_filled[queue] = filled;
+    assign list_single[queue] = single;
     assign list_head[queue]   = head_slot;
     assign list_tail[queue]   = tail_slot;
 
@@ -361,11 +397,31 @@ module queue_table
   // queue limit and QUEUE_DEPTH. One count changes per cycle. An accept
   // that meets a take of another queue waits one cycle, and one that meets
   // a take of its own queue cancels with it.
+  // A take reaches the counts one cycle late, which keeps the checker's
+  // take flops off the count update bus. A count is then at most one high
+  // for a cycle, as in a race with the decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counted_valid  <= 1'b0;
+      counted_select <= '0;
+    end else if (clear) begin
+      counted_valid  <= 1'b0;
+      counted_select <= '0;
+    end else begin
+      counted_valid  <= take_valid;
+      counted_select <= take_select;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    counted_queue <= take_queue;
+  end
+
   assign check_count    = queue_count[check_queue];
   assign accepting      = accept_valid || accept_waiting;
-  assign cancel         = accepting && take_valid && take_queue == check_queue;
-  assign take_applied   = take_valid && !cancel;
-  assign accept_applied = accepting && !take_valid;
+  assign cancel         = accepting && counted_valid && counted_queue == check_queue;
+  assign take_applied   = counted_valid && !cancel;
+  assign accept_applied = accepting && !counted_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -391,7 +447,7 @@ module queue_table
     take_count   = '0;
     accept_count = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      take_count   = take_count | ({COUNT_BITS{take_select[q]}} & queue_count[q]);
+      take_count   = take_count | ({COUNT_BITS{counted_select[q]}} & queue_count[q]);
       accept_count = accept_count | ({COUNT_BITS{check_select[q]}} & queue_count[q]);
     end
   end
@@ -401,7 +457,7 @@ module queue_table
   always_comb begin
     if (clear) begin
       count_update = '0;
-    end else if (take_valid) begin
+    end else if (counted_valid) begin
       count_update = take_count - 1'b1;
     end else begin
       count_update = accept_count + 1'b1;
@@ -416,7 +472,7 @@ module queue_table
 
     localparam int GROUP = queue / 8;
 
-    assign count_enable = (take_select[queue] && !cancel)
+    assign count_enable = (counted_select[queue] && !cancel)
                           || (accept_applied && check_select[queue])
                           || group_clear[GROUP];
 
