@@ -50,10 +50,19 @@ module head_store
 
   // Deadline upper halves, for the aging visit
   logic [QUEUES-1:0][HEAD_DEPTH-1:0][AGE_BITS-1:0] age_deadline;
-  logic [HEAD_DEPTH-1:0]                           passed;
 
-  assign fill_select  = QUEUES'(1) << fill_queue;
-  assign visit_select = QUEUES'(1) << visit_queue;
+  // Aging visit stages
+  logic [HEAD_DEPTH-1:0][AGE_BITS-1:0]             snapshot_deadline;
+  logic [HEAD_COUNT_BITS-1:0]                      snapshot_count;
+  logic [HEAD_DEPTH-1:0][AGE_BITS-1:0]             visit_deadline;
+  logic [HEAD_DEPTH-1:0]                           visit_held;
+  logic                                            visit_moved;
+  logic [HEAD_DEPTH-1:0]                           passed;
+  logic [HEAD_DEPTH-1:0]                           passed_shifted;
+  logic [HEAD_DEPTH-1:0]                           passed_held;
+  logic [HEAD_DEPTH-1:0]                           visit_passed;
+
+  assign fill_select = QUEUES'(1) << fill_queue;
 
   // --------------------------------------------------------------------------
   // Fill register
@@ -83,15 +92,64 @@ module head_store
   // Aging visit
   // --------------------------------------------------------------------------
 
+  // The visited queue changes once in 16 cycles, so its select is
+  // registered and the visit is worked out over two stages from a snapshot
+  // of its entries. Takes of the queue after the snapshot shift the result
+  // along with the entries. Fills go behind the entries that were held, so
+  // they are never marked, and a clear drops the result.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit_select <= QUEUES'(1);
+    end else begin
+      visit_select <= QUEUES'(1) << visit_queue;
+    end
+  end
+
+  always_comb begin
+    snapshot_deadline = '0;
+    snapshot_count    = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      snapshot_deadline = snapshot_deadline | ({HEAD_DEPTH * AGE_BITS{visit_select[q]}} & age_deadline[q]);
+      snapshot_count    = snapshot_count | ({HEAD_COUNT_BITS{visit_select[q]}} & head_count[q]);
+    end
+  end
+
+  // Snapshot and compare stages, and a take of the queue in each
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit_held  <= '0;
+      visit_moved <= 1'b0;
+      passed_held <= '0;
+    end else if (clear) begin
+      visit_held  <= '0;
+      visit_moved <= 1'b0;
+      passed_held <= '0;
+    end else begin
+      for (int i = 0; i < HEAD_DEPTH; i++) begin
+        visit_held[i] <= HEAD_COUNT_BITS'(i) < snapshot_count;
+      end
+      visit_moved <= (take_select & visit_select) != '0;
+      passed_held <= passed_shifted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    visit_deadline <= snapshot_deadline;
+  end
+
   // Only the upper halves are compared, with a margin of two units, to keep
   // the 64-queue mux small. A mark can then come up to 131 us late, well
   // inside the sweep period.
   for (genvar i = 0; i < HEAD_DEPTH; i++) begin : g_visit
     logic [AGE_BITS-1:0] age;
 
-    assign age       = time_now[TIME_BITS-1:AGE_LSB] - age_deadline[visit_queue][i];
-    assign passed[i] = !age[AGE_BITS-1] && age > AGE_BITS'(1);
+    assign age       = time_now[TIME_BITS-1:AGE_LSB] - visit_deadline[i];
+    assign passed[i] = visit_held[i] && !age[AGE_BITS-1] && age > AGE_BITS'(1);
   end
+
+  // Entries that moved up on a take
+  assign passed_shifted = visit_moved ? passed >> 1 : passed;
+  assign visit_passed   = visit_moved ? passed_held >> 1 : passed_held;
 
   // --------------------------------------------------------------------------
   // Queues
@@ -132,7 +190,7 @@ module head_store
       logic [PAYLOAD_BITS-1:0] value;
       logic                    stale;
 
-      assign marked[i]     = visit_valid && visit_select[queue] && passed[i];
+      assign marked[i]     = visit_valid && visit_select[queue] && visit_passed[i];
       assign aged[i]       = expired[i] || marked[i];
       assign entry_fill    = filled && kept == HEAD_COUNT_BITS'(i);
       assign entry_enable  = taken || entry_fill;
