@@ -130,7 +130,7 @@ module gate_control
   logic [PORTS-1:0]                  due;
   logic [PORTS-1:0]                  stop;
   logic [PORTS-1:0][3:0]             engine_phase;
-  logic [PORTS-1:0]                  stop_hold;
+  logic [PORTS-1:0]                  restart_hold;
   logic                              stop_request;
   logic [TIME_BITS-1:0]              time_local;
   logic [HALVES-1:0][29:0]           read_interval;
@@ -154,7 +154,7 @@ module gate_control
     .data_out (time_local)
   );
 
-  assign stop_request = time_step | core_clear | bist_active;
+  assign stop_request = time_step | core_clear | bist_active | ~core_enable;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_engine
 
@@ -163,21 +163,22 @@ module gate_control
 
     localparam logic [3:0] PHASE_RESET = 4'b0001 << ((4 - SLOT) % 4);
 
-    // Engine phase ring and stop copy
+    // Engine phase ring, stop and restart copies
     // Every engine keeps its own copy, as a copy_register so that synthesis
-    // does not merge the twins. The BIST controls stop the engines a cycle
-    // late, and a read issued in that cycle is discarded when they stop.
+    // does not merge the twins. The BIST controls and the enable stop the
+    // engines a cycle late, and a read issued in that cycle is discarded when
+    // they stop. The restart is held with the enable, because the enable
+    // rises in the same edge as the first restart.
     copy_register #(
-      .WIDTH       (5),
-      .RESET_VALUE ({PHASE_RESET, 1'b0})
+      .WIDTH       (6),
+      .RESET_VALUE ({PHASE_RESET, 2'b10})
     ) u_engine_copy (
       .clk      (clk),
       .rst_n    (rst_n),
-      .data_in  ({engine_phase[port][2:0], engine_phase[port][3], stop_request}),
-      .data_out ({engine_phase[port], stop_hold[port]})
+      .data_in  ({engine_phase[port][2:0], engine_phase[port][3], stop_request, restart[port]}),
+      .data_out ({engine_phase[port], stop[port], restart_hold[port]})
     );
 
-    assign stop[port]          = stop_hold[port] | ~core_enable;
     assign read_grant[port]    = ~access_issue[HALF];
     assign entry_written[port] = access_issue[HALF] & access_write
                                & (access_address[7:6] == 2'(SLOT));
@@ -209,7 +210,7 @@ module gate_control
       .scan_enable      (scan_enable),
       .phase            (engine_phase[port][2:0]),
       .stop             (stop[port]),
-      .restart          (restart[port]),
+      .restart          (restart_hold[port]),
       .base_time        (base_time[port]),
       .list_length      (list_length[port]),
       .read_request     (read_request[port]),
