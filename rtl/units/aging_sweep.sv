@@ -25,6 +25,7 @@ module aging_sweep
   output logic [SLOT_BITS-1:0]          read_slot,
   output logic                          rewrite_valid,
   output logic [SLOT_BITS-1:0]          rewrite_slot,
+  output logic [BANKS-1:0]              rewrite_expired,
   output logic                          rewrite_busy,
   output logic [1:0]                    rewrite_bank,
   input  logic [BANKS-1:0][63:0]        desc_read_data,
@@ -50,12 +51,9 @@ module aging_sweep
   logic [STAGES-1:0][SLOT_BITS-1:0]   stage_slot;
   logic [STAGES-1:0]                  stage_dirty;
 
-  // Issue and rewrite
+  // Issue
   logic                               wanted;
   logic                               blocked;
-  descriptor_t                        word;
-  logic [TIME_BITS-1:0]               lateness;
-  logic                               late;
 
   // --------------------------------------------------------------------------
   // Pacing
@@ -180,15 +178,27 @@ module aging_sweep
   // Rewrite
   // --------------------------------------------------------------------------
 
+  // Every word read is written back, with its expired bit brought up to
+  // date. The rewrite then does not wait for the deadline compare, which
+  // runs on each bank's read data in parallel and feeds only the bit.
   assign rewrite_busy = stage_valid[STAGES-1];
   assign rewrite_bank = stage_slot[STAGES-1][1:0];
   assign rewrite_slot = stage_slot[STAGES-1];
 
-  assign word     = desc_read_data[rewrite_bank];
-  assign lateness = time_now - word.deadline;
-  assign late     = !lateness[TIME_BITS-1] && lateness != '0;
+  assign rewrite_valid = rewrite_busy && !stage_dirty[STAGES-1] && !clear;
 
-  assign rewrite_valid = rewrite_busy && !stage_dirty[STAGES-1] && !clear
-                         && !word.expired && (aging_forced || late);
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+
+    descriptor_t          word;
+    logic [TIME_BITS-1:0] lateness;
+    logic                 late;
+
+    assign word     = desc_read_data[bank];
+    assign lateness = time_now - word.deadline;
+    assign late     = !lateness[TIME_BITS-1] && lateness != '0;
+
+    assign rewrite_expired[bank] = word.expired || aging_forced || late;
+
+  end
 
 endmodule

@@ -23,6 +23,7 @@ module bank_port
   input  logic [SLOT_BITS-1:0]           sweep_read_slot,
   input  logic                           sweep_write_valid,
   input  logic [SLOT_BITS-1:0]           sweep_write_slot,
+  input  logic [BANKS-1:0]               sweep_expired,
 
   // Link port B: tail link, free stack push and pop
   input  logic                           link_valid,
@@ -116,9 +117,9 @@ module bank_port
       end
     end
 
-    // A rewrite puts back the word that the sweep read, now expired
+    // A rewrite puts back the word that the sweep read, with its expired bit
     always_ff @(posedge desc_clock) begin
-      desc_word <= store_here ? store_word : {1'b1, desc_read_data[bank][62:0]};
+      desc_word <= store_here ? store_word : {sweep_expired[bank], desc_read_data[bank][62:0]};
     end
 
     assign desc_address[bank]    = desc_row;

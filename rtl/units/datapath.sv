@@ -189,6 +189,7 @@ module datapath
   logic [SLOT_BITS-1:0]                    sweep_read_slot;
   logic                                    sweep_write_valid;
   logic [SLOT_BITS-1:0]                    sweep_write_slot;
+  logic [BANKS-1:0]                        sweep_expired;
   logic                                    sweep_busy;
   logic [1:0]                              sweep_bank;
   logic                                    visit_valid;
@@ -291,27 +292,28 @@ module datapath
   );
 
   aging_sweep u_aging_sweep (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .clear          (flush_aging),
-    .time_now       (time_now),
-    .time_step      (time_step),
-    .aging_forced   (aging_forced),
-    .grant_pending  (grant_pending),
-    .take_valid     (take_valid),
-    .commit_pending (commit_pending),
-    .commit_bank    (free_slot[1:0]),
-    .store_valid    (commit_store),
-    .store_slot     (free_slot),
-    .read_valid     (sweep_read_valid),
-    .read_slot      (sweep_read_slot),
-    .rewrite_valid  (sweep_write_valid),
-    .rewrite_slot   (sweep_write_slot),
-    .rewrite_busy   (sweep_busy),
-    .rewrite_bank   (sweep_bank),
-    .desc_read_data (desc_read_data),
-    .visit_valid    (visit_valid),
-    .visit_queue    (visit_queue)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear           (flush_aging),
+    .time_now        (time_now),
+    .time_step       (time_step),
+    .aging_forced    (aging_forced),
+    .grant_pending   (grant_pending),
+    .take_valid      (take_valid),
+    .commit_pending  (commit_pending),
+    .commit_bank     (free_slot[1:0]),
+    .store_valid     (commit_store),
+    .store_slot      (free_slot),
+    .read_valid      (sweep_read_valid),
+    .read_slot       (sweep_read_slot),
+    .rewrite_valid   (sweep_write_valid),
+    .rewrite_slot    (sweep_write_slot),
+    .rewrite_expired (sweep_expired),
+    .rewrite_busy    (sweep_busy),
+    .rewrite_bank    (sweep_bank),
+    .desc_read_data  (desc_read_data),
+    .visit_valid     (visit_valid),
+    .visit_queue     (visit_queue)
   );
 
   // --------------------------------------------------------------------------
@@ -453,6 +455,7 @@ module datapath
     .sweep_read_slot   (sweep_read_slot),
     .sweep_write_valid (sweep_write_valid),
     .sweep_write_slot  (sweep_write_slot),
+    .sweep_expired     (sweep_expired),
     .link_valid        (link_valid),
     .link_slot         (link_slot),
     .link_next         (free_slot),
