@@ -15,7 +15,8 @@ module bank_port
 
   // Enqueue write of a descriptor
   input  logic                           store_valid,
-  input  logic [SLOT_BITS-1:0]           store_slot,
+  input  logic [1:0]                     store_bank,
+  input  logic [ROW_BITS-1:0]            store_row,
   input  logic [63:0]                    store_word,
 
   // Aging sweep read and rewrite
@@ -54,7 +55,8 @@ module bank_port
 );
 
   // The requesters never meet on one bank port in one cycle, so the
-  // selection below is a plain priority mux.
+  // selection below is a plain priority mux. The enqueue's store and link
+  // write come last, so that their late valids only open the clock gates.
 
   // Port A only reads, at the descriptor row of the refill
   assign link_a_write      = '0;
@@ -78,7 +80,7 @@ module bank_port
     logic [15:0]         link_word;
 
     assign refill_here  = refill_valid && refill_slot[1:0] == 2'(bank);
-    assign store_here   = store_valid && store_slot[1:0] == 2'(bank);
+    assign store_here   = store_valid && store_bank == 2'(bank);
     assign read_here    = sweep_read_valid && sweep_read_slot[1:0] == 2'(bank);
     assign rewrite_here = sweep_write_valid && sweep_write_slot[1:0] == 2'(bank);
     assign link_here    = link_valid && link_slot[1:0] == 2'(bank);
@@ -108,18 +110,18 @@ module bank_port
     always_ff @(posedge desc_clock) begin
       if (refill_here) begin
         desc_row <= refill_slot[SLOT_BITS-1:2];
-      end else if (store_here) begin
-        desc_row <= store_slot[SLOT_BITS-1:2];
       end else if (rewrite_here) begin
         desc_row <= sweep_write_slot[SLOT_BITS-1:2];
-      end else begin
+      end else if (read_here) begin
         desc_row <= sweep_read_slot[SLOT_BITS-1:2];
+      end else begin
+        desc_row <= store_row;
       end
     end
 
     // A rewrite puts back the word that the sweep read, with its expired bit
     always_ff @(posedge desc_clock) begin
-      desc_word <= store_here ? store_word : {sweep_expired[bank], desc_read_data[bank][62:0]};
+      desc_word <= rewrite_here ? {sweep_expired[bank], desc_read_data[bank][62:0]} : store_word;
     end
 
     assign desc_address[bank]    = desc_row;
@@ -144,15 +146,15 @@ module bank_port
     );
 
     always_ff @(posedge link_clock) begin
-      if (link_here) begin
-        link_row  <= link_slot[SLOT_BITS-1:2];
-        link_word <= 16'(link_next);
-      end else if (push_here) begin
+      if (push_here) begin
         link_row  <= push_slot[SLOT_BITS-1:2];
         link_word <= push_word;
-      end else begin
+      end else if (pop_here) begin
         link_row  <= pop_slot[SLOT_BITS-1:2];
         link_word <= push_word;
+      end else begin
+        link_row  <= link_slot[SLOT_BITS-1:2];
+        link_word <= 16'(link_next);
       end
     end
 

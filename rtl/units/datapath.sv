@@ -165,6 +165,7 @@ module datapath
 
   // Slots
   logic [SLOT_BITS-1:0]                    free_slot;
+  logic [1:0]                              free_bank;
   logic [2:0]                              slot_count;
   logic                                    push_valid;
   logic [SLOT_BITS-1:0]                    push_slot;
@@ -301,7 +302,7 @@ module datapath
     .grant_pending   (grant_pending),
     .take_valid      (take_valid),
     .commit_pending  (commit_pending),
-    .commit_bank     (free_slot[1:0]),
+    .commit_bank     (free_bank),
     .store_valid     (commit_store),
     .store_slot      (free_slot),
     .read_valid      (sweep_read_valid),
@@ -380,6 +381,7 @@ module datapath
     .commit_request (commit_pending),
     .commit_queue   (commit_queue),
     .commit_slot    (free_slot),
+    .commit_bank    (free_bank),
     .slot_ready     (slot_count != '0),
     .sweep_busy     (sweep_busy),
     .sweep_bank     (sweep_bank),
@@ -405,6 +407,7 @@ module datapath
     .clear          (flush_slots),
     .allocate       (commit_store),
     .slot           (free_slot),
+    .slot_bank      (free_bank),
     .slot_count     (slot_count),
     .release_valid  (release_valid),
     .release_slot   (release_slot),
@@ -449,7 +452,8 @@ module datapath
     .refill_valid      (refill_valid),
     .refill_slot       (refill_slot),
     .store_valid       (commit_store),
-    .store_slot        (free_slot),
+    .store_bank        (free_bank),
+    .store_row         (free_slot[SLOT_BITS-1:2]),
     .store_word        (commit_word),
     .sweep_read_valid  (sweep_read_valid),
     .sweep_read_slot   (sweep_read_slot),

@@ -12,6 +12,7 @@ module free_list
   // Allocation by the enqueue commit
   input  logic                        allocate,
   output logic [SLOT_BITS-1:0]        slot,
+  output logic [1:0]                  slot_bank,
   output logic [2:0]                  slot_count,
 
   // Slots freed by refills
@@ -41,6 +42,7 @@ module free_list
   logic [2:0]                             base;
   logic                                   insert;
   logic [SLOT_BITS-1:0]                   insert_slot;
+  logic [SLOT_BITS-1:0]                   first_next;
 
   // Slot sources
   logic [SLOT_BITS:0]                     never_used;
@@ -88,8 +90,13 @@ module free_list
   assign base        = count - 3'(allocate);
 
   // Buffer entries
+  assign first_next = (insert && base == '0) ? insert_slot
+                    : allocate               ? buffer[1]
+                    :                          buffer[0];
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+    buffer[0] <= first_next;
+    for (int i = 1; i < BUFFER_DEPTH; i++) begin
       if (insert && 3'(i) == base) begin
         buffer[i] <= insert_slot;
       end else if (allocate && i < BUFFER_DEPTH - 1) begin
@@ -97,6 +104,17 @@ module free_list
       end
     end
   end
+
+  // The first slot feeds every tail and link register, so the bank
+  // decisions of the commit read its bank from a copy with few loads.
+  copy_register #(
+    .WIDTH (2)
+  ) u_slot_bank (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (first_next[1:0]),
+    .data_out (slot_bank)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

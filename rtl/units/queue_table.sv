@@ -27,6 +27,7 @@ module queue_table
   input  logic                                        commit_request,
   input  logic [QUEUE_BITS-1:0]                       commit_queue,
   input  logic [SLOT_BITS-1:0]                        commit_slot,
+  input  logic [1:0]                                  commit_bank,
   input  logic                                        slot_ready,
   input  logic                                        sweep_busy,
   input  logic [1:0]                                  sweep_bank,
@@ -81,9 +82,10 @@ module queue_table
   logic                                   lookup_landing;
   logic                                   bypassed;
   logic [QUEUE_BITS-1:0]                  bypassed_queue;
+  logic                                   next_filled;
+  logic                                   next_in_flight;
+  logic [HEAD_COUNT_BITS:0]               next_heads;
   logic                                   target_filled;
-  logic                                   target_in_flight;
-  logic [HEAD_COUNT_BITS:0]               target_heads;
   logic [SLOT_BITS-1:0]                   target_tail;
   logic                                   bypass_open;
   logic [2:0]                             grant_stage;
@@ -181,25 +183,26 @@ module queue_table
 
   // A bypass still in the head_store fill register counts as a head, so
   // that two bypasses in a row cannot overfill the queue's entries.
-  always_ff @(posedge clk) begin
-    bypassed_queue   <= commit_queue;
-    target_filled    <= (lookup_filled && !(lookup_take && lookup_single)) || lookup_commit;
-    target_tail      <= lookup_commit ? commit_slot : lookup_tail;
-    target_heads     <= (HEAD_COUNT_BITS + 1)'(lookup_heads)
-                        - (HEAD_COUNT_BITS + 1)'(lookup_take)
-                        + (HEAD_COUNT_BITS + 1)'(lookup_fill)
-                        + (HEAD_COUNT_BITS + 1)'(lookup_bypass);
-    target_in_flight <= (lookup_take && lookup_filled)
-                        || (stage_valid[0] && stage_queue[0] == lookup_queue)
-                        || (stage_valid[1] && stage_queue[1] == lookup_queue)
-                        || (stage_valid[2] && stage_queue[2] == lookup_queue);
-  end
+  assign next_filled    = (lookup_filled && !(lookup_take && lookup_single)) || lookup_commit;
+  assign next_heads     = (HEAD_COUNT_BITS + 1)'(lookup_heads)
+                          - (HEAD_COUNT_BITS + 1)'(lookup_take)
+                          + (HEAD_COUNT_BITS + 1)'(lookup_fill)
+                          + (HEAD_COUNT_BITS + 1)'(lookup_bypass);
+  assign next_in_flight = (lookup_take && lookup_filled)
+                          || (stage_valid[0] && stage_queue[0] == lookup_queue)
+                          || (stage_valid[1] && stage_queue[1] == lookup_queue)
+                          || (stage_valid[2] && stage_queue[2] == lookup_queue);
 
   // A frame goes straight to head_store only behind frames that are all
   // there already. Otherwise it joins the list, or starts a new one when
   // a refill has just taken the last frame of the list.
-  assign bypass_open = !target_filled && !target_in_flight
-                       && target_heads < (HEAD_COUNT_BITS + 1)'(HEAD_DEPTH);
+  always_ff @(posedge clk) begin
+    bypassed_queue <= commit_queue;
+    target_filled  <= next_filled;
+    target_tail    <= lookup_commit ? commit_slot : lookup_tail;
+    bypass_open    <= !next_filled && !next_in_flight
+                      && next_heads < (HEAD_COUNT_BITS + 1)'(HEAD_DEPTH);
+  end
 
   // The commit sees the landing through its own copy of stage 3, kept apart
   // from the widely loaded stage flop by copy_register.
@@ -227,7 +230,7 @@ module queue_table
   // refill that takes the last frame must not have its link written. None
   // in a landing cycle either, so that the list heads share one update bus.
   assign store_open = !bypass_open && slot_ready && !decision_slot && !landing_commit
-                      && !(sweep_busy && sweep_bank == commit_slot[1:0]);
+                      && !(sweep_busy && sweep_bank == commit_bank);
 
   assign commit_bypass = commit_request && !clear && bypass_open && !landing_commit;
   assign commit_store  = commit_request && !clear && store_open;
