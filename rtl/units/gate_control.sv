@@ -208,7 +208,7 @@ module gate_control
       .clk              (clk),
       .rst_n            (rst_n),
       .scan_enable      (scan_enable),
-      .phase            (engine_phase[port][2:0]),
+      .phase            (engine_phase[port]),
       .stop             (stop[port]),
       .restart          (restart_hold[port]),
       .base_time        (base_time[port]),

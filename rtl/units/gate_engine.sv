@@ -9,7 +9,7 @@ module gate_engine
   input  logic                               rst_n,
   input  logic                               scan_enable,
 
-  input  logic [2:0]                         phase,
+  input  logic [3:0]                         phase,
   input  logic                               stop,
   input  logic                               restart,
   input  logic [TIME_BITS-1:0]               base_time,
@@ -84,8 +84,10 @@ module gate_engine
   logic                          slot_phase;
   logic                          sweep_phase;
   logic                          advance_phase;
+  logic                          slot_ahead;
   logic                          start;
   logic                          fill;
+  logic                          visit_next;
   logic                          visit;
   logic                          visit_ahead;
   logic                          advance;
@@ -104,15 +106,28 @@ module gate_engine
   assign slot_phase    = phase[0];
   assign sweep_phase   = phase[1];
   assign advance_phase = phase[2];
+  assign slot_ahead    = phase[3];
 
   // The next walk read is issued while the last one is processed. Its data is
   // dropped once nothing wants it, because an extra visit can pass a
   // transition that a class still needs and cost it a sweep.
   assign start       = restart & ~stop;
   assign fill        = running & slot_phase & (read_kind == READ_PREFETCH);
-  assign visit       = running & slot_phase & (read_kind == READ_WALK) & demand;
-  assign visit_ahead = visit & ~walk_lead[7];
   assign advance     = running & advance_phase & next_valid & due;
+
+  // A visit is decided in the cycle before the slot, where nothing but a
+  // start or a stop changes the state it depends on.
+  assign visit_next  = running & slot_ahead & ~stop & ~restart & (read_kind == READ_WALK) & demand;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit       <= 1'b0;
+      visit_ahead <= 1'b0;
+    end else begin
+      visit       <= visit_next;
+      visit_ahead <= visit_next & ~walk_lead[7];
+    end
+  end
 
   // A class that lost the transition it needs waits until the walk has no
   // other work, so that a long search is never starved by repeated restarts.
