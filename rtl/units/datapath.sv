@@ -176,9 +176,9 @@ module datapath
   // Refills
   logic                                    refill_valid;
   logic [SLOT_BITS-1:0]                    refill_slot;
-  logic                                    landing_valid;
-  logic [QUEUE_BITS-1:0]                   landing_queue;
-  logic [1:0]                              landing_bank;
+  logic                                    arriving_valid;
+  logic [QUEUE_BITS-1:0]                   arriving_queue;
+  logic [1:0]                              arriving_bank;
   logic                                    release_valid;
   logic [SLOT_BITS-1:0]                    release_slot;
 
@@ -392,9 +392,9 @@ module datapath
     .link_slot      (link_slot),
     .refill_valid   (refill_valid),
     .refill_slot    (refill_slot),
-    .landing_valid  (landing_valid),
-    .landing_queue  (landing_queue),
-    .landing_bank   (landing_bank),
+    .arriving_valid (arriving_valid),
+    .arriving_queue (arriving_queue),
+    .arriving_bank  (arriving_bank),
     .release_valid  (release_valid),
     .release_slot   (release_slot),
     .link_read_data (link_a_read_data),
@@ -429,9 +429,9 @@ module datapath
     .clear          (flush_heads),
     .group_clear    (flush_head_group),
     .take_select    (decision_take),
-    .landing_valid  (landing_valid),
-    .landing_queue  (landing_queue),
-    .landing_bank   (landing_bank),
+    .arriving_valid (arriving_valid),
+    .arriving_queue (arriving_queue),
+    .arriving_bank  (arriving_bank),
     .desc_read_data (desc_read_data),
     .bypass_valid   (commit_bypass),
     .bypass_queue   (commit_queue),

@@ -14,10 +14,11 @@ module head_store
   // Head taken by a decision, one bit per queue
   input  logic [QUEUES-1:0]                           take_select,
 
-  // Refill from the banks and bypass from the enqueue
-  input  logic                                        landing_valid,
-  input  logic [QUEUE_BITS-1:0]                       landing_queue,
-  input  logic [1:0]                                  landing_bank,
+  // Refill from the banks, a cycle before its read data, and bypass from
+  // the enqueue
+  input  logic                                        arriving_valid,
+  input  logic [QUEUE_BITS-1:0]                       arriving_queue,
+  input  logic [1:0]                                  arriving_bank,
   input  logic [BANKS-1:0][63:0]                      desc_read_data,
   input  logic                                        bypass_valid,
   input  logic [QUEUE_BITS-1:0]                       bypass_queue,
@@ -39,7 +40,11 @@ module head_store
   localparam int AGE_LSB         = 16;
   localparam int AGE_BITS        = TIME_BITS - AGE_LSB;
 
-  // Fill register
+  // Fill register and its landing controls
+  logic                             landing_valid;
+  logic [QUEUE_BITS-1:0]            landing_queue;
+  logic [BANKS-1:0]                 landing_select;
+  descriptor_t                      landing_word;
   logic                             fill_valid;
   logic [QUEUE_BITS-1:0]            fill_queue;
   descriptor_t                      fill_word;
@@ -68,6 +73,25 @@ module head_store
   // Fill register
   // --------------------------------------------------------------------------
 
+  // The landing controls are registered here rather than in queue_table,
+  // whose stage flops feed the free list and the banks as well. The bank
+  // comes one-hot, so each select drives one bank's word only.
+  copy_register #(
+    .WIDTH (1 + QUEUE_BITS + BANKS)
+  ) u_landing_copy (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({arriving_valid, arriving_queue, BANKS'(1) << arriving_bank}),
+    .data_out ({landing_valid, landing_queue, landing_select})
+  );
+
+  always_comb begin
+    landing_word = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      landing_word = landing_word | ({64{landing_select[bank]}} & desc_read_data[bank]);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_valid <= 1'b0;
@@ -81,7 +105,7 @@ module head_store
   always_ff @(posedge clk) begin
     if (landing_valid) begin
       fill_queue <= landing_queue;
-      fill_word  <= desc_read_data[landing_bank];
+      fill_word  <= landing_word;
     end else if (bypass_valid) begin
       fill_queue <= bypass_queue;
       fill_word  <= bypass_word;

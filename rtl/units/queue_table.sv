@@ -40,9 +40,9 @@ module queue_table
   // Refills
   output logic                                        refill_valid,
   output logic [SLOT_BITS-1:0]                        refill_slot,
-  output logic                                        landing_valid,
-  output logic [QUEUE_BITS-1:0]                       landing_queue,
-  output logic [1:0]                                  landing_bank,
+  output logic                                        arriving_valid,
+  output logic [QUEUE_BITS-1:0]                       arriving_queue,
+  output logic [1:0]                                  arriving_bank,
   output logic                                        release_valid,
   output logic [SLOT_BITS-1:0]                        release_slot,
   input  logic [BANKS-1:0][15:0]                      link_read_data,
@@ -256,9 +256,9 @@ module queue_table
   assign refill_valid  = take_valid && !clear && taken_filled;
   assign refill_slot   = taken_head;
 
-  assign landing_valid = stage_valid[2];
-  assign landing_queue = stage_queue[2];
-  assign landing_bank  = stage_slot[2][1:0];
+  assign arriving_valid = stage_valid[1] && !clear;
+  assign arriving_queue = stage_queue[1];
+  assign arriving_bank  = stage_slot[1][1:0];
   assign release_valid = stage_valid[2];
   assign release_slot  = stage_slot[2];
   assign returning_next = stage_valid[1] && !stage_last[1] && !clear;
