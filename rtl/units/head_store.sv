@@ -229,14 +229,17 @@ module head_store
       );
 
       // Entries shift toward entry 0 on a take, so the last one only ever
-      // loads from the fill register.
+      // loads from the fill register. An inner entry loads the fill word
+      // whenever the entry behind it is empty, which is either the fill or
+      // a word that is no longer held. Its select then follows the count
+      // alone, and a take only opens the clock.
       if (i == HEAD_DEPTH - 1) begin : g_last
         always_ff @(posedge entry_clock) begin
           value <= fill_word[PAYLOAD_BITS-1:0];
         end
       end else begin : g_inner
         always_ff @(posedge entry_clock) begin
-          value <= entry_fill ? fill_word[PAYLOAD_BITS-1:0] : payload[i+1];
+          value <= (count <= HEAD_COUNT_BITS'(i + 1)) ? fill_word[PAYLOAD_BITS-1:0] : payload[i+1];
         end
       end
 
