@@ -101,6 +101,7 @@ module queue_table
   logic [QUEUES-1:0]                      head_return;
   logic [QUEUE_GROUPS-1:0]                group_store;
   logic [QUEUE_GROUPS-1:0][SLOT_BITS-1:0] head_update;
+  logic [QUEUE_GROUPS-1:0][SLOT_BITS-1:0] head_next;
 
   // Count updates, from the take registered once
   logic                                   counted_valid;
@@ -313,8 +314,8 @@ module queue_table
       .data_out ({group_returning, group_bank})
     );
 
-    assign head_update[group] = group_returning ? link_read_data[group_bank][SLOT_BITS-1:0]
-                                                : commit_slot;
+    assign head_next[group]   = link_read_data[group_bank][SLOT_BITS-1:0];
+    assign head_update[group] = group_returning ? head_next[group] : commit_slot;
     assign group_store[group] = commit_request && !group_clear[group] && store_open;
 
   end
@@ -359,7 +360,7 @@ module queue_table
       end else if (committed) begin
         single <= !filled;
       end else if (head_return[queue]) begin
-        single <= head_update[GROUP] == tail_slot;
+        single <= head_next[GROUP] == tail_slot;
       end
     end
 
