@@ -190,12 +190,20 @@ module aging_sweep
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
     descriptor_t          word;
+    logic [16:0]          low;
+    logic [15:0]          high;
+    logic [15:0]          high_borrowed;
     logic [TIME_BITS-1:0] lateness;
     logic                 late;
 
-    assign word     = desc_read_data[bank];
-    assign lateness = time_now - word.deadline;
-    assign late     = !lateness[TIME_BITS-1] && lateness != '0;
+    // The halves are subtracted side by side and the low borrow picks the
+    // high result, so no 32-bit carry runs behind the read data.
+    assign word          = desc_read_data[bank];
+    assign low           = {1'b0, time_now[15:0]} - {1'b0, word.deadline[15:0]};
+    assign high          = time_now[31:16] - word.deadline[31:16];
+    assign high_borrowed = time_now[31:16] + ~word.deadline[31:16];
+    assign lateness      = {low[16] ? high_borrowed : high, low[15:0]};
+    assign late          = !lateness[TIME_BITS-1] && lateness != '0;
 
     assign rewrite_expired[bank] = word.expired || aging_forced || late;
 
