@@ -14,7 +14,6 @@ module aging_sweep
 
   // Bank traffic ahead of the sweep
   input  logic                          grant_pending,
-  input  logic                          take_valid,
   input  logic                          commit_pending,
   input  logic [1:0]                    commit_bank,
   input  logic                          store_valid,
@@ -52,6 +51,7 @@ module aging_sweep
   logic [STAGES-1:0]                  stage_dirty;
 
   // Issue
+  logic [2:0]                         grant_stage;
   logic                               wanted;
   logic                               blocked;
 
@@ -127,14 +127,28 @@ module aging_sweep
   // Read issue
   // --------------------------------------------------------------------------
 
+  // The checker's decision cycles are followed from its grant in a local
+  // copy, as in queue_table, and no read is issued in one because the
+  // refill owns the bank port there.
+  copy_register #(
+    .WIDTH (3)
+  ) u_grant_stage (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({grant_stage[1:0], grant_pending}),
+    .data_out (grant_stage)
+  );
+
   // A grant in stage 2 can become a refill in the cycle of this read's
   // rewrite, so no read is issued behind one. The rewrite then never waits.
+  // A read in the cycle of a time step is harmless, since the forced pass
+  // that follows marks its word anyway.
   assign wanted  = remaining != '0 || (due && !aging_forced);
-  assign blocked = grant_pending || take_valid
+  assign blocked = grant_pending || grant_stage[2]
                    || (commit_pending && commit_bank == position[1:0])
                    || (stage_valid[STAGES-1] && stage_slot[STAGES-1][1:0] == position[1:0]);
 
-  assign read_valid = wanted && !blocked && !clear && !time_step;
+  assign read_valid = wanted && !blocked && !clear;
   assign read_slot  = position;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -300,7 +300,6 @@ module datapath
     .time_step       (time_step),
     .aging_forced    (aging_forced),
     .grant_pending   (grant_pending),
-    .take_valid      (take_valid),
     .commit_pending  (commit_pending),
     .commit_bank     (free_bank),
     .store_valid     (commit_store),
