@@ -26,10 +26,12 @@ module bank_port
   input  logic [SLOT_BITS-1:0]           sweep_write_slot,
   input  logic [BANKS-1:0]               sweep_expired,
 
-  // Link port B: tail link, free stack push and pop
+  // Tail link on port A
   input  logic                           link_valid,
   input  logic [SLOT_BITS-1:0]           link_slot,
   input  logic [SLOT_BITS-1:0]           link_next,
+
+  // Free stack push and pop on port B
   input  logic                           push_valid,
   input  logic [SLOT_BITS-1:0]           push_slot,
   input  logic [15:0]                    push_word,
@@ -55,29 +57,30 @@ module bank_port
 );
 
   // The requesters never meet on one bank port in one cycle, so the
-  // selection below is a plain priority mux. The enqueue's store and link
-  // write come last, so that their late valids only open the clock gates.
-
-  // Port A only reads, at the descriptor row of the refill
-  assign link_a_write      = '0;
-  assign link_a_write_data = '0;
-  assign link_a_address    = desc_address;
+  // selection below is a plain priority mux. The refill comes last, so that
+  // the checker's take only opens the clock gates and sets the enables.
+  // Link port A carries the refill read and the tail link write, which never
+  // share a cycle because commits avoid decision cycles. Port B belongs to
+  // the free stack.
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
-    logic refill_here;
-    logic store_here;
-    logic read_here;
-    logic rewrite_here;
-    logic link_here;
-    logic push_here;
-    logic pop_here;
+    logic                refill_here;
+    logic                store_here;
+    logic                read_here;
+    logic                rewrite_here;
+    logic                link_here;
+    logic                push_here;
+    logic                pop_here;
     logic                desc_clock;
-    logic                link_clock;
+    logic                link_a_clock;
+    logic                link_b_clock;
     logic [ROW_BITS-1:0] desc_row;
     logic [63:0]         desc_word;
-    logic [ROW_BITS-1:0] link_row;
-    logic [15:0]         link_word;
+    logic [ROW_BITS-1:0] link_a_row;
+    logic [15:0]         link_a_word;
+    logic [ROW_BITS-1:0] link_b_row;
+    logic [15:0]         link_b_word;
 
     assign refill_here  = refill_valid && refill_slot[1:0] == 2'(bank);
     assign store_here   = store_valid && store_bank == 2'(bank);
@@ -90,13 +93,11 @@ module bank_port
     // Descriptor bank
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        desc_enable[bank]   <= 1'b0;
-        desc_write[bank]    <= 1'b0;
-        link_a_enable[bank] <= 1'b0;
+        desc_enable[bank] <= 1'b0;
+        desc_write[bank]  <= 1'b0;
       end else begin
-        desc_enable[bank]   <= refill_here || store_here || read_here || rewrite_here;
-        desc_write[bank]    <= store_here || rewrite_here;
-        link_a_enable[bank] <= refill_here;
+        desc_enable[bank] <= refill_here || store_here || read_here || rewrite_here;
+        desc_write[bank]  <= store_here || rewrite_here;
       end
     end
 
@@ -108,14 +109,14 @@ module bank_port
     );
 
     always_ff @(posedge desc_clock) begin
-      if (refill_here) begin
-        desc_row <= refill_slot[SLOT_BITS-1:2];
+      if (store_here) begin
+        desc_row <= store_row;
       end else if (rewrite_here) begin
         desc_row <= sweep_write_slot[SLOT_BITS-1:2];
       end else if (read_here) begin
         desc_row <= sweep_read_slot[SLOT_BITS-1:2];
       end else begin
-        desc_row <= store_row;
+        desc_row <= refill_slot[SLOT_BITS-1:2];
       end
     end
 
@@ -127,39 +128,57 @@ module bank_port
     assign desc_address[bank]    = desc_row;
     assign desc_write_data[bank] = desc_word;
 
+    // Link bank port A
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        link_a_enable[bank] <= 1'b0;
+        link_a_write[bank]  <= 1'b0;
+      end else begin
+        link_a_enable[bank] <= refill_here || link_here;
+        link_a_write[bank]  <= link_here;
+      end
+    end
+
+    clock_gate u_link_a_gate (
+      .clk         (clk),
+      .enable      (refill_here || link_here),
+      .test_enable (scan_enable),
+      .gated_clk   (link_a_clock)
+    );
+
+    always_ff @(posedge link_a_clock) begin
+      link_a_row  <= link_here ? link_slot[SLOT_BITS-1:2] : refill_slot[SLOT_BITS-1:2];
+      link_a_word <= 16'(link_next);
+    end
+
+    assign link_a_address[bank]    = link_a_row;
+    assign link_a_write_data[bank] = link_a_word;
+
     // Link bank port B
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         link_b_enable[bank] <= 1'b0;
         link_b_write[bank]  <= 1'b0;
       end else begin
-        link_b_enable[bank] <= link_here || push_here || pop_here;
-        link_b_write[bank]  <= link_here || push_here;
+        link_b_enable[bank] <= push_here || pop_here;
+        link_b_write[bank]  <= push_here;
       end
     end
 
-    clock_gate u_link_gate (
+    clock_gate u_link_b_gate (
       .clk         (clk),
-      .enable      (link_here || push_here || pop_here),
+      .enable      (push_here || pop_here),
       .test_enable (scan_enable),
-      .gated_clk   (link_clock)
+      .gated_clk   (link_b_clock)
     );
 
-    always_ff @(posedge link_clock) begin
-      if (push_here) begin
-        link_row  <= push_slot[SLOT_BITS-1:2];
-        link_word <= push_word;
-      end else if (pop_here) begin
-        link_row  <= pop_slot[SLOT_BITS-1:2];
-        link_word <= push_word;
-      end else begin
-        link_row  <= link_slot[SLOT_BITS-1:2];
-        link_word <= 16'(link_next);
-      end
+    always_ff @(posedge link_b_clock) begin
+      link_b_row  <= push_here ? push_slot[SLOT_BITS-1:2] : pop_slot[SLOT_BITS-1:2];
+      link_b_word <= push_word;
     end
 
-    assign link_b_address[bank]    = link_row;
-    assign link_b_write_data[bank] = link_word;
+    assign link_b_address[bank]    = link_b_row;
+    assign link_b_write_data[bank] = link_b_word;
 
   end
 

@@ -410,8 +410,6 @@ module datapath
     .slot_count     (slot_count),
     .release_valid  (release_valid),
     .release_slot   (release_slot),
-    .link_valid     (link_valid),
-    .link_bank      (link_slot[1:0]),
     .push_valid     (push_valid),
     .push_slot      (push_slot),
     .push_word      (push_word),

@@ -19,10 +19,6 @@ module free_list
   input  logic                        release_valid,
   input  logic [SLOT_BITS-1:0]        release_slot,
 
-  // Link write of the enqueue commit, which owns port B in its cycle
-  input  logic                        link_valid,
-  input  logic [1:0]                  link_bank,
-
   // Free stack on link port B
   output logic                        push_valid,
   output logic [SLOT_BITS-1:0]        push_slot,
@@ -76,9 +72,9 @@ module free_list
   assign pop_wanted    = !returned_valid && !fresh_left && top_valid && popping == '0
                          && count <= 3'(BUFFER_DEPTH - 2);
 
-  // The commit's link write has port B to itself in its cycle
-  assign push_valid = push_wanted && !(link_valid && link_bank == returned_slot[1:0]);
-  assign pop_valid  = pop_wanted && !(link_valid && link_bank == top[1:0]);
+  // Port B of the link banks belongs to the free stack alone
+  assign push_valid = push_wanted;
+  assign pop_valid  = pop_wanted;
   assign push_slot  = returned_slot;
   assign push_word  = {top_valid, 4'd0, top};
   assign pop_slot   = top;
