@@ -204,18 +204,31 @@ module aging_sweep
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
     descriptor_t          word;
+    logic [TIME_BITS-1:0] now;
     logic [16:0]          low;
     logic [15:0]          high;
     logic [15:0]          high_borrowed;
     logic [TIME_BITS-1:0] lateness;
     logic                 late;
 
+    // Each bank compares with its own copy of the time, a cycle late, so
+    // that the compare sits between the bank's read capture and its write
+    // word. A mark that comes a cycle late is made on the next visit.
+    copy_register #(
+      .WIDTH (TIME_BITS)
+    ) u_time_copy (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (time_now),
+      .data_out (now)
+    );
+
     // The halves are subtracted side by side and the low borrow picks the
     // high result, so no 32-bit carry runs behind the read data.
     assign word          = desc_read_data[bank];
-    assign low           = {1'b0, time_now[15:0]} - {1'b0, word.deadline[15:0]};
-    assign high          = time_now[31:16] - word.deadline[31:16];
-    assign high_borrowed = time_now[31:16] + ~word.deadline[31:16];
+    assign low           = {1'b0, now[15:0]} - {1'b0, word.deadline[15:0]};
+    assign high          = now[31:16] - word.deadline[31:16];
+    assign high_borrowed = now[31:16] + ~word.deadline[31:16];
     assign lateness      = {low[16] ? high_borrowed : high, low[15:0]};
     assign late          = !lateness[TIME_BITS-1] && lateness != '0;
 

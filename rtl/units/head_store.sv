@@ -15,7 +15,8 @@ module head_store
   input  logic [QUEUES-1:0]                           take_select,
 
   // Refill from the banks, a cycle before its read data, and bypass from
-  // the enqueue
+  // the enqueue. The bypass comes without the flush, which clears the fill
+  // register here anyway.
   input  logic                                        arriving_valid,
   input  logic [QUEUE_BITS-1:0]                       arriving_queue,
   input  logic [1:0]                                  arriving_bank,
@@ -66,6 +67,7 @@ module head_store
   logic [HEAD_DEPTH-1:0]                           passed_shifted;
   logic [HEAD_DEPTH-1:0]                           passed_held;
   logic [HEAD_DEPTH-1:0]                           visit_passed;
+  logic [AGE_BITS-1:0]                             visit_time;
 
   assign fill_select = QUEUES'(1) << fill_queue;
 
@@ -161,13 +163,23 @@ module head_store
     visit_deadline <= snapshot_deadline;
   end
 
+  // Own copy of the time's upper half, a cycle late like the snapshot
+  copy_register #(
+    .WIDTH (AGE_BITS)
+  ) u_visit_time (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (time_now[TIME_BITS-1:AGE_LSB]),
+    .data_out (visit_time)
+  );
+
   // Only the upper halves are compared, with a margin of two units, to keep
   // the 64-queue mux small. A mark can then come up to 131 us late, well
   // inside the sweep period.
   for (genvar i = 0; i < HEAD_DEPTH; i++) begin : g_visit
     logic [AGE_BITS-1:0] age;
 
-    assign age       = time_now[TIME_BITS-1:AGE_LSB] - visit_deadline[i];
+    assign age       = visit_time - visit_deadline[i];
     assign passed[i] = visit_held[i] && !age[AGE_BITS-1] && age > AGE_BITS'(1);
   end
 
