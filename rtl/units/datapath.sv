@@ -158,6 +158,7 @@ module datapath
   logic                                    commit_pending;
   logic [QUEUE_BITS-1:0]                   commit_queue;
   logic [63:0]                             commit_word;
+  logic                                    bypass_ready;
   logic                                    commit_bypass;
   logic                                    commit_store;
   logic                                    link_valid;
@@ -385,6 +386,7 @@ module datapath
     .sweep_busy     (sweep_busy),
     .sweep_bank     (sweep_bank),
     .head_count     (head_count),
+    .bypass_ready   (bypass_ready),
     .commit_bypass  (commit_bypass),
     .commit_store   (commit_store),
     .link_valid     (link_valid),
@@ -430,7 +432,7 @@ module datapath
     .arriving_queue (arriving_queue),
     .arriving_bank  (arriving_bank),
     .desc_read_data (desc_read_data),
-    .bypass_valid   (commit_bypass),
+    .bypass_valid   (bypass_ready),
     .bypass_queue   (commit_queue),
     .bypass_word    (commit_word),
     .aging_forced   (aging_forced),

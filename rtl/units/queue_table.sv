@@ -32,6 +32,7 @@ module queue_table
   input  logic                                        sweep_busy,
   input  logic [1:0]                                  sweep_bank,
   input  logic [QUEUES-1:0][$clog2(HEAD_DEPTH+1)-1:0] head_count,
+  output logic                                        bypass_ready,
   output logic                                        commit_bypass,
   output logic                                        commit_store,
   output logic                                        link_valid,
@@ -233,7 +234,8 @@ module queue_table
   assign store_open = !bypass_open && slot_ready && !decision_slot && !landing_commit
                       && !(sweep_busy && sweep_bank == commit_bank);
 
-  assign commit_bypass = commit_request && !clear && bypass_open && !landing_commit;
+  assign bypass_ready  = commit_request && bypass_open && !landing_commit;
+  assign commit_bypass = bypass_ready && !clear;
   assign commit_store  = commit_request && !clear && store_open;
   assign link_valid    = commit_store && target_filled;
   assign link_slot     = target_tail;
