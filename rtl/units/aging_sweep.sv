@@ -192,6 +192,29 @@ module aging_sweep
   // Rewrite
   // --------------------------------------------------------------------------
 
+  // Now after the deadline, modulo 2^32. The borrow into bit 31 of the
+  // difference comes from a tree of per-bit compares, because synthesis
+  // turns a subtraction into one ripple chain, which does not fit behind
+  // the read capture.
+  function automatic logic after_deadline(input logic [TIME_BITS-1:0] now,
+                                          input logic [TIME_BITS-1:0] deadline);
+    logic [TIME_BITS-1:0] below;
+    logic [TIME_BITS-1:0] equal;
+
+    below = {1'b0, ~now[TIME_BITS-2:0] & deadline[TIME_BITS-2:0]};
+    equal = {1'b1, ~(now[TIME_BITS-2:0] ^ deadline[TIME_BITS-2:0])};
+
+    for (int width = 1; width < TIME_BITS; width *= 2) begin
+      for (int i = 0; i + width < TIME_BITS; i += 2 * width) begin
+        below[i] = below[i + width] | (equal[i + width] & below[i]);
+        equal[i] = equal[i + width] & equal[i];
+      end
+    end
+
+    return !(equal[0] && now[TIME_BITS-1] == deadline[TIME_BITS-1])
+           && !(now[TIME_BITS-1] ^ deadline[TIME_BITS-1] ^ below[0]);
+  endfunction
+
   // Every word read is written back, with its expired bit brought up to
   // date. The rewrite then does not wait for the deadline compare, which
   // runs on each bank's read data in parallel and feeds only the bit.
@@ -205,11 +228,6 @@ module aging_sweep
 
     descriptor_t          word;
     logic [TIME_BITS-1:0] now;
-    logic [16:0]          low;
-    logic [15:0]          high;
-    logic [15:0]          high_borrowed;
-    logic [TIME_BITS-1:0] lateness;
-    logic                 late;
 
     // Each bank compares with its own copy of the time, a cycle late, so
     // that the compare sits between the bank's read capture and its write
@@ -223,16 +241,9 @@ module aging_sweep
       .data_out (now)
     );
 
-    // The halves are subtracted side by side and the low borrow picks the
-    // high result, so no 32-bit carry runs behind the read data.
-    assign word          = desc_read_data[bank];
-    assign low           = {1'b0, now[15:0]} - {1'b0, word.deadline[15:0]};
-    assign high          = now[31:16] - word.deadline[31:16];
-    assign high_borrowed = now[31:16] + ~word.deadline[31:16];
-    assign lateness      = {low[16] ? high_borrowed : high, low[15:0]};
-    assign late          = !lateness[TIME_BITS-1] && lateness != '0;
+    assign word = desc_read_data[bank];
 
-    assign rewrite_expired[bank] = word.expired || aging_forced || late;
+    assign rewrite_expired[bank] = word.expired || aging_forced || after_deadline(now, word.deadline);
 
   end
 
