@@ -35,7 +35,9 @@ module free_list
   // Prefetch buffer
   logic [BUFFER_DEPTH-1:0][SLOT_BITS-1:0] buffer;
   logic [2:0]                             count;
-  logic [2:0]                             base;
+  logic [BUFFER_DEPTH-1:0]                at_base;
+  logic [2:0]                             count_kept;
+  logic [2:0]                             count_taken;
   logic                                   insert;
   logic [SLOT_BITS-1:0]                   insert_slot;
   logic [SLOT_BITS-1:0]                   first_next;
@@ -83,17 +85,24 @@ module free_list
   assign insert_slot = pop_done      ? top
                      : take_returned ? returned_slot
                      :                 never_used[SLOT_BITS-1:0];
-  assign base        = count - 3'(allocate);
+  // The allocation is the last to settle, so it only picks between results
+  // worked out for both of its values.
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_base
+    assign at_base[i] = allocate ? count == 3'(i + 1) : count == 3'(i);
+  end
+
+  assign count_kept  = count + 3'(insert);
+  assign count_taken = count + 3'(insert) - 3'd1;
 
   // Buffer entries
-  assign first_next = (insert && base == '0) ? insert_slot
+  assign first_next = (insert && at_base[0]) ? insert_slot
                     : allocate               ? buffer[1]
                     :                          buffer[0];
 
   always_ff @(posedge clk) begin
     buffer[0] <= first_next;
     for (int i = 1; i < BUFFER_DEPTH; i++) begin
-      if (insert && 3'(i) == base) begin
+      if (insert && at_base[i]) begin
         buffer[i] <= insert_slot;
       end else if (allocate && i < BUFFER_DEPTH - 1) begin
         buffer[i] <= buffer[(i + 1) % BUFFER_DEPTH];
@@ -118,7 +127,7 @@ module free_list
     end else if (clear) begin
       count <= '0;
     end else begin
-      count <= base + 3'(insert);
+      count <= allocate ? count_taken : count_kept;
     end
   end
 
@@ -184,8 +193,10 @@ module free_list
       free_count <= COUNT_BITS'(SLOTS);
     end else if (clear) begin
       free_count <= COUNT_BITS'(SLOTS);
-    end else begin
-      free_count <= free_count + COUNT_BITS'(release_valid) - COUNT_BITS'(allocate);
+    end else if (release_valid && !allocate) begin
+      free_count <= free_count + 1'b1;
+    end else if (allocate && !release_valid) begin
+      free_count <= free_count - 1'b1;
     end
   end
 
