@@ -10,8 +10,8 @@ module bank_port
   input  logic                           scan_enable,
 
   // Refill read of a descriptor and its next pointer
-  input  logic                           refill_valid,
-  input  logic [SLOT_BITS-1:0]           refill_slot,
+  input  logic [BANKS-1:0]               refill_bank,
+  input  logic [ROW_BITS-1:0]            refill_row,
 
   // Enqueue write of a descriptor
   input  logic                           store_valid,
@@ -82,7 +82,7 @@ module bank_port
     logic [ROW_BITS-1:0] link_b_row;
     logic [15:0]         link_b_word;
 
-    assign refill_here  = refill_valid && refill_slot[1:0] == 2'(bank);
+    assign refill_here  = refill_bank[bank];
     assign store_here   = store_valid && store_bank == 2'(bank);
     assign read_here    = sweep_read_valid && sweep_read_slot[1:0] == 2'(bank);
     assign rewrite_here = sweep_write_valid && sweep_write_slot[1:0] == 2'(bank);
@@ -116,7 +116,7 @@ module bank_port
       end else if (read_here) begin
         desc_row <= sweep_read_slot[SLOT_BITS-1:2];
       end else begin
-        desc_row <= refill_slot[SLOT_BITS-1:2];
+        desc_row <= refill_row;
       end
     end
 
@@ -147,7 +147,7 @@ module bank_port
     );
 
     always_ff @(posedge link_a_clock) begin
-      link_a_row  <= link_here ? link_slot[SLOT_BITS-1:2] : refill_slot[SLOT_BITS-1:2];
+      link_a_row  <= link_here ? link_slot[SLOT_BITS-1:2] : refill_row;
       link_a_word <= 16'(link_next);
     end
 

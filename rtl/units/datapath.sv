@@ -175,8 +175,8 @@ module datapath
   logic [SLOT_BITS-1:0]                    pop_slot;
 
   // Refills
-  logic                                    refill_valid;
-  logic [SLOT_BITS-1:0]                    refill_slot;
+  logic [BANKS-1:0]                        refill_bank;
+  logic [ROW_BITS-1:0]                     refill_row;
   logic                                    arriving_valid;
   logic [QUEUE_BITS-1:0]                   arriving_queue;
   logic [1:0]                              arriving_bank;
@@ -391,8 +391,8 @@ module datapath
     .commit_store   (commit_store),
     .link_valid     (link_valid),
     .link_slot      (link_slot),
-    .refill_valid   (refill_valid),
-    .refill_slot    (refill_slot),
+    .refill_bank    (refill_bank),
+    .refill_row     (refill_row),
     .arriving_valid (arriving_valid),
     .arriving_queue (arriving_queue),
     .arriving_bank  (arriving_bank),
@@ -448,8 +448,8 @@ module datapath
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_enable       (scan_enable),
-    .refill_valid      (refill_valid),
-    .refill_slot       (refill_slot),
+    .refill_bank       (refill_bank),
+    .refill_row        (refill_row),
     .store_valid       (commit_store),
     .store_bank        (free_bank),
     .store_row         (free_slot[SLOT_BITS-1:2]),

@@ -39,8 +39,8 @@ module queue_table
   output logic [SLOT_BITS-1:0]                        link_slot,
 
   // Refills
-  output logic                                        refill_valid,
-  output logic [SLOT_BITS-1:0]                        refill_slot,
+  output logic [BANKS-1:0]                            refill_bank,
+  output logic [ROW_BITS-1:0]                         refill_row,
   output logic                                        arriving_valid,
   output logic [QUEUE_BITS-1:0]                       arriving_queue,
   output logic [1:0]                                  arriving_bank,
@@ -94,7 +94,10 @@ module queue_table
   logic                                   store_open;
   logic                                   landing_commit;
   logic                                   last_taken;
+  logic                                   refill_valid;
+  logic [SLOT_BITS-1:0]                   refill_slot;
   logic [SLOT_BITS-1:0]                   taken_head;
+  logic [BANKS-1:0]                       taken_bank;
   logic                                   taken_filled;
 
   // Head updates
@@ -244,20 +247,27 @@ module queue_table
   // Refill
   // --------------------------------------------------------------------------
 
-  // Taken list through the decision's one-hot take select
+  // Taken list through the decision's one-hot take select. The bank of
+  // the refill read is selected already decoded, so that the bank enables
+  // wait for the take select and one OR tree only.
   always_comb begin
     taken_head   = '0;
+    taken_bank   = '0;
     taken_filled = 1'b0;
     last_taken   = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
       taken_head   = taken_head | ({SLOT_BITS{take_select[q]}} & list_head[q]);
+      taken_bank   = taken_bank | ({BANKS{take_select[q] && list_filled[q]}}
+                                   & (BANKS'(1) << list_head[q][1:0]));
       taken_filled = taken_filled | (take_select[q] & list_filled[q]);
       last_taken   = last_taken | (take_select[q] & list_single[q]);
     end
   end
 
   assign refill_valid  = take_valid && !clear && taken_filled;
+  assign refill_bank   = clear ? '0 : taken_bank;
   assign refill_slot   = taken_head;
+  assign refill_row    = taken_head[SLOT_BITS-1:2];
 
   assign arriving_valid = stage_valid[1] && !clear;
   assign arriving_queue = stage_queue[1];
