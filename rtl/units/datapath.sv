@@ -378,7 +378,6 @@ module datapath
     .check_queue    (check_queue),
     .check_count    (check_count),
     .accept_valid   (accept_valid),
-    .commit_request (commit_pending),
     .commit_queue   (commit_queue),
     .commit_slot    (free_slot),
     .commit_bank    (free_bank),

@@ -24,7 +24,6 @@ module queue_table
   input  logic                                        accept_valid,
 
   // Commit of the held descriptor
-  input  logic                                        commit_request,
   input  logic [QUEUE_BITS-1:0]                       commit_queue,
   input  logic [SLOT_BITS-1:0]                        commit_slot,
   input  logic [1:0]                                  commit_bank,
@@ -69,6 +68,7 @@ module queue_table
 
   // Commit decision, from the lookup registered a cycle ahead
   logic [1:0]                             accepted;
+  logic                                   commit_request;
   logic [QUEUE_BITS-1:0]                  lookup_next;
   logic [QUEUE_BITS-1:0]                  lookup_queue;
   logic [QUEUES-1:0]                      lookup_select;
@@ -141,6 +141,21 @@ module queue_table
       accepted <= '0;
     end else begin
       accepted <= {accepted[0], accept_valid};
+    end
+  end
+
+  // The held descriptor's request is followed here from the same accepts
+  // and commits as in the enqueue unit, so that the commit starts from a
+  // flop beside this table instead of one on the west edge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_request <= 1'b0;
+    end else if (clear) begin
+      commit_request <= 1'b0;
+    end else if (accepted[1]) begin
+      commit_request <= 1'b1;
+    end else if (commit_bypass || commit_store) begin
+      commit_request <= 1'b0;
     end
   end
 
