@@ -111,6 +111,9 @@ module queue_table
   logic                                   counted_valid;
   logic [QUEUE_BITS-1:0]                  counted_queue;
   logic [QUEUES-1:0]                      counted_select;
+  logic [COUNT_BITS-1:0]                  counted_count;
+  logic                                   counted_bump;
+  logic [COUNT_BITS-1:0]                  taken_count;
   logic                                   accept_waiting;
   logic                                   accepting;
   logic                                   cancel;
@@ -430,22 +433,29 @@ module queue_table
   // a take of its own queue cancels with it.
   // A take reaches the counts one cycle late, which keeps the checker's
   // take flops off the count update bus. A count is then at most one high
-  // for a cycle, as in a race with the decision.
+  // for a cycle, as in a race with the decision. The taken queue's count
+  // is selected in the take cycle and registered, which relies on takes
+  // being four cycles apart. An accept of the same queue applied in that
+  // cycle is made up for when the take is applied.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counted_valid  <= 1'b0;
       counted_select <= '0;
+      counted_bump   <= 1'b0;
     end else if (clear) begin
       counted_valid  <= 1'b0;
       counted_select <= '0;
+      counted_bump   <= 1'b0;
     end else begin
       counted_valid  <= take_valid;
       counted_select <= take_select;
+      counted_bump   <= accept_applied && (take_select & check_select) != '0;
     end
   end
 
   always_ff @(posedge clk) begin
     counted_queue <= take_queue;
+    counted_count <= taken_count;
   end
 
   assign check_count    = queue_count[check_queue];
@@ -475,13 +485,15 @@ module queue_table
 
   // Old counts through the one-hot selects
   always_comb begin
-    take_count   = '0;
+    taken_count  = '0;
     accept_count = '0;
     for (int q = 0; q < QUEUES; q++) begin
-      take_count   = take_count | ({COUNT_BITS{counted_select[q]}} & queue_count[q]);
+      taken_count  = taken_count | ({COUNT_BITS{take_select[q]}} & queue_count[q]);
       accept_count = accept_count | ({COUNT_BITS{check_select[q]}} & queue_count[q]);
     end
   end
+
+  assign take_count = counted_bump ? counted_count : counted_count - 1'b1;
 
   // A clear goes through the shared update bus rather than into every
   // count, to keep its fanout small.
@@ -489,7 +501,7 @@ module queue_table
     if (clear) begin
       count_update = '0;
     end else if (counted_valid) begin
-      count_update = take_count - 1'b1;
+      count_update = take_count;
     end else begin
       count_update = accept_count + 1'b1;
     end
