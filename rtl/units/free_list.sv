@@ -38,6 +38,8 @@ module free_list
   logic [BUFFER_DEPTH-1:0]                at_base;
   logic [2:0]                             count_kept;
   logic [2:0]                             count_taken;
+  logic                                   allocated;
+  logic                                   released;
   logic                                   insert;
   logic [SLOT_BITS-1:0]                   insert_slot;
   logic [SLOT_BITS-1:0]                   first_next;
@@ -188,15 +190,28 @@ module free_list
   end
 
   // Free slot count
+  // The count follows the allocations and releases a cycle late, so that
+  // its adder is off the commit's path. Only register reads see it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated <= 1'b0;
+      released  <= 1'b0;
+    end else if (clear) begin
+      allocated <= 1'b0;
+      released  <= 1'b0;
+    end else begin
+      allocated <= allocate;
+      released  <= release_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_count <= COUNT_BITS'(SLOTS);
     end else if (clear) begin
       free_count <= COUNT_BITS'(SLOTS);
-    end else if (release_valid && !allocate) begin
-      free_count <= free_count + 1'b1;
-    end else if (allocate && !release_valid) begin
-      free_count <= free_count - 1'b1;
+    end else begin
+      free_count <= free_count + COUNT_BITS'(released) - COUNT_BITS'(allocated);
     end
   end
 
