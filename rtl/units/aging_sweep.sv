@@ -14,7 +14,6 @@ module aging_sweep
 
   // Bank traffic ahead of the sweep
   input  logic                          grant_pending,
-  input  logic                          take_valid,
   input  logic                          commit_pending,
   input  logic [1:0]                    commit_bank,
   input  logic                          store_valid,
@@ -25,6 +24,7 @@ module aging_sweep
   output logic [SLOT_BITS-1:0]          read_slot,
   output logic                          rewrite_valid,
   output logic [SLOT_BITS-1:0]          rewrite_slot,
+  output logic [BANKS-1:0]              rewrite_expired,
   output logic                          rewrite_busy,
   output logic [1:0]                    rewrite_bank,
   input  logic [BANKS-1:0][63:0]        desc_read_data,
@@ -50,12 +50,10 @@ module aging_sweep
   logic [STAGES-1:0][SLOT_BITS-1:0]   stage_slot;
   logic [STAGES-1:0]                  stage_dirty;
 
-  // Issue and rewrite
+  // Issue
+  logic [2:0]                         grant_stage;
   logic                               wanted;
   logic                               blocked;
-  descriptor_t                        word;
-  logic [TIME_BITS-1:0]               lateness;
-  logic                               late;
 
   // --------------------------------------------------------------------------
   // Pacing
@@ -129,14 +127,28 @@ module aging_sweep
   // Read issue
   // --------------------------------------------------------------------------
 
+  // The checker's decision cycles are followed from its grant in a local
+  // copy, as in queue_table, and no read is issued in one because the
+  // refill owns the bank port there.
+  copy_register #(
+    .WIDTH (3)
+  ) u_grant_stage (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({grant_stage[1:0], grant_pending}),
+    .data_out (grant_stage)
+  );
+
   // A grant in stage 2 can become a refill in the cycle of this read's
   // rewrite, so no read is issued behind one. The rewrite then never waits.
+  // A read in the cycle of a time step is harmless, since the forced pass
+  // that follows marks its word anyway.
   assign wanted  = remaining != '0 || (due && !aging_forced);
-  assign blocked = grant_pending || take_valid
+  assign blocked = grant_pending || grant_stage[2]
                    || (commit_pending && commit_bank == position[1:0])
                    || (stage_valid[STAGES-1] && stage_slot[STAGES-1][1:0] == position[1:0]);
 
-  assign read_valid = wanted && !blocked && !clear && !time_step;
+  assign read_valid = wanted && !blocked && !clear;
   assign read_slot  = position;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -180,15 +192,59 @@ module aging_sweep
   // Rewrite
   // --------------------------------------------------------------------------
 
+  // Now after the deadline, modulo 2^32. The borrow into bit 31 of the
+  // difference comes from a tree of per-bit compares, because synthesis
+  // turns a subtraction into one ripple chain, which does not fit behind
+  // the read capture.
+  function automatic logic after_deadline(input logic [TIME_BITS-1:0] now,
+                                          input logic [TIME_BITS-1:0] deadline);
+    logic [TIME_BITS-1:0] below;
+    logic [TIME_BITS-1:0] equal;
+
+    below = {1'b0, ~now[TIME_BITS-2:0] & deadline[TIME_BITS-2:0]};
+    equal = {1'b1, ~(now[TIME_BITS-2:0] ^ deadline[TIME_BITS-2:0])};
+
+    for (int width = 1; width < TIME_BITS; width *= 2) begin
+      for (int i = 0; i + width < TIME_BITS; i += 2 * width) begin
+        below[i] = below[i + width] | (equal[i + width] & below[i]);
+        equal[i] = equal[i + width] & equal[i];
+      end
+    end
+
+    return !(equal[0] && now[TIME_BITS-1] == deadline[TIME_BITS-1])
+           && !(now[TIME_BITS-1] ^ deadline[TIME_BITS-1] ^ below[0]);
+  endfunction
+
+  // Every word read is written back, with its expired bit brought up to
+  // date. The rewrite then does not wait for the deadline compare, which
+  // runs on each bank's read data in parallel and feeds only the bit.
   assign rewrite_busy = stage_valid[STAGES-1];
   assign rewrite_bank = stage_slot[STAGES-1][1:0];
   assign rewrite_slot = stage_slot[STAGES-1];
 
-  assign word     = desc_read_data[rewrite_bank];
-  assign lateness = time_now - word.deadline;
-  assign late     = !lateness[TIME_BITS-1] && lateness != '0;
+  assign rewrite_valid = rewrite_busy && !stage_dirty[STAGES-1] && !clear;
 
-  assign rewrite_valid = rewrite_busy && !stage_dirty[STAGES-1] && !clear
-                         && !word.expired && (aging_forced || late);
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+
+    descriptor_t          word;
+    logic [TIME_BITS-1:0] now;
+
+    // Each bank compares with its own copy of the time, a cycle late, so
+    // that the compare sits between the bank's read capture and its write
+    // word. A mark that comes a cycle late is made on the next visit.
+    copy_register #(
+      .WIDTH (TIME_BITS)
+    ) u_time_copy (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (time_now),
+      .data_out (now)
+    );
+
+    assign word = desc_read_data[bank];
+
+    assign rewrite_expired[bank] = word.expired || aging_forced || after_deadline(now, word.deadline);
+
+  end
 
 endmodule

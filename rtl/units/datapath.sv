@@ -158,6 +158,7 @@ module datapath
   logic                                    commit_pending;
   logic [QUEUE_BITS-1:0]                   commit_queue;
   logic [63:0]                             commit_word;
+  logic                                    bypass_ready;
   logic                                    commit_bypass;
   logic                                    commit_store;
   logic                                    link_valid;
@@ -165,6 +166,7 @@ module datapath
 
   // Slots
   logic [SLOT_BITS-1:0]                    free_slot;
+  logic [1:0]                              free_bank;
   logic [2:0]                              slot_count;
   logic                                    push_valid;
   logic [SLOT_BITS-1:0]                    push_slot;
@@ -173,11 +175,11 @@ module datapath
   logic [SLOT_BITS-1:0]                    pop_slot;
 
   // Refills
-  logic                                    refill_valid;
-  logic [SLOT_BITS-1:0]                    refill_slot;
-  logic                                    landing_valid;
-  logic [QUEUE_BITS-1:0]                   landing_queue;
-  logic [1:0]                              landing_bank;
+  logic [BANKS-1:0]                        refill_bank;
+  logic [ROW_BITS-1:0]                     refill_row;
+  logic                                    arriving_valid;
+  logic [QUEUE_BITS-1:0]                   arriving_queue;
+  logic [1:0]                              arriving_bank;
   logic                                    release_valid;
   logic [SLOT_BITS-1:0]                    release_slot;
 
@@ -189,6 +191,7 @@ module datapath
   logic [SLOT_BITS-1:0]                    sweep_read_slot;
   logic                                    sweep_write_valid;
   logic [SLOT_BITS-1:0]                    sweep_write_slot;
+  logic [BANKS-1:0]                        sweep_expired;
   logic                                    sweep_busy;
   logic [1:0]                              sweep_bank;
   logic                                    visit_valid;
@@ -291,27 +294,27 @@ module datapath
   );
 
   aging_sweep u_aging_sweep (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .clear          (flush_aging),
-    .time_now       (time_now),
-    .time_step      (time_step),
-    .aging_forced   (aging_forced),
-    .grant_pending  (grant_pending),
-    .take_valid     (take_valid),
-    .commit_pending (commit_pending),
-    .commit_bank    (free_slot[1:0]),
-    .store_valid    (commit_store),
-    .store_slot     (free_slot),
-    .read_valid     (sweep_read_valid),
-    .read_slot      (sweep_read_slot),
-    .rewrite_valid  (sweep_write_valid),
-    .rewrite_slot   (sweep_write_slot),
-    .rewrite_busy   (sweep_busy),
-    .rewrite_bank   (sweep_bank),
-    .desc_read_data (desc_read_data),
-    .visit_valid    (visit_valid),
-    .visit_queue    (visit_queue)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear           (flush_aging),
+    .time_now        (time_now),
+    .time_step       (time_step),
+    .aging_forced    (aging_forced),
+    .grant_pending   (grant_pending),
+    .commit_pending  (commit_pending),
+    .commit_bank     (free_bank),
+    .store_valid     (commit_store),
+    .store_slot      (free_slot),
+    .read_valid      (sweep_read_valid),
+    .read_slot       (sweep_read_slot),
+    .rewrite_valid   (sweep_write_valid),
+    .rewrite_slot    (sweep_write_slot),
+    .rewrite_expired (sweep_expired),
+    .rewrite_busy    (sweep_busy),
+    .rewrite_bank    (sweep_bank),
+    .desc_read_data  (desc_read_data),
+    .visit_valid     (visit_valid),
+    .visit_queue     (visit_queue)
   );
 
   // --------------------------------------------------------------------------
@@ -368,28 +371,30 @@ module datapath
     .scan_enable    (scan_enable),
     .clear          (flush_queues),
     .group_clear    (flush_queue_group),
+    .grant_pending  (grant_pending),
     .take_valid     (take_valid),
     .take_queue     (decision_queue),
     .take_select    (decision_take),
     .check_queue    (check_queue),
     .check_count    (check_count),
     .accept_valid   (accept_valid),
-    .commit_request (commit_pending),
     .commit_queue   (commit_queue),
     .commit_slot    (free_slot),
+    .commit_bank    (free_bank),
     .slot_ready     (slot_count != '0),
     .sweep_busy     (sweep_busy),
     .sweep_bank     (sweep_bank),
     .head_count     (head_count),
+    .bypass_ready   (bypass_ready),
     .commit_bypass  (commit_bypass),
     .commit_store   (commit_store),
     .link_valid     (link_valid),
     .link_slot      (link_slot),
-    .refill_valid   (refill_valid),
-    .refill_slot    (refill_slot),
-    .landing_valid  (landing_valid),
-    .landing_queue  (landing_queue),
-    .landing_bank   (landing_bank),
+    .refill_bank    (refill_bank),
+    .refill_row     (refill_row),
+    .arriving_valid (arriving_valid),
+    .arriving_queue (arriving_queue),
+    .arriving_bank  (arriving_bank),
     .release_valid  (release_valid),
     .release_slot   (release_slot),
     .link_read_data (link_a_read_data),
@@ -402,11 +407,10 @@ module datapath
     .clear          (flush_slots),
     .allocate       (commit_store),
     .slot           (free_slot),
+    .slot_bank      (free_bank),
     .slot_count     (slot_count),
     .release_valid  (release_valid),
     .release_slot   (release_slot),
-    .link_valid     (link_valid),
-    .link_bank      (link_slot[1:0]),
     .push_valid     (push_valid),
     .push_slot      (push_slot),
     .push_word      (push_word),
@@ -423,11 +427,11 @@ module datapath
     .clear          (flush_heads),
     .group_clear    (flush_head_group),
     .take_select    (decision_take),
-    .landing_valid  (landing_valid),
-    .landing_queue  (landing_queue),
-    .landing_bank   (landing_bank),
+    .arriving_valid (arriving_valid),
+    .arriving_queue (arriving_queue),
+    .arriving_bank  (arriving_bank),
     .desc_read_data (desc_read_data),
-    .bypass_valid   (commit_bypass),
+    .bypass_valid   (bypass_ready),
     .bypass_queue   (commit_queue),
     .bypass_word    (commit_word),
     .aging_forced   (aging_forced),
@@ -443,15 +447,17 @@ module datapath
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_enable       (scan_enable),
-    .refill_valid      (refill_valid),
-    .refill_slot       (refill_slot),
+    .refill_bank       (refill_bank),
+    .refill_row        (refill_row),
     .store_valid       (commit_store),
-    .store_slot        (free_slot),
+    .store_bank        (free_bank),
+    .store_row         (free_slot[SLOT_BITS-1:2]),
     .store_word        (commit_word),
     .sweep_read_valid  (sweep_read_valid),
     .sweep_read_slot   (sweep_read_slot),
     .sweep_write_valid (sweep_write_valid),
     .sweep_write_slot  (sweep_write_slot),
+    .sweep_expired     (sweep_expired),
     .link_valid        (link_valid),
     .link_slot         (link_slot),
     .link_next         (free_slot),

@@ -12,15 +12,12 @@ module free_list
   // Allocation by the enqueue commit
   input  logic                        allocate,
   output logic [SLOT_BITS-1:0]        slot,
+  output logic [1:0]                  slot_bank,
   output logic [2:0]                  slot_count,
 
   // Slots freed by refills
   input  logic                        release_valid,
   input  logic [SLOT_BITS-1:0]        release_slot,
-
-  // Link write of the enqueue commit, which owns port B in its cycle
-  input  logic                        link_valid,
-  input  logic [1:0]                  link_bank,
 
   // Free stack on link port B
   output logic                        push_valid,
@@ -38,9 +35,14 @@ module free_list
   // Prefetch buffer
   logic [BUFFER_DEPTH-1:0][SLOT_BITS-1:0] buffer;
   logic [2:0]                             count;
-  logic [2:0]                             base;
+  logic [BUFFER_DEPTH-1:0]                at_base;
+  logic [2:0]                             count_kept;
+  logic [2:0]                             count_taken;
+  logic                                   allocated;
+  logic                                   released;
   logic                                   insert;
   logic [SLOT_BITS-1:0]                   insert_slot;
+  logic [SLOT_BITS-1:0]                   first_next;
 
   // Slot sources
   logic [SLOT_BITS:0]                     never_used;
@@ -74,9 +76,9 @@ module free_list
   assign pop_wanted    = !returned_valid && !fresh_left && top_valid && popping == '0
                          && count <= 3'(BUFFER_DEPTH - 2);
 
-  // The commit's link write has port B to itself in its cycle
-  assign push_valid = push_wanted && !(link_valid && link_bank == returned_slot[1:0]);
-  assign pop_valid  = pop_wanted && !(link_valid && link_bank == top[1:0]);
+  // Port B of the link banks belongs to the free stack alone
+  assign push_valid = push_wanted;
+  assign pop_valid  = pop_wanted;
   assign push_slot  = returned_slot;
   assign push_word  = {top_valid, 4'd0, top};
   assign pop_slot   = top;
@@ -85,12 +87,24 @@ module free_list
   assign insert_slot = pop_done      ? top
                      : take_returned ? returned_slot
                      :                 never_used[SLOT_BITS-1:0];
-  assign base        = count - 3'(allocate);
+  // The allocation is the last to settle, so it only picks between results
+  // worked out for both of its values.
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_base
+    assign at_base[i] = allocate ? count == 3'(i + 1) : count == 3'(i);
+  end
+
+  assign count_kept  = count + 3'(insert);
+  assign count_taken = count + 3'(insert) - 3'd1;
 
   // Buffer entries
+  assign first_next = (insert && at_base[0]) ? insert_slot
+                    : allocate               ? buffer[1]
+                    :                          buffer[0];
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < BUFFER_DEPTH; i++) begin
-      if (insert && 3'(i) == base) begin
+    buffer[0] <= first_next;
+    for (int i = 1; i < BUFFER_DEPTH; i++) begin
+      if (insert && at_base[i]) begin
         buffer[i] <= insert_slot;
       end else if (allocate && i < BUFFER_DEPTH - 1) begin
         buffer[i] <= buffer[(i + 1) % BUFFER_DEPTH];
@@ -98,13 +112,24 @@ module free_list
     end
   end
 
+  // The first slot feeds every tail and link register, so the bank
+  // decisions of the commit read its bank from a copy with few loads.
+  copy_register #(
+    .WIDTH (2)
+  ) u_slot_bank (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (first_next[1:0]),
+    .data_out (slot_bank)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else if (clear) begin
       count <= '0;
     end else begin
-      count <= base + 3'(insert);
+      count <= allocate ? count_taken : count_kept;
     end
   end
 
@@ -165,13 +190,28 @@ module free_list
   end
 
   // Free slot count
+  // The count follows the allocations and releases a cycle late, so that
+  // its adder is off the commit's path. Only register reads see it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allocated <= 1'b0;
+      released  <= 1'b0;
+    end else if (clear) begin
+      allocated <= 1'b0;
+      released  <= 1'b0;
+    end else begin
+      allocated <= allocate;
+      released  <= release_valid;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_count <= COUNT_BITS'(SLOTS);
     end else if (clear) begin
       free_count <= COUNT_BITS'(SLOTS);
     end else begin
-      free_count <= free_count + COUNT_BITS'(release_valid) - COUNT_BITS'(allocate);
+      free_count <= free_count + COUNT_BITS'(released) - COUNT_BITS'(allocated);
     end
   end
 

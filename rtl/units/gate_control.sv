@@ -130,7 +130,7 @@ module gate_control
   logic [PORTS-1:0]                  due;
   logic [PORTS-1:0]                  stop;
   logic [PORTS-1:0][3:0]             engine_phase;
-  logic [PORTS-1:0]                  stop_hold;
+  logic [PORTS-1:0]                  restart_hold;
   logic                              stop_request;
   logic [TIME_BITS-1:0]              time_local;
   logic [HALVES-1:0][29:0]           read_interval;
@@ -154,7 +154,7 @@ module gate_control
     .data_out (time_local)
   );
 
-  assign stop_request = time_step | core_clear | bist_active;
+  assign stop_request = time_step | core_clear | bist_active | ~core_enable;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_engine
 
@@ -163,21 +163,22 @@ module gate_control
 
     localparam logic [3:0] PHASE_RESET = 4'b0001 << ((4 - SLOT) % 4);
 
-    // Engine phase ring and stop copy
+    // Engine phase ring, stop and restart copies
     // Every engine keeps its own copy, as a copy_register so that synthesis
-    // does not merge the twins. The BIST controls stop the engines a cycle
-    // late, and a read issued in that cycle is discarded when they stop.
+    // does not merge the twins. The BIST controls and the enable stop the
+    // engines a cycle late, and a read issued in that cycle is discarded when
+    // they stop. The restart is held with the enable, because the enable
+    // rises in the same edge as the first restart.
     copy_register #(
-      .WIDTH       (5),
-      .RESET_VALUE ({PHASE_RESET, 1'b0})
+      .WIDTH       (6),
+      .RESET_VALUE ({PHASE_RESET, 2'b10})
     ) u_engine_copy (
       .clk      (clk),
       .rst_n    (rst_n),
-      .data_in  ({engine_phase[port][2:0], engine_phase[port][3], stop_request}),
-      .data_out ({engine_phase[port], stop_hold[port]})
+      .data_in  ({engine_phase[port][2:0], engine_phase[port][3], stop_request, restart[port]}),
+      .data_out ({engine_phase[port], stop[port], restart_hold[port]})
     );
 
-    assign stop[port]          = stop_hold[port] | ~core_enable;
     assign read_grant[port]    = ~access_issue[HALF];
     assign entry_written[port] = access_issue[HALF] & access_write
                                & (access_address[7:6] == 2'(SLOT));
@@ -207,9 +208,9 @@ module gate_control
       .clk              (clk),
       .rst_n            (rst_n),
       .scan_enable      (scan_enable),
-      .phase            (engine_phase[port][2:0]),
+      .phase            (engine_phase[port]),
       .stop             (stop[port]),
-      .restart          (restart[port]),
+      .restart          (restart_hold[port]),
       .base_time        (base_time[port]),
       .list_length      (list_length[port]),
       .read_request     (read_request[port]),
@@ -234,6 +235,28 @@ module gate_control
   // Adder and comparator per memory
   // The engines of one memory use them in turn, selected by their one-hot
   // phases.
+
+  // Sum with the carries from a prefix tree over the bits. Synthesis maps a
+  // plain 32-bit addition to one ripple chain, which does not fit the
+  // adder's cycle.
+  function automatic logic [TIME_BITS-1:0] prefix_sum(input logic [TIME_BITS-1:0] left,
+                                                      input logic [TIME_BITS-1:0] right);
+    logic [TIME_BITS-1:0] carry_out;
+    logic [TIME_BITS-1:0] carry_through;
+
+    carry_out     = left & right;
+    carry_through = left ^ right;
+
+    for (int distance = 1; distance < TIME_BITS; distance *= 2) begin
+      for (int index = TIME_BITS - 1; index >= distance; index--) begin
+        carry_out[index]     = carry_out[index] | (carry_through[index] & carry_out[index - distance]);
+        carry_through[index] = carry_through[index] & carry_through[index - distance];
+      end
+    end
+
+    return left ^ right ^ {carry_out[TIME_BITS-2:0], 1'b0};
+  endfunction
+
   for (genvar half = 0; half < HALVES; half++) begin : g_shared
 
     logic [TIME_BITS-1:0] start_select;
@@ -260,7 +283,7 @@ module gate_control
     // the adder shares its cycle with neither the select nor the loads.
     always_ff @(posedge clk) begin
       operand         <= start_select;
-      entry_end[half] <= operand + {2'b00, read_interval[half]};
+      entry_end[half] <= prefix_sum(operand, {2'b00, read_interval[half]});
       checked_end     <= end_select;
     end
 

@@ -14,10 +14,12 @@ module head_store
   // Head taken by a decision, one bit per queue
   input  logic [QUEUES-1:0]                           take_select,
 
-  // Refill from the banks and bypass from the enqueue
-  input  logic                                        landing_valid,
-  input  logic [QUEUE_BITS-1:0]                       landing_queue,
-  input  logic [1:0]                                  landing_bank,
+  // Refill from the banks, a cycle before its read data, and bypass from
+  // the enqueue. The bypass comes without the flush, which clears the fill
+  // register here anyway.
+  input  logic                                        arriving_valid,
+  input  logic [QUEUE_BITS-1:0]                       arriving_queue,
+  input  logic [1:0]                                  arriving_bank,
   input  logic [BANKS-1:0][63:0]                      desc_read_data,
   input  logic                                        bypass_valid,
   input  logic [QUEUE_BITS-1:0]                       bypass_queue,
@@ -39,7 +41,11 @@ module head_store
   localparam int AGE_LSB         = 16;
   localparam int AGE_BITS        = TIME_BITS - AGE_LSB;
 
-  // Fill register
+  // Fill register and its landing controls
+  logic                             landing_valid;
+  logic [QUEUE_BITS-1:0]            landing_queue;
+  logic [BANKS-1:0]                 landing_select;
+  descriptor_t                      landing_word;
   logic                             fill_valid;
   logic [QUEUE_BITS-1:0]            fill_queue;
   descriptor_t                      fill_word;
@@ -50,14 +56,43 @@ module head_store
 
   // Deadline upper halves, for the aging visit
   logic [QUEUES-1:0][HEAD_DEPTH-1:0][AGE_BITS-1:0] age_deadline;
-  logic [HEAD_DEPTH-1:0]                           passed;
 
-  assign fill_select  = QUEUES'(1) << fill_queue;
-  assign visit_select = QUEUES'(1) << visit_queue;
+  // Aging visit stages
+  logic [HEAD_DEPTH-1:0][AGE_BITS-1:0]             snapshot_deadline;
+  logic [HEAD_COUNT_BITS-1:0]                      snapshot_count;
+  logic [HEAD_DEPTH-1:0][AGE_BITS-1:0]             visit_deadline;
+  logic [HEAD_DEPTH-1:0]                           visit_held;
+  logic                                            visit_moved;
+  logic [HEAD_DEPTH-1:0]                           passed;
+  logic [HEAD_DEPTH-1:0]                           passed_shifted;
+  logic [HEAD_DEPTH-1:0]                           passed_held;
+  logic [HEAD_DEPTH-1:0]                           visit_passed;
+  logic [AGE_BITS-1:0]                             visit_time;
+
+  assign fill_select = QUEUES'(1) << fill_queue;
 
   // --------------------------------------------------------------------------
   // Fill register
   // --------------------------------------------------------------------------
+
+  // The landing controls are registered here rather than in queue_table,
+  // whose stage flops feed the free list and the banks as well. The bank
+  // comes one-hot, so each select drives one bank's word only.
+  copy_register #(
+    .WIDTH (1 + QUEUE_BITS + BANKS)
+  ) u_landing_copy (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({arriving_valid, arriving_queue, BANKS'(1) << arriving_bank}),
+    .data_out ({landing_valid, landing_queue, landing_select})
+  );
+
+  always_comb begin
+    landing_word = '0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      landing_word = landing_word | ({64{landing_select[bank]}} & desc_read_data[bank]);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,7 +107,7 @@ module head_store
   always_ff @(posedge clk) begin
     if (landing_valid) begin
       fill_queue <= landing_queue;
-      fill_word  <= desc_read_data[landing_bank];
+      fill_word  <= landing_word;
     end else if (bypass_valid) begin
       fill_queue <= bypass_queue;
       fill_word  <= bypass_word;
@@ -83,15 +118,74 @@ module head_store
   // Aging visit
   // --------------------------------------------------------------------------
 
+  // The visited queue changes once in 16 cycles, so its select is
+  // registered and the visit is worked out over two stages from a snapshot
+  // of its entries. Takes of the queue after the snapshot shift the result
+  // along with the entries. Fills go behind the entries that were held, so
+  // they are never marked, and a clear drops the result.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit_select <= QUEUES'(1);
+    end else begin
+      visit_select <= QUEUES'(1) << visit_queue;
+    end
+  end
+
+  always_comb begin
+    snapshot_deadline = '0;
+    snapshot_count    = '0;
+    for (int q = 0; q < QUEUES; q++) begin
+      snapshot_deadline = snapshot_deadline | ({HEAD_DEPTH * AGE_BITS{visit_select[q]}} & age_deadline[q]);
+      snapshot_count    = snapshot_count | ({HEAD_COUNT_BITS{visit_select[q]}} & head_count[q]);
+    end
+  end
+
+  // Snapshot and compare stages, and a take of the queue in each
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit_held  <= '0;
+      visit_moved <= 1'b0;
+      passed_held <= '0;
+    end else if (clear) begin
+      visit_held  <= '0;
+      visit_moved <= 1'b0;
+      passed_held <= '0;
+    end else begin
+      for (int i = 0; i < HEAD_DEPTH; i++) begin
+        visit_held[i] <= HEAD_COUNT_BITS'(i) < snapshot_count;
+      end
+      visit_moved <= (take_select & visit_select) != '0;
+      passed_held <= passed_shifted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    visit_deadline <= snapshot_deadline;
+  end
+
+  // Own copy of the time's upper half, a cycle late like the snapshot
+  copy_register #(
+    .WIDTH (AGE_BITS)
+  ) u_visit_time (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (time_now[TIME_BITS-1:AGE_LSB]),
+    .data_out (visit_time)
+  );
+
   // Only the upper halves are compared, with a margin of two units, to keep
   // the 64-queue mux small. A mark can then come up to 131 us late, well
   // inside the sweep period.
   for (genvar i = 0; i < HEAD_DEPTH; i++) begin : g_visit
     logic [AGE_BITS-1:0] age;
 
-    assign age       = time_now[TIME_BITS-1:AGE_LSB] - age_deadline[visit_queue][i];
-    assign passed[i] = !age[AGE_BITS-1] && age > AGE_BITS'(1);
+    assign age       = visit_time - visit_deadline[i];
+    assign passed[i] = visit_held[i] && !age[AGE_BITS-1] && age > AGE_BITS'(1);
   end
+
+  // Entries that moved up on a take
+  assign passed_shifted = visit_moved ? passed >> 1 : passed;
+  assign visit_passed   = visit_moved ? passed_held >> 1 : passed_held;
 
   // --------------------------------------------------------------------------
   // Queues
@@ -132,7 +226,7 @@ module head_store
       logic [PAYLOAD_BITS-1:0] value;
       logic                    stale;
 
-      assign marked[i]     = visit_valid && visit_select[queue] && passed[i];
+      assign marked[i]     = visit_valid && visit_select[queue] && visit_passed[i];
       assign aged[i]       = expired[i] || marked[i];
       assign entry_fill    = filled && kept == HEAD_COUNT_BITS'(i);
       assign entry_enable  = taken || entry_fill;
@@ -147,14 +241,17 @@ module head_store
       );
 
       // Entries shift toward entry 0 on a take, so the last one only ever
-      // loads from the fill register.
+      // loads from the fill register. An inner entry loads the fill word
+      // whenever the entry behind it is empty, which is either the fill or
+      // a word that is no longer held. Its select then follows the count
+      // alone, and a take only opens the clock.
       if (i == HEAD_DEPTH - 1) begin : g_last
         always_ff @(posedge entry_clock) begin
           value <= fill_word[PAYLOAD_BITS-1:0];
         end
       end else begin : g_inner
         always_ff @(posedge entry_clock) begin
-          value <= entry_fill ? fill_word[PAYLOAD_BITS-1:0] : payload[i+1];
+          value <= (count <= HEAD_COUNT_BITS'(i + 1)) ? fill_word[PAYLOAD_BITS-1:0] : payload[i+1];
         end
       end
 
