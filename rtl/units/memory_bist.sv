@@ -294,9 +294,10 @@ module memory_bist
   // --------------------------------------------------------------------------
 
   // The macro samples one cycle after the pin flops and the wrapper captures
-  // one cycle later, so the tag waits two stages. The second stage holds the
-  // tag as a one-hot source select.
+  // one cycle later, so the tag waits two stages. The second stage is kept
+  // beside the read data as one tag per 16-bit slice of each source.
   localparam int SOURCES = 19;
+  localparam int SLICE   = 16;
 
   logic                  return_read;
   logic [INDEX_BITS-1:0] return_index;
@@ -304,8 +305,6 @@ module memory_bist
   logic                  return_expected;
   logic [SOURCES-1:0]    return_source;
   logic                  arrive_read;
-  logic [SOURCES-1:0]    arrive_source;
-  logic [SOURCES-1:0]    arrive_ones;
 
   // Sources: descriptor banks 0-3, link ports A 4-7 and B 8-11, gate lists
   // 12-13, limits 14, count ports A 15-16 and B 17-18
@@ -332,16 +331,12 @@ module memory_bist
       return_port_b   <= 1'b0;
       return_expected <= 1'b0;
       arrive_read     <= 1'b0;
-      arrive_source   <= '0;
-      arrive_ones     <= '0;
     end else begin
       return_read     <= issue_read && !start;
       return_index    <= issue_index;
       return_port_b   <= issue_port_b;
       return_expected <= issue_expected;
       arrive_read     <= return_read && !start;
-      arrive_source   <= return_source;
-      arrive_ones     <= return_source & {SOURCES{return_expected}};
     end
   end
 
@@ -349,51 +344,97 @@ module memory_bist
   // Compare
   // --------------------------------------------------------------------------
 
-  // Each macro group compares its own read beside its macros and registers
-  // the folded word. Only the group of the read gives a nonzero result, so
-  // the central stage is an OR of the groups.
+  // Each slice compares its read beside the macro pins and registers its
+  // own mismatch. Each group of macros also folds its difference word to 32
+  // bits. Only the source of the read gives a nonzero result, so the central
+  // stage is an OR of the slices and of the groups.
   localparam int COMPARE_GROUPS = 7;
 
+  function automatic int source_width(input int source);
+    if (source < 4) begin
+      return 64;
+    end else if (source < 12) begin
+      return 16;
+    end else if (source < 14) begin
+      return 48;
+    end else if (source < 15) begin
+      return 64;
+    end else begin
+      return 32;
+    end
+  endfunction
+
+  logic [SOURCES-1:0][63:0]        source_word;
+  logic [SOURCES-1:0][63:0]        source_difference;
+  logic [SOURCES-1:0][3:0]         slice_mismatch;
   logic [COMPARE_GROUPS-1:0][63:0] group_difference;
-  logic [COMPARE_GROUPS-1:0]       group_mismatch;
   logic [COMPARE_GROUPS-1:0][31:0] group_word;
   logic                            gather_valid;
   logic                            compare_valid;
+  logic                            term_valid;
   logic                            compare_mismatch;
   logic [31:0]                     compare_word;
 
-  // Read XOR expected word per source, zero outside its width
-  function automatic logic [63:0] source_difference(
-    input logic [63:0] word,
-    input logic        selected,
-    input logic        ones,
-    input int          width
-  );
-    logic [63:0] mask;
-    mask = (width == 64) ? '1 : ((64'd1 << width) - 64'd1);
-    return ({64{selected}} & word & mask) ^ ({64{ones}} & mask);
-  endfunction
+  always_comb begin
+    for (int m = 0; m < BANKS; m++) begin
+      source_word[m]     = desc_read_data[m];
+      source_word[4 + m] = {48'd0, link_a_read_data[m]};
+      source_word[8 + m] = {48'd0, link_b_read_data[m]};
+    end
+    source_word[12] = {16'd0, gate_mem_read_data[0]};
+    source_word[13] = {16'd0, gate_mem_read_data[1]};
+    source_word[14] = limit_read_data;
+    source_word[15] = {32'd0, count_a_read_data[0]};
+    source_word[16] = {32'd0, count_a_read_data[1]};
+    source_word[17] = {32'd0, count_b_read_data[0]};
+    source_word[18] = {32'd0, count_b_read_data[1]};
+  end
+
+  // Read XOR expected word per slice, zero outside the source's width. The
+  // tags of one source have equal inputs, so they are copy_register
+  // instances to keep synthesis from merging them.
+  for (genvar m = 0; m < SOURCES; m++) begin : g_source
+    for (genvar k = 0; k < 4; k++) begin : g_slice
+      if (k < source_width(m) / SLICE) begin : g_used
+        logic selected;
+        logic ones;
+
+        copy_register #(
+          .WIDTH (2)
+        ) u_slice_tag (
+          .clk      (clk),
+          .rst_n    (rst_n),
+          .data_in  ({return_source[m], return_source[m] && return_expected}),
+          .data_out ({selected, ones})
+        );
+
+        assign source_difference[m][k * SLICE +: SLICE] = ({SLICE{selected}} & source_word[m][k * SLICE +: SLICE])
+                                                        ^ {SLICE{ones}};
+
+        always_ff @(posedge clk) begin
+          slice_mismatch[m][k] <= |source_difference[m][k * SLICE +: SLICE];
+        end
+      end else begin : g_unused
+        assign source_difference[m][k * SLICE +: SLICE] = '0;
+        assign slice_mismatch[m][k]                     = 1'b0;
+      end
+    end
+  end
 
   // Groups: banks 0 to 3 with their link ports, gate lists, limits, counts
   always_comb begin
     for (int m = 0; m < BANKS; m++) begin
-      group_difference[m] = source_difference(desc_read_data[m], arrive_source[m], arrive_ones[m], 64)
-                          | source_difference({48'd0, link_a_read_data[m]}, arrive_source[4 + m], arrive_ones[4 + m], 16)
-                          | source_difference({48'd0, link_b_read_data[m]}, arrive_source[8 + m], arrive_ones[8 + m], 16);
+      group_difference[m] = source_difference[m] | source_difference[4 + m] | source_difference[8 + m];
     end
-    group_difference[4] = source_difference({16'd0, gate_mem_read_data[0]}, arrive_source[12], arrive_ones[12], 48)
-                        | source_difference({16'd0, gate_mem_read_data[1]}, arrive_source[13], arrive_ones[13], 48);
-    group_difference[5] = source_difference(limit_read_data, arrive_source[14], arrive_ones[14], 64);
-    group_difference[6] = source_difference({32'd0, count_a_read_data[0]}, arrive_source[15], arrive_ones[15], 32)
-                        | source_difference({32'd0, count_a_read_data[1]}, arrive_source[16], arrive_ones[16], 32)
-                        | source_difference({32'd0, count_b_read_data[0]}, arrive_source[17], arrive_ones[17], 32)
-                        | source_difference({32'd0, count_b_read_data[1]}, arrive_source[18], arrive_ones[18], 32);
+    group_difference[4] = source_difference[12] | source_difference[13];
+    group_difference[5] = source_difference[14];
+    group_difference[6] = source_difference[15] | source_difference[16]
+                        | source_difference[17] | source_difference[18];
   end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < COMPARE_GROUPS; g++) begin
-      group_mismatch[g] <= |group_difference[g];
-      group_word[g]     <= group_difference[g][63:32] ^ group_difference[g][31:0];
+      group_word[g] <= group_difference[g][63:32] ^ group_difference[g][31:0];
     end
   end
 
@@ -403,7 +444,7 @@ module memory_bist
     for (int g = 0; g < COMPARE_GROUPS; g++) begin
       word_any = word_any | group_word[g];
     end
-    compare_mismatch <= |group_mismatch;
+    compare_mismatch <= |slice_mismatch;
     compare_word     <= word_any;
   end
 
@@ -411,13 +452,16 @@ module memory_bist
     if (!rst_n) begin
       gather_valid  <= 1'b0;
       compare_valid <= 1'b0;
+      term_valid    <= 1'b0;
     end else begin
       gather_valid  <= arrive_read && !start;
       compare_valid <= gather_valid && !start;
+      term_valid    <= compare_valid && !start;
     end
   end
 
-  assign pipeline_empty = !issue_read && !return_read && !arrive_read && !gather_valid && !compare_valid;
+  assign pipeline_empty = !issue_read && !return_read && !arrive_read && !gather_valid && !compare_valid
+                          && !term_valid;
 
   // --------------------------------------------------------------------------
   // Signature
@@ -434,17 +478,24 @@ module memory_bist
     return value;
   endfunction
 
-  logic signature_clk;
+  // The update is linear, so the word's share is worked out a cycle ahead
+  // and the signature register only adds its own share to it.
+  logic [31:0] word_term;
+  logic        signature_clk;
+
+  always_ff @(posedge clk) begin
+    word_term <= crc_update(32'd0, compare_word);
+  end
 
   clock_gate u_signature_gate (
     .clk         (clk),
-    .enable      (start || compare_valid),
+    .enable      (start || term_valid),
     .test_enable (scan_enable),
     .gated_clk   (signature_clk)
   );
 
   always_ff @(posedge signature_clk) begin
-    signature <= start ? CRC_INITIAL : crc_update(signature, compare_word);
+    signature <= start ? CRC_INITIAL : crc_update(signature, 32'd0) ^ word_term;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
