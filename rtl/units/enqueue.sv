@@ -22,8 +22,8 @@ module enqueue
 
   // Queue limit check
   input  logic [QUEUES-1:0][COUNT_BITS-1:0] queue_limit,
+  input  logic [QUEUES-1:0][COUNT_BITS-1:0] queue_count,
   output logic [QUEUE_BITS-1:0]             check_queue,
-  input  logic [COUNT_BITS-1:0]             check_count,
 
   // Outcome of each frame
   output logic                              accept_valid,
@@ -71,8 +71,7 @@ module enqueue
 
   // Queue check and limit read
   logic                     check_valid;
-  logic [COUNT_BITS-1:0]    check_seen;
-  logic [COUNT_BITS-1:0]    limit_seen;
+  logic [QUEUES-1:0]        queue_full;
   logic                     over_limit;
   logic [1:0]               wait_valid;
   descriptor_t              held;
@@ -82,7 +81,8 @@ module enqueue
   logic [1:0]               cooldown;
   logic [1:0]               in_flight;
   logic                     claim_next;
-  logic                     ready_next;
+  logic                     claim_kept;
+  logic                     ready_kept;
 
   // Register access
   logic                     access_pending;
@@ -122,10 +122,15 @@ module enqueue
   // Queue check
   // --------------------------------------------------------------------------
 
-  // The count and limit of the frame's queue are registered first and
-  // compared a cycle later, to keep both 64-way muxes off the discard
-  // path. The count is the one a same-cycle compare would have used.
+  // Every queue is compared with its limit where the counts and limits
+  // are, and only the frame's one-bit result crosses to the discard
+  // register. Two 64-way word multiplexers on the queue number would
+  // spread its fanout over the whole count and limit area.
   assign check_queue = input_queue;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue_full
+    assign queue_full[q] = queue_count[q] >= queue_limit[q];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,12 +144,9 @@ module enqueue
 
   always_ff @(posedge clk) begin
     if (input_valid) begin
-      check_seen <= check_count;
-      limit_seen <= queue_limit[input_queue];
+      over_limit <= queue_full[input_queue];
     end
   end
-
-  assign over_limit = check_seen >= limit_seen;
 
   assign accept_valid   = check_valid && !over_limit;
   assign discard_valid  = check_valid && over_limit;
@@ -205,18 +207,21 @@ module enqueue
   // and given up only by a discard or when intake stops.
   always_comb begin
     if (clear) begin
-      claim_next = 1'b0;
+      claim_kept = 1'b0;
     end else if (claim) begin
-      claim_next = !discard_valid && (enabled || transfer || input_valid || check_valid);
+      claim_kept = !discard_valid && (enabled || input_valid || check_valid);
     end else begin
-      claim_next = enabled && enqueue_room;
+      claim_kept = enabled && enqueue_room;
     end
   end
 
+  assign claim_next = claim_kept || (claim && !clear && !discard_valid && transfer);
+
   // Low for three cycles after each transfer. A prefetched slot is set
   // aside for each frame still in the pipeline, in case it goes to the banks.
-  assign ready_next = enabled && claim_next && !transfer && cooldown <= 2'd1
-                      && slot_count > 3'(in_flight);
+  // The late enq_valid enters only at the last gate, so the flop can sit
+  // by the pin while the rest is worked out across the die.
+  assign ready_kept = enabled && claim_kept && cooldown <= 2'd1 && slot_count > 3'(in_flight);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,7 +230,7 @@ module enqueue
       cooldown  <= '0;
     end else begin
       claim     <= claim_next;
-      enq_ready <= ready_next;
+      enq_ready <= ready_kept && !transfer;
       if (transfer) begin
         cooldown <= 2'd3;
       end else if (cooldown != '0) begin
