@@ -119,11 +119,17 @@ module statistics
     logic [2:0]                     stage_valid;
     logic [2:0][1:0]                stage_op;
     logic [2:0][STREAM_BITS-1:0]    stage_stream;
-    logic [1:0]                     older_valid;
+    logic                           older_valid;
     logic [STREAM_BITS-1:0]         older_stream;
     logic [1:0][31:0]               older_value;
 
-    logic [2:0]                 match;
+    logic                       newest_hit;
+    logic                       older_first_hit;
+    logic                       older_second_hit;
+    logic                       take_newest;
+    logic                       take_older_first;
+    logic                       take_older_second;
+    logic                       take_read;
     logic [STREAM_BITS-1:0]     result_stream;
     logic [31:0]                base;
     logic [31:0]                result;
@@ -206,26 +212,31 @@ module statistics
     // Forwarding from the newest matching write
     assign result_stream = stage_stream[2];
 
-    // The stream compares are made a cycle ahead, against the streams that
-    // will be at the pin register and in the two older entries, to keep
-    // them off the adder path.
-    always_ff @(posedge clk) begin
-      match[0] <= stage_stream[1] == result_stream;
-      match[1] <= stage_stream[1] == count_b_address[kind];
-      match[2] <= stage_stream[1] == older_stream;
-    end
+    // The source of the next cycle's base is chosen a cycle ahead, against
+    // the writes that will then be at the pin register and in the two older
+    // entries, so that only a one-hot AND-OR stands before the adder.
+    assign newest_hit       = stage_valid[2] && stage_op[2] != OP_READ && stage_stream[1] == result_stream;
+    assign older_first_hit  = count_b_enable[kind] && stage_stream[1] == count_b_address[kind];
+    assign older_second_hit = older_valid && stage_stream[1] == older_stream;
 
-    always_comb begin
-      if (count_b_enable[kind] && match[0]) begin
-        base = count_b_write_data[kind];
-      end else if (older_valid[0] && match[1]) begin
-        base = older_value[0];
-      end else if (older_valid[1] && match[2]) begin
-        base = older_value[1];
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        take_newest       <= 1'b0;
+        take_older_first  <= 1'b0;
+        take_older_second <= 1'b0;
+        take_read         <= 1'b1;
       end else begin
-        base = count_a_read_data[kind];
+        take_newest       <= newest_hit;
+        take_older_first  <= !newest_hit && older_first_hit;
+        take_older_second <= !newest_hit && !older_first_hit && older_second_hit;
+        take_read         <= !newest_hit && !older_first_hit && !older_second_hit;
       end
     end
+
+    assign base = ({32{take_newest}} & count_b_write_data[kind])
+                | ({32{take_older_first}} & older_value[0])
+                | ({32{take_older_second}} & older_value[1])
+                | ({32{take_read}} & count_a_read_data[kind]);
 
     assign result = stage_op[2] == OP_SET ? access_data : base + 32'd1;
 
@@ -233,10 +244,10 @@ module statistics
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count_b_enable[kind] <= 1'b0;
-        older_valid          <= '0;
+        older_valid          <= 1'b0;
       end else begin
         count_b_enable[kind] <= stage_valid[2] && stage_op[2] != OP_READ;
-        older_valid          <= {older_valid[0], count_b_enable[kind]};
+        older_valid          <= count_b_enable[kind];
       end
     end
 
