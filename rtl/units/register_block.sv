@@ -159,6 +159,10 @@ module register_block
   logic        limit_done;
   logic [31:0] limit_read_high;
   logic [29:0] limit_read_low;
+  logic        pick_gate;
+  logic        pick_limit;
+  logic        pick_count;
+  logic        pick_high;
 
   // Accesses wait out a BIST run and its final cycle, so that a write held
   // through the run lands after the run has cleared ENABLE. The BIST levels
@@ -191,9 +195,19 @@ module register_block
   assign gate_stage_write  = (state == DECODE) && proceed && command_write && region_gate && !high_word;
   assign limit_stage_write = (state == DECODE) && proceed && command_write && region_limit && !high_word;
 
-  assign access_done = (region_gate  && gate_access_done)
-                    || (region_limit && limit_done)
-                    || (region_count && count_access_done);
+  // Region flags for the memory states, registered from the held address
+  // so that the done select and the read multiplexer start from flops. The
+  // address settles in DECODE, a cycle before the first MEMORY cycle.
+  always_ff @(posedge clk) begin
+    pick_gate  <= region_gate;
+    pick_limit <= region_limit;
+    pick_count <= region_count;
+    pick_high  <= high_word;
+  end
+
+  assign access_done = (pick_gate  && gate_access_done)
+                    || (pick_limit && limit_done)
+                    || (pick_count && count_access_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,16 +413,11 @@ module register_block
     limit_read_low  <= limit_access_read_data[29:0];
   end
 
-  always_comb begin
-    memory_value = count_access_read_data;
-    if (region_gate) begin
-      memory_value = high_word ? {24'd0, gate_access_read_data[39:32]}
-                               : {2'd0, gate_access_read_data[29:0]};
-    end else if (region_limit) begin
-      memory_value = high_word ? limit_read_high
-                               : {2'd0, limit_read_low};
-    end
-  end
+  assign memory_value = ({32{pick_gate && pick_high}}   & {24'd0, gate_access_read_data[39:32]})
+                      | ({32{pick_gate && !pick_high}}  & {2'd0, gate_access_read_data[29:0]})
+                      | ({32{pick_limit && pick_high}}  & limit_read_high)
+                      | ({32{pick_limit && !pick_high}} & {2'd0, limit_read_low})
+                      | ({32{pick_count}}               & count_access_read_data);
 
   // Memory read data is valid only in the cycle of its done.
   logic memory_clk;
