@@ -126,10 +126,8 @@ module statistics
     logic                       newest_hit;
     logic                       older_first_hit;
     logic                       older_second_hit;
-    logic                       take_newest;
-    logic                       take_older_first;
-    logic                       take_older_second;
-    logic                       take_read;
+    logic [3:0]                 take_next;
+    logic [3:0][3:0]            take;
     logic [STREAM_BITS-1:0]     result_stream;
     logic [31:0]                base;
     logic [31:0]                result;
@@ -214,29 +212,34 @@ module statistics
 
     // The source of the next cycle's base is chosen a cycle ahead, against
     // the writes that will then be at the pin register and in the two older
-    // entries, so that only a one-hot AND-OR stands before the adder.
+    // entries, so that only a one-hot AND-OR stands before the adder. Each
+    // byte of the base takes its own copy of the choice, because the bits
+    // lie along the whole macro.
     assign newest_hit       = stage_valid[2] && stage_op[2] != OP_READ && stage_stream[1] == result_stream;
     assign older_first_hit  = count_b_enable[kind] && stage_stream[1] == count_b_address[kind];
     assign older_second_hit = older_valid && stage_stream[1] == older_stream;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        take_newest       <= 1'b0;
-        take_older_first  <= 1'b0;
-        take_older_second <= 1'b0;
-        take_read         <= 1'b1;
-      end else begin
-        take_newest       <= newest_hit;
-        take_older_first  <= !newest_hit && older_first_hit;
-        take_older_second <= !newest_hit && !older_first_hit && older_second_hit;
-        take_read         <= !newest_hit && !older_first_hit && !older_second_hit;
-      end
-    end
+    assign take_next[0] = newest_hit;
+    assign take_next[1] = !newest_hit && older_first_hit;
+    assign take_next[2] = !newest_hit && !older_first_hit && older_second_hit;
+    assign take_next[3] = !newest_hit && !older_first_hit && !older_second_hit;
 
-    assign base = ({32{take_newest}} & count_b_write_data[kind])
-                | ({32{take_older_first}} & older_value[0])
-                | ({32{take_older_second}} & older_value[1])
-                | ({32{take_read}} & count_a_read_data[kind]);
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      copy_register #(
+        .WIDTH       (4),
+        .RESET_VALUE (4'b1000)
+      ) u_take (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .data_in  (take_next),
+        .data_out (take[b])
+      );
+
+      assign base[8 * b +: 8] = ({8{take[b][0]}} & count_b_write_data[kind][8 * b +: 8])
+                              | ({8{take[b][1]}} & older_value[0][8 * b +: 8])
+                              | ({8{take[b][2]}} & older_value[1][8 * b +: 8])
+                              | ({8{take[b][3]}} & count_a_read_data[kind][8 * b +: 8]);
+    end
 
     assign result = stage_op[2] == OP_SET ? access_data : base + 32'd1;
 
