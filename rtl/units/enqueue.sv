@@ -122,14 +122,18 @@ module enqueue
   // Queue check
   // --------------------------------------------------------------------------
 
-  // Every queue is compared with its limit where the counts and limits
-  // are, and only the frame's one-bit result crosses to the discard
-  // register. Two 64-way word multiplexers on the queue number would
-  // spread its fanout over the whole count and limit area.
+  // Every queue is compared with its limit in every cycle, and the frame's
+  // flag is picked from these registered flags a cycle later. The flags
+  // taken are those of the cycle after the transfer edge, so the count
+  // includes every accept of the frames before and no take after the
+  // transfer. Picking words of count and limit instead would spread the
+  // queue number's fanout over the whole count and limit area.
   assign check_queue = input_queue;
 
-  for (genvar q = 0; q < QUEUES; q++) begin : g_queue_full
-    assign queue_full[q] = queue_count[q] >= queue_limit[q];
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_full[q] <= queue_count[q] >= queue_limit[q];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
