@@ -197,13 +197,17 @@ module register_block
 
   // Region flags for the memory states, registered from the held address
   // so that the done select and the read multiplexer start from flops. The
-  // address settles in DECODE, a cycle before the first MEMORY cycle.
-  always_ff @(posedge clk) begin
-    pick_gate  <= region_gate;
-    pick_limit <= region_limit;
-    pick_count <= region_count;
-    pick_high  <= high_word;
-  end
+  // address settles in DECODE, a cycle before the first MEMORY cycle. The
+  // flags are a copy_register instance, since the high-word flag has the
+  // same input as a bit of depth_select.
+  copy_register #(
+    .WIDTH (4)
+  ) u_memory_pick (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({region_gate, region_limit, region_count, high_word}),
+    .data_out ({pick_gate, pick_limit, pick_count, pick_high})
+  );
 
   assign access_done = (pick_gate  && gate_access_done)
                     || (pick_limit && limit_done)
