@@ -123,11 +123,11 @@ module enqueue
   // --------------------------------------------------------------------------
 
   // Every queue is compared with its limit in every cycle, and the frame's
-  // flag is picked from these registered flags a cycle later. The flags
-  // taken are those of the cycle after the transfer edge, so the count
-  // includes every accept of the frames before and no take after the
-  // transfer. Picking words of count and limit instead would spread the
-  // queue number's fanout over the whole count and limit area.
+  // flag is picked from these registered flags. The flags taken are those
+  // of the transfer cycle, so the count includes every accept of the frames
+  // before and no take from the transfer edge on. Picking words of count
+  // and limit instead would spread the queue number's fanout over the whole
+  // count and limit area.
   assign check_queue = input_queue;
 
   always_ff @(posedge clk) begin
