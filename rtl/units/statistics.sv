@@ -130,6 +130,9 @@ module statistics
     logic [3:0][3:0]            take;
     logic [STREAM_BITS-1:0]     result_stream;
     logic [31:0]                base;
+    logic [2:0][7:0]            byte_incremented;
+    logic [2:0]                 byte_all_ones;
+    logic [31:0]                incremented;
     logic [31:0]                result;
 
     // Waiting events
@@ -241,7 +244,23 @@ module statistics
                               | ({8{take[b][3]}} & count_a_read_data[kind][8 * b +: 8]);
     end
 
-    assign result = stage_op[2] == OP_SET ? access_data : base + 32'd1;
+    // Increment by bytes, each taking its carry from the bytes below
+    for (genvar b = 0; b < 3; b++) begin : g_increment
+      increment_block #(
+        .WIDTH (8)
+      ) u_increment (
+        .value       (base[8 * b +: 8]),
+        .incremented (byte_incremented[b]),
+        .all_ones    (byte_all_ones[b])
+      );
+    end
+
+    assign incremented[7:0]   = byte_incremented[0];
+    assign incremented[15:8]  = byte_all_ones[0] ? byte_incremented[1] : base[15:8];
+    assign incremented[23:16] = &byte_all_ones[1:0] ? byte_incremented[2] : base[23:16];
+    assign incremented[31:24] = base[31:24] + 8'(&byte_all_ones);
+
+    assign result = stage_op[2] == OP_SET ? access_data : incremented;
 
     // Port B write, which is also the newest entry for forwarding
     always_ff @(posedge clk or negedge rst_n) begin
