@@ -68,6 +68,8 @@ module enqueue
   logic [TIME_BITS-1:0]     input_timestamp;
   logic [STREAM_BITS-1:0]   input_stream;
   logic [QUEUE_BITS-1:0]    input_queue;
+  logic [QUEUE_GROUPS-1:0]  input_group;
+  logic [7:0]               input_member;
 
   // Queue check and limit read
   logic                     check_valid;
@@ -108,13 +110,18 @@ module enqueue
     end
   end
 
+  // The register loads in every cycle in which enq_ready is high, so that
+  // enq_valid drives only the few flops that track the transfer. It holds
+  // from the transfer until enq_ready rises again, at least three cycles.
   always_ff @(posedge clk) begin
-    if (transfer) begin
+    if (enq_ready) begin
       input_handle    <= enq_handle;
       input_length    <= enq_length;
       input_timestamp <= enq_timestamp;
       input_stream    <= enq_stream;
       input_queue     <= enq_queue;
+      input_group     <= QUEUE_GROUPS'(1) << enq_queue[5:3];
+      input_member    <= 8'(1) << enq_queue[2:0];
     end
   end
 
@@ -146,9 +153,16 @@ module enqueue
     end
   end
 
+  // The flag is picked through one-hot group and member selects, each of
+  // which drives eight gates.
   always_ff @(posedge clk) begin
+    logic full_any;
+    full_any = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      full_any = full_any | (input_group[q / 8] && input_member[q % 8] && queue_full[q]);
+    end
     if (input_valid) begin
-      over_limit <= queue_full[input_queue];
+      over_limit <= full_any;
     end
   end
 
