@@ -5,6 +5,7 @@
     "rtl/lib/clock_gate.sv",
     "rtl/lib/sync_cell.sv",
     "rtl/lib/copy_register.sv",
+    "rtl/lib/add_block.sv",
     "rtl/lib/increment_block.sv",
     "rtl/lib/reset_sync.sv",
     "rtl/mem/sram_512x64.sv",

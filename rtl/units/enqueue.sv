@@ -78,6 +78,20 @@ module enqueue
   logic [1:0]               wait_valid;
   descriptor_t              held;
 
+  // Deadline sum
+  logic [TIME_BITS-2:0]     limit_value;
+  logic [8:0]               first_sum;
+  logic [8:0]               second_if_clear;
+  logic [8:0]               second_if_set;
+  logic [8:0]               third_if_clear;
+  logic [8:0]               third_if_set;
+  logic [7:0]               top_if_clear;
+  logic [7:0]               top_if_set;
+  logic [8:0]               second_sum;
+  logic [8:0]               third_sum;
+  logic [7:0]               top_sum;
+  logic [TIME_BITS-1:0]     deadline;
+
   // Ready
   logic                     enabled;
   logic [1:0]               cooldown;
@@ -186,6 +200,46 @@ module enqueue
   // Held descriptor
   // --------------------------------------------------------------------------
 
+  // The limit comes from the capture flops across the die in the cycle of
+  // the load. Bits 7:0 are added directly and bits 30:8 in slices for both
+  // carries in, each picked by the carry from below, so that no ripple is
+  // longer than a byte. Bit 31 of the limit is zero.
+  assign limit_value = (TIME_BITS - 1)'(limit_read_data[LIMIT_BITS-1:0]);
+  assign first_sum   = 9'(input_timestamp[7:0]) + 9'(limit_value[7:0]);
+
+  add_block #(
+    .WIDTH (8)
+  ) u_second_add (
+    .left         (input_timestamp[15:8]),
+    .right        (limit_value[15:8]),
+    .sum_if_clear (second_if_clear),
+    .sum_if_set   (second_if_set)
+  );
+
+  add_block #(
+    .WIDTH (8)
+  ) u_third_add (
+    .left         (input_timestamp[23:16]),
+    .right        (limit_value[23:16]),
+    .sum_if_clear (third_if_clear),
+    .sum_if_set   (third_if_set)
+  );
+
+  add_block #(
+    .WIDTH (7)
+  ) u_top_add (
+    .left         (input_timestamp[30:24]),
+    .right        (limit_value[30:24]),
+    .sum_if_clear (top_if_clear),
+    .sum_if_set   (top_if_set)
+  );
+
+  assign second_sum = first_sum[8] ? second_if_set : second_if_clear;
+  assign third_sum  = second_sum[8] ? third_if_set : third_if_clear;
+  assign top_sum    = third_sum[8] ? top_if_set : top_if_clear;
+  assign deadline   = {input_timestamp[31] ^ top_sum[7], top_sum[6:0], third_sum[7:0], second_sum[7:0],
+                       first_sum[7:0]};
+
   // The next frame loads four cycles after this one at the earliest, and a
   // commit waits at most three cycles, so the register is free in time.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,7 +257,7 @@ module enqueue
   always_ff @(posedge clk) begin
     if (wait_valid[1]) begin
       held.expired  <= 1'b0;
-      held.deadline <= input_timestamp + TIME_BITS'(limit_read_data[LIMIT_BITS-1:0]);
+      held.deadline <= deadline;
       held.stream   <= input_stream;
       held.length   <= input_length;
       held.handle   <= input_handle;
