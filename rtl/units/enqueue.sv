@@ -22,8 +22,8 @@ module enqueue
 
   // Queue limit check
   input  logic [QUEUES-1:0][COUNT_BITS-1:0] queue_limit,
+  input  logic [QUEUES-1:0][COUNT_BITS-1:0] queue_count,
   output logic [QUEUE_BITS-1:0]             check_queue,
-  input  logic [COUNT_BITS-1:0]             check_count,
 
   // Outcome of each frame
   output logic                              accept_valid,
@@ -68,21 +68,37 @@ module enqueue
   logic [TIME_BITS-1:0]     input_timestamp;
   logic [STREAM_BITS-1:0]   input_stream;
   logic [QUEUE_BITS-1:0]    input_queue;
+  logic [QUEUE_GROUPS-1:0]  input_group;
+  logic [7:0]               input_member;
 
   // Queue check and limit read
   logic                     check_valid;
-  logic [COUNT_BITS-1:0]    check_seen;
-  logic [COUNT_BITS-1:0]    limit_seen;
+  logic [QUEUES-1:0]        queue_full;
   logic                     over_limit;
   logic [1:0]               wait_valid;
   descriptor_t              held;
+
+  // Deadline sum
+  logic [TIME_BITS-2:0]     limit_value;
+  logic [8:0]               first_sum;
+  logic [8:0]               second_if_clear;
+  logic [8:0]               second_if_set;
+  logic [8:0]               third_if_clear;
+  logic [8:0]               third_if_set;
+  logic [7:0]               top_if_clear;
+  logic [7:0]               top_if_set;
+  logic [8:0]               second_sum;
+  logic [8:0]               third_sum;
+  logic [7:0]               top_sum;
+  logic [TIME_BITS-1:0]     deadline;
 
   // Ready
   logic                     enabled;
   logic [1:0]               cooldown;
   logic [1:0]               in_flight;
   logic                     claim_next;
-  logic                     ready_next;
+  logic                     claim_kept;
+  logic                     ready_kept;
 
   // Register access
   logic                     access_pending;
@@ -108,13 +124,18 @@ module enqueue
     end
   end
 
+  // The register loads in every cycle in which enq_ready is high, so that
+  // enq_valid drives only the few flops that track the transfer. It holds
+  // from the transfer until enq_ready rises again, at least three cycles.
   always_ff @(posedge clk) begin
-    if (transfer) begin
+    if (enq_ready) begin
       input_handle    <= enq_handle;
       input_length    <= enq_length;
       input_timestamp <= enq_timestamp;
       input_stream    <= enq_stream;
       input_queue     <= enq_queue;
+      input_group     <= QUEUE_GROUPS'(1) << enq_queue[5:3];
+      input_member    <= 8'(1) << enq_queue[2:0];
     end
   end
 
@@ -122,10 +143,19 @@ module enqueue
   // Queue check
   // --------------------------------------------------------------------------
 
-  // The count and limit of the frame's queue are registered first and
-  // compared a cycle later, to keep both 64-way muxes off the discard
-  // path. The count is the one a same-cycle compare would have used.
+  // Every queue is compared with its limit in every cycle, and the frame's
+  // flag is picked from these registered flags. The flags taken are those
+  // of the transfer cycle, so the count includes every accept of the frames
+  // before and no take from the transfer edge on. Picking words of count
+  // and limit instead would spread the queue number's fanout over the whole
+  // count and limit area.
   assign check_queue = input_queue;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_full[q] <= queue_count[q] >= queue_limit[q];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -137,14 +167,18 @@ module enqueue
     end
   end
 
+  // The flag is picked through one-hot group and member selects, each of
+  // which drives eight gates.
   always_ff @(posedge clk) begin
+    logic full_any;
+    full_any = 1'b0;
+    for (int q = 0; q < QUEUES; q++) begin
+      full_any = full_any | (input_group[q / 8] && input_member[q % 8] && queue_full[q]);
+    end
     if (input_valid) begin
-      check_seen <= check_count;
-      limit_seen <= queue_limit[input_queue];
+      over_limit <= full_any;
     end
   end
-
-  assign over_limit = check_seen >= limit_seen;
 
   assign accept_valid   = check_valid && !over_limit;
   assign discard_valid  = check_valid && over_limit;
@@ -166,6 +200,46 @@ module enqueue
   // Held descriptor
   // --------------------------------------------------------------------------
 
+  // The limit comes from the capture flops across the die in the cycle of
+  // the load. Bits 7:0 are added directly and bits 30:8 in slices for both
+  // carries in, each picked by the carry from below, so that no ripple is
+  // longer than a byte. Bit 31 of the limit is zero.
+  assign limit_value = (TIME_BITS - 1)'(limit_read_data[LIMIT_BITS-1:0]);
+  assign first_sum   = 9'(input_timestamp[7:0]) + 9'(limit_value[7:0]);
+
+  add_block #(
+    .WIDTH (8)
+  ) u_second_add (
+    .left         (input_timestamp[15:8]),
+    .right        (limit_value[15:8]),
+    .sum_if_clear (second_if_clear),
+    .sum_if_set   (second_if_set)
+  );
+
+  add_block #(
+    .WIDTH (8)
+  ) u_third_add (
+    .left         (input_timestamp[23:16]),
+    .right        (limit_value[23:16]),
+    .sum_if_clear (third_if_clear),
+    .sum_if_set   (third_if_set)
+  );
+
+  add_block #(
+    .WIDTH (7)
+  ) u_top_add (
+    .left         (input_timestamp[30:24]),
+    .right        (limit_value[30:24]),
+    .sum_if_clear (top_if_clear),
+    .sum_if_set   (top_if_set)
+  );
+
+  assign second_sum = first_sum[8] ? second_if_set : second_if_clear;
+  assign third_sum  = second_sum[8] ? third_if_set : third_if_clear;
+  assign top_sum    = third_sum[8] ? top_if_set : top_if_clear;
+  assign deadline   = {input_timestamp[31] ^ top_sum[7], top_sum[6:0], third_sum[7:0], second_sum[7:0],
+                       first_sum[7:0]};
+
   // The next frame loads four cycles after this one at the earliest, and a
   // commit waits at most three cycles, so the register is free in time.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,7 +257,7 @@ module enqueue
   always_ff @(posedge clk) begin
     if (wait_valid[1]) begin
       held.expired  <= 1'b0;
-      held.deadline <= input_timestamp + TIME_BITS'(limit_read_data[LIMIT_BITS-1:0]);
+      held.deadline <= deadline;
       held.stream   <= input_stream;
       held.length   <= input_length;
       held.handle   <= input_handle;
@@ -205,18 +279,21 @@ module enqueue
   // and given up only by a discard or when intake stops.
   always_comb begin
     if (clear) begin
-      claim_next = 1'b0;
+      claim_kept = 1'b0;
     end else if (claim) begin
-      claim_next = !discard_valid && (enabled || transfer || input_valid || check_valid);
+      claim_kept = !discard_valid && (enabled || input_valid || check_valid);
     end else begin
-      claim_next = enabled && enqueue_room;
+      claim_kept = enabled && enqueue_room;
     end
   end
 
+  assign claim_next = claim_kept || (claim && !clear && !discard_valid && transfer);
+
   // Low for three cycles after each transfer. A prefetched slot is set
   // aside for each frame still in the pipeline, in case it goes to the banks.
-  assign ready_next = enabled && claim_next && !transfer && cooldown <= 2'd1
-                      && slot_count > 3'(in_flight);
+  // The late enq_valid enters only at the last gate, so the flop can sit
+  // by the pin while the rest is worked out across the die.
+  assign ready_kept = enabled && claim_kept && cooldown <= 2'd1 && slot_count > 3'(in_flight);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -225,7 +302,7 @@ module enqueue
       cooldown  <= '0;
     end else begin
       claim     <= claim_next;
-      enq_ready <= ready_next;
+      enq_ready <= ready_kept && !transfer;
       if (transfer) begin
         cooldown <= 2'd3;
       end else if (cooldown != '0) begin

@@ -119,13 +119,20 @@ module statistics
     logic [2:0]                     stage_valid;
     logic [2:0][1:0]                stage_op;
     logic [2:0][STREAM_BITS-1:0]    stage_stream;
-    logic [1:0]                     older_valid;
+    logic                           older_valid;
     logic [STREAM_BITS-1:0]         older_stream;
     logic [1:0][31:0]               older_value;
 
-    logic [2:0]                 match;
+    logic                       newest_hit;
+    logic                       older_first_hit;
+    logic                       older_second_hit;
+    logic [3:0]                 take_next;
+    logic [3:0][3:0]            take;
     logic [STREAM_BITS-1:0]     result_stream;
     logic [31:0]                base;
+    logic [2:0][7:0]            byte_incremented;
+    logic [2:0]                 byte_all_ones;
+    logic [31:0]                incremented;
     logic [31:0]                result;
 
     // Waiting events
@@ -206,37 +213,63 @@ module statistics
     // Forwarding from the newest matching write
     assign result_stream = stage_stream[2];
 
-    // The stream compares are made a cycle ahead, against the streams that
-    // will be at the pin register and in the two older entries, to keep
-    // them off the adder path.
-    always_ff @(posedge clk) begin
-      match[0] <= stage_stream[1] == result_stream;
-      match[1] <= stage_stream[1] == count_b_address[kind];
-      match[2] <= stage_stream[1] == older_stream;
+    // The source of the next cycle's base is chosen a cycle ahead, against
+    // the writes that will then be at the pin register and in the two older
+    // entries, so that only a one-hot AND-OR stands before the adder. Each
+    // byte of the base takes its own copy of the choice, because the bits
+    // lie along the whole macro.
+    assign newest_hit       = stage_valid[2] && stage_op[2] != OP_READ && stage_stream[1] == result_stream;
+    assign older_first_hit  = count_b_enable[kind] && stage_stream[1] == count_b_address[kind];
+    assign older_second_hit = older_valid && stage_stream[1] == older_stream;
+
+    assign take_next[0] = newest_hit;
+    assign take_next[1] = !newest_hit && older_first_hit;
+    assign take_next[2] = !newest_hit && !older_first_hit && older_second_hit;
+    assign take_next[3] = !newest_hit && !older_first_hit && !older_second_hit;
+
+    for (genvar b = 0; b < 4; b++) begin : g_byte
+      copy_register #(
+        .WIDTH       (4),
+        .RESET_VALUE (4'b1000)
+      ) u_take (
+        .clk      (clk),
+        .rst_n    (rst_n),
+        .data_in  (take_next),
+        .data_out (take[b])
+      );
+
+      assign base[8 * b +: 8] = ({8{take[b][0]}} & count_b_write_data[kind][8 * b +: 8])
+                              | ({8{take[b][1]}} & older_value[0][8 * b +: 8])
+                              | ({8{take[b][2]}} & older_value[1][8 * b +: 8])
+                              | ({8{take[b][3]}} & count_a_read_data[kind][8 * b +: 8]);
     end
 
-    always_comb begin
-      if (count_b_enable[kind] && match[0]) begin
-        base = count_b_write_data[kind];
-      end else if (older_valid[0] && match[1]) begin
-        base = older_value[0];
-      end else if (older_valid[1] && match[2]) begin
-        base = older_value[1];
-      end else begin
-        base = count_a_read_data[kind];
-      end
+    // Increment by bytes, each taking its carry from the bytes below
+    for (genvar b = 0; b < 3; b++) begin : g_increment
+      increment_block #(
+        .WIDTH (8)
+      ) u_increment (
+        .value       (base[8 * b +: 8]),
+        .incremented (byte_incremented[b]),
+        .all_ones    (byte_all_ones[b])
+      );
     end
 
-    assign result = stage_op[2] == OP_SET ? access_data : base + 32'd1;
+    assign incremented[7:0]   = byte_incremented[0];
+    assign incremented[15:8]  = byte_all_ones[0] ? byte_incremented[1] : base[15:8];
+    assign incremented[23:16] = &byte_all_ones[1:0] ? byte_incremented[2] : base[23:16];
+    assign incremented[31:24] = base[31:24] + 8'(&byte_all_ones);
+
+    assign result = stage_op[2] == OP_SET ? access_data : incremented;
 
     // Port B write, which is also the newest entry for forwarding
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count_b_enable[kind] <= 1'b0;
-        older_valid          <= '0;
+        older_valid          <= 1'b0;
       end else begin
         count_b_enable[kind] <= stage_valid[2] && stage_op[2] != OP_READ;
-        older_valid          <= {older_valid[0], count_b_enable[kind]};
+        older_valid          <= count_b_enable[kind];
       end
     end
 
