@@ -1839,6 +1839,80 @@ module yoakum_qm_tb;
   // Time wrap and time steps
   // --------------------------------------------------------------------------
 
+  // Core reset alone, between traffic phases
+  task automatic core_reset_pulse();
+    @(negedge clk);
+    rst_n     = 1'b0;
+    core_held = 1;
+    wait_cycles(4);
+    rst_n = 1'b1;
+    wait (core_release_count == 3);
+    core_held = 0;
+    model.release_stale();
+  endtask
+
+  // Enqueue stores against the aging sweep's rewrite of the same slot.
+  // After a core reset, slots are handed out from 0 while the sweep reads
+  // one slot in 16 cycles from 0, so stores one in 14 cycles overtake it
+  // and one lands a cycle or two after its slot was read. The slots hold
+  // late, unmarked words from before the reset, and a stale rewrite shows
+  // as a wrong handle.
+  task automatic sweep_race();
+    localparam int QUEUE_FRAMES = 32;
+    localparam int RACE_FRAMES  = 27;
+    longint start;
+    longint deadline;
+    longint first;
+    int     queue;
+
+    write_limit(7, LIMIT_FRESH);
+    write_limit(8, LIMIT_FRESH);
+    clear_counts(8);
+    plain_lists(8'hFF);
+
+    // Late words in the first 480 slots
+    core_reset_pulse();
+    start_lists(start);
+    deadline = time_for_cycle(cycle) + 24000;
+    for (int i = 0; i < QUEUE_FRAMES; i++)
+      for (int p = 0; p < PORTS; p++)
+        for (int c = 5; c <= 6; c++)
+          push_frame(p * CLASSES + c, 7, 64 + i, deadline - LIMIT_FRESH, 0);
+    wait_offers(4000);
+    wait_time(deadline + 200);
+    core_reset_pulse();
+
+    // Two heads in each queue, then stores one in 14 cycles
+    start_lists(start);
+    for (int i = 0; i < 2; i++)
+      for (int q = 0; q < 2 * PORTS; q++)
+        push_frame((q % PORTS) * CLASSES + 2 + q / PORTS, 8, 100 + i,
+                   time_for_cycle(cycle) - 100, 0);
+    wait_offers(400);
+    wait_cycles(20);
+    first = cycle + 20;
+    for (int i = 2; i < RACE_FRAMES; i++)
+      for (int q = 0; q < 2 * PORTS; q++) begin
+        queue = (q % PORTS) * CLASSES + 2 + q / PORTS;
+        push_frame(queue, 8, 100 + i, time_for_cycle(cycle) - 100,
+                   first + 14 * ((i - 2) * 2 * PORTS + q));
+      end
+    wait_offers(8000);
+
+    // Drain every queue in order
+    wait_time(start + 5000);
+    for (int p = 0; p < PORTS; p++) begin
+      request_low[p]  = 1;
+      request_mode[p] = REQUEST_CONTINUOUS;
+    end
+    last_decision_seen = cycle;
+    while (model.queued_total > 0 && cycle - last_decision_seen < 400)
+      @(negedge clk);
+    stop_requests(400);
+    if (model.queued_total > 0)
+      fail($sformatf("%0d frames left after the sweep race", model.queued_total));
+  endtask
+
   task automatic test_time_step();
     logic [29:0] intervals [GATE_ENTRIES];
     logic [7:0]  gates     [GATE_ENTRIES];
@@ -1850,6 +1924,7 @@ module yoakum_qm_tb;
     bit          forced_seen;
     int          sent;
 
+    sweep_race();
     write_limit(4, 30'd50000);
     write_limit(5, LIMIT_EXPIRED);
     write_limit(6, 30'd500000);
