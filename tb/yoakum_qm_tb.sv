@@ -270,6 +270,7 @@ module yoakum_qm_tb;
 
   // Decisions seen, by port
   int          decisions_seen [PORTS];
+  int          ports_done;
   longint      last_decision_seen;
 
   // --------------------------------------------------------------------------
@@ -889,6 +890,20 @@ module yoakum_qm_tb;
       fail($sformatf("%0d discarded handles never returned, first %03h",
                      model.returns.size(), model.returns[0].handle));
     wait_cycles(20);
+  endtask
+
+  // Every port requests until the queues are empty
+  task automatic drain_queues(int limit_cycles);
+    for (int p = 0; p < PORTS; p++) begin
+      request_low[p]  = 1;
+      request_mode[p] = REQUEST_CONTINUOUS;
+    end
+    last_decision_seen = cycle;
+    while (model.queued_total > 0 && cycle - last_decision_seen < limit_cycles)
+      @(negedge clk);
+    stop_requests(400);
+    if (model.queued_total > 0)
+      fail($sformatf("%0d frames left after draining every queue", model.queued_total));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1546,6 +1561,81 @@ module yoakum_qm_tb;
     request_once(7, 100);
   endtask
 
+  // Kept in the first open run, dropped in the second
+  task automatic reopening_port(int port, longint start);
+    wait_time(start + 1500);
+    request_once(port, 600);
+    wait_time(start + 3800);
+    request_once(port, 600);
+    ports_done++;
+  endtask
+
+  // Every class reopens 300 ns after its first run, then stays closed for 50 us
+  task automatic reopening_lists();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    int          drops;
+
+    intervals[0] = 30'd1000;    gates[0] = 8'h00;
+    intervals[1] = 30'd2000;    gates[1] = 8'hFF;
+    intervals[2] = 30'd300;     gates[2] = 8'h00;
+    intervals[3] = 30'd6000;    gates[3] = 8'hFF;
+    intervals[4] = 30'd50000;   gates[4] = 8'h00;
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, 5, intervals, gates);
+    start_lists(start);
+
+    // Deadlines 10 us after the reopening
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CLASSES; c++)
+        push_frame(p * CLASSES + c, 4, 1500, start + 13300 - 600000, 0);
+    wait_offers(800);
+    drops      = model.drops;
+    ports_done = 0;
+    for (int p = 0; p < PORTS; p++)
+      fork
+        automatic int port = p;
+        reopening_port(port, start);
+      join_none
+    wait (ports_done == PORTS);
+    if (model.drops - drops != QUEUES)
+      fail($sformatf("%0d heads dropped in the second open run, expected %0d",
+                     model.drops - drops, QUEUES));
+  endtask
+
+  // Every class but 6 opens in every other 256 ns entry, where no 64-byte
+  // frame fits. Class 6 closes only 10 entries ahead, so the walk runs far
+  // past the transitions of the others.
+  task automatic toggling_lists();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    int          sends;
+
+    for (int e = 0; e < 16; e++) begin
+      intervals[e] = 30'd256;
+      gates[e]     = ((e % 2 == 0) ? 8'hBF : 8'h00) | ((e < 10 || e >= 12) ? 8'h40 : 8'h00);
+    end
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, 16, intervals, gates);
+    start_lists(start);
+    for (int p = 0; p < PORTS; p++)
+      for (int c = 0; c < CLASSES; c++)
+        if (c != 6)
+          push_frame(p * CLASSES + c, 1, 64, time_for_cycle(cycle) - 100, 0);
+    wait_offers(800);
+
+    wait_time(start + 4000);
+    sends = model.sends;
+    for (int p = 0; p < PORTS; p++)
+      request_mode[p] = REQUEST_CONTINUOUS;
+    wait_time(start + 34000);
+    stop_requests(400);
+    if (model.sends != sends)
+      fail($sformatf("%0d frames sent that fit in no 256 ns window", model.sends - sends));
+  endtask
+
   task automatic test_gate_lists();
     logic [29:0] intervals [GATE_ENTRIES];
     logic [7:0]  gates     [GATE_ENTRIES];
@@ -1614,6 +1704,14 @@ module yoakum_qm_tb;
       gate_port_6(start);
       gate_port_7(start);
     join
+
+    // Queues emptied through open gates first
+    plain_lists(8'hFF);
+    start_lists(start);
+    wait_time(start + 5000);
+    drain_queues(400);
+    reopening_lists();
+    toggling_lists();
     final_checks();
   endtask
 
@@ -1899,18 +1997,8 @@ module yoakum_qm_tb;
       end
     wait_offers(8000);
 
-    // Drain every queue in order
     wait_time(start + 5000);
-    for (int p = 0; p < PORTS; p++) begin
-      request_low[p]  = 1;
-      request_mode[p] = REQUEST_CONTINUOUS;
-    end
-    last_decision_seen = cycle;
-    while (model.queued_total > 0 && cycle - last_decision_seen < 400)
-      @(negedge clk);
-    stop_requests(400);
-    if (model.queued_total > 0)
-      fail($sformatf("%0d frames left after the sweep race", model.queued_total));
+    drain_queues(400);
   endtask
 
   task automatic test_time_step();
