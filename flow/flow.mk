@@ -14,8 +14,13 @@ ORFS_RESULTS   := $(ORFS_WORK)/results/ihp-sg13g2/yoakum_qm/base
 
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES      := $(wildcard flow/constraints/*.sdc)
-STAGE_COMMON   := flow/settings.tcl flow/scripts/setup.tcl $(SDC_FILES)
+STAGE_COMMON   := flow/scripts/setup.tcl $(SDC_FILES)
 BACKEND_COMMON := $(STAGE_COMMON) flow/scripts/stage_report.tcl
+
+# Each stage hashes the settings from the top down to the title of the
+# next stage's section, so that a later stage's setting never reruns it.
+# The sections must therefore stay in flow order.
+settings_to = sed -n '1,/^\# $(1)$$$$/p' flow/settings.tcl | sha256sum
 
 OPENROAD_RUN    = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_QPA_PLATFORM=offscreen \
                   openroad -no_init -threads $(FLOW_THREADS) -exit
@@ -33,27 +38,27 @@ OPENROAD_RUN    = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_Q
 define input_stamp
 $(FLOW_STAMPS)/$(1).sha: FORCE | $(3)
 	@mkdir -p $(FLOW_STAMPS) $(FLOW_LOGS)
-	@sha256sum $(2) | sha256sum > $$@.new
+	@{ sha256sum $(2); $(or $(4),true); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
 $(eval $(call input_stamp,synth,design.json $(RTL_FILES) flow/config.mk $(SDC_FILES)))
 $(eval $(call input_stamp,floorplan,$(FLOW_RESULTS)/1_synth.v flow/scripts/floorplan.tcl $(STAGE_COMMON),\
-  $(FLOW_RESULTS)/1_synth.v))
+  $(FLOW_RESULTS)/1_synth.v,$(call settings_to,Clock tree)))
 $(eval $(call input_stamp,pdn,$(FLOW_RESULTS)/2_floorplan.odb flow/scripts/pdn.tcl $(STAGE_COMMON),\
-  $(FLOW_RESULTS)/2_floorplan.odb))
+  $(FLOW_RESULTS)/2_floorplan.odb,$(call settings_to,Clock tree)))
 $(eval $(call input_stamp,global-place,$(FLOW_RESULTS)/3_pdn.odb flow/scripts/global_place.tcl \
-  flow/scripts/scan_chains.tcl $(STAGE_COMMON),$(FLOW_RESULTS)/3_pdn.odb))
+  flow/scripts/scan_chains.tcl $(STAGE_COMMON),$(FLOW_RESULTS)/3_pdn.odb,$(call settings_to,Clock tree)))
 $(eval $(call input_stamp,place,$(FLOW_RESULTS)/4_global_place.odb flow/scripts/place.tcl $(STAGE_COMMON),\
-  $(FLOW_RESULTS)/4_global_place.odb))
+  $(FLOW_RESULTS)/4_global_place.odb,$(call settings_to,Clock tree)))
 $(eval $(call input_stamp,cts,$(FLOW_RESULTS)/5_place.odb flow/scripts/cts.tcl $(BACKEND_COMMON),\
-  $(FLOW_RESULTS)/5_place.odb))
+  $(FLOW_RESULTS)/5_place.odb,$(call settings_to,Global routing)))
 $(eval $(call input_stamp,global-route,$(FLOW_RESULTS)/6_cts.odb flow/scripts/global_route.tcl $(BACKEND_COMMON),\
-  $(FLOW_RESULTS)/6_cts.odb))
+  $(FLOW_RESULTS)/6_cts.odb,$(call settings_to,Detailed routing)))
 $(eval $(call input_stamp,detail-route,$(FLOW_RESULTS)/7_global_route.odb flow/scripts/detail_route.tcl \
-  $(BACKEND_COMMON),$(FLOW_RESULTS)/7_global_route.odb))
-$(eval $(call input_stamp,final,$(FLOW_RESULTS)/8_detail_route.odb flow/scripts/finish.tcl $(BACKEND_COMMON),\
-  $(FLOW_RESULTS)/8_detail_route.odb))
+  $(BACKEND_COMMON),$(FLOW_RESULTS)/7_global_route.odb,$(call settings_to,ECO)))
+$(eval $(call input_stamp,final,$(FLOW_RESULTS)/8_detail_route.odb flow/scripts/finish.tcl \
+  flow/settings.tcl $(BACKEND_COMMON),$(FLOW_RESULTS)/8_detail_route.odb))
 
 # ----------------------------------------------------------------------------
 # Stages
