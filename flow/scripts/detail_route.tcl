@@ -43,9 +43,14 @@ set route_arguments [list \
 detailed_route {*}$route_arguments
 
 # Each antenna round reroutes the repaired nets from the router's first pass.
+# The fillers leave no free site for a diode, so they come out for the
+# repair and go back before the router runs again.
 set round 0
 while {[check_antennas] && $round < $route_antenna_rounds} {
+  remove_fillers
   repair_antennas $route_diode_cell -ratio_margin $route_antenna_margin
+  filler_placement $fill_cells
+  global_connect
   detailed_route {*}$route_arguments
   incr round
 }
