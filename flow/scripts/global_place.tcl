@@ -17,6 +17,54 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4 0.2
 set_global_routing_layer_adjustment Metal5 0.3
 
+# ----------------------------------------------------------------------------
+# Macro gaps
+# ----------------------------------------------------------------------------
+
+# The SRAMs leave no vertical track free, so a cell in the gap between two
+# stacked macros whose pins face away reaches any other channel only around
+# the whole bank cluster. Global routing did not converge with such cells
+# there, so each back-to-back gap gets a placement blockage.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set widest_gap [expr {round(100.0 * $dbu)}]
+
+proc pin_edge {macro} {
+  set box [$macro getBBox]
+  set ys {}
+  foreach term [$macro getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL"} continue
+    lassign [$term getAvgXY] found x y
+    if {$found} { lappend ys $y }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  return [expr {$mean - [$box yMin] < [$box yMax] - $mean ? "bottom" : "top"}]
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set blockages 0
+foreach lower $macros {
+  foreach upper $macros {
+    set a [$lower getBBox]
+    set b [$upper getBBox]
+    set x0 [expr {max([$a xMin], [$b xMin])}]
+    set x1 [expr {min([$a xMax], [$b xMax])}]
+    set gap [expr {[$b yMin] - [$a yMax]}]
+    if {$x1 <= $x0 || $gap <= 0 || $gap > $widest_gap} continue
+    if {[pin_edge $lower] ne "bottom" || [pin_edge $upper] ne "top"} continue
+    odb::dbBlockage_create $block $x0 [$a yMax] $x1 [$b yMin]
+    incr blockages
+  }
+}
+puts "Back-to-back macro gaps blocked: $blockages"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
 # Timing-driven placement repairs as it goes and took 20 minutes here, so
 # repair waits for the next stage and the landing checks see the sized cells.
 global_placement -density $place_density -routability_driven -pad_left 1 -pad_right 1
