@@ -83,12 +83,14 @@ set cts_hold_allow_setup  1
 # Global routing
 # ----------------------------------------------------------------------------
 
-# Metal2 carries pin access and crowding it slows detailed routing most
+# With tracks on the cells' grid one adjustment serves every layer. The
+# larger Metal2 and Metal3 reserve left the bank cluster's channels short
+# of tracks.
 set route_adjustments {
-  Metal2  0.65
-  Metal3  0.50
-  Metal4  0.15
-  Metal5  0.15
+  Metal2  0.30
+  Metal3  0.30
+  Metal4  0.30
+  Metal5  0.30
 }
 
 set route_overflow_passes  50

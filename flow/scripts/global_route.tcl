@@ -103,7 +103,29 @@ set route_arguments [list \
 if {$route_allow_overflow} {
   lappend route_arguments -allow_congestion
 }
-if {[catch {global_route {*}$route_arguments} message]} {
+
+# The router merges a macro's obstructions on each layer into one rectangle
+# and also takes the Metal5 tracks above them, although the SRAM abstracts
+# leave Metal5 free. That left no track across the bank cluster, so the
+# SRAM masters count as core cells for this first pass, which then reads
+# each obstruction as drawn. The incremental passes below keep its grid.
+set sram_masters {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master isBlock]} {
+      lappend sram_masters $master
+    }
+  }
+}
+foreach master $sram_masters {
+  $master setType CORE
+}
+set route_failed [catch {global_route {*}$route_arguments} message]
+foreach master $sram_masters {
+  $master setType BLOCK
+}
+
+if {$route_failed} {
   write_db $results/7_global_route.failed.odb
   puts "Error: global routing left overflow ($message). See $congestion_report."
   exit 1
