@@ -12,6 +12,7 @@ before design work started, by reading only. The review worked concrete cases
 through the plan in three areas: ordinary operation, limits and mode changes,
 and budgets. It found eleven faults, R1 to R11. A second review of the fixed
 plan found four more cases, S1 to S4, each of which also held for the plan.
+Faults found later by the project's own runs are numbered from P1.
 The block specification and the interface specification contain the fixes.
 
 Findings
@@ -191,6 +192,17 @@ planned has not been run yet.
        reset, so a refused start is visible.
      - ``+test=bist``
      - passes (bench, commit 9ae98e3)
+   * - P1
+     - No routing track crosses an SRAM upright, since the macros block
+       Metal2 to Metal4 and Metal5 carries the straps over them. With 90 um
+       pin channels every net between the two channels, or between a channel
+       and the south edge, must go round the 1,217 um cluster. Global routing
+       of run r07 ended with 20,361 overflow, all of it inside the cluster.
+     - high
+     - The pin channels are 180 um wide, and placement is blocked in the gap
+       between the back-to-back rows, where no cell reaches a channel.
+     - global route of the full design with the wider channels
+     - done (run r08)
 
 Figures without a fault
 =======================

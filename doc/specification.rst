@@ -459,13 +459,17 @@ Bank cluster
 The descriptor and link banks form four rows, each a descriptor bank beside
 its link bank. A row is 784.5 + 30 + 402.6 = 1,217 um wide and 219.8 um high.
 All macro pins are on the bottom edge, so rows alternate MX and R0 from the
-south: rows 0 and 1 face one shared 90 um pin channel and rows 2 and 3 face
+south: rows 0 and 1 face one shared 180 um pin channel and rows 2 and 3 face
 another, and rows 1 and 2 stand back to back 30 um apart. The read capture
-flip-flops and the macro input flip-flops sit in the channels. The cluster is
-4 x 219.8 + 2 x 90 + 30 = 1,089 um high. With the counter macros (137.0 um) on
-the south edge and the limit macro (118.8 um) in the north-west corner, the
-macros use 1,345 um of the 1,900 um height and leave 555 um for the pin
-channels of the counter and limit macros and the edge halos. The counter row
+flip-flops and the macro input flip-flops sit in the channels, and no cell is
+placed between the back-to-back rows. No routing track crosses an SRAM
+upright, so every net between the two channels goes round the cluster. The
+channels were first 90 um wide, and global routing then overflowed inside the
+cluster (design review P1). The cluster is 4 x 219.8 + 2 x 180 + 30 =
+1,269 um high. With the counter macros (137.0 um) on the south edge and the
+limit macro (118.8 um) in the north-west corner, the macros and channels use
+1,525 um of the 2,124 um core height and leave 599 um for the pin channels of
+the counter and limit macros and the edge halos. The counter row
 is 2 x 702.8 + 30 = 1,436 um long, so it reaches 219 um beyond the cluster.
 
 Macros keep R0 or MX only, because their supply pins run upright on Metal4.

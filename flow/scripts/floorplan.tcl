@@ -137,7 +137,9 @@ lassign [macro_size {g_gate\[0\].u_gate_list.u_macro}] gate_width  gate_height
 
 set enqueue_strip  200.0
 set macro_gap      30.0
-set pin_channel    90.0
+# No routing track crosses an SRAM upright, so the channels carry every
+# bank net to the cluster's mouth. Global routing overflowed at 90 um.
+set pin_channel    180.0
 set back_to_back   30.0
 set bank_height    [expr {max($desc_height, $link_height)}]
 
