@@ -16,6 +16,7 @@ r03  9b98c91      placement, repair_design  -13.75    -49,309   -0.69      n/a  
 r04  36094fd      mutants                   .         .         .          .         .    .
 r05  9b98c91      placement, repair trial   -6.93     -11,654   .          n/a       n/a  2.21
 r06  uncommitted  placement, repair_timing  -8.25     -12,487   -0.69      n/a       n/a  2.16
+r07  444b19e      global route (failed)     -4.84     -1,793    -0.70      20,361    n/a  .
 ===  ===========  ========================  ========  ========  =========  ========  ===  ==========
 
 Records:
@@ -26,3 +27,4 @@ Records:
 * r04_mutants.rst: mutant draws before and after the sharper bench checks
 * r05_repair_trial.rst: what ``repair_timing`` takes of the placed miss
 * r06_placement.rst: placement with ``repair_timing`` after the first RTL timing fixes
+* r07_global_route.rst: clock tree and global route, which overflowed in the bank cluster
