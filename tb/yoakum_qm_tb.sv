@@ -1950,11 +1950,10 @@ module yoakum_qm_tb;
   endtask
 
   // Enqueue stores against the aging sweep's rewrite of the same slot.
-  // After a core reset, slots are handed out from 0 while the sweep reads
-  // one slot in 16 cycles from 0, so stores one in 14 cycles overtake it
-  // and one lands a cycle or two after its slot was read. The slots hold
-  // late, unmarked words from before the reset, and a stale rewrite shows
-  // as a wrong handle.
+  // After a core reset, slots are handed out from 0 and the sweep reads one
+  // in 16 cycles from 0, so of stores one in 14 cycles one lands a cycle or
+  // two after the sweep read its slot. The late, unmarked words left in the
+  // slots by the first phase make a stale rewrite show as a wrong handle.
   task automatic sweep_race();
     localparam int QUEUE_FRAMES = 32;
     localparam int RACE_FRAMES  = 27;
