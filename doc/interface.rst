@@ -370,6 +370,8 @@ enqueue of that stream                       applies to frames transferred after
 every descriptor slot in use                 ``enq_ready`` is low until a refill frees a slot
 ``free_ready`` low                           decisions and enqueues wait for a reservable entry; no handle is lost
 queue at ``QUEUE_LIMIT``                     the descriptor is accepted and discarded, handle returned
+enqueue on a queue at ``QUEUE_LIMIT`` up     order free: the descriptor is queued, or discarded and its handle
+to eight cycles after a decision on it       returned, since the count may not yet show the decided frame
 register access during core reset or BIST    acknowledged after the reset or the run
 ===========================================  ===================================================================
 
