@@ -18,15 +18,15 @@ Result
 The stages report the following figures. Setup is at the slow corner and hold
 at both corners, with placement parasitics.
 
-=================================  ============  ============  ==============
-Figure                             place         clock tree    global route
-=================================  ============  ============  ==============
-Setup WNS / TNS (ns)               -4.84 / -1793 -5.18 / -843  not reached
-Hold WNS slow / fast (ns)          -0.70         +0.025/-0.006 not reached
-Utilization                        55%           61%           .
-Hold buffers                       .             3,215         .
-Overflow                           .             .             20,361
-=================================  ============  ============  ==============
+===========================  ==============  ===============  ==============
+Figure                       place           clock tree       global route
+===========================  ==============  ===============  ==============
+Setup WNS / TNS (ns)         -4.84 / -1,793  -5.18 / -843     not reached
+Hold WNS slow / fast (ns)    -0.70           +0.025 / -0.006  not reached
+Utilization                  55%             61%              .
+Hold buffers                 .               3,215            .
+Overflow                     .               .                20,361
+===========================  ==============  ===============  ==============
 
 The place stage lists these endpoint groups worst::
 
