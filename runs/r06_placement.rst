@@ -1,6 +1,6 @@
-=====================================
+=======================================
 r06 Placement after the first RTL fixes
-=====================================
+=======================================
 
 Run
 ===
