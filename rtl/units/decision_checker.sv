@@ -81,7 +81,8 @@ module decision_checker
   logic [2:0]                         head_stage_port;
   logic [CLASSES-1:0]                 present;
   descriptor_t [CLASSES-1:0]          head;
-  logic [LOW_BITS-1:0]                lead_gap;
+  logic [LOW_BITS-1:0]                lead_sum;
+  logic [CLASSES-1:0][LOW_BITS-1:0]   lead_gap;
   logic [CLASSES-1:0]                 open;
   logic [CLASSES-1:0]                 always_open;
   logic [CLASSES-1:0]                 end_found;
@@ -287,9 +288,21 @@ module decision_checker
     head_stage_port <= port;
   end
 
-  // LEAD and the inter-frame gap, taken with the heads
-  always_ff @(posedge clk) begin
-    lead_gap <= LOW_BITS'(lead_ns) + LOW_BITS'(GAP_BYTES * 8);
+  // LEAD and the inter-frame gap, taken with the heads, one copy per class
+  // for the same reason as the selects
+  assign lead_sum = LOW_BITS'(lead_ns) + LOW_BITS'(GAP_BYTES * 8);
+
+  for (genvar c = 0; c < CLASSES; c++) begin : g_lead
+
+    copy_register #(
+      .WIDTH (LOW_BITS)
+    ) u_lead_gap (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (lead_sum),
+      .data_out (lead_gap[c])
+    );
+
   end
 
   // --------------------------------------------------------------------------
@@ -365,7 +378,7 @@ module decision_checker
     // low bits of the carry vectors and the carry-in of the low half.
     assign term_end        = MARGIN_BITS'(end_low);
     assign term_now        = ~MARGIN_BITS'(now_low);
-    assign term_lead       = ~MARGIN_BITS'(lead_gap);
+    assign term_lead       = ~MARGIN_BITS'(lead_gap[c]);
     assign term_frame      = ~(MARGIN_BITS'(head[c].length) << 3);
     assign sum_first       = term_end ^ term_now ^ term_lead;
     assign majority_first  = (term_end[MARGIN_BITS-2:0] & term_now[MARGIN_BITS-2:0])
