@@ -54,6 +54,8 @@ module decision_checker
   localparam int REOPEN_CHUNK = 8;
   localparam int GAP_BYTES   = 20;
 
+  localparam descriptor_t DEADLINE_FIELD = '{deadline: '1, default: '0};
+
   // Stage 1, requests at the east edge
   logic [PORTS-1:0]                   request;
   logic [PORTS-1:0]                   ignore;
@@ -73,7 +75,9 @@ module decision_checker
   logic [2:0]                         port;
   logic [PORTS-1:0]                   grant_select;
   logic [CLASSES-1:0][PORTS-1:0]      head_select;
+  logic [CLASSES-1:0][PORTS-1:0]      deadline_select;
   logic [CLASSES-1:0][PORTS-1:0]      gate_select;
+  logic [CLASSES-1:0][PORTS-1:0]      end_select;
 
   // Stage 3, heads and gate state of the port
   logic                               head_stage_valid;
@@ -199,8 +203,9 @@ module decision_checker
 
   assign grant_pending = port_valid;
 
-  // One-hot port selects, one copy per class for the heads and one for the
-  // gate state, so that no select fans out over all 64 queues.
+  // One-hot port selects, four copies per class (the head deadline, the
+  // rest of the head, the window end and the rest of the gate state), so
+  // that no select bit drives more than about 35 select gates.
   for (genvar c = 0; c < CLASSES; c++) begin : g_select
 
     copy_register #(
@@ -214,11 +219,29 @@ module decision_checker
 
     copy_register #(
       .WIDTH (PORTS)
+    ) u_deadline_select (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (grant_select),
+      .data_out (deadline_select[c])
+    );
+
+    copy_register #(
+      .WIDTH (PORTS)
     ) u_gate_select (
       .clk      (clk),
       .rst_n    (rst_n),
       .data_in  (grant_select),
       .data_out (gate_select[c])
+    );
+
+    copy_register #(
+      .WIDTH (PORTS)
+    ) u_end_select (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (grant_select),
+      .data_out (end_select[c])
     );
 
   end
@@ -254,21 +277,22 @@ module decision_checker
 
     // Port select
     always_comb begin
-      head_present = 1'b0;
-      head_chosen  = '0;
-      gate_opens   = 1'b0;
-      gate_always  = 1'b0;
-      gate_found   = 1'b0;
-      gate_close   = '0;
-      gate_reopen  = '0;
+      head_present  = 1'b0;
+      head_chosen   = '0;
+      gate_opens    = 1'b0;
+      gate_always   = 1'b0;
+      gate_found    = 1'b0;
+      gate_close    = '0;
+      gate_reopen   = '0;
       for (int p = 0; p < PORTS; p++) begin
-        head_present = head_present | (head_select[c][p] & head_valid[p * CLASSES + c]);
-        head_chosen  = head_chosen  | ({$bits(descriptor_t){head_select[c][p]}} & head_word[p * CLASSES + c]);
-        gate_opens   = gate_opens   | (gate_select[c][p] & gate_open[p * CLASSES + c]);
-        gate_always  = gate_always  | (gate_select[c][p] & gate_always_open[p * CLASSES + c]);
-        gate_found   = gate_found   | (gate_select[c][p] & gate_end_found[p * CLASSES + c]);
-        gate_close   = gate_close   | ({TIME_BITS{gate_select[c][p]}} & gate_end[p * CLASSES + c]);
-        gate_reopen  = gate_reopen  | ({TIME_BITS{gate_select[c][p]}} & gate_next_open[p * CLASSES + c]);
+        head_present  = head_present  | (head_select[c][p] & head_valid[p * CLASSES + c]);
+        head_chosen   = head_chosen   | ({$bits(descriptor_t){head_select[c][p]}} & head_word[p * CLASSES + c] & ~DEADLINE_FIELD)
+                                      | ({$bits(descriptor_t){deadline_select[c][p]}} & head_word[p * CLASSES + c] & DEADLINE_FIELD);
+        gate_opens    = gate_opens    | (gate_select[c][p] & gate_open[p * CLASSES + c]);
+        gate_always   = gate_always   | (gate_select[c][p] & gate_always_open[p * CLASSES + c]);
+        gate_found    = gate_found    | (gate_select[c][p] & gate_end_found[p * CLASSES + c]);
+        gate_close    = gate_close    | ({TIME_BITS{end_select[c][p]}} & gate_end[p * CLASSES + c]);
+        gate_reopen   = gate_reopen   | ({TIME_BITS{gate_select[c][p]}} & gate_next_open[p * CLASSES + c]);
       end
     end
 
