@@ -85,6 +85,7 @@ module decision_checker
   logic [2:0]                         head_stage_port;
   logic [CLASSES-1:0]                 present;
   descriptor_t [CLASSES-1:0]          head;
+  logic [CLASSES-1:0][LENGTH_BITS-1:0] frame_length;
   logic [LOW_BITS-1:0]                lead_sum;
   logic [CLASSES-1:0][LOW_BITS-1:0]   lead_gap;
   logic [CLASSES-1:0]                 open;
@@ -296,6 +297,18 @@ module decision_checker
       end
     end
 
+    // The window check has its own copy of the length, loaded every cycle
+    // and read only in the cycle after stage 3 loads, so that the length
+    // flops are not drawn toward the stage 5 copies as well.
+    copy_register #(
+      .WIDTH (LENGTH_BITS)
+    ) u_frame_length (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (head_chosen.length),
+      .data_out (frame_length[c])
+    );
+
     always_ff @(posedge head_stage_clock) begin
       present[c]     <= head_present;
       head[c]        <= head_chosen;
@@ -403,7 +416,7 @@ module decision_checker
     assign term_end        = MARGIN_BITS'(end_low);
     assign term_now        = ~MARGIN_BITS'(now_low);
     assign term_lead       = ~MARGIN_BITS'(lead_gap[c]);
-    assign term_frame      = ~(MARGIN_BITS'(head[c].length) << 3);
+    assign term_frame      = ~(MARGIN_BITS'(frame_length[c]) << 3);
     assign sum_first       = term_end ^ term_now ^ term_lead;
     assign majority_first  = (term_end[MARGIN_BITS-2:0] & term_now[MARGIN_BITS-2:0])
                              | (term_end[MARGIN_BITS-2:0] & term_lead[MARGIN_BITS-2:0])
