@@ -109,7 +109,6 @@ module queue_table
 
   // Count updates, from the take registered once
   logic                                   counted_valid;
-  logic [QUEUE_BITS-1:0]                  counted_queue;
   logic [QUEUES-1:0]                      counted_select;
   logic [COUNT_BITS-1:0]                  counted_count;
   logic                                   counted_bump;
@@ -454,13 +453,12 @@ module queue_table
   end
 
   always_ff @(posedge clk) begin
-    counted_queue <= take_queue;
     counted_count <= taken_count;
   end
 
   assign check_count    = queue_count[check_queue];
   assign accepting      = accept_valid || accept_waiting;
-  assign cancel         = accepting && counted_valid && counted_queue == check_queue;
+  assign cancel         = accepting && (counted_select & check_select) != '0;
   assign take_applied   = counted_valid && !cancel;
   assign accept_applied = accepting && !counted_valid;
 
