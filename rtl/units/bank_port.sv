@@ -9,7 +9,9 @@ module bank_port
   input  logic                           rst_n,
   input  logic                           scan_enable,
 
-  // Refill read of a descriptor and its next pointer
+  // Refill read of a descriptor and its next pointer. The grant marks a
+  // possible decision three cycles ahead.
+  input  logic                           grant_pending,
   input  logic [BANKS-1:0]               refill_bank,
   input  logic [ROW_BITS-1:0]            refill_row,
 
@@ -57,11 +59,26 @@ module bank_port
 );
 
   // The requesters never meet on one bank port in one cycle, so the
-  // selection below is a plain priority mux. The refill comes last, so that
-  // the checker's take only opens the clock gates and sets the enables.
-  // Link port A carries the refill read and the tail link write, which never
-  // share a cycle because commits avoid decision cycles. Port B belongs to
-  // the free stack.
+  // selection below is a plain priority mux. A refill comes only in a
+  // decision cycle, where no other requester comes, and the commit's store
+  // and link come last. The checker's take and the commit then only open
+  // the clock gates and set the enables, and the selects come from flops.
+  // Link port A carries the refill read and the tail link write. Port B
+  // belongs to the free stack.
+  logic [2:0] grant_stage;
+  logic       decision_slot;
+
+  // Decision cycles, followed from the grant in a kept copy as in queue_table
+  copy_register #(
+    .WIDTH (3)
+  ) u_grant_stage (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({grant_stage[1:0], grant_pending}),
+    .data_out (grant_stage)
+  );
+
+  assign decision_slot = grant_stage[2];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
 
@@ -109,14 +126,14 @@ module bank_port
     );
 
     always_ff @(posedge desc_clock) begin
-      if (store_here) begin
-        desc_row <= store_row;
+      if (decision_slot) begin
+        desc_row <= refill_row;
       end else if (rewrite_here) begin
         desc_row <= sweep_write_slot[SLOT_BITS-1:2];
       end else if (read_here) begin
         desc_row <= sweep_read_slot[SLOT_BITS-1:2];
       end else begin
-        desc_row <= refill_row;
+        desc_row <= store_row;
       end
     end
 
@@ -147,7 +164,7 @@ module bank_port
     );
 
     always_ff @(posedge link_a_clock) begin
-      link_a_row  <= link_here ? link_slot[SLOT_BITS-1:2] : refill_row;
+      link_a_row  <= decision_slot ? refill_row : link_slot[SLOT_BITS-1:2];
       link_a_word <= 16'(link_next);
     end
 

@@ -447,6 +447,7 @@ module datapath
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_enable       (scan_enable),
+    .grant_pending     (grant_pending),
     .refill_bank       (refill_bank),
     .refill_row        (refill_row),
     .store_valid       (commit_store),
