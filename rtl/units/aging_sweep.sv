@@ -148,7 +148,10 @@ module aging_sweep
                    || (commit_pending && commit_bank == position[1:0])
                    || (stage_valid[STAGES-1] && stage_slot[STAGES-1][1:0] == position[1:0]);
 
-  assign read_valid = wanted && !blocked && !clear;
+  // A read in the first cycle of a flush is harmless as well, because the
+  // flush drops it from the stages, so the flush is left out of the bank
+  // enables.
+  assign read_valid = wanted && !blocked;
   assign read_slot  = position;
 
   always_ff @(posedge clk or negedge rst_n) begin
