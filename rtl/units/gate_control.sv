@@ -133,7 +133,7 @@ module gate_control
   logic [PORTS-1:0]                  restart_hold;
   logic                              stop_request;
   logic [TIME_BITS-1:0]              time_local;
-  logic [HALVES-1:0][29:16]          read_interval;
+  logic [HALVES-1:0][29:0]           read_interval;
   logic [HALVES-1:0][CLASSES-1:0]    read_gates;
   logic [HALVES-1:0][TIME_BITS-1:0]  entry_end;
   logic [HALVES-1:0]                 low_borrow;
@@ -236,12 +236,32 @@ module gate_control
   // The engines of one memory use them in turn, selected by their one-hot
   // phases.
 
+  // Sum with the carries from a prefix tree over the bits. Synthesis maps a
+  // plain 32-bit addition to one ripple chain, which does not fit the
+  // adder's cycle.
+  function automatic logic [TIME_BITS-1:0] prefix_sum(input logic [TIME_BITS-1:0] left,
+                                                      input logic [TIME_BITS-1:0] right);
+    logic [TIME_BITS-1:0] carry_out;
+    logic [TIME_BITS-1:0] carry_through;
+
+    carry_out     = left & right;
+    carry_through = left ^ right;
+
+    for (int distance = 1; distance < TIME_BITS; distance *= 2) begin
+      for (int index = TIME_BITS - 1; index >= distance; index--) begin
+        carry_out[index]     = carry_out[index] | (carry_through[index] & carry_out[index - distance]);
+        carry_through[index] = carry_through[index] & carry_through[index - distance];
+      end
+    end
+
+    return left ^ right ^ {carry_out[TIME_BITS-2:0], 1'b0};
+  endfunction
+
   for (genvar half = 0; half < HALVES; half++) begin : g_shared
 
     logic [TIME_BITS-1:0] start_select;
     logic [TIME_BITS-1:0] end_select;
-    logic [31:16]         operand;
-    logic [16:0]          low_sum;
+    logic [TIME_BITS-1:0] operand;
     logic [TIME_BITS-1:0] checked_end;
 
     always_comb begin
@@ -258,14 +278,12 @@ module gate_control
     end
 
     // Entry end over three phases
-    // The start is selected in the cycle before the slot, where its low half
-    // is already added to the read data at the wrapper's flop. The high half
-    // is added with that carry in the slot, and the engine loads the
-    // registered sum in its sweep phase, so no 32-bit carry runs in a cycle.
+    // The start is selected in the cycle before the slot and added in the
+    // slot, and the engine loads the registered sum in its sweep phase, so
+    // the adder shares its cycle with neither the select nor the loads.
     always_ff @(posedge clk) begin
-      operand         <= start_select[31:16];
-      low_sum         <= {1'b0, start_select[15:0]} + {1'b0, gate_mem_read_data[half][15:0]};
-      entry_end[half] <= {operand + {2'b00, read_interval[half]} + 16'(low_sum[16]), low_sum[15:0]};
+      operand         <= start_select;
+      entry_end[half] <= prefix_sum(operand, {2'b00, read_interval[half]});
       checked_end     <= end_select;
     end
 
@@ -312,7 +330,7 @@ module gate_control
 
     // Read capture for the engines, one cycle after the wrapper's flop
     always_ff @(posedge clk) begin
-      read_interval[half] <= gate_mem_read_data[half][29:16];
+      read_interval[half] <= gate_mem_read_data[half][29:0];
       read_gates[half]    <= gate_mem_read_data[half][39:32];
     end
 
