@@ -12,6 +12,7 @@ module control_registers
   input  logic                              write_strobe,
   input  logic                              read_region,
   input  logic [7:0]                        address,
+  input  logic [7:0]                        queue_address,
   input  logic [31:0]                       write_data,
   output logic [31:0]                       read_value,
 
@@ -105,8 +106,8 @@ module control_registers
         read_limit[q]  <= 1'b0;
         write_limit[q] <= 1'b0;
       end else begin
-        read_limit[q]  <= read_region && (address == 8'h40 + 8'(q));
-        write_limit[q] <= write_strobe && (address == 8'h40 + 8'(q));
+        read_limit[q]  <= read_region && (queue_address == 8'h40 + 8'(q));
+        write_limit[q] <= write_strobe && (queue_address == 8'h40 + 8'(q));
       end
     end
   end

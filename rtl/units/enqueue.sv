@@ -134,9 +134,14 @@ module enqueue
       input_timestamp <= enq_timestamp;
       input_stream    <= enq_stream;
       input_queue     <= enq_queue;
-      input_group     <= QUEUE_GROUPS'(1) << enq_queue[5:3];
-      input_member    <= 8'(1) << enq_queue[2:0];
     end
+  end
+
+  // The one-hot selects of the queue-limit check are needed only in the
+  // cycle after the transfer, so they load in every cycle.
+  always_ff @(posedge clk) begin
+    input_group  <= QUEUE_GROUPS'(1) << enq_queue[5:3];
+    input_member <= 8'(1) << enq_queue[2:0];
   end
 
   // --------------------------------------------------------------------------
@@ -349,7 +354,14 @@ module enqueue
     if (input_valid) begin
       limit_address <= input_stream;
     end else if (access_issue) begin
-      limit_address    <= access_address;
+      limit_address <= access_address;
+    end
+  end
+
+  // The write data follows the pending access, so that the frame's read
+  // does not gate its 64 enables. The macro takes it only with a write.
+  always_ff @(posedge clk) begin
+    if (access_pending) begin
       limit_write_data <= access_data;
     end
   end

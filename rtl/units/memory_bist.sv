@@ -141,8 +141,19 @@ module memory_bist
 
   logic finish;
   logic busy_next;
+  logic drain_end;
 
-  assign finish    = !start && (phase == DRAIN) && pipeline_empty && address[6];
+  // The end of the drain count is registered, so that busy_next, which
+  // goes to copies beside every macro group, starts from few flops.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_end <= 1'b0;
+    end else begin
+      drain_end <= (phase == DRAIN) && address[6];
+    end
+  end
+
+  assign finish    = !start && (phase == DRAIN) && pipeline_empty && drain_end;
   assign busy_next = start || (busy && !finish);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -197,7 +208,7 @@ module memory_bist
             end
           end
 
-          // The address counts out 64 cycles, so that even a run with an
+          // The address counts out 65 cycles, so that even a run with an
           // empty mask keeps DONE low long enough for tck to see it.
           DRAIN: begin
             address <= address + 1'b1;

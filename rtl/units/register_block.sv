@@ -162,7 +162,8 @@ module register_block
   logic        pick_gate;
   logic        pick_limit;
   logic        pick_count;
-  logic        pick_high;
+  logic [4:0]  pick_word_next;
+  logic [4:0]  pick_word;
 
   // Accesses wait out a BIST run and its final cycle, so that a write held
   // through the run lands after the run has cleared ENABLE. The BIST levels
@@ -198,15 +199,15 @@ module register_block
   // Region flags for the memory states, registered from the held address
   // so that the done select and the read multiplexer start from flops. The
   // address settles in DECODE, a cycle before the first MEMORY cycle. The
-  // flags are a copy_register instance, since the high-word flag has the
-  // same input as a bit of depth_select.
+  // flags are copy_register instances, since they share inputs with the
+  // word selects below.
   copy_register #(
-    .WIDTH (4)
+    .WIDTH (3)
   ) u_memory_pick (
     .clk      (clk),
     .rst_n    (rst_n),
-    .data_in  ({region_gate, region_limit, region_count, high_word}),
-    .data_out ({pick_gate, pick_limit, pick_count, pick_high})
+    .data_in  ({region_gate, region_limit, region_count}),
+    .data_out ({pick_gate, pick_limit, pick_count})
   );
 
   assign access_done = (pick_gate  && gate_access_done)
@@ -320,6 +321,31 @@ module register_block
     command_write_data <= held_write_data;
   end
 
+  // The register decode takes two copies of the address, loaded with the
+  // command, one beside the queue limits and one beside the other
+  // registers. They are copy_register instances, since their inputs are
+  // those of command_address.
+  logic [7:0] queue_address;
+  logic [7:0] register_address;
+
+  copy_register #(
+    .WIDTH (8)
+  ) u_queue_address (
+    .clk      (command_clk),
+    .rst_n    (rst_n),
+    .data_in  (held_address[7:0]),
+    .data_out (queue_address)
+  );
+
+  copy_register #(
+    .WIDTH (8)
+  ) u_register_address (
+    .clk      (command_clk),
+    .rst_n    (rst_n),
+    .data_in  (held_address[7:0]),
+    .data_out (register_address)
+  );
+
   // Own copy of the queue index, because the depth multiplexer is in the
   // queue table across the die.
   always_ff @(posedge clk) begin
@@ -336,8 +362,9 @@ module register_block
     .scan_enable   (scan_enable),
     .write_strobe  (register_write),
     .read_region   (region_register),
-    .address       (command_address[7:0]),
-    .write_data    (command_write_data),
+    .address       (register_address),
+    .queue_address (queue_address),
+    .write_data    (register_data),
     .read_value    (register_value),
     .time_step     (time_step),
     .aging_forced  (aging_forced),
@@ -387,19 +414,54 @@ module register_block
   // Memory accesses
   // --------------------------------------------------------------------------
 
+  // Each memory and the register file take their own copy of the command,
+  // a cycle after it settles, because the three memories and the register
+  // file lie far apart. The units take a memory command with its request,
+  // which rises a cycle after DECODE, and a register write lands a cycle
+  // after its select, so the copies are in time.
+  logic [7:0]  gate_data;
+  logic [31:0] limit_data;
+  logic [31:0] register_data;
+
+  copy_register #(
+    .WIDTH (18)
+  ) u_gate_command (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({command_write, command_address[9:1], command_write_data[7:0]}),
+    .data_out ({gate_access_write, gate_access_address, gate_data})
+  );
+
+  copy_register #(
+    .WIDTH (41)
+  ) u_limit_command (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({command_write, command_address[8:1], command_write_data}),
+    .data_out ({limit_access_write, limit_access_address, limit_data})
+  );
+
+  copy_register #(
+    .WIDTH (42)
+  ) u_count_command (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  ({command_write, command_address[8:0], command_write_data}),
+    .data_out ({count_access_write, count_access_select, count_access_address, count_access_write_data})
+  );
+
+  copy_register #(
+    .WIDTH (32)
+  ) u_register_data (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (command_write_data),
+    .data_out (register_data)
+  );
+
   // Bits outside the listed fields are written as 0.
-  assign gate_access_write       = command_write;
-  assign gate_access_address     = {command_address[9:7], command_address[6:1]};
-  assign gate_access_write_data  = {8'd0, command_write_data[7:0], 2'd0, gate_stage};
-
-  assign limit_access_write      = command_write;
-  assign limit_access_address    = command_address[8:1];
-  assign limit_access_write_data = {command_write_data, 2'd0, limit_stage};
-
-  assign count_access_write      = command_write;
-  assign count_access_select     = command_address[8];
-  assign count_access_address    = command_address[7:0];
-  assign count_access_write_data = command_write_data;
+  assign gate_access_write_data  = {8'd0, gate_data, 2'd0, gate_stage};
+  assign limit_access_write_data = {limit_data, 2'd0, limit_stage};
 
   // Limit read capture
   // Limit read data comes straight from the macro's capture flop across the
@@ -417,11 +479,30 @@ module register_block
     limit_read_low  <= limit_access_read_data[29:0];
   end
 
-  assign memory_value = ({32{pick_gate && pick_high}}   & {24'd0, gate_access_read_data[39:32]})
-                      | ({32{pick_gate && !pick_high}}  & {2'd0, gate_access_read_data[29:0]})
-                      | ({32{pick_limit && pick_high}}  & limit_read_high)
-                      | ({32{pick_limit && !pick_high}} & {2'd0, limit_read_low})
-                      | ({32{pick_count}}               & count_access_read_data);
+  // The read data of the three memories lie far apart, so each word of the
+  // multiplexer has its own copy of its select, beside that word.
+  assign pick_word_next = {region_count,
+                           region_limit && !high_word,
+                           region_limit && high_word,
+                           region_gate && !high_word,
+                           region_gate && high_word};
+
+  for (genvar w = 0; w < 5; w++) begin : g_pick_word
+    copy_register #(
+      .WIDTH (1)
+    ) u_pick_word (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .data_in  (pick_word_next[w]),
+      .data_out (pick_word[w])
+    );
+  end
+
+  assign memory_value = ({32{pick_word[0]}} & {24'd0, gate_access_read_data[39:32]})
+                      | ({32{pick_word[1]}} & {2'd0, gate_access_read_data[29:0]})
+                      | ({32{pick_word[2]}} & limit_read_high)
+                      | ({32{pick_word[3]}} & {2'd0, limit_read_low})
+                      | ({32{pick_word[4]}} & count_access_read_data);
 
   // Memory read data is valid only in the cycle of its done.
   logic memory_clk;
