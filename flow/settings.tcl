@@ -46,8 +46,8 @@ set scan_chains {
 # ----------------------------------------------------------------------------
 
 set place_density        0.60
-set place_setup_passes   4
-set place_repair_tns     20
+set place_setup_passes   12
+set place_repair_tns     100
 
 # ----------------------------------------------------------------------------
 # Routing
