@@ -34,8 +34,6 @@ check_placement -verbose
 set drc_report $reports/detail_route_drc.rpt
 set route_arguments [list \
   -output_drc              $drc_report \
-  -bottom_routing_layer    $signal_layer_bottom \
-  -top_routing_layer       $signal_layer_top \
   -droute_end_iter         $route_end_iterations \
   -drc_report_iter_step    10 \
   -verbose                 1]

@@ -90,8 +90,6 @@ global_route -end_incremental -congestion_report_file $reports/eco_congestion.rp
 
 detailed_route \
   -output_drc              $reports/eco_drc.rpt \
-  -bottom_routing_layer    $signal_layer_bottom \
-  -top_routing_layer       $signal_layer_top \
   -droute_end_iter         $route_end_iterations \
   -verbose                 1
 
