@@ -109,7 +109,7 @@ set route_hold_margin     0.03
 # ----------------------------------------------------------------------------
 
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_end_iterations  64
+set route_end_iterations  24
 set route_antenna_rounds  1
 
 # ----------------------------------------------------------------------------
