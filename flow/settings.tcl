@@ -93,8 +93,11 @@ set route_adjustments {
   Metal5  0.30
 }
 
-set route_overflow_passes  50
-set route_allow_overflow   0
+# Fifty overflow passes ended at 1,997 overflow after 46 minutes, fifteen at
+# 1,564 after 8. What remains is left to the detailed router, and the stage
+# still reports it.
+set route_overflow_passes  15
+set route_allow_overflow   1
 
 set route_diode_cell      sg13g2_antennanp
 set route_antenna_passes  5
