@@ -17,6 +17,7 @@ r04  36094fd      mutants                   .         .         .          .    
 r05  9b98c91      placement, repair trial   -6.93     -11,654   .          n/a       n/a  2.21
 r06  uncommitted  placement, repair_timing  -8.25     -12,487   -0.69      n/a       n/a  2.16
 r07  444b19e      global route (failed)     -4.84     -1,793    -0.70      20,361    n/a  .
+r08  cc3adbc      global route              -2.93     -977      -0.69      1,564     .    .
 ===  ===========  ========================  ========  ========  =========  ========  ===  ==========
 
 Records:
@@ -28,3 +29,4 @@ Records:
 * r05_repair_trial.rst: what ``repair_timing`` takes of the placed miss
 * r06_placement.rst: placement with ``repair_timing`` after the first RTL timing fixes
 * r07_global_route.rst: clock tree and global route, which overflowed in the bank cluster
+* r08_route.rst: wider pin channels, clock tree and global route
