@@ -18,6 +18,7 @@ r05  9b98c91      placement, repair trial   -6.93     -11,654   .          n/a  
 r06  uncommitted  placement, repair_timing  -8.25     -12,487   -0.69      n/a       n/a  2.16
 r07  444b19e      global route (failed)     -4.84     -1,793    -0.70      20,361    n/a  .
 r08  cc3adbc      global route              -2.93     -977      -0.69      1,564     .    .
+r09  63d198c      placement, repair_timing  -0.105    -0.659    -0.69      n/a       n/a  .
 ===  ===========  ========================  ========  ========  =========  ========  ===  ==========
 
 Records:
@@ -30,3 +31,4 @@ Records:
 * r06_placement.rst: placement with ``repair_timing`` after the first RTL timing fixes
 * r07_global_route.rst: clock tree and global route, which overflowed in the bank cluster
 * r08_route.rst: wider pin channels, clock tree and global route
+* r09_placement.rst: placement within 5% of the period

@@ -141,18 +141,19 @@ from_ns = 39600
 to_ns   = 72800
 
 # The ten TopMetal1 supply pins, where the chip's TopMetal2 trunks
-# land on the block. They follow the outline and move with it.
+# land on the block. They follow the outline and move with it, and
+# are read off the pins of run r09 (die 3235.20 x 2163.42 um).
 sources.VDD = [
-  ["TopMetal1",  786.08,  351.19],
-  ["TopMetal1", 2373.68,  351.19],
-  ["TopMetal1", 1542.08, 1053.36],
-  ["TopMetal1",  786.08, 1755.53],
-  ["TopMetal1", 2373.68, 1755.53],
+  ["TopMetal1",  786.08,  360.64],
+  ["TopMetal1", 2449.28,  360.64],
+  ["TopMetal1", 1617.68, 1081.71],
+  ["TopMetal1",  786.08, 1802.78],
+  ["TopMetal1", 2449.28, 1802.78],
 ]
 sources.VSS = [
-  ["TopMetal1",  823.88,  351.19],
-  ["TopMetal1", 2411.48,  351.19],
-  ["TopMetal1", 1579.88, 1053.36],
-  ["TopMetal1",  823.88, 1755.53],
-  ["TopMetal1", 2411.48, 1755.53],
+  ["TopMetal1",  823.88,  360.64],
+  ["TopMetal1", 2487.08,  360.64],
+  ["TopMetal1", 1655.48, 1081.71],
+  ["TopMetal1",  823.88, 1802.78],
+  ["TopMetal1", 2487.08, 1802.78],
 ]

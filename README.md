@@ -10,59 +10,74 @@ flat block in IHP SG13G2 at 120 MHz with 13 SRAM macros.
 
 ![Placed layout](runs/figures/place.png)
 
-Placed layout of commit 9b98c91 (run r03), 3.15 x 2.11 mm, drawn by the place
+Placed layout of commit 63d198c (run r09), 3.24 x 2.16 mm, drawn by the place
 stage and reduced to eight colours. The descriptor and link banks stand in the
-west half, the residence-limit and gate-list macros on the north edge and the
-count macros on the south edge.
+west half with 180 um pin channels, the residence-limit and gate-list macros
+on the north edge and the count macros on the south edge.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured figures in the
-following table. Figures come from commit 36094fd unless the run names another.
-The block is not signed off: no full `signoff run` has been made, since the
-design has not been routed.
+following table. Each figure names its run and commit. The block is not signed
+off: it has not been routed, so no whole `signoff run` has been made.
 
-| Target | Specified | Measured | Run |
+| Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 120 MHz at slow, 1.08 V, 125 C | placed setup slack -13.75 ns (ideal clocks, before timing repair), -6.93 ns after a repair trial | r03 and r05, commit 9b98c91 |
-| Hold at fast | 0 ns or more | -0.69 ns before the clock tree | r03 |
-| Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload` |
-| Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload` |
-| First decision | 7 cycles or fewer | 6 | bench `+test=latency` |
-| Further head drop | 4 cycles or fewer | 4 | bench `+test=latency` |
-| Size | about 32,000 cells (estimate) | 81,902 logic cells flat, 85,175 by unit | r01, commit 9b98c91 |
-| Outline | 1.5:1 at 53% | 3150.24 x 2106.72 um die, 0.532 after global placement | r03 |
-| Scan | full, chains per domain | 16 chains: 14 on clk, one each on clk_reg and tck | r03 |
-| Coverage | 90% lines and branches | 98.3% and 97.3% | r04 |
-| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 15 of 20 | r04 |
-| Clock tree | 3.0 ns insertion, 0.6 ns skew | not built | |
+| Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -0.105 ns, TNS -0.66 ns | r09, 63d198c |
+| Core clock, clock tree | 0 ns or more | -1.25 ns at slow | r08, cc3adbc |
+| Hold after the clock tree | 0 ns or more at both corners | +0.030 ns slow and fast | r08, cc3adbc |
+| Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, 63d198c |
+| Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, 63d198c |
+| First decision | 7 cycles or fewer | 6 | bench `+test=latency`, 63d198c |
+| Further head drop | 4 cycles or fewer | 4 | bench `+test=latency`, 63d198c |
+| Size | about 32,000 cells (estimate) | 86,987 logic cells without buffers and ties | r09, 63d198c |
+| Outline | 1.5:1 at 53% | 3235.20 x 2163.42 um die, 53.1% after global placement | r09, 63d198c |
+| Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop, shift simulation passes | r07, 444b19e |
+| Memory BIST | every macro through the TAP data register | 13 macros, expected signatures, netlist simulation | r07, 444b19e |
+| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | 4.02 ns, 0.888 ns | r08, cc3adbc |
+| Clock tree, SRAM lead and port registers | about 0.3 ns, within 300 ps | 0.155 to 0.324 ns, 0.203 ns | r08, cc3adbc |
+| Coverage | 90% lines and branches | 99.5% and 98.8% | CI, 63d198c |
+| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 17 of 20 | bench branch, 63e82a6 |
+| Global route | no overflow | 1,564 overflow after 15 passes | r08b, cc3adbc |
 | Static IR drop | 19.2 mV at the virus power | not measured | |
 | DRC, LVS | clean | not run | |
 
 ## Status
 
 Closed: the specification and interface specification, the design review
-table with R1 to R11 and the four cases of the second review, the full-size
-RTL, the self-checking bench with its reference model (all twelve runs pass),
-coverage, the constraints for the func, scan and mbist modes, and the flow
-through placement with scan replacement and stitching, whose placed database
-passes `signoff run --early` (sdc, constrained and exceptions).
+table with R1 to R11, the four cases of the second review and the fault P1
+found by routing, the full-size RTL, the self-checking bench with its
+reference model (all runs pass), coverage in CI, the constraints for the func,
+scan and mbist modes, the flow through placement with scan replacement and
+stitching, and placed timing within 5% of the period (run r09). The scan
+shift, memory BIST and four-state reset simulations of the netlist pass on
+placed and clock tree databases (run r07).
 
-Open (the first three with their rows in `signoff/pending`):
+Open, each with its row in `signoff/pending`:
 
-- Placed setup timing is -13.75 ns at the slow corner (run r03). The register
-  read multiplexer gathers data from across the die in one cycle, broadcast
-  registers drive loads all over the die, and the place stage runs
-  `repair_design` but not yet `repair_timing`. A repair trial took the miss
-  to -6.93 ns (run r05); the rest needs pipeline stages in the RTL.
-- The size is 2.6 times the statement's estimate (run r01).
-- Mutants: 23 of 30 caught over all modules, 26 needed (run r04).
-- Clock tree, routing, GDS, the whole `signoff run`, the IR maps, the scan
-  and BIST netlist simulations and RTL freeze are still ahead.
+- No routed database exists yet. Global routing with the wider pin channels
+  leaves 1,564 overflow (run r08), and detailed routing, GDS, the whole
+  `signoff run`, the IR map and the routed netlist simulations are still
+  ahead. The flow scripts for the clock tree, routing, finish and ECO stages
+  are in place but have not produced a routed database of the full design.
+- The clock tree of clk misses its insertion (4.02 ns) and skew (0.888 ns)
+  targets (run r08), which also leaves 2,281 scan shift paths short of hold
+  after global routing until repair.
+- Mutants: 23 of 30 caught over all modules, 26 needed.
+- The size is 2.7 times the statement's estimate (run r09).
+- RTL freeze is not declared, since the clock tree and routing runs may still
+  call for RTL changes.
 
-The twelve bench runs take 33 to 43 s together, depending on the load of the
-machine, against the 40 s that the bench should stay under, because the latency
-run waits out one aging period.
+## Sign-off
+
+`signoff` is the project's sign-off command and a tool the project needs.
+Only its SIGNOFF PASS signs the block off. `make signoff` rebuilds every stage
+from a clean checkout to GDS, runs `signoff run` on every group, mode and
+corner into `build/signoff/yoakum_qm`, and then the project's own checks
+(`make own-checks`): the scan shift, memory BIST and reset simulations of the
+routed netlist, the clock tree and outline measurements, and the IR map.
+`make failure-cases` plants a fault for each of those checks and requires it
+to fail.
 
 ## Use
 
