@@ -450,8 +450,12 @@ freeze from the synthesized area. The planned outline is derived as follows.
 * At 1.5 to 1 this is 2.85 mm by 1.90 mm.
 
 The first synthesis measured 2.086 mm2 of standard cells, ties and scan
-flip-flops included, which gives a core of 3.13 mm by 2.08 mm and a die of
-3.15 mm by 2.11 mm (run r01).
+flip-flops included, which gave a die of 3.15 mm by 2.11 mm (run r01). The
+pipelined RTL of run r09 has 1.76 mm2 of standard cells without buffers and
+before scan, and the global placer counts 2.78 mm2 of movable cells with
+scan flip-flops and its padding. The flow sizes the core from that figure,
+which gives a die of 3235.20 by 2163.42 um at 53.1% and an aspect of 1.495
+(run r09). The outline stays derived until RTL freeze.
 
 Bank cluster
 ------------
@@ -665,8 +669,10 @@ other (glue, read capture)         2,434    679     .
 total                              85,175   22,057  41,900
 =================================  =======  ======  =======
 
-The flat netlist of the flow has 81,902 logic cells, 2.6 times the statement's
+The flat netlist of the flow had 81,902 logic cells, 2.6 times the statement's
 estimate of 32,000 and within the sign-off bar of 1.5 times the planned 64,000.
+The pipeline stages and register copies added for timing bring it to 86,987
+logic cells and 24,776 flip-flops (run r09).
 The checker is four times its estimate, because stage 3 registers 1,192 bits of
 heads and gate state through 8:1 multiplexers and stage 4 holds eight sets of
 32-bit adders and comparators. ``HEAD_DEPTH`` 1 misses the head-drop latency,
