@@ -202,7 +202,7 @@ planned has not been run yet.
      - The pin channels are 180 um wide, and placement is blocked in the gap
        between the back-to-back rows, where no cell reaches a channel.
      - global route of the full design with the wider channels
-     - planned (run r08)
+     - open: 1,564 overflow left after 15 passes (run r08)
 
 Figures without a fault
 =======================
