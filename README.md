@@ -36,8 +36,8 @@ off: it has not been routed, so no whole `signoff run` has been made.
 | Memory BIST | every macro through the TAP data register | 13 macros, expected signatures, netlist simulation | r07, 444b19e |
 | Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | 4.02 ns, 0.888 ns | r08, cc3adbc |
 | Clock tree, SRAM lead and port registers | about 0.3 ns, within 300 ps | 0.155 to 0.324 ns, 0.203 ns | r08, cc3adbc |
-| Coverage | 90% lines and branches | 99.5% and 98.8% | CI, 63d198c |
-| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 17 of 20 | bench branch, 63e82a6 |
+| Coverage | 90% lines and branches | 99.6% and 98.9% | CI rehearsal, 63d198c |
+| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 19 of 20 | CI rehearsal, 63d198c |
 | Global route | no overflow | 1,564 overflow after 15 passes | r08b, cc3adbc |
 | Static IR drop | 19.2 mV at the virus power | not measured | |
 | DRC, LVS | clean | not run | |
@@ -63,7 +63,8 @@ Open, each with its row in `signoff/pending`:
 - The clock tree of clk misses its insertion (4.02 ns) and skew (0.888 ns)
   targets (run r08), which also leaves 2,281 scan shift paths short of hold
   after global routing until repair.
-- Mutants: 23 of 30 caught over all modules, 26 needed.
+- Mutants: 23 of 30 caught over all modules, 26 needed. Two survivors
+  (10 and 30) have neither a test nor a reason yet.
 - The size is 2.7 times the statement's estimate (run r09).
 - RTL freeze is not declared, since the clock tree and routing runs may still
   call for RTL changes.
@@ -78,6 +79,10 @@ corner into `build/signoff/yoakum_qm`, and then the project's own checks
 routed netlist, the clock tree and outline measurements, and the IR map.
 `make failure-cases` plants a fault for each of those checks and requires it
 to fail.
+
+A rehearsal of `.ci/run` on a clean clone of commit 1831414 passed both
+landing checks in 20 minutes on a loaded machine, with mutants open under
+their pending row.
 
 ## Use
 
