@@ -80,7 +80,7 @@ routed netlist, the clock tree and outline measurements, and the IR map.
 `make failure-cases` plants a fault for each of those checks and requires it
 to fail.
 
-A rehearsal of `.ci/run` on a clean clone of commit 1831414 passed both
+A rehearsal of `.ci/run` on a clean clone of commit 95d9ece passed both
 landing checks in 20 minutes on a loaded machine, with mutants open under
 their pending row.
 
