@@ -68,5 +68,19 @@ global routing, hold repair finds 2,281 scan shift endpoints short by up to
 Open
 ====
 
-Detailed routing, GDS and the whole sign-off run had not finished when this
-record was written. The clock tree misses its insertion and skew targets.
+Detailed routing, GDS and the whole sign-off run were not reached. In r08b the
+hold repair of the global route stage, with the scan pins freed, had not
+passed its first iteration after 55 minutes, and the run was stopped there.
+The clock tree misses its insertion and skew targets, and its 0.89 ns skew is
+the cause of the scan shift hold misses, so the tree comes before any further
+routing attempt.
+
+A trial on r08's floorplan blocked placement also at the ends of the bank
+cluster, from bank row 0 down to a 40 um band above the counter macros and
+from bank row 3 up to a 40 um band below the limit macro, so that only the
+cells that serve the macro pins sit near them. After repair, scan buffering
+and the macro diodes, 50 global route passes then left 18 overflow in 18
+minutes, against 10,261 after three passes for r08's own placement by the
+same steps. Global placement utilization rose to 60.5% of the placeable area.
+The trial did not go through the clock tree or hold repair, so the change is
+not yet in the flow.
