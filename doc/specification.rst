@@ -136,9 +136,10 @@ An accepted descriptor passes through the following steps in order.
    ``enq_ready``.
 2. The stream addresses the limit macro through an address flop shared with
    register accesses. The read data are captured at the macro pins.
-3. The deadline is formed as timestamp plus limit bits 29:0, queue_table
-   compares the queue's frame count with ``QUEUE_LIMIT``, and a prefetched
-   free slot is set aside for the write.
+3. The deadline is formed as timestamp plus limit bits 29:0 in byte
+   slices, enqueue picks the queue's registered full flag, which compares
+   its frame count with ``QUEUE_LIMIT`` every cycle, and a prefetched free
+   slot is set aside for the write.
 4. A descriptor above the limit is discarded. Its handle goes to
    handle_return and its stream's dropped count is incremented.
 5. Otherwise the descriptor is bypassed into ``head_store``, or written into
