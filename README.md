@@ -67,7 +67,7 @@ Open, each with its row in `signoff/pending`:
   (10 and 30) have neither a test nor a reason yet.
 - The size is 2.7 times the statement's estimate (run r09).
 - The bench model accepts only the value before the first and the newest
-  value when ``LEAD`` or a residence limit is written twice within 16 cycles
+  value when `LEAD` or a residence limit is written twice within 16 cycles
   of an acknowledge, and applies a limit change to all heads at once, so a
   change of register read timing can fail the bench on correct RTL.
 - RTL freeze is not declared, since the clock tree and routing runs may still
