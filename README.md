@@ -84,8 +84,8 @@ routed netlist, the clock tree and outline measurements, and the IR map.
 `make failure-cases` plants a fault for each of those checks and requires it
 to fail.
 
-A rehearsal of `.ci/run` on a clean clone of commit 95d9ece passed both
-landing checks in 20 minutes on a loaded machine, with mutants open under
+A rehearsal of `.ci/run` on a clean clone of commit 9dacbb8 passed both
+landing checks in 19 minutes, with mutants open under
 their pending row.
 
 ## Use
