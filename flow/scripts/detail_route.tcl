@@ -77,7 +77,9 @@ if {![design_is_routed]} {
   puts "Error: the design has unrouted nets."
   exit 1
 }
+
+# Router violations do not stop the flow, so that a run that missed still
+# reaches a GDS for sign-off, whose routing and drc checks fail on them.
 if {$violations > 0} {
-  puts "Error: $violations router violations remain, see $drc_report."
-  exit 1
+  puts "Warning: $violations router violations remain, see $drc_report."
 }
