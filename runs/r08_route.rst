@@ -84,3 +84,8 @@ minutes, against 10,261 after three passes for r08's own placement by the
 same steps. Global placement utilization rose to 60.5% of the placeable area.
 The trial did not go through the clock tree or hold repair, so the change is
 not yet in the flow.
+
+The func constraints hold ``scan_enable`` constant, so it stays unbuffered
+until the global route stage frees it. The clock tree stage's electrical
+report therefore shows slews of up to 591 ns at the flip-flops' scan enable
+pins.
