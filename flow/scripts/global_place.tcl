@@ -61,6 +61,35 @@ foreach lower $macros {
 }
 puts "Back-to-back macro gaps blocked: $blockages"
 
+# Cells south of the lowest bank row and north of the highest one reach the
+# pin channels only across a row. Both regions, over the cluster's width,
+# are kept for the outer macros' pin cells alone.
+set pin_band [expr {round(40.0 * $dbu)}]
+set banks {}
+foreach macro $macros {
+  if {[string match g_bank* [$macro getName]]} { lappend banks [$macro getBBox] }
+}
+set cluster_x0 [tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]]
+set cluster_x1 [tcl::mathfunc::max {*}[lmap box $banks {$box xMax}]]
+set cluster_y0 [tcl::mathfunc::min {*}[lmap box $banks {$box yMin}]]
+set cluster_y1 [tcl::mathfunc::max {*}[lmap box $banks {$box yMax}]]
+set south_edge [[$block getCoreArea] yMin]
+set north_edge [[$block getCoreArea] yMax]
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {[$box xMax] <= $cluster_x0 || [$box xMin] >= $cluster_x1} continue
+  if {[$box yMax] <= $cluster_y0} {
+    set south_edge [expr {max($south_edge, [$box yMax] + $pin_band)}]
+  } elseif {[$box yMin] >= $cluster_y1} {
+    set north_edge [expr {min($north_edge, [$box yMin] - $pin_band)}]
+  }
+}
+odb::dbBlockage_create $block $cluster_x0 $south_edge $cluster_x1 $cluster_y0
+odb::dbBlockage_create $block $cluster_x0 $cluster_y1 $cluster_x1 $north_edge
+puts [format "Cluster ends blocked: south %.1f to %.1f um, north %.1f to %.1f um" \
+  [expr {$south_edge / double($dbu)}] [expr {$cluster_y0 / double($dbu)}] \
+  [expr {$cluster_y1 / double($dbu)}] [expr {$north_edge / double($dbu)}]]
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
