@@ -61,6 +61,14 @@ detailed_placement
 # again with propagated clocks.
 set ::clock_tree_built 1
 read_constraints func
+
+# The functional constraints hold scan_enable, test_mode and the scan inputs
+# by case analysis, which would leave the scan enable net unbuffered and the
+# shift paths without hold repair until global routing, where each repair
+# pass is slow. They are freed here, so that this stage's repairs on
+# placement parasitics cover scan too.
+unset_case_analysis [get_ports {scan_enable test_mode}]
+unset_case_analysis [get_ports scan_in*]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
