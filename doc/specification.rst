@@ -456,7 +456,26 @@ pipelined RTL of run r09 has 1.76 mm2 of standard cells without buffers and
 before scan, and the global placer counts 2.78 mm2 of movable cells with
 scan flip-flops and its padding. The flow sizes the core from that figure,
 which gives a die of 3235.20 by 2163.42 um at 53.1% and an aspect of 1.495
-(run r09). The outline stays derived until RTL freeze.
+(run r09).
+
+The RTL is frozen at the content of run r10, which is unchanged since run
+r09. Its areas are given in the following table, from runs r09 and r10 on
+the same netlist.
+
+=====================================================  ==========  ===========
+Stage                                                  Cells       Area (mm2)
+=====================================================  ==========  ===========
+Synthesis, without buffers and before scan             86,987      1.76
+Floorplan, scan flip-flops and ties included           107,662     2.273
+Placement, repair buffers included                     119,696     2.388
+Macros                                                 13          1.382
+=====================================================  ==========  ===========
+
+At 53% of the core, the floorplan's 2.273 mm2 of standard cells and the
+1.382 mm2 of macros need a core of 6.90 mm2, which at 1.5 to 1 is 3215 by
+2139 um. With the 10.08 um margin on each side and the core rounded to whole
+rows and sites, the proposed fixed outline is the die of run r10, 3235.20 by
+2163.42 um.
 
 Bank cluster
 ------------
