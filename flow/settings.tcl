@@ -107,6 +107,13 @@ set route_setup_passes    0
 set route_repair_tns      20
 set route_hold_margin     0.03
 
+# Hold repair on routing parasitics did not finish in 55 minutes (r08b), and
+# in r10 it started at -2.07 ns on 2,694 endpoints, where clock leaf nets in
+# the bank pin channels read up to 0.76 ns longer than on placement. It is
+# left to the ECO stage on extracted parasitics until the clock routing is
+# mended.
+set route_hold_repair     0
+
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------

@@ -147,7 +147,9 @@ estimate_parasitics -global_routing
 if {$route_setup_passes > 0} {
   repair_timing -setup -max_passes $route_setup_passes -repair_tns $route_repair_tns
 }
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+if {$route_hold_repair} {
+  repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
+}
 
 global_route -start_incremental
 detailed_placement
