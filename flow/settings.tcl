@@ -100,7 +100,10 @@ set route_overflow_passes  15
 set route_allow_overflow   1
 
 set route_diode_cell      sg13g2_antennanp
-set route_antenna_passes  5
+# In r10 the first diode round rerouted 13,282 nets through the congested
+# bank channels and had not ended after 40 minutes, so antenna repair is off
+# until the overflow is gone. Sign-off's antenna check lists what remains.
+set route_antenna_passes  0
 set route_antenna_margin  10
 
 set route_setup_passes    0
@@ -120,7 +123,8 @@ set route_hold_repair     0
 
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iterations  24
-set route_antenna_rounds  1
+# Off for the same reason as the global route passes
+set route_antenna_rounds  0
 
 # ----------------------------------------------------------------------------
 # ECO

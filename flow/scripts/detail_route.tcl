@@ -44,7 +44,7 @@ detailed_route {*}$route_arguments
 # The fillers leave no free site for a diode, so they come out for the
 # repair and go back before the router runs again.
 set round 0
-while {[check_antennas] && $round < $route_antenna_rounds} {
+while {$round < $route_antenna_rounds && [check_antennas]} {
   remove_fillers
   repair_antennas $route_diode_cell -ratio_margin $route_antenna_margin
   filler_placement $fill_cells

@@ -159,7 +159,9 @@ global_route -end_incremental {*}[lrange $route_arguments 2 end]
 # Antennas
 # ----------------------------------------------------------------------------
 
-repair_antennas $route_diode_cell -iterations $route_antenna_passes -ratio_margin $route_antenna_margin
+if {$route_antenna_passes > 0} {
+  repair_antennas $route_diode_cell -iterations $route_antenna_passes -ratio_margin $route_antenna_margin
+}
 check_placement -verbose
 global_connect
 set antenna_nets [check_antennas -report_file $reports/global_route_antenna.rpt]
