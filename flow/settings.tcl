@@ -122,7 +122,9 @@ set route_hold_repair     0
 # ----------------------------------------------------------------------------
 
 set fill_cells            {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_end_iterations  24
+# Bounded so that a routed database, however dirty, and a whole sign-off
+# run fit in one working session of the full design
+set route_end_iterations  10
 # Off for the same reason as the global route passes
 set route_antenna_rounds  0
 
