@@ -96,11 +96,9 @@ scheme = "qualified"
 from   = ["u_tap_register.macro_mask"]
 reason = "macro mask written only while no run is pending, and read on clk only at the start that the synchronized run level gives"
 
-# Synthesis merges the busy output with bist_active, which keeps the
-# name of the register.
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_memory_bist.core_ready", "u_memory_bist.bist_active", "u_memory_bist.done"]
+from   = ["u_memory_bist.core_ready", "u_memory_bist.busy", "u_memory_bist.done"]
 reason = "BIST status levels core_ready, busy and done, clk to tck"
 
 [[crossing]]
