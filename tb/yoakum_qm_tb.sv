@@ -552,9 +552,16 @@ module yoakum_qm_tb;
     free_ready    = next_free_ready;
   end
 
-  // Register port reset: acknowledge stays low while the pin is low
+  // Register port reset: acknowledge stays low while the pin is low. The
+  // check waits for one clk_reg edge inside the reset, because a netlist
+  // started from random values clears its flip-flops only at that edge.
+  bit reg_reset_acted = 1'b0;
+
+  always @(posedge clk_reg)
+    reg_reset_acted <= !rst_reg_n;
+
   always @(negedge clk_reg)
-    if (!rst_reg_n && reg_acknowledge !== 1'b0)
+    if (!rst_reg_n && reg_reset_acted && reg_acknowledge !== 1'b0)
       fail("reg_acknowledge high during register port reset");
 
   // --------------------------------------------------------------------------
