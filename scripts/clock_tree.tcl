@@ -94,6 +94,12 @@ if {[info exists ::env(CLOCK_SPEF)]} {
 } elseif {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+
+  # Timing sees extracted parasitics only through a SPEF. Without this step
+  # a routed database was measured with no wire delay at all.
+  set spef_file [file join [exec mktemp -d] clock_tree.spef]
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement
