@@ -196,7 +196,9 @@ def draw_net(net, points, supply, limit_mv, extent, sources):
     limit_row = TITLE_ROWS + MARGIN + int((1 - limit_mv / scale_mv) * (height - 1))
     panel[limit_row - 1:limit_row + 1, bar_left - 4:bar_left + BAR_WIDTH + 4] = MARK
     label_left = bar_left + BAR_WIDTH + 8
-    draw_text(panel, label_left, TITLE_ROWS + MARGIN, f"{scale_mv:.1f} mV")
+    # The top label gives way where the limit line tops the bar
+    if limit_row - (TITLE_ROWS + MARGIN) > 16:
+        draw_text(panel, label_left, TITLE_ROWS + MARGIN, f"{scale_mv:.1f} mV")
     draw_text(panel, label_left, limit_row + 4, f"LIMIT {limit_mv:.1f}")
     draw_text(panel, label_left, TITLE_ROWS + MARGIN + height - 14, "0 mV")
 
