@@ -138,8 +138,64 @@ the bank cluster. 327 slew, 266 capacitance and one fanout limit are missed.
 The latest clk flip-flop arrives at 5.61 ns and the earliest at 3.09 ns on
 extracted parasitics.
 
-The whole ``signoff run`` on this database, the project's own checks on the
-routed netlist and the IR map are recorded in the next section.
+Sign-off
+========
+
+``signoff run signoff/yoakum_qm.toml --out build/signoff/yoakum_qm -j 12``
+ran on the final database and GDS of this run from 07:07 UTC, with the
+checkout at commit 1ca02f5. Its group lines are kept in ``r10_signoff.txt``
+beside this record. The groups ended as in the following table.
+
+=============  ==================================================================
+Result         Groups
+=============  ==================================================================
+PASS           lock, design, size, structure, placement, bench, equiv, grid,
+               coverage, parasitics, corners, power, macros, exceptions, rtl,
+               constrained, sdc, ir
+OPEN           mutants (23 of 30, pending row)
+FAIL           antenna, crossings, gatesim, electrical, slack, clocks, lvs,
+               routing, drc, record (no runs/signoff.csv yet)
+N/A            frozen, rebuilt, levels, faults
+=============  ==================================================================
+
+The run took 102 minutes. DRC ran from the start for all of that time, so it
+set the run's length. DRC found 2 M2.b, 39 M4.b, 12 M4.e and 30 M5.b
+spacing faults over the bank macros, which follow from the router's
+violations, and 32 TopMetal1 supply pin shapes off the 5 nm grid. LVS found
+12 shorts, VDD to VSS among them. The power check gives 133.6 mW at the
+workload's activity.
+
+The static drop at the workload's power, with the five VDD and five VSS taps
+of the floorplan as sources, is 16.27 mV on VDD and 15.64 mV on VSS, both in
+the north-east corner farthest from the taps, against 19.2 mV. The IR map
+``figures/ir_map_r10.png`` is the map before any grid change.
+
+Two failures came from the project's own files rather than the layout. The
+crossings entry for the BIST status levels named ``bist_active``, which an
+older synthesis kept in place of ``busy``. Every gate-level run failed at
+cycle 0 because the bench judged ``reg_acknowledge`` before the register port
+reset had met a clock edge, which a netlist started from random values needs.
+Both are corrected after this run. With the corrected configuration a run of
+``--only lock,gatesim,crossings`` on the same netlists, with the corrected
+bench and configuration, passed every gate-level run (24 items) and every
+crossing (14 items). Each group failed only on its pending row, which
+nothing failed under any more and which has since been removed.
+
+The project's own checks on the routed netlist (``make netsim`` on
+``final.odb``) passed: the scan shift through all 16 chains (3,872 shifts),
+the memory BIST of all 13 macros and one run of all with the expected
+signatures, and the four-state reset check with no control output unknown.
+The clock tree script first measured the routed database without its wires
+(2.797 ns insertion), since it never read back the parasitics it extracted.
+With the SPEF it reads::
+
+   clk insertion, latest flip-flop          <= 3.00 ns         5.610 ns (mean 3.757)      FAIL
+   clk skew, flip-flops and SRAMs           <= 0.60 ns         2.523 ns                   FAIL
+   SRAM clock lead on flip-flop mean        0.30 +/- 0.15 ns   -0.765 to 0.613 ns         FAIL
+   clk port registers (245) from mean       <= 0.30 ns         0.919 ns                   FAIL
+
+``make failure-cases`` on r10's databases made each own check fail on its
+planted fault, as it must.
 
 Open
 ====

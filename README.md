@@ -8,70 +8,107 @@ the MAC, or discards it when it cannot finish in the open window and would
 outlive its stream's residence limit before the class opens again. It is one
 flat block in IHP SG13G2 at 120 MHz with 13 SRAM macros.
 
-![Placed layout](runs/figures/place.png)
+![Routed layout](runs/figures/route.png)
 
-Placed layout of commit 63d198c (run r09), 3.24 x 2.16 mm, drawn by the place
-stage and reduced to eight colours. The descriptor and link banks stand in the
-west half with 180 um pin channels, the residence-limit and gate-list macros
-on the north edge and the count macros on the south edge.
+Routed layout of run r10 (commit bef0ce0 with the routing settings of
+1ca02f5), 3.24 x 2.16 mm, drawn by the finish stage and reduced to eight
+colours with ImageMagick (`convert -colors 8`). The descriptor and link banks
+stand in the west half with 180 um pin channels, the residence-limit and
+gate-list macros on the north edge and the count macros on the south edge.
+The dark regions above and below the bank cluster are kept free of cells.
+The placed layout of run r09 is in `runs/figures/place.png`.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured figures in the
 following table. Each figure names its run and commit. The block is not signed
-off: it has not been routed, so no whole `signoff run` has been made.
+off. Run r10 is the first routed database and GDS of the full design, and the
+whole `signoff run` on it failed, with every failing check listed in
+`signoff/pending`. It passed 19 groups, among them equivalence, RTL
+matching, power, IR drop, grid, placement and the constraint checks.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -0.105 ns, TNS -0.66 ns | r09, 63d198c |
-| Core clock, clock tree | 0 ns or more | -1.25 ns at slow | r08, cc3adbc |
-| Hold after the clock tree | 0 ns or more at both corners | +0.030 ns slow and fast | r08, cc3adbc |
-| Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, 63d198c |
-| Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, 63d198c |
-| First decision | 7 cycles or fewer | 6 | bench `+test=latency`, 63d198c |
-| Further head drop | 4 cycles or fewer | 4 | bench `+test=latency`, 63d198c |
-| Size | about 32,000 cells (estimate) | 86,987 logic cells without buffers and ties | r09, 63d198c |
-| Outline | 1.5:1 at 53% | 3235.20 x 2163.42 um die, 53.1% after global placement | r09, 63d198c |
-| Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop, shift simulation passes | r07, 444b19e |
-| Memory BIST | every macro through the TAP data register | 13 macros, expected signatures, netlist simulation | r07, 444b19e |
-| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | 4.02 ns, 0.888 ns | r08, cc3adbc |
-| Clock tree, SRAM lead and port registers | about 0.3 ns, within 300 ps | 0.155 to 0.324 ns, 0.203 ns | r08, cc3adbc |
-| Coverage | 90% lines and branches | 99.6% and 98.9% | CI rehearsal, 63d198c |
-| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 19 of 20 | CI rehearsal, 63d198c |
-| Global route | no overflow | 1,564 overflow after 15 passes | r08b, cc3adbc |
-| Static IR drop | 19.2 mV at the virus power | not measured | |
-| DRC, LVS | clean | not run | |
+| Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -1.313 ns, TNS -8.97 ns (r09 without the cluster-end blockages: -0.105 ns) | r10, bef0ce0 |
+| Core clock, clock tree | 0 ns or more | -1.601 ns at slow | r10, bef0ce0 |
+| Core clock, routed | 0 ns or more at every corner | -9.86 ns at slow, 4,053 endpoints | r10 sign-off |
+| Hold after the clock tree | 0 ns or more at both corners | +0.019 ns slow, +0.020 ns fast | r10, bef0ce0 |
+| Hold, routed | 0 ns or more at every corner | -2.07 ns at slow, 1,416 endpoints | r10 sign-off |
+| Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off |
+| Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off |
+| First decision | 7 cycles or fewer | 6 | bench `+test=latency`, r10 sign-off |
+| Further head drop | 4 cycles or fewer | 4 | bench `+test=latency`, r10 sign-off |
+| Size | about 32,000 cells (estimate), sign-off bar 1.5 x 64,000 | 86,987 logic cells without buffers and ties, within the bar | r09 synthesis, r10 sign-off |
+| Outline | 1.5:1 at 53% | 3235.20 x 2163.42 um die, 53.1% after global placement, proposed as the fixed outline | r10, bef0ce0 |
+| Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop, shift simulation of the routed netlist passes | r10, own check |
+| Memory BIST | every macro through the TAP data register | 13 macros and one run of all with the expected signatures, routed netlist | r10, own check |
+| Four-state reset | no control output unknown after reset | no control output unknown, routed netlist | r10, own check |
+| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | 4.370 ns and 0.952 ns after the tree, 5.610 ns and 2.523 ns routed | r10, own check |
+| Clock tree, SRAM lead and port registers | about 0.3 ns, within 300 ps | 0.158 to 0.328 ns and 0.234 ns after the tree; -0.765 to 0.613 ns and 0.919 ns routed | r10, own check |
+| Coverage | 90% lines and branches | 99.6% and 98.9% | `make function` at bef0ce0; passes in r10 sign-off |
+| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 19 of 20 | r10 sign-off |
+| Global route | no overflow | 349 overflow after 15 passes | r10, 1ca02f5 |
+| Detailed route | no violation | 2,165 (1,999 shorts) after 10 iterations | r10, 1ca02f5 |
+| Antenna | no violation | 1,247 nets, repair off | r10 sign-off |
+| Static IR drop | 1.6% (19.2 mV) at the virus power | 16.27 mV on VDD and 15.64 mV on VSS at the power of the workload run, ten taps | r10 sign-off |
+| DRC, LVS | clean | DRC 83 metal spacing faults and 32 off-grid TopMetal1 pin shapes; LVS 12 shorts | r10 sign-off |
 
 ## Status
 
 Closed: the specification and interface specification, the design review
 table with R1 to R11, the four cases of the second review and the fault P1
-found by routing, the full-size RTL, the self-checking bench with its
-reference model (all runs pass), coverage in CI, the constraints for the func,
-scan and mbist modes, the flow through placement with scan replacement and
-stitching, and placed timing within 5% of the period (run r09). The scan
-shift, memory BIST and four-state reset simulations of the netlist pass on
-placed and clock tree databases (run r07).
+found by routing, the full-size RTL and its freeze (specification, section
+Outline, with the measured areas and the proposed outline), the
+self-checking bench with its reference model, coverage in CI, the
+constraints for the func, scan and mbist modes, the flow from synthesis to
+GDS with scan replacement and stitching, and one whole `signoff run` on the
+routed database (run r10). The crossings check, which failed in that run on
+a BIST flag listed under a name synthesis no longer keeps, passes on r10's
+netlist with the corrected configuration, and the gate-level runs, which
+failed at cycle 0 because the bench judged `reg_acknowledge` before the
+register port reset had met a clock edge, pass all 24 on the synthesized and
+routed netlists with the corrected bench (`--only lock,gatesim,crossings`
+after the whole run). The scan shift, memory BIST and four-state reset
+simulations pass on the routed netlist of r10, and the project's own checks
+fail on their planted faults with r10's databases (`make failure-cases`).
 
 Open, each with its row in `signoff/pending`:
 
-- No routed database exists yet. Global routing with the wider pin channels
-  leaves 1,564 overflow (run r08), and detailed routing, GDS, the whole
-  `signoff run`, the IR map and the routed netlist simulations are still
-  ahead. The flow scripts for the clock tree, routing, finish and ECO stages
-  are in place but have not produced a routed database of the full design.
-- The clock tree of clk misses its insertion (4.02 ns) and skew (0.888 ns)
-  targets (run r08), which also leaves 2,281 scan shift paths short of hold
-  after global routing until repair.
-- Mutants: 23 of 30 caught over all modules, 26 needed. Two survivors
-  (10 and 30) have neither a test nor a reason yet.
-- The size is 2.7 times the statement's estimate (run r09).
+- Routing over and between the bank macros. Global routing plans more wire
+  over the SRAMs than the detailed router can place, which leaves 2,165
+  router violations (1,389 Metal5 shorts between signals, 581 Metal4 shorts
+  to the macros' supply pins), and it detours clock leaves and long nets in
+  the pin channels, which costs 0.76 ns on one clock leaf and up to 7 ns on
+  one data net after extraction.
+- Routed timing and electrical limits: setup -9.86 ns on 4,053 endpoints and
+  hold -2.07 ns on 1,416 at the slow corner, 591 slew and 447 capacitance
+  misses. Hold repair on routing parasitics, antenna repair and the ECO stage
+  were off in r10, so that the run reached a GDS within one session.
+- Antenna, DRC and LVS: 1,247 nets break an antenna rule, since antenna
+  repair was off, and LVS finds 12 shorts, VDD to VSS among them, which
+  follow from the router's shorts. DRC finds 83 metal spacing faults over
+  the bank macros and 32 TopMetal1 supply pin shapes off the 5 nm grid.
+- `runs/signoff.csv` is not recorded yet, so sign-off's record check errs.
+- The clock tree of clk misses its insertion and skew targets. Trials on
+  r09's placement (run record r10, section Clock tree trials) met both with
+  gate copies per register group, an own trunk and moved sinks, but broke
+  the clock slew limit and are not in the flow.
+- Mutants: 23 of 30 caught over all modules, 26 needed. The seven survivors
+  change no specified output (reasons in the pending row), so no test from
+  the specification can catch them.
+- The size is 2.7 times the statement's estimate (run r09), within the
+  sign-off bar.
 - The bench model accepts only the value before the first and the newest
   value when `LEAD` or a residence limit is written twice within 16 cycles
   of an acknowledge, and applies a limit change to all heads at once, so a
-  change of register read timing can fail the bench on correct RTL.
-- RTL freeze is not declared, since the clock tree and routing runs may still
-  call for RTL changes.
+  change of register read timing can fail the bench on correct RTL. The bench
+  also never holds a head in an open class whose window end is found and
+  whose next opening is not, with a deadline in that gap, so a fault that
+  moves the next-opening estimate late there would pass.
+- The project's clock tree script measured a routed database without wire
+  delay, since it extracted the wires but never read them back as a SPEF.
+  It now writes and reads the SPEF. The routed figures above come from the
+  finish stage's SPEF.
 
 ## Sign-off
 
@@ -84,9 +121,11 @@ routed netlist, the clock tree and outline measurements, and the IR map.
 `make failure-cases` plants a fault for each of those checks and requires it
 to fail.
 
-A rehearsal of `.ci/run` on a clean clone of commit 9dacbb8 passed both
-landing checks in 19 minutes, with mutants open under
-their pending row.
+The whole run on r10 took 102 minutes with 12 jobs, DRC the longest. Its group lines are
+in `runs/r10_signoff.txt`, and its record in `runs/r10_first_route.rst`.
+
+A rehearsal of `.ci/run` on a clean clone of commit 08b654e passed both
+landing checks in 20 minutes, with mutants open under their pending row.
 
 ## Use
 
@@ -98,6 +137,7 @@ The project needs these tools, installed on the build machine:
 | OpenROAD-flow-scripts (`$FLOW_HOME`) | synthesis |
 | OpenROAD, Yosys with read_slang, Verilator | flow stages, synthesis, simulation |
 | IHP SG13G2 PDK (`$PDK_ROOT/ihp-sg13g2`) | cells, SRAM macros, rules |
+| KLayout, Icarus Verilog, Python 3 with NumPy | GDS merge, four-state netlist simulation, IR map |
 
 The test command is `make check`. It runs the bench, coverage and mutants
 through `signoff run --only lock,design,bench,coverage,mutants`, the flow
@@ -109,7 +149,12 @@ from a clean checkout.
 |---|---|
 | `make check` | the landing checks above |
 | `make bench` | the testbench on the RTL through `signoff` |
-| `make synth`, `floorplan`, `pdn`, `global-place`, `place` | one flow stage each, rerun when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route` | one flow stage each, rerun when its inputs' content changes |
+| `make final` | every stage to `build/flow/results/final.gds` |
+| `make eco` | timing repair and routing on the final database, then the finish stage again |
+| `make signoff` | `make final`, the whole `signoff run`, then `make own-checks` |
+| `make own-checks` | netlist simulations, clock tree, outline and IR map checks |
+| `make failure-cases` | each own check on its planted fault, which must fail |
 
 ## Repository
 
