@@ -82,8 +82,9 @@ Open, each with its row in `signoff/pending`:
   one data net after extraction.
 - Routed timing and electrical limits: setup -9.86 ns on 4,053 endpoints and
   hold -2.07 ns on 1,416 at the slow corner, 591 slew and 447 capacitance
-  misses. Hold repair on routing parasitics, antenna repair and the ECO stage
-  were off in r10, so that the run reached a GDS within one session.
+  misses. Hold repair on routing parasitics and antenna repair were off in
+  r10 and the ECO stage was not run, so that the run reached a GDS within one
+  session.
 - Antenna, DRC and LVS: 1,247 nets break an antenna rule, since antenna
   repair was off, and LVS finds 12 shorts, VDD to VSS among them, which
   follow from the router's shorts. DRC finds 83 metal spacing faults over
