@@ -31,27 +31,27 @@ matching, power, IR drop, grid, placement and the constraint checks.
 |---|---|---|---|
 | Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -1.313 ns, TNS -8.97 ns (r09 without the cluster-end blockages: -0.105 ns) | r10, bef0ce0 |
 | Core clock, clock tree | 0 ns or more | -1.601 ns at slow | r10, bef0ce0 |
-| Core clock, routed | 0 ns or more at every corner | -9.86 ns at slow, 4,053 endpoints | r10 sign-off |
+| Core clock, routed | 0 ns or more at every corner | -9.86 ns at slow, 4,053 endpoints | r10 sign-off, 1ca02f5 |
 | Hold after the clock tree | 0 ns or more at both corners | +0.019 ns slow, +0.020 ns fast | r10, bef0ce0 |
-| Hold, routed | 0 ns or more at every corner | -2.07 ns at slow, 1,416 endpoints | r10 sign-off |
-| Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off |
-| Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off |
-| First decision | 7 cycles or fewer | 6 | bench `+test=latency`, r10 sign-off |
-| Further head drop | 4 cycles or fewer | 4 | bench `+test=latency`, r10 sign-off |
-| Size | about 32,000 cells (estimate), sign-off bar 1.5 x 64,000 | 86,987 logic cells without buffers and ties, within the bar | r09 synthesis, r10 sign-off |
+| Hold, routed | 0 ns or more at every corner | -2.07 ns at slow, 1,416 endpoints | r10 sign-off, 1ca02f5 |
+| Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off at 1ca02f5 |
+| Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off at 1ca02f5 |
+| First decision | 7 cycles or fewer | 6 | bench `+test=latency`, r10 sign-off at 1ca02f5 |
+| Further head drop | 4 cycles or fewer | 4 | bench `+test=latency`, r10 sign-off at 1ca02f5 |
+| Size | about 32,000 cells (estimate), sign-off bar 1.5 x 64,000 | 86,987 logic cells without buffers and ties, within the bar | r09 synthesis (63d198c), r10 sign-off (1ca02f5) |
 | Outline | 1.5:1 at 53% | 3235.20 x 2163.42 um die, 53.1% after global placement, proposed as the fixed outline | r10, bef0ce0 |
-| Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop, shift simulation of the routed netlist passes | r10, own check |
-| Memory BIST | every macro through the TAP data register | 13 macros and one run of all with the expected signatures, routed netlist | r10, own check |
-| Four-state reset | no control output unknown after reset | no control output unknown, routed netlist | r10, own check |
-| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | 4.370 ns and 0.952 ns after the tree, 5.610 ns and 2.523 ns routed | r10, own check |
-| Clock tree, SRAM lead and port registers | about 0.3 ns, within 300 ps | 0.158 to 0.328 ns and 0.234 ns after the tree; -0.765 to 0.613 ns and 0.919 ns routed | r10, own check |
-| Coverage | 90% lines and branches | 99.6% and 98.9% | `make function` at bef0ce0; passes in r10 sign-off |
-| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 19 of 20 | r10 sign-off |
+| Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop, shift simulation of the routed netlist passes | r10 own check, 1ca02f5 |
+| Memory BIST | every macro through the TAP data register | 13 macros and one run of all with the expected signatures, routed netlist | r10 own check, 1ca02f5 |
+| Four-state reset | no control output unknown after reset | no control output unknown, routed netlist | r10 own check, 1ca02f5 |
+| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | 4.370 ns and 0.952 ns after the tree, 5.610 ns and 2.523 ns routed | r10 own check, 1ca02f5 |
+| Clock tree, SRAM lead and port registers | about 0.3 ns, within 300 ps | 0.158 to 0.328 ns and 0.234 ns after the tree; -0.765 to 0.613 ns and 0.919 ns routed | r10 own check, 1ca02f5 |
+| Coverage | 90% lines and branches | 99.6% and 98.9% | `make function` at bef0ce0; passes in r10 sign-off (1ca02f5) |
+| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 19 of 20 | r10 sign-off, 1ca02f5 |
 | Global route | no overflow | 349 overflow after 15 passes | r10, 1ca02f5 |
 | Detailed route | no violation | 2,165 (1,999 shorts) after 10 iterations | r10, 1ca02f5 |
-| Antenna | no violation | 1,247 nets, repair off | r10 sign-off |
-| Static IR drop | 1.6% (19.2 mV) at the virus power | 16.27 mV on VDD and 15.64 mV on VSS at the power of the workload run, ten taps | r10 sign-off |
-| DRC, LVS | clean | DRC 83 metal spacing faults and 32 off-grid TopMetal1 pin shapes; LVS 12 shorts | r10 sign-off |
+| Antenna | no violation | 1,247 nets, repair off | r10 sign-off, 1ca02f5 |
+| Static IR drop | 1.6% (19.2 mV) at the virus power | 16.27 mV on VDD and 15.64 mV on VSS at the power of the workload run, ten taps | r10 sign-off, 1ca02f5 |
+| DRC, LVS | clean | DRC 83 metal spacing faults and 32 off-grid TopMetal1 pin shapes; LVS 12 shorts | r10 sign-off, 1ca02f5 |
 
 ## Status
 
