@@ -53,6 +53,13 @@ set scan_chains {
 # ----------------------------------------------------------------------------
 
 set place_density        0.60
+
+# Slew target of electrical repair, below the Liberty's 2.5 ns. With the
+# Liberty limit alone, the worst placed paths kept single-strength gates on
+# nets of 0.06 to 0.15 pF at 1.4 to 1.9 ns of slew (runs r11 and r12). At
+# 1.2 ns placed setup met, for 1.2% more area and 27 more minutes of repair
+# (run r12). Sign-off still judges the Liberty limits.
+set repair_max_slew      1.2
 set place_setup_passes   12
 set place_repair_tns     100
 

@@ -12,6 +12,9 @@ NETSIM_CHAINS ?= $(SIM_REPORTS)/scan_chains.txt
 CLOCK_DB      ?= $(SIM_RESULTS)/final.odb
 SIGNOFF_OUT   ?= build/signoff/yoakum_qm
 IR_MAP        ?= build/ir_map.png
+IR_BEFORE     ?= build/ir_before
+IR_BEFORE_MAP ?= build/ir_map_before.png
+IR_SCALE      ?= 20
 
 # The outline was sized for global placement with scan, before timing repair
 # and the clock tree add cells, so utilization is judged there.
@@ -28,7 +31,7 @@ CASE_DB       ?= $(NETSIM_DB)
 
 OWN_OPENROAD   = openroad -no_init -threads $(SIM_THREADS) -exit
 
-.PHONY: netsim scan-shift memory-bist reset-check clock-tree outline metal5-tracks ir-map own-checks \
+.PHONY: netsim scan-shift memory-bist reset-check clock-tree outline metal5-tracks ir-map ir-before own-checks \
         failure-cases
 
 # ----------------------------------------------------------------------------
@@ -61,7 +64,15 @@ metal5-tracks:
 	TRACKS_DB=$(TRACKS_DB) TRACKS_FLOOR=$(TRACKS_FLOOR) $(OWN_OPENROAD) scripts/metal5_tracks.tcl
 
 ir-map:
-	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) $(IR_MAP)
+	$(PYTHON) scripts/ir_map.py $(SIGNOFF_OUT) --scale $(IR_SCALE) $(IR_MAP)
+
+# The same layout with the uniform grid, through sign-off's power and IR
+# checks alone, drawn at the scale of the map above
+ir-before:
+	mkdir -p $(IR_BEFORE)
+	GRID_DB=$(SIM_RESULTS)/final.odb GRID_OUT=$(IR_BEFORE)/uniform.odb $(OWN_OPENROAD) scripts/uniform_grid.tcl
+	signoff run $(CONFIG) --only power,ir -D files.odb=$(IR_BEFORE)/uniform.odb --out $(IR_BEFORE)/signoff -j 4
+	$(PYTHON) scripts/ir_map.py $(IR_BEFORE)/signoff --scale $(IR_SCALE) $(IR_BEFORE_MAP)
 
 # Counted like make check, so that one miss does not hide the rest
 OWN_CHECKS := netsim clock-tree outline metal5-tracks ir-map views

@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] stage_report.tcl]
 
 read_db $results/5_place.odb
 read_constraints func
+set_repair_slew
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -273,6 +274,7 @@ detailed_placement
 # again with propagated clocks.
 set ::clock_tree_built 1
 read_constraints func
+set_repair_slew
 
 # The functional constraints hold scan_enable, test_mode and the scan inputs
 # by case analysis, which would leave the scan enable net unbuffered and the

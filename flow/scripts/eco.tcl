@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] stage_report.tcl]
 read_db $results/8_detail_route.odb
 set ::clock_tree_built 1
 read_constraints func
+set_repair_slew
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $results/4_global_place.odb
 read_constraints func
+set_repair_slew
 check_constrained
 
 # The platform's don't-use list, which ORFS applies only in its own stages

@@ -99,6 +99,14 @@ proc read_constraints {mode} {
   }
 }
 
+# Sets the flow's slew target for electrical repair on the whole design,
+# tighter than the Liberty limit, after a mode's constraints are read. It is
+# never written into a hand-off constraint file.
+proc set_repair_slew {} {
+  global repair_max_slew
+  set_max_transition $repair_max_slew [current_design]
+}
+
 # Stops on any endpoint that no clock or path delay constrains.
 proc check_constrained {} {
   sta::redirect_string_begin
