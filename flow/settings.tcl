@@ -88,6 +88,13 @@ set cts_ndr_spacing         2
 set cts_trunk_buffer        sg13g2_buf_16
 set cts_trunk_spacing       400
 
+# clk tiles, each with its own tap and chain from the root. The stage delay
+# is a slow-corner estimate of one more trunk buffer on a chain.
+set cts_tile_columns        6
+set cts_tile_rows           4
+set cts_stage_delay         0.11
+set cts_balance_rounds      2
+
 # Clock gate copies. The load limit keeps the typical slew of an
 # sg13g2_slgcp_1 under 150 ps. The pin and wire loads are the Liberty's
 # flip-flop clock pin and the platform's clock wire per micron.
@@ -97,13 +104,14 @@ set cts_gate_load_limit     0.030
 set cts_gate_pin_load       0.003
 set cts_gate_wire_load      0.000145
 set cts_gate_wire_factor    1.5
+set cts_leaf_buffer         sg13g2_buf_1
 
 # SRAM clock pins lead the flip-flop mean. The two delays are slow-corner
 # estimates that serve only to pick each SRAM's tap.
 set sram_clock_lead         0.3
 set sram_clock_buffer       sg13g2_buf_8
 set sram_buffer_offset      12.0
-set sram_buffer_delay       0.08
+set sram_buffer_delay       0.12
 set sram_wire_delay         0.30
 
 set cts_setup_passes        2

@@ -59,26 +59,23 @@ puts "SRAM clock pins taken off the tree: [llength [join [dict values $sram_cloc
 # Clock gate copies
 # ----------------------------------------------------------------------------
 
-# Each clock gate is copied once for every group of its registers that lie
-# close together, so that the gate itself drives the leaf net. A group ends
-# at the fanout limit, at the reach, or where the estimated load would take
-# the single-strength gate past the typical clock slew limit.
-proc copy_clock_gate {gate} {
-  global block dbu cts_gate_group_size cts_gate_group_reach cts_gate_load_limit \
+# Registers in groups that lie close together, each to be driven by one
+# leaf cell. A group ends at the fanout limit, at the reach, or where the
+# estimated load would take a single-strength leaf cell past the typical
+# clock slew limit. Returns each group's terms and the middle of its box.
+proc group_sinks {terms} {
+  global dbu cts_gate_group_size cts_gate_group_reach cts_gate_load_limit \
     cts_gate_pin_load cts_gate_wire_load cts_gate_wire_factor
-  set output [$gate findITerm GCLK]
-  set gated_net [$output getNet]
   set reach [expr {round($cts_gate_group_reach * $dbu)}]
 
   set sinks {}
-  foreach term [$gated_net getITerms] {
-    if {![$term isInputSignal]} continue
+  foreach term $terms {
     lassign [$term getAvgXY] found x y
     lappend sinks [list $term $x $y]
   }
   set sinks [lsort -integer -index 1 $sinks]
 
-  set copies 0
+  set groups {}
   while {[llength $sinks]} {
     lassign [lindex $sinks 0] seed seed_x seed_y
     set ranked {}
@@ -111,6 +108,26 @@ proc copy_clock_gate {gate} {
       }
     }
     set sinks $remaining
+    lappend groups [list [dict keys $group] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  return $groups
+}
+
+# Each clock gate is copied once for every group of its registers, so that
+# the gate itself drives the leaf net.
+proc copy_clock_gate {gate} {
+  global block
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set terms {}
+  foreach term [$gated_net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend terms $term
+    }
+  }
+
+  set copies 0
+  foreach group [group_sinks $terms] {
+    lassign $group members x y
 
     # The first group keeps the gate of the netlist, every further one gets
     # a copy on the same clock, enable and test enable.
@@ -126,12 +143,12 @@ proc copy_clock_gate {gate} {
       set copy_net [odb::dbNet_create $block [$gated_net getName]_copy_$copies]
       $copy_net setSigType CLOCK
       [$target findITerm GCLK] connect $copy_net
-      foreach term [dict keys $group] {
+      foreach term $members {
         $term disconnect
         $term connect $copy_net
       }
     }
-    $target setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $target setLocation $x $y
     $target setPlacementStatus PLACED
     incr copies
   }
@@ -149,6 +166,47 @@ foreach gate $gates {
   incr gate_count [copy_clock_gate $gate]
 }
 puts "Clock gates: [llength $gates] in the netlist, $gate_count after copying"
+
+# ----------------------------------------------------------------------------
+# Leaf buffers of ungated registers
+# ----------------------------------------------------------------------------
+
+# The tree builder brings gate clock pins and register clock pins in at the
+# same time, so gated registers came 0.13 ns after ungated ones, the gate's
+# delay less a leaf buffer's (run r11 placement, tiled tree). Ungated
+# registers are therefore grouped like the gates' registers, each group
+# behind a single-strength buffer whose delay is close to the gate's. The
+# groups are formed within squares of twice the reach, to keep the search
+# short over the thousands of registers.
+set clock_net [[$block findBTerm clk] getNet]
+set square [expr {2 * round($cts_gate_group_reach * $dbu)}]
+set squares [dict create]
+foreach term [$clock_net getITerms] {
+  if {![$term isInputSignal] || [[[$term getInst] getMaster] getName] eq "sg13g2_slgcp_1"} continue
+  lassign [$term getAvgXY] found x y
+  dict lappend squares [expr {$x / $square}],[expr {$y / $square}] $term
+}
+
+set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
+set leaf_count 0
+dict for {key terms} $squares {
+  foreach group [group_sinks $terms] {
+    lassign $group members x y
+    set buffer [odb::dbInst_create $block $leaf_master clk_leaf_buffer_$leaf_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block clk_leaf_$leaf_count]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $leaf_net
+    foreach term $members {
+      $term disconnect
+      $term connect $leaf_net
+    }
+    incr leaf_count
+  }
+}
+puts "Leaf buffers of ungated registers: $leaf_count"
 
 # ----------------------------------------------------------------------------
 # Clock roots and trunks
@@ -224,9 +282,146 @@ proc build_trunk {clock} {
 }
 
 set tap_nets {}
-foreach clock {clk clk_reg tck} {
+foreach clock {clk_reg tck} {
   lappend tap_nets [build_trunk $clock]
 }
+
+# ----------------------------------------------------------------------------
+# clk tiles and upper tree
+# ----------------------------------------------------------------------------
+
+# A tree built from the middle of all clk sinks placed its lower branch
+# points east of the bank cluster, and the sparse registers west of it hung
+# on 0.9 mm leaf branches, up to 0.9 ns after the mean (run r11). The core is
+# cut into tiles instead. Each tile gets its own tap net, whose tree the
+# builder keeps inside the tile, and its own chain of buffers from the root.
+
+# Buffers evenly along the path from one point to another, upright first,
+# the first buffer at the start and the last at the end
+proc place_chain {name input_net output_net from to count} {
+  global block cts_trunk_buffer
+  set master [[ord::get_db] findMaster $cts_trunk_buffer]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {$y1 - $y0}]
+  set run [expr {$x1 - $x0}]
+  set length [expr {abs($rise) + abs($run)}]
+
+  set buffers {}
+  set net $input_net
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$count > 1 ? $length * $index / double($count - 1) : $length}]
+    if {$along <= abs($rise)} {
+      set x $x0
+      set y [expr {$y0 + ($rise < 0 ? -$along : $along)}]
+    } else {
+      set x [expr {$x0 + ($run < 0 ? -1 : 1) * ($along - abs($rise))}]
+      set y $y1
+    }
+    set buffer [odb::dbInst_create $block $master ${name}_buffer_$index]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    if {$index == $count - 1} {
+      set next $output_net
+    } else {
+      set next [odb::dbNet_create $block ${name}_$index]
+      $next setSigType CLOCK
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $next
+    lappend buffers $buffer
+    set net $next
+  }
+  return $buffers
+}
+
+# Tile of each clk sink
+set core [$block getCoreArea]
+set tile_width  [expr {([$core xMax] - [$core xMin]) / double($cts_tile_columns)}]
+set tile_height [expr {([$core yMax] - [$core yMin]) / double($cts_tile_rows)}]
+set port_net [[$block findBTerm clk] getNet]
+set tile_sinks [dict create]
+foreach term [$port_net getITerms] {
+  lassign [$term getAvgXY] found x y
+  set column [expr {min($cts_tile_columns - 1, int(($x - [$core xMin]) / $tile_width))}]
+  set row    [expr {min($cts_tile_rows - 1, int(($y - [$core yMin]) / $tile_height))}]
+  dict lappend tile_sinks ${column}_$row [list $term $x $y]
+}
+
+# Tap of each tile at the middle of its sinks' box, where the tree builder
+# roots its tree
+set master [[ord::get_db] findMaster $cts_trunk_buffer]
+set pin [[$block findBTerm clk] getBBox]
+set root_point [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$core yMin]]
+set tiles [dict create]
+dict for {tile sinks} $tile_sinks {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set tap_point [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+                      [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+  set length [expr {abs([lindex $tap_point 0] - [lindex $root_point 0]) + abs([lindex $tap_point 1] - [lindex $root_point 1])}]
+  dict set tiles $tile [dict create point $tap_point length $length sinks $sinks]
+}
+
+# Root buffer at the pin. The longest chains hang on it directly, to keep
+# the latest tile and so the insertion short, and the others on splitters
+# beside it, so that no net of the upper tree drives more than 8 pins.
+set root [odb::dbInst_create $block $master clk_root]
+$root setLocation {*}$root_point
+$root setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clk_root_net]
+$root_net setSigType CLOCK
+[$root findITerm A] connect $port_net
+[$root findITerm X] connect $root_net
+
+set splitter_count 0
+while {8 - $splitter_count + 8 * $splitter_count < [dict size $tiles]} {
+  incr splitter_count
+}
+set input_nets [lrepeat [expr {8 - $splitter_count}] $root_net]
+for {set index 0} {$index < $splitter_count} {incr index} {
+  set splitter [odb::dbInst_create $block $master clk_splitter_$index]
+  $splitter setLocation {*}$root_point
+  $splitter setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clk_split_$index]
+  $net setSigType CLOCK
+  [$splitter findITerm A] connect $root_net
+  [$splitter findITerm X] connect $net
+  lappend input_nets {*}[lrepeat 8 $net]
+}
+
+# A chain with one buffer per trunk spacing to each tile's tap
+set ranked {}
+dict for {tile data} $tiles {
+  lappend ranked [list $tile [dict get $data length]]
+}
+set index 0
+foreach entry [lsort -integer -decreasing -index 1 $ranked] {
+  set tile [lindex $entry 0]
+  set tap_net [odb::dbNet_create $block clk_tile_$tile]
+  $tap_net setSigType CLOCK
+  foreach sink [dict get $tiles $tile sinks] {
+    set term [lindex $sink 0]
+    $term disconnect
+    $term connect $tap_net
+  }
+  set count [expr {int(ceil([dict get $tiles $tile length] / ($cts_trunk_spacing * $dbu))) + 1}]
+  set input_net [lindex $input_nets $index]
+  set buffers [place_chain clk_tile_${tile}_chain $input_net $tap_net $root_point [dict get $tiles $tile point] $count]
+  dict set tiles $tile net $tap_net
+  dict set tiles $tile input $input_net
+  dict set tiles $tile count $count
+  dict set tiles $tile minimum $count
+  dict set tiles $tile buffers $buffers
+  dict set tiles $tile sinks [llength [dict get $tiles $tile sinks]]
+  lappend tap_nets [$tap_net getName]
+  incr index
+}
+puts [format "clk tiles: %d of %d x %d, %d splitters" [dict size $tiles] $cts_tile_columns $cts_tile_rows $splitter_count]
 
 # The tree builder drops a sink that shares its place with another, which
 # left gate copies unclocked, so the new cells are legalized first.
@@ -282,6 +477,94 @@ read_constraints func
 unset_case_analysis [get_ports {scan_enable test_mode}]
 unset_case_analysis [get_ports scan_in*]
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Tile balance
+# ----------------------------------------------------------------------------
+
+# Register clock pins below a net, through clock buffers and gates
+proc leaf_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || $master eq "sg13g2_slgcp_1"} {
+        set next [[$inst getFirstOutput] getNet]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } else {
+        lappend pins [$inst getName]/[[$term getMTerm] getName]
+      }
+    }
+  }
+  return $pins
+}
+
+proc tile_mean {tile} {
+  global tiles
+  set arrivals {}
+  foreach name [leaf_pins [dict get $tiles $tile net]] {
+    lappend arrivals [get_property [get_pins $name] arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+# The tiles' trees differ in depth with their sink count, and their chains
+# in length, so each tile's mean register arrival is measured, and every
+# tile earlier than the latest gets as many more stages in its chain as the
+# difference holds. The chain keeps its path and its buffers stay evenly
+# spaced on it, so each added stage gains less than a whole buffer delay,
+# and a second round takes up what the first leaves.
+dict for {tile data} $tiles {
+  dict set tiles $tile before [tile_mean $tile]
+}
+
+for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
+  set latest_mean 0.0
+  dict for {tile data} $tiles {
+    set mean [expr {$round == 1 ? [dict get $data before] : [tile_mean $tile]}]
+    dict set tiles $tile mean $mean
+    set latest_mean [expr {max($latest_mean, $mean)}]
+  }
+
+  set rebuilt 0
+  dict for {tile data} $tiles {
+    set extra [expr {int(round(($latest_mean - [dict get $data mean]) / $cts_stage_delay))}]
+    set count [expr {max([dict get $data minimum], [dict get $data count] + $extra)}]
+    if {$count == [dict get $data count]} continue
+    foreach buffer [dict get $data buffers] {
+      set output [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      if {[$output getName] ne [[dict get $data net] getName]} {
+        odb::dbNet_destroy $output
+      }
+    }
+    dict set tiles $tile buffers [place_chain clk_tile_${tile}_chain [dict get $data input] [dict get $data net] \
+      $root_point [dict get $data point] $count]
+    dict set tiles $tile count $count
+    incr rebuilt
+  }
+  puts "Balance round $round: latest tile mean [format %.3f $latest_mean] ns, $rebuilt chains rebuilt"
+
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set added 0
+puts [format "%-8s %6s %9s %8s %8s %9s %9s" Tile Sinks Chain Buffers Added Before After]
+dict for {tile data} $tiles {
+  puts [format "%-8s %6d %6.0f um %8d %8d %6.3f ns %6.3f ns" $tile [dict get $data sinks] \
+    [expr {[dict get $data length] / double($dbu)}] [dict get $data count] \
+    [expr {[dict get $data count] - [dict get $data minimum]}] [dict get $data before] [tile_mean $tile]]
+  incr added [expr {[dict get $data count] - [dict get $data minimum]}]
+}
+puts "Chain buffers added for balance: $added"
 
 # ----------------------------------------------------------------------------
 # SRAM taps
@@ -400,6 +683,27 @@ puts "Clock buffers: $clock_buffers, trunk and branch nets at double spacing: $n
 # ----------------------------------------------------------------------------
 
 report_clock_tree cts
+
+# ----------------------------------------------------------------------------
+# Held trunks
+# ----------------------------------------------------------------------------
+
+# Repair cloned the last tck trunk buffer in run r11, and the clone drove 26
+# loads, so the trunks and the clk upper tree are held as built. Supplies
+# are connected first, because global_connect skips held cells.
+global_connect
+estimate_parasitics -placement
+set held_buffers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^(clk|clk_reg|tck)_(root|splitter_[0-9]+|trunk_buffer_[0-9]+)$|^clk_tile_.*_chain_buffer_[0-9]+$} [$inst getName]]} {
+    lappend held_buffers [$inst getName]
+  }
+}
+set_dont_touch [get_cells $held_buffers]
+foreach name $held_buffers {
+  set_dont_touch [get_nets -of_objects [get_pins $name/X]]
+}
+puts "Trunk buffers held: [llength $held_buffers]"
 
 # ----------------------------------------------------------------------------
 # Timing repair
