@@ -81,7 +81,9 @@ set cts_root_buffer         sg13g2_buf_16
 set cts_buffers             {sg13g2_buf_8 sg13g2_buf_16}
 set cts_cluster_size        8
 set cts_cluster_diameter    100
-set cts_buffer_distance     400
+# Within a tile the builder put no buffer on branches shorter than the
+# distance, and at 400 um each tile's root drove 16 or 32 pins.
+set cts_buffer_distance     100
 set cts_ndr_spacing         2
 
 # Trunk from each clock pin to the centre of its sinks
@@ -105,6 +107,12 @@ set cts_gate_pin_load       0.003
 set cts_gate_wire_load      0.000145
 set cts_gate_wire_factor    1.5
 set cts_leaf_buffer         sg13g2_buf_1
+
+# tck groups, each behind an sg13g2_buf_4, which takes about four times the
+# single-strength load within the typical clock slew limit
+set cts_group_buffer        sg13g2_buf_4
+set cts_group_reach         400
+set cts_group_load_limit    0.100
 
 # SRAM clock pins lead the flip-flop mean. The two delays are slow-corner
 # estimates that serve only to pick each SRAM's tap.

@@ -63,10 +63,16 @@ puts "SRAM clock pins taken off the tree: [llength [join [dict values $sram_cloc
 # leaf cell. A group ends at the fanout limit, at the reach, or where the
 # estimated load would take a single-strength leaf cell past the typical
 # clock slew limit. Returns each group's terms and the middle of its box.
-proc group_sinks {terms} {
+proc group_sinks {terms {reach_um ""} {load_limit ""}} {
   global dbu cts_gate_group_size cts_gate_group_reach cts_gate_load_limit \
     cts_gate_pin_load cts_gate_wire_load cts_gate_wire_factor
-  set reach [expr {round($cts_gate_group_reach * $dbu)}]
+  if {$reach_um eq ""} {
+    set reach_um $cts_gate_group_reach
+  }
+  if {$load_limit eq ""} {
+    set load_limit $cts_gate_load_limit
+  }
+  set reach [expr {round($reach_um * $dbu)}]
 
   set sinks {}
   foreach term $terms {
@@ -95,7 +101,7 @@ proc group_sinks {terms} {
       set box [list [expr {min($x0, $x)}] [expr {max($x1, $x)}] [expr {min($y0, $y)}] [expr {max($y1, $y)}]]
       set length [expr {([lindex $box 1] - [lindex $box 0] + [lindex $box 3] - [lindex $box 2]) / double($dbu)}]
       set load [expr {([llength $group] + 1) * $cts_gate_pin_load + $cts_gate_wire_factor * $length * $cts_gate_wire_load}]
-      if {$load > $cts_gate_load_limit} continue
+      if {$load > $load_limit} continue
       lassign $box x0 x1 y0 y1
       dict set group $term [list $x $y]
       if {[dict size $group] == $cts_gate_group_size} break
@@ -281,10 +287,41 @@ proc build_trunk {clock} {
   return [$input_net getName]
 }
 
-set tap_nets {}
-foreach clock {clk_reg tck} {
-  lappend tap_nets [build_trunk $clock]
+set tap_nets [list [build_trunk clk_reg]]
+
+# The tree builder took 2 of the 28 tck sinks and left the other 26 on a
+# copy of the trunk's last buffer, beyond the fanout limit (run r11). The
+# tck sinks are grouped by location instead, each group behind a buffer on
+# the tap net, and the tree builder leaves tck alone.
+set tck_net [$block findNet [build_trunk tck]]
+set terms {}
+foreach term [$tck_net getITerms] {
+  if {[$term isInputSignal]} {
+    lappend terms $term
+  }
 }
+set groups [group_sinks $terms $cts_group_reach $cts_group_load_limit]
+if {[llength $groups] > 8} {
+  puts "Error: tck needs [llength $groups] group buffers, more than one net can drive."
+  exit 1
+}
+set index 0
+foreach group $groups {
+  lassign $group members x y
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_group_buffer] tck_group_buffer_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set group_net [odb::dbNet_create $block tck_group_$index]
+  $group_net setSigType CLOCK
+  [$buffer findITerm A] connect $tck_net
+  [$buffer findITerm X] connect $group_net
+  foreach term $members {
+    $term disconnect
+    $term connect $group_net
+  }
+  incr index
+}
+puts "tck groups: [llength $groups]"
 
 # ----------------------------------------------------------------------------
 # clk tiles and upper tree
@@ -695,7 +732,7 @@ global_connect
 estimate_parasitics -placement
 set held_buffers {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(clk|clk_reg|tck)_(root|splitter_[0-9]+|trunk_buffer_[0-9]+)$|^clk_tile_.*_chain_buffer_[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(clk|clk_reg|tck)_(root|splitter_[0-9]+|trunk_buffer_[0-9]+|group_buffer_[0-9]+)$|^clk_tile_.*_chain_buffer_[0-9]+$} [$inst getName]]} {
     lappend held_buffers [$inst getName]
   }
 }
