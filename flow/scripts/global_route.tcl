@@ -46,6 +46,56 @@ foreach macro [$block getInsts] {
 puts "Macro regions adjusted: $macro_regions"
 
 # ----------------------------------------------------------------------------
+# Clock spacing in the bank cluster
+# ----------------------------------------------------------------------------
+
+# The router restarts its whole overflow loop each time it takes the rule off
+# one clock net in an overflowing cell, ten minutes a restart here (run r12).
+# The overflow lies in the bank cluster's pin channels, so clock nets whose
+# pins span any part of the cluster keep the default rule.
+set cluster {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock] || ![string match g_bank* [$macro getName]]} continue
+  set box [$macro getBBox]
+  set edges [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$cluster eq ""} {
+    set cluster $edges
+  } else {
+    lassign $cluster x0 y0 x1 y1
+    set cluster [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+      [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+lassign $cluster cluster_x0 cluster_y0 cluster_x1 cluster_y1
+set cluster_x0 [expr {$cluster_x0 - $halo}]
+set cluster_y0 [expr {$cluster_y0 - $halo}]
+set cluster_x1 [expr {$cluster_x1 + $halo}]
+set cluster_y1 [expr {$cluster_y1 + $halo}]
+
+set default_nets 0
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach term [$net getITerms] {
+    lassign [$term getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set inside [expr {[tcl::mathfunc::max {*}$xs] >= $cluster_x0 && [tcl::mathfunc::min {*}$xs] <= $cluster_x1 &&
+                    [tcl::mathfunc::max {*}$ys] >= $cluster_y0 && [tcl::mathfunc::min {*}$ys] <= $cluster_y1}]
+  if {$inside} {
+    $net setNonDefaultRule NULL
+    incr default_nets
+  } else {
+    incr ndr_nets
+  }
+}
+puts "Clock nets at double spacing: $ndr_nets, default rule in the bank cluster: $default_nets"
+
+# ----------------------------------------------------------------------------
 # Test pins
 # ----------------------------------------------------------------------------
 
