@@ -223,12 +223,24 @@ planned has not been run yet.
        ungated registers with up to 14 delay buffers to match, and roots the
        tree on an unbuffered 1.28 mm wire from the clk port, so clk
        insertion read 4.370 ns and skew 0.952 ns after the tree (run r10).
+       A designed tree with one trunk to the middle of the sinks still read
+       3.595 ns and 1.328 ns (run r11), because the builder's lower branch
+       points stayed east of the bank cluster and the sparse registers west
+       of it hung on leaf branches of 0.75 to 1 mm.
      - high
-     - Clock gates copied by location, a root buffer at each clock pin with a
-       trunk to the centre of the sinks, one tree without insertion delay,
-       and double spacing on trunk and branch nets.
-     - clock tree stage of run r11 (placement parasitics)
-     - open: 3.595 ns and 1.328 ns, the far corners late (run r11)
+     - Clock gates copied by location, ungated registers behind leaf
+       buffers of about a gate's delay, clk cut into 6 x 4 tiles, each with
+       its own tap and a buffer chain from the root at the pin, the chains
+       balanced on each tile's measured arrival, tck grouped by location,
+       one tree without insertion delay, and double spacing on trunk and
+       branch nets. The balance gives the earlier tiles more chain stages
+       (about 170 buffers, no delay cell), which is padding in the upper
+       tree and stays a known deviation. Two balanced trees without added
+       stages read 0.91 ns and 1.25 ns of skew and were not kept.
+     - clock tree stage of run r12 (placement parasitics), then its routed
+       database
+     - met on placement parasitics: 2.884 ns and 0.593 ns, every target of
+       the clock tree script (run r12); not yet measured routed
    * - P4
      - Repair buffered the core reset's 5,611 loads as a chain 14 deep, and
        recovery missed by 0.68 ns (run r10). The ``enq_ready`` flop stood far
@@ -239,6 +251,18 @@ planned has not been run yet.
      - placement and clock tree stages of run r11
      - recovery met by 1.204 ns after the tree (run r11); the port not yet
        measured on a routed database
+   * - P5
+     - Electrical repair kept to the Liberty's 2.5 ns slew, which leaves
+       single-strength gates on nets of 0.06 to 0.15 pF at 1.4 to 1.9 ns of
+       slew. Four such nets took 4.2 ns of the worst placed path's 9.4 ns,
+       and setup missed by 1.263 ns at placement (runs r11 and r12).
+     - high
+     - Electrical repair in the placement, clock tree, global route and ECO
+       stages aims at 1.2 ns on every net. Sign-off still judges the
+       Liberty limits.
+     - placement stage of run r12, on the same global placement
+     - placed setup 0.000 ns and -0.369 ns after the clock tree (run r12),
+       for 1.2% more area and 27 more minutes of repair
 
 Review of the bank corridor
 ===========================

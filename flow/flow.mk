@@ -4,7 +4,7 @@
 
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_BUILD     := build/flow
-FLOW_THREADS   := 8
+FLOW_THREADS   := 12
 FLOW_STAMPS    := $(FLOW_BUILD)/stamps
 FLOW_RESULTS   := $(FLOW_BUILD)/results
 FLOW_REPORTS   := $(FLOW_BUILD)/reports
