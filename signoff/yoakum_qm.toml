@@ -6,9 +6,13 @@ include  = "signoff/yoakum_qm.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The database can be swapped for a copy (make ir-before).
+[vars]
+odb = "build/flow/results/final.odb"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/final.odb"
+odb   = "$odb"
 gds   = "build/flow/results/final.gds"
 
 # ------------------------------------------------------------------

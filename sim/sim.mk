@@ -71,7 +71,7 @@ ir-map:
 ir-before:
 	mkdir -p $(IR_BEFORE)
 	GRID_DB=$(SIM_RESULTS)/final.odb GRID_OUT=$(IR_BEFORE)/uniform.odb $(OWN_OPENROAD) scripts/uniform_grid.tcl
-	signoff run $(CONFIG) --only power,ir -D files.odb=$(IR_BEFORE)/uniform.odb --out $(IR_BEFORE)/signoff -j 4
+	signoff run $(CONFIG) --only power,ir -D odb=$(IR_BEFORE)/uniform.odb --out $(IR_BEFORE)/signoff -j 4
 	$(PYTHON) scripts/ir_map.py $(IR_BEFORE)/signoff --scale $(IR_SCALE) $(IR_BEFORE_MAP)
 
 # Counted like make check, so that one miss does not hide the rest
