@@ -21,6 +21,7 @@ r08  cc3adbc      global route              -2.93     -977      -0.69      1,564
 r09  63d198c      placement, repair_timing  -0.105    -0.659    -0.69      n/a       n/a    .
 r10  bef0ce0      GDS, whole sign-off       -1.313    -8.97     -0.68      349       2,165  2.39
 r11  627c4d2      global route              -1.705    -15.0     -0.67      11        n/a    2.40
+r12  f3e8ca2      detailed route            0.000     0.000     -0.68      60        722    2.45
 ===  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -36,3 +37,4 @@ Records:
 * r09_placement.rst: placement within 5% of the period
 * r10_first_route.rst: first routed database and GDS, and the whole sign-off run on it
 * r11_bank_corridor.rst: corridor through the bank rows, reset trees, routing fixes, to global route
+* r12_slew_and_tiles.rst: slew target of electrical repair, tiled clock tree, first detailed route of the corridor arrangement

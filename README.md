@@ -18,7 +18,8 @@ gate-list macros on the north edge and the count macros on the south edge.
 The dark regions above and below the bank cluster are kept free of cells.
 The placed layout of run r09 is in `runs/figures/place.png`, and that of
 run r11 try c (commit 627c4d2), with the blocked corridor between the
-descriptor and link banks, in `runs/figures/place_r11.png`, drawn by the
+descriptor and link banks, in `runs/figures/place_r11.png`, and that of run
+r12 (commit f6f8637) in `runs/figures/place_r12.png`, each drawn by the
 placement stage and reduced the same way.
 
 ## Targets and results
@@ -32,11 +33,11 @@ matching, power, IR drop, grid, placement and the constraint checks.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -1.705 ns, TNS -15.0 ns (r10: -1.313 ns) | r11 c, 627c4d2 |
-| Core clock, clock tree | 0 ns or more | -1.956 ns at slow, tree builder's own tree (r10: -1.601 ns) | r11 c, 627c4d2 |
-| Core clock, routed | 0 ns or more at every corner | -9.86 ns at slow, 4,053 endpoints | r10 sign-off, 1ca02f5 |
-| Hold after the clock tree | 0 ns or more at both corners | +0.019 ns slow, +0.020 ns fast | r10, bef0ce0 |
-| Hold, routed | 0 ns or more at every corner | -2.07 ns at slow, 1,416 endpoints | r10 sign-off, 1ca02f5 |
+| Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | 0.000 ns, TNS 0.0 ns, with repair aiming at 1.2 ns slew (same global placement without it: -1.263 ns) | r12, f6f8637 |
+| Core clock, clock tree | 0 ns or more | -0.369 ns, TNS -2.2 ns at slow, tiled tree (r11 tree on the same placement without the slew target: -1.672 ns) | r12, 2b0eab7 |
+| Core clock, routed | 0 ns or more at every corner | -1.157 ns, TNS -315 ns at slow, extracted, before the ECO stage (r10 sign-off: -9.86 ns) | r12, f3e8ca2 |
+| Hold after the clock tree | 0 ns or more at both corners | +0.036 ns slow, +0.030 ns fast, 829 hold buffers | r12, 2b0eab7 |
+| Hold, routed | 0 ns or more at every corner | -0.300 ns slow, -0.102 ns fast, extracted, before the ECO stage (r10 sign-off: -2.07 ns) | r12, f3e8ca2 |
 | Reset recovery | 0 ns or more | +1.378 ns placed, +1.204 ns after the tree, with a reset tree by location (r10: -0.68 ns routed) | r11 c, 627c4d2 |
 | Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off at 1ca02f5 |
 | Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off at 1ca02f5 |
@@ -47,22 +48,25 @@ matching, power, IR drop, grid, placement and the constraint checks.
 | Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop, shift simulation of the routed netlist passes | r10 own check, 1ca02f5 |
 | Memory BIST | every macro through the TAP data register | 13 macros and one run of all with the expected signatures, routed netlist | r10 own check, 1ca02f5 |
 | Four-state reset | no control output unknown after reset | no control output unknown, routed netlist | r10 own check, 1ca02f5 |
-| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | designed tree on placement parasitics: 3.595 ns latest (mean 2.653) and 1.328 ns (tree builder's own tree: 4.048 ns and 0.943 ns); r10 routed: 5.610 ns and 2.523 ns | r11 c placement, 7f7e0da; r10 own check, 1ca02f5 |
-| Clock tree, SRAM lead and port registers | 0.3 +/- 0.15 ns, within 300 ps | designed tree: -0.037 to 0.331 ns and 0.714 ns (own tree: 0.255 to 0.352 ns and 0.458 ns) | r11 c placement, 7f7e0da |
+| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | routed and extracted: 2.814 ns latest (mean 2.616) and 0.917 ns (miss, from the residence-limit macro's early clock); placement parasitics: 2.884 ns and 0.593 ns | r12 detailed route (f3e8ca2) and clock tree (2b0eab7) |
+| Clock tree, SRAM lead and port registers | 0.3 +/- 0.15 ns, within 300 ps | routed: 0.221 to 0.719 ns (miss), clk 0.214 ns, clk_reg 0.217 ns, tck 0.268 ns; placement parasitics: 0.300 to 0.408 ns, 0.113 ns | r12 detailed route and clock tree |
 | Coverage | 90% lines and branches | 99.6% and 98.9% | `make function` at bef0ce0; passes in r10 sign-off (1ca02f5) |
 | Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 19 of 20 | r10 sign-off, 1ca02f5 |
-| Global route | no overflow | 3 after 15 passes on try b's clock tree database, 11 after 30 passes on try c's and 42 after its repair reroutes (r10: 349) | r11, 42ddea6 and 627c4d2 |
-| Detailed route | no violation | 2,165 (1,999 shorts) after 10 iterations | r10, 1ca02f5 |
-| Antenna | no violation | 1,247 nets, repair off | r10 sign-off, 1ca02f5 |
+| Global route | no overflow | 60 after the first route, 102 after the repair reroutes, all one track short at the pin strips of bank rows 2 and 3; setup -0.976 ns, hold -0.214 ns on global-route parasitics (r11: 11, 42) | r12, f3e8ca2 |
+| Detailed route | no violation | 722 (662 shorts) after 10 iterations, at the descriptor macros' pin edges (r10: 2,165) | r12, f3e8ca2 |
+| Antenna | no violation | 1,199 nets by check_antennas, repair off (r10 sign-off: 1,247) | r12, f3e8ca2 |
 | Static IR drop | 1.6% (19.2 mV) at the virus power | 16.27 mV on VDD and 15.64 mV on VSS at the power of the workload run, ten taps | r10 sign-off, 1ca02f5 |
 | DRC, LVS | clean | DRC 83 metal spacing faults and 32 off-grid TopMetal1 pin shapes; LVS 12 shorts | r10 sign-off, 1ca02f5 |
 
 ## Status
 
 The last whole `signoff run` is that of run r10 (commit 1ca02f5), the first
-routed database. Run r11 (record `runs/r11_bank_corridor.rst`) took the
-layout to global routing with the fixes of its first classes, and was not
-routed to a GDS or run through sign-off in full.
+routed database. Run r12 (record `runs/r12_slew_and_tiles.rst`, commits
+f6f8637 to f3e8ca2) took the corridor arrangement of r11 through placement
+with a 1.2 ns slew target for electrical repair, a tiled clock tree and
+global routing into detailed routing. It was not taken through the ECO stage,
+to GDS or through sign-off. The figures in this file name their run and
+commit.
 
 Closed: the specification and interface specification, the design review
 with R1 to R11, the four cases of the second review, the fault P1 and the
@@ -71,42 +75,52 @@ fixed outline of 3235.20 x 2163.42 um taken from the settings, the
 self-checking bench with its reference model, coverage in CI, the
 constraints for the func, scan and mbist modes, and the flow from synthesis
 to GDS with scan replacement and stitching, reset trees by location and the
-ECO stage in the chain. The hand-off views (`make views`) and their
-consistency check are written and were built on run r11's placed and clock
-tree databases. The scan shift, memory BIST and four-state reset simulations
-passed on the routed netlist of r10.
+ECO stage in the chain. Placed setup meets with the slew target (P5), and
+the tiled clock tree meets every clock tree target on placement parasitics
+(P3). The hand-off views (`make views`) and their consistency check are
+written and were built on run r11's placed and clock tree databases. The
+scan shift, memory BIST and four-state reset simulations passed on the
+routed netlist of r10.
 
 Open, each with its row in `signoff/pending`:
 
-- Routing over and between the bank macros. The corridor between the
-  descriptor and link banks and the region adjustments over the SRAMs took
-  the first global route from 349 overflow (r10) to 3 after 15 passes on
-  try b of r11 and 11 after 30 passes on try c, whose repair reroutes left
-  42. Zero overflow and a detailed route of the corridor arrangement are
-  still to come. In r10 detailed routing left 2,165 violations, 1,999 of
-  them shorts inside macro boxes.
-- The clock tree of clk. The flow now builds a designed tree (root buffer at
-  the pin, trunk to the centre of the sinks, 9,405 clock gate copies by
-  location, one tree without insertion delay, double spacing on trunk and
-  branch nets), which passes sign-off's equivalence and has a third of the
-  clock and hold buffers of the tree builder's own tree. On r11's placement
-  it still misses insertion (3.595 ns), skew (1.328 ns), the SRAM lead and
-  the clk port register spread (0.714 ns), because the H-tree from the die
-  centre reaches the far corners late. One repaired tck trunk buffer drives
-  26 loads. The tree has not been routed.
+- Routing over and between the bank macros. The first global route of r12
+  ends at 60 overflow and its repair reroutes at 102, every cell one track
+  short, in the pin strips of bank rows 2 and 3 that face the channel
+  between them (r10: 349, r11: 11 and 42). Detailed routing, started
+  with that overflow, left 722 violations after ten iterations (r10:
+  2,165), 662 of them shorts, nearly all at the descriptor macros' pin edges
+  facing the channels: 419 between signals on Metal5 and 232 from signals
+  to supply pins on Metal4. Global routing keeps the whole Metal4 and Metal5
+  capacity in each 15 um pin strip, which the macros' upright Metal4 supply
+  pins and the macro grid's Metal5 straps partly take.
+- The clock tree of clk. On placement parasitics the tiled tree meets every
+  target (insertion 2.884 ns, skew 0.593 ns, SRAM lead 0.300 to 0.408 ns,
+  port registers 0.113 ns). On the routed and extracted database it keeps
+  insertion (2.814 ns) and the port registers (0.214 ns), but the
+  residence-limit macro's clock leads the flip-flop mean by about 0.7 ns, so
+  skew (0.917 ns) and the SRAM lead miss. Its balance adds about 170 chain buffers to the
+  earlier tiles, which is padding in the upper tree and a known deviation.
+  The global router could not keep double spacing on clock nets across the
+  bank cluster: it took the rule off one net at a time and restarted its
+  30-pass loop each time, so the 103 clock nets that span the cluster keep
+  the default rule. Clock nets are not routed ahead of the signals.
 - Routed timing and electrical limits: setup -9.86 ns and hold -2.07 ns at
-  the slow corner in r10. On r11's global routes setup read -2.178 ns after
-  repair and hold -0.706 ns on 1,950 endpoints, and hold repair on global
-  route parasitics made no progress in 15 minutes, so it waits for the
-  designed tree. Reset recovery now meets (+1.204 ns after the tree).
+  the slow corner in r10. On r12's routed and extracted database setup reads
+  -1.157 ns and hold -0.300 ns at the slow corner, before the ECO stage.
+  Started on a copy, the ECO stage's repairs took setup to -0.548 ns and met
+  hold within minutes; its rerouting did not end in this session. Reset
+  recovery meets.
 - Antenna, DRC and LVS, measured last in r10: 1,247 antenna nets with repair
   off, 83 metal spacing faults over the bank macros, 12 LVS shorts that
-  follow from the router's shorts. Antenna repair on r11's global routes
-  inserted 1,708 diodes and had not finished rerouting after 50 minutes with
-  43 overflow left, so it is off until the overflow is gone. The 32
-  TopMetal1 pin shapes off the 5 nm grid are now drawn on it.
+  follow from the router's shorts. check_antennas finds 1,199 nets on r12's
+  routed wires. Antenna repair stays off until global routing has no
+  overflow. The 32 TopMetal1 pin shapes off the 5 nm grid are now drawn on
+  it.
 - The virus IR drop on the grid with the east straps is not measured, since
-  sign-off's IR check needs a routed database. r10's uniform grid gave
+  sign-off's IR check needs a routed and extracted final database.
+  `make ir-before` is written for the map of the uniform grid on the same
+  layout and has not run on a routed database. r10's uniform grid gave
   16.27 mV on VDD and 15.64 mV on VSS against 19.2 mV.
 - `runs/signoff.csv` is not recorded yet, so sign-off's record check errs.
 - Mutants: 23 of 30 caught over all modules, 26 needed (r10 sign-off, and
@@ -180,6 +194,7 @@ from a clean checkout.
 | `make final` | every stage, the ECO stage included, to `build/flow/results/final.gds` |
 | `make signoff` | `make final`, the whole `signoff run`, then `make own-checks` |
 | `make own-checks` | netlist simulations, clock tree, outline and IR map checks, and the hand-off views with their check |
+| `make ir-before` | the closed layout with the uniform grid (`scripts/uniform_grid.tcl`) through sign-off's power and IR checks, and its IR map at the scale of `make ir-map` |
 | `make failure-cases` | each own check on its planted fault, which must fail |
 | `make views` | the hand-off views (GDS, LEF, Liberty and SPEF at three corners, netlists, SDC by mode) in `build/views`, then their consistency check |
 | `make doc-tables` | the pin and port budget tables of the integration notes, from `VIEWS_DB` and its views |
