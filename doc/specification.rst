@@ -645,6 +645,19 @@ gates, about 1.5 ns at the slow corner, and the trunk from the south pin to
 the far corners adds about 1 ns. The 3.0 ns target is therefore tight
 (estimate).
 
+The clk tree is built in tiles, because one tree from the middle of all
+sinks leaves the sparse registers west of the bank cluster on leaf branches
+up to 1 mm long. The core is cut into 6 x 4 tiles. Each tile has its own
+tap, under which the tree builder keeps its subtree, and a chain of
+buffers from a root buffer at the pin, one buffer about every 400 um. Each
+clock gate is copied for every group of up to eight of its registers that
+lie close together, and ungated registers are grouped the same way behind
+single-strength buffers, so that gated and ungated registers see about the
+same leaf delay. The chains of the tiles that arrive early get more stages
+until the tile means agree. Each SRAM hangs on the tap that gives it the
+0.3 ns lead. clk_reg has a single trunk, and the tck registers are grouped
+behind five buffers by location.
+
 Timing budgets
 ==============
 

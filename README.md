@@ -164,8 +164,9 @@ to fail.
 The whole run on r10 took 102 minutes with 12 jobs, DRC the longest. Its group lines are
 in `runs/r10_signoff.txt`, and its record in `runs/r10_first_route.rst`.
 
-A rehearsal of `.ci/run` on a clean clone of commit 08b654e passed both
-landing checks in 20 minutes, with mutants open under their pending row.
+A rehearsal of `.ci/run` on a clean clone of commit d5ecfd8, with an empty
+home folder, passed both landing checks in 19 minutes 43 seconds, with
+mutants open under their pending row.
 
 ## Use
 
