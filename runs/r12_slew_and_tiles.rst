@@ -157,11 +157,10 @@ Detailed route
 ==============
 
 Detailed routing was started at 102 overflow, against the rule of starting
-only without overflow, because it was the one routing attempt that the
-working session left time for, and it shows whether the router can clear
-the one-track shortfalls at the pin strips. It took 57 minutes with 12
-threads (peak 10.9 GB). The violation count over the first pass and ten
-repair iterations::
+only without overflow. It was the one routing attempt there was time for,
+and it shows whether the router can clear the one-track shortfalls at the
+pin strips. It took 57 minutes with 12 threads (peak 10.9 GB). The
+violation count over the first pass and ten repair iterations::
 
    107,377  38,234  34,209  2,052  1,071  963  916  893  857  796  722
 
@@ -226,7 +225,7 @@ all within a few minutes.
 Its incremental detailed route, over the 1,817 nets of the 775 changed
 cells, reported ``DRT-1010`` (unsupported non-orthogonal wire) on the
 routed wires of some 60 untouched nets ending at macro pins and ports, and
-had not ended when the session closed, so no ECO database exists.
+had not ended when it was stopped, so no ECO database exists.
 
 Not done or unchecked
 =====================

@@ -109,7 +109,7 @@ Open, each with its row in `signoff/pending`:
   the slow corner in r10. On r12's routed and extracted database setup reads
   -1.157 ns and hold -0.300 ns at the slow corner, before the ECO stage.
   Started on a copy, the ECO stage's repairs took setup to -0.548 ns and met
-  hold within minutes; its rerouting did not end in this session. Reset
+  hold within minutes; its rerouting had not ended when it was stopped. Reset
   recovery meets.
 - Antenna, DRC and LVS, measured last in r10: 1,247 antenna nets with repair
   off, 83 metal spacing faults over the bank macros, 12 LVS shorts that
