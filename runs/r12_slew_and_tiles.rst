@@ -187,6 +187,13 @@ grid's Metal5 straps take part of it, so it plans more wire there than the
 detailed router can place. ``check_antennas`` finds 1,199 nets on the
 routed wires.
 
+A global route trial that took Metal4 to 0.6 and Metal5 to 0.15 of their
+capacity in the pin strips ended its first route at 162 overflow (Metal4
+100, Metal5 42, Metal3 20), and the router's Metal4 resource sum read
+91.4 million, against 0.98 million before. The adjustment over the strip,
+on top of the macro region's, evidently left a negative capacity that the
+router wrapped, so the trial says nothing about the strips and was not kept.
+
 Timing at the end of the stage, on global-route parasitics, is that of the
 global route stage (setup -0.975 ns, hold -0.214 ns at the slow corner).
 
@@ -231,7 +238,8 @@ Not done or unchecked
 =====================
 
 * Detailed routing was started with 102 global-route overflow, and ended at
-  722 violations. The fix of the pin strips' capacity is not made.
+  722 violations. The pin strips' capacity is not corrected; the one trial
+  of it was invalid (see Detailed route).
 * The ECO stage, the finish stage, the GDS, DRC, LVS and every sign-off
   check were not run on this layout. The routed timing above comes from the
   ECO stage's own extraction, not from sign-off.
