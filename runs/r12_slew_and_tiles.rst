@@ -191,7 +191,7 @@ A global route trial that took Metal4 to 0.6 and Metal5 to 0.15 of their
 capacity in the pin strips ended its first route at 162 overflow (Metal4
 100, Metal5 42, Metal3 20), and the router's Metal4 resource sum read
 91.4 million, against 0.98 million before. The adjustment over the strip,
-on top of the macro region's, evidently left a negative capacity that the
+on top of the macro region's, probably left a negative capacity that the
 router wrapped, so the trial says nothing about the strips and was not kept.
 
 Timing at the end of the stage, on global-route parasitics, is that of the
