@@ -185,6 +185,24 @@ puts "Clock gates: [llength $gates] in the netlist, $gate_count after copying"
 # behind a single-strength buffer whose delay is close to the gate's. The
 # groups are formed within squares of twice the reach, to keep the search
 # short over the thousands of registers.
+# A buffer at the middle of a group, between the input net and a new net
+# that takes the group's clock pins
+proc drive_group {group master buffer_name net_name input_net} {
+  global block
+  lassign $group members x y
+  set buffer [odb::dbInst_create $block $master $buffer_name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $net
+  foreach term $members {
+    $term disconnect
+    $term connect $net
+  }
+}
+
 set clock_net [[$block findBTerm clk] getNet]
 set square [expr {2 * round($cts_gate_group_reach * $dbu)}]
 set squares [dict create]
@@ -198,18 +216,7 @@ set leaf_master [[ord::get_db] findMaster $cts_leaf_buffer]
 set leaf_count 0
 dict for {key terms} $squares {
   foreach group [group_sinks $terms] {
-    lassign $group members x y
-    set buffer [odb::dbInst_create $block $leaf_master clk_leaf_buffer_$leaf_count]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set leaf_net [odb::dbNet_create $block clk_leaf_$leaf_count]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm X] connect $leaf_net
-    foreach term $members {
-      $term disconnect
-      $term connect $leaf_net
-    }
+    drive_group $group $leaf_master clk_leaf_buffer_$leaf_count clk_leaf_$leaf_count $clock_net
     incr leaf_count
   }
 }
@@ -308,18 +315,7 @@ if {[llength $groups] > 8} {
 }
 set index 0
 foreach group $groups {
-  lassign $group members x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_group_buffer] tck_group_buffer_$index]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set group_net [odb::dbNet_create $block tck_group_$index]
-  $group_net setSigType CLOCK
-  [$buffer findITerm A] connect $tck_net
-  [$buffer findITerm X] connect $group_net
-  foreach term $members {
-    $term disconnect
-    $term connect $group_net
-  }
+  drive_group $group [[ord::get_db] findMaster $cts_group_buffer] tck_group_buffer_$index tck_group_$index $tck_net
   incr index
 }
 puts "tck groups: [llength $groups]"
