@@ -106,6 +106,13 @@ set cts_tile_rows           4
 set cts_stage_delay         0.11
 set cts_balance_rounds      2
 
+# Placement parasitics overstate the delay of a long chain segment. On run
+# r13a's extraction a stage came out earlier by about the square of its
+# length times this figure (ns per um2), 0.45 ns over the nine stages of the
+# farthest tile and under 0.03 ns where stages are short. Fitted to the 24
+# chains, 30 ps rms.
+set cts_chain_wire_error    2.0e-7
+
 # Clock gate copies. The load limit keeps the typical slew of an
 # sg13g2_slgcp_1 under 150 ps. The pin and wire loads are the Liberty's
 # flip-flop clock pin and the platform's clock wire per micron.
@@ -165,6 +172,7 @@ set route_adjustments {
 # capacity and three pin nets overflowed (run r11's first global route), and
 # Metal2 obstructions reach 12.9 um into the macros.
 set route_macro_pin_strip  15.0
+set route_pin_strip_blocked_layers {Metal4}
 set route_macro_adjustments {
   Metal2  1.00
   Metal4  1.00

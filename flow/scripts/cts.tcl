@@ -550,20 +550,51 @@ proc tile_mean {tile} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
 }
 
+# Delay that placement parasitics add to one chain segment, the net from a
+# chain buffer to the next one or to the tile's tap
+proc segment_error {buffer} {
+  global cts_chain_wire_error dbu
+  set net [[$buffer findITerm X] getNet]
+  set terms [$net getITerms]
+  if {[llength $terms] != 2} {
+    return 0.0
+  }
+  foreach term $terms {
+    if {[$term isInputSignal]} {
+      set sink [$term getInst]
+    }
+  }
+  lassign [$buffer getLocation] x0 y0
+  lassign [$sink getLocation] x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  return [expr {$cts_chain_wire_error * $length * $length}]
+}
+
+proc chain_error {tile} {
+  global tiles
+  set error 0.0
+  foreach buffer [dict get $tiles $tile buffers] {
+    set error [expr {$error + [segment_error $buffer]}]
+  }
+  return $error
+}
+
 # The tiles' trees differ in depth with their sink count, and their chains
 # in length, so each tile's mean register arrival is measured, and every
 # tile earlier than the latest gets as many more stages in its chain as the
 # difference holds. The chain keeps its path and its buffers stay evenly
 # spaced on it, so each added stage gains less than a whole buffer delay,
-# and a second round takes up what the first leaves.
+# and a second round takes up what the first leaves. Each mean is taken
+# less its chain's estimate error, which routed the farthest tile 0.45 ns
+# early in run r13a.
 dict for {tile data} $tiles {
-  dict set tiles $tile before [tile_mean $tile]
+  dict set tiles $tile before [expr {[tile_mean $tile] - [chain_error $tile]}]
 }
 
 for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
   set latest_mean 0.0
   dict for {tile data} $tiles {
-    set mean [expr {$round == 1 ? [dict get $data before] : [tile_mean $tile]}]
+    set mean [expr {$round == 1 ? [dict get $data before] : [tile_mean $tile] - [chain_error $tile]}]
     dict set tiles $tile mean $mean
     set latest_mean [expr {max($latest_mean, $mean)}]
   }
@@ -592,27 +623,37 @@ for {set round 1} {$round <= $cts_balance_rounds} {incr round} {
 }
 
 set added 0
-puts [format "%-8s %6s %9s %8s %8s %9s %9s" Tile Sinks Chain Buffers Added Before After]
+set weighted_error 0.0
+set leaf_count 0
+puts [format "%-8s %6s %9s %8s %8s %9s %9s %9s" Tile Sinks Chain Buffers Added Before After Error]
 dict for {tile data} $tiles {
-  puts [format "%-8s %6d %6.0f um %8d %8d %6.3f ns %6.3f ns" $tile [dict get $data sinks] \
+  set error [chain_error $tile]
+  puts [format "%-8s %6d %6.0f um %8d %8d %6.3f ns %6.3f ns %6.3f ns" $tile [dict get $data sinks] \
     [expr {[dict get $data length] / double($dbu)}] [dict get $data count] \
-    [expr {[dict get $data count] - [dict get $data minimum]}] [dict get $data before] [tile_mean $tile]]
+    [expr {[dict get $data count] - [dict get $data minimum]}] [dict get $data before] \
+    [expr {[tile_mean $tile] - $error}] $error]
   incr added [expr {[dict get $data count] - [dict get $data minimum]}]
+  set leaves [llength [leaf_pins [dict get $data net]]]
+  set weighted_error [expr {$weighted_error + $leaves * $error}]
+  incr leaf_count $leaves
 }
 puts "Chain buffers added for balance: $added"
+puts "Before and After are placement estimates less each chain's error."
 
 # ----------------------------------------------------------------------------
 # SRAM taps
 # ----------------------------------------------------------------------------
 
-set flop_mean [mean_clock_arrival clk slow]
+set flop_mean [expr {[mean_clock_arrival clk slow] - $weighted_error / $leaf_count}]
 set sram_target [expr {$flop_mean - $sram_clock_lead}]
 puts [format "Flip-flop mean arrival %.3f ns, SRAM target %.3f ns" $flop_mean $sram_target]
 
 # Candidate taps are buffers of the ungated clk tree that can take one more
-# load. The walk stops at clock gates, so no SRAM lands behind one.
+# load. The walk stops at clock gates, so no SRAM lands behind one. Each
+# arrival is taken less the chain error above the buffer.
 set taps {}
 set nets [list [$block findNet clk]]
+set net_error [dict create clk 0.0]
 while {[llength $nets]} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]
@@ -623,12 +664,18 @@ while {[llength $nets]} {
     set next [$output getNet]
     if {$next eq "NULL"} continue
     lappend nets $next
+    set error [dict get $net_error [$net getName]]
+    if {[regexp {^clk_tile_.*_chain_buffer_[0-9]+$} [$inst getName]]} {
+      dict set net_error [$next getName] [expr {$error + [segment_error $inst]}]
+    } else {
+      dict set net_error [$next getName] $error
+    }
     if {[llength [$next getITerms]] > 8} continue
     set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
     set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $arrivals clk slow]} continue
     lassign [$inst getLocation] x y
-    lappend taps [list [$next getName] [sta::time_sta_ui [dict get $arrivals clk slow]] $x $y]
+    lappend taps [list [$next getName] [expr {[sta::time_sta_ui [dict get $arrivals clk slow]] - $error}] $x $y]
   }
 }
 puts "Tap candidates: [llength $taps]"

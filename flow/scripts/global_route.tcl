@@ -26,6 +26,7 @@ foreach {layer adjustment} $route_adjustments {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set macro_regions 0
+set strip_blockages 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
   set box [$macro getBBox]
@@ -33,17 +34,29 @@ foreach macro [$block getInsts] {
   set x1 [expr {[$box xMax] / double($dbu)}]
   set y0 [expr {[$box yMin] / double($dbu)}]
   set y1 [expr {[$box yMax] / double($dbu)}]
+  set strip [expr {round($route_macro_pin_strip * $dbu)}]
   if {[pin_edge $macro] eq "bottom"} {
     set y0 [expr {$y0 + $route_macro_pin_strip}]
+    set strip_box [list [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $strip}]]
   } else {
     set y1 [expr {$y1 - $route_macro_pin_strip}]
+    set strip_box [list [$box xMin] [expr {[$box yMax] - $strip}] [$box xMax] [$box yMax]]
   }
   foreach {layer adjustment} $route_macro_adjustments {
     set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment $adjustment
   }
   incr macro_regions
+
+  # In the strip the upright supply pins leave Metal4 about 9% free, and the
+  # detailed router's Metal4 wires there shorted to them (38 of run r13b's
+  # 57 violations, within 3 um of the pin edge). The signal pins are on
+  # Metal2 at the edge, so the strip is closed to Metal4.
+  foreach layer $route_pin_strip_blocked_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip_box
+    incr strip_blockages
+  }
 }
-puts "Macro regions adjusted: $macro_regions"
+puts "Macro regions adjusted: $macro_regions, pin strip blockages: $strip_blockages"
 
 # ----------------------------------------------------------------------------
 # Clock spacing in the bank cluster
