@@ -228,3 +228,6 @@ set route_antenna_rounds  0
 set eco_setup_passes      2
 set eco_repair_tns        20
 set eco_hold_margin       0.03
+
+# Diode passes on the guides before the die is routed again
+set eco_antenna_passes    3

@@ -65,47 +65,33 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Every net on a new, moved or resized cell loses its wires and is routed
-# again. The router would otherwise keep wires that end on old pin places.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] &&
-      [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-# The detailed router cannot read back some of its own wires to SRAM pins
-# and ports: run r13a's ECO stopped with DRT-1010 (non-orthogonal wire) 79
-# times, 60 at a macro pin edge (59 on Metal2) and 19 on port nets. Every
-# net on a macro pin or a port is therefore routed again too.
-set edge_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
-  set edge [expr {[llength [$net getBTerms]] > 0}]
-  foreach term [$net getITerms] {
-    if {[[[$term getInst] getMaster] isBlock]} { set edge 1 }
-  }
-  if {$edge} {
-    dict set touched [$net getName] $net
-    incr edge_nets
-  }
-}
-puts "Nets on macro pins and ports routed again: $edge_nets"
+# Nets on new, moved or resized cells get new guides
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "Cells changed: [expr {[llength [$block getInsts]] - [llength $locked]}]"
 
-dict for {name net} $touched {
+# The router cannot take a partly routed die. It stopped on its own wires
+# at macro pins and ports (DRT-1010, 79 times, run r13a's ECO), and with
+# only the touched nets unrouted its first pass still worked over the whole
+# die and counted 830,526 violations at 40% (second try). Every signal wire
+# is removed, and the die is routed again from the guides.
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr unrouted
   }
 }
-puts "Cells changed: [expr {[llength [$block getInsts]] - [llength $locked]}], nets rerouted: [dict size $touched]"
+puts "Signal wires removed: $unrouted"
 
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+if {$eco_antenna_passes > 0} {
+  repair_antennas $route_diode_cell -iterations $eco_antenna_passes -ratio_margin $route_antenna_margin
+}
 
 # ----------------------------------------------------------------------------
 # Routing
