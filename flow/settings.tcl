@@ -229,5 +229,8 @@ set eco_setup_passes      2
 set eco_repair_tns        20
 set eco_hold_margin       0.03
 
-# Diode passes on the guides before the die is routed again
-set eco_antenna_passes    3
+# Diode passes on the guides before the die is routed again. On run r13b's
+# routed database the guides showed 1,930 antenna nets, the first pass
+# inserted 7,057 diodes, and the reroute then took the double spacing off
+# clock nets one at a time (GRT-0273) and had not ended after 15 minutes.
+set eco_antenna_passes    0
