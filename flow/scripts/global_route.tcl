@@ -48,7 +48,7 @@ foreach macro [$block getInsts] {
   incr macro_regions
 
   # In the strip the upright supply pins leave Metal4 about 9% free, and the
-  # detailed router's Metal4 wires there shorted to them (38 of run r13b's
+  # detailed router's Metal4 wires there shorted to them (33 of run r13b's
   # 57 violations, within 3 um of the pin edge). The signal pins are on
   # Metal2 at the edge, so the strip is closed to Metal4.
   foreach layer $route_pin_strip_blocked_layers {
