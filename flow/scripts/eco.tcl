@@ -117,7 +117,12 @@ set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
 puts [format "%-24s %8d" "router violations" $violations]
 puts [format "%-24s %8d" "antenna nets" $antenna_nets]
 
-estimate_parasitics -global_routing
+# Slack on the new wires. Global-route parasitics read hold -0.726 ns here
+# on r13b's rerouted database and do not describe it.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/9_eco.spef
+read_spef -corner slow $results/9_eco.spef
+read_spef -corner fast $results/9_eco.spef
 report_stage_slack eco
 
 # Router violations are left to sign-off's routing check, which lists them.
