@@ -242,9 +242,14 @@ planned has not been run yet.
      - met on placement parasitics: 2.884 ns and 0.593 ns, every target of
        the clock tree script (run r12; r13b: 2.843 ns and 0.570 ns). Routed
        and extracted (run r13a): insertion 2.811 ns and the port registers
-       meet, skew 0.933 ns and the SRAM lead miss, because the
-       residence-limit macro's clock arrives 0.50 ns before its placement
-       estimate (lead 0.732 ns); open
+       meet, skew 0.933 ns and the SRAM lead miss, because the placement
+       estimate overstates the delay of long chain segments (about the
+       square of the segment length), so the farthest tile, and the
+       residence-limit macro on it, arrived 0.45 ns early. With that error
+       taken off in the balance and the tap choice (run r14): insertion
+       2.447 ns, skew 0.615 ns, SRAM lead 0.253 to 0.461 ns, port
+       registers within 0.127 ns, routed and extracted; skew and the lead
+       miss by 15 and 11 ps; open
    * - P4
      - Repair buffered the core reset's 5,611 loads as a chain 14 deep, and
        recovery missed by 0.68 ns (run r10). The ``enq_ready`` flop stood far
@@ -284,8 +289,22 @@ planned has not been run yet.
        down by 3.3%.
      - global route and detailed route of run r13b
      - global route without overflow after the stage's repairs and
-       reroutes, setup -0.421 ns on global-route parasitics (run r13b);
-       open until its detailed route converges
+       reroutes, setup -0.421 ns on global-route parasitics, and detailed
+       routing converged to 57 violations in ten iterations (run r13b;
+       r13a: 919), 52 of them in the pin strips of two descriptor macros
+       (P7)
+   * - P7
+     - Detailed routing puts Metal4 wires into the 15 um pin strip of the
+       descriptor macros, where the abstract's upright supply pins and
+       obstructions leave Metal4 about 9% free, and they short to the
+       supply pins (33 of run r13b's 57 violations).
+     - medium
+     - A Metal4 obstruction over each macro's pin strip, read by global
+       and detailed routing. The signal pins are Metal2 squares at the
+       edge.
+     - detailed route of run r14
+     - 21 violations (run r14), 16 of the reports at four strip places
+       where one wire still crosses the obstruction; open
 
 Review of the bank corridor
 ===========================

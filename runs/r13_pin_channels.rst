@@ -230,12 +230,78 @@ iteration, to leave the session's end free of runs. Its first pass counted
 and 39,122), so it had not yet shown whether it converges; that is the
 first step of the next run.
 
+Run r13b: detailed route, second start
+======================================
+
+The detailed route of r13b was started again from its global route
+database, with 12 threads (71 minutes, shared for part of the time with run
+r14's clock tree and global route). It repeated the first pass and first
+repair iteration exactly (107,593 and 40,945) and converged:
+
+   107,593  40,945  37,071  (iterations 3 to 7 not noted)  63  59  59  57
+
+The 57 left are 55 shorts and 2 Metal3 spacing faults:
+
+==============================================  =====  ======================
+Place                                           Count  Layers
+==============================================  =====  ======================
+descriptor macro of bank 2, pin strip           36     Metal4 22, Metal5 14
+(y 1,307 to 1,321.56 um)
+descriptor macro of bank 0, pin strip           16     Metal4 8, Metal5 5,
+(y 671 to 675.18 um)                                   Metal3 3
+three other macro edges                         5      Metal4 3, Metal5 2
+==============================================  =====  ======================
+
+Every one of the 33 Metal4 shorts joins a signal wire with an upright VDD!
+or VSS! pin of a macro, on a segment that runs from the pin edge 2.9 um
+into the macro. The macro's signal pins are Metal2 squares at the edge, and its
+supply pins cover Metal4 from the edge up, so a Metal4 wire in that strip
+has almost no legal track. The Metal5 shorts are vias and short wrong-way
+pieces over the same strip. The router had left 919 violations in r13a,
+whose global route overflowed; with the channel cap it left 57.
+check_antennas finds 1,102 nets.
+
+Run r13b: ECO stage
+===================
+
+The ECO stage (commit 4203468) now removes every signal wire after its
+repairs and routes the die again from the guides. Its extraction of r13b's
+routed database read setup -1.366 ns (TNS -499 ns, 1,131 endpoints) and
+hold -0.337 ns slow and -0.144 ns fast, against -0.421 ns and -0.352 ns on
+global-route parasitics. The worst path runs from the decision checker in
+tile 5_1 to a descriptor row register of bank 2 in tile 0_2: its last two
+gates drive 0.083 pF at 1.26 ns slew and 0.363 pF at 1.86 ns slew (1.97 ns
+of delay), and its capture clock arrives 0.27 ns before its launch clock
+(the chain error of run r14's record). repair_design fixed 537 slew and 40
+capacitance misses, and hold repair inserted 99 buffers.
+
+Its first try also ran three diode passes on the guides before routing.
+The guides showed 1,930 antenna nets, the first pass inserted 7,057
+diodes, and the reroute that followed took the double spacing off clock
+nets one at a time (GRT-0273), which restarts the router's overflow loop
+each time (run r12). It had not ended after about 15 minutes and was
+stopped. The diode passes are off again (47937f6), and the second try
+runs the repairs and the full reroute alone.
+
+In the second try setup repair took the worst slack to -0.720 ns (5
+endpoints, TNS -1.9 ns) and hold repair met hold (+0.030 ns) with 99
+buffers, on the stage's extraction. 861 cells changed and all 143,094
+signal wires were removed. The detailed route from the guides took 114
+minutes with 12 threads beside run r14's detailed route and ECO stage, and
+converged as the stage's own did:
+
+   109,419  40,543  37,410  1,437  154  105  92  50  50  37  37
+
+check_antennas finds 1,074 nets. The stage's closing slack report reads
+global-route parasitics (setup +0.090 ns, hold -0.726 ns slow), which do
+not describe the routed wires, so it is not quoted as a result; the
+sign-off run below times the routed database.
+
 Not run or not checked
 ======================
 
-* No detailed route on r13b's placement, and no final stage, GDS, sign-off
-  run, ``--record``, IR map, hand-off view or netlist simulation on any r13
-  database.
+* No final stage, GDS, sign-off run, ``--record``, IR map, hand-off view
+  or netlist simulation on r13a's database.
 * The equivalence of the tree and the sign-off timing of both runs were not
   checked; the figures above come from the flow's own reports, on
   placement, global-route or the ECO stage's extracted parasitics.

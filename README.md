@@ -207,7 +207,7 @@ from a clean checkout.
 | `make check` | the landing checks above |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `eco` | one flow stage each, rerun when its inputs' content changes |
-| `make eco` | the ECO stage on the routed database: extraction, repair_design, setup and hold repair, rerouting of the touched nets |
+| `make eco` | the ECO stage on the routed database: extraction, repair_design, setup and hold repair, then every signal wire removed and the die routed again from the guides |
 | `make final` | every stage, the ECO stage included, to `build/flow/results/final.gds` |
 | `make signoff` | `make final`, the whole `signoff run`, then `make own-checks` |
 | `make own-checks` | netlist simulations, clock tree, outline and IR map checks, and the hand-off views with their check |
