@@ -23,7 +23,8 @@ r10   bef0ce0      GDS, whole sign-off       -1.313    -8.97     -0.68      349 
 r11   627c4d2      global route              -1.705    -15.0     -0.67      11        n/a    2.40
 r12   f3e8ca2      detailed route            0.000     0.000     -0.68      60        722    2.45
 r13a  217e494      detailed route, ECO       0.000     0.000     -0.68      69        919    2.45
-r13b  52da400      detailed route (stopped)  -0.013    -0.013    -0.67      0         n/a    2.44
+r13b  47937f6      ECO, partial sign-off     -0.013    -0.013    -0.67      0         37     2.44
+r14   bc9ec0b      ECO (stopped)             -0.013    -0.013    -0.67      0         21     2.44
 ====  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -41,3 +42,4 @@ Records:
 * r11_bank_corridor.rst: corridor through the bank rows, reset trees, routing fixes, to global route
 * r12_slew_and_tiles.rst: slew target of electrical repair, tiled clock tree, first detailed route of the corridor arrangement
 * r13_pin_channels.rst: global route trials, pin channels held to 30% cell density (first global route without overflow), SRAM taps by distance, the ECO stage on a routed database
+* r14_clock_chains.rst: placement estimate error of the clock chains and its correction, Metal4 closed in the SRAM pin strips, ECO reroute from the guides

@@ -314,3 +314,32 @@ Not run or not checked
   minutes and the first database kept.
 * r13b ran with 4 and 6 threads, and r13a's second ECO try with 4, not the
   flow's pinned 12, since the runs shared the machine.
+
+Run r13b: partial sign-off
+==========================
+
+``make final`` and then ``signoff run`` with every layout, logic and timing
+group but drc (and without the function groups, which CI runs on the
+frozen RTL) ran on r13b's ECO database in its build folder, not on a clean
+checkout, with 8 jobs. It was stopped at the end of the session while drc
+still ran, so drc, goals and the record are not measured.
+
+Fifteen groups passed every item: size, structure, equiv, rtl, crossings,
+grid, placement, macros, power, ir, parasitics, corners, sdc, constrained
+and exceptions. The open groups are given in the following table.
+
+==============  ========  ==============================================================
+Group           Result    Figure
+==============  ========  ==============================================================
+antenna         OPEN      1,074 nets
+electrical      OPEN      47 slew and 51 capacitance misses at slow, 4 and 24 at typical
+slack           OPEN      setup -1.837 ns, 2,192 endpoints (func and mbist, slow); hold -0.027 ns fast func, -0.176 ns scan
+clocks          OPEN      5 clock pins over 150 ps typical slew (worst 210 ps)
+lvs             OPEN      one short, VDD, VSS and desc_write_data[144]
+routing         OPEN      27 Metal4 and 10 Metal5 shorts in the pin strips of banks 0 and 2
+==============  ========  ==============================================================
+
+The ECO stage had read -0.720 ns after its setup repair and before its
+reroute; sign-off reads -1.837 ns on the rerouted database, so the reroute
+and sign-off's own extraction took about 1.1 ns back. The IR check passes
+with the grid's east straps at the workload's power.

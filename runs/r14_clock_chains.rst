@@ -158,3 +158,27 @@ checker east of the cluster. repair_design fixed 531 slew and 50
 capacitance misses, setup repair reached -0.784 ns with 4 endpoints (TNS
 -1.0 ns), and hold repair met hold (+0.030 ns) with 54 buffers. 759 cells
 changed, and every signal wire (143,234) was removed for the reroute.
+
+Its reroute counted 108,771 and 40,252 violations in the first pass and
+first repair iteration (r13b's ECO: 109,419 and 40,543) and was then
+stopped, to leave the machine to r13b's sign-off run before the end of the
+session. r14 has no ECO database.
+
+Not run or not checked
+======================
+
+* No ECO database, final stage, GDS or sign-off run for r14; its figures
+  come from the flow's own reports and the project's clock tree script.
+* Timing after the tree and at global route reads the platform's clock
+  wire estimate, in which the far tiles are late by their chain errors;
+  the hold and setup repairs of those stages were judged on it.
+* The chain error constant was fitted on r13a's tree and checked only on
+  r14's; the tile-level residual (30 ps rms, -0.09 to +0.06 ns) is the
+  fit's own.
+* The gap between global-route and extracted setup (-0.39 ns against
+  -1.24 ns in r14, -0.42 ns against -1.37 ns in r13b) is not traced. The
+  worst paths cross the die from the decision checker to the bank
+  registers, with slews of 1.3 to 1.9 ns on their last nets once
+  extracted.
+* The global route stage's comment named 38 Metal4 shorts (commit
+  bc9ec0b's message too); the count is 33, corrected in 105fa79.

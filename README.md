@@ -36,10 +36,10 @@ matching, power, IR drop, grid, placement and the constraint checks.
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -0.013 ns, TNS -0.013 ns, with the pin channels held to 30% cell density (without the cap: 0.000 ns in r12 and r13a); repair aims at 1.2 ns slew | r13b, 52da400 |
-| Core clock, clock tree | 0 ns or more | -0.333 ns, TNS -3.1 ns at slow, tiled tree (r13a: -0.369 ns) | r13b, 52da400 |
-| Core clock, routed | 0 ns or more at every corner | -1.788 ns, TNS -368 ns at slow, extracted by the ECO stage before its repairs, -0.890 ns (7 endpoints) after them and before its rerouting (r10 sign-off: -9.86 ns) | r13a, 217e494 and 1ef02f0 |
-| Hold after the clock tree | 0 ns or more at both corners | +0.035 ns slow, +0.030 ns fast, 700 hold buffers (r13a: +0.037 ns, +0.030 ns, 864) | r13b, 52da400 |
-| Hold, routed | 0 ns or more at every corner | -0.313 ns slow, -0.110 ns fast, extracted by the ECO stage before its repairs, +0.031 ns after its hold repair (83 buffers) and before its rerouting (r10 sign-off: -2.07 ns) | r13a, 217e494 and 1ef02f0 |
+| Core clock, clock tree | 0 ns or more | -0.399 ns, TNS -4.5 ns at slow on the platform estimate, tiled tree with the chain correction (r13b: -0.333 ns) | r14, bc9ec0b |
+| Core clock, routed | 0 ns or more at every corner | -1.236 ns, TNS -440 ns at slow, extracted by the ECO stage before its repairs, -0.784 ns (4 endpoints) after them and before its reroute (r13b: -1.366 ns and -0.720 ns; r10 sign-off: -9.86 ns); -0.392 ns on global-route parasitics | r14, bc9ec0b; r13b, 47937f6 |
+| Hold after the clock tree | 0 ns or more at both corners | +0.028 ns slow, +0.029 ns fast, 695 hold buffers (r13b: +0.035 ns, +0.030 ns, 700) | r14, bc9ec0b |
+| Hold, routed | 0 ns or more at every corner | -0.178 ns slow, -0.067 ns fast, extracted by the ECO stage before its repairs, +0.030 ns after its hold repair (54 buffers) and before its reroute (r13b: -0.337 ns and -0.144 ns; r10 sign-off: -2.07 ns) | r14, bc9ec0b |
 | Reset recovery | 0 ns or more | +1.378 ns placed, +1.204 ns after the tree, with a reset tree by location (r10: -0.68 ns routed) | r11 c, 627c4d2 |
 | Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off at 1ca02f5 |
 | Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off at 1ca02f5 |
@@ -50,17 +50,26 @@ matching, power, IR drop, grid, placement and the constraint checks.
 | Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop, shift simulation of the routed netlist passes | r10 own check, 1ca02f5 |
 | Memory BIST | every macro through the TAP data register | 13 macros and one run of all with the expected signatures, routed netlist | r10 own check, 1ca02f5 |
 | Four-state reset | no control output unknown after reset | no control output unknown, routed netlist | r10 own check, 1ca02f5 |
-| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | routed and extracted: 2.811 ns latest (mean 2.610) and 0.933 ns (miss, from the residence-limit macro's clock, 0.50 ns earlier than its placement estimate); placement parasitics: 2.843 ns and 0.570 ns | r13a detailed route (217e494), r13b clock tree (52da400) |
-| Clock tree, SRAM lead and port registers | 0.3 +/- 0.15 ns, within 300 ps | routed: 0.219 to 0.732 ns (miss; the residence-limit macro 0.732 ns, the other twelve 0.219 to 0.435 ns), clk 0.196 ns, clk_reg 0.215 ns, tck 0.271 ns; placement parasitics: 0.208 to 0.394 ns | r13a detailed route, r13b clock tree |
+| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | routed and extracted: 2.447 ns latest (mean 2.293) and 0.615 ns (miss by 15 ps; r13a without the chain correction: 2.811 ns and 0.933 ns) | r14 detailed route, bc9ec0b |
+| Clock tree, SRAM lead and port registers | 0.3 +/- 0.15 ns, within 300 ps | routed: 0.253 to 0.461 ns (miss by 11 ps on the residence-limit macro; r13a: up to 0.732 ns), clk 0.127 ns, clk_reg 0.195 ns, tck 0.222 ns | r14 detailed route, bc9ec0b |
 | Coverage | 90% lines and branches | 99.6% and 98.9% | `make function` at bef0ce0; passes in r10 sign-off (1ca02f5) |
 | Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 19 of 20 | r10 sign-off, 1ca02f5 |
-| Global route | no overflow | no overflow after the first route and after both repair reroutes with the pin channels held to 30%, setup -0.421 ns and hold -0.352 ns on global-route parasitics, congestion map `runs/figures/congestion_r13b.png`; without the cap 69 after the first route and 181 after the repair reroutes, at the pin edges in the channels | r13b (52da400, 9b080c9), r13a (217e494) |
-| Detailed route | no violation | 919 (826 shorts) after 10 iterations, started at 181 overflow, all within about 60 um of the bank macros' pin edges in the channels (r12: 722); not yet run with the channel cap | r13a, 217e494 |
-| Antenna | no violation | 1,227 nets by check_antennas, repair off (r10 sign-off: 1,247) | r13a, 217e494 |
+| Global route | no overflow | no overflow after the first route and after both repair reroutes, with the pin channels held to 30% and Metal4 closed in the pin strips; setup -0.392 ns and hold -0.114 ns on global-route parasitics; congestion map `runs/figures/congestion_r13b.png` (r13b, same placement); without the channel cap 181 after the repair reroutes | r14 (bc9ec0b), r13b (52da400, 9b080c9), r13a (217e494) |
+| Detailed route | no violation | 21 after 10 iterations (16 Metal4 reports at four pin strip places, 5 Metal5 shorts); r13b without the strip obstruction: 57, and 37 after its ECO reroute; r13a with global route overflow: 919 | r14 (bc9ec0b), r13b (47937f6), r13a (217e494) |
+| Antenna | no violation | 1,074 nets in sign-off, repair off (r10 sign-off: 1,247) | r13b partial sign-off, 47937f6 |
 | Static IR drop | 1.6% (19.2 mV) at the virus power | 16.27 mV on VDD and 15.64 mV on VSS at the power of the workload run, ten taps | r10 sign-off, 1ca02f5 |
-| DRC, LVS | clean | DRC 83 metal spacing faults and 32 off-grid TopMetal1 pin shapes; LVS 12 shorts | r10 sign-off, 1ca02f5 |
+| DRC, LVS | clean | LVS one short (VDD, VSS and a signal at a descriptor pin strip), DRC not finished (r10: 83 metal spacing faults, 32 off-grid TopMetal1 pin shapes, 12 LVS shorts) | r13b partial sign-off, 47937f6; r10 sign-off, 1ca02f5 |
 
 ## Status
+
+Session figures (commit 47937f6 for r13b, bc9ec0b for r14): run r13b
+reached the ECO stage and a partial sign-off, stopped in drc, in which 15
+groups passed and antenna, electrical, slack, clocks, lvs and routing stay
+open (record `runs/r13_pin_channels.rst`). Run r14 corrected the clock chain
+estimate and closed Metal4 in the SRAM pin strips (record
+`runs/r14_clock_chains.rst`); its routed clock meets insertion and the port
+registers and misses skew and the SRAM lead by 15 and 11 ps, and its ECO
+reroute was stopped.
 
 The last whole `signoff run` is that of run r10 (commit 1ca02f5), the first
 routed database. Run r13 (record `runs/r13_pin_channels.rst`) rebuilt the
