@@ -16,7 +16,8 @@ colours with ImageMagick (`convert -colors 8`). The descriptor and link banks
 stand in the west half with 180 um pin channels, the residence-limit and
 gate-list macros on the north edge and the count macros on the south edge.
 The dark regions above and below the bank cluster are kept free of cells.
-The placed layout of run r09 is in `runs/figures/place.png`, and that of
+The routed layout of run r13b after its ECO stage (commit 47937f6) is in
+`runs/figures/route_r13b.png`. The placed layout of run r09 is in `runs/figures/place.png`, and that of
 run r11 try c (commit 627c4d2), with the blocked corridor between the
 descriptor and link banks, in `runs/figures/place_r11.png`, and that of run
 r12 (commit f6f8637) in `runs/figures/place_r12.png`, and that of run r13b
@@ -99,53 +100,36 @@ routed netlist of r10.
 
 Open, each with its row in `signoff/pending`:
 
-- Routing over and between the bank macros. Without the channel cap the
-  first global route of r13a ends at 69 overflow and its repair reroutes at
-  181, at the pin edges in the two channels between facing bank rows, and
-  detailed routing left 919 violations after ten iterations (r12: 722), 826
-  of them shorts, all within about 60 um of the same pin edges. The global router
-  already counts the macros' upright Metal4 supply pins in the pin strips
-  (r13 trial), so the cause is the demand in the channels (design review
-  P6). With the channels held to 30% the first global route has no
-  overflow (r13b), and neither have the stage's two repair reroutes, with
-  setup at -0.421 ns on global-route parasitics. Its detailed route was
-  stopped at the end of the session after the first pass and one repair
-  iteration (107,593 and 40,945 violations, against r13a's 106,313 and
-  39,122), too early to show whether it converges.
-- The clock tree of clk. On placement parasitics the tiled tree meets every
-  target (r13b: insertion 2.843 ns, skew 0.570 ns, SRAM lead 0.208 to 0.394
-  ns). On r13a's routed and extracted database it keeps insertion (2.811
-  ns) and the port registers (0.196 ns), but the residence-limit macro's
-  clock pin arrives 0.50 ns before its placement estimate (lead 0.732 ns),
-  so skew (0.933 ns) and the SRAM lead miss; the other twelve macros lead
-  by 0.219 to 0.435 ns. A tap within 0.38 mm did not change it, and the
-  cause is not found. The balance adds about 170 chain buffers to the
-  earlier tiles, which is padding in the upper tree and a known deviation.
-  The 103 to 112 clock nets that span the bank cluster keep the default
-  routing rule, since the global router took the double spacing off one
-  net at a time and restarted its loop each time. Clock nets are not routed
-  ahead of the signals.
-- Routed timing and electrical limits: setup -9.86 ns and hold -2.07 ns at
-  the slow corner in r10. On r13a's routed database the ECO stage's own
-  extraction read setup -1.788 ns and hold -0.313 ns at the slow corner;
-  its repair_design fixed 474 slew and 34 capacitance misses, setup repair
-  reached -0.890 ns (7 endpoints) and hold repair met hold. Its first
-  rerouting stopped with DRT-1010 on 79 wires at macro pins and ports, which
-  the stage now reroutes as well. Its second try passed that point, and its
-  first routing pass, which worked over the whole die, counted 830,526
-  violations at 40% after 20 minutes with 4 threads and was stopped, so the
-  ECO stage has not yet written a routed database. Reset recovery meets.
-- Antenna, DRC and LVS, measured last in r10: 1,247 antenna nets with repair
-  off, 83 metal spacing faults over the bank macros, 12 LVS shorts that
-  follow from the router's shorts. check_antennas finds 1,227 nets on r13a's
-  routed wires. Antenna repair stays off until global routing has no
-  overflow. The 32 TopMetal1 pin shapes off the 5 nm grid are now drawn on
-  it.
-- The virus IR drop on the grid with the east straps is not measured, since
-  sign-off's IR check needs a routed and extracted final database.
-  `make ir-before` is written for the map of the uniform grid on the same
-  layout and has not run on a routed database. r10's uniform grid gave
-  16.27 mV on VDD and 15.64 mV on VSS against 19.2 mV.
+- Routing in the SRAM pin strips. With the pin channels held to 30% the
+  global route has no overflow, and detailed routing converged to 57
+  violations (r13b) and to 37 after the ECO stage's full reroute. 52 of
+  the 57 lie in the 15 um pin strips of two descriptor macros, mostly
+  Metal4 wires on the macros' upright supply pins. With Metal4 closed in
+  the strips, r14 left 21 (commit bc9ec0b). Sign-off of r13b reads 37
+  shorts and one LVS short there.
+- The clock tree of clk. The placement estimate overstated the delay of
+  long chain segments, so the farthest tile arrived 0.45 ns early once
+  routed (r13a). With that error taken off, r14's routed tree reads
+  insertion 2.447 ns and port registers within 0.127 ns, but skew 0.615 ns
+  and the SRAM lead up to 0.461 ns miss by 15 and 11 ps. The balance adds
+  95 chain buffers to the earlier tiles, padding in the upper tree and a
+  known deviation. Five clock pins exceed the 150 ps typical slew in r13b's
+  sign-off.
+- Routed timing and electrical limits. Sign-off of r13b after its ECO
+  stage reads setup -1.837 ns on 2,192 endpoints, hold -0.027 ns at the
+  fast corner and -0.176 ns in scan, 47 slew and 51 capacitance misses at
+  the slow corner. Extracted setup stays about 0.85 ns worse than on
+  global-route parasitics (r13b and r14), which is not traced. r14's ECO
+  reroute was stopped, so it has no ECO database. Reset recovery meets.
+- Antenna: 1,074 nets in r13b's sign-off. Repair on the guides in the ECO
+  stage never ended (7,057 diodes, then GRT-0273 restarts) and is off;
+  repair on the routed wires is untried.
+- DRC: r13b's drc group was stopped unfinished, so the TopMetal1 pin shapes
+  that the grid stage now draws on the grid are not yet measured (r10: 83
+  metal spacing faults and 32 off-grid shapes).
+- The virus IR map after the fixes and the IR map of the uniform grid
+  (`make ir-before`) have not run on the final layout. Sign-off's IR check
+  passes on r13b's layout at the workload's power.
 - `runs/signoff.csv` is not recorded yet, so sign-off's record check errs.
 - Mutants: 23 of 30 caught over all modules, 26 needed (r10 sign-off, and
   again at 6822eee). The seven survivors change no output of the bench's
