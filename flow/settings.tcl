@@ -164,6 +164,21 @@ set route_adjustments {
   Metal5  0.30
 }
 
+# Wire resistance and capacitance per um of global route on each layer
+# (ohm, fF), for the estimates of this stage and the next. The platform's
+# figures put Metal5 at 0.086 fF/um; fitted to the extraction of run r14's
+# routed database (scripts/fit_layer_rc.py, 18,872 signal nets of 200 um or
+# more, capacitance rms error 16%), every layer carries about 0.18 fF/um.
+# With the platform's figures, nets over 0.2 pF read 1.38 times their
+# global-route capacitance once extracted and the 300 worst endpoints lost
+# 1.06 ns (median); with these, 1.10 times and 0.38 ns.
+set route_layer_rc {
+  Metal2  2.0998  0.1918
+  Metal3  1.0138  0.1806
+  Metal4  0.9326  0.1820
+  Metal5  0.7472  0.1770
+}
+
 # The SRAM abstracts obstruct Metal1 and Metal3 whole but Metal2 and Metal4
 # only in pieces between upright supply pins, which the detailed router can
 # not use. Over each macro, short of a strip at its pin edge, those layers
@@ -206,6 +221,12 @@ set route_legalize_displacement {600 400}
 
 set route_setup_passes    2
 set route_repair_tns      20
+# Setup repair on global-route parasitics aims above zero by the spread
+# that remains between them and extraction: with the fitted layer figures
+# the 300 worst endpoints of run r14 still read 0.38 ns (median) worse once
+# extracted, since the worst path of an endpoint is the one whose nets
+# extract heaviest.
+set route_setup_margin    0.3
 set route_hold_margin     0.05
 
 # Hold repair on routing parasitics did not finish in 55 minutes (r08b), and

@@ -14,6 +14,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+# Layer figures fitted to extraction replace the platform's (settings)
+foreach {layer ohms farads} $route_layer_rc {
+  set_layer_rc -layer $layer -resistance [expr {$ohms * 1e-3}] -capacitance [expr {$farads * 1e-3}]
+}
 
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -233,7 +237,8 @@ global_route -end_incremental {*}$route_arguments
 
 estimate_parasitics -global_routing
 if {$route_setup_passes > 0} {
-  repair_timing -setup -max_passes $route_setup_passes -repair_tns $route_repair_tns
+  repair_timing -setup -setup_margin $route_setup_margin -max_passes $route_setup_passes \
+    -repair_tns $route_repair_tns
   remove_buffer_chains
 }
 if {$route_hold_repair} {
