@@ -249,6 +249,16 @@ global_route -start_incremental
 detailed_placement -max_displacement $route_legalize_displacement
 global_route -end_incremental {*}$route_arguments
 
+# Electrical repair once more on the rerouted nets. After the first round,
+# the legalization and the timing repair, run r15's first global route
+# stage still ended with 371 slew misses on the fitted layer figures (worst
+# 3.16 ns on a wire buffer's input), and nets of that kind extract heavier.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement $route_legalize_displacement
+global_route -end_incremental {*}$route_arguments
+
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
