@@ -187,7 +187,14 @@ set route_layer_rc {
 # capacity and three pin nets overflowed (run r11's first global route), and
 # Metal2 obstructions reach 12.9 um into the macros.
 set route_macro_pin_strip  15.0
-set route_pin_strip_blocked_layers {Metal4}
+# Layers closed in the strip (global_route.tcl). With Metal4 alone closed,
+# the detailed router still ran signal wires east-west on Metal5 inside the
+# strip and dropped to Metal4 there, onto the supply pins: 16 of run r14's
+# 21 violations (four places) and 20 of its ECO reroute's 21 (five places).
+# For example desc_write_data[18] ran on Metal5 from x 332 to 401 um at
+# 2.7 um inside bank 0's descriptor macro, then on Metal4 out across the pin
+# edge. The other violations were Metal5 shorts inside a strip.
+set route_pin_strip_blocked_layers {Metal4 Metal5}
 set route_macro_adjustments {
   Metal2  1.00
   Metal4  1.00

@@ -54,7 +54,8 @@ foreach macro [$block getInsts] {
   # In the strip the upright supply pins leave Metal4 about 9% free, and the
   # detailed router's Metal4 wires there shorted to them (33 of run r13b's
   # 57 violations, within 3 um of the pin edge). The signal pins are on
-  # Metal2 at the edge, so the strip is closed to Metal4.
+  # Metal2 at the edge, so the strip is closed to Metal4, and to Metal5, from
+  # which the router otherwise dropped onto Metal4 inside the strip.
   foreach layer $route_pin_strip_blocked_layers {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$strip_box
     incr strip_blockages
