@@ -58,9 +58,9 @@ $(eval $(call input_stamp,global-route,$(FLOW_RESULTS)/6_cts.odb flow/scripts/gl
 $(eval $(call input_stamp,detail-route,$(FLOW_RESULTS)/7_global_route.odb flow/scripts/detail_route.tcl \
   $(BACKEND_COMMON),$(FLOW_RESULTS)/7_global_route.odb,$(call settings_to,ECO)))
 $(eval $(call input_stamp,eco,$(FLOW_RESULTS)/8_detail_route.odb flow/scripts/eco.tcl \
-  flow/settings.tcl $(BACKEND_COMMON),$(FLOW_RESULTS)/8_detail_route.odb))
+  flow/scripts/corner_spef.tcl flow/settings.tcl $(BACKEND_COMMON),$(FLOW_RESULTS)/8_detail_route.odb))
 $(eval $(call input_stamp,final,$(FLOW_RESULTS)/9_eco.odb flow/scripts/finish.tcl \
-  $(BACKEND_COMMON),$(FLOW_RESULTS)/9_eco.odb))
+  flow/scripts/corner_spef.tcl flow/settings.tcl $(BACKEND_COMMON),$(FLOW_RESULTS)/9_eco.odb))
 
 # ----------------------------------------------------------------------------
 # Stages

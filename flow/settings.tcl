@@ -179,6 +179,14 @@ set route_layer_rc {
   Metal5  0.7472  0.1770
 }
 
+# Sign-off times the slow corner with the extraction's capacitance times
+# 1.12 and the fast corner times 0.88, since the platform's rules are
+# nominal only. The global-route estimate (on the layer figures above) and
+# the extracted timing of the ECO and finish stages scale theirs alike. Run
+# r14's ECO stage read setup -0.675 ns on nominal capacitance after its
+# reroute, and sign-off -1.295 ns on the same wires.
+set corner_cap_scale {slow 1.12 fast 0.88}
+
 # The SRAM abstracts obstruct Metal1 and Metal3 whole but Metal2 and Metal4
 # only in pieces between upright supply pins, which the detailed router can
 # not use. Over each macro, short of a strip at its pin edge, those layers

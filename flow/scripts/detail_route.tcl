@@ -11,9 +11,13 @@ read_constraints func
 
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
-# Layer figures fitted to extraction replace the platform's (settings)
+# Layer figures fitted to extraction replace the platform's, with each
+# corner's capacitance scale (settings)
 foreach {layer ohms farads} $route_layer_rc {
-  set_layer_rc -layer $layer -resistance [expr {$ohms * 1e-3}] -capacitance [expr {$farads * 1e-3}]
+  foreach {corner scale} $corner_cap_scale {
+    set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohms * 1e-3}] \
+      -capacitance [expr {$farads * $scale * 1e-3}]
+  }
 }
 
 if {![grt::have_routes]} {

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] corner_spef.tcl]
 
 read_db $results/8_detail_route.odb
 set ::clock_tree_built 1
@@ -23,12 +24,12 @@ foreach {layer adjustment} $route_adjustments {
 unset_case_analysis [get_ports {scan_enable test_mode}]
 unset_case_analysis [get_ports scan_in*]
 
-# The platform has one set of rules, so both corners read the same SPEF.
+# The platform has one set of rules; each corner reads it with its
+# capacitance scale.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/8_detail_route.spef
-read_spef -corner slow $results/8_detail_route.spef
-read_spef -corner fast $results/8_detail_route.spef
+read_corner_spef $results/8_detail_route.spef
 report_stage_slack eco_before
 
 # ----------------------------------------------------------------------------
@@ -121,8 +122,7 @@ puts [format "%-24s %8d" "antenna nets" $antenna_nets]
 # on r13b's rerouted database and do not describe it.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/9_eco.spef
-read_spef -corner slow $results/9_eco.spef
-read_spef -corner fast $results/9_eco.spef
+read_corner_spef $results/9_eco.spef
 report_stage_slack eco
 
 # Router violations are left to sign-off's routing check, which lists them.

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] corner_spef.tcl]
 
 read_db $results/9_eco.odb
 set ::clock_tree_built 1
@@ -24,12 +25,12 @@ write_verilog -remove_cells $fill_cells $results/final.v
 # Extraction and timing
 # ----------------------------------------------------------------------------
 
-# The platform has one set of rules, so both corners read the same SPEF.
+# The platform has one set of rules; each corner reads it with its
+# capacitance scale.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/final.spef
-read_spef -corner slow $results/final.spef
-read_spef -corner fast $results/final.spef
+read_corner_spef $results/final.spef
 
 report_stage_slack final
 report_clock_tree final
