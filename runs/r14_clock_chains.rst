@@ -162,13 +162,70 @@ changed, and every signal wire (143,234) was removed for the reroute.
 Its reroute counted 108,771 and 40,252 violations in the first pass and
 first repair iteration (r13b's ECO: 109,419 and 40,543) and was then
 stopped, to leave the machine to r13b's sign-off run before the end of the
-session. r14 has no ECO database.
+session.
+
+ECO stage and sign-off, second try
+==================================
+
+The ECO stage ran again on the same routed database, with the closing
+report on a fresh extraction (commit 42bf55c; the r14 worktree at 0596cd6
+with eco.tcl of 7968120, whose global route stage differs only in a
+comment). Its repairs matched the first try (531 slew and 50 capacitance
+misses, 153 buffers, 379 resized; 54 hold buffers; 759 cells changed), and
+its reroute from the guides took 69 minutes with 12 threads:
+
+   108,771  40,252  ...  22  21
+
+The 21 are 20 Metal4 reports at five pin strip places of the descriptor
+macros of banks 0 and 2 (four reports each: one segment shorts to the
+obstruction and to a supply pin) and one Metal5 short near bank 2's link
+macro. check_antennas finds 1,122 nets. On the new wires, by the stage's
+own extraction at nominal capacitance: setup -0.675 ns (TNS -8.5 ns), hold
+-0.055 ns slow and +0.017 ns fast. So the reroute from the guides cost
+little against the -0.784 ns before it. r13b's ECO stage had no such
+report, and the step to its sign-off's -1.837 ns also holds the corner
+scale described below.
+
+Sign-off on the final database (``signoff run --only`` with every layout,
+logic and timing group, without --record, in the r14 build folder, not a
+clean checkout; the run was killed by the machine's memory limit after 40
+minutes, with drc, routing and goals unfinished, and these three ran again
+alone):
+
+* pass: size, structure, equiv, placement, crossings, rtl, grid, power,
+  parasitics, corners, macros, ir, exceptions, constrained, sdc;
+* antenna: 1,122 nets (worst ratio 713 on Metal3);
+* electrical: 49 slew misses at the slow corner (worst 0.970 ns at
+  g_bank[2].u_desc.u_macro/A_DIN[23] against 0.595 ns) and 67 capacitance
+  misses (worst load_slew42460/X 373.4 fF against 300 fF), 2 and 33 at
+  typical, 2 and 8 at fast;
+* slack: setup -1.295 ns in func and mbist at slow (2,216 endpoints, TNS
+  -573 ns), from the decision checker to bank 3's descriptor row register;
+  its last stage is an sg13g2_nand2_2 driving 333 fF at 1.63 ns slew.
+  Hold -0.002 ns at slow in func and mbist (one endpoint, a count macro's
+  write data), -0.063 ns (slow), -0.040 ns (typical) and -0.047 ns (fast)
+  in scan, from scan_in[5];
+* lvs: 3 shorts, VDD and VSS with four signal nets at the pin strips of
+  the bank 0 and bank 2 descriptor macros and a signal short at bank 2's
+  link macro, where the router's 21 violations are;
+* clocks: 5 clock pins over 150 ps at typical (worst 188.7 ps at
+  u_register_block.u_register_data/data_out[6]), port registers pass.
+
+Sign-off times the slow corner with the extraction's capacitance times
+1.12 and the fast corner times 0.88 (its corners group: the platform's
+rules are nominal only; the SPEF of each corner carries the factor in its
+capacitance unit). The ECO stage timed nominal capacitance at both
+corners, which explains much of the step from its -0.675 ns to sign-off's
+-1.295 ns. The flow now scales its corners alike (commit bc39c3f, record
+r15).
 
 Not run or not checked
 ======================
 
-* No ECO database, final stage, GDS or sign-off run for r14; its figures
-  come from the flow's own reports and the project's clock tree script.
+* Sign-off ran on the r14 build folder, not a clean checkout, without the
+  function groups and without --record; its first run was killed by the
+  memory limit while two OpenROAD runs shared the machine.
+* The clock tree script was not run again on the ECO database.
 * Timing after the tree and at global route reads the platform's clock
   wire estimate, in which the far tiles are late by their chain errors;
   the hold and setup repairs of those stages were judged on it.

@@ -23,6 +23,14 @@ foreach {layer adjustment} $route_adjustments {
 # hold repair.
 unset_case_analysis [get_ports {scan_enable test_mode}]
 unset_case_analysis [get_ports scan_in*]
+# The scan inputs take the scan mode's hold bound (no input delay at the
+# mean arrival of their chain's clock), which the func constraints leave
+# out; sign-off of run r14 found hold -0.063 ns in scan from scan_in[5],
+# which no repair had seen.
+for {set chain 0} {$chain < 16} {incr chain} {
+  set outside [expr {$chain < 14 ? $::core_outside : ($chain == 14 ? $::register_outside : $::test_outside)}]
+  set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
+}
 
 # The platform has one set of rules; each corner reads it with its
 # capacitance scale.
