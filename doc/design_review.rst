@@ -301,10 +301,45 @@ planned has not been run yet.
      - medium
      - A Metal4 obstruction over each macro's pin strip, read by global
        and detailed routing. The signal pins are Metal2 squares at the
-       edge.
-     - detailed route of run r14
-     - 21 violations (run r14), 16 of the reports at four strip places
-       where one wire still crosses the obstruction; open
+       edge. The router then ran wires east-west on Metal5 inside the strip
+       and dropped onto Metal4 there (run r14), so Metal5 is closed in the
+       strip as well (commit 0dfbc24).
+     - detailed route of run r14; run r15 try c for the Metal5 closure
+     - 21 violations (run r14, and 21 after its ECO reroute), 16 and 20
+       of them where a wire drops from Metal5 onto Metal4 inside a strip;
+       with Metal5 closed, global routing kept zero overflow (run r15 try
+       b); open until a detailed route is measured
+   * - P8
+     - Setup read about 0.85 ns worse on the extracted routed database
+       than on global-route parasitics (runs r13b and r14), and sign-off
+       read -1.295 ns where the ECO stage read -0.675 ns on the same wires
+       (run r14). The platform's layer figures give Metal5 half its
+       extracted capacitance, and long nets, 37% of whose length is on
+       Metal5, read up to 1.38 times their estimated capacitance; and the
+       flow timed nominal capacitance where sign-off scales the slow
+       corner by 1.12 and the fast by 0.88.
+     - high
+     - Layer figures fitted to the extraction of run r14
+       (``scripts/fit_layer_rc.py``) for the estimates of the global and
+       detailed route stages, a setup margin of 0.3 ns for the global
+       route stage's repair, a second electrical repair there, and each
+       corner's capacitance scale in the estimates and in the extracted
+       timing of the ECO and finish stages.
+     - run r15 (record r15)
+     - on r14's netlist the estimate's gap to extraction over the 300
+       worst endpoints fell from 1.06 to 0.38 ns (median); open until
+       sign-off times a run built with it
+   * - P9
+     - Hold from the scan inputs was never repaired: the func
+       constraints, on which every repair runs, give scan_in no input
+       delay, and sign-off found -0.063 ns in scan from scan_in[5] (run
+       r14).
+     - medium
+     - The ECO stage gives the scan inputs the scan mode's hold bound
+       (commit 3c52f63).
+     - ECO stage of run r15 try c
+     - -0.14 ns from scan_in[5] visible on r14's clock tree database once
+       bound; open until measured
 
 Review of the bank corridor
 ===========================

@@ -278,3 +278,9 @@ set eco_hold_margin       0.03
 # inserted 7,057 diodes, and the reroute then took the double spacing off
 # clock nets one at a time (GRT-0273) and had not ended after 15 minutes.
 set eco_antenna_passes    0
+
+# Antenna rounds on the rerouted wires (eco.tcl). On run r14's final
+# database one round took the antenna nets from 1,122 to 127 with 2,332
+# diodes, and the router's violations from 21 to 8, in 55 minutes with
+# four threads (record r15).
+set eco_antenna_rounds    1

@@ -106,10 +106,22 @@ if {$eco_antenna_passes > 0} {
 # Routing
 # ----------------------------------------------------------------------------
 
-detailed_route \
+set route_arguments [list \
   -output_drc              $reports/eco_drc.rpt \
   -droute_end_iter         $route_end_iterations \
-  -verbose                 1
+  -verbose                 1]
+detailed_route {*}$route_arguments
+
+# Antenna rounds on the routed wires: diodes at the gates of each
+# offending net, then the router mends what they touch. Each round
+# reruns the router over the die from its first pass.
+set antenna_round 0
+while {$antenna_round < $eco_antenna_rounds && [check_antennas] > 0} {
+  repair_antennas $route_diode_cell -iterations 1 -ratio_margin $route_antenna_margin
+  detailed_route {*}$route_arguments
+  incr antenna_round
+}
+puts "Antenna rounds: $antenna_round"
 
 filler_placement $fill_cells
 global_connect
@@ -125,6 +137,7 @@ set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec c
 set antenna_nets [check_antennas -report_file $reports/eco_antenna.rpt]
 puts [format "%-24s %8d" "router violations" $violations]
 puts [format "%-24s %8d" "antenna nets" $antenna_nets]
+puts [format "%-24s %8d" "antenna rounds" $antenna_round]
 
 # Slack on the new wires. Global-route parasitics read hold -0.726 ns here
 # on r13b's rerouted database and do not describe it.

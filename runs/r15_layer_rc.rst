@@ -1,0 +1,147 @@
+===============================================
+r15 Layer figures for the global-route estimate
+===============================================
+
+Run
+===
+
+Run r15 starts from run r14's clock tree database (same placement and
+tree, copied with its stamps) and reruns the global route stage and the
+stages after it, in three tries:
+
+* try a (commit c4e6b03): layer figures fitted to extraction for the
+  estimates of the global and detailed route stages, and a setup margin of
+  0.3 ns for the global route stage's timing repair;
+* try b (0dfbc24): also a second round of electrical repair after the
+  timing repair's reroute (3a72ff9), and Metal5 closed in the SRAM pin
+  strips besides Metal4;
+* try c (bc39c3f): also the corner capacitance scale of sign-off.
+
+12 threads, sharing the machine with run r14's ECO stage and sign-off.
+
+Gap between global-route and extracted timing: cause
+====================================================
+
+In runs r13b and r14, setup read about 0.85 ns worse on extraction than on
+the global route's estimate (r14: -0.392 ns at global route, -1.236 ns on
+the routed database's extraction in the ECO stage). On r14, the 300 worst
+endpoints of the extraction were taken and each was timed both ways on the
+same netlist: on the extraction of the routed database (the ECO stage's
+SPEF) and on a new global route of the global route stage's database with
+the stage's settings (``scripts/path_parasitics.tcl``, compared by
+``scripts/compare_paths.py``). Slow corner, func mode:
+
+============================================  ===========  ============
+Figure (extraction against estimate)          Platform     Fitted
+============================================  ===========  ============
+Endpoint slack, median                        -1.059 ns    -0.381 ns
+  of it launch clock                          -0.081 ns    -0.118 ns
+  of it capture clock                         -0.121 ns    -0.121 ns
+  of it data path                             +1.037 ns    +0.376 ns
+Net capacitance, nets of 0.01 to 0.03 pF      0.929        0.878
+Net capacitance, nets of 0.10 to 0.20 pF      1.149        1.022
+Net capacitance, nets over 0.20 pF            1.376        1.101
+============================================  ===========  ============
+
+(net capacitance as the ratio of extracted to estimated, median over the
+drivers that both worst paths pass; 396 and 414 drivers)
+
+The clock accounts for little of the gap: both clock paths come out about
+0.1 ns early once extracted and cancel. The gap is in the data paths, and
+it grows with the net: the long nets read up to 1.38 times their estimated
+capacitance, and their single-strength drivers (``sg13g2_buf_1`` on 0.15
+to 0.25 pF) then reach slews of 1.3 to 1.6 ns, above the 1.2 ns that the
+electrical repair aims at, which it therefore never saw.
+
+The per-layer fit (``scripts/fit_layer_rc.py``) on r14's routed database
+and SPEF, with the global route's length of each net on each layer from
+its guides, over the 18,872 signal nets of 200 um or more, gives:
+
+=======  ============  ============  ===========  ===========
+Layer    Platform R    Fitted R      Platform C   Fitted C
+=======  ============  ============  ===========  ===========
+Metal2   2.535         2.100         0.169        0.192
+Metal3   1.543         1.014         0.183        0.181
+Metal4   0.631         0.933         0.166        0.182
+Metal5   0.684         0.747         0.086        0.177
+=======  ============  ============  ===========  ===========
+
+(R in ohm per um, C in fF per um of global route; the fit has no
+intercept, its rms error is 16% on capacitance and 36% on resistance, and
+the vias' resistance falls into the layers' figures as in the platform's
+own correlation). The platform's Metal5 capacitance is half the extracted
+one, and Metal5 carries 37% of the length of the nets over 500 um. The
+global route's length per layer is within 7% of the routed length (0.93 to
+1.02), so the estimate's lengths are not the cause. On the routed length
+alone, every layer extracts at 0.177 to 0.182 fF per um.
+
+With the fitted figures the same comparison leaves -0.38 ns (median) of
+slack. Stage by stage, the delays of the cells and wires that both worst
+paths share then agree within 1 ps on average (1,021 stages); the rest is
+that the worst path of an endpoint is the one whose nets extract heaviest
+(rms error 16% a net). The stage's setup repair therefore aims 0.3 ns above
+zero (``route_setup_margin``).
+
+Global route stage
+==================
+
+Try a (c4e6b03). On the fitted figures, setup read -4.771 ns (TNS -1,017
+ns) before the stage's repair, against -1.606 ns on the platform's in r14.
+repair_design fixed 699 slew, 86 fanout and 63 capacitance misses with 683
+buffers, and setup repair reached -1.620 ns (TNS -22.9 ns), hold -0.156 ns
+slow. The stage's electrical report still listed 371 slew misses after the
+reroutes, the worst 3.16 ns at the input of a wire buffer that
+repair_design had placed 600 um from its driver; the worst endpoint
+(bank 0's descriptor word register) was reached through that net. The
+detailed route was stopped at its start.
+
+Try b (0dfbc24): electrical repair once more after the timing repair's
+reroute (74 slew misses, 72 buffers), and Metal5 closed in the pin strips
+(26 strip obstructions). No overflow after the first route and after each
+of the three repair reroutes. Setup -0.951 ns (TNS -21.2 ns), hold -0.175
+ns slow and -0.025 ns fast, on the fitted figures, and 1,277 antenna nets
+on the global routes. The detailed route was started on it to measure the
+pin strip closure and stopped after 15 minutes, when run r14's sign-off
+showed the corner scale below; try c replaces it.
+
+Corner capacitance scale
+========================
+
+Sign-off times the slow corner with the extraction's capacitance times
+1.12 and the fast corner times 0.88, by SPEF files whose capacitance unit
+carries the factor (its corners group: the platform's rules are nominal
+only). The flow had timed nominal capacitance at both corners, at global
+route and on extraction alike. On run r14's final database the ECO stage
+read setup -0.675 ns and sign-off -1.295 ns on the same wires (record r14).
+Commit bc39c3f scales the corners in the flow as sign-off does: per-corner
+layer figures (``corner_cap_scale``) in the estimates of the global and
+detailed route stages, and per-corner copies of the SPEF with the factor in
+their unit in the ECO and finish stages (``flow/scripts/corner_spef.tcl``).
+
+Try c
+=====
+
+Try c (bc39c3f) starts again from run r14's clock tree database with all
+four changes.
+
+Antenna repair on routed wires
+==============================
+
+Diode repair on the global route's guides, before the ECO stage's
+reroute, had restarted without end on run r13b (GRT-0273). It was tried
+instead on run r14's final routed database (9_eco.odb, 1,122 antenna
+nets), by a session script with the stage's settings, 4 threads, beside
+other runs: check_antennas, remove_fillers, repair_antennas with
+sg13g2_antennanp and a ratio margin of 10, one iteration, then
+filler_placement and detailed_route (at most 10 iterations).
+
+* repair_antennas inserted 2,332 diodes for the 1,122 nets in 51 s
+  (6,172 diode cells in all with the macro pin diodes);
+* the router started again from its first pass over the whole die:
+  31,274, 5,167, 4,538, 177, 19, 9, 9, 8, 8, 8, 8 violations, 55 minutes;
+* check_antennas then found 127 nets, and the router left 8 violations
+  (all Metal4, at the pin strips), against 21 before.
+
+The ECO stage now runs such rounds after its reroute
+(``eco_antenna_rounds``, one round; commit below). Not measured in a stage
+run yet, and the diodes' effect on timing was not read.
