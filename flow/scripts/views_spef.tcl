@@ -4,14 +4,11 @@
 
 source [file join [file dirname [info script]] views_corner.tcl]
 
-# ORFS has one set of extraction rules for the kit. The kit's own minimum,
-# nominal and maximum rules are taken instead, one for each corner.
-set rules_home $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-set rules [dict get {
-  slow  ihp-sg13g2.max.magic.rules
-  typ   ihp-sg13g2.nom.magic.rules
-  fast  ihp-sg13g2.min.magic.rules
-} $corner]
+# Sign-off extracts with the platform's nominal rules and times the slow
+# corner with their capacitance times 1.12 and the fast corner times 0.88,
+# by the SPEF's capacitance unit. Each corner's view is written the same
+# way, so that the models agree with sign-off.
+set cap_scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 
 # A database from before routing has no wires to extract. Its SPEF then
 # holds the placement estimate, so that the views can be tried early.
@@ -24,8 +21,27 @@ foreach net [[ord::get_db_block] getNets] {
 
 if {$wired} {
   define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $rules_home/$rules
-  write_spef $views/yoakum_qm_$corner.spef
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/yoakum_qm_${corner}_nominal.spef
+  set in [open $views/yoakum_qm_${corner}_nominal.spef]
+  set out [open $views/yoakum_qm_$corner.spef w]
+  set unit_lines 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+      set line "*C_UNIT $cap_scale PF"
+      incr unit_lines
+    }
+    puts $out $line
+    if {[string match "\*NAME_MAP*" $line] || [string match "\*D_NET*" $line]} break
+  }
+  fcopy $in $out
+  close $in
+  close $out
+  file delete $views/yoakum_qm_${corner}_nominal.spef
+  if {$unit_lines != 1} {
+    puts "Error: the extracted SPEF has no capacitance unit line of 1 PF."
+    exit 1
+  }
 } else {
   puts "Warning: no routed nets, so the SPEF holds placement estimates."
   source $platform/setRC.tcl
