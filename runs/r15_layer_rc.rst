@@ -122,7 +122,23 @@ Try c
 =====
 
 Try c (bc39c3f) starts again from run r14's clock tree database with all
-four changes.
+four changes. Global route stage (50 minutes, repair_design the longest,
+since each repeater reroutes its nets globally):
+
+* no overflow after the first route and after each of the three repair
+  reroutes;
+* setup -5.107 ns (TNS -2,752 ns) before repair on the scaled figures;
+  repair_design fixed 1,385 slew misses with 973 buffers; setup repair
+  took the worst from -2.118 ns to -1.178 ns and the missing endpoints from
+  4,641 to 1,686; the second electrical repair fixed 103 slew misses;
+* at the end setup -1.193 ns (TNS -186 ns), hold -0.085 ns slow and -0.039
+  ns fast, 1,215 antenna nets on the global routes.
+
+Setup is not nearly met, and the detailed route was started all the same,
+to measure the pin strip closure and the extracted timing of a netlist
+repaired on these figures. The placement and clock tree stages still
+estimate with the platform's wire figures and no corner scale, on which
+placement had met timing: run r16 takes that up.
 
 Antenna repair on routed wires
 ==============================
@@ -143,5 +159,5 @@ filler_placement and detailed_route (at most 10 iterations).
   (all Metal4, at the pin strips), against 21 before.
 
 The ECO stage now runs such rounds after its reroute
-(``eco_antenna_rounds``, one round; commit below). Not measured in a stage
-run yet, and the diodes' effect on timing was not read.
+(``eco_antenna_rounds``, one round; commit 4c8f02b). Not measured in a
+stage run yet, and the diodes' effect on timing was not read.

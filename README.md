@@ -38,9 +38,9 @@ matching, power, IR drop, grid, placement and the constraint checks.
 |---|---|---|---|
 | Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -0.013 ns, TNS -0.013 ns, with the pin channels held to 30% cell density (without the cap: 0.000 ns in r12 and r13a); repair aims at 1.2 ns slew | r13b, 52da400 |
 | Core clock, clock tree | 0 ns or more | -0.399 ns, TNS -4.5 ns at slow on the platform estimate, tiled tree with the chain correction (r13b: -0.333 ns) | r14, bc9ec0b |
-| Core clock, routed | 0 ns or more at every corner | -1.236 ns, TNS -440 ns at slow, extracted by the ECO stage before its repairs, -0.784 ns (4 endpoints) after them and before its reroute (r13b: -1.366 ns and -0.720 ns; r10 sign-off: -9.86 ns); -0.392 ns on global-route parasitics | r14, bc9ec0b; r13b, 47937f6 |
+| Core clock, routed | 0 ns or more at every corner | sign-off: -1.295 ns, TNS -573 ns on 2,216 endpoints at slow in func and mbist, after the ECO stage (which read -0.675 ns on nominal capacitance, where sign-off scales the slow corner by 1.12); r13b sign-off: -1.837 ns; r10 sign-off: -9.86 ns | r14 partial sign-off (0596cd6 with the ECO stage of 7968120) |
 | Hold after the clock tree | 0 ns or more at both corners | +0.028 ns slow, +0.029 ns fast, 695 hold buffers (r13b: +0.035 ns, +0.030 ns, 700) | r14, bc9ec0b |
-| Hold, routed | 0 ns or more at every corner | -0.178 ns slow, -0.067 ns fast, extracted by the ECO stage before its repairs, +0.030 ns after its hold repair (54 buffers) and before its reroute (r13b: -0.337 ns and -0.144 ns; r10 sign-off: -2.07 ns) | r14, bc9ec0b |
+| Hold, routed | 0 ns or more at every corner | sign-off: -0.002 ns at slow in func and mbist (one endpoint), and -0.063 ns slow, -0.040 ns typical, -0.047 ns fast in scan from scan_in[5], which no repair constrained (r13b: -0.027 ns fast, -0.176 ns scan; r10: -2.07 ns) | r14 partial sign-off (0596cd6 with the ECO stage of 7968120) |
 | Reset recovery | 0 ns or more | +1.378 ns placed, +1.204 ns after the tree, with a reset tree by location (r10: -0.68 ns routed) | r11 c, 627c4d2 |
 | Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off at 1ca02f5 |
 | Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off at 1ca02f5 |
@@ -56,10 +56,10 @@ matching, power, IR drop, grid, placement and the constraint checks.
 | Coverage | 90% lines and branches | 99.6% and 98.9% | `make function` at bef0ce0; passes in r10 sign-off (1ca02f5) |
 | Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 19 of 20 | r10 sign-off, 1ca02f5 |
 | Global route | no overflow | no overflow after the first route and after both repair reroutes, with the pin channels held to 30% and Metal4 closed in the pin strips; setup -0.392 ns and hold -0.114 ns on global-route parasitics; congestion map `runs/figures/congestion_r13b.png` (r13b, same placement); without the channel cap 181 after the repair reroutes | r14 (bc9ec0b), r13b (52da400, 9b080c9), r13a (217e494) |
-| Detailed route | no violation | 21 after 10 iterations (16 Metal4 reports at four pin strip places, 5 Metal5 shorts); r13b without the strip obstruction: 57, and 37 after its ECO reroute; r13a with global route overflow: 919 | r14 (bc9ec0b), r13b (47937f6), r13a (217e494) |
-| Antenna | no violation | 1,074 nets in sign-off, repair off (r10 sign-off: 1,247) | r13b partial sign-off, 47937f6 |
+| Detailed route | no violation | 21 after 10 iterations and 21 after the ECO stage's reroute (20 Metal4 reports at five pin strip places, where a wire drops from Metal5 onto Metal4 inside the strip, and one Metal5 short); 8 after one antenna round on the routed wires (a session test on the ECO database); r13b: 57 and 37; r13a with global route overflow: 919 | r14 (bc9ec0b, ECO 7968120), r13b (47937f6), r13a (217e494) |
+| Antenna | no violation | 1,122 nets in sign-off, repair off (r13b: 1,074; r10: 1,247); one round of repair on the routed wires (2,332 diodes, then the router) left 127, in a session test on the ECO database | r14 partial sign-off, 0596cd6 with the ECO stage of 7968120 |
 | Static IR drop | 1.6% (19.2 mV) at the virus power | 16.27 mV on VDD and 15.64 mV on VSS at the power of the workload run, ten taps | r10 sign-off, 1ca02f5 |
-| DRC, LVS | clean | LVS one short (VDD, VSS and a signal at a descriptor pin strip), DRC not finished (r10: 83 metal spacing faults, 32 off-grid TopMetal1 pin shapes, 12 LVS shorts) | r13b partial sign-off, 47937f6; r10 sign-off, 1ca02f5 |
+| DRC, LVS | clean | LVS 3 shorts (VDD and VSS with signals at the descriptor pin strips of banks 0 and 2, one signal short at bank 2's link macro), DRC: see the Status section (r13b: one LVS short, DRC stopped; r10: 83 metal spacing faults, 32 off-grid TopMetal1 pin shapes, 12 LVS shorts) | r14 partial sign-off (0596cd6, ECO 7968120); r10 sign-off, 1ca02f5 |
 
 ## Status
 
