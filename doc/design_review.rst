@@ -307,8 +307,10 @@ planned has not been run yet.
      - detailed route of run r14; run r15 try c for the Metal5 closure
      - 21 violations (run r14, and 21 after its ECO reroute), 16 and 20
        of them where a wire drops from Metal5 onto Metal4 inside a strip;
-       with Metal5 closed, global routing kept zero overflow (run r15 try
-       b); open until a detailed route is measured
+       with Metal5 closed, global routing kept zero overflow and the
+       detailed route converged to zero violations in nine iterations
+       (run r15 try c); fixed at the detailed route, the ECO stage's
+       reroute and sign-off of such a run not yet measured
    * - P8
      - Setup read about 0.85 ns worse on the extracted routed database
        than on global-route parasitics (runs r13b and r14), and sign-off
@@ -327,8 +329,11 @@ planned has not been run yet.
        timing of the ECO and finish stages.
      - run r15 (record r15)
      - on r14's netlist the estimate's gap to extraction over the 300
-       worst endpoints fell from 1.06 to 0.38 ns (median); open until
-       sign-off times a run built with it
+       worst endpoints fell from 1.06 to 0.38 ns (median); with the corner
+       scale, r14's extraction reproduces sign-off's setup (-1.295 ns).
+       Run r15 try c read -1.193 ns at global route and -0.816 ns on its
+       extracted routed database (r14: -0.392 and -1.236 ns nominal); open
+       until sign-off times a run built with it
    * - P9
      - Hold from the scan inputs was never repaired: the func
        constraints, on which every repair runs, give scan_in no input

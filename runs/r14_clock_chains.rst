@@ -210,6 +210,13 @@ alone):
   link macro, where the router's 21 violations are;
 * clocks: 5 clock pins over 150 ps at typical (worst 188.7 ps at
   u_register_block.u_register_data/data_out[6]), port registers pass.
+* routing (run again alone): 20 Metal4 shorts and 1 Metal5 short, the
+  router's 21, and 6 net shorts (VDD and VSS with signals) at the same
+  pin strips;
+* drc (run again alone, 4 jobs): every rule deck but one finished without
+  a violation; the last (well and active rules, run flat) had not
+  finished after 2 hours 25 minutes when the session's runs were stopped,
+  so the group has no verdict. goals did not report before that either.
 
 Sign-off times the slow corner with the extraction's capacitance times
 1.12 and the fast corner times 0.88 (its corners group: the platform's

@@ -118,6 +118,11 @@ layer figures (``corner_cap_scale``) in the estimates of the global and
 detailed route stages, and per-corner copies of the SPEF with the factor in
 their unit in the ECO and finish stages (``flow/scripts/corner_spef.tcl``).
 
+Check: run r14's final database extracted by a session script with the
+flow's rules and read through ``read_corner_spef`` (func constraints, slow
+and fast corners) gives setup -1.295 ns, TNS -572.8 ns, and hold -0.002 ns
+at slow, the figures of r14's sign-off to the picosecond.
+
 Try c
 =====
 
@@ -161,3 +166,46 @@ filler_placement and detailed_route (at most 10 iterations).
 The ECO stage now runs such rounds after its reroute
 (``eco_antenna_rounds``, one round; commit 4c8f02b). Not measured in a
 stage run yet, and the diodes' effect on timing was not read.
+
+Try c, detailed route: 74 minutes with 12 threads, beside sign-off and
+placement runs, ten iterations at most:
+
+   107,066  39,596  36,242  948  42  3  2  2  0
+
+The detailed route converged to zero violations in nine iterations, the
+first of the project (run r14, with only Metal4 closed in the pin strips:
+21). check_antennas finds 1,079 nets; the stage's report on the global
+route's estimate repeats the global route stage's figures (setup -1.193
+ns, hold -0.085 ns slow and -0.039 ns fast).
+
+The routed database, extracted with the flow's rules and each corner's
+capacitance scale by a session script (the ECO stage's extraction, without
+its repairs): setup -0.816 ns (TNS -104.9 ns) and hold -0.245 ns at slow,
+setup +2.106 ns and hold -0.123 ns at fast. The worst setup endpoints are
+bank 2's descriptor row register and head_store's gate copies of queue 34,
+from the decision checker. 50 pins miss a Liberty slew or capacitance
+limit at slow, the worst 3.23 ns at a fanout buffer's input against 2.51
+ns. Against run r14 (global route -0.392 ns on the platform's figures,
+extracted -1.236 ns on nominal capacitance, which sign-off's scale makes
+worse), the estimate now errs on the safe side by 0.38 ns and the routed
+setup is 0.42 ns better at least. Hold is left to the ECO stage, which has
+not run on this database: the session ended first.
+
+The project's clock tree script on the same routed database, with the
+slow corner's scaled SPEF (the tree is r14's): clk insertion 2.511 ns
+(mean 2.326 ns), skew 0.628 ns against 0.6 ns (miss by 28 ps; r14 on
+nominal capacitance: 0.615 ns), SRAM lead 0.265 to 0.444 ns (passes; the
+residence-limit macro 0.444 ns), clk, clk_reg and tck port registers within
+0.144, 0.200 and 0.232 ns, clk_reg 0.858 ns and 0.239 ns, tck 1.213 ns and
+0.371 ns: 9 of 10 targets.
+
+Not run or not checked
+======================
+
+* Try c has no ECO stage, final stage, GDS or sign-off run; its figures
+  come from the flow's own reports and the session script above.
+* The antenna round of the ECO stage, the scan input hold bound and the
+  fitted placement figures (run r16) are not measured in a stage run.
+* The fit of the layer figures was made on one routed database (r14) and
+  checked on its own netlist; try c is the first run built with it.
+* The congestion map of try c was not drawn.

@@ -38,7 +38,7 @@ matching, power, IR drop, grid, placement and the constraint checks.
 |---|---|---|---|
 | Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -0.013 ns, TNS -0.013 ns, with the pin channels held to 30% cell density (without the cap: 0.000 ns in r12 and r13a); repair aims at 1.2 ns slew | r13b, 52da400 |
 | Core clock, clock tree | 0 ns or more | -0.399 ns, TNS -4.5 ns at slow on the platform estimate, tiled tree with the chain correction (r13b: -0.333 ns) | r14, bc9ec0b |
-| Core clock, routed | 0 ns or more at every corner | sign-off: -1.295 ns, TNS -573 ns on 2,216 endpoints at slow in func and mbist, after the ECO stage (which read -0.675 ns on nominal capacitance, where sign-off scales the slow corner by 1.12); r13b sign-off: -1.837 ns; r10 sign-off: -9.86 ns | r14 partial sign-off (0596cd6 with the ECO stage of 7968120) |
+| Core clock, routed | 0 ns or more at every corner | sign-off: -1.295 ns, TNS -573 ns on 2,216 endpoints at slow in func and mbist, after the ECO stage (which read -0.675 ns on nominal capacitance, where sign-off scales the slow corner by 1.12); r13b sign-off: -1.837 ns; r10 sign-off: -9.86 ns; r15 try c before its ECO stage, extracted with sign-off's corner scale: -0.816 ns, TNS -104.9 ns | r14 partial sign-off (0596cd6 with the ECO stage of 7968120), r15 try c (bc39c3f) |
 | Hold after the clock tree | 0 ns or more at both corners | +0.028 ns slow, +0.029 ns fast, 695 hold buffers (r13b: +0.035 ns, +0.030 ns, 700) | r14, bc9ec0b |
 | Hold, routed | 0 ns or more at every corner | sign-off: -0.002 ns at slow in func and mbist (one endpoint), and -0.063 ns slow, -0.040 ns typical, -0.047 ns fast in scan from scan_in[5], which no repair constrained (r13b: -0.027 ns fast, -0.176 ns scan; r10: -2.07 ns) | r14 partial sign-off (0596cd6 with the ECO stage of 7968120) |
 | Reset recovery | 0 ns or more | +1.378 ns placed, +1.204 ns after the tree, with a reset tree by location (r10: -0.68 ns routed) | r11 c, 627c4d2 |
@@ -51,26 +51,45 @@ matching, power, IR drop, grid, placement and the constraint checks.
 | Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop, shift simulation of the routed netlist passes | r10 own check, 1ca02f5 |
 | Memory BIST | every macro through the TAP data register | 13 macros and one run of all with the expected signatures, routed netlist | r10 own check, 1ca02f5 |
 | Four-state reset | no control output unknown after reset | no control output unknown, routed netlist | r10 own check, 1ca02f5 |
-| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | routed and extracted: 2.447 ns latest (mean 2.293) and 0.615 ns (miss by 15 ps; r13a without the chain correction: 2.811 ns and 0.933 ns) | r14 detailed route, bc9ec0b |
-| Clock tree, SRAM lead and port registers | 0.3 +/- 0.15 ns, within 300 ps | routed: 0.253 to 0.461 ns (miss by 11 ps on the residence-limit macro; r13a: up to 0.732 ns), clk 0.127 ns, clk_reg 0.195 ns, tck 0.222 ns | r14 detailed route, bc9ec0b |
+| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | routed and extracted with sign-off's slow corner scale: 2.511 ns latest (mean 2.326) and 0.628 ns (miss by 28 ps); r14 on nominal capacitance: 2.447 ns and 0.615 ns; r13a without the chain correction: 2.811 ns and 0.933 ns | r15 try c detailed route (bc39c3f), r14 (bc9ec0b) |
+| Clock tree, SRAM lead and port registers | 0.3 +/- 0.15 ns, within 300 ps | routed, slow corner scale: 0.265 to 0.444 ns (meets; r14 nominal: up to 0.461 ns), clk 0.144 ns, clk_reg 0.200 ns, tck 0.232 ns | r15 try c detailed route (bc39c3f) |
 | Coverage | 90% lines and branches | 99.6% and 98.9% | `make function` at bef0ce0; passes in r10 sign-off (1ca02f5) |
 | Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 19 of 20 | r10 sign-off, 1ca02f5 |
-| Global route | no overflow | no overflow after the first route and after both repair reroutes, with the pin channels held to 30% and Metal4 closed in the pin strips; setup -0.392 ns and hold -0.114 ns on global-route parasitics; congestion map `runs/figures/congestion_r13b.png` (r13b, same placement); without the channel cap 181 after the repair reroutes | r14 (bc9ec0b), r13b (52da400, 9b080c9), r13a (217e494) |
-| Detailed route | no violation | 21 after 10 iterations and 21 after the ECO stage's reroute (20 Metal4 reports at five pin strip places, where a wire drops from Metal5 onto Metal4 inside the strip, and one Metal5 short); 8 after one antenna round on the routed wires (a session test on the ECO database); r13b: 57 and 37; r13a with global route overflow: 919 | r14 (bc9ec0b, ECO 7968120), r13b (47937f6), r13a (217e494) |
+| Global route | no overflow | no overflow after the first route and after each of three repair reroutes, with Metal4 and Metal5 closed in the pin strips; setup -1.193 ns and hold -0.085 ns on the estimate with fitted layer figures and sign-off's corner scale; congestion map `runs/figures/congestion_r13b.png` (r13b, same placement) | r15 try c (bc39c3f), r13b (52da400, 9b080c9) |
+| Detailed route | no violation | 0 after 9 iterations, with Metal4 and Metal5 closed in the SRAM pin strips; r14 with Metal4 alone: 21, and 21 after its ECO reroute (sign-off: 20 Metal4 and 1 Metal5 shorts, 6 net shorts, at the pin strips); r13b: 57; r13a with global route overflow: 919 | r15 try c (bc39c3f); r14 (bc9ec0b, ECO 7968120) |
 | Antenna | no violation | 1,122 nets in sign-off, repair off (r13b: 1,074; r10: 1,247); one round of repair on the routed wires (2,332 diodes, then the router) left 127, in a session test on the ECO database | r14 partial sign-off, 0596cd6 with the ECO stage of 7968120 |
 | Static IR drop | 1.6% (19.2 mV) at the virus power | 16.27 mV on VDD and 15.64 mV on VSS at the power of the workload run, ten taps | r10 sign-off, 1ca02f5 |
-| DRC, LVS | clean | LVS 3 shorts (VDD and VSS with signals at the descriptor pin strips of banks 0 and 2, one signal short at bank 2's link macro), DRC: see the Status section (r13b: one LVS short, DRC stopped; r10: 83 metal spacing faults, 32 off-grid TopMetal1 pin shapes, 12 LVS shorts) | r14 partial sign-off (0596cd6, ECO 7968120); r10 sign-off, 1ca02f5 |
+| DRC, LVS | clean | LVS 3 shorts (VDD and VSS with signals at the descriptor pin strips of banks 0 and 2, one signal short at bank 2's link macro), DRC: every rule deck but one without a violation, the last unfinished (no verdict) (r13b: one LVS short, DRC stopped; r10: 83 metal spacing faults, 32 off-grid TopMetal1 pin shapes, 12 LVS shorts) | r14 partial sign-off (0596cd6, ECO 7968120); r10 sign-off, 1ca02f5 |
 
 ## Status
 
-Session figures (commit 47937f6 for r13b, bc9ec0b for r14): run r13b
-reached the ECO stage and a partial sign-off, stopped in drc, in which 15
-groups passed and antenna, electrical, slack, clocks, lvs and routing stay
-open (record `runs/r13_pin_channels.rst`). Run r14 corrected the clock chain
-estimate and closed Metal4 in the SRAM pin strips (record
-`runs/r14_clock_chains.rst`); its routed clock meets insertion and the port
-registers and misses skew and the SRAM lead by 15 and 11 ps, and its ECO
-reroute was stopped.
+Session figures (run r14 at commit 0596cd6 with the ECO stage of 7968120;
+run r15 at c4e6b03 to bc39c3f): run r14 reached its final database and GDS
+and a partial sign-off (every layout, logic and timing group, in its build
+folder, without --record; record `runs/r14_clock_chains.rst`). 15 groups
+pass; slack, electrical, antenna, clocks, lvs and routing stay open, and
+drc has no verdict: of sign-off's rule decks on the GDS, all but one
+finished without a violation (among them the metal spacing rules that r10
+broke), and the last (well and active rules, run flat) had not finished
+after 2 hours 25 minutes when the session's runs were stopped.
+
+The flow's timing disagreed with sign-off's for two reasons, both found on
+r14 and fixed (record `runs/r15_layer_rc.rst`, design review P8): the
+platform's layer figures give Metal5 half its extracted capacitance, and
+the flow timed nominal capacitance where sign-off scales the slow corner by
+1.12 and the fast by 0.88. The flow now estimates with layer and wire
+figures fitted to extraction (`scripts/fit_layer_rc.py`) and scales every
+corner as sign-off does; with that scaling, r14's extraction reads exactly
+sign-off's setup (-1.295 ns). Metal5 is now closed in the SRAM pin strips,
+the ECO stage runs an antenna round on its rerouted wires (one round took
+r14's antenna nets from 1,122 to 127 in a test), and it bounds hold from the
+scan inputs. Run r15 (try c) took these through global routing without
+overflow (setup -1.193 ns on the scaled estimate) and through the first
+detailed route that converged to zero violations (nine iterations); its
+routed database, extracted with sign-off's corner scale, reads setup
+-0.816 ns and hold -0.245 ns at slow, before any ECO repair (r14 on the
+same placement: -1.236 ns on nominal capacitance). None of them has reached
+the ECO stage or sign-off in one run yet.
 
 The last whole `signoff run` is that of run r10 (commit 1ca02f5), the first
 routed database. Run r13 (record `runs/r13_pin_channels.rst`) rebuilt the
@@ -93,40 +112,37 @@ rerouting is open). Placed setup meets
 with the slew target (P5), and the tiled clock tree meets every clock tree
 target on placement parasitics (P3). `make congestion-map` draws the global
 router's congestion (`runs/figures/congestion_r13a.png`, and
-`runs/figures/congestion_r13b.png` for the channel cap). The hand-off views (`make views`) and their consistency check are
-written and were built on run r11's placed and clock tree databases. The
+`runs/figures/congestion_r13b.png` for the channel cap). The hand-off views (`make views`) and their consistency check were built
+from run r14's final database and agree (41 items), with the SPEF views
+extracted as sign-off does. The
 scan shift, memory BIST and four-state reset simulations passed on the
 routed netlist of r10.
 
 Open, each with its row in `signoff/pending`:
 
-- Routing in the SRAM pin strips. With the pin channels held to 30% the
-  global route has no overflow, and detailed routing converged to 57
-  violations (r13b) and to 37 after the ECO stage's full reroute. 52 of
-  the 57 lie in the 15 um pin strips of two descriptor macros, mostly
-  Metal4 wires on the macros' upright supply pins. With Metal4 closed in
-  the strips, r14 left 21 (commit bc9ec0b). Sign-off of r13b reads 37
-  shorts and one LVS short there.
-- The clock tree of clk. The placement estimate overstated the delay of
-  long chain segments, so the farthest tile arrived 0.45 ns early once
-  routed (r13a). With that error taken off, r14's routed tree reads
-  insertion 2.447 ns and port registers within 0.127 ns, but skew 0.615 ns
-  and the SRAM lead up to 0.461 ns miss by 15 and 11 ps. The balance adds
-  95 chain buffers to the earlier tiles, padding in the upper tree and a
-  known deviation. Five clock pins exceed the 150 ps typical slew in r13b's
-  sign-off.
-- Routed timing and electrical limits. Sign-off of r13b after its ECO
-  stage reads setup -1.837 ns on 2,192 endpoints, hold -0.027 ns at the
-  fast corner and -0.176 ns in scan, 47 slew and 51 capacitance misses at
-  the slow corner. Extracted setup stays about 0.85 ns worse than on
-  global-route parasitics (r13b and r14), which is not traced. r14's ECO
-  reroute was stopped, so it has no ECO database. Reset recovery meets.
-- Antenna: 1,074 nets in r13b's sign-off. Repair on the guides in the ECO
-  stage never ended (7,057 diodes, then GRT-0273 restarts) and is off;
-  repair on the routed wires is untried.
-- DRC: r13b's drc group was stopped unfinished, so the TopMetal1 pin shapes
-  that the grid stage now draws on the grid are not yet measured (r10: 83
-  metal spacing faults and 32 off-grid shapes).
+- Routing: run r15 try c's detailed route converged to zero violations
+  with Metal4 and Metal5 closed in the SRAM pin strips, but no run with it
+  has passed the ECO stage's reroute and sign-off. Sign-off of r14 (Metal4
+  closed only) reads 21 router shorts, 6 net shorts and 3 LVS shorts at the
+  pin strips.
+- The clock tree of clk: on r15 try c's routed database with sign-off's
+  slow corner scale, skew 0.628 ns misses 0.6 ns by 28 ps; insertion, SRAM
+  lead and port registers meet. The balance adds 95 chain buffers to the
+  earlier tiles, padding in the upper tree and a known deviation. Five
+  clock pins exceed the 150 ps typical slew in r14's sign-off (188.7 ps).
+- Routed timing and electrical limits. Sign-off of r14 after its ECO stage
+  reads setup -1.295 ns on 2,216 endpoints, hold -0.002 ns in func and
+  -0.063 ns in scan from scan_in[5], 49 slew and 67 capacitance misses at
+  slow. The flow now estimates with figures fitted to extraction and scales
+  its corners as sign-off does, and the ECO stage bounds hold from the scan
+  inputs; r15 try c reads -0.816 ns before its ECO stage, which has not run.
+  Reset recovery meets.
+- Antenna: 1,122 nets in r14's sign-off. One round of repair on the routed
+  wires left 127 in a session test; the ECO stage now runs such a round,
+  not yet measured in a stage run.
+- DRC: no verdict yet. On r14's GDS every sign-off rule deck but one
+  reported no violation; the last had not finished after 2 hours 25
+  minutes (r10: 83 metal spacing faults, 32 off-grid TopMetal1 shapes).
 - The virus IR map after the fixes and the IR map of the uniform grid
   (`make ir-before`) have not run on the final layout. Sign-off's IR check
   passes on r13b's layout at the workload's power.
@@ -172,10 +188,11 @@ to fail.
 The whole run on r10 took 102 minutes with 12 jobs, DRC the longest. Its group lines are
 in `runs/r10_signoff.txt`, and its record in `runs/r10_first_route.rst`.
 
-A rehearsal of `.ci/run` on a clean clone of commit a49c7c3, with an empty
-home folder, passed both landing checks in 29 minutes 41 seconds, on a
-machine shared with two flow runs (commit d5ecfd8 on an idle machine: 19
-minutes 43 seconds), with mutants open under their pending row.
+A rehearsal of `.ci/run` on a clean clone of commit cf32aa0, with an empty
+home folder, passed both landing checks in 25 minutes 44 seconds on a
+machine shared with a detailed route, a placement and a sign-off run
+(commit d5ecfd8 on an idle machine: 19 minutes 43 seconds), with mutants
+open under their pending row.
 
 ## Use
 
