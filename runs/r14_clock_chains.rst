@@ -213,10 +213,14 @@ alone):
 * routing (run again alone): 20 Metal4 shorts and 1 Metal5 short, the
   router's 21, and 6 net shorts (VDD and VSS with signals) at the same
   pin strips;
-* drc (run again alone, 4 jobs): every rule deck but one finished without
-  a violation; the last (well and active rules, run flat) had not
-  finished after 2 hours 25 minutes when the session's runs were stopped,
-  so the group has no verdict. goals did not report before that either.
+* drc (run again alone, 4 jobs, 2 hours 46 minutes): every rule deck
+  finished without a violation, with the kit's SRAMs as black boxes not
+  checked inside and density not checked (the group's own notes). The group's only failing item is that
+  its pending row had nothing left to cover, so the row was removed: the
+  metal spacing faults of run r10 and its 32 off-grid TopMetal1 pin
+  shapes are gone;
+* goals erred for want of the bench's figures, which this partial run
+  did not measure.
 
 Sign-off times the slow corner with the extraction's capacitance times
 1.12 and the fast corner times 0.88 (its corners group: the platform's

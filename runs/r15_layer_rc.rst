@@ -199,6 +199,18 @@ residence-limit macro 0.444 ns), clk, clk_reg and tck port registers within
 0.144, 0.200 and 0.232 ns, clk_reg 0.858 ns and 0.239 ns, tck 1.213 ns and
 0.371 ns: 9 of 10 targets.
 
+Run r16, placement with fitted wire figures (started)
+=====================================================
+
+Run r16 (commit e216519) rebuilds from run r14's synthesis with the fitted
+signal wire figures and the corner scale in the placement and clock tree
+stages. Its placement stage's electrical repair found 3,554 slew, 1,993
+fanout and 332 capacitance misses and inserted 13,068 buffers (+4.0% area;
+r14: 3,202, 1,993, 258 and 12,764, +3.8%); its setup repair started from
+-3.890 ns (TNS -1,938 ns, 1,706 endpoints; r14: -3.399 ns, -1,412 ns,
+1,340). The run was still in that repair when the session's runs were
+stopped; it has no placement, clock tree or global route figures.
+
 Not run or not checked
 ======================
 

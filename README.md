@@ -59,7 +59,7 @@ matching, power, IR drop, grid, placement and the constraint checks.
 | Detailed route | no violation | 0 after 9 iterations, with Metal4 and Metal5 closed in the SRAM pin strips; r14 with Metal4 alone: 21, and 21 after its ECO reroute (sign-off: 20 Metal4 and 1 Metal5 shorts, 6 net shorts, at the pin strips); r13b: 57; r13a with global route overflow: 919 | r15 try c (bc39c3f); r14 (bc9ec0b, ECO 7968120) |
 | Antenna | no violation | 1,122 nets in sign-off, repair off (r13b: 1,074; r10: 1,247); one round of repair on the routed wires (2,332 diodes, then the router) left 127, in a session test on the ECO database | r14 partial sign-off, 0596cd6 with the ECO stage of 7968120 |
 | Static IR drop | 1.6% (19.2 mV) at the virus power | 16.27 mV on VDD and 15.64 mV on VSS at the power of the workload run, ten taps | r10 sign-off, 1ca02f5 |
-| DRC, LVS | clean | LVS 3 shorts (VDD and VSS with signals at the descriptor pin strips of banks 0 and 2, one signal short at bank 2's link macro), DRC: every rule deck but one without a violation, the last unfinished (no verdict) (r13b: one LVS short, DRC stopped; r10: 83 metal spacing faults, 32 off-grid TopMetal1 pin shapes, 12 LVS shorts) | r14 partial sign-off (0596cd6, ECO 7968120); r10 sign-off, 1ca02f5 |
+| DRC, LVS | clean | LVS 3 shorts (VDD and VSS with signals at the descriptor pin strips of banks 0 and 2, one signal short at bank 2's link macro), DRC clean (every rule deck; SRAMs as black boxes, density not checked, as the group notes) (r13b: one LVS short, DRC stopped; r10: 83 metal spacing faults, 32 off-grid TopMetal1 pin shapes, 12 LVS shorts) | r14 partial sign-off (0596cd6, ECO 7968120); r10 sign-off, 1ca02f5 |
 
 ## Status
 
@@ -68,10 +68,11 @@ run r15 at c4e6b03 to bc39c3f): run r14 reached its final database and GDS
 and a partial sign-off (every layout, logic and timing group, in its build
 folder, without --record; record `runs/r14_clock_chains.rst`). 15 groups
 pass; slack, electrical, antenna, clocks, lvs and routing stay open, and
-drc has no verdict: of sign-off's rule decks on the GDS, all but one
-finished without a violation (among them the metal spacing rules that r10
-broke), and the last (well and active rules, run flat) had not finished
-after 2 hours 25 minutes when the session's runs were stopped.
+drc passes on its GDS: every rule deck finished without a violation (2
+hours 46 minutes with 4 jobs; the group's notes: the kit's SRAMs are black
+boxes not checked inside, and density was not checked), so the TopMetal1 pin shapes are on the grid
+and the metal spacing faults of r10 are gone; its row is out of
+`signoff/pending`.
 
 The flow's timing disagreed with sign-off's for two reasons, both found on
 r14 and fixed (record `runs/r15_layer_rc.rst`, design review P8): the
@@ -140,9 +141,6 @@ Open, each with its row in `signoff/pending`:
 - Antenna: 1,122 nets in r14's sign-off. One round of repair on the routed
   wires left 127 in a session test; the ECO stage now runs such a round,
   not yet measured in a stage run.
-- DRC: no verdict yet. On r14's GDS every sign-off rule deck but one
-  reported no violation; the last had not finished after 2 hours 25
-  minutes (r10: 83 metal spacing faults, 32 off-grid TopMetal1 shapes).
 - The virus IR map after the fixes and the IR map of the uniform grid
   (`make ir-before`) have not run on the final layout. Sign-off's IR check
   passes on r13b's layout at the workload's power.
