@@ -175,7 +175,8 @@ $(VIEWS_DIR)/yoakum_qm.lef $(VIEWS_DIR)/yoakum_qm.v $(VIEWS_DIR)/yoakum_qm_power
 	$(VIEWS_RUN) $(VIEWS_SCRIPTS)/views_abstract.tcl > $(VIEWS_DIR)/logs/abstract.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/logs/abstract.log; exit 1)
 
-$(VIEWS_DIR)/yoakum_qm_%.spef: $(VIEWS_DB) $(VIEWS_SCRIPTS)/views_spef.tcl $(VIEWS_SCRIPTS)/views_corner.tcl
+$(VIEWS_DIR)/yoakum_qm_%.spef: $(VIEWS_DB) $(VIEWS_SCRIPTS)/views_spef.tcl $(VIEWS_SCRIPTS)/views_corner.tcl \
+    $(VIEWS_SCRIPTS)/corner_spef.tcl
 	@mkdir -p $(VIEWS_DIR)/logs
 	VIEWS_CORNER=$* $(VIEWS_RUN) $(VIEWS_SCRIPTS)/views_spef.tcl > $(VIEWS_DIR)/logs/spef_$*.log 2>&1 \
 	  || (tail -20 $(VIEWS_DIR)/logs/spef_$*.log; rm -f $@; exit 1)

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] views_corner.tcl]
+source [file join [file dirname [info script]] corner_spef.tcl]
 
 # Sign-off extracts with the platform's nominal rules and times the slow
 # corner with their capacitance times 1.12 and the fast corner times 0.88,
@@ -23,25 +24,8 @@ if {$wired} {
   define_process_corner -ext_model_index 0 $corner
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $views/yoakum_qm_${corner}_nominal.spef
-  set in [open $views/yoakum_qm_${corner}_nominal.spef]
-  set out [open $views/yoakum_qm_$corner.spef w]
-  set unit_lines 0
-  while {[gets $in line] >= 0} {
-    if {[regexp {^\*C_UNIT 1 PF$} $line]} {
-      set line "*C_UNIT $cap_scale PF"
-      incr unit_lines
-    }
-    puts $out $line
-    if {[string match "\*NAME_MAP*" $line] || [string match "\*D_NET*" $line]} break
-  }
-  fcopy $in $out
-  close $in
-  close $out
+  write_scaled_spef $views/yoakum_qm_${corner}_nominal.spef $views/yoakum_qm_$corner.spef $cap_scale
   file delete $views/yoakum_qm_${corner}_nominal.spef
-  if {$unit_lines != 1} {
-    puts "Error: the extracted SPEF has no capacitance unit line of 1 PF."
-    exit 1
-  }
 } else {
   puts "Warning: no routed nets, so the SPEF holds placement estimates."
   source $platform/setRC.tcl
