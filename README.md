@@ -115,7 +115,9 @@ target on placement parasitics (P3). `make congestion-map` draws the global
 router's congestion (`runs/figures/congestion_r13a.png`, and
 `runs/figures/congestion_r13b.png` for the channel cap). The hand-off views (`make views`) and their consistency check were built
 from run r14's final database and agree (41 items), with the SPEF views
-extracted as sign-off does. The
+extracted as sign-off does. Sign-off's drc group passes on run r14's GDS, and run r15
+try c's detailed route converged to zero violations (its ECO stage and
+sign-off have not run). The
 scan shift, memory BIST and four-state reset simulations passed on the
 routed netlist of r10.
 
