@@ -68,7 +68,7 @@ run r15 at c4e6b03 to bc39c3f): run r14 reached its final database and GDS
 and a partial sign-off (every layout, logic and timing group, in its build
 folder, without --record; record `runs/r14_clock_chains.rst`). 15 groups
 pass; slack, electrical, antenna, clocks, lvs and routing stay open, and
-drc passes on its GDS: every rule deck finished without a violation (2
+every rule deck of drc finished without a violation on its GDS (the group failed only on its pending row, now removed) (2
 hours 46 minutes with 4 jobs; the group's notes: the kit's SRAMs are black
 boxes not checked inside, and density was not checked), so the TopMetal1 pin shapes are on the grid
 and the metal spacing faults of r10 are gone; its row is out of
@@ -115,7 +115,7 @@ target on placement parasitics (P3). `make congestion-map` draws the global
 router's congestion (`runs/figures/congestion_r13a.png`, and
 `runs/figures/congestion_r13b.png` for the channel cap). The hand-off views (`make views`) and their consistency check were built
 from run r14's final database and agree (41 items), with the SPEF views
-extracted as sign-off does. Sign-off's drc group passes on run r14's GDS, and run r15
+extracted as sign-off does. Every rule deck of sign-off's drc group is clean on run r14's GDS, and run r15
 try c's detailed route converged to zero violations (its ECO stage and
 sign-off have not run). The
 scan shift, memory BIST and four-state reset simulations passed on the
