@@ -68,11 +68,11 @@ run r15 at c4e6b03 to bc39c3f): run r14 reached its final database and GDS
 and a partial sign-off (every layout, logic and timing group, in its build
 folder, without --record; record `runs/r14_clock_chains.rst`). 15 groups
 pass; slack, electrical, antenna, clocks, lvs and routing stay open, and
-every rule deck of drc finished without a violation on its GDS (the group failed only on its pending row, now removed) (2
-hours 46 minutes with 4 jobs; the group's notes: the kit's SRAMs are black
-boxes not checked inside, and density was not checked), so the TopMetal1 pin shapes are on the grid
-and the metal spacing faults of r10 are gone; its row is out of
-`signoff/pending`.
+every rule deck of drc finished without a violation on its GDS (2 hours
+46 minutes with 4 jobs). The group failed only on its pending row, now
+removed; by its notes the kit's SRAMs are black boxes not checked inside
+and density was not checked. So the TopMetal1 pin shapes are on the grid
+and the metal spacing faults of r10 are gone.
 
 The flow's timing disagreed with sign-off's for two reasons, both found on
 r14 and fixed (record `runs/r15_layer_rc.rst`, design review P8): the
