@@ -186,6 +186,10 @@ little against the -0.784 ns before it. r13b's ECO stage had no such
 report, and the step to its sign-off's -1.837 ns also holds the corner
 scale described below.
 
+The finish stage's layout picture, reduced to eight colours, is
+``runs/figures/route_r14.png``; the sign-off group lines are in
+``runs/r14_signoff.txt``.
+
 Sign-off on the final database (``signoff run --only`` with every layout,
 logic and timing group, without --record, in the r14 build folder, not a
 clean checkout; the run was killed by the machine's memory limit after 40

@@ -16,7 +16,9 @@ colours with ImageMagick (`convert -colors 8`). The descriptor and link banks
 stand in the west half with 180 um pin channels, the residence-limit and
 gate-list macros on the north edge and the count macros on the south edge.
 The dark regions above and below the bank cluster are kept free of cells.
-The routed layout of run r13b after its ECO stage (commit 47937f6) is in
+The routed layout of run r14 after its ECO stage (commit 0596cd6 with the
+ECO stage of 7968120) is in `runs/figures/route_r14.png`, and its sign-off
+group lines in `runs/r14_signoff.txt`. The routed layout of run r13b after its ECO stage (commit 47937f6) is in
 `runs/figures/route_r13b.png`. The placed layout of run r09 is in `runs/figures/place.png`, and that of
 run r11 try c (commit 627c4d2), with the blocked corridor between the
 descriptor and link banks, in `runs/figures/place_r11.png`, and that of run
