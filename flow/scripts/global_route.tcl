@@ -182,7 +182,22 @@ foreach macro [$block getInsts] {
 }
 puts "Macro pin diodes: $diodes"
 
+# Only the diodes move into free sites; every other cell is locked. Run r16
+# placed denser pin channels (fitted wire figures), and a legalization of
+# all cells then failed on 12 cells in the pin channel of the residence-limit
+# macro (DPL-0036); run r15 try c's had moved cells up to 286 um.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getMaster] ne $diode_master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -masters $route_diode_cell -left 0 -right 0
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_connect
 
 # ----------------------------------------------------------------------------
