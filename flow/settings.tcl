@@ -52,26 +52,6 @@ set scan_chains {
 # Placement
 # ----------------------------------------------------------------------------
 
-# Sign-off times the slow corner with the extraction's capacitance times
-# 1.12 and the fast corner times 0.88, since the platform's rules are
-# nominal only. Every estimate (placement's wire figures below, the global
-# route's layer figures) and the extracted timing of the ECO and finish
-# stages scale theirs alike. Run r14's ECO stage read setup -0.675 ns on
-# nominal capacitance after its reroute, and sign-off -1.295 ns on the same
-# wires.
-set corner_cap_scale {slow 1.12 fast 0.88}
-
-# Signal wire resistance and capacitance per um (ohm, fF, nominal) for the
-# placement estimate of the placement and clock tree stages. The platform
-# gives 2.07 ohm and 0.173 fF per um. On run r14's routed database the
-# signal nets extract at 0.177 to 0.182 fF per um of routed wire on every
-# layer, and a net of 200 um or more routes within 1% of its pins' span
-# (median of 3,505 two-pin nets), so the Steiner length stands for the
-# routed one. The resistance is the global-route fit's (route_layer_rc)
-# averaged over the layer use of the nets over 500 um (Metal2 12%, Metal3
-# 24%, Metal4 28%, Metal5 37%), vias included.
-set place_signal_rc      {1.03 0.178}
-
 set place_density        0.60
 # Cell density allowed in the pin channels between facing bank rows
 set place_channel_density 0.30
@@ -198,6 +178,14 @@ set route_layer_rc {
   Metal4  0.9326  0.1820
   Metal5  0.7472  0.1770
 }
+
+# Sign-off times the slow corner with the extraction's capacitance times
+# 1.12 and the fast corner times 0.88, since the platform's rules are
+# nominal only. The global-route estimate (on the layer figures above) and
+# the extracted timing of the ECO and finish stages scale theirs alike. Run
+# r14's ECO stage read setup -0.675 ns on nominal capacitance after its
+# reroute, and sign-off -1.295 ns on the same wires.
+set corner_cap_scale {slow 1.12 fast 0.88}
 
 # The SRAM abstracts obstruct Metal1 and Metal3 whole but Metal2 and Metal4
 # only in pieces between upright supply pins, which the detailed router can

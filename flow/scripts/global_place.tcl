@@ -9,12 +9,6 @@ read_constraints func
 
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
-# Signal wire figures fitted to extraction, with each corner's capacitance
-# scale (settings)
-foreach {corner scale} $corner_cap_scale {
-  set_wire_rc -signal -corner $corner -resistance [expr {[lindex $place_signal_rc 0] * 1e-3}] \
-    -capacitance [expr {[lindex $place_signal_rc 1] * $scale * 1e-3}]
-}
 
 # Metal2 carries the cells' pin access and Metal5 runs over the macros, so
 # the estimate keeps more of those layers in reserve.

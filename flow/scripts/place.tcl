@@ -14,12 +14,6 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
-# Signal wire figures fitted to extraction, with each corner's capacitance
-# scale (settings)
-foreach {corner scale} $corner_cap_scale {
-  set_wire_rc -signal -corner $corner -resistance [expr {[lindex $place_signal_rc 0] * 1e-3}] \
-    -capacitance [expr {[lindex $place_signal_rc 1] * $scale * 1e-3}]
-}
 
 # The RTL places each clock gate itself. Repair may buffer the gate's pins
 # but has no allowed cell to swap it for, which the count below confirms.
