@@ -199,25 +199,64 @@ residence-limit macro 0.444 ns), clk, clk_reg and tck port registers within
 0.144, 0.200 and 0.232 ns, clk_reg 0.858 ns and 0.239 ns, tck 1.213 ns and
 0.371 ns: 9 of 10 targets.
 
-Run r16, placement with fitted wire figures (started)
-=====================================================
+Run r16, placement with fitted wire figures
+===========================================
 
 Run r16 (commit e216519) rebuilds from run r14's synthesis with the fitted
-signal wire figures and the corner scale in the placement and clock tree
-stages. Its placement stage's electrical repair found 3,554 slew, 1,993
-fanout and 332 capacitance misses and inserted 13,068 buffers (+4.0% area;
-r14: 3,202, 1,993, 258 and 12,764, +3.8%); its setup repair started from
--3.890 ns (TNS -1,938 ns, 1,706 endpoints; r14: -3.399 ns, -1,412 ns,
-1,340). The run was still in that repair when the session's runs were
-stopped; it has no placement, clock tree or global route figures.
+signal wire figures (1.03 ohm and 0.178 fF per um) and the corner scale in
+the placement and clock tree stages, 12 threads to the clock tree and 4
+for the global route. The placement stage's electrical repair found 3,554
+slew, 1,993 fanout and 332 capacitance misses and inserted 13,068 buffers
+(+4.0% area; r14: 3,202, 1,993, 258 and 12,764, +3.8%). Its setup repair
+started from -3.890 ns (TNS -1,938 ns, 1,706 endpoints; r14: -3.399 ns,
+-1,412 ns, 1,340) and ended at -0.019 ns. The clock tree stage ended at
+setup -0.389 ns (r14: -0.399 ns) and hold +0.028 ns.
+
+The global route stage stopped at its first legalization, after the macro
+pin diodes were placed (the tool's lines)::
+
+    [INFO DPL-0034] Detailed placement failed on the following 12 instances:
+    [INFO DPL-0035]  u_limit.u_macro_19804
+    [INFO DPL-0035]  fanout31632
+    [ERROR DPL-0036] Detailed placement failed.
+
+All 12 stand in the pin channel under the residence-limit macro, which the
+denser placement had filled. The stage now legalizes the 3,840 diodes
+alone, with every other cell locked and no padding on the diodes (commit
+48b3932). They then placed without failure (largest move 117 um), and no
+other cell moved, where try c's legalization had moved cells up to 286 um.
+
+=======================================  ====================  ====================
+Global route stage (slow, scaled)        r15 try c             r16
+=======================================  ====================  ====================
+Setup before repair                      -5.107 ns             -3.786 ns
+TNS before repair                        -2,752 ns             -1,356 ns
+Setup at the end                         -1.193 ns             -2.486 ns
+TNS at the end                           -186 ns               -104 ns
+Hold at the end, slow / fast             -0.085 / -0.039 ns    -0.016 / -0.021 ns
+Overflow at the end                      0                     3 (Metal4)
+Antenna nets on the global routes        1,215                 1,298
+=======================================  ====================  ====================
+
+The worst path before repair runs from the aging sweep to the enables of
+bank 2's descriptor clock gate copies. Its fanout buffers are placed in
+the west corridor between banks 0 and 1 and drive sinks beside bank 2
+(net22575: driver at 130, 716 um, sinks up to 767, 1,389 um). The global
+route gives that net 0.723 pF and a slew of 2.2 ns, where its Steiner
+length gives about 0.27 pF. A per-um figure does not describe a net that
+detours round the bank rows, and the fitted figures only moved the
+placement's repair elsewhere. The placement and clock tree stages go back
+to the platform's figures (commit 9829cdd, a revert of e216519), so that
+their inputs are again those of run r14, whose clock tree database the
+best routed run started from. Run r16 was not routed further.
 
 Not run or not checked
 ======================
 
 * Try c has no ECO stage, final stage, GDS or sign-off run; its figures
   come from the flow's own reports and the session script above.
-* The antenna round of the ECO stage, the scan input hold bound and the
-  fitted placement figures (run r16) are not measured in a stage run.
+* The antenna round of the ECO stage and the scan input hold bound are
+  not measured in this record (see record r17).
 * The fit of the layer figures was made on one routed database (r14) and
   checked on its own netlist; try c is the first run built with it.
 * The congestion map of try c was not drawn.
