@@ -131,8 +131,12 @@ set cts_group_reach         400
 set cts_group_load_limit    0.100
 
 # SRAM clock pins lead the flip-flop mean. The two delays are slow-corner
-# estimates that serve only to pick each SRAM's tap.
-set sram_clock_lead         0.3
+# estimates that serve only to pick each SRAM's tap. The taps aim 0.05 ns
+# short of the specified 0.3 ns lead, because the routed SRAM clocks arrive
+# early on their predictions and the leads spread over 0.18 ns (0.265 to
+# 0.444 ns on run r15 try c, mean 0.332 ns). The earliest SRAM then sets
+# the clock skew (0.628 ns against 0.6 ns).
+set sram_clock_lead         0.25
 set sram_clock_buffer       sg13g2_buf_8
 set sram_buffer_offset      12.0
 set sram_buffer_delay       0.12
