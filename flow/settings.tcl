@@ -288,3 +288,7 @@ set eco_antenna_passes    0
 # diodes, and the router's violations from 21 to 8, in 55 minutes with
 # four threads (record r15).
 set eco_antenna_rounds    1
+
+# Repair rounds, each on a fresh extraction with a reroute of the touched
+# nets only
+set eco_rounds            2

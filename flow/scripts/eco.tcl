@@ -32,67 +32,120 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set_input_delay {*}$outside -min 0.0 [get_ports "scan_in\[$chain\]"]
 }
 
+set block [ord::get_db_block]
+
+# Extraction rewrites every routed wire in driver order, and the detailed
+# router reads a turn into an extended point of such a wire back as one
+# diagonal segment (DRT-1010 on run r13a's incremental reroute, and 818,280
+# violations in a first pass). The routed wires are copied aside before each
+# extraction and put back after it.
+proc extract_keeping_wires {spef} {
+  global platform
+  set block [ord::get_db_block]
+  set saved {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    lappend saved $net $copy
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach {net copy} $saved {
+    odb::dbWire_destroy [$net getWire]
+    $copy attach $net
+  }
+  read_corner_spef $spef
+}
+
+# Signal nets on each pin of a cell, as pin and net pairs
+proc cell_nets {inst} {
+  set pairs {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    lappend pairs [[$term getMTerm] getName] [$net getName]
+  }
+  return $pairs
+}
+
 # The platform has one set of rules; each corner reads it with its
 # capacitance scale.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/8_detail_route.spef
-read_corner_spef $results/8_detail_route.spef
-report_stage_slack eco_before
-
-# ----------------------------------------------------------------------------
-# Repair
-# ----------------------------------------------------------------------------
-
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-}
-
 remove_fillers
-global_route -start_incremental
 
-repair_design
-if {$eco_setup_passes > 0} {
-  repair_timing -setup -max_passes $eco_setup_passes -repair_tns $eco_repair_tns
-}
-repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+set route_arguments [list \
+  -output_drc              $reports/eco_drc.rpt \
+  -droute_end_iter         $route_end_iterations \
+  -verbose                 1]
 
-# Unchanged cells are locked so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {[dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# Each round repairs on the extraction of the wires as they stand, then
+# reroutes only the nets that the repair touched, so that untouched wires
+# and their timing stay as extracted.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  extract_keeping_wires $results/9_eco_round$round.spef
+  report_stage_slack eco_round${round}_before
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [cell_nets $inst]]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
-# Nets on new, moved or resized cells get new guides
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-puts "Cells changed: [expr {[llength [$block getInsts]] - [llength $locked]}]"
+  global_route -start_incremental
+  repair_design
+  if {$eco_setup_passes > 0} {
+    repair_timing -setup -max_passes $eco_setup_passes -repair_tns $eco_repair_tns
+  }
+  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 
-# The router cannot take a partly routed die. It stopped on its own wires
-# at macro pins and ports (DRT-1010, 79 times, run r13a's ECO), and with
-# only the touched nets unrouted its first pass still worked over the whole
-# die and counted 830,526 violations at 40% (second try). Every signal wire
-# is removed, and the die is routed again from the guides.
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  # Unchanged cells are locked so that only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lrange [dict get $before $name] 0 2] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # A net is touched when a cell on it is new, removed, moved or resized,
+  # or when a pin of a kept cell changed net (pin swaps).
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [cell_nets $inst]]
+    if {[dict exists $before $name]} {
+      set was [dict get $before $name]
+      if {$was eq $now} continue
+      foreach {pin net_name} [lindex $was 3] { dict set touched $net_name 1 }
+    }
+    foreach {pin net_name} [lindex $now 3] { dict set touched $net_name 1 }
+  }
+  dict for {name was} $before {
+    if {[$block findInst $name] ne "NULL"} continue
+    foreach {pin net_name} [lindex $was 3] { dict set touched $net_name 1 }
+  }
+  set unrouted 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
     incr unrouted
   }
+  puts "Round $round: [dict size $touched] nets touched, $unrouted wires removed"
+
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  detailed_route {*}$route_arguments
 }
-puts "Signal wires removed: $unrouted"
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -101,16 +154,6 @@ puts "Signal wires removed: $unrouted"
 if {$eco_antenna_passes > 0} {
   repair_antennas $route_diode_cell -iterations $eco_antenna_passes -ratio_margin $route_antenna_margin
 }
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-
-set route_arguments [list \
-  -output_drc              $reports/eco_drc.rpt \
-  -droute_end_iter         $route_end_iterations \
-  -verbose                 1]
-detailed_route {*}$route_arguments
 
 # Antenna rounds on the routed wires: diodes at the gates of each
 # offending net, then the router mends what they touch. Each round
