@@ -53,10 +53,11 @@ $(eval $(call input_stamp,place,$(FLOW_RESULTS)/4_global_place.odb flow/scripts/
   $(FLOW_RESULTS)/4_global_place.odb,$(call settings_to,Clock tree)))
 $(eval $(call input_stamp,cts,$(FLOW_RESULTS)/5_place.odb flow/scripts/cts.tcl $(BACKEND_COMMON),\
   $(FLOW_RESULTS)/5_place.odb,$(call settings_to,Global routing)))
-$(eval $(call input_stamp,global-route,$(FLOW_RESULTS)/6_cts.odb flow/scripts/global_route.tcl $(BACKEND_COMMON),\
+$(eval $(call input_stamp,global-route,$(FLOW_RESULTS)/6_cts.odb flow/scripts/global_route.tcl \
+  flow/scripts/corner_spef.tcl $(BACKEND_COMMON),\
   $(FLOW_RESULTS)/6_cts.odb,$(call settings_to,Detailed routing)))
 $(eval $(call input_stamp,detail-route,$(FLOW_RESULTS)/7_global_route.odb flow/scripts/detail_route.tcl \
-  $(BACKEND_COMMON),$(FLOW_RESULTS)/7_global_route.odb,$(call settings_to,ECO)))
+  flow/scripts/corner_spef.tcl $(BACKEND_COMMON),$(FLOW_RESULTS)/7_global_route.odb,$(call settings_to,ECO)))
 $(eval $(call input_stamp,eco,$(FLOW_RESULTS)/8_detail_route.odb flow/scripts/eco.tcl \
   flow/scripts/corner_spef.tcl flow/settings.tcl $(BACKEND_COMMON),$(FLOW_RESULTS)/8_detail_route.odb))
 $(eval $(call input_stamp,final,$(FLOW_RESULTS)/9_eco.odb flow/scripts/finish.tcl \

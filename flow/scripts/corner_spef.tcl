@@ -40,3 +40,15 @@ proc read_corner_spef {spef} {
     read_spef -corner $corner $scaled
   }
 }
+
+# Layer figures fitted to extraction (route_layer_rc), with each corner's
+# capacitance scale, for the estimates on global routes
+proc set_route_layer_rc {} {
+  global route_layer_rc corner_cap_scale
+  foreach {layer ohms farads} $route_layer_rc {
+    foreach {corner scale} $corner_cap_scale {
+      set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohms * 1e-3}] \
+        -capacitance [expr {$farads * $scale * 1e-3}]
+    }
+  }
+}

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
+source [file join [file dirname [info script]] corner_spef.tcl]
 
 read_db $results/7_global_route.odb
 set ::clock_tree_built 1
@@ -13,12 +14,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 # Layer figures fitted to extraction replace the platform's, with each
 # corner's capacitance scale (settings)
-foreach {layer ohms farads} $route_layer_rc {
-  foreach {corner scale} $corner_cap_scale {
-    set_layer_rc -corner $corner -layer $layer -resistance [expr {$ohms * 1e-3}] \
-      -capacitance [expr {$farads * $scale * 1e-3}]
-  }
-}
+set_route_layer_rc
 
 if {![grt::have_routes]} {
   puts "Error: the database holds no global routes."

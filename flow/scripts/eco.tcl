@@ -14,6 +14,7 @@ set_repair_slew
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 source $platform/setRC.tcl
+set_route_layer_rc
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -55,7 +56,6 @@ proc extract_keeping_wires {spef} {
     odb::dbWire_destroy [$net getWire]
     $copy attach $net
   }
-  read_corner_spef $spef
 }
 
 # Signal nets on each pin of a cell, as pin and net pairs
@@ -87,7 +87,14 @@ set route_arguments [list \
 # reroutes only the nets that the repair touched, so that untouched wires
 # and their timing stay as extracted.
 for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # Nets that the repair changes are timed on their new global routes, and
+  # every other net on the extraction. With the SPEF alone the resizer fell
+  # back to wire load models for changed nets (EST-0027), and its -0.356 ns
+  # on r15 try c read -0.927 ns once routed.
   extract_keeping_wires $results/9_eco_round$round.spef
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_corner_spef $results/9_eco_round$round.spef
   report_stage_slack eco_round${round}_before
 
   set before [dict create]
@@ -95,7 +102,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [cell_nets $inst]]
   }
 
-  global_route -start_incremental
   repair_design
   if {$eco_setup_passes > 0} {
     repair_timing -setup -max_passes $eco_setup_passes -repair_tns $eco_repair_tns
