@@ -25,7 +25,7 @@ r12   f3e8ca2      detailed route            0.000     0.000     -0.68      60  
 r13a  217e494      detailed route, ECO       0.000     0.000     -0.68      69        919    2.45
 r13b  47937f6      ECO, partial sign-off     -0.013    -0.013    -0.67      0         37     2.44
 r14   bc9ec0b      ECO, partial sign-off     -0.013    -0.013    -0.67      0         21     2.44
-r15   bc39c3f      detailed route            -0.013    -0.013    -0.67      0         0      2.44
+r15   bc39c3f      ECO, partial sign-off     -0.013    -0.013    -0.67      0         0      2.44
 r16   e216519      global route (stopped)    -0.019    -0.050    -0.66      3         n/a    .
 ====  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
@@ -45,4 +45,4 @@ Records:
 * r12_slew_and_tiles.rst: slew target of electrical repair, tiled clock tree, first detailed route of the corridor arrangement
 * r13_pin_channels.rst: global route trials, pin channels held to 30% cell density (first global route without overflow), SRAM taps by distance, the ECO stage on a routed database
 * r14_clock_chains.rst: placement estimate error of the clock chains and its correction, Metal4 closed in the SRAM pin strips, ECO reroute from the guides, partial sign-off
-* r15_layer_rc.rst: layer figures fitted to extraction, sign-off's corner capacitance scale, Metal5 closed in the pin strips, antenna repair on routed wires, first detailed route without violations; tries a and b (c4e6b03, 0dfbc24) stopped at global route and at the start of detailed routing; run r16, placement with fitted wire figures, judged at global route and reverted
+* r15_layer_rc.rst: layer figures fitted to extraction, sign-off's corner capacitance scale, Metal5 closed in the pin strips, antenna repair on routed wires, first detailed route without violations, try c's ECO stage and partial sign-off (routing and LVS clean); tries a and b (c4e6b03, 0dfbc24) stopped at global route and at the start of detailed routing; run r16, placement with fitted wire figures, judged at global route and reverted

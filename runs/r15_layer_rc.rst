@@ -199,6 +199,55 @@ residence-limit macro 0.444 ns), clk, clk_reg and tck port registers within
 0.144, 0.200 and 0.232 ns, clk_reg 0.858 ns and 0.239 ns, tck 1.213 ns and
 0.371 ns: 9 of 10 targets.
 
+Try c, ECO stage and sign-off
+=============================
+
+The ECO stage of commit 4c8f02b (whole-die reroute, scan input hold bound,
+one antenna round) ran on try c's routed database with 8 threads, beside
+the global route of run r17 and a session test. Its repair, on the
+extraction with each corner's scale:
+
+* repair_design fixed 356 slew and 24 capacitance misses with 96 buffers;
+* setup repair took 80 of 400 missing endpoints and read -0.356 ns at its
+  end, with the resizer on wire load models for changed nets
+  (``EST-0027 no estimated parasitics``);
+* hold repair inserted 119 buffers, 602 cells changed in all.
+
+The whole-die reroute converged in 92 minutes (107,705, 40,056, 37,719
+and so on to 2 and 0 violations), and the antenna round inserted its
+diodes and rerouted in 35 minutes (49,638 to 310 to 0). The stage ended
+with no router violation and 140 antenna nets, in 2 h 19 min. On the
+extraction of its rerouted wires: setup -0.874 ns (TNS -26.7 ns), hold
++0.060 ns slow and +0.010 ns fast.
+
+Partial sign-off of the final database, every layout, logic and timing
+group except drc, 51 minutes with 6 jobs (lines in r15_signoff.txt):
+
+============================  ==========================  ==========================
+Group                         r14 after ECO               r15 try c after ECO
+============================  ==========================  ==========================
+routing                       21 violations, 6 shorts     clean
+lvs                           3 shorts                    clean
+slack, setup (slow)           -1.295 ns, 2,216 endpoints  -0.874 ns, 165 endpoints
+slack, hold                   -0.063 ns (scan_in[5])      met (+0.014 ns)
+electrical, slow              49 slew, 67 capacitance     27 slew, 37 capacitance
+clocks, typical slew          5 pins over                 27 pins over
+antenna                       1,122 nets                  140 nets
+============================  ==========================  ==========================
+
+The worst setup path runs from the decision checker's decision_take[50] to
+the enable of a head_store clock gate copy of queue 50. The worst clock
+pin slew is 233.5 ps at the register block's register_data flops, against
+150 ps. The project's clock tree script on the ECO database: insertion
+2.512 ns, skew 0.620 ns (miss by 20 ps, the residence-limit macro's lead
+of 0.440 ns against the latest flip-flop), SRAM lead 0.260 to 0.440 ns,
+port registers within 0.155, 0.202 and 0.230 ns.
+
+The repair's -0.356 ns against the routed -0.874 ns has two causes: the
+resizer timed the nets it changed without wires, and the reroute moved
+every wire that the repair had been timed on. Both are taken up in record
+r17.
+
 Run r16, placement with fitted wire figures
 ===========================================
 
@@ -253,10 +302,10 @@ best routed run started from. Run r16 was not routed further.
 Not run or not checked
 ======================
 
-* Try c has no ECO stage, final stage, GDS or sign-off run; its figures
-  come from the flow's own reports and the session script above.
-* The antenna round of the ECO stage and the scan input hold bound are
-  not measured in this record (see record r17).
+* Try c's sign-off left out drc, and the function groups, which CI runs.
+  It ran in the try's build folder, without --record.
+* The diodes' effect on timing was not read apart from the stage's
+  closing slack.
 * The fit of the layer figures was made on one routed database (r14) and
   checked on its own netlist; try c is the first run built with it.
 * The congestion map of try c was not drawn.
