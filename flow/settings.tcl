@@ -292,3 +292,8 @@ set eco_antenna_rounds    1
 # Repair rounds, each on a fresh extraction with a reroute of the touched
 # nets only
 set eco_rounds            2
+
+# Leaf clock buffers whose registers see more than this slew at the slow
+# corner (about 150 ps at typical) are resized in each ECO round
+set eco_clock_slew_bound  0.22
+set eco_clock_leaf_buffer sg13g2_buf_4

@@ -102,6 +102,28 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [cell_nets $inst]]
   }
 
+  # Leaf clock buffers that the legalization moved away from their
+  # registers drive long wires. Run r15 try c's sign-off found 27 clock pins
+  # over the 150 ps typical slew limit, the worst 233 ps (0.394 ns at slow)
+  # behind a buffer 200 um from its two registers.
+  set clock_buffers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $cts_leaf_buffer} continue
+    set slew 0.0
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} continue
+      set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    if {$slew > $eco_clock_slew_bound} {
+      [$driver getInst] swapMaster [[ord::get_db] findMaster $eco_clock_leaf_buffer]
+      incr clock_buffers
+    }
+  }
+  puts "Round $round: $clock_buffers leaf clock buffers resized"
+
   repair_design
   if {$eco_setup_passes > 0} {
     repair_timing -setup -max_passes $eco_setup_passes -repair_tns $eco_repair_tns
@@ -149,7 +171,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   puts "Round $round: [dict size $touched] nets touched, $unrouted wires removed"
 
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  # The repair's own incremental routes leave some overflow on the kept
+  # routes (GRT-0116 on r15 try c), which the detailed router clears.
+  global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
   detailed_route {*}$route_arguments
 }
 
