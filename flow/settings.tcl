@@ -290,8 +290,9 @@ set eco_antenna_passes    0
 set eco_antenna_rounds    1
 
 # Repair rounds, each on a fresh extraction with a reroute of the touched
-# nets only
-set eco_rounds            2
+# nets only. A second round stopped on r15 try c (EST-0005), because the
+# detailed route leaves no global routes to estimate from.
+set eco_rounds            1
 
 # Leaf clock buffers whose registers see more than this slew at the slow
 # corner (about 150 ps at typical) are resized in each ECO round
