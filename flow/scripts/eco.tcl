@@ -92,10 +92,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # back to wire load models for changed nets (EST-0027), and its -0.356 ns
   # on r15 try c read -0.927 ns once routed.
   extract_keeping_wires $results/9_eco_round$round.spef
-  global_route -start_incremental
-  estimate_parasitics -global_routing
   read_corner_spef $results/9_eco_round$round.spef
-  report_stage_slack eco_round${round}_before
 
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -105,7 +102,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Leaf clock buffers that the legalization moved away from their
   # registers drive long wires. Run r15 try c's sign-off found 27 clock pins
   # over the 150 ps typical slew limit, the worst 233 ps (0.394 ns at slow)
-  # behind a buffer 200 um from its two registers.
+  # behind a buffer 200 um from its two registers. They are resized on the
+  # extraction alone, since the resizer stopped on a swap made under the
+  # global-route estimate (EST-0104).
   set clock_buffers 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -123,6 +122,15 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
   }
   puts "Round $round: $clock_buffers leaf clock buffers resized"
+
+  # Nets that the repair changes are timed on their new global routes, and
+  # every other net on the extraction. With the SPEF alone the resizer fell
+  # back to wire load models for changed nets (EST-0027), and its -0.356 ns
+  # on r15 try c read -0.874 ns once routed.
+  global_route -start_incremental
+  estimate_parasitics -global_routing
+  read_corner_spef $results/9_eco_round$round.spef
+  report_stage_slack eco_round${round}_before
 
   repair_design
   if {$eco_setup_passes > 0} {
