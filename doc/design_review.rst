@@ -309,8 +309,8 @@ planned has not been run yet.
        of them where a wire drops from Metal5 onto Metal4 inside a strip;
        with Metal5 closed, global routing kept zero overflow and the
        detailed route converged to zero violations in nine iterations
-       (run r15 try c); fixed at the detailed route, the ECO stage's
-       reroute and sign-off of such a run not yet measured
+       (run r15 try c); after try c's ECO stage its sign-off found the
+       routing and LVS groups clean (closed for that run)
    * - P8
      - Setup read about 0.85 ns worse on the extracted routed database
        than on global-route parasitics (runs r13b and r14), and sign-off
@@ -332,8 +332,10 @@ planned has not been run yet.
        worst endpoints fell from 1.06 to 0.38 ns (median); with the corner
        scale, r14's extraction reproduces sign-off's setup (-1.295 ns).
        Run r15 try c read -1.193 ns at global route and -0.816 ns on its
-       extracted routed database (r14: -0.392 and -1.236 ns nominal); open
-       until sign-off times a run built with it
+       extracted routed database (r14: -0.392 and -1.236 ns nominal).
+       After its ECO stage the stage's closing report and sign-off both
+       read -0.874 ns, so the flow's extracted timing is sign-off's
+       (closed); the repair's own reading is P10
    * - P9
      - Hold from the scan inputs was never repaired: the func
        constraints, on which every repair runs, give scan_in no input
@@ -344,7 +346,38 @@ planned has not been run yet.
        (commit 3c52f63).
      - ECO stage of run r15 try c
      - -0.14 ns from scan_in[5] visible on r14's clock tree database once
-       bound; open until measured
+       bound; sign-off of try c after its ECO stage meets hold in scan at
+       every corner (closed)
+   * - P10
+     - The ECO stage's repair read -0.356 ns and its routed result -0.874
+       ns (run r15 try c). The resizer timed the nets it changed on wire
+       load models, since only a SPEF was read (EST-0027), and the stage
+       then removed every signal wire and routed the die again, which
+       moved the wires that the repair had been timed on. An incremental
+       reroute had failed on run r13a, because extraction rewrites every
+       wire in an order that the router reads back as diagonal segments.
+     - high
+     - Wires are copied aside around each extraction, only the nets that
+       the repair touched are rerouted, changed nets are timed on their
+       new global routes over the extraction, and the repair runs in two
+       round on a fresh extraction (commits 3435324, ae2d041, b2e87f2,
+       18f2f91; a second round stops, EST-0005).
+     - ECO test on r15 try c's routed database (record r17)
+     - without the antenna round: setup -0.474 ns by the stage's own
+       extraction against -0.874 ns, the repair's reading 0.14 ns from
+       the routed one (was 0.52 ns), detailed route 25 min against 92;
+       open until signed off
+   * - P11
+     - 27 clock pins exceed the 150 ps typical slew limit in sign-off of
+       run r15 try c (worst 233 ps). Leaf buffers of ungated registers are
+       single-strength, and legalization moved some of them up to 200 um
+       from their registers.
+     - medium
+     - Each ECO round resizes leaf buffers whose registers see more than
+       0.22 ns at slow (about 150 ps at typical) to sg13g2_buf_4 (commit
+       b2e87f2, 1f14d1b); 15 were resized in the ECO test of record r17.
+     - next run with the ECO stage
+     - open until sign-off measures it
 
 Review of the bank corridor
 ===========================
