@@ -274,7 +274,16 @@ set route_antenna_rounds  0
 # ----------------------------------------------------------------------------
 
 set eco_setup_passes      2
-set eco_repair_tns        20
+# Share of the missing endpoints that setup repair takes on. With 20%, the
+# ECO test on run r15 try c's routed database (record r17) left TNS at
+# -39.0 ns against -26.7 ns after the whole-die reroute, on 222 endpoints.
+set eco_repair_tns        100
+# Slew and capacitance margins of the repair, in percent of each limit. New
+# and touched nets are timed on their global routes, which the detailed
+# router lengthens; on try c the flow's own final report still listed
+# macro output pins and wire buffers over their limits.
+set eco_slew_margin       10
+set eco_cap_margin        10
 set eco_hold_margin       0.03
 
 # Diode passes on the guides before the die is routed again. On run r13b's

@@ -132,7 +132,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   read_corner_spef $results/9_eco_round$round.spef
   report_stage_slack eco_round${round}_before
 
-  repair_design
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
   if {$eco_setup_passes > 0} {
     repair_timing -setup -max_passes $eco_setup_passes -repair_tns $eco_repair_tns
   }
@@ -226,6 +226,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/9_eco.spef
 read_corner_spef $results/9_eco.spef
 report_stage_slack eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 
 # Router violations are left to sign-off's routing check, which lists them.
 if {![design_is_routed]} {
