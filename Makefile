@@ -37,8 +37,9 @@ signoff: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 full-signoff:
-	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS)
+	signoff run $(CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 -include flow/flow.mk
 -include sim/sim.mk
