@@ -148,7 +148,17 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       lappend locked $inst
     }
   }
-  detailed_placement
+  # Wire buffers that the repair puts over the bank cluster can lie further
+  # from a free site than the legalizer searches among locked cells (four
+  # on r15 try c with the repair margins, DPL-0036). Legalization then runs
+  # again with every cell free; a kept cell that it moves counts as touched.
+  if {[catch {detailed_placement} message]} {
+    puts "Legalization among locked cells failed ($message); legalizing with every cell free."
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
