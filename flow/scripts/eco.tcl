@@ -58,6 +58,34 @@ proc extract_keeping_wires {spef} {
   }
 }
 
+# global_route -end_incremental marks the guides in overflowed gcells as
+# congested even with -allow_congestion, and the detailed router refuses
+# any marked guide (DRT-0352 on run r18). The overflow is left to the
+# detailed router, as -allow_congestion means, so each marked guide is
+# written again unmarked, with its other flags. Returns the count.
+proc unmark_congested_guides {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set marked {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} { lappend marked $guide }
+    }
+    foreach guide $marked {
+      set layer     [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set box       [$guide getBox]
+      set jumper    [$guide isJumper]
+      set term      [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set copy [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $term
+      incr count
+    }
+  }
+  return $count
+}
+
 # Signal nets on each pin of a cell, as pin and net pairs
 proc cell_nets {inst} {
   set pairs {}
@@ -192,6 +220,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # The repair's own incremental routes leave some overflow on the kept
   # routes (GRT-0116 on r15 try c), which the detailed router clears.
   global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+  puts "Round $round: [unmark_congested_guides] congested guides unmarked"
   detailed_route {*}$route_arguments
 }
 
