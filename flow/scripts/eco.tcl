@@ -58,11 +58,13 @@ proc extract_keeping_wires {spef} {
   }
 }
 
-# global_route -end_incremental marks the guides in overflowed gcells as
-# congested even with -allow_congestion, and the detailed router refuses
-# any marked guide (DRT-0352 on run r18). The overflow is left to the
-# detailed router, as -allow_congestion means, so each marked guide is
-# written again unmarked, with its other flags. Returns the count.
+# The global router's incremental routes can leave guides marked congested,
+# and the detailed router refuses any marked guide (DRT-0352). Run r18's
+# ECO stage stopped so once after global_route -end_incremental
+# -allow_congestion (a second try of the same inputs found none marked
+# there) and once after the diodes of its antenna round. The overflow is
+# left to the detailed router, as -allow_congestion means, so each marked
+# guide is written again unmarked, with its other flags. Returns the count.
 proc unmark_congested_guides {} {
   set count 0
   foreach net [[ord::get_db_block] getNets] {
@@ -238,6 +240,7 @@ if {$eco_antenna_passes > 0} {
 set antenna_round 0
 while {$antenna_round < $eco_antenna_rounds && [check_antennas] > 0} {
   repair_antennas $route_diode_cell -iterations 1 -ratio_margin $route_antenna_margin
+  puts "Antenna round [expr {$antenna_round + 1}]: [unmark_congested_guides] congested guides unmarked"
   detailed_route {*}$route_arguments
   incr antenna_round
 }
