@@ -81,7 +81,9 @@ congestion-map:
 ir-before:
 	mkdir -p $(IR_BEFORE)
 	GRID_DB=$(SIM_RESULTS)/final.odb GRID_OUT=$(IR_BEFORE)/uniform.odb $(OWN_OPENROAD) scripts/uniform_grid.tcl
-	signoff run $(CONFIG) --only power,ir -D odb=$(IR_BEFORE)/uniform.odb --out $(IR_BEFORE)/signoff -j 4
+	@# The uniform grid may miss the IR limit (it did on run r18, 20.8 mV):
+	@# that is the state before the fixes, so the map is drawn either way.
+	-signoff run $(CONFIG) --only power,ir -D odb=$(IR_BEFORE)/uniform.odb --out $(IR_BEFORE)/signoff -j 4
 	$(PYTHON) scripts/ir_map.py $(IR_BEFORE)/signoff --scale $(IR_SCALE) $(IR_BEFORE_MAP)
 
 # Counted like make check, so that one miss does not hide the rest
