@@ -362,11 +362,16 @@ planned has not been run yet.
        new global routes over the extraction, and the repair runs in two
        round on a fresh extraction (commits 3435324, ae2d041, b2e87f2,
        18f2f91; a second round stops, EST-0005).
-     - ECO test on r15 try c's routed database (record r17)
+     - ECO test on r15 try c's routed database (record r17); run r18
+       (record r18)
      - without the antenna round: setup -0.474 ns by the stage's own
        extraction against -0.874 ns, the repair's reading 0.14 ns from
-       the routed one (was 0.52 ns), detailed route 25 min against 92;
-       open until signed off
+       the routed one (was 0.52 ns), detailed route 25 min against 92.
+       Run r18 under make: the stage read -1.308 ns before its repair,
+       -1.018 ns at the repair's end and -0.867 ns routed, which sign-off
+       confirms (TNS -14.5 ns, 128 endpoints); the repair's reading is
+       now on the safe side. Stage time 48 min with 12 threads. Setup
+       stays open (row slack)
    * - P11
      - 27 clock pins exceed the 150 ps typical slew limit in sign-off of
        run r15 try c (worst 233 ps). Leaf buffers of ungated registers are
@@ -376,8 +381,28 @@ planned has not been run yet.
      - Each ECO round resizes leaf buffers whose registers see more than
        0.22 ns at slow (about 150 ps at typical) to sg13g2_buf_4 (commit
        b2e87f2, 1f14d1b); 15 were resized in the ECO test of record r17.
-     - next run with the ECO stage
-     - open until sign-off measures it
+     - run r18 (record r18)
+     - 8 leaf buffers resized in r18's ECO stage; sign-off's clocks group
+       passes every item (27 pins over in try c), and the project's clock
+       tree script meets every target (skew 0.478 ns with the SRAM taps
+       at 0.25 ns, commit bfa79b2) (closed)
+   * - P12
+     - The reworked ECO stage stopped three times on its first runs: on
+       the legalization of new cells among locked ones (DPL-0036, four
+       wire buffers, ECO test on try c with the repair margins), and twice
+       on guides that the global router's incremental routes had marked
+       congested, which the detailed router refuses (DRT-0352, run r18:
+       after the touched nets' global routes, and after the antenna
+       round's diodes).
+     - high
+     - Legalization falls back to every cell free (commit 1f7ab96);
+       marked guides are written again unmarked before each detailed
+       route of the stage (commits 0b696d4, 39cc2a9).
+     - ECO test on try c; run r18's third ECO try (record r18)
+     - the third try ran through: touched nets rerouted to 0 violations,
+       33,190 marked guides rewritten before the antenna round's route,
+       which ended at 0 violations; the legalization fallback moved cells
+       by 16.6 um at most in the test (closed for these two stops)
 
 Review of the bank corridor
 ===========================

@@ -28,6 +28,7 @@ r14   bc9ec0b      ECO, partial sign-off     -0.013    -0.013    -0.67      0   
 r15   bc39c3f      ECO, partial sign-off     -0.013    -0.013    -0.67      0         0      2.44
 r16   e216519      global route (stopped)    -0.019    -0.050    -0.66      3         n/a    .
 r17   48b3932      detailed route (stopped)  -0.013    -0.013    -0.67      0         n/a    2.44
+r18   39cc2a9      ECO, partial sign-off     -0.013    -0.013    -0.67      0         0      2.44
 ====  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -48,3 +49,4 @@ Records:
 * r14_clock_chains.rst: placement estimate error of the clock chains and its correction, Metal4 closed in the SRAM pin strips, ECO reroute from the guides, partial sign-off
 * r15_layer_rc.rst: layer figures fitted to extraction, sign-off's corner capacitance scale, Metal5 closed in the pin strips, antenna repair on routed wires, first detailed route without violations, try c's ECO stage and partial sign-off (routing and LVS clean); tries a and b (c4e6b03, 0dfbc24) stopped at global route and at the start of detailed routing; run r16, placement with fitted wire figures, judged at global route and reverted
 * r17_incremental_eco.rst: macro pin diodes legalized alone (run r17, global route), the ECO stage's incremental reroute and its repair parasitics, leaf clock buffer resize
+* r18_clock_lead_eco.rst: SRAM taps at a 0.25 ns lead, the reworked ECO stage under make (marked guides, legalization fallback), partial sign-off (clocks met, electrical left at macro pins), IR maps of the uniform and final grids, DRC of try c's GDS
