@@ -215,6 +215,20 @@ clean (3 of 4 items pass; the fourth names a pending row of that older
 commit that nothing fails under, which main no longer has). The SRAMs
 are black boxes and density is not checked, as the group notes.
 
+Views and netlist simulations
+=============================
+
+On r18's final database, after the sign-off: ``make views`` built every
+view (GDS, LEF, netlists with and without supply pins, SPEF and Liberty at
+three corners, SDC by mode) in 13 min 54 s, and its check reported VIEWS
+AGREE, 41 items. ``make netsim`` passed all three netlist simulations in
+5 min 56 s: scan shift through all 16 chains (14 chains of 1,758 or 1,759
+flip-flops on clk, 83 on clk_reg, 73 on tck; 24,776 flip-flops, 3,871
+shifts), memory BIST of each of the 13 macros and of all at once through
+the TAP data register with the expected signatures and no fail flag, and
+the four-state reset check with no control output unknown after each
+reset. These are r18's netlist, not a release run's.
+
 Not run or not checked
 ======================
 
@@ -222,8 +236,6 @@ Not run or not checked
 * The function groups (design, bench, coverage, mutants), gatesim, frozen,
   rebuilt, levels, faults and record were not run with this sign-off; CI
   runs the function groups on every landing.
-* The hand-off views and their check, and the netlist simulations of scan
-  shift, memory BIST and reset, were not run on r18's final database.
 * The ECO stage's second repair round still stops (EST-0005) and is not
   in the flow; only one antenna round runs.
 * The cause of the electrical misses left at macro pins was not read.

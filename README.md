@@ -46,9 +46,9 @@ them; clocks fails only on a pending row that nothing fails under any more
 | Further head drop | 4 cycles or fewer | 4 | bench `+test=latency`, r10 sign-off at 1ca02f5 |
 | Size | about 32,000 cells (estimate), corrected to the measured 86,987; sign-off bar 1.5 x 64,000 | 86,987 logic cells without buffers and ties, within the bar | r09 synthesis (63d198c), r10 sign-off (1ca02f5) |
 | Outline | 3235.20 x 2163.42 um die, fixed at RTL freeze | 3235.20 x 2163.42 um, 53.0% at the floorplan | r11, 627c4d2 |
-| Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop, shift simulation of the routed netlist passes | r10 own check, 1ca02f5 |
-| Memory BIST | every macro through the TAP data register | 13 macros and one run of all with the expected signatures, routed netlist | r10 own check, 1ca02f5 |
-| Four-state reset | no control output unknown after reset | no control output unknown, routed netlist | r10 own check, 1ca02f5 |
+| Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop (24,776), shift simulation of the routed netlist passes through all 16 chains (3,871 shifts) | r18 own check (39cc2a9) |
+| Memory BIST | every macro through the TAP data register | 13 macros and one run of all with the expected signatures and no fail flag, routed netlist | r18 own check (39cc2a9) |
+| Four-state reset | no control output unknown after reset | no control output unknown after each reset alone and all together, routed netlist | r18 own check (39cc2a9) |
 | Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | on the final database with sign-off's slow corner scale: 2.479 ns latest (mean 2.336) and 0.478 ns, with the SRAM taps aimed at a 0.25 ns lead (try c: 2.512 and 0.620 ns); CLOCK TREE PASS | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
 | Clock tree, SRAM lead and port registers | 0.3 +/- 0.15 ns, within 300 ps | 0.158 to 0.334 ns; clk 0.116 ns, clk_reg 0.201 ns, tck 0.231 ns; sign-off's clocks group passes every item (try c: 27 clock pins over 150 ps typical) | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
 | Coverage | 90% lines and branches | 99.6% and 98.9% | `make function` at bef0ce0; passes in r10 sign-off (1ca02f5) |
@@ -105,10 +105,11 @@ sign-off's clocks group (run r18). The IR maps before and after the east
 straps are drawn on r18's layout. `make congestion-map` draws the global
 router's congestion (`runs/figures/congestion_r13a.png`,
 `runs/figures/congestion_r13b.png`). The hand-off views (`make views`) and
-their consistency check were built from run r14's final database and agree
+their consistency check were built from run r18's final database and agree
 (41 items). Every rule deck of sign-off's drc group is clean on the GDS of
 run r14 and of run r15 try c. The scan shift, memory BIST and four-state
-reset simulations passed on the routed netlist of r10.
+reset simulations passed on the routed netlist of r18 (16 chains and 3,871
+shifts; 13 macros and all at once).
 
 Open, each with its row in `signoff/pending`:
 
@@ -122,8 +123,6 @@ Open, each with its row in `signoff/pending`:
 - Antenna: 152 nets after one antenna round (r18). A second round is not
   in the flow.
 - DRC has not run on r18's GDS (clean on try c's).
-- The hand-off views, their check and the netlist simulations have not run
-  on r18's final database.
 - The clock balance adds 95 chain buffers to the earlier tiles, padding in
   the upper tree: a known deviation from a tree without padding.
 - `runs/signoff.csv` is not recorded yet, so sign-off's record check errs.
