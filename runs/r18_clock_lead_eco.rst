@@ -227,7 +227,8 @@ flip-flops on clk, 83 on clk_reg, 73 on tck; 24,776 flip-flops, 3,871
 shifts), memory BIST of each of the 13 macros and of all at once through
 the TAP data register with the expected signatures and no fail flag, and
 the four-state reset check with no control output unknown after each
-reset. These are r18's netlist, not a release run's.
+reset. These are r18's netlist, not a release run's. ``make outline`` on its global
+placement database: OUTLINE PASS (die, taps and grid layers).
 
 Not run or not checked
 ======================
