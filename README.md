@@ -172,12 +172,13 @@ to fail.
 The whole run on r10 took 102 minutes with 12 jobs, DRC the longest. Its group lines are
 in `runs/r10_signoff.txt`, and its record in `runs/r10_first_route.rst`.
 
-A rehearsal of `.ci/run` on a clean clone of commit 147b241, with an empty
-home folder, passed both landing checks in 25 minutes 5 seconds on an
-otherwise idle machine (b2e87f2, shared with an ECO test: 27 minutes 43
-seconds; d5ecfd8: 19 minutes 43 seconds), with mutants open under their
-pending row. That is over the 20 minutes that CI aims at, mutants taking
-most of it.
+A rehearsal of `.ci/run` on a clean clone of commit 12e78c8, with an empty
+home folder, passed both landing checks (2 passed, 0 failed) in 22 minutes
+56 seconds, sharing the machine with the hand-off views and netlist
+simulations of run r18 (147b241 on an idle machine: 25 minutes 5 seconds),
+with mutants open under their pending row. That is over the 20 minutes that
+CI aims at, mutants taking most of it. The later commits change only
+records and documents.
 
 ## Use
 
