@@ -52,8 +52,8 @@ them; clocks fails only on a pending row that nothing fails under any more
 | Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | on the final database with sign-off's slow corner scale: 2.479 ns latest (mean 2.336) and 0.478 ns, with the SRAM taps aimed at a 0.25 ns lead (try c: 2.512 and 0.620 ns); CLOCK TREE PASS | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
 | Clock tree, SRAM lead and port registers | 0.3 +/- 0.15 ns, within 300 ps | 0.158 to 0.334 ns; clk 0.116 ns, clk_reg 0.201 ns, tck 0.231 ns; sign-off's clocks group passes every item (try c: 27 clock pins over 150 ps typical) | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
 | Coverage | 90% lines and branches | 99.6% and 98.9% | `make function` at bef0ce0; passes in r10 sign-off (1ca02f5) |
-| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss), 19 of 20 | r10 sign-off, 1ca02f5 |
-| Global route | no overflow | no overflow after the first route and after each of three repair reroutes, with Metal4 and Metal5 closed in the pin strips; setup -1.193 ns and hold -0.085 ns on the estimate with fitted layer figures and sign-off's corner scale; congestion map `runs/figures/congestion_r13b.png` (r13b, same placement) | r15 try c (bc39c3f), r13b (52da400, 9b080c9) |
+| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss; 2 others proved equivalent), 19 of 20 control | `make function` in the CI rehearsal on 12e78c8 (signoff 1.6d); r10 sign-off, 1ca02f5 |
+| Global route | no overflow | no overflow after the first route and after each repair reroute, with Metal4 and Metal5 closed in the pin strips; setup -1.619 ns and hold -0.211 ns on the estimate at the end of the stage (r15 try c: -1.193 ns, -0.085 ns); congestion map `runs/figures/congestion_r13b.png` (r13b, same placement) | r18 (343d433); r13b (52da400, 9b080c9) |
 | Detailed route | no violation | 0 after 8 iterations, 0 after the ECO stage's reroute of the touched nets and after its antenna round; sign-off's routing group clean (r14: 21 violations and 6 net shorts) | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
 | Antenna | no violation | 152 nets in sign-off after one antenna round in the ECO stage (1,114 nets before it); r15 try c: 140 | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
 | Electrical | slew, capacitance and fanout limits at every corner | all left at SRAM macro pins: at slow 3 slew (worst 0.616 ns against 0.595 ns at the residence-limit macro's A_BIST_REN) and 5 capacitance (76.1 fF against 64 fF at a descriptor macro output); at typical 3 slew and 2 capacitance, at fast 4 slew; try c: 27 slew and 37 capacitance at slow | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
