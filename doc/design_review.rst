@@ -403,6 +403,40 @@ planned has not been run yet.
        33,190 marked guides rewritten before the antenna round's route,
        which ended at 0 violations; the legalization fallback moved cells
        by 16.6 um at most in the test (closed for these two stops)
+   * - P13
+     - Every electrical miss of run r18's sign-off lies at an SRAM macro
+       pin, and the ECO stage's repair_design left each one as it was.
+       Causes read from the database: tie cells up to 270 um from the
+       macro inputs they hold (764 of 1,489 ties over 20 um, placed from
+       the floorplan stage, before the macros), antenna diodes of the
+       global-route stage left on macro outputs after repair moved their
+       gates to new nets, a single-strength inverter 205 um from a macro
+       input, and a wire buffer 235 um from the macro output it loads.
+     - medium
+     - The ECO stage's repair_macro_pins moves far ties beside their pins
+       and far output diodes beside their nearest gate, sizes up gates
+       that drive a macro input over 0.40 ns at slow, and puts a buffer
+       beside the pin of a hold delay cell's or flop's macro input and of
+       a macro output over 57.6 fF.
+     - ECO test on r18's routed database (record r20)
+     - the test made its edits (386 ties and 65 diodes moved, 101 gates
+       sized, 46 input and 17 output buffers) and rerouted the touched nets
+       to zero violations; two tries were stopped for memory beside the
+       release build's drc before any routed figure. Open: the electrical
+       misses are measured by the next run of the stage
+   * - P14
+     - Setup repair in the ECO stage stopped after 2 passes at -1.018 ns
+       on its global-route reading (run r18), on paths whose drivers are
+       far too weak for their wires (an sg13g2_buf_2 on 219 fF, an
+       sg13g2_o21ai_1 at 1.02 ns of slew).
+     - high
+     - 100 passes, without buffer removal, whose merged global routes
+       stopped the repair at 100 passes (GRT-0703).
+     - ECO test on r18's routed database (record r20)
+     - the repair's own reading went from -1.018 to -0.330 ns (13
+       endpoints) with 192 gates sized and 62 buffers, and hold repair
+       then added 126 buffers to +0.030 ns; the routed figure is not
+       measured (record r20). Open
 
 Review of the bank corridor
 ===========================

@@ -273,7 +273,11 @@ set route_antenna_rounds  0
 # ECO
 # ----------------------------------------------------------------------------
 
-set eco_setup_passes      2
+# Passes of setup repair over each missing endpoint. On run r18's routed
+# database, with changed nets timed on placement estimates (record r20),
+# 2 passes left -0.612 ns, 20 left -0.476 ns and 100 met timing in 105 s;
+# r18's ECO stage with 2 passes read -1.018 ns on global-route estimates.
+set eco_setup_passes      100
 # Share of the missing endpoints that setup repair takes on. With 20%, the
 # ECO test on run r15 try c's routed database (record r17) left TNS at
 # -39.0 ns against -26.7 ns after the whole-die reroute, on 222 endpoints.
@@ -292,16 +296,31 @@ set eco_hold_margin       0.03
 # clock nets one at a time (GRT-0273) and had not ended after 15 minutes.
 set eco_antenna_passes    0
 
-# Antenna rounds on the rerouted wires (eco.tcl). On run r14's final
-# database one round took the antenna nets from 1,122 to 127 with 2,332
-# diodes, and the router's violations from 21 to 8, in 55 minutes with
-# four threads (record r15).
-set eco_antenna_rounds    1
+# Antenna rounds on the rerouted wires (eco.tcl), until none is left. On
+# run r14's final database one round took the antenna nets from 1,122 to
+# 127 with 2,332 diodes, and the router's violations from 21 to 8, in 55
+# minutes with four threads (record r15). Run r18's one round left 152 nets
+# (79 of their 199 missing pin ratios within 1.2 times the required one),
+# and a round took 18 minutes.
+set eco_antenna_rounds    3
 
 # Repair rounds, each on a fresh extraction with a reroute of the touched
 # nets only. A second round stopped on r15 try c (EST-0005), because the
 # detailed route leaves no global routes to estimate from.
 set eco_rounds            1
+
+# Macro pins (eco.tcl, repair_macro_pins). The macros' Liberty limits are
+# 0.595, 0.476 and 0.38 ns of input slew at slow, typical and fast, and
+# 64 fF on each output at every corner. Run r18's worst tied input read
+# 0.606 ns at slow and 0.479 ns at fast, so fast binds at about 0.8 of the
+# slow slew: the input target at slow is 0.40 ns, and the output target
+# 90% of the limit, at slow with sign-off's capacitance scale. A tie or a
+# diode further than its distance from its place is moved there.
+set eco_macro_input_slew  0.40
+set eco_macro_output_cap  0.0576
+set eco_macro_buffer      sg13g2_buf_4
+set eco_tie_distance      20.0
+set eco_diode_distance    30.0
 
 # Leaf clock buffers whose registers see more than this slew at the slow
 # corner (about 150 ps at typical) are resized in each ECO round
