@@ -8,88 +8,102 @@ the MAC, or discards it when it cannot finish in the open window and would
 outlive its stream's residence limit before the class opens again. It is one
 flat block in IHP SG13G2 at 120 MHz with 13 SRAM macros.
 
-![Routed layout](runs/figures/route_r18.png)
+![Routed layout of release 1.0](runs/figures/route_r19.png)
 
-Routed layout of run r18 after its ECO stage (clock tree to detailed route
-at commit 343d433, ECO and final stages at 39cc2a9), 3.24 x 2.16 mm, drawn
-by the finish stage and reduced to eight colours with ImageMagick
-(`convert -colors 8`). The descriptor and link banks stand in the west half
-with their pin channels, the residence-limit and gate-list macros on the
-north edge and the count macros on the south edge. Its sign-off group lines
-are in `runs/r18_signoff.txt`. Earlier layouts are kept in `runs/figures`:
-the routed layouts of runs r10 (`route.png`), r13b, r14 and r15 try c after
-their ECO stages, and the placed layouts of runs r09 (`place.png`), r11 try
-c, r12 and r13b, each named by its run.
+Routed layout of release run r19 (commit e68c808), 3.24 x 2.16 mm, drawn by
+the finish stage and reduced to eight colours at half size with ImageMagick
+(`convert -resize 50% -colors 8`). The descriptor and link banks stand in
+the west half with their pin channels, the residence-limit and gate-list
+macros on the north edge and the count macros on the south edge. Earlier
+layouts are kept in `runs/figures`, each named by its run.
+
+## Release 1.0
+
+Release 1.0 is commit e68c808. Its release run r19 is one `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty build
+folder (record `runs/r19_release.rst`, sign-off lines
+`runs/r19_signoff.txt`; its sign-off half was started again with 6 jobs in
+place of 4, as the record says). **The block is not signed off**: the
+command printed `SIGNOFF FAIL yoakum_qm (not signed off): 24 passed;
+failed: record; open: mutants, antenna, slack, electrical`. record failed
+only because its pending row had nothing left to hold once the run wrote
+`runs/signoff.csv` (row now removed); slack (-0.867 ns), electrical (at
+SRAM macro pins), antenna (152 nets) and mutants (23 of 30) stay open,
+each with its figure and cause below. drc, LVS, routing, IR, clocks, the
+bench and every other group pass, and the project's own checks pass on the
+release netlist (scan shift, memory BIST, reset, clock tree, outline,
+views). `signoff run --release` was not run, since the run did not sign
+off. The release run reproduced run r18's layout bit for bit (the routed,
+ECO and final databases and the netlist), so r18's record describes how
+that layout was reached. Commits after e68c808 change the ECO stage for the
+next run (record `runs/r20_macro_pins_eco.rst`), records and documents;
+release 1.0's hand-off views are those that `make views` builds from a
+clean checkout of e68c808.
 
 ## Targets and results
 
 The targets of the specification are compared with the measured figures in the
 following table. Each figure names its run and commit. The block is not signed
-off. The best routed database is that of run r18 after its ECO stage: its
-partial sign-off (every group but drc and the function groups, in main's
-build folder, without --record) passes 18 groups, routing, LVS and IR among
-them; clocks fails only on a pending row that nothing fails under any more
-(removed), and slack, electrical and antenna stay open. The last whole
-`signoff run` is that of run r10, the first routed database, which failed.
+off. Release run r19 (commit e68c808) is the whole sign-off of a clean
+checkout, with the layout of run r18 bit for bit; the figures of the flow's
+stages before sign-off come from r18 and earlier runs, whose records give
+them.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -0.013 ns, TNS -0.013 ns, with the pin channels held to 30% cell density (without the cap: 0.000 ns in r12 and r13a); repair aims at 1.2 ns slew | r13b, 52da400 |
 | Core clock, clock tree | 0 ns or more | -0.399 ns, TNS -4.5 ns at slow on the platform estimate, tiled tree with the chain correction (r13b: -0.333 ns) | r14, bc9ec0b |
-| Core clock, routed | 0 ns or more at every corner | sign-off: -0.867 ns, TNS -14.5 ns on 128 endpoints at slow in func and mbist, after the ECO stage (one repair round, touched nets rerouted), from the decision checker to bank 2's descriptor row register; the stage's own extraction reads the same; r15 try c: -0.874 ns, TNS -26.7 ns; r10: -9.86 ns | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
+| Core clock, routed | 0 ns or more at every corner | sign-off: -0.867 ns, TNS -14.5 ns on 128 endpoints at slow in func and mbist, after the ECO stage (one repair round, touched nets rerouted), from the decision checker to bank 2's descriptor row register; the stage's own extraction reads the same (r18: the same; r15 try c: -0.874 ns, TNS -26.7 ns; r10: -9.86 ns). The ECO test of record r20 read -0.330 ns at its repair's end against r18's -1.018 ns; its routed figure is not measured | r19 release sign-off (e68c808) |
 | Hold after the clock tree | 0 ns or more at both corners | +0.028 ns slow, +0.029 ns fast, 695 hold buffers (r13b: +0.035 ns, +0.030 ns, 700) | r14, bc9ec0b |
-| Hold, routed | 0 ns or more at every corner | sign-off: met in func, scan and mbist at every corner (worst +0.012 ns); r10: -2.07 ns | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
+| Hold, routed | 0 ns or more at every corner | sign-off: met in func, scan and mbist at every corner (worst +0.012 ns); r10: -2.07 ns | r19 release sign-off (e68c808) |
 | Reset recovery | 0 ns or more | +1.378 ns placed, +1.204 ns after the tree, with a reset tree by location (r10: -0.68 ns routed) | r11 c, 627c4d2 |
-| Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off at 1ca02f5 |
-| Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, r10 sign-off at 1ca02f5 |
-| First decision | 7 cycles or fewer | 6 | bench `+test=latency`, r10 sign-off at 1ca02f5 |
-| Further head drop | 4 cycles or fewer | 4 | bench `+test=latency`, r10 sign-off at 1ca02f5 |
+| Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, r19 release sign-off (e68c808) |
+| Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, r19 release sign-off (e68c808) |
+| First decision | 7 cycles or fewer | 6 | bench `+test=latency`, r19 release sign-off (e68c808) |
+| Further head drop | 4 cycles or fewer | 4 | bench `+test=latency`, r19 release sign-off (e68c808) |
 | Size | about 32,000 cells (estimate), corrected to the measured 86,987; sign-off bar 1.5 x 64,000 | 86,987 logic cells without buffers and ties, within the bar | r09 synthesis (63d198c), r10 sign-off (1ca02f5) |
 | Outline | 3235.20 x 2163.42 um die, fixed at RTL freeze | 3235.20 x 2163.42 um, 53.0% at the floorplan | r11, 627c4d2 |
-| Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop (24,776), shift simulation of the routed netlist passes through all 16 chains (3,871 shifts) | r18 own check (39cc2a9) |
-| Memory BIST | every macro through the TAP data register | 13 macros and one run of all with the expected signatures and no fail flag, routed netlist | r18 own check (39cc2a9) |
-| Four-state reset | no control output unknown after reset | no control output unknown after each reset alone and all together, routed netlist | r18 own check (39cc2a9) |
-| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | on the final database with sign-off's slow corner scale: 2.479 ns latest (mean 2.336) and 0.478 ns, with the SRAM taps aimed at a 0.25 ns lead (try c: 2.512 and 0.620 ns); CLOCK TREE PASS | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
-| Clock tree, SRAM lead and port registers | 0.3 +/- 0.15 ns, within 300 ps | 0.158 to 0.334 ns; clk 0.116 ns, clk_reg 0.201 ns, tck 0.231 ns; sign-off's clocks group passes every item (try c: 27 clock pins over 150 ps typical) | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
-| Coverage | 90% lines and branches | 99.6% and 98.9% | `make function` at bef0ce0; passes in r10 sign-off (1ca02f5) |
-| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss; 2 others proved equivalent), 19 of 20 control | `make function` in the CI rehearsal on 12e78c8 (signoff 1.6d); r10 sign-off, 1ca02f5 |
-| Global route | no overflow | no overflow after the first route and after each repair reroute, with Metal4 and Metal5 closed in the pin strips; setup -1.619 ns and hold -0.211 ns on the estimate at the end of the stage (r15 try c: -1.193 ns, -0.085 ns); congestion map `runs/figures/congestion_r13b.png` (r13b, same placement) | r18 (343d433); r13b (52da400, 9b080c9) |
-| Detailed route | no violation | 0 after 8 iterations, 0 after the ECO stage's reroute of the touched nets and after its antenna round; sign-off's routing group clean (r14: 21 violations and 6 net shorts) | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
-| Antenna | no violation | 152 nets in sign-off after one antenna round in the ECO stage (1,114 nets before it); r15 try c: 140 | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
-| Electrical | slew, capacitance and fanout limits at every corner | all left at SRAM macro pins: at slow 3 slew (worst 0.616 ns against 0.595 ns at the residence-limit macro's A_BIST_REN) and 5 capacitance (76.1 fF against 64 fF at a descriptor macro output); at typical 3 slew and 2 capacitance, at fast 4 slew; try c: 27 slew and 37 capacitance at slow | r18 partial sign-off (343d433, ECO and final 39cc2a9) |
-| Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid; the uniform grid on the same layout: 20.83 and 20.58 mV (fails); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r18 partial sign-off (343d433, ECO and final 39cc2a9); `make ir-before` on r18 |
-| DRC, LVS | clean | LVS clean on r18; DRC not run on r18's GDS; every rule deck clean on r15 try c's GDS (SRAMs as black boxes, density not checked, as the group notes) | r18 partial sign-off (343d433, ECO and final 39cc2a9); r15 try c drc (bc39c3f, ECO 4c8f02b) |
+| Scan | full, chains per domain | 16 chains (14 on clk, one each on clk_reg and tck), every flip-flop (24,776); shift simulation of the release netlist passes through all 16 chains (3,871 shifts) | r19 own check (e68c808) |
+| Memory BIST | every macro through the TAP data register | 13 macros and one run of all with the expected signatures and no fail flag, release netlist | r19 own check (e68c808) |
+| Four-state reset | no control output unknown after reset | no control output unknown after each reset alone and all together, release netlist | r19 own check (e68c808) |
+| Clock tree, clk | 3.0 ns insertion, 0.6 ns skew | project's clock tree script on the release run's final database, extracted, slow corner: 2.441 ns latest (mean 2.297) and 0.483 ns; CLOCK TREE PASS (r18 from sign-off's SPEF: 2.479 and 0.478 ns) | r19 own check (e68c808) |
+| Clock tree, SRAM lead and port registers | 0.3 +/- 0.15 ns, within 300 ps | 0.154 to 0.340 ns; clk 0.122 ns, clk_reg 0.196 ns, tck 0.224 ns; sign-off's clocks group passes every item | r19 own check and release sign-off (e68c808) |
+| Coverage | 90% lines and branches | 99.6% and 98.9% | r19 release sign-off (e68c808) |
+| Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss; 2 others proved equivalent), 19 of 20 control | r19 release sign-off (e68c808) (signoff 1.6d) |
+| Global route | no overflow | no overflow after the first route and after each repair reroute, with Metal4 and Metal5 closed in the pin strips; setup -1.619 ns and hold -0.211 ns on the estimate at the end of the stage (r15 try c: -1.193 ns, -0.085 ns); congestion map `runs/figures/congestion_r13b.png` (r13b, same placement) | r18 (343d433), reproduced bit for bit by r19 (e68c808); r13b (52da400, 9b080c9) |
+| Detailed route | no violation | 0 after 8 iterations, 0 after the ECO stage's reroute of the touched nets and after its antenna round; sign-off's routing group clean (r14: 21 violations and 6 net shorts) | r19 release sign-off (e68c808); r18 |
+| Antenna | no violation | 152 nets in sign-off after one antenna round in the ECO stage (1,114 nets before it); r15 try c: 140. The stage now runs up to three rounds (not yet run, record r20) | r19 release sign-off (e68c808) |
+| Electrical | slew, capacitance and fanout limits at every corner | all left at SRAM macro pins: at slow 3 slew (worst 0.616 ns against 0.595 ns at the residence-limit macro's A_BIST_REN) and 5 capacitance (76.1 fF against 64 fF at a descriptor macro output); at typical 3 slew and 2 capacitance, at fast 4 slew; try c: 27 slew and 37 capacitance at slow. Causes read in record r20 (far tie cells, stranded antenna diodes, weak drivers); the ECO stage's fix is not yet measured routed | r19 release sign-off (e68c808) |
+| Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid; the uniform grid on the same layout: 20.83 and 20.58 mV (fails, `make ir-before` on r18); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r19 release sign-off (e68c808); r18 |
+| DRC, LVS | clean | both clean in the release run: every deck of the drc group (the kit's SRAMs as black boxes, density not checked, as the group notes) and LVS | r19 release sign-off (e68c808) |
 
 ## Status
 
-Figures of this session come from run r18 (record
-`runs/r18_clock_lead_eco.rst`, sign-off lines `runs/r18_signoff.txt`). Its
-clock tree, global route and detailed route stages ran at commit 343d433 and
-its ECO and final stages at 39cc2a9; the commits between change only the ECO
-stage, its settings section and the Makefile. Its placement is run r14's,
-taken into the build folder with stamps equal to main's; a clean checkout
-built beside it gave the same files bit for bit from synthesis through
-global route, and was stopped in its detailed route at the end of the
-session. Main is at the commit that carries this file.
+Figures of this file come from release run r19 at commit e68c808 (record
+`runs/r19_release.rst`, sign-off lines `runs/r19_signoff.txt`), whose
+layout is run r18's bit for bit, and from the ECO test of record
+`runs/r20_macro_pins_eco.rst` at 18b408c, each as the table names it. Main
+is at the commit that carries this file; the commits after e68c808 change
+the ECO stage (18b408c), `.ci/run` (jobs of the landing checks), records
+and documents.
 
-Run r18 takes the SRAM clock taps at a 0.25 ns lead and is the first run of
-the reworked ECO stage under make. The stage stopped twice on guides that
-the global router's incremental routes had marked congested (DRT-0352); it
-now writes them again unmarked before each detailed route, and legalizes
-with every cell free when new cells find no site among locked ones. The
-third try took 48 minutes with 12 threads: one repair round on every
-missing endpoint with 10% repair margins, the touched nets rerouted to zero
-violations, one antenna round.
+Release run r19: 24 groups pass, drc among them for the first time on this
+layout (every deck clean), with LVS, routing, IR (14.06 mV), clocks,
+bench, coverage and goals; slack, electrical, antenna and mutants stay
+open under their rows, and record failed only on its own stale row. The
+project's own checks all pass on its netlist: scan shift through all 16
+chains (3,871 shifts), memory BIST of the 13 macros and all at once, the
+four-state reset check, the clock tree targets (skew 0.483 ns), outline,
+Metal5 tracks and the hand-off views (VIEWS AGREE, 41 items).
 
-Sign-off of r18: routing, LVS and IR clean, hold met in every mode and
-corner, the clocks group and the project's clock tree script met (skew
-0.478 ns against 0.6 ns). Setup misses by 0.867 ns on 128 endpoints (TNS
--14.5 ns, try c: -26.7 ns) on a path across the die from the decision
-checker to the bank port. The electrical misses are down from 27 slew and
-37 capacitance at slow to 3 and 5, all at SRAM macro pins. 152 nets break an
-antenna rule after one round. On the uniform grid the same layout misses
-the IR limit (20.8 mV); the final grid's east straps take it to 14.1 mV.
-Every DRC deck is clean on try c's GDS; r18's GDS has not been checked.
+ECO test (record r20): the electrical misses at macro pins come from tie
+cells placed far from the macro inputs they hold, antenna diodes left on
+macro outputs after repair moved their gates, and weak drivers; setup
+repair stopped after 2 passes. The ECO stage now mends the macro pin nets,
+runs 100 setup repair passes without buffer removal and up to three
+antenna rounds. On r18's routed database its repair read -0.330 ns (r18:
+-1.018 ns) and the touched nets rerouted to zero violations; the test was
+stopped for memory beside the release run's drc before any routed figure.
 
 Closed: the specification and interface specification, the design review
 with R1 to R11, the four cases of the second review, the faults P7 to P9
@@ -99,35 +113,32 @@ corridor (P2), the full-size RTL and its freeze, the fixed outline of
 its reference model, coverage in CI, the constraints for the func, scan and
 mbist modes, and the flow from synthesis to GDS with scan replacement and
 stitching, reset trees by location and the ECO stage. Global routing
-without overflow, detailed routing to zero violations, routing, LVS and IR
-clean in sign-off, hold in every mode, the clock tree targets and
-sign-off's clocks group (run r18). The IR maps before and after the east
-straps are drawn on r18's layout. `make congestion-map` draws the global
-router's congestion (`runs/figures/congestion_r13a.png`,
-`runs/figures/congestion_r13b.png`). The hand-off views (`make views`) and
-their consistency check were built from run r18's final database and agree
-(41 items). Every rule deck of sign-off's drc group is clean on the GDS of
-run r14 and of run r15 try c. The scan shift, memory BIST and four-state
-reset simulations passed on the routed netlist of r18 (16 chains and 3,871
-shifts; 13 macros and all at once).
+without overflow, detailed routing to zero violations, and in the release
+run's sign-off: routing, LVS and IR clean, hold in every mode, the clocks
+group, and every other group but those below. The IR maps before and after
+the east straps are drawn on r18's layout, which is release 1.0's.
+`make congestion-map` draws the global router's congestion
+(`runs/figures/congestion_r13a.png`, `runs/figures/congestion_r13b.png`).
+The hand-off views of release 1.0 and their check (41 items), the netlist
+simulations on the release netlist, and the pin and port budget tables of
+the integration notes from the release run's views. `runs/signoff.csv`
+holds the release run's 18 figures.
 
 Open, each with its row in `signoff/pending`:
 
-- Routed setup: -0.867 ns on 128 endpoints, TNS -14.5 ns (r18, sign-off),
-  from the decision checker to the bank port's descriptor row registers,
-  across the die through wire buffers; r15 try c -0.874 ns. The ECO stage
-  runs one repair round; a second stops (EST-0005), since the detailed
-  route leaves no global routes.
+- Routed setup: -0.867 ns on 128 endpoints, TNS -14.5 ns (r19), from the
+  decision checker to the bank port's descriptor row registers, across the
+  die through wire buffers; r15 try c -0.874 ns. The ECO stage's deeper
+  setup repair (record r20) is not yet measured routed.
 - Electrical: 3 slew and 5 capacitance misses at slow, 3 and 2 at typical,
-  4 slew at fast, all at SRAM macro pins (r18); their cause is not read.
-- Antenna: 152 nets after one antenna round (r18). A second round is not
-  in the flow.
-- DRC has not run on r18's GDS (clean on try c's).
+  4 slew at fast, all at SRAM macro pins (r19); causes and the ECO stage's
+  fix in record r20, not yet measured routed.
+- Antenna: 152 nets after one antenna round (r19). The ECO stage now runs
+  up to three rounds, not yet run.
 - The clock balance adds 95 chain buffers to the earlier tiles, padding in
   the upper tree: a known deviation from a tree without padding.
-- `runs/signoff.csv` is not recorded yet, so sign-off's record check errs.
-- Mutants: 23 of 30 caught over all modules, 26 needed (again this session
-  with signoff 1.6d). The seven survivors change no output of the bench's
+- Mutants: 23 of 30 caught over all modules, 26 needed (again in release
+  run r19, signoff 1.6d). The seven survivors change no output of the bench's
   runs (reasons in the pending row). The bench runs memory BIST only on good
   macros, because it may not reach inside the design to plant a faulty cell,
   so the BIST's detection of a wrong read (fail flag and signature) is not
@@ -140,10 +151,11 @@ Open, each with its row in `signoff/pending`:
   the least that meets the head-drop latency (specification, section Size).
   The planned size is corrected to the measured one.
 - Known weakness, run time: a whole `make signoff` from a clean checkout
-  takes longer than one working session (run r18 at 12 threads: synthesis
-  to placement about 2 hours, clock tree 9 minutes, global route 35,
-  detailed route 66, ECO stage 48, final 4; partial sign-off 38 minutes
-  with 6 jobs, and drc 144 minutes with 4).
+  takes longer than one working session (runs r18 and r19 at 12 threads:
+  synthesis to placement about 2 hours, clock tree 9 minutes, global route
+  35, detailed route 66, ECO stage 48, final 4; sign-off 141 minutes with
+  6 jobs, own checks about 10 plus 13 for the views). The release build ran over two
+  sessions, make resuming from its content stamps (record r19).
 - The bench model accepts only the value before the first and the newest
   value when `LEAD` or a residence limit is written twice within 16 cycles
   of an acknowledge, and applies a limit change to all heads at once, so a
@@ -153,6 +165,16 @@ Open, each with its row in `signoff/pending`:
   moves the next-opening estimate late there would pass. From a random
   start with some Verilator seeds (seed 2), 11 of the 12 bench runs fail
   well after reset, which is not diagnosed.
+- Tie cells for macro inputs are made at the floorplan, before the macros
+  are placed, and 764 of 1,489 end more than 20 um from their pin (record
+  r20). The ECO stage moves them; the placement itself is unchanged.
+- The port budget table of the integration notes, from the Liberty models,
+  leaves -0.01 ns of hold margin on the `reg_` inputs; sign-off's flat
+  timing meets hold there.
+- The ECO test of record r20 was stopped twice when the machine ran short
+  of memory beside the release run's drc with 6 jobs (about 30 GB with the
+  sign-off process); an ECO stage and a drc group do not fit side by side
+  in 48 GB.
 - The placement stage names each reset tree buffer and its net alike, and
   the clock tree stage renames the nets, so a placed database cannot be
   read by sign-off's netlist checks.
@@ -169,16 +191,19 @@ hand-off views with their consistency check (`make views`).
 `make failure-cases` plants a fault for each of those checks and requires it
 to fail.
 
-The whole run on r10 took 102 minutes with 12 jobs, DRC the longest. Its group lines are
-in `runs/r10_signoff.txt`, and its record in `runs/r10_first_route.rst`.
+The release run r19's sign-off half took 141 minutes with 6 jobs (drc
+141 minutes, the longest), and its own checks about 10 minutes after it,
+with the views already built (13 minutes beside the drc group).
+Its group lines are in `runs/r19_signoff.txt` and its record in
+`runs/r19_release.rst`. The first whole run, on r10, is in
+`runs/r10_signoff.txt`.
 
 A rehearsal of `.ci/run` on a clean clone of commit 12e78c8, with an empty
-home folder, passed both landing checks (2 passed, 0 failed) in 22 minutes
-56 seconds, sharing the machine with the hand-off views and netlist
-simulations of run r18 (147b241 on an idle machine: 25 minutes 5 seconds),
-with mutants open under their pending row. That is over the 20 minutes that
-CI aims at, mutants taking most of it. The later commits change only
-records and documents.
+home folder, passed both landing checks in 22 minutes 56 seconds, and the
+landing of e68c808 took 24.6 minutes, over the 20 minutes that CI aims at,
+mutants taking most of it. `.ci/run` now gives the function groups a job
+for every core (`THREADS=$(nproc)`); its time with that is not yet
+measured.
 
 ## Use
 
