@@ -420,10 +420,10 @@ planned has not been run yet.
        a macro output over 57.6 fF.
      - ECO test on r18's routed database (record r20)
      - the test made its edits (386 ties and 65 diodes moved, 101 gates
-       sized, 46 input and 17 output buffers) and rerouted the touched nets
-       to zero violations; two tries were stopped for memory beside the
-       release build's drc before any routed figure. Open: the electrical
-       misses are measured by the next run of the stage
+       sized, 46 input and 17 output buffers); on its extraction no macro
+       pin misses its slew limit and 2 macro outputs of 5 miss capacitance
+       (0.07 against 0.064 pF), which were under the target on the
+       repair's global-route reading. Open: sign-off not run on it
    * - P14
      - Setup repair in the ECO stage stopped after 2 passes at -1.018 ns
        on its global-route reading (run r18), on paths whose drivers are
@@ -434,9 +434,10 @@ planned has not been run yet.
        stopped the repair at 100 passes (GRT-0703).
      - ECO test on r18's routed database (record r20)
      - the repair's own reading went from -1.018 to -0.330 ns (13
-       endpoints) with 192 gates sized and 62 buffers, and hold repair
-       then added 126 buffers to +0.030 ns; the routed figure is not
-       measured (record r20). Open
+       endpoints) with 192 gates sized and 62 buffers, hold repair then
+       added 126 buffers; routed and extracted: setup -0.426 ns, TNS
+       -7.5 ns (r18: -0.867, -14.5), hold -0.004 ns at fast (record r20).
+       Open
 
 Review of the bank corridor
 ===========================

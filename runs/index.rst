@@ -30,7 +30,7 @@ r16   e216519      global route (stopped)    -0.019    -0.050    -0.66      3   
 r17   48b3932      detailed route (stopped)  -0.013    -0.013    -0.67      0         n/a    2.44
 r18   39cc2a9      ECO, partial sign-off     -0.013    -0.013    -0.67      0         0      2.44
 r19   e68c808      release, whole sign-off   -0.013    -0.013    -0.67      0         0      2.44
-r20   18b408c      ECO test (stopped)        .         .         .          .         .      .
+r20   18b408c      ECO test, own extraction  .         .         .          .         .      .
 ====  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -53,4 +53,4 @@ Records:
 * r17_incremental_eco.rst: macro pin diodes legalized alone (run r17, global route), the ECO stage's incremental reroute and its repair parasitics, leaf clock buffer resize
 * r18_clock_lead_eco.rst: SRAM taps at a 0.25 ns lead, the reworked ECO stage under make (marked guides, legalization fallback), partial sign-off (clocks met, electrical left at macro pins), IR maps of the uniform and final grids, DRC of try c's GDS
 * r19_release.rst: release run of release 1.0, a make signoff from a clean checkout of e68c808 that reproduced r18's layout bit for bit, with the whole sign-off and the project's own checks on its netlist
-* r20_macro_pins_eco.rst: causes of the electrical misses at the macro pins, setup repair passes, the ECO stage's macro pin edits and four stops on the way; ECO test on r18's routed database, stopped for memory before its routed figures
+* r20_macro_pins_eco.rst: causes of the electrical misses at the macro pins, setup repair passes, the ECO stage's macro pin edits and four stops on the way; ECO test on r18's routed database: two tries stopped for memory, the fourth extracted at -0.426 ns with one antenna round

@@ -10,7 +10,8 @@ the release build reproduced bit for bit, record r19), in a checkout of
 its own with the ECO stage and settings of this record, run by hand beside
 the release build. It takes on three open rows of r18: electrical misses
 at the SRAM macro pins, setup, and antenna. It did not finish: its routed
-figures are not measured (see the end of this record).
+figures were measured on a fourth try, by the stage's own extraction (see
+the end of this record); sign-off has not run on its result.
 
 Electrical misses at the macro pins: diagnosis
 ==============================================
@@ -136,23 +137,43 @@ nets touched / wires removed            7,239 / 4,496            8,175 / 5,041
 The try with 8 threads rerouted the 8,175 touched nets to zero violations
 in 8 iterations and 35 minutes 46 seconds (44,483 after the first, 8,944,
 7,908, 186, 15, 9, 9, 0; r18's stage: 42,758 first, 0 after 6). Its
-antenna round then found 1,117 antenna nets on the global routes (r18's:
+antenna round found 1,117 antenna nets on the global routes (r18's:
 1,114), inserted diodes, and was 2 minutes into its detailed route when a
 watchdog stopped the test at 1 to 2 GB of free memory, to keep the release
 build's sign-off (drc with 6 jobs, about 30 GB with the sign-off process)
-from running out. A third try with one antenna round was stopped the same
-way in its first detailed route. No result database was written, so:
+from running out. A third try, with one antenna round, was stopped the
+same way in its first detailed route.
 
-- not measured: the routed setup and hold, the electrical figures at the
-  macro pins, the antenna nets after one or more rounds, the legalization
-  of the moved ties (the first try's legalization moved one cell by
-  253 um, which is not identified), and the stage's run time with three
-  antenna rounds;
-- measured: the repair's own reading (-0.330 ns on global-route
-  estimates, against r18's -1.018 ns), hold repair to +0.030 ns, the macro
-  pin edits, and the reroute of the touched nets to zero violations.
+The fourth try, again with one antenna round (the stage runs up to three),
+started once the release run's drc had only two decks left and ran through
+in 70 minutes with 8 threads. Its closing report, on the stage's own
+extraction with sign-off's corner scale (which read r18's sign-off setup
+exactly):
 
-The settings in main are those of this test, except that its last try ran one
-antenna round for time, and the stage runs up to three. The next run of the
-ECO stage measures them; r18's gap between the repair's reading and the
-routed result was +0.15 ns (-1.018 against -0.867 ns).
+======================================  =======================  =======================
+Figure                                  r18 ECO stage            ECO test, fourth try
+======================================  =======================  =======================
+setup slow                              -0.867 ns, TNS -14.519   -0.426 ns, TNS -7.521
+hold slow / fast                        +0.131 / +0.009 ns       +0.086 / -0.004 ns
+                                                                 (TNS -0.009 ns)
+router violations                       0                        0
+antenna nets after one round            152                      143
+macro pins in the stage's electrical    5 slew, 5 capacitance    2 capacitance (A_DOUT[33]
+report (slow and fast loaded)                                    of bank 3's and A_DOUT[35]
+                                                                 of bank 2's descriptor
+                                                                 macro, 0.07 against
+                                                                 0.064 pF), no slew
+======================================  =======================  =======================
+
+So the deeper setup repair halves the miss, the macro pin edits clear
+every slew miss and three of the five capacitance misses that the stage
+reports, and a hold miss of 4 ps appears at fast, from the 126 hold buffers
+and the resized gates. Not measured: sign-off on this database (typical
+corner, scan and mbist modes), the two or three antenna rounds that the
+stage now runs, and which cell the first try's legalization moved by
+253 um. The two remaining macro outputs carry no moved diode and were
+under 57.6 fF on the repair's global-route reading, so the output target's
+margin is too small for the routed wire; the fast hold miss needs a hold
+margin at fast. Both are for the next run, with the figures above as its
+starting point. The settings in main are those of the first two tries
+(three antenna rounds).

@@ -53,7 +53,7 @@ them.
 |---|---|---|---|
 | Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -0.013 ns, TNS -0.013 ns, with the pin channels held to 30% cell density (without the cap: 0.000 ns in r12 and r13a); repair aims at 1.2 ns slew | r13b, 52da400 |
 | Core clock, clock tree | 0 ns or more | -0.399 ns, TNS -4.5 ns at slow on the platform estimate, tiled tree with the chain correction (r13b: -0.333 ns) | r14, bc9ec0b |
-| Core clock, routed | 0 ns or more at every corner | sign-off: -0.867 ns, TNS -14.5 ns on 128 endpoints at slow in func and mbist, after the ECO stage (one repair round, touched nets rerouted), from the decision checker to bank 2's descriptor row register; the stage's own extraction reads the same (r18: the same; r15 try c: -0.874 ns, TNS -26.7 ns; r10: -9.86 ns). The ECO test of record r20 read -0.330 ns at its repair's end against r18's -1.018 ns; its routed figure is not measured | r19 release sign-off (e68c808) |
+| Core clock, routed | 0 ns or more at every corner | sign-off: -0.867 ns, TNS -14.5 ns on 128 endpoints at slow in func and mbist, after the ECO stage (one repair round, touched nets rerouted), from the decision checker to bank 2's descriptor row register; the stage's own extraction reads the same (r18: the same; r15 try c: -0.874 ns, TNS -26.7 ns; r10: -9.86 ns). The ECO test of record r20 (18b408c) ended at -0.426 ns, TNS -7.5 ns on its own extraction, not yet in sign-off | r19 release sign-off (e68c808) |
 | Hold after the clock tree | 0 ns or more at both corners | +0.028 ns slow, +0.029 ns fast, 695 hold buffers (r13b: +0.035 ns, +0.030 ns, 700) | r14, bc9ec0b |
 | Hold, routed | 0 ns or more at every corner | sign-off: met in func, scan and mbist at every corner (worst +0.012 ns); r10: -2.07 ns | r19 release sign-off (e68c808) |
 | Reset recovery | 0 ns or more | +1.378 ns placed, +1.204 ns after the tree, with a reset tree by location (r10: -0.68 ns routed) | r11 c, 627c4d2 |
@@ -73,7 +73,7 @@ them.
 | Global route | no overflow | no overflow after the first route and after each repair reroute, with Metal4 and Metal5 closed in the pin strips; setup -1.619 ns and hold -0.211 ns on the estimate at the end of the stage (r15 try c: -1.193 ns, -0.085 ns); congestion map `runs/figures/congestion_r13b.png` (r13b, same placement) | r18 (343d433), reproduced bit for bit by r19 (e68c808); r13b (52da400, 9b080c9) |
 | Detailed route | no violation | 0 after 8 iterations, 0 after the ECO stage's reroute of the touched nets and after its antenna round; sign-off's routing group clean (r14: 21 violations and 6 net shorts) | r19 release sign-off (e68c808); r18 |
 | Antenna | no violation | 152 nets in sign-off after one antenna round in the ECO stage (1,114 nets before it); r15 try c: 140. The stage now runs up to three rounds (not yet run, record r20) | r19 release sign-off (e68c808) |
-| Electrical | slew, capacitance and fanout limits at every corner | all left at SRAM macro pins: at slow 3 slew (worst 0.616 ns against 0.595 ns at the residence-limit macro's A_BIST_REN) and 5 capacitance (76.1 fF against 64 fF at a descriptor macro output); at typical 3 slew and 2 capacitance, at fast 4 slew; try c: 27 slew and 37 capacitance at slow. Causes read in record r20 (far tie cells, stranded antenna diodes, weak drivers); the ECO stage's fix is not yet measured routed | r19 release sign-off (e68c808) |
+| Electrical | slew, capacitance and fanout limits at every corner | all left at SRAM macro pins: at slow 3 slew (worst 0.616 ns against 0.595 ns at the residence-limit macro's A_BIST_REN) and 5 capacitance (76.1 fF against 64 fF at a descriptor macro output); at typical 3 slew and 2 capacitance, at fast 4 slew; try c: 27 slew and 37 capacitance at slow. Causes read in record r20 (far tie cells, stranded antenna diodes, weak drivers); the ECO test's own report left 2 capacitance misses at macro outputs and no slew miss, not yet in sign-off | r19 release sign-off (e68c808) |
 | Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid; the uniform grid on the same layout: 20.83 and 20.58 mV (fails, `make ir-before` on r18); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r19 release sign-off (e68c808); r18 |
 | DRC, LVS | clean | both clean in the release run: every deck of the drc group (the kit's SRAMs as black boxes, density not checked, as the group notes) and LVS | r19 release sign-off (e68c808) |
 
@@ -101,9 +101,12 @@ cells placed far from the macro inputs they hold, antenna diodes left on
 macro outputs after repair moved their gates, and weak drivers; setup
 repair stopped after 2 passes. The ECO stage now mends the macro pin nets,
 runs 100 setup repair passes without buffer removal and up to three
-antenna rounds. On r18's routed database its repair read -0.330 ns (r18:
--1.018 ns) and the touched nets rerouted to zero violations; the test was
-stopped for memory beside the release run's drc before any routed figure.
+antenna rounds. On r18's routed database, with one antenna round, it ended
+routed and extracted at setup -0.426 ns, TNS -7.5 ns (r18: -0.867, -14.5),
+no macro pin over its slew limit and 2 of 5 macro outputs still over their
+capacitance limit, 143 antenna nets and 0 router violations, but with a
+new hold miss of 4 ps at fast; sign-off has not run on it (two earlier
+tries were stopped for memory beside the release run's drc).
 
 Closed: the specification and interface specification, the design review
 with R1 to R11, the four cases of the second review, the faults P7 to P9
@@ -129,12 +132,14 @@ Open, each with its row in `signoff/pending`:
 - Routed setup: -0.867 ns on 128 endpoints, TNS -14.5 ns (r19), from the
   decision checker to the bank port's descriptor row registers, across the
   die through wire buffers; r15 try c -0.874 ns. The ECO stage's deeper
-  setup repair (record r20) is not yet measured routed.
+  setup repair read -0.426 ns routed in the ECO test (record r20), with a
+  4 ps hold miss at fast; not yet in sign-off.
 - Electrical: 3 slew and 5 capacitance misses at slow, 3 and 2 at typical,
   4 slew at fast, all at SRAM macro pins (r19); causes and the ECO stage's
-  fix in record r20, not yet measured routed.
-- Antenna: 152 nets after one antenna round (r19). The ECO stage now runs
-  up to three rounds, not yet run.
+  fix in record r20, which in the ECO test left 2 capacitance misses at
+  macro outputs by the stage's own report; not yet in sign-off.
+- Antenna: 152 nets after one antenna round (r19), 143 in the ECO test.
+  The ECO stage now runs up to three rounds, not yet run.
 - The clock balance adds 95 chain buffers to the earlier tiles, padding in
   the upper tree: a known deviation from a tree without padding.
 - Mutants: 23 of 30 caught over all modules, 26 needed (again in release
