@@ -203,12 +203,14 @@ Its group lines are in `runs/r19_signoff.txt` and its record in
 `runs/r19_release.rst`. The first whole run, on r10, is in
 `runs/r10_signoff.txt`.
 
-A rehearsal of `.ci/run` on a clean clone of commit 12e78c8, with an empty
-home folder, passed both landing checks in 22 minutes 56 seconds, and the
-landing of e68c808 took 24.6 minutes, over the 20 minutes that CI aims at,
-mutants taking most of it. `.ci/run` now gives the function groups a job
-for every core (`THREADS=$(nproc)`); its time with that is not yet
-measured.
+The landing of e68c808 took 24.6 minutes, over the 20 minutes that CI aims
+at, mutants taking most of it. `.ci/run` now gives the function groups a
+job for every core (`THREADS=$(nproc)`): a rehearsal on a clean clone of
+commit ac1e2c8 with an empty environment and home folder passed both
+landing checks (2 passed, 0 failed) in 15 minutes 13 seconds on this
+machine's 15 cores, the function groups in about 10 minutes. The later
+commits change only records, documents and pending reasons outside the
+function groups.
 
 ## Use
 
