@@ -36,7 +36,8 @@ views). `signoff run --release` was not run, since the run did not sign
 off. The release run reproduced run r18's layout bit for bit (the routed,
 ECO and final databases and the netlist), so r18's record describes how
 that layout was reached. Commits after e68c808 change the ECO stage for the
-next run (record `runs/r20_macro_pins_eco.rst`), records and documents;
+next run (record `runs/r20_macro_pins_eco.rst`), `.ci/run`, pending reasons,
+records and documents;
 release 1.0's hand-off views are those that `make views` builds from a
 clean checkout of e68c808.
 
