@@ -288,7 +288,14 @@ set eco_repair_tns        100
 # macro output pins and wire buffers over their limits.
 set eco_slew_margin       10
 set eco_cap_margin        10
-set eco_hold_margin       0.03
+# Hold margin at both corners. The ECO test on run r18's routed database
+# repaired hold to +0.030 ns on global-route estimates and read -0.004 ns
+# at fast on its own extraction of the routed wires (record r20).
+set eco_hold_margin       0.05
+# Setup margin of the repair. The same test repaired setup to -0.330 ns on
+# global-route estimates and read -0.426 ns once routed and extracted: the
+# routed wires cost about 0.1 ns on the worst paths.
+set eco_setup_margin      0.10
 
 # Diode passes on the guides before the die is routed again. On run r13b's
 # routed database the guides showed 1,930 antenna nets, the first pass
@@ -314,10 +321,12 @@ set eco_rounds            1
 # 64 fF on each output at every corner. Run r18's worst tied input read
 # 0.606 ns at slow and 0.479 ns at fast, so fast binds at about 0.8 of the
 # slow slew: the input target at slow is 0.40 ns, and the output target
-# 90% of the limit, at slow with sign-off's capacitance scale. A tie or a
-# diode further than its distance from its place is moved there.
+# 75% of the limit, at slow with sign-off's capacitance scale: at 90% the
+# ECO test left 2 outputs at 70 fF once routed, which read under 57.6 fF on
+# their global routes (record r20). A tie or a diode further than its
+# distance from its place is moved there.
 set eco_macro_input_slew  0.40
-set eco_macro_output_cap  0.0576
+set eco_macro_output_cap  0.048
 set eco_macro_buffer      sg13g2_buf_4
 set eco_tie_distance      20.0
 set eco_diode_distance    30.0

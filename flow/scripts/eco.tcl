@@ -351,7 +351,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     # route stopped the repair (GRT-0703, no segment reaches a pin) on
     # run r18's routed database (record r20).
     repair_timing -setup -max_passes $eco_setup_passes -repair_tns $eco_repair_tns \
-      -skip_buffer_removal
+      -setup_margin $eco_setup_margin -skip_buffer_removal
   }
   repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
 
