@@ -53,6 +53,9 @@ set scan_chains {
 # ----------------------------------------------------------------------------
 
 set place_density        0.60
+# Buffer of the ports that buffer_ports leaves out (place stage)
+set port_buffer_cell      sg13g2_buf_1
+
 # Cell density allowed in the pin channels between facing bank rows
 set place_channel_density 0.30
 

@@ -90,6 +90,47 @@ foreach driver_name $reset_tree_drivers {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Each signal port gets a buffer between it and the logic, as sign-off's
+# electrical group requires (item port_buffers) and as chip integration
+# needs for a port's load and drive to stay the Liberty model's. Runs up to
+# r21 had none: 126 ports met logic in r18's sign-off, 108 in r21's.
+# buffer_ports leaves out the inputs under case analysis (scan_enable,
+# test_mode) and the scan ports, which get a buffer at their pin here.
+set ports_before [llength [unbuffered_ports]]
+buffer_ports -inputs -outputs
+set port_buffer_master [[ord::get_db] findMaster $port_buffer_cell]
+set port_buffers 0
+foreach name [unbuffered_ports] {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$port_buffers]
+  set new_net [odb::dbNet_create $block port_buffer_${port_buffers}_net]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach term [$net getITerms] {
+      $term disconnect
+      $term connect $new_net
+    }
+  } else {
+    $bterm disconnect
+    $bterm connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  incr port_buffers
+}
+puts "Port buffers: $ports_before ports met logic, $port_buffers buffered by hand after buffer_ports"
+if {[llength [unbuffered_ports]] > 0} {
+  puts "Error: ports still meet logic: [unbuffered_ports]"
+  exit 1
+}
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 

@@ -83,6 +83,35 @@ proc remove_buffer_chains {} {
 }
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Signal ports whose net reaches a cell other than a buffer: an input that
+# drives logic, or an output that logic drives. Supply and clock ports are
+# left out; the clock ports get their own root buffers in the tree stage.
+proc unbuffered_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] eq "CLOCK" || [$bterm getName] in $clock_ports} continue
+    foreach term [$net getITerms] {
+      if {![string match sg13g2_buf_* [[[$term getInst] getMaster] getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# ----------------------------------------------------------------------------
 # Checks shared by the stages
 # ----------------------------------------------------------------------------
 
