@@ -423,7 +423,11 @@ planned has not been run yet.
        sized, 46 input and 17 output buffers); on its extraction no macro
        pin misses its slew limit and 2 macro outputs of 5 miss capacitance
        (0.07 against 0.064 pF), which were under the target on the
-       repair's global-route reading. Open: sign-off not run on it
+       repair's global-route reading. Run r21 (4f78a03, output target
+       48 fF), in sign-off: every macro input within its slew limit at
+       every corner, one macro output over its limit
+       (g_count[1].u_count.u_macro/B_DOUT[28], 71.8 fF at slow, 64.8 fF at
+       typical, against 64 fF; record r21). Open for that output
    * - P14
      - Setup repair in the ECO stage stopped after 2 passes at -1.018 ns
        on its global-route reading (run r18), on paths whose drivers are
@@ -437,7 +441,24 @@ planned has not been run yet.
        endpoints) with 192 gates sized and 62 buffers, hold repair then
        added 126 buffers; routed and extracted: setup -0.426 ns, TNS
        -7.5 ns (r18: -0.867, -14.5), hold -0.004 ns at fast (record r20).
-       Open
+       Run r21 (4f78a03, setup margin 0.10 ns, hold margin 0.05 ns), in
+       sign-off: setup -0.392 ns, TNS -5.30 ns, 68 endpoints; hold met,
+       worst +0.002 ns at fast (record r21). Open: the repair leaves
+       single-strength gates on long wires of the worst paths
+   * - P15
+     - Sign-off's electrical item port_buffers failed in runs r18, r19
+       and r21 (126, 126 and 108 ports meet logic with no buffer), and
+       the electrical pending row named only the macro pins. The flow
+       never buffers its ports: floorplan removes synthesis buffers and
+       no stage calls buffer_ports.
+     - medium
+     - The place stage runs buffer_ports on inputs and outputs, puts a
+       buffer at the pin of each port that it leaves out (scan and test
+       ports) and stops if a port still meets logic.
+     - place stage test on r19's globally placed database (record r21)
+     - 279 ports met logic on r19's globally placed database, 0 after the
+       change, with placed setup unchanged (-0.013 ns) and 2,231 um2 more
+       cell area. Open: no routed run or sign-off has it yet
 
 Review of the bank corridor
 ===========================

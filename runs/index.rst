@@ -31,6 +31,7 @@ r17   48b3932      detailed route (stopped)  -0.013    -0.013    -0.67      0   
 r18   39cc2a9      ECO, partial sign-off     -0.013    -0.013    -0.67      0         0      2.44
 r19   e68c808      release, whole sign-off   -0.013    -0.013    -0.67      0         0      2.44
 r20   18b408c      ECO test, own extraction  .         .         .          .         .      .
+r21   4f78a03      ECO, whole sign-off       -0.013    -0.013    -0.67      0         9      2.44
 ====  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -54,3 +55,4 @@ Records:
 * r18_clock_lead_eco.rst: SRAM taps at a 0.25 ns lead, the reworked ECO stage under make (marked guides, legalization fallback), partial sign-off (clocks met, electrical left at macro pins), IR maps of the uniform and final grids, DRC of try c's GDS
 * r19_release.rst: release run of release 1.0, a make signoff from a clean checkout of e68c808 that reproduced r18's layout bit for bit, with the whole sign-off and the project's own checks on its netlist
 * r20_macro_pins_eco.rst: causes of the electrical misses at the macro pins, setup repair passes, the ECO stage's macro pin edits and four stops on the way; ECO test on r18's routed database: two tries stopped for memory, the fourth extracted at -0.426 ns with one antenna round
+* r21_eco_closure.rst: the ECO stage of record r20 with its margins and three antenna rounds on the release layout, whole sign-off (SIGNOFF OPEN: setup -0.392 ns, antenna 5 nets, electrical 21 of 28 items), the port buffer item found, and the place stage's port buffers tested on the globally placed database

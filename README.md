@@ -35,8 +35,10 @@ release netlist (scan shift, memory BIST, reset, clock tree, outline,
 views). `signoff run --release` was not run, since the run did not sign
 off. The release run reproduced run r18's layout bit for bit (the routed,
 ECO and final databases and the netlist), so r18's record describes how
-that layout was reached. Commits after e68c808 change the ECO stage for the
-next run (record `runs/r20_macro_pins_eco.rst`), `.ci/run`, pending reasons,
+that layout was reached. Commits after e68c808 change the ECO stage
+(records `runs/r20_macro_pins_eco.rst` and `runs/r21_eco_closure.rst`; run
+r21 at 4f78a03 took it through a whole sign-off, SIGNOFF OPEN, see Status),
+the place stage (port buffers, not yet routed), `.ci/run`, pending reasons,
 records and documents;
 release 1.0's hand-off views are those that `make views` builds from a
 clean checkout of e68c808.
@@ -54,9 +56,9 @@ them.
 |---|---|---|---|
 | Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -0.013 ns, TNS -0.013 ns, with the pin channels held to 30% cell density (without the cap: 0.000 ns in r12 and r13a); repair aims at 1.2 ns slew | r13b, 52da400 |
 | Core clock, clock tree | 0 ns or more | -0.399 ns, TNS -4.5 ns at slow on the platform estimate, tiled tree with the chain correction (r13b: -0.333 ns) | r14, bc9ec0b |
-| Core clock, routed | 0 ns or more at every corner | sign-off: -0.867 ns, TNS -14.5 ns on 128 endpoints at slow in func and mbist, after the ECO stage (one repair round, touched nets rerouted), from the decision checker to bank 2's descriptor row register; the stage's own extraction reads the same (r18: the same; r15 try c: -0.874 ns, TNS -26.7 ns; r10: -9.86 ns). The ECO test of record r20 (18b408c) ended at -0.426 ns, TNS -7.5 ns on its own extraction, not yet in sign-off | r19 release sign-off (e68c808) |
+| Core clock, routed | 0 ns or more at every corner | sign-off: -0.392 ns, TNS -5.30 ns on 68 endpoints at slow in func and mbist, after the ECO stage with 100 setup passes and a 0.10 ns margin, from the time base to the decision checker's copy register `u_wanted_take`; the stage's own extraction reads the same (release run r19: -0.867 ns, TNS -14.5 ns on 128 endpoints; r15 try c: -0.874 ns; r10: -9.86 ns) | r21 sign-off (4f78a03) |
 | Hold after the clock tree | 0 ns or more at both corners | +0.028 ns slow, +0.029 ns fast, 695 hold buffers (r13b: +0.035 ns, +0.030 ns, 700) | r14, bc9ec0b |
-| Hold, routed | 0 ns or more at every corner | sign-off: met in func, scan and mbist at every corner (worst +0.012 ns); r10: -2.07 ns | r19 release sign-off (e68c808) |
+| Hold, routed | 0 ns or more at every corner | sign-off: met in func, scan and mbist at every corner, worst +0.002 ns at fast into bank 3's link macro address (r19: +0.012 ns; r10: -2.07 ns) | r21 sign-off (4f78a03) |
 | Reset recovery | 0 ns or more | +1.378 ns placed, +1.204 ns after the tree, with a reset tree by location (r10: -0.68 ns routed) | r11 c, 627c4d2 |
 | Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, r19 release sign-off (e68c808) |
 | Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, r19 release sign-off (e68c808) |
@@ -72,21 +74,38 @@ them.
 | Coverage | 90% lines and branches | 99.6% and 98.9% | r19 release sign-off (e68c808) |
 | Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss; 2 others proved equivalent), 19 of 20 control | r19 release sign-off (e68c808) (signoff 1.6d) |
 | Global route | no overflow | no overflow after the first route and after each repair reroute, with Metal4 and Metal5 closed in the pin strips; setup -1.619 ns and hold -0.211 ns on the estimate at the end of the stage (r15 try c: -1.193 ns, -0.085 ns); congestion map `runs/figures/congestion_r13b.png` (r13b, same placement) | r18 (343d433), reproduced bit for bit by r19 (e68c808); r13b (52da400, 9b080c9) |
-| Detailed route | no violation | 0 after 8 iterations, 0 after the ECO stage's reroute of the touched nets and after its antenna round; sign-off's routing group clean (r14: 21 violations and 6 net shorts) | r19 release sign-off (e68c808); r18 |
-| Antenna | no violation | 152 nets in sign-off after one antenna round in the ECO stage (1,114 nets before it); r15 try c: 140. The stage now runs up to three rounds (not yet run, record r20) | r19 release sign-off (e68c808) |
-| Electrical | slew, capacitance and fanout limits at every corner | all left at SRAM macro pins: at slow 3 slew (worst 0.616 ns against 0.595 ns at the residence-limit macro's A_BIST_REN) and 5 capacitance (76.1 fF against 64 fF at a descriptor macro output); at typical 3 slew and 2 capacitance, at fast 4 slew; try c: 27 slew and 37 capacitance at slow. Causes read in record r20 (far tie cells, stranded antenna diodes, weak drivers); the ECO test's own report left 2 capacitance misses at macro outputs and no slew miss, not yet in sign-off | r19 release sign-off (e68c808) |
-| Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid; the uniform grid on the same layout: 20.83 and 20.58 mV (fails, `make ir-before` on r18); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r19 release sign-off (e68c808); r18 |
-| DRC, LVS | clean | both clean in the release run: every deck of the drc group (the kit's SRAMs as black boxes, density not checked, as the group notes) and LVS | r19 release sign-off (e68c808) |
+| Detailed route | no violation | sign-off's routing group clean (6 of 6 items), which holds nets with a non-default rule to the LEF's spacing; the router itself left 9 marks after the ECO stage's third antenna round, Metal2 spacing between signal nets and two clock nets' double-spacing rule at two places (record r21). Release run r19: 0 marks | r21 sign-off (4f78a03) |
+| Antenna | no violation | 5 nets in sign-off (worst ratio 268.9 against 200) after three antenna rounds in the ECO stage (1,118, 151, 25 nets before them); release run r19, one round: 152 | r21 sign-off (4f78a03) |
+| Electrical | slew, capacitance and fanout limits at every corner; a buffer at each port | 21 of 28 items: every macro input within its slew limit; one macro output over its capacitance limit (`g_count[1]` B_DOUT[28], 71.8 fF at slow, 64.8 fF at typical, against 64 fF); 108 ports meet logic with no buffer (item port_buffers, failed in r18 and r19 too with 126 ports, and missed in their records). Release run r19: 3 slew and 5 capacitance misses at macro pins at slow | r21 sign-off (4f78a03) |
+| Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid (r21: 14.1 and 14.0 mV at 173.6 mW); the uniform grid on the same layout: 20.83 and 20.58 mV (fails, `make ir-before` on r18); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r19 release sign-off (e68c808); r18 |
+| DRC, LVS | clean | both clean: every deck of the drc group (the kit's SRAMs as black boxes, density not checked, as the group notes) and LVS, in release run r19 and again in r21 | r19 release sign-off (e68c808), r21 sign-off (4f78a03) |
 
 ## Status
 
 Figures of this file come from release run r19 at commit e68c808 (record
 `runs/r19_release.rst`, sign-off lines `runs/r19_signoff.txt`), whose
-layout is run r18's bit for bit, and from the ECO test of record
-`runs/r20_macro_pins_eco.rst` at 18b408c, each as the table names it. Main
-is at the commit that carries this file; the commits after e68c808 change
-the ECO stage (18b408c), `.ci/run` (jobs of the landing checks), records
-and documents.
+layout is run r18's bit for bit, and from run r21 at commit 4f78a03 (record
+`runs/r21_eco_closure.rst`, sign-off lines `runs/r21_signoff.txt`), each
+as the table names it. Main is at the commit that carries this file; the
+commits after 4f78a03 add port buffers to the place stage (not yet run
+through the flow beyond that stage), records and documents.
+
+Run r21 is `make signoff SIGNOFF_FLAGS=--record` in the release run's
+clean clone pulled to 4f78a03: make took synthesis to detailed route as
+r19 built them and ran the changed ECO stage (macro pin nets, 100 setup
+passes with a 0.10 ns margin, hold margin 0.05 ns, three antenna rounds),
+the final stage, the whole sign-off and the own checks. Its verdict:
+`SIGNOFF OPEN yoakum_qm (not signed off): 24 passed; open: mutants,
+antenna, slack, electrical`, every miss under its pending row. Against r19:
+setup -0.392 ns on 68 endpoints (was -0.867 ns on 128), antenna 5 nets
+(was 152), electrical 21 of 28 items (was 12): every macro input now within
+its slew limit, one macro output over its capacitance limit, and the port
+buffer item, which failed in r18 and r19 too but was not named in their
+records or pending row. Hold is met at every corner with +0.002 ns at
+fast; drc, LVS, routing, IR and every other group pass. The project's own
+checks pass on its netlist (6 of 6: scan shift, memory BIST, reset, clock
+tree with skew 0.481 ns, outline and Metal5 tracks, views with VIEWS AGREE
+on 41 items).
 
 Release run r19: 24 groups pass, drc among them for the first time on this
 layout (every deck clean), with LVS, routing, IR (14.06 mV), clocks,
@@ -96,18 +115,6 @@ project's own checks all pass on its netlist: scan shift through all 16
 chains (3,871 shifts), memory BIST of the 13 macros and all at once, the
 four-state reset check, the clock tree targets (skew 0.483 ns), outline,
 Metal5 tracks and the hand-off views (VIEWS AGREE, 41 items).
-
-ECO test (record r20): the electrical misses at macro pins come from tie
-cells placed far from the macro inputs they hold, antenna diodes left on
-macro outputs after repair moved their gates, and weak drivers; setup
-repair stopped after 2 passes. The ECO stage now mends the macro pin nets,
-runs 100 setup repair passes without buffer removal and up to three
-antenna rounds. On r18's routed database, with one antenna round, it ended
-routed and extracted at setup -0.426 ns, TNS -7.5 ns (r18: -0.867, -14.5),
-no macro pin over its slew limit and 2 of 5 macro outputs still over their
-capacitance limit, 143 antenna nets and 0 router violations, but with a
-new hold miss of 4 ps at fast; sign-off has not run on it (two earlier
-tries were stopped for memory beside the release run's drc).
 
 Closed: the specification and interface specification, the design review
 with R1 to R11, the four cases of the second review, the faults P7 to P9
@@ -126,25 +133,32 @@ the east straps are drawn on r18's layout, which is release 1.0's.
 The hand-off views of release 1.0 and their check (41 items), the netlist
 simulations on the release netlist, and the pin and port budget tables of
 the integration notes from the release run's views. `runs/signoff.csv`
-holds the release run's 18 figures.
+holds run r21's 18 figures (written by its `--record`; r19's before it).
 
 Open, each with its row in `signoff/pending`:
 
-- Routed setup: -0.867 ns on 128 endpoints, TNS -14.5 ns (r19), from the
-  decision checker to the bank port's descriptor row registers, across the
-  die through wire buffers; r15 try c -0.874 ns. The ECO stage's deeper
-  setup repair read -0.426 ns routed in the ECO test (record r20), with a
-  4 ps hold miss at fast; not yet in sign-off.
-- Electrical: 3 slew and 5 capacitance misses at slow, 3 and 2 at typical,
-  4 slew at fast, all at SRAM macro pins (r19); causes and the ECO stage's
-  fix in record r20, which in the ECO test left 2 capacitance misses at
-  macro outputs by the stage's own report; not yet in sign-off.
-- Antenna: 152 nets after one antenna round (r19), 143 in the ECO test.
-  The ECO stage now runs up to three rounds, not yet run.
+- Routed setup: -0.392 ns on 68 endpoints, TNS -5.30 ns (r21; r19
+  -0.867 ns on 128), from the time base's `time_check` to the decision
+  checker's copy register `u_wanted_take`: about 2 ns of the 7.9 ns path
+  are wire buffers on long nets and single-strength gates on long wires,
+  which the ECO stage's setup repair, reading global-route estimates for
+  the nets it changes, does not size (record r21).
+- Electrical (r21): one macro output over its capacitance limit
+  (`g_count[1]` B_DOUT[28], 71.8 fF against 64 fF at slow) and 108 ports
+  that meet logic with no buffer. The place stage now buffers every
+  signal port (commit 674f4ad; tested on r19's globally placed
+  database only, record r21); no routed run has it yet.
+- Antenna: 5 nets after three antenna rounds (r21; r19, one round: 152).
+- Routing marks: after r21's third antenna round the router left 9 Metal2
+  spacing marks between signal nets and two clock nets' double-spacing
+  rule, at two places. Sign-off's routing group holds such nets to the
+  LEF's spacing and passes; the double spacing is broken there.
+- Hold at fast is met by +0.002 ns in r21 (bank 3's link macro address),
+  with no margin left.
 - The clock balance adds 95 chain buffers to the earlier tiles, padding in
   the upper tree: a known deviation from a tree without padding.
-- Mutants: 23 of 30 caught over all modules, 26 needed (again in release
-  run r19, signoff 1.6d). The seven survivors change no output of the bench's
+- Mutants: 23 of 30 caught over all modules, 26 needed (again in run r21,
+  signoff 1.6d). The seven survivors change no output of the bench's
   runs (reasons in the pending row). The bench runs memory BIST only on good
   macros, because it may not reach inside the design to plant a faulty cell,
   so the BIST's detection of a wrong read (fail flag and signature) is not
@@ -160,7 +174,8 @@ Open, each with its row in `signoff/pending`:
   takes longer than one working session (runs r18 and r19 at 12 threads:
   synthesis to placement about 2 hours, clock tree 9 minutes, global route
   35, detailed route 66, ECO stage 48, final 4; sign-off 141 minutes with
-  6 jobs, own checks about 10 plus 13 for the views). The release build ran over two
+  6 jobs, own checks about 10 plus 13 for the views; r21's ECO stage with
+  three antenna rounds 100 minutes, its sign-off about 130 minutes). The release build ran over two
   sessions, make resuming from its content stamps (record r19).
 - The bench model accepts only the value before the first and the newest
   value when `LEAD` or a residence limit is written twice within 16 cycles
@@ -177,10 +192,12 @@ Open, each with its row in `signoff/pending`:
 - The port budget table of the integration notes, from the Liberty models,
   leaves -0.01 ns of hold margin on the `reg_` inputs; sign-off's flat
   timing meets hold there.
-- The ECO test of record r20 was stopped twice when the machine ran short
-  of memory beside the release run's drc with 6 jobs (about 30 GB with the
-  sign-off process); an ECO stage and a drc group do not fit side by side
-  in 48 GB.
+- An ECO stage and a drc group with 6 jobs do not fit side by side in
+  48 GB (two ECO tries of record r20 were stopped for memory).
+- Port buffers: sign-off's electrical item port_buffers failed in runs r18
+  and r19 (126 ports), and their records, the README and the pending row
+  did not name it, since the group's printed lines left it among "and 4
+  more in report.json"; found in r21 (record r21).
 - The placement stage names each reset tree buffer and its net alike, and
   the clock tree stage renames the nets, so a placed database cannot be
   read by sign-off's netlist checks.
