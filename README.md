@@ -90,7 +90,7 @@ as the table names it. Main is at the commit that carries this file; the
 commits after 4f78a03 add port buffers to the place stage (not yet run
 through the flow beyond that stage), records and documents.
 
-Run r21 is `make signoff SIGNOFF_FLAGS=--record` in the release run's
+Run r21 is `make signoff THREADS=6 SIGNOFF_FLAGS=--record` in the release run's
 clean clone pulled to 4f78a03: make took synthesis to detailed route as
 r19 built them and ran the changed ECO stage (macro pin nets, 100 setup
 passes with a 0.10 ns margin, hold margin 0.05 ns, three antenna rounds),
@@ -218,7 +218,9 @@ The release run r19's sign-off half took 141 minutes with 6 jobs (drc
 141 minutes, the longest), and its own checks about 10 minutes after it,
 with the views already built (13 minutes beside the drc group).
 Its group lines are in `runs/r19_signoff.txt` and its record in
-`runs/r19_release.rst`. The first whole run, on r10, is in
+`runs/r19_release.rst`. Run r21's sign-off half took about 130 minutes
+with 6 jobs (drc 7,614 s), its own checks about 20 minutes with the views
+(`runs/r21_signoff.txt`, `runs/r21_eco_closure.rst`). The first whole run, on r10, is in
 `runs/r10_signoff.txt`.
 
 The landing of e68c808 took 24.6 minutes, over the 20 minutes that CI aims
