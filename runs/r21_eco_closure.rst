@@ -165,6 +165,14 @@ repair read -0.331 ns on global-route estimates for the nets it changed
 and the extraction for the rest, and did not size those gates; the routed
 and extracted figure is 0.06 ns worse. Not mended in this run.
 
+A probe after the run, by hand on r21's final database with the ECO
+stage's extraction: ``repair_timing -setup -sequence "sizeup,swap"``
+(sizing and pin swaps only, 0.10 ns margin), to see what sizing on the
+extracted wires could take. It found 146 endpoints under the margin and
+stopped at its first move with a segmentation fault (signal 11, in
+``RepairSetup::repairSetup_Legacy``), once with the extraction alone and
+once with placement estimates beneath it. No figure came of it.
+
 Not checked
 ===========
 
