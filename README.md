@@ -226,11 +226,11 @@ with 6 jobs (drc 7,614 s), its own checks about 20 minutes with the views
 The landing of e68c808 took 24.6 minutes, over the 20 minutes that CI aims
 at, mutants taking most of it. `.ci/run` now gives the function groups a
 job for every core (`THREADS=$(nproc)`): a rehearsal on a clean clone of
-commit ac1e2c8 with an empty environment and home folder passed both
-landing checks (2 passed, 0 failed) in 15 minutes 13 seconds on this
-machine's 15 cores, the function groups in about 10 minutes. The later
-commits change only records, documents and pending reasons outside the
-function groups.
+commit 8be9962 with an empty home folder passed both landing checks (2
+passed, 0 failed) in 15 minutes 3 seconds on this machine's 15 cores,
+sharing them with a placement run (on ac1e2c8, idle: 15 minutes 13
+seconds). The later commits change only the README and a record, which the
+landing checks do not read.
 
 ## Use
 
