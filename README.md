@@ -198,6 +198,9 @@ Open, each with its row in `signoff/pending`:
   and r19 (126 ports), and their records, the README and the pending row
   did not name it, since the group's printed lines left it among "and 4
   more in report.json"; found in r21 (record r21).
+- `.ci/run` takes the kit's and the flow's locations from the machine's
+  environment (`PDK_ROOT`, `FLOW_HOME`); a rehearsal under `env -i`, which
+  strips them, stopped in synthesis.
 - The placement stage names each reset tree buffer and its net alike, and
   the clock tree stage renames the nets, so a placed database cannot be
   read by sign-off's netlist checks.
