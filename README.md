@@ -77,7 +77,7 @@ them.
 | Detailed route | no violation | sign-off's routing group clean (6 of 6 items), which holds nets with a non-default rule to the LEF's spacing; the router itself left 9 marks after the ECO stage's third antenna round, Metal2 spacing between signal nets and two clock nets' double-spacing rule at two places (record r21). Release run r19: 0 marks | r21 sign-off (4f78a03) |
 | Antenna | no violation | 5 nets in sign-off (worst ratio 268.9 against 200) after three antenna rounds in the ECO stage (1,118, 151, 25 nets before them); release run r19, one round: 152 | r21 sign-off (4f78a03) |
 | Electrical | slew, capacitance and fanout limits at every corner; a buffer at each port | 21 of 28 items: every macro input within its slew limit; one macro output over its capacitance limit (`g_count[1]` B_DOUT[28], 71.8 fF at slow, 64.8 fF at typical, against 64 fF); 108 ports meet logic with no buffer (item port_buffers, failed in r18 and r19 too with 126 ports, and missed in their records). Release run r19: 3 slew and 5 capacitance misses at macro pins at slow | r21 sign-off (4f78a03) |
-| Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid (r21: 14.1 and 14.0 mV at 173.6 mW); the uniform grid on the same layout: 20.83 and 20.58 mV (fails, `make ir-before` on r18); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r19 release sign-off (e68c808); r18 |
+| Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid (r21: 14.1 and 14.0 mV at 173.6 mW); the uniform grid on the same layout: 20.83 and 20.58 mV (fails, `make ir-before` on r18); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r19 release sign-off (e68c808); r18 (39cc2a9) |
 | DRC, LVS | clean | both clean: every deck of the drc group (the kit's SRAMs as black boxes, density not checked, as the group notes) and LVS, in release run r19 and again in r21 | r19 release sign-off (e68c808), r21 sign-off (4f78a03) |
 
 ## Status
@@ -87,8 +87,10 @@ Figures of this file come from release run r19 at commit e68c808 (record
 layout is run r18's bit for bit, and from run r21 at commit 4f78a03 (record
 `runs/r21_eco_closure.rst`, sign-off lines `runs/r21_signoff.txt`), each
 as the table names it. Main is at the commit that carries this file; the
-commits after 4f78a03 add port buffers to the place stage (not yet run
-through the flow beyond that stage), records and documents.
+commits after 4f78a03 add port buffers to the place stage, records and
+documents. Run r22 (0dee4d8, record `runs/r22_port_buffers.rst`) took the
+port buffers through placement and the clock tree and was stopped before
+global route; no routed figure of it exists yet.
 
 Run r21 is `make signoff THREADS=6 SIGNOFF_FLAGS=--record` in the release run's
 clean clone pulled to 4f78a03: make took synthesis to detailed route as
