@@ -6,6 +6,11 @@ SHELL    := /bin/bash
 CONFIG   := signoff/yoakum_qm.toml
 THREADS  ?= 8
 
+# The kit and the flow scripts, as installed on the build machine; an
+# environment that names others keeps its own.
+export PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 .PHONY: check bench function signoff full-signoff clean
 
 # Checks run on every landing, each counted

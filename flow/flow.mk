@@ -58,7 +58,7 @@ $(eval $(call input_stamp,global-route,$(FLOW_RESULTS)/6_cts.odb flow/scripts/gl
   $(FLOW_RESULTS)/6_cts.odb,$(call settings_to,Detailed routing)))
 $(eval $(call input_stamp,detail-route,$(FLOW_RESULTS)/7_global_route.odb flow/scripts/detail_route.tcl \
   flow/scripts/corner_spef.tcl $(BACKEND_COMMON),$(FLOW_RESULTS)/7_global_route.odb,$(call settings_to,ECO)))
-$(eval $(call input_stamp,eco,$(FLOW_RESULTS)/8_detail_route.odb flow/scripts/eco.tcl \
+$(eval $(call input_stamp,eco,$(FLOW_RESULTS)/8_detail_route.odb flow/scripts/eco.tcl flow/scripts/weak_drivers.tcl \
   flow/scripts/corner_spef.tcl flow/settings.tcl $(BACKEND_COMMON),$(FLOW_RESULTS)/8_detail_route.odb))
 $(eval $(call input_stamp,final,$(FLOW_RESULTS)/9_eco.odb flow/scripts/finish.tcl \
   flow/scripts/corner_spef.tcl flow/settings.tcl $(BACKEND_COMMON),$(FLOW_RESULTS)/9_eco.odb))

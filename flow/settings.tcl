@@ -293,12 +293,23 @@ set eco_slew_margin       10
 set eco_cap_margin        10
 # Hold margin at both corners. The ECO test on run r18's routed database
 # repaired hold to +0.030 ns on global-route estimates and read -0.004 ns
-# at fast on its own extraction of the routed wires (record r20).
-set eco_hold_margin       0.05
+# at fast on its own extraction of the routed wires (record r20). Run r21
+# repaired to +0.051 ns with a margin of 0.05 ns and read +0.002 ns at fast
+# in sign-off: the routed wires cost about 0.05 ns, which the margin now
+# leaves over.
+set eco_hold_margin       0.08
 # Setup margin of the repair. The same test repaired setup to -0.330 ns on
 # global-route estimates and read -0.426 ns once routed and extracted: the
 # routed wires cost about 0.1 ns on the worst paths.
 set eco_setup_margin      0.10
+
+# Gates on paths below the setup margin whose output slew at slow exceeds
+# this bound are sized up, or buffered where the library has no larger size
+# (weak_drivers.tcl). Run r21's worst path read 0.42 and 0.50 ns at two
+# single-strength gates on long wires; the gates of a path that meets the
+# period read 0.05 to 0.25 ns there.
+set eco_weak_driver_slew   0.30
+set eco_weak_driver_buffer sg13g2_buf_4
 
 # Diode passes on the guides before the die is routed again. On run r13b's
 # routed database the guides showed 1,930 antenna nets, the first pass

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] stage_report.tcl]
 source [file join [file dirname [info script]] corner_spef.tcl]
+source [file join [file dirname [info script]] weak_drivers.tcl]
 
 read_db $results/8_detail_route.odb
 set ::clock_tree_built 1
@@ -101,13 +102,18 @@ proc term_xy {term} {
   return [list $x $y]
 }
 
-# A buffer of eco_macro_buffer at place (database units), driven by net,
-# that takes over the given pins as the loads of a new net
-proc insert_macro_buffer {net loads place index} {
-  global eco_macro_buffer
+# A buffer of the named cell at place (database units), driven by net, that
+# takes over the given pins as the loads of a new net; the buffer is named
+# <prefix>_buffer_<index> and its net <prefix>_net_<index>
+proc insert_load_buffer {cell prefix index net loads place} {
   set block  [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_macro_buffer] eco_macro_buffer_$index]
-  set load_net [odb::dbNet_create $block eco_macro_net_$index]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    puts "Error: no cell $cell for the ECO buffers."
+    exit 1
+  }
+  set buffer   [odb::dbInst_create $block $master ${prefix}_buffer_$index]
+  set load_net [odb::dbNet_create $block ${prefix}_net_$index]
   foreach load $loads {
     $load disconnect
     $load connect $load_net
@@ -266,7 +272,7 @@ proc repair_macro_pins {} {
     $inst swapMaster $master
   }
   foreach {net loads place} $inserts {
-    insert_macro_buffer $net $loads $place [incr eco_macro_buffers]
+    insert_load_buffer $eco_macro_buffer eco_macro [incr eco_macro_buffers] $net $loads $place
   }
   return $counts
 }
@@ -354,6 +360,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       -setup_margin $eco_setup_margin -skip_buffer_removal
   }
   repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+  set weak [weak_driver_decisions $eco_setup_margin $eco_weak_driver_slew]
+  puts "Round $round: weak drivers: [dict get $weak sized] sized, [dict get $weak buffered] buffered"
 
   # The macro pin edits come after the resizer, inside the incremental
   # route, which routes their nets at its end. Made before the estimate
@@ -364,6 +372,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # untouched net (RSZ-0074). Every timing query is made before the
   # first edit.
   puts "Round $round: macro pins: [repair_macro_pins]"
+  apply_weak_driver_edits $weak $eco_weak_driver_buffer $round
 
   # Unchanged cells are locked so that only new and resized cells move.
   set locked {}
