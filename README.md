@@ -200,9 +200,6 @@ Open, each with its row in `signoff/pending`:
   and r19 (126 ports), and their records, the README and the pending row
   did not name it, since the group's printed lines left it among "and 4
   more in report.json"; found in r21 (record r21).
-- `.ci/run` takes the kit's and the flow's locations from the machine's
-  environment (`PDK_ROOT`, `FLOW_HOME`); a rehearsal under `env -i`, which
-  strips them, stopped in synthesis.
 - The placement stage names each reset tree buffer and its net alike, and
   the clock tree stage renames the nets, so a placed database cannot be
   read by sign-off's netlist checks.
@@ -234,8 +231,12 @@ job for every core (`THREADS=$(nproc)`): a rehearsal on a clean clone of
 commit 8be9962 with an empty home folder passed both landing checks (2
 passed, 0 failed) in 15 minutes 3 seconds on this machine's 15 cores,
 sharing them with a placement run (on ac1e2c8, idle: 15 minutes 13
-seconds). The later commits change only the README and a record, which the
-landing checks do not read.
+seconds). The Makefile sets `PDK_ROOT` and `FLOW_HOME` to the machine's
+install paths where the environment leaves them out (commit 94303b8): a
+rehearsal of `.ci/run` on a clean clone of 94303b8 under `env -i` (no
+environment but a default `PATH`), held to 3 cores beside a detailed route,
+passed both landing checks (2 passed, 0 failed) in 1,978 seconds; the
+first rehearsal under `env -i`, before that commit, stopped in synthesis.
 
 ## Use
 
