@@ -345,8 +345,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Nets that the repair changes are timed on their new global routes, and
   # every other net on the extraction. With the SPEF alone the resizer fell
   # back to wire load models for changed nets (EST-0027), and its -0.356 ns
-  # on r15 try c read -0.874 ns once routed.
-  global_route -start_incremental
+  # on r15 try c read -0.874 ns once routed. Congestion is allowed from the
+  # start, as at the end: run r22's hold repair (0.08 ns margin, 474
+  # endpoints, worst at a macro's BIST address pin) stopped the stage when
+  # the repair's own incremental route met an overfull edge (GRT-0232).
+  # The overflow is left to the detailed router, as -end_incremental
+  # -allow_congestion leaves it.
+  global_route -start_incremental -allow_congestion
   estimate_parasitics -global_routing
   read_corner_spef $results/9_eco_round$round.spef
   report_stage_slack eco_round${round}_before
