@@ -32,7 +32,7 @@ r18   39cc2a9      ECO, partial sign-off     -0.013    -0.013    -0.67      0   
 r19   e68c808      release, whole sign-off   -0.013    -0.013    -0.67      0         0      2.44
 r20   18b408c      ECO test, own extraction  .         .         .          .         .      .
 r21   4f78a03      ECO, whole sign-off       -0.013    -0.013    -0.67      0         9      2.44
-r22   0dee4d8      clock tree (stopped)      -0.013    -0.013    -0.67      n/a       n/a    .
+r22   6a3e59e      ECO, partial sign-off     -0.013    -0.013    -0.67      0         0      2.44
 ====  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -57,4 +57,4 @@ Records:
 * r19_release.rst: release run of release 1.0, a make signoff from a clean checkout of e68c808 that reproduced r18's layout bit for bit, with the whole sign-off and the project's own checks on its netlist
 * r20_macro_pins_eco.rst: causes of the electrical misses at the macro pins, setup repair passes, the ECO stage's macro pin edits and four stops on the way; ECO test on r18's routed database: two tries stopped for memory, the fourth extracted at -0.426 ns with one antenna round
 * r21_eco_closure.rst: the ECO stage of record r20 with its margins and three antenna rounds on the release layout, whole sign-off (SIGNOFF OPEN: setup -0.392 ns, antenna 5 nets, electrical 21 of 28 items), the port buffer item found, and the place stage's port buffers tested on the globally placed database
-* r22_port_buffers.rst: port buffers at the place stage taken through placement and the clock tree, stopped before global route for a landing
+* r22_port_buffers.rst: port buffers at the place stage, weak driver edits and a 0.08 ns hold margin in the ECO stage, taken through routing and the ECO stage (a first try stopped on GRT-0232 in hold repair), partial sign-off (port buffer item met, routing without marks, setup -0.395 ns at a macro read path, antenna 4 nets) and the own checks
