@@ -38,7 +38,7 @@ ECO and final databases and the netlist), so r18's record describes how
 that layout was reached. Commits after e68c808 change the ECO stage
 (records `runs/r20_macro_pins_eco.rst` and `runs/r21_eco_closure.rst`; run
 r21 at 4f78a03 took it through a whole sign-off, SIGNOFF OPEN, see Status),
-the place stage (port buffers, not yet routed), `.ci/run`, pending reasons,
+the place stage (port buffers, routed in run r22), `.ci/run`, pending reasons,
 records and documents;
 release 1.0's hand-off views are those that `make views` builds from a
 clean checkout of e68c808.
@@ -56,9 +56,9 @@ them.
 |---|---|---|---|
 | Core clock, placed | 120 MHz at slow, 1.08 V, 125 C; -0.42 ns or better before the clock tree | -0.013 ns, TNS -0.013 ns, with the pin channels held to 30% cell density (without the cap: 0.000 ns in r12 and r13a); repair aims at 1.2 ns slew | r13b, 52da400 |
 | Core clock, clock tree | 0 ns or more | -0.399 ns, TNS -4.5 ns at slow on the platform estimate, tiled tree with the chain correction (r13b: -0.333 ns) | r14, bc9ec0b |
-| Core clock, routed | 0 ns or more at every corner | sign-off: -0.392 ns, TNS -5.30 ns on 68 endpoints at slow in func and mbist, after the ECO stage with 100 setup passes and a 0.10 ns margin, from the time base to the decision checker's copy register `u_wanted_take`; the stage's own extraction reads the same (release run r19: -0.867 ns, TNS -14.5 ns on 128 endpoints; r15 try c: -0.874 ns; r10: -9.86 ns) | r21 sign-off (4f78a03) |
+| Core clock, routed | 0 ns or more at every corner | partial sign-off: -0.395 ns, TNS -4.78 ns on 66 endpoints at slow in func and mbist; the worst path runs from bank 2's descriptor macro output A_DOUT[13] (6.77 ns clock-to-output at slow) through seven buffers to its read capture register far from the macro, the next miss by 0.26 ns (record r22). Whole sign-off of r21 (4f78a03): -0.392 ns, TNS -5.30 ns on 68 endpoints, time base to `u_wanted_take`; release run r19: -0.867 ns on 128; r10: -9.86 ns | r22 partial sign-off (6a3e59e); r21 sign-off (4f78a03) |
 | Hold after the clock tree | 0 ns or more at both corners | +0.028 ns slow, +0.029 ns fast, 695 hold buffers (r13b: +0.035 ns, +0.030 ns, 700) | r14, bc9ec0b |
-| Hold, routed | 0 ns or more at every corner | sign-off: met in func, scan and mbist at every corner, worst +0.002 ns at fast into bank 3's link macro address (r19: +0.012 ns; r10: -2.07 ns) | r21 sign-off (4f78a03) |
+| Hold, routed | 0 ns or more at every corner | partial sign-off: met in func, scan and mbist at every corner, worst +0.032 ns at fast into bank 1's descriptor macro data input, with the ECO stage's hold margin of 0.08 ns (r21, margin 0.05 ns: +0.002 ns; r19: +0.012 ns; r10: -2.07 ns) | r22 partial sign-off (6a3e59e) |
 | Reset recovery | 0 ns or more | +1.378 ns placed, +1.204 ns after the tree, with a reset tree by location (r10: -0.68 ns routed) | r11 c, 627c4d2 |
 | Cycles per enqueue | 4 or fewer | 4.0 | bench `+test=workload`, r19 release sign-off (e68c808) |
 | Cycles per decision | 4 or fewer | 4.0 | bench `+test=workload`, r19 release sign-off (e68c808) |
@@ -74,23 +74,37 @@ them.
 | Coverage | 90% lines and branches | 99.6% and 98.9% | r19 release sign-off (e68c808) |
 | Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss; 2 others proved equivalent), 19 of 20 control | r19 release sign-off (e68c808) (signoff 1.6d) |
 | Global route | no overflow | no overflow after the first route and after each repair reroute, with Metal4 and Metal5 closed in the pin strips; setup -1.619 ns and hold -0.211 ns on the estimate at the end of the stage (r15 try c: -1.193 ns, -0.085 ns); congestion map `runs/figures/congestion_r13b.png` (r13b, same placement) | r18 (343d433), reproduced bit for bit by r19 (e68c808); r13b (52da400, 9b080c9) |
-| Detailed route | no violation | sign-off's routing group clean (6 of 6 items), which holds nets with a non-default rule to the LEF's spacing; the router itself left 9 marks after the ECO stage's third antenna round, Metal2 spacing between signal nets and two clock nets' double-spacing rule at two places (record r21). Release run r19: 0 marks | r21 sign-off (4f78a03) |
-| Antenna | no violation | 5 nets in sign-off (worst ratio 268.9 against 200) after three antenna rounds in the ECO stage (1,118, 151, 25 nets before them); release run r19, one round: 152 | r21 sign-off (4f78a03) |
-| Electrical | slew, capacitance and fanout limits at every corner; a buffer at each port | 21 of 28 items: every macro input within its slew limit; one macro output over its capacitance limit (`g_count[1]` B_DOUT[28], 71.8 fF at slow, 64.8 fF at typical, against 64 fF); 108 ports meet logic with no buffer (item port_buffers, failed in r18 and r19 too with 126 ports, and missed in their records). Release run r19: 3 slew and 5 capacitance misses at macro pins at slow | r21 sign-off (4f78a03) |
+| Detailed route | no violation | sign-off's routing group clean (6 of 6 items) and the router left no mark after the ECO stage's third antenna round (r21: 9 Metal2 spacing marks against two clock nets' double-spacing rule; release run r19: 0) | r22 partial sign-off (6a3e59e) |
+| Antenna | no violation | 4 nets in sign-off (worst ratio 318.1 on Metal3 against 200) after three antenna rounds in the ECO stage (1,085, 162, 24 nets before them); r21: 5 nets; release run r19, one round: 152 | r22 partial sign-off (6a3e59e) |
+| Electrical | slew, capacitance and fanout limits at every corner; a buffer at each port | 25 of 28 items: every port buffered (item port_buffers, 0 ports; r21: 108), every slew and fanout item met; one macro output over its capacitance limit at slow in each mode (`g_bank[1].u_desc` A_DOUT[13], 66.0 fF against 64 fF; 59.5 fF at typical). r21: 21 of 28; release run r19: 3 slew and 5 capacitance misses at macro pins at slow | r22 partial sign-off (6a3e59e) |
 | Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid (r21: 14.1 and 14.0 mV at 173.6 mW); the uniform grid on the same layout: 20.83 and 20.58 mV (fails, `make ir-before` on r18); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r19 release sign-off (e68c808); r18 (39cc2a9) |
-| DRC, LVS | clean | both clean: every deck of the drc group (the kit's SRAMs as black boxes, density not checked, as the group notes) and LVS, in release run r19 and again in r21 | r19 release sign-off (e68c808), r21 sign-off (4f78a03) |
+| DRC, LVS | clean | both clean: every deck of the drc group (the kit's SRAMs as black boxes, density not checked, as the group notes) and LVS, in release run r19 and again in r21; LVS clean again in r22's partial sign-off, whose drc was not run | r19 release sign-off (e68c808), r21 sign-off (4f78a03), r22 partial (6a3e59e) |
 
 ## Status
 
 Figures of this file come from release run r19 at commit e68c808 (record
 `runs/r19_release.rst`, sign-off lines `runs/r19_signoff.txt`), whose
-layout is run r18's bit for bit, and from run r21 at commit 4f78a03 (record
-`runs/r21_eco_closure.rst`, sign-off lines `runs/r21_signoff.txt`), each
-as the table names it. Main is at the commit that carries this file; the
-commits after 4f78a03 add port buffers to the place stage, records and
-documents. Run r22 (0dee4d8, record `runs/r22_port_buffers.rst`) took the
-port buffers through placement and the clock tree and was stopped before
-global route; no routed figure of it exists yet.
+layout is run r18's bit for bit, from run r21 at commit 4f78a03 (record
+`runs/r21_eco_closure.rst`, sign-off lines `runs/r21_signoff.txt`), and
+from run r22 at commit 6a3e59e (record `runs/r22_port_buffers.rst`,
+sign-off lines `runs/r22_signoff.txt`), each as the table names it. Main
+is at the commit that carries this file; the commits after 6a3e59e change
+records and documents only.
+
+Run r22 is the flow of commit 6a3e59e in the main checkout, from the
+floorplan (the place stage's port buffers change a file that every stage
+hashes) to the final stage, with the ECO stage's weak driver edits
+(`flow/scripts/weak_drivers.tcl`) and a fast hold margin of 0.08 ns; its
+first ECO try stopped in hold repair on GRT-0232 and the incremental route
+now allows congestion from its start. A partial sign-off (slack,
+electrical, antenna, routing, clocks, LVS; drc and the other groups not
+run) gave `SIGNOFF PARTIAL`: routing, LVS and clocks pass; electrical 25
+of 28 items, with every port buffered and one macro output at 66.0 fF
+against 64 fF; setup -0.395 ns on 66 endpoints, at a macro read path whose
+capture register stands far from its macro; hold met, +0.032 ns at fast;
+antenna 4 nets; the router left no mark. The own checks but the IR map
+pass on its netlist (5 of 5, CLOCK TREE PASS with skew 0.484 ns, VIEWS
+AGREE on 41 items). No whole sign-off of r22 exists yet.
 
 Run r21 is `make signoff THREADS=6 SIGNOFF_FLAGS=--record` in the release run's
 clean clone pulled to 4f78a03: make took synthesis to detailed route as
@@ -139,24 +153,25 @@ holds run r21's 18 figures (written by its `--record`; r19's before it).
 
 Open, each with its row in `signoff/pending`:
 
-- Routed setup: -0.392 ns on 68 endpoints, TNS -5.30 ns (r21; r19
-  -0.867 ns on 128), from the time base's `time_check` to the decision
-  checker's copy register `u_wanted_take`: about 2 ns of the 7.9 ns path
-  are wire buffers on long nets and single-strength gates on long wires,
-  which the ECO stage's setup repair, reading global-route estimates for
-  the nets it changes, does not size (record r21).
-- Electrical (r21): one macro output over its capacitance limit
-  (`g_count[1]` B_DOUT[28], 71.8 fF against 64 fF at slow) and 108 ports
-  that meet logic with no buffer. The place stage now buffers every
-  signal port (commit 674f4ad; tested on r19's globally placed
-  database only, record r21); no routed run has it yet.
-- Antenna: 5 nets after three antenna rounds (r21; r19, one round: 152).
-- Routing marks: after r21's third antenna round the router left 9 Metal2
-  spacing marks between signal nets and two clock nets' double-spacing
-  rule, at two places. Sign-off's routing group holds such nets to the
-  LEF's spacing and passes; the double spacing is broken there.
-- Hold at fast is met by +0.002 ns in r21 (bank 3's link macro address),
-  with no margin left.
+- Routed setup: -0.395 ns on 66 endpoints, TNS -4.78 ns (r22 partial
+  sign-off; r21 -0.392 ns on 68, r19 -0.867 ns on 128). The worst path
+  leaves bank 2's descriptor macro at A_DOUT[13] after 6.77 ns of its
+  8.33 ns period (clock-to-output at slow) and crosses seven buffers,
+  1.39 ns, to its read capture register, which the placer put far from
+  the macro; no flow script holds read capture registers at their
+  macros. The next misses (decision checker to the bank ports'
+  `desc_row`) are 0.26 ns or less. r21's worst path (single-strength
+  gates on long wires, time base to `u_wanted_take`), at which the ECO
+  stage's weak driver edits were aimed, is not among r22's 25 worst.
+- Electrical (r22 partial): one macro output over its capacitance limit
+  at slow (`g_bank[1].u_desc` A_DOUT[13], 66.0 fF against 64 fF) in each
+  mode; r21's miss was another output, at 71.8 fF. The port buffer item
+  passes (0 ports; r21: 108).
+- Antenna: 4 nets after three antenna rounds (r22 partial; r21: 5; r19,
+  one round: 152).
+- Run r22 has no whole sign-off: drc, IR, power, the function groups and
+  the rest were not run on it (record r22), and `runs/signoff.csv` keeps
+  r21's figures.
 - The clock balance adds 95 chain buffers to the earlier tiles, padding in
   the upper tree: a known deviation from a tree without padding.
 - Mutants: 23 of 30 caught over all modules, 26 needed (again in run r21,
@@ -177,7 +192,8 @@ Open, each with its row in `signoff/pending`:
   synthesis to placement about 2 hours, clock tree 9 minutes, global route
   35, detailed route 66, ECO stage 48, final 4; sign-off 141 minutes with
   6 jobs, own checks about 10 plus 13 for the views; r21's ECO stage with
-  three antenna rounds 100 minutes, its sign-off about 130 minutes). The release build ran over two
+  three antenna rounds 100 minutes, its sign-off about 130 minutes; r22's
+  detailed route 53 minutes, ECO stage 95 minutes). The release build ran over two
   sessions, make resuming from its content stamps (record r19).
 - The bench model accepts only the value before the first and the newest
   value when `LEAD` or a residence limit is written twice within 16 cycles
@@ -199,7 +215,10 @@ Open, each with its row in `signoff/pending`:
 - Port buffers: sign-off's electrical item port_buffers failed in runs r18
   and r19 (126 ports), and their records, the README and the pending row
   did not name it, since the group's printed lines left it among "and 4
-  more in report.json"; found in r21 (record r21).
+  more in report.json"; found in r21 (record r21), met in r22.
+- The sign-off excerpt files of runs r19 and r21 carried fragments of
+  pending reasons after the placeholder where a reason holds a bracket;
+  those lines now end at the placeholder.
 - The placement stage names each reset tree buffer and its net alike, and
   the clock tree stage renames the nets, so a placed database cannot be
   read by sign-off's netlist checks.
