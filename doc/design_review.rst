@@ -427,7 +427,9 @@ planned has not been run yet.
        48 fF), in sign-off: every macro input within its slew limit at
        every corner, one macro output over its limit
        (g_count[1].u_count.u_macro/B_DOUT[28], 71.8 fF at slow, 64.8 fF at
-       typical, against 64 fF; record r21). Open for that output
+       typical, against 64 fF; record r21). Run r22 (6a3e59e), partial
+       sign-off: another output over, g_bank[1].u_desc.u_macro/A_DOUT[13],
+       66.0 fF at slow against 64 fF (record r22). Open for that output
    * - P14
      - Setup repair in the ECO stage stopped after 2 passes at -1.018 ns
        on its global-route reading (run r18), on paths whose drivers are
@@ -444,7 +446,15 @@ planned has not been run yet.
        Run r21 (4f78a03, setup margin 0.10 ns, hold margin 0.05 ns), in
        sign-off: setup -0.392 ns, TNS -5.30 ns, 68 endpoints; hold met,
        worst +0.002 ns at fast (record r21). Open: the repair leaves
-       single-strength gates on long wires of the worst paths
+       single-strength gates on long wires of the worst paths. Then the
+       ECO stage sizes up each gate on a path below the setup margin whose
+       slow output slew exceeds 0.30 ns, or buffers it where the library
+       has no larger size (weak_drivers.tcl, 94303b8), with a fast hold
+       margin of 0.08 ns. Run r22 (6a3e59e, with port buffers), partial
+       sign-off: 96 gates sized and 47 buffered; setup -0.395 ns, TNS
+       -4.78 ns, 66 endpoints; hold +0.032 ns at fast; r21's worst path no
+       longer among the 25 worst. Open: the worst path is now a macro read
+       (P16)
    * - P15
      - Sign-off's electrical item port_buffers failed in runs r18, r19
        and r21 (126, 126 and 108 ports meet logic with no buffer), and
@@ -458,7 +468,34 @@ planned has not been run yet.
      - place stage test on r19's globally placed database (record r21)
      - 279 ports met logic on r19's globally placed database, 0 after the
        change, with placed setup unchanged (-0.013 ns) and 2,231 um2 more
-       cell area. Open: no routed run or sign-off has it yet
+       cell area. Run r22 (6a3e59e), partial sign-off: item port_buffers
+       passes, 0 ports (record r22). Closed for the item; r22 has no whole
+       sign-off yet
+   * - P16
+     - The worst setup path of run r22 (-0.395 ns) leaves bank 2's
+       descriptor macro at A_DOUT[13], whose clock-to-output at slow takes
+       6.77 ns of the 8.33 ns period, and reaches its read capture
+       register through seven buffers (1.39 ns, 331 fF on the last
+       wire): the placer puts read capture registers where their other
+       nets pull, and no stage holds them at their macros.
+     - high
+     - Open. No change made yet; a fix would put each macro's read
+       capture registers beside its output pins (at placement, or by
+       moving the endpoint register in the ECO stage), so that the wire
+       after the macro is short and the long wire follows the register.
+     - run r22's partial sign-off (record r22)
+     - open
+   * - P17
+     - Run r22's ECO stage stopped in its hold repair (0.08 ns margin,
+       474 endpoints) with GRT-0232, routing congestion too high, raised
+       by the repair's own incremental global route, which the stage had
+       started without -allow_congestion.
+     - medium
+     - The incremental route allows congestion from its start as at its
+       end, leaving the overflow to the detailed router (6a3e59e).
+     - run r22's second ECO try (record r22)
+     - the stage ran through: hold repair added 53 buffers, the router
+       ended each of its four routes at 0 violations (closed)
 
 Review of the bank corridor
 ===========================
