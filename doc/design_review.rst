@@ -477,7 +477,9 @@ planned has not been run yet.
        6.77 ns of the 8.33 ns period, and reaches its read capture
        register through seven buffers (1.39 ns, 331 fF on the last
        wire): the placer puts read capture registers where their other
-       nets pull, and no stage holds them at their macros.
+       nets pull, and no stage holds them at their macros. Of the 672
+       macro output pins, 2 have negative slack and 16 less than 0.3 ns
+       (11 on gate list 0's macro), on a reading of r22's final database.
      - high
      - Open. No change made yet; a fix would put each macro's read
        capture registers beside its output pins (at placement, or by

@@ -116,6 +116,12 @@ slack, electrical``; every miss is under its pending row.
   weak driver edits were aimed, is not among the 25 worst paths of this
   run's report. No flow script places the read capture registers at
   their macros; the placer puts them where their other nets pull.
+  A reading of the final database with its extraction at slow in func
+  (OpenROAD, the flow's corner scaling; it gives -0.395 ns at the same
+  pin) times 672 macro output pins: 2 have negative slack (the pin above
+  and gate list 0's A_DOUT[42], -0.042 ns) and 16 less than 0.3 ns (11 of
+  them on gate list 0's macro), so only a few read paths are long. The
+  reading is a script run once by hand and not committed.
 - electrical: 25 of 28 items. ``port_buffers`` passes: 0 ports meet
   logic with no buffer between (r21: 108). One macro output over its
   capacitance limit at slow in each mode:
