@@ -7,7 +7,7 @@ Run
 
 An ECO test on run r18's routed database (``8_detail_route.odb``, which
 the release build reproduced bit for bit, record r19), in a checkout of
-its own with the ECO stage and settings of this record, run by hand beside
+its own with the ECO stage and settings of this record, run outside make beside
 the release build. It takes on three open rows of r18: electrical misses
 at the SRAM macro pins, setup, and antenna. It did not finish: its routed
 figures were measured on a fourth try, by the stage's own extraction (see

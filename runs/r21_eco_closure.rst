@@ -142,7 +142,7 @@ of the 34 ports it leaves out (``scan_enable``, ``test_mode``, the 16
 ``scan_in`` and 16 ``scan_out``), and stops if a port still meets logic.
 
 Place stage test (commit 674f4ad): the place stage alone on r19's globally
-placed database, 4 threads, by hand outside make. It ran through: placed
+placed database, 4 threads, outside make. It ran through: placed
 setup -0.013 ns, TNS -0.013 ns, hold -0.671 ns before the tree, as r19's
 place stage; design area 3,824,331 um2 against 3,822,100 (56%). The
 stage's port count (``unbuffered_ports`` in ``setup.tcl``) reads 0 ports
@@ -165,7 +165,7 @@ repair read -0.331 ns on global-route estimates for the nets it changed
 and the extraction for the rest, and did not size those gates; the routed
 and extracted figure is 0.06 ns worse. Not mended in this run.
 
-A probe after the run, by hand on r21's final database with the ECO
+A probe after the run, outside make, on r21's final database with the ECO
 stage's extraction: ``repair_timing -setup -sequence "sizeup,swap"``
 (sizing and pin swaps only, 0.10 ns margin), to see what sizing on the
 extracted wires could take. It found 146 endpoints under the margin and

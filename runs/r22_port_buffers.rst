@@ -121,7 +121,7 @@ slack, electrical``; every miss is under its pending row.
   pin) times 672 macro output pins: 2 have negative slack (the pin above
   and gate list 0's A_DOUT[42], -0.042 ns) and 16 less than 0.3 ns (11 of
   them on gate list 0's macro), so only a few read paths are long. The
-  reading is a script run once by hand and not committed.
+  reading's script is not in the repository.
 - electrical: 25 of 28 items. ``port_buffers`` passes: 0 ports meet
   logic with no buffer between (r21: 108). One macro output over its
   capacitance limit at slow in each mode:
