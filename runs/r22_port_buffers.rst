@@ -131,6 +131,16 @@ slack, electrical``; every miss is under its pending row.
 - antenna: 4 nets (r21: 5), worst net23050 on Metal3 at a gate engine's
   ``window_end[14]`` register input, ratio 318.1 against 200.
 
+Second partial sign-off
+=======================
+
+``signoff run signoff/yoakum_qm.toml --only
+equiv,structure,gatesim,placement --out build/signoff/r22_partial2 -j 8``
+on the same database: ``SIGNOFF PARTIAL yoakum_qm (not signed off): 4
+passed``. equiv 6 of 6 (compared with scan_enable and test_mode at 0, as
+the group notes), structure 6 of 6, gatesim 24 of 24, placement 3 of 3;
+sign-off's figures die_area_um2 6.9991e6 and cell_area_um2 2.9956e6.
+
 Own checks
 ==========
 
@@ -146,8 +156,8 @@ on 41 items.
 Not run or not measured
 =======================
 
-- drc, IR and power, the function groups (bench, coverage, mutants,
-  gatesim), equivalence and every other sign-off group; no
+- drc, IR and power, the function groups (bench, coverage, mutants),
+  and the sign-off groups not named above; no
   ``--record``: ``runs/signoff.csv`` keeps run r21's figures.
 - The IR map of the own checks.
 - The weak driver edits' gain alone: this run also differs from r21 in

@@ -102,7 +102,9 @@ run) gave `SIGNOFF PARTIAL`: routing, LVS and clocks pass; electrical 25
 of 28 items, with every port buffered and one macro output at 66.0 fF
 against 64 fF; setup -0.395 ns on 66 endpoints, at a macro read path whose
 capture register stands far from its macro; hold met, +0.032 ns at fast;
-antenna 4 nets; the router left no mark. The own checks but the IR map
+antenna 4 nets; the router left no mark. A second partial sign-off
+passes equivalence, structure, gatesim and placement on the same
+database. The own checks but the IR map
 pass on its netlist (5 of 5, CLOCK TREE PASS with skew 0.484 ns, VIEWS
 AGREE on 41 items). No whole sign-off of r22 exists yet.
 
