@@ -141,6 +141,17 @@ passed``. equiv 6 of 6 (compared with scan_enable and test_mode at 0, as
 the group notes), structure 6 of 6, gatesim 24 of 24, placement 3 of 3;
 sign-off's figures die_area_um2 6.9991e6 and cell_area_um2 2.9956e6.
 
+Third partial sign-off
+======================
+
+``signoff run signoff/yoakum_qm.toml --only
+macros,grid,power,ir,corners,parasitics,sdc,constrained,exceptions,size,crossings
+--out build/signoff/r22_partial3 -j 10`` on the same database:
+``SIGNOFF PARTIAL yoakum_qm (not signed off): 11 passed``, every one of
+them. Static IR drop at the workload's power, 174.07 mW: 14.1 mV (1.17%)
+on VDD and 14.0 mV (1.16%) on VSS against 1.6% (r21: 14.1 and 14.0 mV at
+173.6 mW).
+
 Own checks
 ==========
 
@@ -156,10 +167,11 @@ on 41 items.
 Not run or not measured
 =======================
 
-- drc, IR and power, the function groups (bench, coverage, mutants),
-  and the sign-off groups not named above; no
+- drc, rtl, goals, faults, record and the function groups (design,
+  bench, coverage, mutants; the RTL and bench are those that every landing
+  check runs); no
   ``--record``: ``runs/signoff.csv`` keeps run r21's figures.
-- The IR map of the own checks.
+- The IR map of the own checks, which reads a whole sign-off's folder.
 - The weak driver edits' gain alone: this run also differs from r21 in
   its placement (port buffers) and hold margin, so the change of the
   worst path is not credited to one of them.

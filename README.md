@@ -104,7 +104,10 @@ against 64 fF; setup -0.395 ns on 66 endpoints, at a macro read path whose
 capture register stands far from its macro; hold met, +0.032 ns at fast;
 antenna 4 nets; the router left no mark. A second partial sign-off
 passes equivalence, structure, gatesim and placement on the same
-database. The own checks but the IR map
+database, and a third the macros, grid, power, IR (14.1 mV on VDD at
+174.1 mW), corners, parasitics, sdc, constrained, exceptions, size and
+crossings groups; drc, rtl, goals and the function groups were not run
+on r22. The own checks but the IR map
 pass on its netlist (5 of 5, CLOCK TREE PASS with skew 0.484 ns, VIEWS
 AGREE on 41 items). No whole sign-off of r22 exists yet.
 
@@ -171,9 +174,9 @@ Open, each with its row in `signoff/pending`:
   passes (0 ports; r21: 108).
 - Antenna: 4 nets after three antenna rounds (r22 partial; r21: 5; r19,
   one round: 152).
-- Run r22 has no whole sign-off: drc, IR, power, the function groups and
-  the rest were not run on it (record r22), and `runs/signoff.csv` keeps
-  r21's figures.
+- Run r22 has no whole sign-off: drc, rtl, goals and the function groups
+  were not run on it (record r22; three partial sign-offs ran every other
+  group), and `runs/signoff.csv` keeps r21's figures.
 - The clock balance adds 95 chain buffers to the earlier tiles, padding in
   the upper tree: a known deviation from a tree without padding.
 - Mutants: 23 of 30 caught over all modules, 26 needed (again in run r21,
