@@ -77,7 +77,7 @@ them.
 | Detailed route | no violation | sign-off's routing group clean (6 of 6 items) and the router left no mark after the ECO stage's third antenna round (r21: 9 Metal2 spacing marks against two clock nets' double-spacing rule; release run r19: 0) | r22 partial sign-off (6a3e59e) |
 | Antenna | no violation | 4 nets in sign-off (worst ratio 318.1 on Metal3 against 200) after three antenna rounds in the ECO stage (1,085, 162, 24 nets before them); r21: 5 nets; release run r19, one round: 152 | r22 partial sign-off (6a3e59e) |
 | Electrical | slew, capacitance and fanout limits at every corner; a buffer at each port | 25 of 28 items: every port buffered (item port_buffers, 0 ports; r21: 108), every slew and fanout item met; one macro output over its capacitance limit at slow in each mode (`g_bank[1].u_desc` A_DOUT[13], 66.0 fF against 64 fF; 59.5 fF at typical). r21: 21 of 28; release run r19: 3 slew and 5 capacitance misses at macro pins at slow | r22 partial sign-off (6a3e59e) |
-| Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid (r21: 14.1 and 14.0 mV at 173.6 mW; r22's partial sign-off at 6a3e59e: 14.1 and 14.0 mV at 174.1 mW); the uniform grid on the same layout: 20.83 and 20.58 mV (fails, `make ir-before` on r18); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r19 release sign-off (e68c808); r18 (39cc2a9) |
+| Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid (r21: 14.1 and 14.0 mV at 173.6 mW; r22's partial sign-off at 6a3e59e: 14.1 and 14.0 mV at 174.1 mW); the uniform grid on the same layout: 20.83 and 20.58 mV (fails, `make ir-before` on r18); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r19 release sign-off (e68c808); r18 (39cc2a9); r22 partial sign-off (6a3e59e) |
 | DRC, LVS | clean | both clean: every deck of the drc group (the kit's SRAMs as black boxes, density not checked, as the group notes) and LVS, in release run r19 and again in r21; LVS clean again in r22's partial sign-off, whose drc was not run | r19 release sign-off (e68c808), r21 sign-off (4f78a03), r22 partial (6a3e59e) |
 
 ## Status
