@@ -123,6 +123,7 @@ module datapath
   logic                                    flush_heads;
   logic                                    flush_checker;
   logic                                    flush_counts;
+  logic                                    flush_return;
   logic [QUEUE_GROUPS-1:0]                 flush_queue_group;
   logic [QUEUE_GROUPS-1:0]                 flush_head_group;
 
@@ -139,6 +140,7 @@ module datapath
   logic                                    take_valid;
   logic                                    drop_valid;
   logic                                    sent_valid;
+  logic                                    return_valid;
 
   // Heads
   logic [QUEUES-1:0]                       head_valid;
@@ -200,7 +202,14 @@ module datapath
   assign take_valid  = decision_valid && decision_kind != KIND_NONE;
   assign drop_valid  = decision_valid && decision_kind == KIND_DROP;
   assign sent_valid  = decision_valid && decision_kind == KIND_SEND;
+
+  // A decision that meets the flush on its way to tx_ is never driven, and
+  // every unit it would update drops it with its own flush copy, the handle
+  // return included.
+  assign return_valid = drop_valid && !flush_return;
+
   assign depth_value = queue_count[depth_select];
+
   // --------------------------------------------------------------------------
   // Flush copies
   // --------------------------------------------------------------------------
@@ -259,6 +268,13 @@ module datapath
     .rst_n    (rst_n),
     .data_in  (flush_request),
     .data_out (flush_counts)
+  );
+
+  copy_register u_flush_return (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .data_in  (flush_request),
+    .data_out (flush_return)
   );
 
   for (genvar group = 0; group < QUEUE_GROUPS; group++) begin : g_flush
@@ -527,7 +543,7 @@ module datapath
     .clk            (clk),
     .rst_n          (rst_n),
     .clear          (core_clear),
-    .drop_valid     (drop_valid),
+    .drop_valid     (return_valid),
     .drop_handle    (decision_handle),
     .discard_valid  (discard_valid),
     .discard_handle (discard_handle),

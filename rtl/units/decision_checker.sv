@@ -127,14 +127,16 @@ module decision_checker
 
   // After a send or a none the port is not served again until its request
   // has been seen low, so a request still high from the MAC's side is
-  // never answered twice. answered is set with the decision register.
+  // never answered twice. answered is set with the decision register, and
+  // it only counts once the decision has passed the flush at the east edge,
+  // because a decision cut there never reaches tx_.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request <= '0;
       ignore  <= '0;
     end else begin
       request <= tx_request;
-      ignore  <= answered | (ignore & request);
+      ignore  <= (answered & {PORTS{!clear}}) | (ignore & request);
     end
   end
 
