@@ -145,6 +145,7 @@ module yoakum_qm
   logic                                run_request;
   logic [MACRO_COUNT-1:0]              macro_mask;
   logic                                bist_core_ready;
+  logic                                bist_run_mark;
   logic                                bist_busy;
   logic                                bist_done;
   logic                                bist_fail;
@@ -368,6 +369,7 @@ module yoakum_qm
     .run_request        (run_request),
     .macro_mask         (macro_mask),
     .core_ready         (bist_core_ready),
+    .run_mark           (bist_run_mark),
     .busy               (bist_busy),
     .done               (bist_done),
     .fail               (bist_fail),
@@ -402,6 +404,7 @@ module yoakum_qm
     .run_request  (run_request),
     .macro_mask   (macro_mask),
     .core_ready   (bist_core_ready),
+    .run_mark     (bist_run_mark),
     .busy         (bist_busy),
     .done         (bist_done),
     .fail         (bist_fail),

@@ -106,6 +106,11 @@ from   = ["u_memory_bist.core_ready", "u_memory_bist.busy", "u_memory_bist.done"
 reason = "BIST status levels core_ready, busy and done, clk to tck"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_memory_bist.run_mark"]
+reason = "BIST run mark, clk to tck. It toggles two clk cycles after each start, once done is low, and ends the hiding of the previous result on tck"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_memory_bist.signature", "u_memory_bist.fail"]
 reason = "signature and fail flag held while done is set, and captured on tck only behind the synchronized done"

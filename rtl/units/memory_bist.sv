@@ -19,6 +19,7 @@ module memory_bist
 
   // To the test data register, held while done is set
   output logic                         core_ready,
+  output logic                         run_mark,
   output logic                         busy,
   output logic                         done,
   output logic                         fail,
@@ -80,6 +81,22 @@ module memory_bist
   end
 
   assign start = run_sync && !run_previous;
+
+  // Run mark
+  // run_mark toggles two cycles after each start, when DONE of the previous
+  // run has been low for two cycles, so that a tck edge that sees the new
+  // mark also sees that DONE low.
+  logic [1:0] start_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_delay <= '0;
+      run_mark    <= 1'b0;
+    end else begin
+      start_delay <= {start_delay[0], start};
+      run_mark    <= run_mark ^ start_delay[1];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // March sequencer

@@ -22,6 +22,7 @@ module tap_register
 
   // From the core
   input  logic                         core_ready,
+  input  logic                         run_mark,
   input  logic                         busy,
   input  logic                         done,
   input  logic                         fail,
@@ -35,6 +36,7 @@ module tap_register
   // --------------------------------------------------------------------------
 
   logic core_ready_sync;
+  logic mark_sync;
   logic busy_sync;
   logic done_sync;
 
@@ -46,6 +48,13 @@ module tap_register
     .rst_n    (1'b1),
     .data_in  (core_ready),
     .data_out (core_ready_sync)
+  );
+
+  sync_cell u_mark_sync (
+    .clk      (tck),
+    .rst_n    (1'b1),
+    .data_in  (run_mark),
+    .data_out (mark_sync)
   );
 
   sync_cell u_busy_sync (
@@ -69,11 +78,14 @@ module tap_register
   logic [REGISTER_BITS-1:0] shift_register;
   logic                     update;
   logic                     run_taken;
+  logic                     run_start;
   logic                     start_pending;
+  logic                     mark_expected;
   logic                     result_valid;
 
   assign update    = tap_select && tap_update;
   assign run_taken = update && core_ready_sync;
+  assign run_start = run_taken && shift_register[0] && !run_request;
 
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
@@ -105,13 +117,17 @@ module tap_register
   // Result qualification
   // DONE of the previous run is still high here for a few cycles after a new
   // start, while the core already rewrites the signature. The result is
-  // hidden from the start until DONE has been seen low.
+  // hidden from the start until the core's run mark has taken the value that
+  // this start gives it. The mark changes only after DONE has fallen, and it
+  // keeps its value while tck is stopped.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       start_pending <= 1'b0;
-    end else if (run_taken && shift_register[0] && !run_request) begin
+      mark_expected <= 1'b0;
+    end else if (run_start) begin
       start_pending <= 1'b1;
-    end else if (!done_sync) begin
+      mark_expected <= !mark_sync;
+    end else if (mark_sync == mark_expected) begin
       start_pending <= 1'b0;
     end
   end
