@@ -394,6 +394,7 @@ module yoakum_qm
   tap_register u_tap_register (
     .tck          (tck),
     .trst_n       (tap_rst_n),
+    .core_rst_n   (rst_n),
     .scan_enable  (scan_enable),
     .tap_tdi      (tap_tdi),
     .tap_tdo      (tap_tdo),

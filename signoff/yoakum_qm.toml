@@ -120,7 +120,15 @@ reason = "signature and fail flag held while done is set, and captured on tck on
 # ------------------------------------------------------------------
 
 # test_mode is 0 in func and mbist, so each raw reset meets only its
-# own reset synchronizer there.
+# own reset synchronizer there, and the core reset also the tck copy of
+# core_ready.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_tap_register.u_core_ready_sync.*"]
+modes  = ["func", "mbist"]
+reason = "the core reset pin clears the tck copy of core_ready at once, so that an Update-DR during a core reset is refused. Both stages reset to 0 and take 0 until the core is out of reset, so the release changes no value"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "rst_reg_n", "trst_n"]

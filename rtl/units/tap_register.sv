@@ -7,6 +7,7 @@ module tap_register
 (
   input  logic                         tck,
   input  logic                         trst_n,
+  input  logic                         core_rst_n,
   input  logic                         scan_enable,
 
   input  logic                         tap_tdi,
@@ -40,15 +41,18 @@ module tap_register
   logic busy_sync;
   logic done_sync;
 
-  // These follow the core alone, so trst_n leaves them running and a capture
-  // right after a test reset already shows the state of the core.
-
+  // The core reset pin clears the copy of CORE_READY at once, so that an
+  // Update-DR in the first tck cycles of a core reset is refused, and the
+  // first tck edge after any core reset still sees CORE_READY 0.
   sync_cell u_core_ready_sync (
     .clk      (tck),
-    .rst_n    (1'b1),
+    .rst_n    (core_rst_n),
     .data_in  (core_ready),
     .data_out (core_ready_sync)
   );
+
+  // These follow the core alone, so trst_n leaves them running and a capture
+  // right after a test reset already shows the state of the core.
 
   sync_cell u_mark_sync (
     .clk      (tck),
@@ -79,6 +83,8 @@ module tap_register
   logic                     update;
   logic                     run_taken;
   logic                     run_start;
+  logic                     run_cut;
+  logic                     result_due;
   logic                     start_pending;
   logic                     mark_expected;
   logic                     result_valid;
@@ -87,11 +93,28 @@ module tap_register
   assign run_taken = update && core_ready_sync;
   assign run_start = run_taken && shift_register[0] && !run_request;
 
+  // A core reset seen between a start and its result ends that start or run
+  // without a result. RUN is cleared then, so that the tester reads RUN 0
+  // and starts again.
+  assign run_cut = result_due && !core_ready_sync;
+
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       run_request <= 1'b0;
     end else if (run_taken) begin
       run_request <= shift_register[0];
+    end else if (run_cut) begin
+      run_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      result_due <= 1'b0;
+    end else if (run_start) begin
+      result_due <= 1'b1;
+    end else if (result_valid || !core_ready_sync) begin
+      result_due <= 1'b0;
     end
   end
 
@@ -132,7 +155,7 @@ module tap_register
     end
   end
 
-  assign result_valid = done_sync && !start_pending;
+  assign result_valid = done_sync && core_ready_sync && !start_pending;
 
   // --------------------------------------------------------------------------
   // Shift register
@@ -148,7 +171,7 @@ module tap_register
     result_valid,
     busy_sync,
     macro_mask,
-    run_request
+    run_request && !run_cut
   };
 
   clock_gate u_shift_gate (
