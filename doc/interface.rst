@@ -174,11 +174,11 @@ high, which is edge 1. The block picks one requesting port per issue slot,
 round robin among ports, and issues at most one port every four cycles. A
 decision appears on ``tx_`` at edge 6 after an uncontended request, so the
 first decision is at most 7 edges after the request. A port whose head was
-dropped is judged again at once, and its next decision comes four cycles after
-the drop. Edges are counted where the ports sample, so the first decision is
-the one that the MAC samples at edge 6. The decision that the MAC samples at
-edge ``s`` uses ``time_ns`` as the block sampled it at edge ``s - 4``, which is
-written ``now`` below.
+dropped takes its next turn in the round robin, so its next decision comes four
+cycles after the drop when no other port is waiting. Edges are counted where
+the ports sample, so the MAC samples the first decision at edge 7, six cycles
+after edge 1. The decision that the MAC samples at edge ``s`` uses ``time_ns``
+as the block sampled it at edge ``s - 4``, which is written ``now`` below.
 
 The reset value of ``LEAD`` (128 ns) covers the three cycles from ``now`` to the
 decision at the pin, 5.4 ns of external delay, and a MAC that puts the first
