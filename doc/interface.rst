@@ -78,9 +78,10 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. Each domain has an active-low
 reset that is asserted asynchronously and released inside the block on the
-second rising edge of its clock after the pin rises. A reset pin must stay low
-for at least two cycles of its clock. The effect of each reset alone is given
-in the following table.
+second rising edge of its clock after the pin rises, and the domain first
+samples its inputs at the edge after that. A reset pin must stay low for at
+least two cycles of its clock. The effect of each reset alone is given in the
+following table.
 
 ==============  =================================================================================
 Reset           Effect
@@ -88,12 +89,14 @@ Reset           Effect
 ``rst_n``       Every queue is emptied and every descriptor slot is free. The handles of the
                 frames that were queued are not returned, because the buffer manager is reset
                 with the switch, and handles not yet taken on ``free_`` and count updates in
-                progress are lost too. ``enq_ready``, ``tx_valid`` and ``free_valid`` are low while
-                the reset is asserted and until it has been released. Control registers take
-                their reset values, so ``CONTROL.ENABLE`` is 0, and ``STATUS.CONTENTS_LOST``
-                is set, since a write in progress to a gate list or a limit can be corrupted.
-                Gate lists, limits and counts are otherwise kept. A register access that meets
-                the reset is completed after it. A memory BIST run is stopped and not restarted.
+                progress are lost too. ``enq_ready``, ``tx_valid`` and ``free_valid`` are low
+                while the reset is asserted and until it has been released. A ``tx_request`` that
+                is high after the release is answered, also one that was answered before the
+                reset. Control registers take their reset values, so ``CONTROL.ENABLE`` is 0, and
+                ``STATUS.CONTENTS_LOST`` is set, since a write in progress to a gate list or a
+                limit can be corrupted. Gate lists, limits and counts are otherwise kept. A
+                register access that meets the reset is completed after it. A memory BIST run is
+                stopped and not restarted.
 ``rst_reg_n``   ``reg_acknowledge`` is low while the reset is asserted. An access that was in
                 progress either takes effect once or not at all. After the release the first
                 access is acknowledged normally. Nothing in the core changes.
@@ -112,10 +115,10 @@ Enqueue
 
 A descriptor is transferred on each rising edge of ``clk`` at which
 ``enq_valid`` and ``enq_ready`` are both high. ``enq_ready`` does not depend
-on ``enq_valid``. After a transfer ``enq_ready`` is low for at least three
-cycles, so the block takes at most one descriptor every four cycles, and it
-takes one every four cycles while slots, handle-return space and the enable
-allow.
+on ``enq_valid``. An offer that is not taken may change or be withdrawn.
+After a transfer ``enq_ready`` is low for at least three cycles, so the block
+takes at most one descriptor every four cycles, and it takes one every four
+cycles while slots, handle-return space and the enable allow.
 
 Each accepted descriptor gets the deadline ``enq_timestamp + LIMIT[stream]``
 (modulo 2^32), from the residence limit of its stream at the time of the
@@ -243,7 +246,7 @@ than 2^20 ns, as a time step. On a time step the block
 
 * sets ``STATUS.TIME_STEP``,
 * closes every gate of every port until its list is restarted by a write to
-  ``GATE_BASE_TIME[p]``,
+  ``GATE_BASE_TIME[p]`` or by setting ``CONTROL.ENABLE``,
 * runs a forced aging pass that marks every queued frame expired, with
   ``enq_ready`` low from at most 8 cycles after the step until the pass ends
   (at most 4,096 cycles).
@@ -253,14 +256,17 @@ Handle return
 
 A handle is transferred on each rising edge at which ``free_valid`` and
 ``free_ready`` are both high. ``free_valid`` stays high and ``free_handle``
-stays the same until the transfer. The return buffer holds four handles. While ``enq_ready`` is high one entry is
-held for a possible discard, so a decision is started only when another entry
-is free. An
-entry is reserved when a port is started for a decision and when a descriptor
-is accepted, and the reservation is released when no discard follows. So a low
-``free_ready`` slows decisions and enqueues and never loses a handle. Handles
-leave in the order in which their frames were discarded, and the order of a
-decision drop and an enqueue discard in the same cycle is free.
+stays the same until the transfer. The return buffer holds four handles. While
+``enq_ready`` is high one entry is held for a possible discard, so a decision
+is started only when another entry is free. An entry is reserved when a port
+is started for a decision and when a descriptor is accepted, and the
+reservation is released when no discard follows. The enqueue side holds one
+entry at a time, so handle-return space holds ``enq_ready`` low only while two
+or more handles wait. So a low ``free_ready`` slows decisions and enqueues and
+never loses a handle. Handles leave in the order in which their frames were
+discarded, and an enqueue discard's handle leaves before that of a drop sampled
+on ``tx_`` four or more cycles after the enqueue's transfer, and after it
+otherwise.
 
 Register port
 =============
@@ -312,15 +318,18 @@ cleared by writing 1. ``STATUS.AGING_FORCED`` reads 1 while a forced aging
 pass runs.
 
 Setting ``CONTROL.ENABLE`` starts every port's list at its
-``GATE_BASE_TIME``. A write to ``GATE_BASE_TIME[p]`` while enabled restarts
-port ``p``'s list at the written time. Gates stay closed until the list's
-start time, which must lie between 4 us and 2^30 ns after the write.
+``GATE_BASE_TIME``. Writing 1 while ``ENABLE`` is 1 changes nothing. A write
+to ``GATE_BASE_TIME[p]`` while enabled restarts port ``p``'s list at the
+written time. Gates stay closed until the list's start time, which must lie
+between 4 us and 2^30 ns after the write.
 
 The memories are mapped as in the following table. Each gate-list entry and
 each limit is 64 bits wide and is written as two words. A write to the low
 word (even address) is held in a staging register, and a write to the high
 word (odd address) writes the staged low word and the high word to the memory
-together. A read of either word reads the memory.
+together. Gate-list entries share one staging register and limits another, so
+each high word must follow its own low word. A read of either word reads the
+memory.
 
 =============  ======================  =====  ====================================================
 Address        Name                    Type   Fields
@@ -404,7 +413,8 @@ Bits     Name        Function
 
 DONE is cleared when a run starts. From the Update-DR that raises RUN until the
 core's DONE has been seen low, captures read DONE, FAIL and SIGNATURE as 0, so
-a capture never shows the previous run's result as the new one's. A run with an
+a capture never shows the previous run's result as the new one's. After a core
+reset DONE, FAIL and SIGNATURE read 0 until a run ends. A run with an
 empty mask tests nothing, clears the queues as any run does, and ends within 70
 cycles with the signature FFFFFFFF.
 
@@ -429,5 +439,5 @@ length is five reads per word per port.
 A run destroys the memory contents and the queues, and is meant for
 manufacturing and power-on test. While it runs no port accepts a transfer.
 When it ends, the queues and free slots are as after a core reset,
-``STATUS.CONTENTS_LOST`` is set and ``CONTROL.ENABLE`` is 0, so the gate lists
-and limits must be loaded again.
+``STATUS.CONTENTS_LOST`` is set, ``CONTROL.ENABLE`` is 0 and the other control
+registers keep their values, so the gate lists and limits must be loaded again.
