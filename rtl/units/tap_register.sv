@@ -155,7 +155,7 @@ module tap_register
     end
   end
 
-  assign result_valid = done_sync && core_ready_sync && !start_pending;
+  assign result_valid = done_sync && core_ready_sync && (!start_pending || mark_sync == mark_expected);
 
   // --------------------------------------------------------------------------
   // Shift register
