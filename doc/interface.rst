@@ -108,7 +108,8 @@ Reset           Effect
 A descriptor is transferred on ``enq_`` only while the core is out of reset,
 ``CONTROL.ENABLE`` is 1 and no BIST run is in progress. ``tx_request`` is not
 answered during a core reset or a BIST run, and is answered with kind none
-while ``CONTROL.ENABLE`` is 0.
+while ``CONTROL.ENABLE`` is 0. A request that a BIST start meets before its
+decision is on ``tx_`` is answered after the run.
 
 Enqueue
 =======
@@ -394,8 +395,9 @@ design for test (section Boundary Scan, TAP data registers). On a rising edge
 of ``tck`` with ``tap_select`` high, ``tap_capture`` loads the shift register,
 ``tap_shift`` shifts it one place toward bit 0 with ``tap_tdi`` entering bit 49,
 and ``tap_update`` copies bits 13 to 0 into the run and mask registers. Capture-DR
-loads RUN and MASK as last taken at Update-DR, and the status fields are valid
-from the first capture after ``trst_n`` is released.
+loads RUN and MASK as last taken at Update-DR, unless a core reset has cleared
+RUN as described below, and the status fields are valid from the first capture
+after ``trst_n`` is released.
 ``tap_tdo`` is bit 0 of the shift register. The layout is given in the
 following table.
 
@@ -412,16 +414,22 @@ Bits     Name        Function
 =======  ==========  =======================================================
 
 DONE is cleared when a run starts. From the Update-DR that raises RUN until the
-core's DONE has been seen low, captures read DONE, FAIL and SIGNATURE as 0, so
-a capture never shows the previous run's result as the new one's. After a core
-reset DONE, FAIL and SIGNATURE read 0 until a run ends. A run with an
-empty mask tests nothing, clears the queues as any run does, and ends within 70
-cycles with the signature FFFFFFFF.
+core has begun that run, captures read DONE, FAIL and SIGNATURE as 0, so a
+capture never shows the previous run's result as the new one's. This holds
+whether or not ``tck`` runs in between, and once the run has ended every
+capture shows its result. After a core reset DONE, FAIL and SIGNATURE read 0
+until a run ends. A run with an empty mask tests nothing, clears the queues as
+any run does, and ends within 70 cycles with the signature FFFFFFFF.
 
-Update-DR takes RUN only while CORE_READY is 1, so a run requested during a
-core reset is refused, and the tester sees CORE_READY 0 and tries again. A core
-reset alone never starts a run, because the core-side copy of RUN and its
-previous value both reset to 1.
+Update-DR takes RUN only while CORE_READY is 1. CORE_READY reads 0 from the
+moment ``rst_n`` falls until two ``tck`` edges after the core is out of reset,
+so a run requested at any time during a core reset is refused. A core reset
+that falls after the Update-DR that raises RUN, and before a ``tck`` edge has
+seen that run's DONE, ends the start or the run without a result and clears
+RUN. In both cases captures read RUN 0, and the tester starts again with RUN 0
+and then RUN 1. A core reset alone never starts a run, because the core-side
+copy of RUN and its previous value both reset to 1, and after a run whose DONE
+has been seen it leaves RUN at 1.
 
 The macros are numbered as follows: 0 to 3 the descriptor banks, 4 to 7 the
 link banks, 8 and 9 the gate lists of ports 0 to 3 and 4 to 7, 10 the

@@ -85,8 +85,11 @@ Edge  Stage
 
 The first decision therefore appears at edge 6. The checker
 issues at most one port in four cycles, so edges 2 to 5 of consecutive
-decisions do not overlap. The per-class checks at edge 4 implement the rule of
-the interface specification (section Decision rule) on the values the gate
+decisions do not overlap. A decision that meets the flush of a BIST start at
+edge 6 is not driven, and every unit drops its updates at that edge, so the
+decision takes no head, counts nothing, returns no handle and leaves the
+request to be answered after the run. The per-class checks at edge 4 implement
+the rule of the interface specification (section Decision rule) on the values the gate
 engines supply. With the signals of section `Gate engines`_ written without
 their ``gate_`` prefix, the checker evaluates for each class
 
@@ -366,12 +369,20 @@ read data                            clk to clk_reg   held while acknowledge is 
 RUN level                            tck to clk       two-flop synchronizer, resets to 1
 MASK                                 tck to clk       held, taken on the start of a run
 BUSY, DONE and CORE_READY levels     clk to tck       two-flop synchronizers
+run mark level                       clk to tck       two-flop synchronizer
 FAIL and SIGNATURE                   clk to tck       held while DONE is set
 ===================================  ===============  ======================================
 
 ``time_ns`` is synchronous to ``clk``. The reset pins are asserted
 asynchronously and released through ``reset_sync``, which ``test_mode``
-bypasses so that scan controls all resets.
+bypasses so that scan controls all resets. ``rst_n`` also clears the ``tck``
+synchronizer of CORE_READY directly. Both of its stages reset to 0 and take 0
+until the core is out of reset, so the release changes no value.
+
+The run mark toggles two ``clk`` cycles after each BIST start, once DONE is
+low. The test data register takes the value that the mark will have after its
+start and hides the result until the synchronized mark shows it, so a capture
+never shows the previous run's result, even where ``tck`` stops in between.
 
 Reset of one domain
 -------------------
@@ -389,8 +400,10 @@ each side ignores a handshake level it did not start      no false transfer afte
                                                           side, and a request that meets a core reset
                                                           completes after it
 RUN synchronizer and its previous value reset to 1        a core reset alone does not start a BIST run
-Update-DR takes RUN only while synchronized CORE_READY    a start requested during a core reset is
-is 1                                                      refused and shows CORE_READY 0, not lost
+``rst_n`` clears the ``tck`` copy of CORE_READY at once,  a start requested during a core reset is
+and Update-DR takes RUN only while it is 1                refused and shows CORE_READY 0, not lost
+a core reset seen on ``tck`` after a start and before     a start or run cut by the reset reads RUN 0,
+its DONE clears RUN                                       so the tester starts again
 ``STATUS.CONTENTS_LOST`` is set by any core reset,        a gate-list or limit write cut by the reset
 ``CONTROL.ENABLE`` resets to 0                            is reported, and enqueue and the gates stay
                                                           stopped until the lists are reloaded
