@@ -161,10 +161,20 @@ set core_box  [$block getCoreArea]
 set site_dbu  [expr {round(0.48 * $dbu)}]
 set occupied  [dict create]
 
+# Full placement blockages, which a fixed flop must not enter
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] == 0.0} { lappend hard_blockages [$blockage getBBox] }
+}
+
 proc row_free {row x width} {
-  global occupied site_dbu
+  global occupied site_dbu hard_blockages
   set box [$row getBBox]
   if {$x < [$box xMin] + 2 * $site_dbu || $x + $width > [$box xMax] - 2 * $site_dbu} { return 0 }
+  foreach blocked $hard_blockages {
+    if {$x < [$blocked xMax] && [$blocked xMin] < $x + $width &&
+        [$box yMin] < [$blocked yMax] && [$blocked yMin] < [$box yMax]} { return 0 }
+  }
   if {![dict exists $occupied [$row getName]]} { return 1 }
   foreach span [dict get $occupied [$row getName]] {
     lassign $span a b
@@ -231,6 +241,35 @@ foreach bterm [$block getBTerms] {
 puts "Output flip-flops fixed at their pins: $fixed_flops"
 
 # ----------------------------------------------------------------------------
+# Read capture registers
+# ----------------------------------------------------------------------------
+
+# A macro's clock-to-output takes up to 6.8 ns of the 8.33 ns period at the
+# slow corner, so each register that a macro output drives stands at that
+# pin and the long wire follows the register. Left to the placer, bank 2's
+# descriptor read register stood seven buffers from its pin (run r22).
+set read_flops {}
+foreach macro $macros {
+  foreach term [$macro getITerms] {
+    if {![$term isOutputSignal]} continue
+    set net [$term getNet]
+    if {$net eq "NULL"} continue
+    lassign [$term getAvgXY] found pin_x pin_y
+    foreach load [$net getITerms] {
+      set flop [$load getInst]
+      if {$flop eq $macro || [$flop findITerm CLK] eq "NULL"} continue
+      if {[[$load getMTerm] getName] ne "D" || [$flop getPlacementStatus] eq "FIRM"} continue
+      if {![fix_at_pin $flop $pin_x $pin_y]} {
+        puts "Error: no free site near [$macro getName]/[[$term getMTerm] getName] for [$flop getName]."
+        exit 1
+      }
+      lappend read_flops $flop
+    }
+  }
+}
+puts "Read capture registers fixed at their macro pins: [llength $read_flops]"
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
@@ -240,6 +279,13 @@ global_placement -density $place_density -routability_driven -pad_left 1 -pad_ri
 
 foreach channel $channel_blockages {
   odb::dbBlockage_destroy $channel
+}
+
+# Fixed, the read capture registers kept the legalizer from padding their
+# neighbours (DPL-0011 on 279 cells in the place stage), so they go back to
+# the legalizer, which moves them only as far as the padding needs.
+foreach flop $read_flops {
+  $flop setPlacementStatus PLACED
 }
 
 source [file join [file dirname [info script]] scan_chains.tcl]
