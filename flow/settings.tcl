@@ -322,8 +322,10 @@ set eco_antenna_passes    0
 # 127 with 2,332 diodes, and the router's violations from 21 to 8, in 55
 # minutes with four threads (record r15). Run r18's one round left 152 nets
 # (79 of their 199 missing pin ratios within 1.2 times the required one),
-# and a round took 18 minutes.
-set eco_antenna_rounds    3
+# and a round took 18 minutes. Run r22's three rounds went from 1,085 nets
+# to 162, 24 and 4, and the 4 stood in sign-off, so two more rounds are
+# allowed. The loop ends at the first round that finds none.
+set eco_antenna_rounds    5
 
 # Repair rounds, each on a fresh extraction with a reroute of the touched
 # nets only. A second round stopped on r15 try c (EST-0005), because the
