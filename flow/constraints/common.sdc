@@ -95,7 +95,8 @@ set_output_delay {*}$test_outside -min 0.0  [get_ports -filter "direction == out
 # ----------------------------------------------------------------------------
 
 # Each reset pin is asynchronous to its clock and meets only the reset
-# synchronizers outside scan, so it is bounded to one period of its own
+# synchronizers outside scan, and rst_n also the tck copy of core ready,
+# which it clears at once. Each pin is bounded to one period of its own
 # clock and carries no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -124,7 +124,7 @@ foreach name [unbuffered_ports] {
   [$buffer findITerm X] connect $new_net
   incr port_buffers
 }
-puts "Port buffers: $ports_before ports met logic, $port_buffers buffered by hand after buffer_ports"
+puts "Port buffers: $ports_before ports met logic, $port_buffers buffered at their pins after buffer_ports"
 if {[llength [unbuffered_ports]] > 0} {
   puts "Error: ports still meet logic: [unbuffered_ports]"
   exit 1
