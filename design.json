@@ -80,10 +80,8 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=refill_race",
+      "+test=refill_race,unserved_queue,lead_boundary",
       "+test=gate_lists",
-      "+test=unserved_queue",
-      "+test=lead_boundary",
       "+test=free_stall",
       "+test=time_step",
       "+test=resets",

@@ -191,6 +191,8 @@ module yoakum_qm_tb;
   int unsigned    seed;
   int unsigned    random_state;
   int             bench_errors;
+  int             earlier_errors;
+  real            watchdog_ns;
 
   // Enqueue source
   offer_t      offers [$];
@@ -1032,7 +1034,7 @@ module yoakum_qm_tb;
     $display("decisions %0d (send %0d, drop %0d, none %0d), enqueues %0d, discards %0d, in %0d cycles",
              model.decisions, model.sends, model.drops, model.nones, model.enqueues,
              model.discards, cycle);
-    errors = bench_errors + model.errors;
+    errors = bench_errors + earlier_errors + model.errors;
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -2710,26 +2712,11 @@ module yoakum_qm_tb;
   // Run
   // ==========================================================================
 
-  initial begin
-    model        = new();
-    cycle        = 0;
-    bench_errors = 0;
-    seed         = 1;
-    test_name    = "random";
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+  // Bench state at the start of each test
+  task automatic bench_defaults();
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     if (random_state == 0)
       random_state = 1;
-
-    time_origin_ns = 64'd1000000;
-    if (test_name == "workload" || test_name == "free_stall")
-      time_origin_ns = 64'h40000000 - 64'd60000;
-    if (test_name == "time_step")
-      time_origin_ns = 64'h1_0000_0000 - 64'd90000;
-    time_jump_ns = 0;
-    time_now     = time_for_cycle(1);
-    time_ns      = time_now[31:0];
 
     enq_valid      = 1'b0;
     enq_handle     = '0;
@@ -2756,7 +2743,7 @@ module yoakum_qm_tb;
     random_enqueue_percent = 0;
     random_ports           = PORTS;
     random_streams         = 1;
-    last_transfer          = -100;
+    last_transfer          = cycle - 100;
     expect_no_enqueue      = 0;
     enable_pending         = 0;
     free_mode              = FREE_ALWAYS;
@@ -2782,7 +2769,7 @@ module yoakum_qm_tb;
     window_last_decision   = 0;
     window_decisions       = 0;
     window_drops           = 0;
-    last_decision_seen     = 0;
+    last_decision_seen     = cycle;
     next_enq_valid         = 1'b0;
     next_offer             = '{default: 0};
     next_request           = '0;
@@ -2808,38 +2795,94 @@ module yoakum_qm_tb;
       raise_due[p]      = 1'b0;
       decisions_seen[p] = 0;
     end
+  endtask
 
-    bring_up();
-    model.period_ns = real'(period_ps) / 1000.0;
-    $display("test %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
-    case (test_name)
-      "workload":       test_workload();
-      "latency":        test_latency();
-      "refill_race":    test_refill_race();
-      "gate_lists":     test_gate_lists();
-      "unserved_queue": test_unserved_queue();
-      "lead_boundary":  test_lead_boundary();
-      "free_stall":     test_free_stall();
-      "time_step":      test_time_step();
-      "resets":         test_resets();
-      "bist":           test_bist();
-      "registers":      test_registers();
-      "random":         test_random();
-      default:          fail($sformatf("unknown test %s", test_name));
+  function automatic longint origin_for(string name);
+    if (name == "workload" || name == "free_stall")
+      return 64'h40000000 - 64'd60000;
+    if (name == "time_step")
+      return 64'h1_0000_0000 - 64'd90000;
+    return 64'd1000000;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":           test_workload();
+      "latency":            test_latency();
+      "refill_race":        test_refill_race();
+      "gate_lists":         test_gate_lists();
+      "unserved_queue":     test_unserved_queue();
+      "lead_boundary":      test_lead_boundary();
+      "free_stall":         test_free_stall();
+      "time_step":          test_time_step();
+      "resets":             test_resets();
+      "bist":               test_bist();
+      "registers":          test_registers();
+      "random":             test_random();
+      default:              fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // +test= names one test or several separated by commas. Each starts from
+  // a reset of all three domains and a new model, on the time line of the first.
+  initial begin
+    string tests [$];
+    string list;
+    int    first;
+    int    errors_before;
+
+    model          = new();
+    cycle          = 0;
+    bench_errors   = 0;
+    earlier_errors = 0;
+    seed           = 1;
+    list           = "random";
+    void'($value$plusargs("test=%s", list));
+    void'($value$plusargs("seed=%d", seed));
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+
+    time_origin_ns = origin_for(tests[0]);
+    time_jump_ns   = 0;
+    time_now       = time_for_cycle(1);
+    time_ns        = time_now[31:0];
+
+    foreach (tests[i]) begin
+      test_name = tests[i];
+      if (i > 0) begin
+        wait (!reg_busy);
+        earlier_errors += model.errors;
+        model = new();
+        if (origin_for(test_name) != origin_for(tests[0]))
+          fail($sformatf("bench error: test %s needs its own time line and must run alone", test_name));
+      end
+      bench_defaults();
+      bring_up();
+      model.period_ns = real'(period_ps) / 1000.0;
+      $display("test %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
+      watchdog_ns = $realtime + ((test_name == "latency") ? 1800000.0 : 500000.0);
+      errors_before = bench_errors + earlier_errors;
+      run_test(test_name);
+      if (tests.size() > 1)
+        $display("test %s: %0d mismatches", test_name, bench_errors + earlier_errors + model.errors - errors_before);
+    end
     finish_run();
   end
 
   // Watchdog, longer for the run that waits out a whole aging sweep
   initial begin
-    string name;
-    real   limit_ns;
-    limit_ns = 500000.0;
-    if ($value$plusargs("test=%s", name) && name == "latency")
-      limit_ns = 1800000.0;
-    #(limit_ns);
-    fail($sformatf("watchdog: run did not finish in %0.0f us of simulated time", limit_ns / 1000.0));
-    finish_run();
+    watchdog_ns = 500000.0;
+    forever begin
+      #10000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: test %s did not finish in time", test_name));
+        finish_run();
+      end
+    end
   end
 
 endmodule
