@@ -86,6 +86,7 @@
       "+test=time_step",
       "+test=resets",
       "+test=bist",
+      "+test=bist_start_request,bist_stopped_tck,bist_start_reset",
       "+test=registers",
       "+test=random +seed=1"
     ]

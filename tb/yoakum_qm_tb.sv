@@ -93,14 +93,34 @@ module yoakum_qm_tb;
     forever #10.0 clk_reg = ~clk_reg;
   end
 
+  // The TAP may stop tck low between scans, as IEEE 1149.1 allows
+  bit tck_running = 1'b1;
+
   initial begin
     tck = 1'b0;
     #7.3;
-    forever #20.0 tck = ~tck;
+    forever begin
+      #20.0;
+      if (tck || tck_running)
+        tck = ~tck;
+    end
   end
 
   function automatic longint time_for_cycle(longint at_cycle);
     return time_origin_ns + (at_cycle * period_ps) / 1000 + time_jump_ns;
+  endfunction
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  // Rising edge n of clk is the one at which cycle becomes n
+  function automatic longint clk_edge_ps(longint number);
+    return 1000 + period_ps / 2 + (number - 1) * period_ps;
+  endfunction
+
+  function automatic longint clk_edge_before(longint at_ps);
+    return (at_ps - 1 - clk_edge_ps(1)) / period_ps + 1;
   endfunction
 
 
@@ -274,6 +294,10 @@ module yoakum_qm_tb;
   int          decisions_seen [PORTS];
   int          ports_done;
   longint      last_decision_seen;
+
+  // Last Update-DR edge of the test data register
+  longint      update_seen_ps;
+  bit          reset_at_update;
 
   // --------------------------------------------------------------------------
   // Helpers
@@ -696,9 +720,9 @@ module yoakum_qm_tb;
     register_write(ADDRESS_DROPPED + 12'(stream), 32'h0);
   endtask
 
-  // Every list starts 12 us after its base time is written
-  task automatic start_lists(output longint start);
-    start = time_for_cycle(cycle) + 12000;
+  // Every list starts ahead ns after its base time is written
+  task automatic start_lists(output longint start, input longint ahead = 12000);
+    start = time_for_cycle(cycle) + ahead;
     for (int p = 0; p < PORTS; p++)
       register_write(ADDRESS_BASE + 12'(2 * p), start[31:0]);
     register_write(ADDRESS_CONTROL, 32'h1);
@@ -816,9 +840,63 @@ module yoakum_qm_tb;
       $display("%s: SIGNATURE %08h as expected", name, captured[49:18]);
   endtask
 
+  // Update-DR edges, and the core reset pin at each
+  always @(posedge tck)
+    if (tap_select === 1'b1 && tap_update === 1'b1) begin
+      update_seen_ps  = now_ps();
+      reset_at_update = !rst_n;
+    end
+
+  // A tap_scan started at the falling edge of tck that this returns at
+  // takes its Update-DR 2.1 us later
+  task automatic tap_align(output longint update_ps);
+    @(negedge tck);
+    update_ps = now_ps() + 64'd2100000;
+  endtask
+
+  task automatic check_update(longint update_ps);
+    if (update_seen_ps != update_ps)
+      fail($sformatf("bench error: Update-DR at %0d ps, planned for %0d ps", update_seen_ps, update_ps));
+  endtask
+
+  // Step 4 of the tester's sequence: polls with RUN 1 and the same mask
+  // until DONE is 1 and BUSY 0, or until RUN reads 0
+  task automatic bist_poll(logic [12:0] mask, int most, output logic [49:0] captured,
+                           output int polls);
+    for (polls = 1; polls <= most; polls++) begin
+      tap_scan(tap_mask_word(1'b1, mask), 1'b1, captured);
+      if (!captured[0] || (captured[15] && !captured[14]))
+        return;
+    end
+    polls = most;
+  endtask
+
+  function automatic string bist_fields(logic [49:0] captured);
+    return $sformatf("RUN %b BUSY %b DONE %b FAIL %b CORE_READY %b SIGNATURE %08h",
+                     captured[0], captured[14], captured[15], captured[16], captured[17],
+                     captured[49:18]);
+  endfunction
+
   // --------------------------------------------------------------------------
   // Traffic helpers
   // --------------------------------------------------------------------------
+
+  // Raises the request of a port so that clk edge number sample samples it first
+  task automatic request_at(int port, longint sample);
+    while (cycle < sample - 2)
+      @(negedge clk);
+    if (cycle != sample - 2)
+      fail($sformatf("bench error: request for edge %0d raised at cycle %0d", sample, cycle));
+    request_mode[port] = REQUEST_SINGLE;
+    request_go[port]   = 1'b1;
+  endtask
+
+  task automatic wait_answer(int port, int limit_cycles);
+    longint first;
+    first = cycle;
+    while ((request_level[port] || request_go[port]) && cycle - first < limit_cycles)
+      @(negedge clk);
+  endtask
 
   function automatic void push_frame(int queue, int stream, int length, longint timestamp,
                                      longint not_before);
@@ -2460,6 +2538,333 @@ module yoakum_qm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // A request that meets the start of a BIST run
+  // --------------------------------------------------------------------------
+
+  // Port raises its request so that its first sample is offset edges after
+  // the last clk edge before the Update-DR that starts an empty run. kind is
+  // the decision that the port's head asks for: none with CONTROL.ENABLE 0,
+  // or a send or a drop. The request must be answered once, before the run
+  // or after it, and a send or drop counted only if it reached tx_.
+  task automatic start_meets_request(int port, int offset, logic [1:0] kind);
+    logic [49:0] captured;
+    logic [31:0] data;
+    longint      update_ps;
+    longint      last_edge;
+    longint      ended;
+    int          decided;
+    int          polls;
+    int          stream;
+    string       where;
+
+    tap_scan(tap_mask_word(1'b0, 13'h0), 1'b1, captured);
+    if (!captured[17])
+      fail("CORE_READY 0 before a start");
+
+    tap_align(update_ps);
+    last_edge = clk_edge_before(update_ps);
+    decided   = decisions_seen[port];
+    fork
+      tap_scan(tap_mask_word(1'b1, 13'h0), 1'b1, captured);
+      request_at(port, last_edge + offset);
+    join
+    check_update(update_ps);
+    core_held = 1;
+
+    // Decisions already on their way have surfaced, and the run clears the queues
+    wait_cycles(24);
+    model.bist_cleared();
+    where = $sformatf("request on port %0d first sampled %0d clk edges after the last one before the Update-DR of a start",
+                      port, offset);
+    if (kind == KIND_NONE)
+      where = {where, ", CONTROL.ENABLE 0"};
+    else
+      where = {where, ", a head to ", kind_name(kind)};
+    if (model.request_since[port] != last_edge + offset)
+      fail($sformatf("bench error: %s, sampled at edge %0d, planned for %0d", where,
+                     model.request_since[port], last_edge + offset));
+
+    wait_cycles(100);
+    bist_poll(13'h0, 4, captured, polls);
+    core_held = 0;
+    if (!captured[15] || captured[14] || captured[49:18] !== 32'hFFFFFFFF)
+      fail($sformatf("empty run after %0d polls: %s", polls, bist_fields(captured)));
+
+    ended = cycle;
+    wait_answer(port, 1000);
+    if (request_level[port]) begin
+      fail($sformatf("%s: no decision in the %0d cycles after the run", where, cycle - ended));
+
+      // Only a core reset ends a request that the block no longer sees. It
+      // also takes every GATE_LENGTH back to 1.
+      core_reset_pulse();
+      wait_answer(port, 100);
+      for (int p = 0; p < PORTS; p++)
+        register_write(ADDRESS_LENGTH + 12'(2 * p), 32'd2);
+    end
+    else if (kind == KIND_NONE && decisions_seen[port] - decided != 1) begin
+      fail($sformatf("%s: %0d decisions", where, decisions_seen[port] - decided));
+    end
+
+    // A count above the decisions seen on tx_ belongs to a decision that
+    // never reached it. Updates still in flight when the run takes the
+    // macros may be lost, so the model follows a lower count.
+    if (kind != KIND_NONE) begin
+      stream = (kind == KIND_SEND) ? 1 : 2;
+      register_read(ADDRESS_SENT + 12'(stream), data);
+      if (data > model.sent_count[stream])
+        fail($sformatf("%s: SENT_COUNT reads %0d, %0d sends seen on tx_", where, data,
+                       model.sent_count[stream]));
+      model.sent_count[stream] = data;
+      register_read(ADDRESS_DROPPED + 12'(stream), data);
+      if (data > model.dropped_count[stream])
+        fail($sformatf("%s: DROPPED_COUNT reads %0d, %0d drops seen on tx_", where, data,
+                       model.dropped_count[stream]));
+      model.dropped_count[stream] = data;
+    end
+    wait_cycles(10);
+  endtask
+
+  task automatic test_bist_start_request();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    int          port;
+
+    write_limit(1, LIMIT_FRESH);
+    write_limit(2, LIMIT_EXPIRED);
+    clear_counts(1);
+    clear_counts(2);
+
+    // Class 0 open in every entry, class 7 closed for 256 ns of each 12.256 us
+    intervals[0] = 30'd12000;
+    gates[0]     = 8'hFF;
+    intervals[1] = 30'd256;
+    gates[1]     = 8'h7F;
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, 2, intervals, gates);
+    for (int p = 0; p < PORTS; p++)
+      request_low[p] = 1;
+
+    // CONTROL.ENABLE 0, as at power-on test
+    for (int offset = -12; offset <= 4; offset++)
+      start_meets_request((offset + 16) % PORTS, offset, KIND_NONE);
+
+    // A head to send in class 0 or to drop in class 7, decided in the first
+    // entry with the lists settled
+    for (int offset = -3; offset <= 2; offset++) begin
+      for (int dropping = 0; dropping < 2; dropping++) begin
+        port = (offset + 8 + 3 * dropping) % PORTS;
+        start_lists(start, 7000);
+        if (dropping)
+          push_frame(port * CLASSES + 7, 2, 1500, time_for_cycle(cycle) - 100, 0);
+        else
+          push_frame(port * CLASSES, 1, 1500, time_for_cycle(cycle) - 100, 0);
+        wait_offers(100);
+        wait_time(start);
+        start_meets_request(port, offset, dropping ? KIND_DROP : KIND_SEND);
+      end
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A BIST run while tck stands still
+  // --------------------------------------------------------------------------
+
+  task automatic test_bist_stopped_tck();
+    logic [49:0] captured;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [12:0] mask;
+    longint      started;
+    longint      acknowledged;
+    bit          completed;
+    int          edges;
+    int          polls;
+    string       where;
+
+    expected = clean_signature(5 * WORDS_256);
+    for (int i = 0; i < 6; i++) begin
+      edges = i % 3;
+      mask  = 13'h1 << (8 + i / 3);
+      where = $sformatf("run on macro %0d with %0d tck edges after its Update-DR", 8 + i / 3, edges);
+
+      // The previous run has ended with DONE 1 and the empty mask's signature
+      bist_start_mask(13'h0, started);
+      wait_cycles(100);
+      bist_poll(13'h0, 4, captured, polls);
+      core_held = 0;
+      if (!captured[15] || captured[49:18] !== 32'hFFFFFFFF)
+        fail($sformatf("empty run before the %s: %s", where, bist_fields(captured)));
+
+      // Steps 1 and 2, then tck stops low
+      tap_scan(tap_mask_word(1'b0, mask), 1'b1, captured);
+      fork
+        tap_scan(tap_mask_word(1'b1, mask), 1'b1, captured);
+        begin
+          wait (tap_update === 1'b1);
+          @(posedge tck);
+          repeat (edges) @(posedge tck);
+          tck_running = 0;
+        end
+      join
+      started   = cycle;
+      core_held = 1;
+
+      // A register access waits for the end of the run
+      wait_cycles(40);
+      register_access(1'b0, ADDRESS_ID, 32'h0, data, completed);
+      acknowledged = cycle;
+      if (acknowledged - started < BIST_CYCLES)
+        fail($sformatf("%s: register access acknowledged %0d cycles after the start",
+                       where, acknowledged - started));
+      wait_cycles(200);
+      tck_running = 1;
+      core_held   = 0;
+      model.bist_cleared();
+
+      // Step 4
+      for (polls = 1; polls <= 10; polls++) begin
+        tap_scan(tap_mask_word(1'b1, mask), 1'b1, captured);
+        if (captured[15] && captured[49:18] === 32'hFFFFFFFF)
+          fail($sformatf("%s: poll %0d shows the previous run's result", where, polls));
+        if (captured[15] && !captured[14])
+          break;
+      end
+      if (!captured[15] || captured[14])
+        fail($sformatf("%s: still no result after %0d polls, tck stopped until 200 cycles after the end: %s",
+                       where, polls - 1, bist_fields(captured)));
+      else if (captured[16] || captured[49:18] !== expected)
+        fail($sformatf("%s: %s, expected FAIL 0 and SIGNATURE %08h", where,
+                       bist_fields(captured), expected));
+      else
+        $display("%s: result at poll %0d", where, polls);
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A BIST start that meets a core reset
+  // --------------------------------------------------------------------------
+
+  // rst_n falls lead ns before the Update-DR that raises RUN (after it when
+  // lead is negative) and rises again after length cycles. The tester's
+  // sequence must end: RUN 0 shows a refused or lost start, and is tried
+  // again; RUN 1 must lead to a result.
+  task automatic start_meets_reset(logic [12:0] mask, int lead, int length);
+    logic [49:0] captured;
+    logic [31:0] expected;
+    longint      update_ps;
+    int          polls;
+    int          words;
+    bit          low_at_update;
+    string       side;
+    string       where;
+
+    words = 0;
+    for (int m = 0; m < 13; m++)
+      if (mask[m])
+        words += (m < 8 ? 512 : WORDS_256) * ((m >= 4 && m < 8) || m >= 11 ? 2 : 1);
+    expected = clean_signature(5 * words);
+    side  = (lead < 0) ? "after" : "before";
+    where = $sformatf("rst_n low %0d ns %s the Update-DR of a start (mask %04h) for %0d cycles",
+                      lead < 0 ? -lead : lead, side, mask, length);
+
+    // Step 1
+    tap_scan(tap_mask_word(1'b0, mask), 1'b1, captured);
+    if (!captured[17])
+      fail($sformatf("CORE_READY 0 in step 1 before the %s", where));
+
+    // Step 2, with the core reset
+    tap_align(update_ps);
+    fork
+      tap_scan(tap_mask_word(1'b1, mask), 1'b1, captured);
+      begin
+        #(2100.0 - real'(lead));
+        rst_n     = 1'b0;
+        core_held = 1;
+        #(real'(length) * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    check_update(update_ps);
+    low_at_update = reset_at_update;
+    wait (core_release_count == 3);
+    core_held = 0;
+    model.bist_cleared();
+
+    // Step 3, the run time, then step 4
+    wait_cycles(100 + (words > 0 ? 5 * words * 2 + 300 : 0));
+    bist_poll(mask, 6, captured, polls);
+    if (low_at_update && captured[0])
+      fail($sformatf("%s: RUN taken while rst_n was low at the Update-DR, %s", where,
+                     bist_fields(captured)));
+    if (captured[0] && !(captured[15] && !captured[14])) begin
+      fail($sformatf("%s: the sequence polls for ever, %0d polls show %s", where, polls,
+                     bist_fields(captured)));
+      return;
+    end
+    if (captured[0]) begin
+      if (captured[16] || captured[49:18] !== expected)
+        fail($sformatf("%s: %s, expected FAIL 0 and SIGNATURE %08h", where,
+                       bist_fields(captured), expected));
+      $display("%s: run taken", where);
+      return;
+    end
+
+    // Refused, so tried again from step 1 once the core is ready
+    $display("%s: refused", where);
+    tap_scan(tap_mask_word(1'b0, mask), 1'b1, captured);
+    if (!captured[17])
+      fail($sformatf("CORE_READY 0 in step 1 after the %s", where));
+    tap_scan(tap_mask_word(1'b1, mask), 1'b1, captured);
+    core_held = 1;
+    wait_cycles(100 + (words > 0 ? 5 * words * 2 + 300 : 0));
+    bist_poll(mask, 4, captured, polls);
+    core_held = 0;
+    if (!captured[0] || !captured[15] || captured[14] || captured[49:18] !== expected)
+      fail($sformatf("start tried again after the %s: %s", where, bist_fields(captured)));
+  endtask
+
+  task automatic test_bist_start_reset();
+    logic [49:0] captured;
+    longint      started;
+    int          leads   [14];
+    int          lengths [5];
+    int          polls;
+
+    leads   = '{5, 12, 20, 30, 40, 50, 60, 67, 73, 81, 95, 110, 130, 150};
+    lengths = '{3, 20, 7, 12, 5};
+    foreach (leads[i])
+      start_meets_reset(13'h0, leads[i], lengths[i % 5]);
+    start_meets_reset(13'h0100, 10, 4);
+    start_meets_reset(13'h0200, 60, 20);
+    start_meets_reset(13'h0100, 140, 3);
+
+    // Resets that fall between the Update-DR and the core's start, or stop the run
+    start_meets_reset(13'h0, -5, 6);
+    start_meets_reset(13'h0, -15, 3);
+    start_meets_reset(13'h0, -30, 10);
+    bist_start(8, started);
+    wait_cycles(1000);
+    rst_n = 1'b0;
+    wait_cycles(10);
+    rst_n = 1'b1;
+    wait (core_release_count == 3);
+    core_held = 0;
+    model.bist_cleared();
+    wait_cycles(BIST_CYCLES);
+    bist_poll(13'h0100, 6, captured, polls);
+    if (captured[0] && !(captured[15] && !captured[14]))
+      fail($sformatf("run on macro 8 stopped by a core reset: the sequence polls for ever, %0d polls show %s",
+                     polls, bist_fields(captured)));
+    else
+      $display("run on macro 8 stopped by a core reset: %s", bist_fields(captured));
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register map and the orderings seen at the ports
   // --------------------------------------------------------------------------
 
@@ -2782,6 +3187,7 @@ module yoakum_qm_tb;
     forked_data            = '0;
     forked_address         = '0;
     forked_write_data      = '0;
+    tck_running            = 1'b1;
     for (int p = 0; p < PORTS; p++) begin
       request_mode[p]   = REQUEST_OFF;
       request_level[p]  = 1'b0;
@@ -2817,6 +3223,9 @@ module yoakum_qm_tb;
       "time_step":          test_time_step();
       "resets":             test_resets();
       "bist":               test_bist();
+      "bist_start_request": test_bist_start_request();
+      "bist_stopped_tck":   test_bist_stopped_tck();
+      "bist_start_reset":   test_bist_start_reset();
       "registers":          test_registers();
       "random":             test_random();
       default:              fail($sformatf("unknown test %s", name));
