@@ -1806,6 +1806,137 @@ module yoakum_qm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Writes to entries beyond a running list's length
+  // --------------------------------------------------------------------------
+
+  task automatic test_gate_write_beyond();
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    logic [11:0] address;
+    longint      start;
+    longint      request_ps;
+    longint      sample;
+    int          port;
+    int          entry;
+    int          delay;
+    int          sends;
+    logic [29:0] interval;
+    logic [7:0]  written;
+
+    write_limit(1, LIMIT_FRESH);
+    clear_counts(1);
+    plain_lists(8'h00);
+
+    // Class 1 open in every entry of a 4-entry list
+    intervals[0] = 30'd400;    gates[0] = 8'h02;
+    intervals[1] = 30'd300;    gates[1] = 8'h03;
+    intervals[2] = 30'd500;    gates[2] = 8'h06;
+    intervals[3] = 30'd350;    gates[3] = 8'h0A;
+    load_list(1, 4, intervals, gates);
+    load_list(6, 4, intervals, gates);
+    start_lists(start);
+    wait_time(start + 5000);
+
+    for (int i = 0; i < 68; i++) begin
+      port     = (i % 2) ? 6 : 1;
+      entry    = 4 + (i / 2 * 29) % 59;
+      delay    = (i / 2 * 4) % 136;
+      interval = 30'(256 + (i * 397) % 1745);
+      written  = (i / 2 % 2) ? 8'hFF : 8'h00;
+      address  = ADDRESS_GATE + 12'(128 * port + 2 * entry);
+
+      // A head that fits only where the class has no window end
+      push_frame(port * CLASSES + 1, 1, 2047, time_for_cycle(cycle) - 100, 0);
+      wait_offers(100);
+      wait_cycles(20);
+      register_write(address, {2'b00, interval});
+
+      // The high word's request rises at the next falling edge of clk_reg
+      @(negedge clk_reg);
+      request_ps = now_ps() + 64'd20000;
+      sample     = clk_edge_before(request_ps) + 1 + delay;
+      sends      = model.sends;
+      fork
+        register_write(address + 12'd1, {24'h0, written});
+        request_at(port, sample);
+        begin
+          wait (reg_request === 1'b1);
+          if (now_ps() != request_ps)
+            fail($sformatf("bench error: write request at %0d ps, planned for %0d ps", now_ps(), request_ps));
+        end
+      join
+      wait_answer(port, 400);
+      if (model.request_since[port] != sample)
+        fail($sformatf("bench error: request sampled at edge %0d, planned for %0d",
+                       model.request_since[port], sample));
+      if (request_level[port] || model.sends - sends != 1)
+        fail($sformatf("port %0d: %s for a request first sampled %0d cycles after a write to entry %0d (%0d ns, gates %02h), beyond its 4-entry list; expected send",
+                       port, request_level[port] ? "no decision" : kind_name(model.last_kind[port]),
+                       delay, entry, interval, written));
+      wait_cycles(4);
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Window times found again after a class closes
+  // --------------------------------------------------------------------------
+
+  task automatic test_gate_refind();
+    localparam longint LIST_CYCLE = 3549;
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    longint      target;
+    longint      sample;
+    longint      offset;
+    int          port;
+    int          decided;
+
+    // Class 7 open in entries 0 and 2 only: closes at 553, open again from 992 to 1537
+    intervals[0] = 30'd553;    gates[0] = 8'hFF;
+    intervals[1] = 30'd439;    gates[1] = 8'h00;
+    intervals[2] = 30'd545;    gates[2] = 8'hA6;
+    intervals[3] = 30'd477;    gates[3] = 8'h69;
+    intervals[4] = 30'd566;    gates[4] = 8'h49;
+    intervals[5] = 30'd330;    gates[5] = 8'h00;
+    intervals[6] = 30'd298;    gates[6] = 8'h1B;
+    intervals[7] = 30'd341;    gates[7] = 8'h16;
+    write_limit(5, 30'd0);
+    clear_counts(5);
+    register_write(ADDRESS_LEAD, 32'd17);
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, 8, intervals, gates);
+    start_lists(start);
+    wait_time(start + 2 * LIST_CYCLE);
+
+    // A head that cannot fit the 545 ns window and has outlived its limit,
+    // judged with now 1070 to 1140 ns into the list cycle
+    for (int i = 0; i < 16; i++) begin
+      port = i % PORTS;
+      push_frame(port * CLASSES + 7, 5, 1326, time_for_cycle(cycle) - 100, 0);
+      wait_offers(100);
+      wait_cycles(20);
+      offset = 1070 + (i * 70) / 15;
+      target = start + LIST_CYCLE * ((time_for_cycle(cycle + 10) - start - offset) / LIST_CYCLE + 1) + offset;
+      sample = cycle + 10;
+      while (time_for_cycle(sample + 1) < target)
+        sample++;
+      offset = (time_for_cycle(sample + 1) - start) % LIST_CYCLE;
+      decided = decisions_seen[port];
+      request_at(port, sample);
+      while (decisions_seen[port] == decided && cycle < sample + 40)
+        @(negedge clk);
+      if (decisions_seen[port] == decided || model.last_kind[port] != KIND_DROP)
+        fail($sformatf("port %0d: %s for a class 7 head with now %0d ns into the list cycle, %0d ns after the class closed and %0d ns after it opened again; expected drop",
+                       port, decisions_seen[port] == decided ? "no decision" : kind_name(model.last_kind[port]),
+                       offset, offset - 553, offset - 992));
+      wait_answer(port, 200);
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // A queue whose class never opens
   // --------------------------------------------------------------------------
 
@@ -3217,6 +3348,8 @@ module yoakum_qm_tb;
       "latency":            test_latency();
       "refill_race":        test_refill_race();
       "gate_lists":         test_gate_lists();
+      "gate_write_beyond":  test_gate_write_beyond();
+      "gate_refind":        test_gate_refind();
       "unserved_queue":     test_unserved_queue();
       "lead_boundary":      test_lead_boundary();
       "free_stall":         test_free_stall();
