@@ -2879,6 +2879,16 @@ module yoakum_qm_tb;
   // A BIST start that meets a core reset
   // --------------------------------------------------------------------------
 
+  // Words and ports that a run on the mask tests, each read five times
+  function automatic int mask_words(logic [12:0] mask);
+    int words;
+    words = 0;
+    for (int m = 0; m < 13; m++)
+      if (mask[m])
+        words += (m < 8 ? 512 : WORDS_256) * ((m >= 4 && m < 8) || m >= 11 ? 2 : 1);
+    return words;
+  endfunction
+
   // rst_n falls lead ns before the Update-DR that raises RUN (after it when
   // lead is negative) and rises again after length cycles. The tester's
   // sequence must end: RUN 0 shows a refused or lost start, and is tried
@@ -2893,10 +2903,7 @@ module yoakum_qm_tb;
     string       side;
     string       where;
 
-    words = 0;
-    for (int m = 0; m < 13; m++)
-      if (mask[m])
-        words += (m < 8 ? 512 : WORDS_256) * ((m >= 4 && m < 8) || m >= 11 ? 2 : 1);
+    words    = mask_words(mask);
     expected = clean_signature(5 * words);
     side  = (lead < 0) ? "after" : "before";
     where = $sformatf("rst_n low %0d ns %s the Update-DR of a start (mask %04h) for %0d cycles",
@@ -2926,7 +2933,7 @@ module yoakum_qm_tb;
     model.bist_cleared();
 
     // Step 3, the run time, then step 4
-    wait_cycles(100 + (words > 0 ? 5 * words * 2 + 300 : 0));
+    wait_cycles(100 + (words > 0 ? 10 * words + 300 : 0));
     bist_poll(mask, 6, captured, polls);
     if (low_at_update && captured[0])
       fail($sformatf("%s: RUN taken while rst_n was low at the Update-DR, %s", where,
@@ -2944,18 +2951,32 @@ module yoakum_qm_tb;
       return;
     end
 
-    // Refused, so tried again from step 1 once the core is ready
     $display("%s: refused", where);
+    bist_again(mask, where);
+  endtask
+
+  // RUN read 0, so the tester starts again from step 1 once the core is
+  // ready. The poll that read it has itself raised RUN, and may have
+  // started a run that this start replaces.
+  task automatic bist_again(logic [12:0] mask, string where);
+    logic [49:0] captured;
+    logic [31:0] expected;
+    int          words;
+    int          polls;
+    words     = mask_words(mask);
+    expected  = clean_signature(5 * words);
+    core_held = 1;
     tap_scan(tap_mask_word(1'b0, mask), 1'b1, captured);
     if (!captured[17])
       fail($sformatf("CORE_READY 0 in step 1 after the %s", where));
     tap_scan(tap_mask_word(1'b1, mask), 1'b1, captured);
-    core_held = 1;
-    wait_cycles(100 + (words > 0 ? 5 * words * 2 + 300 : 0));
+    wait_cycles(100 + (words > 0 ? 10 * words + 300 : 0));
     bist_poll(mask, 4, captured, polls);
     core_held = 0;
-    if (!captured[0] || !captured[15] || captured[14] || captured[49:18] !== expected)
-      fail($sformatf("start tried again after the %s: %s", where, bist_fields(captured)));
+    model.bist_cleared();
+    if (!captured[0] || !captured[15] || captured[14] || captured[16] || captured[49:18] !== expected)
+      fail($sformatf("start tried again after the %s: %s, expected SIGNATURE %08h", where,
+                     bist_fields(captured), expected));
   endtask
 
   task automatic test_bist_start_reset();
@@ -2992,6 +3013,8 @@ module yoakum_qm_tb;
                      polls, bist_fields(captured)));
     else
       $display("run on macro 8 stopped by a core reset: %s", bist_fields(captured));
+    if (!captured[0])
+      bist_again(13'h0100, "run on macro 8 stopped by a core reset");
     final_checks();
   endtask
 
@@ -3342,6 +3365,16 @@ module yoakum_qm_tb;
     return 64'd1000000;
   endfunction
 
+  // Longer for the test that waits out a whole aging sweep, and for the one
+  // whose refused starts are each tried again
+  function automatic real watchdog_limit(string name);
+    if (name == "latency")
+      return 1800000.0;
+    if (name == "bist_start_reset")
+      return 1000000.0;
+    return 500000.0;
+  endfunction
+
   task automatic run_test(string name);
     case (name)
       "workload":           test_workload();
@@ -3406,7 +3439,7 @@ module yoakum_qm_tb;
       bring_up();
       model.period_ns = real'(period_ps) / 1000.0;
       $display("test %s, seed %0d, clk period %0d ps", test_name, seed, period_ps);
-      watchdog_ns = $realtime + ((test_name == "latency") ? 1800000.0 : 500000.0);
+      watchdog_ns = $realtime + watchdog_limit(test_name);
       errors_before = bench_errors + earlier_errors;
       run_test(test_name);
       if (tests.size() > 1)
@@ -3415,7 +3448,7 @@ module yoakum_qm_tb;
     finish_run();
   end
 
-  // Watchdog, longer for the run that waits out a whole aging sweep
+  // Watchdog, its deadline set at the start of each test
   initial begin
     watchdog_ns = 500000.0;
     forever begin
