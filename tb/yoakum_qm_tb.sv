@@ -1839,7 +1839,7 @@ module yoakum_qm_tb;
 
     for (int i = 0; i < 68; i++) begin
       port     = (i % 2) ? 6 : 1;
-      entry    = 4 + (i / 2 * 29) % 59;
+      entry    = 4 + (i * 29) % 59;
       delay    = (i / 2 * 4) % 136;
       interval = 30'(256 + (i * 397) % 1745);
       written  = (i / 2 % 2) ? 8'hFF : 8'h00;
