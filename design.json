@@ -80,14 +80,14 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=refill_race",
+      "+test=refill_race,unserved_queue,lead_boundary",
       "+test=gate_lists",
-      "+test=unserved_queue",
-      "+test=lead_boundary",
+      "+test=gate_write_beyond,gate_refind",
       "+test=free_stall",
       "+test=time_step",
       "+test=resets",
       "+test=bist",
+      "+test=bist_start_request,bist_stopped_tck,bist_start_reset",
       "+test=registers",
       "+test=random +seed=1"
     ]
