@@ -275,7 +275,9 @@ module gate_engine
     end else begin
       refresh         <= sweep | advance;
 
-      if (entry_written) begin
+      // Entries beyond the running list are read only after the next
+      // start, which reloads the whole list anyway.
+      if (entry_written & (written_entry <= last_entry)) begin
         reload          <= 1'b1;
         rewritten_entry <= written_entry;
       end else if (sweep) begin
