@@ -76,6 +76,7 @@ module gate_engine
   logic [CLASSES-1:0]            next_found;
   logic [CLASSES-1:0][2:0]       seen;
   logic [CLASSES-1:0]            lost;
+  logic                          set_back;
 
   // --------------------------------------------------------------------------
   // Events
@@ -129,9 +130,11 @@ module gate_engine
     end
   end
 
-  // A class that lost the transition it needs waits until the walk has no
-  // other work, so that a long search is never starved by repeated restarts.
-  assign sweep = running & sweep_phase & (reload | ((|lost) & ~demand));
+  // A class that lost the transition it needs is swept at once. A sweep that
+  // sets back other classes' search is allowed once until the walk has no
+  // work, so that closings in quick succession cannot restart a long search
+  // for ever.
+  assign sweep = running & sweep_phase & (reload | ((|lost) & ~(demand & set_back)));
 
   assign passed   = walk_gates ^ read_gates;
   assign consumed = current_gates ^ next_gates;
@@ -262,6 +265,7 @@ module gate_engine
       pass_done       <= 1'b0;
       open_in_all     <= '1;
       open_in_any     <= '0;
+      set_back        <= 1'b0;
     end else if (stop) begin
       read_kind       <= READ_NONE;
       reload          <= 1'b0;
@@ -306,6 +310,13 @@ module gate_engine
         walk_lead  <= walk_lead + 8'sd1;
       end else if (advance) begin
         walk_lead <= walk_lead - 8'sd1;
+      end
+
+      // Search set back by a sweep
+      if (sweep) begin
+        set_back <= demand & ~reload;
+      end else if (~demand) begin
+        set_back <= 1'b0;
       end
 
       // Whole-list pass
