@@ -57,6 +57,7 @@ package yoakum_qm_model_pkg;
     longint      transfer;
     bit          expired;
     bit          late_at_transfer;
+    bit          late_other;
     bit          maybe_discard;
   } frame_t;
 
@@ -132,7 +133,9 @@ package yoakum_qm_model_pkg;
     logic [29:0]     stream_limit  [STREAMS];
     logic [29:0]     prior_limit   [STREAMS];
     longint          limit_until   [STREAMS];
-    bit              use_other;
+    logic [7:0]      old_limits;
+    bit              limit_old_seen [int];
+    bit              limit_new_seen [int];
     bit              limit_known   [STREAMS];
     logic [31:0]     sent_count    [STREAMS];
     logic [31:0]     dropped_count [STREAMS];
@@ -196,7 +199,7 @@ package yoakum_qm_model_pkg;
       period_ns        = 8.333;
       use_prior        = 0;
       force_loose      = 0;
-      use_other        = 0;
+      old_limits       = '0;
       decisions        = 0;
       sends            = 0;
       drops            = 0;
@@ -444,7 +447,7 @@ package yoakum_qm_model_pkg;
           prior_limit[s] = stream_limit[s];
         stream_limit[s] = staged[29:0];
         limit_known[s]  = 1;
-        limit_until[s]  = at_cycle + WRITE_SETTLE;
+        limit_until[s]  = at_cycle;
       end
       else if (address >= 12'hA00 && address < 12'hB00) begin
         s = address - 12'hA00;
@@ -633,8 +636,10 @@ package yoakum_qm_model_pkg;
         end32    = window_end[31:0];
         open32   = next_open[31:0];
         finish   = now32 + lead_eval + (32'(head.length) + 32'd20) * 32'd8;
-        if (use_other && head.two_deadlines)
-          head.deadline = head.other_deadline;
+        if (old_limits[c] && head.two_deadlines) begin
+          head.deadline         = head.other_deadline;
+          head.late_at_transfer = head.late_other;
+        end
         fits     = !bounded || $signed(finish - end32) <= 0;
         past     = $signed(now32 - head.deadline) > 0;
         marked   = head.expired ||
@@ -654,7 +659,8 @@ package yoakum_qm_model_pkg;
     endfunction
 
     // Every outcome allowed for port p at cycle d
-    function void options_for(int p, longint d, ref decision_t options[$], output bit decidable);
+    function void options_for(int p, longint d, decision_t want, ref decision_t options[$],
+                              output bit decidable);
       int     choices [CLASSES][$];
       int     heads   [CLASSES];
       int     pick    [CLASSES];
@@ -664,13 +670,20 @@ package yoakum_qm_model_pkg;
       bit     done;
       bit     rewritten;
       bit     relead;
-      bit     either;
+      bit     wanted;
+      bit     free;
+      logic [7:0] either;
+      logic [7:0] old_classes;
+      decision_t  found [$];
+      frame_t     candidate;
       longint now;
       longint lagged;
       frame_t empty;
       empty     = '{default: 0};
       decidable = 1;
       options.delete();
+      limit_old_seen.delete();
+      limit_new_seen.delete();
       judged_cycle = d;
       now   = time_at(d - NOW_CYCLES);
       lagged = time_at(d - NOW_CYCLES - GATE_LAG_CYCLES);
@@ -709,32 +722,64 @@ package yoakum_qm_model_pkg;
       // be searching again after a rewrite
       rewritten = d <= rewrite_until[p];
       relead    = d <= lead_until;
-      either    = 0;
-      for (int c = 0; c < CLASSES; c++)
-        foreach (choices[c][i])
-          if (choices[c][i] >= 0 && frames[p * CLASSES + c][choices[c][i]].two_deadlines)
-            either = 1;
       for (int c = 0; c < CLASSES; c++)
         pick[c] = 0;
       done = 0;
       while (!done) begin
-        for (int c = 0; c < CLASSES; c++)
+        either = '0;
+        for (int c = 0; c < CLASSES; c++) begin
           heads[c] = choices[c][pick[c]];
-        for (int version = 0; version <= int'(rewritten); version++) begin
-          for (int lead = 0; lead <= int'(relead); lead++) begin
-            for (int other = 0; other <= int'(either); other++) begin
+          if (heads[c] >= 0 && frames[p * CLASSES + c][heads[c]].two_deadlines)
+            either[c] = 1;
+        end
+
+        // Each head transferred during a limit write takes its old or its new
+        // limit, independently of the others
+        old_classes = either;
+        forever begin
+          found.delete();
+          for (int version = 0; version <= int'(rewritten); version++) begin
+            for (int lead = 0; lead <= int'(relead); lead++) begin
               use_prior   = version == 1;
               force_loose = rewritten;
               lead_eval   = (lead == 1) ? prior_lead : lead_ns;
-              use_other   = other == 1;
-              judge(p, now, lagged, heads, options);
-              judge(p, now, now, heads, options);
+              old_limits  = old_classes;
+              judge(p, now, lagged, heads, found);
+              judge(p, now, now, heads, found);
             end
           end
+          wanted = 0;
+          foreach (found[i]) begin
+            add_option(options, found[i]);
+            if (found[i] == want)
+              wanted = 1;
+          end
+
+          // Limits under which the seen decision is reached
+          if (wanted) begin
+            for (int c = 0; c < CLASSES; c++) begin
+              foreach (choices[c][i]) begin
+                if (choices[c][i] < 0)
+                  continue;
+                candidate = frames[p * CLASSES + c][choices[c][i]];
+                if (!candidate.two_deadlines)
+                  continue;
+                free = heads[c] != choices[c][i];
+                if (free || old_classes[c])
+                  limit_old_seen[candidate.handle] = 1;
+                if (free || !old_classes[c])
+                  limit_new_seen[candidate.handle] = 1;
+              end
+            end
+          end
+
+          if (old_classes == '0)
+            break;
+          old_classes = (old_classes - 1'b1) & either;
         end
         use_prior   = 0;
         force_loose = 0;
-        use_other   = 0;
+        old_limits  = '0;
         done = 1;
         for (int c = 0; c < CLASSES; c++) begin
           if (pick[c] + 1 < choices[c].size()) begin
@@ -782,6 +827,9 @@ package yoakum_qm_model_pkg;
         text = {text, $sformatf("\n           class %0d head %03h length %0d age %0d cycles, deadline %0d, expired %b, open %b",
                                 c, head.handle, head.length, d - head.transfer,
                                 $signed(head.deadline - now[31:0]), head.expired, open)};
+        if (head.two_deadlines)
+          text = {text, $sformatf(", deadline under the old limit %0d",
+                                  $signed(head.other_deadline - now[31:0]))};
         if (open && bounded)
           text = {text, $sformatf(", window end %0d, next open %0d", window_end - now, next_open - now)};
         if (open && !bounded)
@@ -851,7 +899,7 @@ package yoakum_qm_model_pkg;
         request_state[p] = REQUEST_ANSWERED;
 
       decisions++;
-      options_for(p, d, options, decidable);
+      options_for(p, d, seen, options, decidable);
       if (!decidable) begin
         fail($sformatf("bench cannot decide port %0d while its list is rewritten: %s",
                        p, decision_text(seen)));
@@ -867,6 +915,9 @@ package yoakum_qm_model_pkg;
             text = {text, "\n           allowed ", decision_text(options[i])};
           fail($sformatf("decision %s at now %0d is not allowed:%s%s",
                          decision_text(seen), time_at(d - NOW_CYCLES), text, explain(p, d)));
+        end
+        else begin
+          settle_limits(p);
         end
       end
 
@@ -897,6 +948,31 @@ package yoakum_qm_model_pkg;
       for (int i = 0; i < index; i++)
         resolve_discard(q, 0, d, 1);
       remove_frame(q, seen.kind, d);
+    endfunction
+
+    // A head whose limit only one choice explains keeps that limit from now on
+    function void settle_limits(int p);
+      int     q;
+      int     handle;
+      bit     old_seen;
+      bit     new_seen;
+      for (int c = 0; c < CLASSES; c++) begin
+        q = p * CLASSES + c;
+        foreach (frames[q][i]) begin
+          if (!frames[q][i].two_deadlines)
+            continue;
+          handle   = frames[q][i].handle;
+          old_seen = limit_old_seen.exists(handle);
+          new_seen = limit_new_seen.exists(handle);
+          if (old_seen == new_seen)
+            continue;
+          if (old_seen) begin
+            frames[q][i].deadline         = frames[q][i].other_deadline;
+            frames[q][i].late_at_transfer = frames[q][i].late_other;
+          end
+          frames[q][i].two_deadlines = 0;
+        end
+      end
     endfunction
 
     function void watch(logic [7:0] stream, bit dropped, longint at_cycle);
@@ -984,9 +1060,8 @@ package yoakum_qm_model_pkg;
       frame.two_deadlines    = at_cycle <= limit_until[stream];
       frame.transfer         = at_cycle;
       frame.expired          = 0;
-      frame.late_at_transfer = $signed(32'(time_at(at_cycle)) - frame.deadline) > 0 &&
-                               (!frame.two_deadlines ||
-                                $signed(32'(time_at(at_cycle)) - frame.other_deadline) > 0);
+      frame.late_at_transfer = $signed(32'(time_at(at_cycle)) - frame.deadline) > 0;
+      frame.late_other       = $signed(32'(time_at(at_cycle)) - frame.other_deadline) > 0;
       frame.maybe_discard    = 0;
 
       held = frames[queue].size();
