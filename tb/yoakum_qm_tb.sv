@@ -3375,28 +3375,39 @@ module yoakum_qm_tb;
     return 500000.0;
   endfunction
 
+  // Each test runs in a process of its own, which the simulator compiles
+  // into a function of its own. With every test in one process, compiling
+  // that one function took 17 minutes. The processes wait on a number,
+  // since a string compare in a wait breaks the generated code.
+  int    test_started = -1;
+  string test_names[] = '{"workload", "latency", "refill_race", "gate_lists", "gate_write_beyond", "gate_refind", "unserved_queue", "lead_boundary", "free_stall", "time_step", "resets", "bist", "bist_start_request", "bist_stopped_tck", "bist_start_reset", "registers", "random"};
+
   task automatic run_test(string name);
-    case (name)
-      "workload":           test_workload();
-      "latency":            test_latency();
-      "refill_race":        test_refill_race();
-      "gate_lists":         test_gate_lists();
-      "gate_write_beyond":  test_gate_write_beyond();
-      "gate_refind":        test_gate_refind();
-      "unserved_queue":     test_unserved_queue();
-      "lead_boundary":      test_lead_boundary();
-      "free_stall":         test_free_stall();
-      "time_step":          test_time_step();
-      "resets":             test_resets();
-      "bist":               test_bist();
-      "bist_start_request": test_bist_start_request();
-      "bist_stopped_tck":   test_bist_stopped_tck();
-      "bist_start_reset":   test_bist_start_reset();
-      "registers":          test_registers();
-      "random":             test_random();
-      default:              fail($sformatf("unknown test %s", name));
-    endcase
+    int number = -1;
+    foreach (test_names[i])
+      if (test_names[i] == name) number = i;
+    if (number < 0) fail($sformatf("unknown test %s", name));
+    test_started = number;
+    wait (test_started < 0);
   endtask
+
+  initial forever begin wait (test_started ==  0); test_workload(); test_started = -1; end
+  initial forever begin wait (test_started ==  1); test_latency(); test_started = -1; end
+  initial forever begin wait (test_started ==  2); test_refill_race(); test_started = -1; end
+  initial forever begin wait (test_started ==  3); test_gate_lists(); test_started = -1; end
+  initial forever begin wait (test_started ==  4); test_gate_write_beyond(); test_started = -1; end
+  initial forever begin wait (test_started ==  5); test_gate_refind(); test_started = -1; end
+  initial forever begin wait (test_started ==  6); test_unserved_queue(); test_started = -1; end
+  initial forever begin wait (test_started ==  7); test_lead_boundary(); test_started = -1; end
+  initial forever begin wait (test_started ==  8); test_free_stall(); test_started = -1; end
+  initial forever begin wait (test_started ==  9); test_time_step(); test_started = -1; end
+  initial forever begin wait (test_started == 10); test_resets(); test_started = -1; end
+  initial forever begin wait (test_started == 11); test_bist(); test_started = -1; end
+  initial forever begin wait (test_started == 12); test_bist_start_request(); test_started = -1; end
+  initial forever begin wait (test_started == 13); test_bist_stopped_tck(); test_started = -1; end
+  initial forever begin wait (test_started == 14); test_bist_start_reset(); test_started = -1; end
+  initial forever begin wait (test_started == 15); test_registers(); test_started = -1; end
+  initial forever begin wait (test_started == 16); test_random(); test_started = -1; end
 
   // +test= names one test or several separated by commas. Each starts from
   // a reset of all three domains and a new model, on the time line of the first.
