@@ -1832,13 +1832,15 @@ module yoakum_qm_tb;
     intervals[1] = 30'd300;    gates[1] = 8'h03;
     intervals[2] = 30'd500;    gates[2] = 8'h06;
     intervals[3] = 30'd350;    gates[3] = 8'h0A;
-    load_list(1, 4, intervals, gates);
-    load_list(6, 4, intervals, gates);
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, 4, intervals, gates);
     start_lists(start);
     wait_time(start + 5000);
 
+    // Every port's engine, each with delays inside the window that the
+    // reload hit, about 12 to 24 cycles after the write
     for (int i = 0; i < 68; i++) begin
-      port     = (i % 2) ? 6 : 1;
+      port     = i % PORTS;
       entry    = 4 + (i * 29) % 59;
       delay    = (i / 2 * 4) % 136;
       interval = 30'(256 + (i * 397) % 1745);
