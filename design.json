@@ -82,7 +82,7 @@
       "+test=latency",
       "+test=refill_race,unserved_queue,lead_boundary",
       "+test=gate_lists",
-      "+test=gate_write_beyond,gate_refind",
+      "+test=gate_write_beyond,gate_refind,gate_walk_ahead",
       "+test=free_stall",
       "+test=time_step",
       "+test=resets",

@@ -1938,6 +1938,60 @@ module yoakum_qm_tb;
     final_checks();
   endtask
 
+  // Class 7 open in all but entry 56 of 64 entries of 256 ns. Class 6
+  // closes 16 entries earlier and takes the walk far ahead, where it waits
+  // when class 7 closes. The end of the reopened run is then 15 reads away,
+  // while a walk that starts again at the current entry needs 64 reads and
+  // shares its slots with a prefetch in every entry.
+  task automatic test_gate_walk_ahead();
+    localparam longint LIST_CYCLE = 64 * 256;
+    localparam longint CLOSING    = 56 * 256;
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    longint      target;
+    longint      sample;
+    longint      delay;
+    int          port;
+    int          decided;
+
+    for (int e = 0; e < 64; e++) begin
+      intervals[e] = 30'd256;
+      gates[e]     = ((e == 56) ? 8'h00 : 8'h80) | ((e == 40) ? 8'h00 : 8'h40);
+    end
+    write_limit(5, 30'd0);
+    clear_counts(5);
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, 64, intervals, gates);
+    start_lists(start);
+    wait_time(start + LIST_CYCLE);
+
+    // A head longer than any open run, judged 2250 to 2460 ns after the
+    // closing, which is past one list cycle of reads and the 8-cycle lag
+    for (port = 0; port < PORTS; port++) begin
+      push_frame(port * CLASSES + 7, 5, 2047, time_for_cycle(cycle) - 100, 0);
+      wait_offers(100);
+      wait_cycles(20);
+      delay  = 2250 + port * 30;
+      target = start + CLOSING + delay;
+      target += LIST_CYCLE * ((time_for_cycle(cycle + 10) - target) / LIST_CYCLE + 1);
+      sample = cycle + 10;
+      while (time_for_cycle(sample + 1) < target)
+        sample++;
+      delay = (time_for_cycle(sample + 1) - start - CLOSING) % LIST_CYCLE;
+      decided = decisions_seen[port];
+      request_at(port, sample);
+      while (decisions_seen[port] == decided && cycle < sample + 40)
+        @(negedge clk);
+      if (decisions_seen[port] == decided || model.last_kind[port] != KIND_DROP)
+        fail($sformatf("port %0d: %s for a class 7 head with now %0d ns after the class closed while the walk was far ahead; expected drop",
+                       port, decisions_seen[port] == decided ? "no decision" : kind_name(model.last_kind[port]),
+                       delay));
+      wait_answer(port, 200);
+    end
+    final_checks();
+  endtask
+
   // --------------------------------------------------------------------------
   // A queue whose class never opens
   // --------------------------------------------------------------------------
@@ -3382,7 +3436,7 @@ module yoakum_qm_tb;
   // that one function took 17 minutes. The processes wait on a number,
   // since a string compare in a wait breaks the generated code.
   int    test_started = -1;
-  string test_names[] = '{"workload", "latency", "refill_race", "gate_lists", "gate_write_beyond", "gate_refind", "unserved_queue", "lead_boundary", "free_stall", "time_step", "resets", "bist", "bist_start_request", "bist_stopped_tck", "bist_start_reset", "registers", "random"};
+  string test_names[] = '{"workload", "latency", "refill_race", "gate_lists", "gate_write_beyond", "gate_refind", "unserved_queue", "lead_boundary", "free_stall", "time_step", "resets", "bist", "bist_start_request", "bist_stopped_tck", "bist_start_reset", "registers", "random", "gate_walk_ahead"};
 
   task automatic run_test(string name);
     int number = -1;
@@ -3410,6 +3464,7 @@ module yoakum_qm_tb;
   initial forever begin wait (test_started == 14); test_bist_start_reset(); test_started = -1; end
   initial forever begin wait (test_started == 15); test_registers(); test_started = -1; end
   initial forever begin wait (test_started == 16); test_random(); test_started = -1; end
+  initial forever begin wait (test_started == 17); test_gate_walk_ahead(); test_started = -1; end
 
   // +test= names one test or several separated by commas. Each starts from
   // a reset of all three domains and a new model, on the time line of the first.
