@@ -481,12 +481,13 @@ planned has not been run yet.
        macro output pins, 2 have negative slack and 16 less than 0.3 ns
        (11 on gate list 0's macro), on a reading of r22's final database.
      - high
-     - Open. No change made yet; a fix would put each macro's read
-       capture registers beside its output pins (at placement, or by
-       moving the endpoint register in the ECO stage), so that the wire
-       after the macro is short and the long wire follows the register.
-     - run r22's partial sign-off (record r22)
-     - open
+     - Global placement fixes each register that a macro output drives
+       in the nearest free row at that pin, and releases it to the
+       legalizer after placement (89858e3), so that the wire after the
+       macro is short and the long wire follows the register.
+     - place stage trial on the previous netlist (record r23); run r23
+     - placed setup +0.001 ns against -0.013 ns without the change
+       (trial, record r23). Open until run r23 is routed and signed off
    * - P17
      - Run r22's ECO stage stopped in its hold repair (0.08 ns margin,
        474 endpoints) with GRT-0232, routing congestion too high, raised

@@ -38,7 +38,9 @@ ECO and final databases and the netlist), so r18's record describes how
 that layout was reached. Commits after e68c808 change the ECO stage
 (records `runs/r20_macro_pins_eco.rst` and `runs/r21_eco_closure.rst`; run
 r21 at 4f78a03 took it through a whole sign-off, SIGNOFF OPEN, see Status),
-the place stage (port buffers, routed in run r22), `.ci/run`, pending reasons,
+the place stage (port buffers, routed in run r22), the RTL, bench and global
+placement (five RTL mends and read capture registers at their macros, record
+r23, not yet routed), `.ci/run`, pending reasons,
 records and documents;
 release 1.0's hand-off views are those that `make views` builds from a
 clean checkout of e68c808.
@@ -82,14 +84,46 @@ them.
 
 ## Status
 
+Main carries five RTL mends with a bench test for each, a bench model
+change and two flow changes that no routed run has yet (record
+`runs/r23_rtl_mends.rst`):
+
+- a decision that the flush of a BIST start cuts on its way to `tx_`
+  leaves no trace (no answer, head, count or handle), so its request is
+  answered after the run (`+test=bist_start_request`);
+- the test data register ends the hiding of the previous result on a run
+  mark from the core, which keeps its value while `tck` is stopped
+  (`+test=bist_stopped_tck`);
+- `rst_n` clears the `tck` copy of CORE_READY at once, so an Update-DR
+  during a core reset is refused, and a start or run cut by a core reset
+  reads back RUN 0 (`+test=bist_start_reset`);
+- a write to a gate-list entry beyond the running list's length leaves
+  the gate engine alone (`+test=gate_write_beyond`);
+- a class whose transitions the walk has passed at its closing is swept
+  at once, so its window times are found again without waiting for the
+  other classes' searches (`+test=gate_refind`);
+- the bench model lets each descriptor transferred during a limit write
+  take the old or the new limit on its own;
+- global placement holds each macro's read capture registers at its output
+  pins (design review P16), and the ECO stage allows up to five antenna
+  rounds.
+
+The bench passes all 17 runs on this RTL (`signoff run --only
+lock,design,bench,coverage,mutants` at bccc7f3, bench group 91 s; mutants
+23 of 30 over all modules as before the mends, control 19 of 20). Each bench test now
+runs in a process of its own: with all of them in one process the bench
+compile took 17 minutes once the new tests were added. Run r23, the layout of commit e996a32 from
+synthesis, reached the global route stage (placed setup -0.092 ns, clock
+tree -0.452 ns at slow, first global route without overflow) and was
+stopped there at the landing; detailed route, the ECO stage and sign-off
+are still to run. Every layout figure in the table above is of the RTL
+before the mends (runs r19, r21 and r22), and the block is not signed off.
 Figures of this file come from release run r19 at commit e68c808 (record
 `runs/r19_release.rst`, sign-off lines `runs/r19_signoff.txt`), whose
 layout is run r18's bit for bit, from run r21 at commit 4f78a03 (record
 `runs/r21_eco_closure.rst`, sign-off lines `runs/r21_signoff.txt`), and
 from run r22 at commit 6a3e59e (record `runs/r22_port_buffers.rst`,
-sign-off lines `runs/r22_signoff.txt`), each as the table names it. Main
-is at the commit that carries this file; the commits after 6a3e59e change
-records and documents only.
+sign-off lines `runs/r22_signoff.txt`), each as the table names it.
 
 Run r22 is the flow of commit 6a3e59e in the main checkout, from the
 floorplan (the place stage's port buffers change a file that every stage
@@ -201,14 +235,52 @@ Open, each with its row in `signoff/pending`:
   detailed route 53 minutes, ECO stage 95 minutes). The release build ran over two
   sessions, make resuming from its content stamps (record r19).
 - The bench model accepts only the value before the first and the newest
-  value when `LEAD` or a residence limit is written twice within 16 cycles
-  of an acknowledge, and applies a limit change to all heads at once, so a
-  change of register read timing can fail the bench on correct RTL. The bench
-  also never holds a head in an open class whose window end is found and
-  whose next opening is not, with a deadline in that gap, so a fault that
-  moves the next-opening estimate late there would pass. From a random
-  start with some Verilator seeds (seed 2), 11 of the 12 bench runs fail
-  well after reset, which is not diagnosed.
+  value when `LEAD` is written twice within 16 cycles of an acknowledge.
+  It samples a limit write's acknowledge on the falling `clk_reg` edge, so
+  a descriptor transferred in the 10 ns before that sample may take either
+  limit. The bench also never holds a head in an open class whose window
+  end is found and whose next opening is not, with a deadline in that gap,
+  so a fault that moves the next-opening estimate late there would pass.
+  From a random start with some Verilator seeds (seed 2), 11 of the 12
+  bench runs fail well after reset, which is not diagnosed.
+- The window times of a class after its closing (interface specification,
+  section Decision rule: found within up to one list cycle of reads) are
+  found in time for the list of `+test=gate_refind` and, in seven trial
+  lists of 8 to 64 entries, within one list cycle of reads from the
+  reopening, but not in every list. A class whose transitions the walk has
+  passed at its closing and that opens once per list cycle needs up to
+  2L - 1 reads for L entries, and a second such class that closes while a
+  search set back by the first sweep runs waits until the walk has no
+  other demand. Meeting the bound in every list needs more state in each
+  gate engine, such as a saved walk position. Decisions there come late,
+  never against the rule.
+- The new bench tests do not sweep every input of their defects:
+  `bist_start_request` keeps the Update-DR's place within the `clk` period
+  free, and its send and drop cases cover request offsets -3 to +2 edges
+  only; `bist_start_reset` runs 14 chosen pairs of fall time and reset
+  length and three masked starts, not a grid; `gate_write_beyond` pairs
+  each entry with one delay and writes only the port's own entries;
+  `gate_refind` runs one list. On the RTL before the mends
+  `bist_stopped_tck` failed with no `tck` edge after the update only, not
+  with one or two. The bench's step that fixes a head's limit
+  once a decision shows it has not been seen to fail on a bad input.
+- After a core reset with `tck` stopped, the first capture can show a
+  stale BUSY 1 beside RUN 0 and CORE_READY 0. The result of a run is shown
+  only if the core saw RUN 0 during the scan before the start; else it
+  stays hidden until the next start, and is never shown as another run's.
+- Mutants of the control draw at bccc7f3: 19 of 20 caught. Survivor 108
+  takes the gate engine's record of a rewritten entry from the held access
+  address in every cycle but that of an in-range write. The address is
+  loaded at the access's request, before the write, and held until the
+  next gate-list access, which comes long after the sweep that reads the
+  record (within four cycles while the list runs; a start reloads a
+  stopped list), so the record is the same and no port shows a
+  difference. Survivor 91 of the draw at 2c3d195, which sweeps port 5's
+  gate engine also while no class is lost, is caught by a new test,
+  `gate_walk_ahead` (bccc7f3).
+- A send or drop on `tx_` just before a BIST start is not counted, since
+  the run takes the count macros while the update is on its way; the run
+  overwrites the counts in any case.
 - Tie cells for macro inputs are made at the floorplan, before the macros
   are placed, and 764 of 1,489 end more than 20 um from their pin (record
   r20). The ECO stage moves them; the placement itself is unchanged.
@@ -261,6 +333,12 @@ rehearsal of `.ci/run` on a clean clone of 94303b8 under `env -i` (no
 environment but a default `PATH`), held to 3 cores beside a detailed route,
 passed both landing checks (2 passed, 0 failed) in 1,978 seconds; the
 first rehearsal under `env -i`, before that commit, stopped in synthesis.
+With the five new bench tests the bench compile took 17 minutes, and a
+rehearsal on a clean clone of 3bdacf2 was on track for about 50 minutes
+before it was stopped. Each test now runs in a process of its own
+(814bb3d): a rehearsal on a clean clone of 814bb3d under `env -i`, held
+to 7 cores beside the clock tree and global route stages, passed both
+landing checks (2 passed, 0 failed) in 18 minutes 39 seconds.
 
 ## Use
 
