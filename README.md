@@ -339,6 +339,9 @@ before it was stopped. Each test now runs in a process of its own
 (814bb3d): a rehearsal on a clean clone of 814bb3d under `env -i`, held
 to 7 cores beside the clock tree and global route stages, passed both
 landing checks (2 passed, 0 failed) in 18 minutes 39 seconds.
+A rehearsal on a clean clone of fa2fb45, the last commit before this
+README line, under `env -i` on all 15 idle cores passed both (2 passed, 0
+failed) in 12 minutes 14 seconds.
 
 ## Use
 
