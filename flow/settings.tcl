@@ -59,6 +59,16 @@ set port_buffer_cell      sg13g2_buf_1
 # Cell density allowed in the pin channels between facing bank rows
 set place_channel_density 0.30
 
+# Cell density allowed in the band of the queue table along the core's
+# bottom edge (die coordinates, um). There the clock tree's gate copies,
+# hold buffers and the global route stage's repairs took run r23's cell area
+# from 55 to 65% of each 100 x 50 um bin at global placement to 75 to 90%,
+# and the stage's incremental routes left 241 overflow there and sent
+# repaired nets round detours of up to 13 times their span (setup -5.89 ns,
+# 722 slew misses on global-route parasitics).
+set place_band_box       {1800 0 2600 300}
+set place_band_density   0.45
+
 # Slew target of electrical repair, below the Liberty's 2.5 ns. With the
 # Liberty limit alone, the worst placed paths kept single-strength gates on
 # nets of 0.06 to 0.15 pF at 1.4 to 1.9 ns of slew (runs r11 and r12). At

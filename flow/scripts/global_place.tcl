@@ -148,6 +148,17 @@ for {set index 0} {$index + 1 < [llength $row_spans]} {incr index} {
 }
 puts [format "Pin channels held to %.0f%% density: %d" [expr {100.0 * $place_channel_density}] $pin_channels]
 
+# The queue table's band along the core's bottom edge (settings), clipped to
+# the core and removed with the pin channels' blockages
+set core_box [$block getCoreArea]
+lassign $place_band_box band_x0 band_y0 band_x1 band_y1
+set band [odb::dbBlockage_create $block \
+  [expr {max([$core_box xMin], round($band_x0 * $dbu))}] [expr {max([$core_box yMin], round($band_y0 * $dbu))}] \
+  [expr {min([$core_box xMax], round($band_x1 * $dbu))}] [expr {min([$core_box yMax], round($band_y1 * $dbu))}]]
+$band setMaxDensity [expr {100.0 * $place_band_density}]
+lappend channel_blockages $band
+puts [format "Queue table band held to %.0f%% density: %s um" [expr {100.0 * $place_band_density}] $place_band_box]
+
 # ----------------------------------------------------------------------------
 # Output flip-flops
 # ----------------------------------------------------------------------------
