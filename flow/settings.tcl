@@ -65,9 +65,12 @@ set place_channel_density 0.30
 # from 55 to 65% of each 100 x 50 um bin at global placement to 75 to 90%,
 # and the stage's incremental routes left 241 overflow there and sent
 # repaired nets round detours of up to 13 times their span (setup -5.89 ns,
-# 722 slew misses on global-route parasitics).
+# 722 slew misses on global-route parasitics). Global placement fills a
+# partial blockage's free share to its own target density (0.69 here), so
+# 0.65 holds the band's cells to about 45% of its area; 0.45 held them to
+# 25 to 30%.
 set place_band_box       {1800 0 2600 300}
-set place_band_density   0.45
+set place_band_density   0.65
 
 # Slew target of electrical repair, below the Liberty's 2.5 ns. With the
 # Liberty limit alone, the worst placed paths kept single-strength gates on

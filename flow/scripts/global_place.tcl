@@ -157,7 +157,7 @@ set band [odb::dbBlockage_create $block \
   [expr {min([$core_box xMax], round($band_x1 * $dbu))}] [expr {min([$core_box yMax], round($band_y1 * $dbu))}]]
 $band setMaxDensity [expr {100.0 * $place_band_density}]
 lappend channel_blockages $band
-puts [format "Queue table band held to %.0f%% density: %s um" [expr {100.0 * $place_band_density}] $place_band_box]
+puts [format "Queue table band blocked to %.0f%% free: %s um" [expr {100.0 * $place_band_density}] $place_band_box]
 
 # ----------------------------------------------------------------------------
 # Output flip-flops
