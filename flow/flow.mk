@@ -42,7 +42,9 @@ $(FLOW_STAMPS)/$(1).sha: FORCE | $(3)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call input_stamp,synth,design.json $(RTL_FILES) flow/config.mk $(SDC_FILES)))
+# Synthesis reads only the ordered file list of design.json, so bench and
+# document entries there do not rerun it.
+$(eval $(call input_stamp,synth,$(RTL_FILES) flow/config.mk $(SDC_FILES),,echo $(RTL_FILES)))
 $(eval $(call input_stamp,floorplan,$(FLOW_RESULTS)/1_synth.v flow/scripts/floorplan.tcl $(STAGE_COMMON),\
   $(FLOW_RESULTS)/1_synth.v,$(call settings_to,Clock tree)))
 $(eval $(call input_stamp,pdn,$(FLOW_RESULTS)/2_floorplan.odb flow/scripts/pdn.tcl $(STAGE_COMMON),\
