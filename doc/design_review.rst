@@ -499,6 +499,21 @@ planned has not been run yet.
      - run r22's second ECO try (record r22)
      - the stage ran through: hold repair added 53 buffers, the router
        ended each of its four routes at 0 violations (closed)
+   * - P18
+     - Run r23's global route stage ended with 241 overflow, all within
+       300 um of the core's bottom edge at x 1,800 to 2,600 um, setup
+       -5.892 ns and 722 slew misses on global-route parasitics. The
+       clock tree's gate copies, its hold buffers and the stage's repairs
+       had filled that band of the queue table from 55 to 65% of cell
+       area at global placement to 68 to 90%, and the incremental routes
+       after each repair sent repaired nets round detours of up to 13
+       times their span.
+     - high
+     - Global placement holds the band to about 45% of cell area with a
+       partial blockage, removed with the pin channels' blockages
+       (a2ddabc, a3c711c).
+     - run r24 from global placement, judged at global route (record r24)
+     - RESULT_P18
 
 Review of the bank corridor
 ===========================

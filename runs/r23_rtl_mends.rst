@@ -148,15 +148,63 @@ Figures by stage
   capacity; r22: 56.0, 66.2, 36.3, 38.0%) and 19.12 m of wire (r22: 19.15
   m), in 8 minutes. On its parasitics setup read -4.565 ns, TNS -2,455 ns,
   hold +0.100 ns at slow and -0.030 ns at fast before repair (r18:
-  -4.351 ns before repair). Setup repair took it to -1.254 ns, TNS
-  -110.8 ns, and left 1,613 endpoints (RSZ-0062; r22 ended the stage at
-  -1.411 ns). The stage's later repair and reroute were still running
-  when the session's work was landed, 56 minutes into the stage, and the
-  run was stopped there: ``7_global_route.odb`` was not written.
+  -4.351 ns before repair). The first electrical repair inserted 746
+  buffers and resized 973 cells, and its incremental route left 4
+  overflow. Setup repair took setup to -1.254 ns, TNS -110.8 ns, and left
+  1,613 endpoints (RSZ-0062; r22 ended the stage at -1.411 ns); its
+  incremental route left 116 overflow. The last electrical repair (216
+  buffers, 173 cells resized) and its incremental route left 241 overflow
+  (Metal2 36, Metal3 79, Metal4 31, Metal5 95) and 20.23 m of wire, and
+  took a clock net's spacing rule off (``clk_split_1``, GRT-0273).
+
+  The stage was first stopped 56 minutes in at the session's landing, with
+  ``7_global_route.odb`` not written, and ran again from the clock tree's
+  database in the next session (same figures up to that point, 71 minutes
+  to its database). It ended at setup -5.892 ns, TNS -1,008 ns, hold
+  -1.155 ns at slow and -0.442 ns at fast on global-route parasitics, with
+  722 slew misses, 1,343 antenna nets and a design area of 4,353,612 um2
+  (63%). make went on into detailed routing, which was stopped in its
+  first pass: the stage had left overflow and timing far from met.
+
+Global route stage: causes
+==========================
+
+- Every overflowing global routing cell lay within 300 um of the core's
+  bottom edge, at x 1,800 to 2,600 um (overflow 2, 57, 135 and 43 in the
+  200 um columns from 1,800 um, and 4 elsewhere), right of the register
+  and test ports (x 1,686 to 1,984 um on the bottom edge).
+- The worst paths run from the decision checker's ``decision_take[5]`` to
+  the bank ports' ``link_a_row`` and ``desc_row`` registers. On the
+  worst, a ``sg13g2_buf_4`` drives 1.25 pF and the ``sg13g2_nand2_1`` after
+  it takes 7.96 ns. That buffer's net spans 650 x 215 um, while its
+  route guides measure 11.7 mm (the sum of each guide's width and height),
+  13 times the span; the worst slew misses sit on nets of the same kind
+  (9.0 mm of guides on a 441 x 215 um span). Four other nets read there
+  had guides of two to four times their span. The incremental routes,
+  which move only the changed nets, sent such nets round the congested
+  cells.
+- The worst hold paths are scan shift paths into the register block's
+  ``register_data`` flops, whose clock arrives 0.58 ns after the launch
+  flop's at fast.
+- Cell area in 100 x 50 um bins of that band (cells other than fillers and
+  macros): 55 to 65% at global placement, 54 to 71% after the place
+  stage, and 68 to 90% at the end of the global route stage. The clock
+  tree's gate copies, its hold buffers and the stage's repairs filled it.
+  A region beside it (x 2,600 to 2,900 um, y 150 to 350 um) stayed at 13
+  to 25% from global placement on.
+- A trial on the stage's database (outside make, 12 threads) routed every
+  net again from scratch with the stage's settings: after 30 extra
+  iterations overflow remained, the router began taking clock nets'
+  spacing rules off and restarting its loop (GRT-0273), and the trial was
+  stopped after 15 minutes.
+
+The fix (a2ddabc, a3c711c) holds the band to about 45% of cell area at
+global placement with a partial blockage, as the pin channels are held;
+record r24 judges it.
 
 Not run
 =======
 
-Detailed route, the ECO stage, the final stage, sign-off and the own
-checks were not run on r23. The place stage picture is
+Detailed route (stopped in its first pass), the ECO stage, the final
+stage, sign-off and the own checks were not run on r23. The place stage picture is
 ``runs/figures/place_r23.png`` (half size, eight colours).

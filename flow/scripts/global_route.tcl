@@ -190,9 +190,17 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -masters $route_diode_cell -left 0 -right 0
-detailed_placement
+set diodes_failed [catch {detailed_placement} message]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+
+# In run r24 the pin channel under the residence-limit macro had no free
+# site for 17 of its input diodes (DPL-0036) with every other cell locked.
+# The cells then move too, within the reach of this stage's legalizations.
+if {$diodes_failed} {
+  puts "Macro pin diodes: no site with the other cells locked ($message); legalizing all cells"
+  detailed_placement -max_displacement $route_legalize_displacement
 }
 global_connect
 
