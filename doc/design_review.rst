@@ -513,7 +513,10 @@ planned has not been run yet.
        partial blockage, removed with the pin channels' blockages
        (a2ddabc, a3c711c).
      - run r24 from global placement, judged at global route (record r24)
-     - RESULT_P18
+     - run r24: no overflow after the first route or any of the three
+       incremental routes (r23: 4, 116, 241), and the stage ended at
+       setup -1.054 ns (r23: -5.892 ns). Open until the layout is routed
+       and signed off
 
 Review of the bank corridor
 ===========================

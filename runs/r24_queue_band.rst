@@ -1,0 +1,123 @@
+===========================================================================
+r24 Queue table band held at global placement: to global route
+===========================================================================
+
+Run
+===
+
+``make global-route`` at commits a3c711c and 0ae8222 in the main checkout, flow stages
+with 12 threads, on the RTL of run r23 (the five mends of record r23). The
+new settings are in the placement section, which the floorplan, grid and
+global placement stages hash, so make ran those stages and then the place,
+clock tree and global route stages. Synthesis ran again before the global
+route stage's second try, since c28f0ed changed what its stamp hashes
+(design.json's file list in place of the whole file), and wrote the same
+netlist as run r23 (``cmp``).
+
+The machine was replaced while the second try's global route stage ran,
+and its build folder was lost with it. The run was made again at 0ae8222
+from synthesis into an empty build folder, at the same 12 threads. Every
+figure quoted below for global placement, the place stage, the clock tree
+stage and the global route stage up to its first repair came out the same
+in both (the place stage took 110 minutes the second time, with the
+landing checks running beside it for 15 of them); the figures after that
+are of the second.
+
+The change (design review P18): run r23's global route stage ended with
+241 overflow within 300 um of the core's bottom edge at x 1,800 to
+2,600 um, where the queue table's cells had grown from 55 to 65% of each
+100 x 50 um bin at global placement to 68 to 90%, and with setup
+-5.892 ns on global-route parasitics (record r23, section Global route
+stage: causes). Global placement now holds that band with a partial
+blockage that leaves 65% of its area free. The placer fills a partial
+blockage's free share to its own target density (0.68 here), so the first
+try, a3c711c's parent a2ddabc with 45% free, held the band's cells to 25
+to 30% and was stopped after global placement; 65% free holds them to
+about 40%.
+
+Cell area in the band's 100 x 50 um bins (cells other than fillers, decaps
+and macros, each counted in the bin of its centre, over the core area of
+the bin), from x 1,800 to 2,500 um and y 0 to 250 um:
+
+==========================  ===============  ===============
+Database                    r23              r24
+==========================  ===============  ===============
+global placement            55 to 71%        30 to 44%
+place stage                 54 to 71%        31 to 56%
+global route stage          68 to 90%        36 to 85%
+==========================  ===============  ===============
+
+The r24 column was read on the second build (see Run) with a probe that
+divides by each bin's core area; r23's column and the first build's
+readings (31 to 44% and 34 to 50% for the same placements) came from an
+earlier probe that was not kept, so the columns compare only roughly. On
+r24's global route database the two bins above 70% lie at x 1,800 to
+2,000 um and y 0 to 50 um (73 and 85%), beside the register and test
+ports, and every bin from x 2,000 um on reads 36 to 64%. The region right
+of the band (x 2,600 to 2,900 um, y 150 to 250 um) reads 22 to 53%.
+
+Figures by stage
+================
+
+- Global placement: utilization of the free area 67.2% (r23: 65.9%), target
+  density 0.68 (r23: 0.66), 672 read capture registers fixed at their
+  macro pins and released after placement, as in r23.
+- Place stage (93 minutes): repair_design 12,699 buffers in 3,787 nets
+  (3,215 slew, 1,988 fanout and 78 capacitance misses; r23: 12,696 in
+  3,771); setup repair from -3.683 ns on 1,560 endpoints, left 5 endpoints
+  at -0.195 ns (RSZ-0062), and a second round ended at 0.000 ns on its
+  reading. Placed setup -0.070 ns, TNS -0.155 ns, hold -0.640 ns before the
+  tree (r23: -0.092 ns, -0.209 ns, -0.632 ns); design area 3,833,624 um2,
+  56% (r23: 3,830,636 um2).
+- Clock tree stage (9 minutes): 24 clk tiles, 110 chain buffers for
+  balance, flip-flop mean arrival 2.389 ns; 864 hold buffers. Setup
+  -0.309 ns, TNS -3.69 ns at slow on the platform estimate (r23: -0.452 ns,
+  -7.64 ns), hold +0.038 ns at slow and +0.027 ns at fast (r23: +0.035 and
+  +0.024 ns); design area 4,316,881 um2, 63% (r23: 4,307,192 um2).
+- Global route stage, first try (a3c711c): stopped two minutes in on
+  DPL-0036. 17 of the 3,840 macro pin diodes, all at inputs of the
+  residence-limit macro at x 453 to 559 um, found no free site in its pin
+  channel (y 1,970 to 2,030 um) while every other cell was locked; r23's
+  placement had left room there. Fix (0ae8222): when that legalization
+  fails, the stage legalizes all cells within its usual reach ({600 400}
+  um). The stage then ran again from the clock tree's database.
+- Global route stage, second try (0ae8222): the legalization with all cells
+  placed every diode (maximum displacement 140.5 um). The first route
+  ended with zero overflow (Metal2 55.9%, Metal3 66.0%, Metal4 35.0%,
+  Metal5 37.7% of capacity; r23: 55.8, 65.4, 37.0, 38.6%) and 18.88 m of
+  wire;
+  on its parasitics setup read -3.625 ns, TNS -2,927 ns, hold +0.011 ns
+  at slow and -0.046 ns at fast. The first electrical repair inserted 725
+  buffers in 1,238 nets and resized 866 cells (1,201 slew, 88 fanout and
+  26 capacitance misses); setup repair went from -1.858 ns on 4,552
+  endpoints to -1.051 ns on 1,493 (RSZ-0062); the last electrical repair
+  inserted 84 buffers. Each of the three incremental routes ended with
+  zero overflow (r23: 4, 116 and 241), at 19.29 m of wire, and no clock
+  net lost its spacing rule (r23: GRT-0273). The stage ended at setup
+  -1.054 ns, TNS -210.6 ns, hold -0.062 ns at slow and -0.150 ns at fast
+  (TNS -1.43 ns) on global-route parasitics, 1,337 antenna nets, a design
+  area of 4,359,497 um2 (63%), and 238 lines of slew misses in its
+  electrical report (r23: 760); 35 minutes to its database (r23: 71).
+
+Global route stage: judgement
+=============================
+
+The band's hold removed the overflow of run r23: no route of the stage
+left any, and setup ended at -1.054 ns (r23: -5.892 ns; r22 on the RTL
+before the mends: -1.411 ns). The worst paths are the decision checker's
+class comparison, from ``g_class[6].end_low[11]`` to ``u_wanted_stream``,
+``u_wanted_fields`` and ``u_wanted_take``, with 0.42 ns less clock at the
+capture flop than at the launch flop and a ``sg13g2_nand3b_1`` taking
+0.905 ns into a chain of four wire buffers; then ``decision_take[4]`` to
+bank 2's descriptor clock gate copies (-0.94 ns). These are the paths that
+the ECO stage's setup repair took to -0.013 ns in run r22. Detailed
+routing started from this database.
+
+Not run
+=======
+
+Detailed routing started from the global route stage's database; the
+ECO stage, the final stage, sign-off and the own checks were not run on
+r24 when this record was written. The place stage picture is
+``runs/figures/place_r24.png`` (half size, eight colours): the band right
+of the bottom ports is lighter than the core round it.

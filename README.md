@@ -38,9 +38,10 @@ ECO and final databases and the netlist), so r18's record describes how
 that layout was reached. Commits after e68c808 change the ECO stage
 (records `runs/r20_macro_pins_eco.rst` and `runs/r21_eco_closure.rst`; run
 r21 at 4f78a03 took it through a whole sign-off, SIGNOFF OPEN, see Status),
-the place stage (port buffers, routed in run r22), the RTL, bench and global
-placement (five RTL mends and read capture registers at their macros, record
-r23, not yet routed), `.ci/run`, pending reasons,
+the place stage (port buffers, routed in run r22), the RTL, bench, global
+placement and global route stage (five RTL mends, read capture registers
+at their macros and the queue table's band, records r23 and r24, not yet
+routed), `.ci/run`, pending reasons,
 records and documents;
 release 1.0's hand-off views are those that `make views` builds from a
 clean checkout of e68c808.
@@ -106,24 +107,47 @@ change and two flow changes that no routed run has yet (record
   take the old or the new limit on its own;
 - global placement holds each macro's read capture registers at its output
   pins (design review P16), and the ECO stage allows up to five antenna
-  rounds.
+  rounds;
+- global placement holds the queue table's band along the core's bottom
+  edge to about 45% of cell area (design review P18), the global route
+  stage legalizes all cells when a macro pin diode finds no site among
+  locked cells, and the synthesis stamp hashes only design.json's file
+  list, so that a new bench run does not run synthesis again.
 
 The bench passes all 17 runs on this RTL (`signoff run --only
 lock,design,bench,coverage,mutants` at bccc7f3, bench group 91 s; mutants
 23 of 30 over all modules as before the mends, control 19 of 20). Each bench test now
 runs in a process of its own: with all of them in one process the bench
-compile took 17 minutes once the new tests were added. Run r23, the layout of commit e996a32 from
-synthesis, reached the global route stage (placed setup -0.092 ns, clock
-tree -0.452 ns at slow, first global route without overflow) and was
-stopped there at the landing; detailed route, the ECO stage and sign-off
-are still to run. Every layout figure in the table above is of the RTL
-before the mends (runs r19, r21 and r22), and the block is not signed off.
+compile took 17 minutes once the new tests were added.
+
+Run r23, the layout of commit e996a32 from synthesis (record
+`runs/r23_rtl_mends.rst`), placed at -0.092 ns and reached -0.452 ns after
+the clock tree, but its global route stage ended with 241 overflow, all
+within 300 um of the core's bottom edge at x 1,800 to 2,600 um, and setup
+-5.892 ns with 722 slew misses on global-route parasitics: the clock
+tree's gate copies and the repairs had filled the queue table's band there
+to 68 to 90% of cell area, and the incremental routes after each repair
+sent repaired nets round detours of up to 13 times their span. Detailed
+routing was stopped in its first pass. Run r24 (record
+`runs/r24_queue_band.rst`, commits a3c711c and 0ae8222) holds that band at
+global placement and took the same RTL to global route: placed setup
+-0.070 ns, clock tree -0.309 ns at slow, hold +0.038 and +0.027 ns; its
+global route stage left no overflow in any route and ended at setup
+-1.054 ns, TNS -210.6 ns, hold -0.150 ns at fast on global-route
+parasitics (r23: 241 overflow, -5.892 ns; r22 before the mends:
+-1.411 ns). Detailed route, the ECO stage, the final stage, sign-off and the own checks
+of the mended RTL are still to run. Every layout figure in the table above
+is of the RTL before the mends (runs r19, r21 and r22), and the block is
+not signed off.
+
 Figures of this file come from release run r19 at commit e68c808 (record
 `runs/r19_release.rst`, sign-off lines `runs/r19_signoff.txt`), whose
 layout is run r18's bit for bit, from run r21 at commit 4f78a03 (record
 `runs/r21_eco_closure.rst`, sign-off lines `runs/r21_signoff.txt`), and
 from run r22 at commit 6a3e59e (record `runs/r22_port_buffers.rst`,
-sign-off lines `runs/r22_signoff.txt`), each as the table names it.
+sign-off lines `runs/r22_signoff.txt`), each as the table names it, and
+the figures of the mended RTL's layout from runs r23 and r24 (records
+`runs/r23_rtl_mends.rst` and `runs/r24_queue_band.rst`).
 
 Run r22 is the flow of commit 6a3e59e in the main checkout, from the
 floorplan (the place stage's port buffers change a file that every stage
@@ -226,6 +250,19 @@ Open, each with its row in `signoff/pending`:
   flip-flops and compare all eight heads of a port at once. `HEAD_DEPTH` 2 is
   the least that meets the head-drop latency (specification, section Size).
   The planned size is corrected to the measured one.
+- Layout of the mended RTL: run r24 reached the end of the global route
+  stage (no overflow, setup -1.054 ns on global-route parasitics);
+  detailed route, the ECO stage, the final stage, sign-off and the own
+  checks are still to run, and each layout row of the table above is of
+  the RTL before the mends.
+- A comment in the global route stage says that the SRAM abstracts carry
+  no antenna values, but the kit's SRAM LEFs give their input pins an
+  ANTENNAGATEAREA (219 such lines in the 256 x 48 single-port macro's LEF,
+  `A_DIN[0]` among them). Whether the antenna checks of the flow read them
+  was not tested. The macro pin diodes stay.
+  The comment was found while the stage ran and is left until the stage
+  next changes, since an edit of its script runs it again (about 95
+  minutes).
 - Known weakness, run time: a whole `make signoff` from a clean checkout
   takes longer than one working session (runs r18 and r19 at 12 threads:
   synthesis to placement about 2 hours, clock tree 9 minutes, global route
