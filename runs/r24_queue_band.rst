@@ -1,12 +1,12 @@
 ===========================================================================
-r24 Queue table band held at global placement: to global route
+r24 Queue table band held at global placement: to detailed route
 ===========================================================================
 
 Run
 ===
 
-``make global-route`` at commits a3c711c and 0ae8222 in the main checkout, flow stages
-with 12 threads, on the RTL of run r23 (the five mends of record r23). The
+``make global-route`` and then ``make eco`` at commits a3c711c and
+0ae8222 in the main checkout, flow stages with 12 threads, on the RTL of run r23 (the five mends of record r23). The
 new settings are in the placement section, which the floorplan, grid and
 global placement stages hash, so make ran those stages and then the place,
 clock tree and global route stages. Synthesis ran again before the global
@@ -113,11 +113,25 @@ bank 2's descriptor clock gate copies (-0.94 ns). These are the paths that
 the ECO stage's setup repair took to -0.013 ns in run r22. Detailed
 routing started from this database.
 
+Detailed route
+==============
+
+``make eco`` at 0ae8222 ran the detailed route stage from the global route
+stage's database (74 minutes, 12 threads, peak 10.9 GB). Violations over
+the first pass and the repair iterations::
+
+   106,632  39,551  37,039  962  9  3  3  0
+
+It ended with no router violation, 15.81 m of wire and 1,233,209 vias,
+and 1,203 antenna nets before the ECO stage's antenna rounds (r22:
+0 violations in 53 minutes). Its slack lines come from the global
+route estimate again (setup -1.054 ns at slow), since the stage does not
+extract.
+
 Not run
 =======
 
-Detailed routing started from the global route stage's database; the
-ECO stage, the final stage, sign-off and the own checks were not run on
-r24 when this record was written. The place stage picture is
+The ECO stage ECO_STATE; the final stage, sign-off and the own checks were
+not run on r24 when this record was written. The place stage picture is
 ``runs/figures/place_r24.png`` (half size, eight colours): the band right
 of the bottom ports is lighter than the core round it.

@@ -40,8 +40,8 @@ that layout was reached. Commits after e68c808 change the ECO stage
 r21 at 4f78a03 took it through a whole sign-off, SIGNOFF OPEN, see Status),
 the place stage (port buffers, routed in run r22), the RTL, bench, global
 placement and global route stage (five RTL mends, read capture registers
-at their macros and the queue table's band, records r23 and r24, not yet
-routed), `.ci/run`, pending reasons,
+at their macros and the queue table's band, records r23 and r24, routed
+without an ECO stage or sign-off yet), `.ci/run`, pending reasons,
 records and documents;
 release 1.0's hand-off views are those that `make views` builds from a
 clean checkout of e68c808.
@@ -130,13 +130,15 @@ to 68 to 90% of cell area, and the incremental routes after each repair
 sent repaired nets round detours of up to 13 times their span. Detailed
 routing was stopped in its first pass. Run r24 (record
 `runs/r24_queue_band.rst`, commits a3c711c and 0ae8222) holds that band at
-global placement and took the same RTL to global route: placed setup
+global placement and took the same RTL to detailed route: placed setup
 -0.070 ns, clock tree -0.309 ns at slow, hold +0.038 and +0.027 ns; its
 global route stage left no overflow in any route and ended at setup
 -1.054 ns, TNS -210.6 ns, hold -0.150 ns at fast on global-route
 parasitics (r23: 241 overflow, -5.892 ns; r22 before the mends:
--1.411 ns). Detailed route, the ECO stage, the final stage, sign-off and the own checks
-of the mended RTL are still to run. Every layout figure in the table above
+-1.411 ns), and its detailed route ended with no router violation
+(1,203 antenna nets before the ECO stage's rounds). The ECO stage, the
+final stage, sign-off and the own checks of the mended RTL are still to
+run. Every layout figure in the table above
 is of the RTL before the mends (runs r19, r21 and r22), and the block is
 not signed off.
 
@@ -250,10 +252,10 @@ Open, each with its row in `signoff/pending`:
   flip-flops and compare all eight heads of a port at once. `HEAD_DEPTH` 2 is
   the least that meets the head-drop latency (specification, section Size).
   The planned size is corrected to the measured one.
-- Layout of the mended RTL: run r24 reached the end of the global route
-  stage (no overflow, setup -1.054 ns on global-route parasitics);
-  detailed route, the ECO stage, the final stage, sign-off and the own
-  checks are still to run, and each layout row of the table above is of
+- Layout of the mended RTL: run r24 reached the end of detailed routing
+  (no global route overflow, setup -1.054 ns on global-route parasitics,
+  no router violation); the ECO stage, the final stage, sign-off and the
+  own checks are still to run, and each layout row of the table above is of
   the RTL before the mends.
 - A comment in the global route stage says that the SRAM abstracts carry
   no antenna values, but the kit's SRAM LEFs give their input pins an
