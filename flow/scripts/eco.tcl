@@ -441,8 +441,29 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # Antennas
 # ----------------------------------------------------------------------------
 
+# The clock tree stage holds its trunk buffers' output nets (dont_touch),
+# and the database refuses any new pin on such a net: run r24's first
+# antenna round stopped on ODB-0373 at a diode for tck_tap. A diode adds
+# only its pin capacitance and moves no trunk buffer, so the hold is
+# lifted for the diode insertion alone and set again after it.
+proc repair_antennas_on_held_nets {args} {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  set status [catch {repair_antennas {*}$args} result options]
+  foreach net $held {
+    $net setDoNotTouch 1
+  }
+  puts "Antenna repair: [llength $held] held nets opened for diodes and held again"
+  return -options $options $result
+}
+
 if {$eco_antenna_passes > 0} {
-  repair_antennas $route_diode_cell -iterations $eco_antenna_passes -ratio_margin $route_antenna_margin
+  repair_antennas_on_held_nets $route_diode_cell -iterations $eco_antenna_passes -ratio_margin $route_antenna_margin
 }
 
 # Antenna rounds on the routed wires: diodes at the gates of each
@@ -450,7 +471,7 @@ if {$eco_antenna_passes > 0} {
 # reruns the router over the die from its first pass.
 set antenna_round 0
 while {$antenna_round < $eco_antenna_rounds && [check_antennas] > 0} {
-  repair_antennas $route_diode_cell -iterations 1 -ratio_margin $route_antenna_margin
+  repair_antennas_on_held_nets $route_diode_cell -iterations 1 -ratio_margin $route_antenna_margin
   puts "Antenna round [expr {$antenna_round + 1}]: [unmark_congested_guides] congested guides unmarked"
   detailed_route {*}$route_arguments
   incr antenna_round
