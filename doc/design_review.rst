@@ -517,6 +517,19 @@ planned has not been run yet.
        incremental routes (r23: 4, 116, 241), and the stage ended at
        setup -1.054 ns (r23: -5.892 ns). Open until the layout is routed
        and signed off
+   * - P19
+     - Run r24's ECO stage stopped in its first antenna round on
+       ODB-0373: ``repair_antennas`` put a diode on ``tck_tap``, the
+       output net of a tck trunk buffer that the clock tree stage holds
+       (dont_touch), and the database refuses a new pin on a held net.
+     - medium
+     - The ECO stage lifts the hold on held nets for the diode insertion
+       alone and sets it again after it.
+     - one antenna round on run r24's detailed route database, with the
+       old and the new call (record r24)
+     - the old call stopped on the same ODB-0373; the new one inserted
+       2,678 diodes, 16 on ``tck_tap``, and held all 251 nets again.
+       Open until the ECO stage of the layout runs through
 
 Review of the bank corridor
 ===========================

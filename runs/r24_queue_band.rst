@@ -1,5 +1,5 @@
 ===========================================================================
-r24 Queue table band held at global placement: to detailed route
+r24 Queue table band held at global placement: to the ECO stage
 ===========================================================================
 
 Run
@@ -128,10 +128,40 @@ and 1,203 antenna nets before the ECO stage's antenna rounds (r22:
 route estimate again (setup -1.054 ns at slow), since the stage does not
 extract.
 
+ECO stage: stopped on ODB-0373
+==============================
+
+The ECO stage (0ae8222, make's next target) ran one repair round on the
+extraction of the routed wires: setup -1.161 ns, TNS -154.4 ns, hold
+-0.229 ns at slow and -0.131 ns at fast at its start; 32 leaf clock
+buffers resized; repair_design 223 buffers in 434 nets and 669 cells
+resized (853 slew, 15 capacitance misses); setup repair on 399 endpoints
+from -0.495 to -0.441 ns on its reading, 8 endpoints left (RSZ-0062);
+40 hold buffers to +0.080 ns; weak drivers 10 sized and 21 buffered;
+macro pins 572 ties moved, 108 diodes, 148 sized, 27 input and 41 output
+buffers; 8,813 nets touched. Its detailed route ended at 0 violations
+(45,510 in the first pass) after 29 minutes. The first antenna round then
+found 1,178 antenna nets and stopped the stage 49 minutes in:
+``ODB-0373 Attempt to connect iterm to dont_touch net tck_tap``. The
+clock tree stage holds its trunk buffers' output nets (251 nets), and
+``repair_antennas`` met a violation on one of them; runs r19 to r22 had
+not stopped there. ``9_eco.odb`` was not written.
+
+The fix lifts the hold for the diode insertion alone and sets it again
+after it (``repair_antennas_on_held_nets`` in the ECO stage). A test on
+r24's detailed route database (outside make, 4 threads; its 1,203
+antenna nets include ``tck_tap``): one antenna round with the old call
+stopped on the same ODB-0373; with the new call, after removing the
+fillers as the stage does, the round ran through, inserted 2,678 diodes,
+16 of them on ``tck_tap`` (7 pins before, 23 after), and all 251 nets were
+held again after it. The diodes add their pin capacitance to that tck
+trunk net, which the clocks group of sign-off will read; the ECO stage
+with the change has not run.
+
 Not run
 =======
 
-The ECO stage ECO_STATE; the final stage, sign-off and the own checks were
-not run on r24 when this record was written. The place stage picture is
+The ECO stage with the fix, the final stage, sign-off and the own checks
+were not run on r24 when this record was written. The place stage picture is
 ``runs/figures/place_r24.png`` (half size, eight colours): the band right
 of the bottom ports is lighter than the core round it.

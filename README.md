@@ -40,8 +40,8 @@ that layout was reached. Commits after e68c808 change the ECO stage
 r21 at 4f78a03 took it through a whole sign-off, SIGNOFF OPEN, see Status),
 the place stage (port buffers, routed in run r22), the RTL, bench, global
 placement and global route stage (five RTL mends, read capture registers
-at their macros and the queue table's band, records r23 and r24, routed
-without an ECO stage or sign-off yet), `.ci/run`, pending reasons,
+at their macros and the queue table's band, records r23 and r24, routed;
+the ECO stage stopped, no sign-off yet), `.ci/run`, pending reasons,
 records and documents;
 release 1.0's hand-off views are those that `make views` builds from a
 clean checkout of e68c808.
@@ -136,7 +136,12 @@ global route stage left no overflow in any route and ended at setup
 -1.054 ns, TNS -210.6 ns, hold -0.150 ns at fast on global-route
 parasitics (r23: 241 overflow, -5.892 ns; r22 before the mends:
 -1.411 ns), and its detailed route ended with no router violation
-(1,203 antenna nets before the ECO stage's rounds). The ECO stage, the
+(1,203 antenna nets before the ECO stage's rounds). Its ECO stage ran
+one repair round (setup -1.161 ns on the extraction at its start, 40 hold
+buffers, a reroute without violations) and stopped in its first antenna
+round on ODB-0373, a diode refused on `tck_tap`, a tck trunk net that the
+clock tree stage holds; the ECO stage now lifts that hold for the diode
+insertion alone (design review P19). The ECO stage with that change, the
 final stage, sign-off and the own checks of the mended RTL are still to
 run. Every layout figure in the table above
 is of the RTL before the mends (runs r19, r21 and r22), and the block is
@@ -254,8 +259,9 @@ Open, each with its row in `signoff/pending`:
   The planned size is corrected to the measured one.
 - Layout of the mended RTL: run r24 reached the end of detailed routing
   (no global route overflow, setup -1.054 ns on global-route parasitics,
-  no router violation); the ECO stage, the final stage, sign-off and the
-  own checks are still to run, and each layout row of the table above is of
+  no router violation), and its ECO stage stopped on ODB-0373 in the
+  first antenna round; the ECO stage with the held-net change, the final
+  stage, sign-off and the own checks are still to run, and each layout row of the table above is of
   the RTL before the mends.
 - A comment in the global route stage says that the SRAM abstracts carry
   no antenna values, but the kit's SRAM LEFs give their input pins an
