@@ -86,8 +86,9 @@ them.
 ## Status
 
 Main carries five RTL mends with a bench test for each, a bench model
-change and two flow changes that no routed run has yet (record
-`runs/r23_rtl_mends.rst`):
+change and flow changes (records `runs/r23_rtl_mends.rst` and
+`runs/r24_queue_band.rst`) whose layout, run r24, has reached the ECO
+stage and has no sign-off:
 
 - a decision that the flush of a BIST start cuts on its way to `tx_`
   leaves no trace (no answer, head, count or handle), so its request is
@@ -112,7 +113,10 @@ change and two flow changes that no routed run has yet (record
   edge to about 45% of cell area (design review P18), the global route
   stage legalizes all cells when a macro pin diode finds no site among
   locked cells, and the synthesis stamp hashes only design.json's file
-  list, so that a new bench run does not run synthesis again.
+  list, so that a new bench run does not run synthesis again;
+- the ECO stage lifts the hold on the clock tree's trunk nets while it
+  inserts antenna diodes, and sets it again after (design review P19;
+  not yet run in the stage).
 
 The bench passes all 17 runs on this RTL (`signoff run --only
 lock,design,bench,coverage,mutants` at bccc7f3, bench group 91 s; mutants
