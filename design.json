@@ -82,11 +82,11 @@
       "+test=latency",
       "+test=refill_race,unserved_queue,lead_boundary",
       "+test=gate_lists",
-      "+test=gate_write_beyond,gate_refind,gate_walk_ahead",
+      "+test=gate_write_beyond,gate_refind,gate_walk_ahead,gate_refind_long",
       "+test=free_stall",
       "+test=time_step",
       "+test=resets",
-      "+test=bist",
+      "+test=bist,bist_reset_rerun",
       "+test=bist_start_request,bist_stopped_tck,bist_start_reset",
       "+test=registers",
       "+test=random +seed=1"

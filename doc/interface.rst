@@ -220,11 +220,12 @@ time that it has read, which is earlier than the true time. The block drops a
 head only when the window end of its class has been found. With that bound a
 send or a drop can only come later than the rule gives, never wrongly. After a
 list starts, the window end and next opening of every class are found within
-2L - 1 reads of a list of L entries (at most 4.3 us for 64 entries). After each
-closing of a class, its next window end and the opening after it are found
-again by reading ahead. In lists with many short entries this can take up to
-one list cycle of reads, and until then the bounds are used. The gate state used
-by a decision reflects ``time_ns`` at most 8 cycles before ``now``.
+2L - 1 reads of a list of L entries (at most 4.3 us for 64 entries). A class that
+opens once per list cycle then has exact times at every transition. After each
+closing of any other class, its next window end and the opening after it are
+found again by reading ahead. In lists with many short entries this can take up
+to one list cycle of reads, and until then the bounds are used. The gate state
+used by a decision reflects ``time_ns`` at most 8 cycles before ``now``.
 
 Expiry and aging
 ----------------
@@ -421,15 +422,17 @@ capture shows its result. After a core reset DONE, FAIL and SIGNATURE read 0
 until a run ends. A run with an empty mask tests nothing, clears the queues as
 any run does, and ends within 70 cycles with the signature FFFFFFFF.
 
-Update-DR takes RUN only while CORE_READY is 1. CORE_READY reads 0 from the
-moment ``rst_n`` falls until two ``tck`` edges after the core is out of reset,
-so a run requested at any time during a core reset is refused. A core reset
-that falls after the Update-DR that raises RUN, and before a ``tck`` edge has
-seen that run's DONE, ends the start or the run without a result and clears
-RUN. In both cases captures read RUN 0, and the tester starts again with RUN 0
-and then RUN 1. A core reset alone never starts a run, because the core-side
-copy of RUN and its previous value both reset to 1, and after a run whose DONE
-has been seen it leaves RUN at 1.
+Update-DR takes RUN 0 at any time and RUN 1 only while CORE_READY is 1.
+CORE_READY reads 0 from the moment ``rst_n`` falls until two ``tck`` edges
+after the core is out of reset, so a run requested at any time during a core
+reset is refused, while a RUN 0 shifted in during a core reset still clears
+RUN. The next change to 1 then starts a run as soon as the core is ready at its
+Update-DR. A core reset that falls after the Update-DR that raises RUN, and
+before a ``tck`` edge has seen that run's DONE, ends the start or the run
+without a result and clears RUN. In both cases captures read RUN 0, and the
+tester starts again with RUN 0 and then RUN 1. A core reset alone never starts
+a run, because the core-side copy of RUN and its previous value both reset to
+1, and after a run whose DONE has been seen it leaves RUN at 1.
 
 The macros are numbered as follows: 0 to 3 the descriptor banks, 4 to 7 the
 link banks, 8 and 9 the gate lists of ports 0 to 3 and 4 to 7, 10 the

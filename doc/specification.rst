@@ -217,6 +217,19 @@ bound of the interface specification (section Decision rule). The list
 consumes at most one entry per 256 ns while the walk reads one per 33.3 ns,
 so the walk stays ahead of ``now``.
 
+The first pass of the walk after a start or a rewrite reads the whole list,
+measures the list cycle and counts each class's transitions. A class with two
+transitions in the pass opens once per list cycle, so every transition that it
+makes comes again one list cycle later. From then on, each transition of such
+a class loads the time of that transition plus the list cycle, as the window
+end at a closing and as the next opening at an opening, and the class needs
+no further reads. Another class needs the walk after each closing. The walk
+keeps only two times per class, so a class whose next times it has already
+passed waits for a sweep that starts the walk again at the current entry.
+Losses of transitions are swept only after the first pass, so that the pass
+always completes, and a sweep that would set back another class's search
+waits until the walk has no other work.
+
 Aging and time steps
 --------------------
 

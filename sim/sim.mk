@@ -35,7 +35,7 @@ CASE_DB       ?= $(NETSIM_DB)
 OWN_OPENROAD   = openroad -no_init -threads $(SIM_THREADS) -exit
 
 .PHONY: netsim scan-shift memory-bist reset-check clock-tree outline metal5-tracks ir-map ir-before congestion-map own-checks \
-        failure-cases
+        failure-cases gate-bound
 
 # ----------------------------------------------------------------------------
 # Netlist simulations
@@ -52,6 +52,11 @@ reset-check:
 
 netsim:
 	TMPDIR=/tmp sim/run_all.sh $(NETSIM_DB) $(NETSIM_CHAINS)
+
+# RTL gate engines on random lists, a measurement of a known miss, so not
+# among the checks of a landing
+gate-bound:
+	sim/gate_bound.sh
 
 # ----------------------------------------------------------------------------
 # Measurements

@@ -1993,6 +1993,188 @@ module yoakum_qm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Window times found again in long lists
+  // --------------------------------------------------------------------------
+
+  // First time at or after a given time that lies offset ns into a list cycle
+  function automatic longint cycle_time_after(longint start, longint list_cycle, longint offset,
+                                              longint after);
+    longint time_point;
+    time_point = start + offset;
+    if (time_point < after)
+      time_point += list_cycle * ((after - time_point + list_cycle - 1) / list_cycle);
+    return time_point;
+  endfunction
+
+  // The class 7 head of the port never fits and has outlived its limit, so
+  // the decision with now at target must drop it. closing is the time at
+  // which class 7 last closed before target.
+  task automatic drop_at(int port, longint target, longint closing, string list);
+    longint sample;
+    longint delay;
+    int     decided;
+
+    push_frame(port * CLASSES + 7, 5, 2047, time_for_cycle(cycle) - 100, 0);
+    wait_offers(100);
+    wait_cycles(20);
+
+    // The first decision comes six edges after the first sample of the
+    // request, with now sampled two edges after it
+    sample = cycle + 10;
+    while (time_for_cycle(sample + 2) < target)
+      sample++;
+    if (time_for_cycle(sample + 2) - target > 64'd20)
+      fail($sformatf("bench error: %s, port %0d: request for now %0d ns after the closing placed too late",
+                     list, port, target - closing));
+    decided = decisions_seen[port];
+    request_at(port, sample);
+    while (decisions_seen[port] == decided && cycle < sample + 40)
+      @(negedge clk);
+
+    if (decisions_seen[port] == decided) begin
+      delay = time_for_cycle(sample + 2) - closing;
+      fail($sformatf("%s, port %0d: no decision with now %0d ns after class 7 closed; expected drop",
+                     list, port, delay));
+    end
+    else begin
+      delay = model.time_at(last_decision_seen - NOW_CYCLES) - closing;
+      if (model.last_kind[port] != KIND_DROP)
+        fail($sformatf("%s, port %0d: %s with now %0d ns after class 7 closed; expected drop of the class 7 head, which never fits and has outlived its limit",
+                       list, port, kind_name(model.last_kind[port]), delay));
+      else
+        $display("%s, port %0d: drop with now %0d ns after class 7 closed", list, port, delay);
+    end
+    wait_answer(port, 200);
+  endtask
+
+  task automatic test_gate_refind_long();
+    localparam longint LIST_CYCLE = 15548;
+    localparam longint CLOSING    = 1175;
+    localparam int     ENTRIES    = 54;
+    localparam int     LISTS      = 3;
+    localparam int     REQUESTS   = 4;
+    localparam longint FRAME_NS   = (2047 + 20) * 8;
+    localparam longint LEAD_NS    = 196;
+    int          long_intervals [ENTRIES];
+    logic [7:0]  long_gates     [ENTRIES];
+    logic [29:0] intervals      [GATE_ENTRIES];
+    logic [7:0]  gates          [GATE_ENTRIES];
+    int unsigned seeds          [LISTS];
+    int          entries        [LISTS];
+    longint      list_cycles    [LISTS];
+    longint      closings       [LISTS];
+    longint      delays         [LISTS][REQUESTS];
+    int          taken          [LISTS];
+    string       names          [LISTS];
+    longint      start;
+    longint      target;
+    longint      best;
+    longint      delay;
+    longint      earliest;
+    longint      latest;
+    longint      longest;
+    longint      reopen;
+    int          closed;
+    int          first;
+    int          pick;
+
+    // Class 7 closed in entries 4 and 5 only: closes at 1175 ns, open again from 1776 ns
+    long_intervals = '{286,   312,   258,   319,   300,   301,   261,   263,   270,
+                       303,   281,   261,   264,   313,   299,   299,   263,   311,
+                       310,   310,   278,   306,   312,   276,   263,   304,   297,
+                       262,   298,   278,   283,   277,   283,   285,   305,   263,
+                       290,   309,   310,   280,   293,   269,   288,   282,   258,
+                       316,   312,   289,   258,   272,   293,   313,   267,   295};
+    long_gates     = '{8'h87, 8'hC7, 8'hC7, 8'hC7, 8'h27, 8'h27, 8'hB7, 8'hF7, 8'hF7,
+                       8'hF7, 8'hB6, 8'hB6, 8'hF4, 8'hB4, 8'hF4, 8'hB4, 8'hF4, 8'hF4,
+                       8'hB0, 8'hB0, 8'hB0, 8'hB2, 8'hF2, 8'hB2, 8'hF2, 8'hF2, 8'hE2,
+                       8'hE2, 8'hE2, 8'hE2, 8'hE2, 8'hE2, 8'hAA, 8'hEA, 8'hEA, 8'hAA,
+                       8'hAA, 8'hEA, 8'hEA, 8'hAA, 8'hAA, 8'h8E, 8'h86, 8'h86, 8'hC6,
+                       8'h86, 8'hC6, 8'h86, 8'h86, 8'hC6, 8'hC6, 8'h86, 8'hC6, 8'h87};
+    for (int e = 0; e < ENTRIES; e++) begin
+      intervals[e] = 30'(long_intervals[e]);
+      gates[e]     = long_gates[e];
+    end
+    write_limit(5, 30'd0);
+    clear_counts(5);
+    register_write(ADDRESS_LEAD, 32'(LEAD_NS));
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, ENTRIES, intervals, gates);
+    start_lists(start);
+    wait_time(start + 2 * LIST_CYCLE);
+
+    // One request per closing, now 3.0 to 4.2 us after it. The 54 reads of
+    // the search take 1.8 us, and the gate state lags by 8 cycles more.
+    for (int port = 0; port < PORTS; port++) begin
+      delay  = 3000 + port * 1200 / (PORTS - 1);
+      target = cycle_time_after(start, LIST_CYCLE, CLOSING + delay, time_for_cycle(cycle) + 1000);
+      drop_at(port, target, target - delay, "54-entry list");
+    end
+
+    // Random lists on ports 0 to 2, in each of which class 7 closes once per
+    // list cycle for one to four entries
+    seeds   = '{32'h6C8E9CF5, 32'h2545F491, 32'hB5297A4D};
+    longest = 0;
+    for (int k = 0; k < LISTS; k++) begin
+      random_state = seeds[k];
+      entries[k]   = random_range(32, 64);
+      closed       = random_range(1, 4);
+      first        = random_range(0, entries[k] - closed);
+      list_cycles[k] = 0;
+      closings[k]    = 0;
+      reopen         = 0;
+      for (int e = 0; e < entries[k]; e++) begin
+        intervals[e] = 30'(random_range(256, 320));
+        gates[e]     = {e < first || e >= first + closed, 7'(random_next())};
+        if (e < first)
+          closings[k] += longint'(intervals[e]);
+        if (e < first + closed)
+          reopen += longint'(intervals[e]);
+        list_cycles[k] += longint'(intervals[e]);
+      end
+      load_list(k, entries[k], intervals, gates);
+      if (list_cycles[k] > longest)
+        longest = list_cycles[k];
+      names[k] = $sformatf("random list %0d (%0d entries, class 7 closed in entries %0d to %0d)",
+                           k, entries[k], first, first + closed - 1);
+
+      // Requests run from the end of the search, one read in 4 cycles per
+      // entry plus the gate lag, to shortly before the next closing. The
+      // extra 300 ns covers the prefetch reads that share the engine's
+      // slots, about one per entry passed. The frame must not fit either.
+      earliest = longint'(real'(entries[k] * 4 + 8) * period_ns) + 300;
+      if (reopen - closings[k] + longint'(8.0 * period_ns) + 50 > earliest)
+        earliest = reopen - closings[k] + longint'(8.0 * period_ns) + 50;
+      if (list_cycles[k] - LEAD_NS - FRAME_NS + 50 > earliest)
+        earliest = list_cycles[k] - LEAD_NS - FRAME_NS + 50;
+      latest = list_cycles[k] - longint'(8.0 * period_ns) - 100;
+      for (int r = 0; r < REQUESTS; r++)
+        delays[k][r] = earliest + (latest - earliest) * r / (REQUESTS - 1);
+      taken[k] = 0;
+    end
+    start_lists(start);
+    wait_time(start + 2 * longest);
+
+    // Requests in time order over the three lists
+    for (int n = 0; n < LISTS * REQUESTS; n++) begin
+      pick = -1;
+      for (int k = 0; k < LISTS; k++) begin
+        if (taken[k] == REQUESTS)
+          continue;
+        target = cycle_time_after(start, list_cycles[k], closings[k] + delays[k][taken[k]],
+                                  time_for_cycle(cycle) + 1000);
+        if (pick < 0 || target < best) begin
+          pick = k;
+          best = target;
+        end
+      end
+      drop_at(pick, best, best - delays[pick][taken[pick]], names[pick]);
+      taken[pick]++;
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // A queue whose class never opens
   // --------------------------------------------------------------------------
 
@@ -3075,6 +3257,117 @@ module yoakum_qm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // A core reset across the restart of an ended run
+  // --------------------------------------------------------------------------
+
+  // The last run on the mask has ended and its DONE has been seen, so RUN is
+  // 1. rst_n falls fall tck edges into the shift of step 1, after its
+  // capture, and rises length cycles after the Update-DR of step 1, or of
+  // step 2 when late is set. The sequence must end with a result, after a
+  // start again from step 1 where RUN reads 0.
+  task automatic rerun_meets_reset(logic [12:0] mask, int fall, int length, bit late);
+    logic [49:0] captured;
+    logic [49:0] first;
+    logic [31:0] expected;
+    int          words;
+    int          polls;
+    string       where;
+
+    words    = mask_words(mask);
+    expected = clean_signature(5 * words);
+    where    = $sformatf("rerun on mask %04h, rst_n low from shift edge %0d of step 1 until %0d cycles after the Update-DR of step %0d",
+                         mask, fall, length, late ? 2 : 1);
+
+    // Steps 1 and 2, with the core reset
+    fork
+      begin
+        tap_scan(tap_mask_word(1'b0, mask), 1'b1, first);
+        tap_scan(tap_mask_word(1'b1, mask), 1'b1, captured);
+      end
+      begin
+        do @(posedge tck); while (tap_capture !== 1'b1);
+        repeat (fall) @(posedge tck);
+        rst_n     = 1'b0;
+        core_held = 1;
+        repeat (late ? 2 : 1)
+          do @(posedge tck); while (tap_update !== 1'b1);
+        #(real'(length) * period_ns);
+        rst_n = 1'b1;
+      end
+    join
+    if (!first[0] || !first[15] || !first[17])
+      fail($sformatf("%s: step 1 captures %s, expected RUN 1, DONE 1 and CORE_READY 1",
+                     where, bist_fields(first)));
+    if (reset_at_update != late)
+      fail($sformatf("bench error: %s, rst_n %s at the Update-DR of step 2", where,
+                     reset_at_update ? "low" : "high"));
+
+    // Step 3, the run time, then step 4
+    wait_cycles(100 + (words > 0 ? 10 * words + 300 : 0));
+    bist_poll(mask, 4, captured, polls);
+    core_held = 0;
+    model.bist_cleared();
+    if (!late && captured[0] && captured[15] && !captured[14]) begin
+      if (captured[16] || captured[49:18] !== expected)
+        fail($sformatf("%s: %s, expected FAIL 0 and SIGNATURE %08h", where,
+                       bist_fields(captured), expected));
+      else
+        $display("%s: run taken, result at poll %0d", where, polls);
+      return;
+    end
+
+    if (captured[0] && !(captured[15] && !captured[14]))
+      fail($sformatf("%s: the tester polls for ever, %0d polls after the run time show %s",
+                     where, polls, bist_fields(captured)));
+    else if (!late)
+      fail($sformatf("%s: RUN reads 0 at poll %0d though the core was ready at the Update-DR of step 2",
+                     where, polls));
+    else if (captured[0] || polls != 1)
+      fail($sformatf("%s: poll %0d shows %s, expected RUN 0 at the first poll since the start was refused",
+                     where, polls, bist_fields(captured)));
+    else
+      $display("%s: refused, RUN 0 at the first poll", where);
+
+    // The tester starts again from step 1
+    bist_again(mask, where);
+  endtask
+
+  task automatic test_bist_reset_rerun();
+    logic [49:0] captured;
+    logic [31:0] expected;
+    logic [12:0] masks   [2];
+    int          lengths [4];
+    int          falls   [4];
+    longint      started;
+    int          words;
+    int          polls;
+
+    masks   = '{13'h0000, 13'h0200};
+    lengths = '{3, 20, 11, 7};
+    falls   = '{1, 24, 50, 11};
+    foreach (masks[m]) begin
+      words    = mask_words(masks[m]);
+      expected = clean_signature(5 * words);
+
+      // A first run on the mask, its result seen
+      bist_start_mask(masks[m], started);
+      wait_cycles(100 + (words > 0 ? 10 * words + 300 : 0));
+      bist_poll(masks[m], 4, captured, polls);
+      core_held = 0;
+      model.bist_cleared();
+      if (!captured[0] || !captured[15] || captured[14] || captured[16] || captured[49:18] !== expected)
+        fail($sformatf("run on mask %04h before the reruns: %s, expected SIGNATURE %08h",
+                       masks[m], bist_fields(captured), expected));
+
+      // A run on the macro takes 25 us, so it gets three reset lengths
+      for (int late = 0; late < 2; late++)
+        for (int i = 0; i < (words > 0 ? 3 : 4); i++)
+          rerun_meets_reset(masks[m], falls[(i + late) % 4], lengths[i], late);
+    end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register map and the orderings seen at the ports
   // --------------------------------------------------------------------------
 
@@ -3421,12 +3714,12 @@ module yoakum_qm_tb;
     return 64'd1000000;
   endfunction
 
-  // Longer for the test that waits out a whole aging sweep, and for the one
-  // whose refused starts are each tried again
+  // Longer for the test that waits out a whole aging sweep, for those whose
+  // refused starts are each tried again, and for the long gate lists
   function automatic real watchdog_limit(string name);
     if (name == "latency")
       return 1800000.0;
-    if (name == "bist_start_reset")
+    if (name == "bist_start_reset" || name == "bist_reset_rerun" || name == "gate_refind_long")
       return 1000000.0;
     return 500000.0;
   endfunction
@@ -3436,7 +3729,7 @@ module yoakum_qm_tb;
   // that one function took 17 minutes. The processes wait on a number,
   // since a string compare in a wait breaks the generated code.
   int    test_started = -1;
-  string test_names[] = '{"workload", "latency", "refill_race", "gate_lists", "gate_write_beyond", "gate_refind", "unserved_queue", "lead_boundary", "free_stall", "time_step", "resets", "bist", "bist_start_request", "bist_stopped_tck", "bist_start_reset", "registers", "random", "gate_walk_ahead"};
+  string test_names[] = '{"workload", "latency", "refill_race", "gate_lists", "gate_write_beyond", "gate_refind", "unserved_queue", "lead_boundary", "free_stall", "time_step", "resets", "bist", "bist_start_request", "bist_stopped_tck", "bist_start_reset", "registers", "random", "gate_walk_ahead", "gate_refind_long", "bist_reset_rerun"};
 
   task automatic run_test(string name);
     int number = -1;
@@ -3465,6 +3758,8 @@ module yoakum_qm_tb;
   initial forever begin wait (test_started == 15); test_registers(); test_started = -1; end
   initial forever begin wait (test_started == 16); test_random(); test_started = -1; end
   initial forever begin wait (test_started == 17); test_gate_walk_ahead(); test_started = -1; end
+  initial forever begin wait (test_started == 18); test_gate_refind_long(); test_started = -1; end
+  initial forever begin wait (test_started == 19); test_bist_reset_rerun(); test_started = -1; end
 
   // +test= names one test or several separated by commas. Each starts from
   // a reset of all three domains and a new model, on the time line of the first.

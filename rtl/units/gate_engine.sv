@@ -70,6 +70,15 @@ module gate_engine
   logic                          pass_done;
   logic [CLASSES-1:0]            open_in_all;
   logic [CLASSES-1:0]            open_in_any;
+  logic [CLASSES-1:0][1:0]       pass_transitions;
+  logic [CLASSES-1:0]            pass_first_gates;
+  logic                          pass_closing;
+
+  // List cycle, for classes with one open run per cycle
+  logic [TIME_BITS-1:0]          cycle_time;
+  logic                          cycle_valid;
+  logic                          current_checked;
+  logic [TIME_BITS-1:0]          cycle_sum;
 
   // Per class
   logic [CLASSES-1:0]            end_found;
@@ -81,6 +90,14 @@ module gate_engine
   // --------------------------------------------------------------------------
   // Events
   // --------------------------------------------------------------------------
+
+  function automatic logic [1:0] count_limit(input logic [1:0] count,
+                                             input logic       first,
+                                             input logic       second);
+    logic [2:0] sum;
+    sum = 3'(count) + 3'(first) + 3'(second);
+    return (sum > 3'd3) ? 2'd3 : sum[1:0];
+  endfunction
 
   logic                          slot_phase;
   logic                          sweep_phase;
@@ -100,6 +117,13 @@ module gate_engine
   logic                          prefetch_wanted;
   logic [5:0]                    walk_step;
   logic [5:0]                    next_step;
+  logic                          pass_restart;
+  logic                          pass_last;
+  logic [CLASSES-1:0]            pass_wrap;
+  logic [CLASSES-1:0]            pass_inner;
+  logic [CLASSES-1:0]            single_run;
+  logic [CLASSES-1:0]            copy_end;
+  logic [CLASSES-1:0]            copy_next;
   logic [CLASSES-1:0]            load_end;
   logic [CLASSES-1:0]            load_next;
   logic [TIME_BITS-1:0]          entry_start;
@@ -133,13 +157,24 @@ module gate_engine
   // A class that lost the transition it needs is swept at once. A sweep that
   // sets back other classes' search is allowed once until the walk has no
   // work, so that closings in quick succession cannot restart a long search
-  // for ever.
-  assign sweep = running & sweep_phase & (reload | ((|lost) & ~(demand & set_back)));
+  // for ever. The first pass after a start or rewrite runs to its end
+  // first, so that the list cycle is always measured.
+  assign sweep = running & sweep_phase
+               & (reload | ((|lost) & pass_done & ~(demand & set_back)));
 
   assign passed   = walk_gates ^ read_gates;
   assign consumed = current_gates ^ next_gates;
   assign settled  = {CLASSES{pass_done}} & (open_in_all | ~open_in_any);
-  assign demand   = |(~lost & ~(end_found & next_found) & ~settled);
+  assign demand   = |(~lost & ~(end_found & next_found) & ~settled) | ~pass_done;
+
+  // The pass counts transitions between its own entries and across the wrap
+  // from its last entry to its first, so that a pass started from the closed
+  // state before the base time counts the list alone.
+  assign pass_restart = sweep & (reload | ~pass_done);
+  assign pass_last    = pass_count == last_entry;
+  assign pass_inner   = (pass_count == 6'd0) ? '0 : passed;
+  assign pass_wrap    = !pass_last ? '0
+                      : (read_gates ^ ((pass_count == 6'd0) ? read_gates : pass_first_gates));
 
   assign walk_step = (walk_entry == last_entry) ? 6'd0 : walk_entry + 6'd1;
   assign next_step = (next_entry == last_entry) ? 6'd0 : next_entry + 6'd1;
@@ -265,6 +300,8 @@ module gate_engine
       pass_done       <= 1'b0;
       open_in_all     <= '1;
       open_in_any     <= '0;
+      pass_transitions <= '0;
+      pass_first_gates <= '0;
       set_back        <= 1'b0;
     end else if (stop) begin
       read_kind       <= READ_NONE;
@@ -320,19 +357,83 @@ module gate_engine
       end
 
       // Whole-list pass
-      if (sweep & (reload | ~pass_done)) begin
-        pass_count  <= 6'd0;
-        pass_done   <= pass_done & ~reload;
-        open_in_all <= '1;
-        open_in_any <= '0;
+      if (pass_restart) begin
+        pass_count       <= 6'd0;
+        pass_done        <= pass_done & ~reload;
+        open_in_all      <= '1;
+        open_in_any      <= '0;
+        pass_transitions <= '0;
       end else if (visit & ~pass_done) begin
         pass_count  <= pass_count + 6'd1;
-        pass_done   <= (pass_count == last_entry);
+        pass_done   <= pass_last;
         open_in_all <= open_in_all & read_gates;
         open_in_any <= open_in_any | read_gates;
+        if (pass_count == 6'd0) begin
+          pass_first_gates <= read_gates;
+        end
+        for (int c = 0; c < CLASSES; c++) begin
+          pass_transitions[c] <= count_limit(pass_transitions[c], pass_inner[c], pass_wrap[c]);
+        end
       end
     end
   end
+
+  // --------------------------------------------------------------------------
+  // List cycle
+  // --------------------------------------------------------------------------
+
+  // The pass measures the list cycle as the walk time after its last entry
+  // less the time at its start. A class with exactly two transitions in the
+  // pass has one open run per cycle, so each of its transitions comes again
+  // one cycle later, and the engine takes its window times from the consumed
+  // transition instead of from the walk. The walk may long have passed those
+  // times when the class closes.
+  always_comb begin
+    for (int c = 0; c < CLASSES; c++) begin
+      single_run[c] = cycle_valid & (pass_transitions[c] == 2'd2);
+    end
+  end
+
+  // The current entry at a rewrite may still hold the old gates, so the
+  // transition out of it is not copied.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_closing    <= 1'b0;
+      cycle_valid     <= 1'b0;
+      current_checked <= 1'b0;
+    end else if (stop | start | pass_restart) begin
+      pass_closing    <= 1'b0;
+      cycle_valid     <= 1'b0;
+      current_checked <= 1'b0;
+    end else begin
+      pass_closing <= visit & ~pass_done & pass_last;
+      if (pass_closing) begin
+        cycle_valid <= 1'b1;
+      end
+      if (advance) begin
+        current_checked <= 1'b1;
+      end
+    end
+  end
+
+  assign cycle_sum = pass_closing ? entry_end - cycle_time : current_end + cycle_time;
+
+  logic cycle_clock;
+
+  clock_gate u_cycle_gate (
+    .clk         (clk),
+    .enable      (pass_restart | pass_closing),
+    .test_enable (scan_enable),
+    .gated_clk   (cycle_clock)
+  );
+
+  always_ff @(posedge cycle_clock) begin
+    cycle_time <= pass_restart ? current_end : cycle_sum;
+  end
+
+  // At the advance, current_end is still the time of the consumed transition.
+  assign copy_end  = {CLASSES{advance & current_checked}} & consumed & single_run & current_gates;
+  assign copy_next = {CLASSES{advance & current_checked}} & consumed & single_run & ~current_gates;
 
   // --------------------------------------------------------------------------
   // Class transitions
@@ -343,7 +444,8 @@ module gate_engine
   // two, its window end and the opening after it. A closed class skips its
   // next opening and stores the two after it, so that both are ready when it
   // opens. A closing therefore needs the third and fourth, and if the walk
-  // has already passed the third, the class waits for a sweep.
+  // has already passed the third, the class waits for a sweep. A class with
+  // one open run per cycle keeps its times found and takes copies instead.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       end_found  <= '0;
@@ -381,13 +483,20 @@ module gate_engine
           if (seen[c] != 3'd0) begin
             seen[c] <= seen[c] - 3'd1;
           end
-          if (current_gates[c]) begin
+          if (current_gates[c] & ~copy_end[c]) begin
             end_found[c]  <= 1'b0;
             next_found[c] <= 1'b0;
             if (seen[c] >= 3'd3) begin
               lost[c] <= 1'b1;
             end
           end
+        end
+
+        if (copy_end[c]) begin
+          end_found[c] <= 1'b1;
+        end
+        if (copy_next[c]) begin
+          next_found[c] <= 1'b1;
         end
       end
     end
@@ -400,8 +509,10 @@ module gate_engine
   // An unfound time holds a bound. A visit loads the walk position and a
   // refresh, after each sweep and advance, the end of the current entry,
   // which no transition still ahead can precede.
-  assign load_end  = ~end_found & ({CLASSES{refresh}} | (visit_ahead ? ~lost : '0));
-  assign load_next = ~next_found & ({CLASSES{refresh}} | (visit_ahead ? ~lost : '0));
+  assign load_end  = (~end_found & ({CLASSES{refresh}} | (visit_ahead ? ~lost : '0)))
+                   | copy_end;
+  assign load_next = (~next_found & ({CLASSES{refresh}} | (visit_ahead ? ~lost : '0)))
+                   | copy_next;
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
 
@@ -425,11 +536,11 @@ module gate_engine
     );
 
     always_ff @(posedge end_clock) begin
-      window_end <= entry_start;
+      window_end <= copy_end[c] ? cycle_sum : entry_start;
     end
 
     always_ff @(posedge open_clock) begin
-      next_open <= entry_start;
+      next_open <= copy_next[c] ? cycle_sum : entry_start;
     end
 
     assign gate_end[c]       = window_end;

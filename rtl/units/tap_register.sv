@@ -89,9 +89,12 @@ module tap_register
   logic                     mark_expected;
   logic                     result_valid;
 
+  // RUN 0 is taken at every Update-DR, so that step 1 of a new sequence
+  // always clears an old RUN 1, even during a core reset. Only the change to
+  // 1 starts a run, and it needs the core ready.
   assign update    = tap_select && tap_update;
-  assign run_taken = update && core_ready_sync;
-  assign run_start = run_taken && shift_register[0] && !run_request;
+  assign run_taken = update && (core_ready_sync || !shift_register[0]);
+  assign run_start = update && core_ready_sync && shift_register[0] && !run_request;
 
   // A core reset seen between a start and its result ends that start or run
   // without a result. RUN is cleared then, so that the tester reads RUN 0

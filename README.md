@@ -294,15 +294,18 @@ Open, each with its row in `signoff/pending`:
   bench runs fail well after reset, which is not diagnosed.
 - The window times of a class after its closing (interface specification,
   section Decision rule: found within up to one list cycle of reads) are
-  found in time for the list of `+test=gate_refind` and, in seven trial
-  lists of 8 to 64 entries, within one list cycle of reads from the
-  reopening, but not in every list. A class whose transitions the walk has
-  passed at its closing and that opens once per list cycle needs up to
-  2L - 1 reads for L entries, and a second such class that closes while a
-  search set back by the first sweep runs waits until the walk has no
-  other demand. Meeting the bound in every list needs more state in each
-  gate engine, such as a saved walk position. Decisions there come late,
-  never against the rule.
+  exact at every transition for a class that opens once per list cycle,
+  but a class with two or more open runs per cycle can still be found
+  later. The engine keeps two times per class, so such a class whose next
+  times the walk has passed at its closing waits for a sweep, and a sweep
+  that would set back another class's search waits until the walk has no
+  other work. `make gate-bound` (40 random lists of 8 ports in each mode)
+  found no late class with one closed run per cycle, and late classes in
+  every mode with more runs, up to 52 reads past one list cycle with two
+  closed runs per class. Meeting the bound for those lists needs two more
+  32-bit times per class (4,096 flip-flops, an estimated 0.3 mm2 with
+  their scan flops and multiplexers) in the outline fixed at RTL freeze,
+  which is not done. Decisions there come late, never against the rule.
 - The new bench tests do not sweep every input of their defects:
   `bist_start_request` keeps the Update-DR's place within the `clk` period
   free, and its send and drop cases cover request offsets -3 to +2 edges
@@ -314,9 +317,7 @@ Open, each with its row in `signoff/pending`:
   with one or two. The bench's step that fixes a head's limit
   once a decision shows it has not been seen to fail on a bad input.
 - After a core reset with `tck` stopped, the first capture can show a
-  stale BUSY 1 beside RUN 0 and CORE_READY 0. The result of a run is shown
-  only if the core saw RUN 0 during the scan before the start; else it
-  stays hidden until the next start, and is never shown as another run's.
+  stale BUSY 1 beside RUN 0 and CORE_READY 0.
 - Mutants of the control draw at bccc7f3: 19 of 20 caught. Survivor 108
   takes the gate engine's record of a rewritten entry from the held access
   address in every cycle but that of an in-range write. The address is
