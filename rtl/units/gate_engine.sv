@@ -124,6 +124,8 @@ module gate_engine
   logic [CLASSES-1:0]            single_run;
   logic [CLASSES-1:0]            copy_end;
   logic [CLASSES-1:0]            copy_next;
+  logic                          copying;
+  logic                          refreshing;
   logic [CLASSES-1:0]            load_end;
   logic [CLASSES-1:0]            load_next;
   logic [TIME_BITS-1:0]          entry_start;
@@ -185,8 +187,12 @@ module gate_engine
   assign read_entry      = prefetch_wanted ? next_entry
                          : (visit ? walk_step : walk_entry);
 
-  // A refresh loads the current end as the bound, a visit the walk position.
-  assign entry_start = refresh ? current_end : walk_time;
+  // A refresh loads the current end as the bound, a visit the walk position
+  // and a copy the consumed transition's time plus the list cycle. A copy
+  // comes at an advance, where the refresh that follows a sweep would load
+  // too. That refresh is left out, because the advance's own refresh in the
+  // next cycle loads a later bound anyway.
+  assign entry_start = copying ? cycle_sum : (refresh ? current_end : walk_time);
 
   // Start of the entry read in the coming slot, valid in the cycle before
   // it, where read_kind, current_end and walk_time already hold their slot
@@ -432,8 +438,10 @@ module gate_engine
   end
 
   // At the advance, current_end is still the time of the consumed transition.
-  assign copy_end  = {CLASSES{advance & current_checked}} & consumed & single_run & current_gates;
-  assign copy_next = {CLASSES{advance & current_checked}} & consumed & single_run & ~current_gates;
+  assign copy_end   = {CLASSES{advance & current_checked}} & consumed & single_run & current_gates;
+  assign copy_next  = {CLASSES{advance & current_checked}} & consumed & single_run & ~current_gates;
+  assign copying    = |(copy_end | copy_next);
+  assign refreshing = refresh & ~copying;
 
   // --------------------------------------------------------------------------
   // Class transitions
@@ -509,10 +517,8 @@ module gate_engine
   // An unfound time holds a bound. A visit loads the walk position and a
   // refresh, after each sweep and advance, the end of the current entry,
   // which no transition still ahead can precede.
-  assign load_end  = (~end_found & ({CLASSES{refresh}} | (visit_ahead ? ~lost : '0)))
-                   | copy_end;
-  assign load_next = (~next_found & ({CLASSES{refresh}} | (visit_ahead ? ~lost : '0)))
-                   | copy_next;
+  assign load_end  = (~end_found & ({CLASSES{refreshing}} | (visit_ahead ? ~lost : '0))) | copy_end;
+  assign load_next = (~next_found & ({CLASSES{refreshing}} | (visit_ahead ? ~lost : '0))) | copy_next;
 
   for (genvar c = 0; c < CLASSES; c++) begin : g_class
 
@@ -536,11 +542,11 @@ module gate_engine
     );
 
     always_ff @(posedge end_clock) begin
-      window_end <= copy_end[c] ? cycle_sum : entry_start;
+      window_end <= entry_start;
     end
 
     always_ff @(posedge open_clock) begin
-      next_open <= copy_next[c] ? cycle_sum : entry_start;
+      next_open <= entry_start;
     end
 
     assign gate_end[c]       = window_end;
