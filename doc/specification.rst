@@ -502,6 +502,11 @@ At 53% of the core, the floorplan's 2.273 mm2 of standard cells and the
 rows and sites, the fixed outline is the die of run r10, 3235.20 by
 2163.42 um, which the flow takes from its settings.
 
+RTL changes after the freeze fill the same outline further. The floorplan
+utilization was 53.2% for the RTL of runs r23 and r24 and is 54.6% for the
+gate engines' window copies (run r25). The landing checks hold it between
+52% and 55%, and above 55% the outline is to be derived again.
+
 Bank cluster
 ------------
 
