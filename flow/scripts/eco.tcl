@@ -459,6 +459,25 @@ proc repair_antennas_on_held_nets {args} {
     $net setDoNotTouch 1
   }
   puts "Antenna repair: [llength $held] held nets opened for diodes and held again"
+
+  # Run r24's third antenna round left one diode with no site within the
+  # repair's own reach (DPL-0036). It is placed further out with every
+  # other cell locked, so that no routed cell moves.
+  if {$status && [string match "*DPL-0036*" $result]} {
+    puts "Antenna repair: a diode found no site in reach ($result); placing diodes alone further out"
+    set diode_master [[ord::get_db] findMaster [lindex $args 0]]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getMaster] ne $diode_master && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set status [catch {detailed_placement -max_displacement $::route_legalize_displacement} result options]
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
   return -options $options $result
 }
 
