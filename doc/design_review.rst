@@ -530,6 +530,22 @@ planned has not been run yet.
      - the old call stopped on the same ODB-0373; the new one inserted
        2,678 diodes, 16 on ``tck_tap``, and held all 251 nets again.
        Open until the ECO stage of the layout runs through
+   * - P20
+     - The gate engines' window copies (369cdc7) grew the synthesized
+       netlist from 167,859 to 219,529 cells and the floorplan
+       utilization from 0.532 to 0.557: each of the 4,096 window register
+       bits had its own multiplexer for the copied time.
+     - medium
+     - The copies drive each engine's shared load path in the advance
+       cycle, and the refresh that a sweep leaves for that cycle is
+       dropped, since the advance's own refresh follows (92fce3b).
+     - synthesis, floorplan and global placement of run r25, the bench
+       and ``make gate-bound``
+     - 183,626 cells, floorplan utilization 0.546, 71.1% of the free area
+       at global placement (target density 0.72; r24: 67.2%, 0.68); the
+       bench and the gate-bound figures as before the change. The landing
+       check now allows up to 55% (207488e). Open until run r25 is routed
+       and signed off
 
 Review of the bank corridor
 ===========================

@@ -1938,11 +1938,10 @@ module yoakum_qm_tb;
     final_checks();
   endtask
 
-  // Class 7 open in all but entry 56 of 64 entries of 256 ns. Class 6
-  // closes 16 entries earlier and takes the walk far ahead, where it waits
-  // when class 7 closes. The end of the reopened run is then 15 reads away,
-  // while a walk that starts again at the current entry needs 64 reads and
-  // shares its slots with a prefetch in every entry.
+  // Class 7 open in all but entry 56 of 64 entries of 256 ns, class 6 in
+  // all but entry 40. Each has one open run per cycle, so each closing loads
+  // the end of the next run as the closing time plus the list cycle, and no
+  // read is needed to drop the class 7 head after it reopens.
   task automatic test_gate_walk_ahead();
     localparam longint LIST_CYCLE = 64 * 256;
     localparam longint CLOSING    = 56 * 256;
@@ -1988,6 +1987,43 @@ module yoakum_qm_tb;
                        port, decisions_seen[port] == decided ? "no decision" : kind_name(model.last_kind[port]),
                        delay));
       wait_answer(port, 200);
+    end
+    final_checks();
+  endtask
+
+  // Class 7 closed in entries 8 and 10 of 64 entries, class 6 in entries 5
+  // and 9. Entry 9 lasts 3 us and the others 256 ns. With two closed runs
+  // each, both classes take their times from the walk. Class 6 closing at
+  // entry 9 takes the walk to entry 6 of the next cycle, where it waits two
+  // entries short of the next class 7 closing. The end of the run that
+  // follows the class 7 closing at entry 10 is then three reads away, while
+  // a walk started again at the current entry needs 62 reads and shares its
+  // slots with a prefetch in every entry.
+  task automatic test_gate_walk_ahead_runs();
+    localparam longint LIST_CYCLE = 63 * 256 + 3000;
+    localparam longint CLOSING    = 9 * 256 + 3000;
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    longint      target;
+    longint      delay;
+
+    for (int e = 0; e < 64; e++) begin
+      intervals[e] = (e == 9) ? 30'd3000 : 30'd256;
+      gates[e]     = ((e == 8 || e == 10) ? 8'h00 : 8'h80) | ((e == 5 || e == 9) ? 8'h00 : 8'h40);
+    end
+    write_limit(5, 30'd0);
+    clear_counts(5);
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, 64, intervals, gates);
+    start_lists(start);
+    wait_time(start + 2 * LIST_CYCLE);
+
+    // One list cycle of reads (2133 ns) and the 8-cycle lag after the closing
+    for (int port = 0; port < PORTS; port++) begin
+      delay  = 2220 + port * 20;
+      target = cycle_time_after(start, LIST_CYCLE, CLOSING + delay, time_for_cycle(cycle) + 1000);
+      drop_at(port, target, target - delay, "list with two class 7 runs");
     end
     final_checks();
   endtask
@@ -2171,6 +2207,110 @@ module yoakum_qm_tb;
       drop_at(pick, best, best - delays[pick][taken[pick]], names[pick]);
       taken[pick]++;
     end
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // One-run class after a restart
+  // --------------------------------------------------------------------------
+
+  // Requests on every port, sampled first at the same edge so that now is
+  // near base + offset for the first decisions. The first decision of each
+  // port must be of the given kind.
+  task automatic expect_all(longint base, longint offset, logic [1:0] kind, string what);
+    longint     sample;
+    int         decided [PORTS];
+    logic [1:0] first   [PORTS];
+    bit         seen    [PORTS];
+
+    sample = cycle + 4;
+    while (time_for_cycle(sample + 2) < base + offset)
+      sample++;
+    for (int p = 0; p < PORTS; p++) begin
+      decided[p] = decisions_seen[p];
+      seen[p]    = 0;
+      request_at(p, sample);
+    end
+    while (cycle < sample + 60) begin
+      @(negedge clk);
+      for (int p = 0; p < PORTS; p++)
+        if (!seen[p] && decisions_seen[p] != decided[p]) begin
+          seen[p]  = 1;
+          first[p] = model.last_kind[p];
+        end
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (!seen[p])
+        fail($sformatf("port %0d: no decision for %s; expected %s", p, what, kind_name(kind)));
+      else if (first[p] != kind)
+        fail($sformatf("port %0d: %s for %s with now about %0d ns after the base time; expected %s",
+                       p, kind_name(first[p]), what, time_for_cycle(sample + 2) - base,
+                       kind_name(kind)));
+      wait_answer(p, 200);
+    end
+  endtask
+
+  // List A opens class 7 in its first entry of three. List B is 1.5 us
+  // longer and opens it in its last and first entries, so the run crosses
+  // the end of the list. At the start of B the class opens from the closed
+  // state before the base time, which is not the transition that follows
+  // its last run, so that opening must not be copied. Its next opening is
+  // 3.8 us after the base time, not one list cycle (4.8 us).
+  task automatic test_gate_restart_copy();
+    localparam longint CYCLE_A = 3300;
+    localparam longint CYCLE_B = 4800;
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    longint      start;
+    longint      base;
+
+    write_limit(5, 30'd0);
+    write_limit(6, 30'd20000);
+    clear_counts(5);
+    clear_counts(6);
+
+    // List A
+    intervals[0] = 30'd1500;    gates[0] = 8'h80;
+    intervals[1] = 30'd1000;    gates[1] = 8'h00;
+    intervals[2] = 30'd800;     gates[2] = 8'h00;
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, 3, intervals, gates);
+    start_lists(start);
+    wait_time(start + 3 * CYCLE_A);
+
+    // List B, written over the running list A and started at one base time
+    intervals[0] = 30'd2000;    gates[0] = 8'h80;
+    intervals[1] = 30'd500;     gates[1] = 8'h00;
+    intervals[2] = 30'd700;     gates[2] = 8'h00;
+    intervals[3] = 30'd600;     gates[3] = 8'h00;
+    intervals[4] = 30'd1000;    gates[4] = 8'h80;
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, 5, intervals, gates);
+
+    // Heads that never fit, with deadlines between the next opening and
+    // one list cycle after the base time
+    base = time_for_cycle(cycle) + 12000;
+    for (int p = 0; p < PORTS; p++)
+      push_frame(p * CLASSES + 7, 6, 2047, base + 4300 - 20000, 0);
+    wait_offers(200);
+    for (int p = 0; p < PORTS; p++)
+      register_write(ADDRESS_BASE + 12'(2 * p), base[31:0]);
+
+    // First run of B: kept, then dropped once past the deadline
+    expect_all(base, 600, KIND_NONE, "a class 7 head that would still be in time for the next opening");
+    expect_all(base, CYCLE_B + 600, KIND_DROP, "a class 7 head past its deadline that never fits");
+
+    // Later cycles of B: a head that never fits and has outlived its limit,
+    // then a head that fits the 3 us run
+    for (int p = 0; p < PORTS; p++)
+      push_frame(p * CLASSES + 7, 5, 2047, time_for_cycle(cycle) - 100, 0);
+    wait_offers(200);
+    expect_all(base, 2 * CYCLE_B - 600, KIND_DROP, "a class 7 head that never fits and has outlived its limit");
+    for (int p = 0; p < PORTS; p++)
+      push_frame(p * CLASSES + 7, 5, 64, time_for_cycle(cycle) - 100, 0);
+    wait_offers(200);
+    expect_all(base, 4 * CYCLE_B + 600, KIND_SEND, "a 64-byte class 7 head");
     final_checks();
   endtask
 
@@ -3729,7 +3869,7 @@ module yoakum_qm_tb;
   // that one function took 17 minutes. The processes wait on a number,
   // since a string compare in a wait breaks the generated code.
   int    test_started = -1;
-  string test_names[] = '{"workload", "latency", "refill_race", "gate_lists", "gate_write_beyond", "gate_refind", "unserved_queue", "lead_boundary", "free_stall", "time_step", "resets", "bist", "bist_start_request", "bist_stopped_tck", "bist_start_reset", "registers", "random", "gate_walk_ahead", "gate_refind_long", "bist_reset_rerun"};
+  string test_names[] = '{"workload", "latency", "refill_race", "gate_lists", "gate_write_beyond", "gate_refind", "unserved_queue", "lead_boundary", "free_stall", "time_step", "resets", "bist", "bist_start_request", "bist_stopped_tck", "bist_start_reset", "registers", "random", "gate_walk_ahead", "gate_refind_long", "bist_reset_rerun", "gate_walk_ahead_runs", "gate_restart_copy"};
 
   task automatic run_test(string name);
     int number = -1;
@@ -3760,6 +3900,8 @@ module yoakum_qm_tb;
   initial forever begin wait (test_started == 17); test_gate_walk_ahead(); test_started = -1; end
   initial forever begin wait (test_started == 18); test_gate_refind_long(); test_started = -1; end
   initial forever begin wait (test_started == 19); test_bist_reset_rerun(); test_started = -1; end
+  initial forever begin wait (test_started == 20); test_gate_walk_ahead_runs(); test_started = -1; end
+  initial forever begin wait (test_started == 21); test_gate_restart_copy(); test_started = -1; end
 
   // +test= names one test or several separated by commas. Each starts from
   // a reset of all three domains and a new model, on the time line of the first.
