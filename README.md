@@ -85,10 +85,11 @@ them.
 
 ## Status
 
-Main carries five RTL mends with a bench test for each, a bench model
-change and flow changes (records `runs/r23_rtl_mends.rst` and
-`runs/r24_queue_band.rst`) whose layout, run r24, has reached the ECO
-stage and has no sign-off:
+Main carries seven RTL mends since release 1.0 with a bench test for
+each, a bench model change and flow changes (records
+`runs/r23_rtl_mends.rst`, `runs/r24_queue_band.rst` and
+`runs/r25_window_copies.rst`). Their layout is run r25, from synthesis at
+92fce3b, which has no sign-off yet:
 
 - a decision that the flush of a BIST start cuts on its way to `tx_`
   leaves no trace (no answer, head, count or handle), so its request is
@@ -104,6 +105,15 @@ stage and has no sign-off:
 - a class whose transitions the walk has passed at its closing is swept
   at once, so its window times are found again without waiting for the
   other classes' searches (`+test=gate_refind`);
+- Update-DR takes RUN 0 even during a core reset, so a core reset over
+  step 1 of the BIST sequence no longer leaves the RUN 1 of the run before
+  and a step 2 that changes nothing (`+test=bist_reset_rerun`);
+- a class that opens once per list cycle takes its window times, at each
+  of its transitions, from that transition's time and the list cycle that
+  the walk's first pass measures, so they are exact after every closing
+  (`+test=gate_refind_long`, `+test=gate_restart_copy`,
+  `make gate-bound`); classes with more runs use the walk as before
+  (`+test=gate_walk_ahead_runs`);
 - the bench model lets each descriptor transferred during a limit write
   take the old or the new limit on its own;
 - global placement holds each macro's read capture registers at its output
@@ -115,14 +125,20 @@ stage and has no sign-off:
   locked cells, and the synthesis stamp hashes only design.json's file
   list, so that a new bench run does not run synthesis again;
 - the ECO stage lifts the hold on the clock tree's trunk nets while it
-  inserts antenna diodes, and sets it again after (design review P19;
-  not yet run in the stage).
+  inserts antenna diodes, and sets it again after (design review P19), and
+  places a diode that finds no site in the antenna repair's reach further
+  out with every other cell locked;
+- the landing check allows the floorplan's utilization up to 55% (54.6%
+  with the window copies, design review P20).
 
-The bench passes all 17 runs on this RTL (`signoff run --only
-lock,design,bench,coverage,mutants` at bccc7f3, bench group 91 s; mutants
-23 of 30 over all modules as before the mends, control 19 of 20). Each bench test now
-runs in a process of its own: with all of them in one process the bench
-compile took 17 minutes once the new tests were added.
+The bench passes all 17 runs on this RTL. In the landing rehearsal of
+6729a4f the bench took 129 s (its runs 53 s in all, which makes gatesim
+and mutants slower, as the command notes), coverage read 99.6% of lines
+and 98.97% of branches, and mutants caught 23 of 30 over all modules (the
+same seven survivors as before the mends) and 18 of 20 in the control
+draw, whose two survivors cannot show at a pin (pending row). Each bench
+test runs in a process of its own: with all of them in one process the
+bench compile took 17 minutes once the new tests were added.
 
 Run r23, the layout of commit e996a32 from synthesis (record
 `runs/r23_rtl_mends.rst`), placed at -0.092 ns and reached -0.452 ns after
