@@ -77,6 +77,8 @@ module gate_engine
   // List cycle, for classes with one open run per cycle
   logic [TIME_BITS-1:0]          cycle_time;
   logic                          cycle_valid;
+  logic                          cycle_settling;
+  logic [TIME_BITS-1:0]          copy_time;
   logic                          current_checked;
   logic [TIME_BITS-1:0]          cycle_sum;
 
@@ -90,6 +92,28 @@ module gate_engine
   // --------------------------------------------------------------------------
   // Events
   // --------------------------------------------------------------------------
+
+  // Sum with the carries from a prefix tree, since synthesis maps a plain
+  // 32-bit addition to one ripple chain, which does not fit a cycle.
+  function automatic logic [TIME_BITS-1:0] prefix_add(input logic [TIME_BITS-1:0] left,
+                                                      input logic [TIME_BITS-1:0] right,
+                                                      input logic                 carry_in);
+    logic [TIME_BITS-1:0] carry_out;
+    logic [TIME_BITS-1:0] carry_through;
+
+    carry_out     = left & right;
+    carry_through = left ^ right;
+    carry_out[0]  = carry_out[0] | (carry_through[0] & carry_in);
+
+    for (int distance = 1; distance < TIME_BITS; distance *= 2) begin
+      for (int index = TIME_BITS - 1; index >= distance; index--) begin
+        carry_out[index]     = carry_out[index] | (carry_through[index] & carry_out[index - distance]);
+        carry_through[index] = carry_through[index] & carry_through[index - distance];
+      end
+    end
+
+    return left ^ right ^ {carry_out[TIME_BITS-2:0], carry_in};
+  endfunction
 
   function automatic logic [1:0] count_limit(input logic [1:0] count,
                                              input logic       first,
@@ -192,7 +216,7 @@ module gate_engine
   // comes at an advance, where the refresh that follows a sweep would load
   // too. That refresh is left out, because the advance's own refresh in the
   // next cycle loads a later bound anyway.
-  assign entry_start = copying ? cycle_sum : (refresh ? current_end : walk_time);
+  assign entry_start = copying ? copy_time : (refresh ? current_end : walk_time);
 
   // Start of the entry read in the coming slot, valid in the cycle before
   // it, where read_kind, current_end and walk_time already hold their slot
@@ -400,20 +424,24 @@ module gate_engine
     end
   end
 
-  // The current entry at a rewrite may still hold the old gates, so the
-  // transition out of it is not copied.
+  // The copies wait two cycles after the pass, until copy_time holds the
+  // new list cycle. The current entry at a rewrite may still hold the old
+  // gates, so the transition out of it is not copied.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_closing    <= 1'b0;
+      cycle_settling  <= 1'b0;
       cycle_valid     <= 1'b0;
       current_checked <= 1'b0;
     end else if (stop | start | pass_restart) begin
       pass_closing    <= 1'b0;
+      cycle_settling  <= 1'b0;
       cycle_valid     <= 1'b0;
       current_checked <= 1'b0;
     end else begin
-      pass_closing <= visit & ~pass_done & pass_last;
-      if (pass_closing) begin
+      pass_closing   <= visit & ~pass_done & pass_last;
+      cycle_settling <= pass_closing;
+      if (cycle_settling) begin
         cycle_valid <= 1'b1;
       end
       if (advance) begin
@@ -422,7 +450,11 @@ module gate_engine
     end
   end
 
-  assign cycle_sum = pass_closing ? entry_end - cycle_time : current_end + cycle_time;
+  // One adder takes the list cycle at the pass's end (entry_end less the
+  // start time) and otherwise the current end plus the list cycle.
+  assign cycle_sum = prefix_add(pass_closing ? entry_end : current_end,
+                                pass_closing ? ~cycle_time : cycle_time,
+                                pass_closing);
 
   logic cycle_clock;
 
@@ -437,7 +469,12 @@ module gate_engine
     cycle_time <= pass_restart ? current_end : cycle_sum;
   end
 
-  // At the advance, current_end is still the time of the consumed transition.
+  // current_end holds the consumed transition's time from one advance to the
+  // next, so the sum registered in the cycle before an advance is its copy.
+  always_ff @(posedge clk) begin
+    copy_time <= cycle_sum;
+  end
+
   assign copy_end   = {CLASSES{advance & current_checked}} & consumed & single_run & current_gates;
   assign copy_next  = {CLASSES{advance & current_checked}} & consumed & single_run & ~current_gates;
   assign copying    = |(copy_end | copy_next);
