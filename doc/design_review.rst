@@ -544,8 +544,12 @@ planned has not been run yet.
      - 183,626 cells, floorplan utilization 0.546, 71.1% of the free area
        at global placement (target density 0.72; r24: 67.2%, 0.68); the
        bench and the gate-bound figures as before the change. The landing
-       check now allows up to 55% (207488e). Open until run r25 is routed
-       and signed off
+       check now allows up to 55% (207488e). The place stage of that
+       netlist then began its setup repair at -6.441 ns, worst at a window
+       register: the copy's 32-bit sum was a ripple chain in the advance
+       cycle. At c5916c3 it comes from a prefix adder and is registered
+       before the advance (57,368 um2 an engine, floorplan utilization
+       0.546). Open until run r25 is routed and signed off
 
 Review of the bank corridor
 ===========================

@@ -5,12 +5,25 @@ r25 Gate engine window copies and the TAP register's RUN 0
 Run
 ===
 
-``make global-route`` at commit 92fce3b in the main checkout, flow stages
-with 12 threads, from synthesis (the RTL changed). A first start at
-369cdc7 was stopped in global placement, because its netlist had grown
-more than the change explains (see Synthesis). Run r24 on the RTL before
-these two changes went on beside it in a clone of 7c7f764 with its own
-build folder, through its ECO stage and sign-off (record r24).
+``make global-route`` in the main checkout, flow stages with 12 threads,
+from synthesis (the RTL changed), three times:
+
+- at 369cdc7, stopped in global placement, because the copies had a
+  multiplexer of their own at every window register (see Synthesis);
+- at 92fce3b, stopped in the place stage: its setup repair began at
+  -6.441 ns on 5,177 endpoints (r24: -3.683 ns on 1,560), worst at
+  ``g_engine[0].u_engine.g_class[1].next_open[31]``, because the copy
+  added the current end and the list cycle with a plain 32-bit addition,
+  which synthesis maps to one ripple chain, in the advance cycle. Its
+  repair_design had also taken 2 hours 15 minutes (r24: well under the
+  stage's 93 minutes), with run r24's ECO stage on 12 threads beside it:
+  the delay calculation's 12 threads then mostly waited for cores;
+- at c5916c3, where the sum comes from a prefix adder and is registered
+  before the advance, on cores 5 to 14 (``taskset``), with r24's ECO
+  stage held to cores 0 to 4.
+
+Run r24 on the RTL before these two changes went on beside it in a clone
+of 7c7f764 with its own build folder, through its ECO stage (record r24).
 
 RTL changes
 ===========
@@ -68,6 +81,13 @@ The floorplan utilization is 0.546, which the landing check's 53 +/- 1%
 failed in the CI rehearsal of 92fce3b; the check now allows up to 55%
 (207488e). Global placement reports 71.1% of the free area (r24: 67.2%)
 and raises its target density to 0.72 (r24: 0.68).
+
+At c5916c3 the prefix adder and the copy register (32 flip-flops an
+engine) take the engine alone to 57,368 um2. The whole netlist has
+180,220 cells, 25,528 flip-flops and 3,892,571 um2, floorplan
+utilization 0.546; global placement reports 70.6% of the free area and a
+target density of 0.71. ABC's mapping of the rest of the netlist came out
+smaller than at 92fce3b.
 
 Figures by stage
 ================

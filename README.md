@@ -89,7 +89,7 @@ Main carries seven RTL mends since release 1.0 with a bench test for
 each, a bench model change and flow changes (records
 `runs/r23_rtl_mends.rst`, `runs/r24_queue_band.rst` and
 `runs/r25_window_copies.rst`). Their layout is run r25, from synthesis at
-92fce3b, which has no sign-off yet:
+c5916c3, which has no sign-off yet:
 
 - a decision that the flush of a BIST start cuts on its way to `tx_`
   leaves no trace (no answer, head, count or handle), so its request is
