@@ -62,3 +62,4 @@ Records:
 * r22_port_buffers.rst: port buffers at the place stage, weak driver edits and a 0.08 ns hold margin in the ECO stage, taken through routing and the ECO stage (a first try stopped on GRT-0232 in hold repair), partial sign-off (port buffer item met, routing without marks, setup -0.395 ns at a macro read path, antenna 4 nets) and the own checks
 * r23_rtl_mends.rst: five RTL mends with their bench tests, read capture registers held at their macro pins from global placement (place stage trials on the previous netlist), and the new layout from synthesis to the end of global route (241 overflow near the core's bottom edge, setup -5.892 ns on global-route parasitics), with the causes
 * r24_queue_band.rst: the queue table's band held at global placement, the macro pin diodes legalized with all cells when locked cells leave no site, and the mended RTL again from synthesis to detailed route (no overflow, setup -1.054 ns at global route, no router violation) and an ECO stage stopped on ODB-0373 at a held clock net, with its fix
+* r25_window_copies.rst: two RTL mends (RUN 0 taken during a core reset; window times copied from the list cycle for classes that open once per cycle) with their bench tests and the gate-bound measurement, the copies' cost in cells and in setup at the place stage, and the new layout from synthesis (at the place stage when written)

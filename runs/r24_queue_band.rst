@@ -158,10 +158,30 @@ held again after it. The diodes add their pin capacitance to that tck
 trunk net, which the clocks group of sign-off will read; the ECO stage
 with the change has not run.
 
+ECO stage, second try
+=====================
+
+``make final`` in a clone of 7c7f764 with the held-net change (efc8332)
+ran the ECO stage again from the detailed route database, beside other
+work. Its repair round came out as in the first try. The first two antenna
+rounds ran through the held nets (``Antenna repair: 251 held nets opened
+for diodes and held again``, round 1 with 1,178 antenna nets, round 2 with
+8,234 congested guides unmarked). The third round found 32 antenna nets,
+inserted 27 diodes and stopped the stage 2 hours in, before
+``9_eco.odb``: the repair's own legalization (500 sites, 100 rows) found no
+site for ``ANTENNA_3105`` (DPL-0035, DPL-0036). The ECO stage now places
+such a diode within the stage's usual reach with every other cell locked
+(549fe4c), and the stage runs a third time with that change, in the same
+clone with only ``eco.tcl`` taken from 549fe4c. The clone's synthesis ran
+once more on the way, since a pull of main had rewritten its synthesis
+stamp, and wrote the same netlist (the floorplan stamp, which hashes the
+netlist, did not change).
+
 Not run
 =======
 
-The ECO stage with the fix, the final stage, sign-off and the own checks
-were not run on r24 when this record was written. The place stage picture is
+The final stage, sign-off and the own checks were not run on r24 when this
+record was written. r24's RTL is no longer main's: the layout of the
+current RTL is run r25. The place stage picture is
 ``runs/figures/place_r24.png`` (half size, eight colours): the band right
 of the bottom ports is lighter than the core round it.

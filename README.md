@@ -39,10 +39,11 @@ that layout was reached. Commits after e68c808 change the ECO stage
 (records `runs/r20_macro_pins_eco.rst` and `runs/r21_eco_closure.rst`; run
 r21 at 4f78a03 took it through a whole sign-off, SIGNOFF OPEN, see Status),
 the place stage (port buffers, routed in run r22), the RTL, bench, global
-placement and global route stage (five RTL mends, read capture registers
-at their macros and the queue table's band, records r23 and r24, routed;
-the ECO stage stopped, no sign-off yet), `.ci/run`, pending reasons,
-records and documents;
+placement and global route stage (seven RTL mends, read capture registers
+at their macros and the queue table's band, records r23, r24 and r25; the
+current RTL's layout, run r25, has no sign-off yet), the landing check of
+the floorplan's utilization, `.ci/run`, pending reasons, records and
+documents;
 release 1.0's hand-off views are those that `make views` builds from a
 clean checkout of e68c808.
 
@@ -161,11 +162,20 @@ one repair round (setup -1.161 ns on the extraction at its start, 40 hold
 buffers, a reroute without violations) and stopped in its first antenna
 round on ODB-0373, a diode refused on `tck_tap`, a tck trunk net that the
 clock tree stage holds; the ECO stage now lifts that hold for the diode
-insertion alone (design review P19). The ECO stage with that change, the
-final stage, sign-off and the own checks of the mended RTL are still to
-run. Every layout figure in the table above
-is of the RTL before the mends (runs r19, r21 and r22), and the block is
-not signed off.
+insertion alone (design review P19). Its second try ran two antenna
+rounds through the held nets and stopped in the third on DPL-0036, a
+diode without a site in the repair's own reach, which the ECO stage now
+places further out (549fe4c, not yet run through).
+
+Run r25 (record `runs/r25_window_copies.rst`) lays out the current RTL,
+with the two further mends, from synthesis at c5916c3: 180,220 cells,
+floorplan utilization 0.546, 70.6% of the free area at global placement
+(r24: 67.2%). Two earlier starts were stopped, at 369cdc7 for a
+multiplexer per window register (design review P20) and at 92fce3b for a
+ripple-chain sum that began the place stage's setup repair at -6.441 ns.
+When this was written r25 was in its place stage. Every layout figure in
+the table above is of the RTL before the mends (runs r19, r21 and r22),
+and the block is not signed off.
 
 Figures of this file come from release run r19 at commit e68c808 (record
 `runs/r19_release.rst`, sign-off lines `runs/r19_signoff.txt`), whose
