@@ -171,8 +171,13 @@ inserted 27 diodes and stopped the stage 2 hours in, before
 ``9_eco.odb``: the repair's own legalization (500 sites, 100 rows) found no
 site for ``ANTENNA_3105`` (DPL-0035, DPL-0036). The ECO stage now places
 such a diode within the stage's usual reach with every other cell locked
-(549fe4c), and the stage runs a third time with that change, in the same
-clone with only ``eco.tcl`` taken from 549fe4c. The clone's synthesis ran
+(549fe4c), and the stage ran a third time with that change, in the same
+clone with only ``eco.tcl`` taken from 549fe4c, on cores 0 to 4 beside run
+r25 (held for 40 minutes while r25's place stage and a landing rehearsal
+ran). Its third antenna round met the same DPL-0036 on ``ANTENNA_3105``;
+the stage then placed the 27 diodes with every other cell locked (maximum
+displacement 292.3 um, HPWL unchanged) and went on to the round's
+detailed route, about 3 hours in. The clone's synthesis ran
 once more on the way, since a pull of main had rewritten its synthesis
 stamp, and wrote the same netlist (the floorplan stamp, which hashes the
 netlist, did not change).

@@ -165,7 +165,9 @@ clock tree stage holds; the ECO stage now lifts that hold for the diode
 insertion alone (design review P19). Its second try ran two antenna
 rounds through the held nets and stopped in the third on DPL-0036, a
 diode without a site in the repair's own reach, which the ECO stage now
-places further out (549fe4c, not yet run through).
+places further out (549fe4c). In its third try that fallback placed the
+diode 292 um out and the stage went on to the round's detailed route; it
+had not ended when this was written.
 
 Run r25 (record `runs/r25_window_copies.rst`) lays out the current RTL,
 with the two further mends, from synthesis at c5916c3: 180,220 cells,
