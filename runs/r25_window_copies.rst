@@ -92,5 +92,11 @@ smaller than at 92fce3b.
 Figures by stage
 ================
 
-The stages after global placement are still running as this record is
-written; their figures follow here as they come.
+- Place stage at c5916c3 (cores 5 to 14): repair_design found 116,740
+  nets to check and had not ended 80 minutes after the stage began, when
+  this record was written; a stack sample showed it in repairNet's Steiner
+  tree and parasitics updates. r24's whole place stage took 93 to 110
+  minutes. Its setup repair had not begun, so the effect of the prefix
+  adder on the place stage's starting slack is not measured yet.
+
+The stages after that are to follow.
