@@ -133,10 +133,11 @@ detailed_placement
 # Macro pin diodes
 # ----------------------------------------------------------------------------
 
-# The SRAM abstracts carry no antenna values, so check_antennas cannot see
-# a long wire into an SRAM input or out of an SRAM output. Each such pin
-# gets a diode beside the gate it protects: at the SRAM input pin, or at
-# every cell input that an SRAM output drives.
+# The kit's SRAM LEFs give each input pin an ANTENNAGATEAREA and each
+# output pin an ANTENNADIFFAREA; whether the flow's antenna checks and
+# repair read those values for a macro pin has not been tested. Each SRAM
+# signal pin therefore gets a diode beside the gate it protects: at the
+# SRAM input pin, or at every cell input that an SRAM output drives.
 set diode_master [[ord::get_db] findMaster $route_diode_cell]
 set diode_offset [expr {round($macro_halo * $dbu)}]
 set diodes 0

@@ -289,20 +289,11 @@ Open, each with its row in `signoff/pending`:
   flip-flops and compare all eight heads of a port at once. `HEAD_DEPTH` 2 is
   the least that meets the head-drop latency (specification, section Size).
   The planned size is corrected to the measured one.
-- Layout of the mended RTL: run r24 reached the end of detailed routing
-  (no global route overflow, setup -1.054 ns on global-route parasitics,
-  no router violation), and its ECO stage stopped on ODB-0373 in the
-  first antenna round; the ECO stage with the held-net change, the final
-  stage, sign-off and the own checks are still to run, and each layout row of the table above is of
-  the RTL before the mends.
-- A comment in the global route stage says that the SRAM abstracts carry
-  no antenna values, but the kit's SRAM LEFs give their input pins an
-  ANTENNAGATEAREA (219 such lines in the 256 x 48 single-port macro's LEF,
-  `A_DIN[0]` among them). Whether the antenna checks of the flow read them
-  was not tested. The macro pin diodes stay.
-  The comment was found while the stage ran and is left until the stage
-  next changes, since an edit of its script runs it again (about 95
-  minutes).
+- The kit's SRAM LEFs give antenna values (ANTENNAGATEAREA on the input
+  pins, ANTENNADIFFAREA on the outputs). Whether the flow's antenna check
+  and repair read them at a macro pin was not tested, so the global route
+  stage still puts a diode at each SRAM signal pin or at the gates that an
+  SRAM output drives.
 - Known weakness, run time: a whole `make signoff` from a clean checkout
   takes longer than one working session (runs r18 and r19 at 12 threads:
   synthesis to placement about 2 hours, clock tree 9 minutes, global route
@@ -320,11 +311,11 @@ Open, each with its row in `signoff/pending`:
   so a fault that moves the next-opening estimate late there would pass.
   From a random start with some Verilator seeds (seed 2), 11 of the 12
   bench runs fail well after reset, which is not diagnosed.
-- The window times of a class after its closing (interface specification,
-  section Decision rule: found within up to one list cycle of reads) are
-  exact at every transition for a class that opens once per list cycle,
-  but a class with two or more open runs per cycle can still be found
-  later. The engine keeps two times per class, so such a class whose next
+- The window times of a class after its closing are exact at every
+  transition for a class that opens once per list cycle, but a class with
+  two or more open runs per cycle can be found later than one list cycle
+  of reads (interface specification, section Decision rule, which gives
+  no bound for that case). The engine keeps two times per class, so such a class whose next
   times the walk has passed at its closing waits for a sweep, and a sweep
   that would set back another class's search waits until the walk has no
   other work. `make gate-bound` (40 random lists of 8 ports in each mode)
@@ -342,8 +333,8 @@ Open, each with its row in `signoff/pending`:
   each entry with one delay and writes only the port's own entries;
   `gate_refind` runs one list. On the RTL before the mends
   `bist_stopped_tck` failed with no `tck` edge after the update only, not
-  with one or two. The bench's step that fixes a head's limit
-  once a decision shows it has not been seen to fail on a bad input.
+  with one or two. The bench's step that fixes a head's limit once a
+  decision shows it has not been seen to fail on a bad input.
 - After a core reset with `tck` stopped, the first capture can show a
   stale BUSY 1 beside RUN 0 and CORE_READY 0.
 - Mutants of the control draw at bccc7f3: 19 of 20 caught. Survivor 108
