@@ -35,7 +35,7 @@ CASE_DB       ?= $(NETSIM_DB)
 OWN_OPENROAD   = openroad -no_init -threads $(SIM_THREADS) -exit
 
 .PHONY: netsim scan-shift memory-bist reset-check clock-tree outline metal5-tracks ir-map ir-before congestion-map own-checks \
-        failure-cases gate-bound
+        failure-cases bench-failure-case gate-bound
 
 # ----------------------------------------------------------------------------
 # Netlist simulations
@@ -136,6 +136,7 @@ CONGESTION_MISS := congestion_map_bad.csv:3: 4 columns
 PIN_MISS     := ^FAIL  LEF signal pins against the RTL +tx_valid direction input, RTL output
 SDC_MISS     := ^FAIL  SDC scan read on the netlist +Warning [0-9]+: .*scan_in\[16\]. not found
 TRACKS_MISS  := ^Free across, at least .* FAIL
+SETTLE_MISS  := ^MISMATCH cycle [0-9]+: decision drop port 1 class [0-7] handle [0-9a-f]{3} length [0-9]+ at now [0-9]+ is not allowed
 CASE_CLOCK    = CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=tests/cases/clock_tree_late_source.sdc
 CASE_TRACKS   = TRACKS_DB=$(CASES_BUILD)/strap_across.odb TRACKS_FLOOR=$(TRACKS_FLOOR)
 CASE_NETSIM   = NETSIM_BUILD=$(abspath $(CASES_BUILD))/netsim TMPDIR=/tmp
@@ -148,7 +149,14 @@ define faulty_views
 	sed -f tests/cases/$(1).sed $(VIEWS_DIR)/$(2) > $(CASES_BUILD)/$(1)/$(2)
 endef
 
-failure-cases:
+# The bench on RTL whose frames take a torn limit during a limit write.
+# Only the model's step that fixes a head's limit once a decision shows it
+# catches the fault, and seed 10 is one whose traffic reaches it.
+bench-failure-case:
+	@mkdir -p $(CASES_BUILD)
+	$(call expect_failure,limit_write_torn,sim/bench_case.sh latency 10 tests/cases/limit_write_torn.patch,$(SETTLE_MISS))
+
+failure-cases: bench-failure-case
 	$(call faulty_db,chain)
 	$(call faulty_db,reset)
 	$(call faulty_db,memory)
