@@ -182,11 +182,57 @@ once more on the way, since a pull of main had rewritten its synthesis
 stamp, and wrote the same netlist (the floorplan stamp, which hashes the
 netlist, did not change).
 
+ECO stage, end of the third try
+===============================
+
+The third try ended after the landing of that session (about 4 hours in
+all). Rounds 3, 4 and 5 each met DPL-0036, placed their diodes with every
+other cell locked (maximum displacement 292.3, 297.4 and 370.9 um) and
+left the same count:
+
+==========  ==============  ================
+Round       Antenna nets    Diodes inserted
+==========  ==============  ================
+1           1,178           2,649
+2           196             377
+3           32              60 (fallback)
+4           32              60 (fallback)
+5           32              60 (fallback)
+==========  ==============  ================
+
+The stage wrote ``9_eco.odb`` with 0 router violations and 32 antenna nets
+(window register inputs of the gate engines, clock gate enables of the
+gate engines and head store, fanout buffer inputs). On its extraction:
+
+======  ======  ===========  ==========
+Check   Corner  WNS (ns)     TNS (ns)
+======  ======  ===========  ==========
+setup   slow    -0.187       -4.949
+hold    slow    +0.036       0.000
+setup   fast    +2.032       0.000
+hold    fast    -0.015       -0.015
+======  ======  ===========  ==========
+
+The stage's electrical report lists slew misses of up to 1.35 ns against
+the repair's 1.20 ns on gate engine load nets. The final stage began and
+was ended by the session's stop in its extraction, so r24 has no GDS.
+
+The fallback placed each diode far from the gate that it was meant to
+protect, so rounds 3 to 5 cost about 1.5 hours and changed nothing. The
+ECO stage now removes only the diodes that the legalizer names as failed
+(DPL-0035) and legalizes the rest in place, and stops the antenna rounds
+once a round leaves as many nets as it found. A test of the new call on
+r24's ``9_eco.odb`` (outside make, 3 threads): the repair inserted 70
+diodes, two found no site and were removed, the other 68 legalized with
+no displacement; the detailed route ended at 0 violations, and the
+antenna check found 33 nets (32 before). These nets are not mended by
+diodes at their gates, as the rounds before showed too; their cause is
+not diagnosed.
+
 Not run
 =======
 
-The final stage, sign-off and the own checks were not run on r24 when this
-record was written. r24's RTL is no longer main's: the layout of the
+Sign-off and the own checks were not run on r24. r24's RTL is no longer main's: the layout of the
 current RTL is run r25. The place stage picture is
 ``runs/figures/place_r24.png`` (half size, eight colours): the band right
 of the bottom ports is lighter than the core round it.

@@ -447,36 +447,47 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # only its pin capacitance and moves no trunk buffer, so the hold is
 # lifted for the diode insertion alone and set again after it.
 proc repair_antennas_on_held_nets {args} {
+  set block [ord::get_db_block]
   set held {}
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
       $net setDoNotTouch 0
       lappend held $net
     }
   }
+  utl::redirectStringBegin
   set status [catch {repair_antennas {*}$args} result options]
+  set output [utl::redirectStringEnd]
+  puts -nonewline $output
   foreach net $held {
     $net setDoNotTouch 1
   }
   puts "Antenna repair: [llength $held] held nets opened for diodes and held again"
 
-  # Run r24's third antenna round left one diode with no site within the
-  # repair's own reach (DPL-0036). It is placed further out with every
-  # other cell locked, so that no routed cell moves.
-  if {$status && [string match "*DPL-0036*" $result]} {
-    puts "Antenna repair: a diode found no site in reach ($result); placing diodes alone further out"
-    set diode_master [[ord::get_db] findMaster [lindex $args 0]]
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getMaster] ne $diode_master && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+  # A diode that finds no site near its gate (DPL-0036) stops the repair's
+  # legalization. Run r24 then placed every new diode with the other cells
+  # locked, up to 370 um away, and three rounds left the same 32 nets. The
+  # diodes that failed are removed instead and the rest legalized again.
+  set diode_master [[ord::get_db] findMaster [lindex $args 0]]
+  set attempt 0
+  while {$status && [string match "*DPL-0036*" $result] && $attempt < 3} {
+    set removed 0
+    foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $output] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [$inst getMaster] ne $diode_master} continue
+      foreach term [$inst getITerms] {
+        $term disconnect
       }
+      odb::dbInst_destroy $inst
+      incr removed
     }
-    set status [catch {detailed_placement -max_displacement $::route_legalize_displacement} result options]
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
+    puts "Antenna repair: $removed diodes without a site removed"
+    if {$removed == 0} break
+    utl::redirectStringBegin
+    set status [catch {detailed_placement} result options]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    incr attempt
   }
   return -options $options $result
 }
@@ -488,12 +499,18 @@ if {$eco_antenna_passes > 0} {
 # Antenna rounds on the routed wires: diodes at the gates of each
 # offending net, then the router mends what they touch. Each round
 # reruns the router over the die from its first pass.
+# Rounds stop once one leaves as many nets as it found.
 set antenna_round 0
-while {$antenna_round < $eco_antenna_rounds && [check_antennas] > 0} {
+set antenna_before [check_antennas]
+while {$antenna_round < $eco_antenna_rounds && $antenna_before > 0} {
   repair_antennas_on_held_nets $route_diode_cell -iterations 1 -ratio_margin $route_antenna_margin
   puts "Antenna round [expr {$antenna_round + 1}]: [unmark_congested_guides] congested guides unmarked"
   detailed_route {*}$route_arguments
   incr antenna_round
+  set antenna_after [check_antennas]
+  puts "Antenna round $antenna_round: $antenna_before nets before, $antenna_after after"
+  if {$antenna_after >= $antenna_before} break
+  set antenna_before $antenna_after
 }
 puts "Antenna rounds: $antenna_round"
 
