@@ -126,6 +126,7 @@ package yoakum_qm_model_pkg;
     bit              enabled;
     int unsigned     lead_ns;
     int unsigned     prior_lead;
+    int unsigned     older_lead;
     longint          lead_until;
     int unsigned     lead_eval;
     real             period_ns;
@@ -283,6 +284,7 @@ package yoakum_qm_model_pkg;
       enabled    = 0;
       lead_ns    = 128;
       prior_lead = 128;
+      older_lead = 128;
       lead_until = -1000;
       foreach (queue_limit[q])
         queue_limit[q] = 32;
@@ -364,15 +366,22 @@ package yoakum_qm_model_pkg;
              (2 * list_length[p] + 2) * READ_CYCLES + GATE_LAG_CYCLES + NOW_CYCLES;
     endfunction
 
+    // A LEAD write requested before the last one has settled leaves three
+    // values that decisions may still use: the one before the last write,
+    // the last write's and the new one.
+    function void take_lead(bit settled, int unsigned value);
+      older_lead = settled ? lead_ns : prior_lead;
+      prior_lead = lead_ns;
+      lead_ns    = value;
+    endfunction
+
     // Between request and acknowledge the block may use the old or the new value
     function void register_request(logic [11:0] address, logic [31:0] data,
                                    logic [31:0] staged, longint at_cycle);
       int p;
       int e;
       if (address == 12'h003) begin
-        if (at_cycle > lead_until)
-          prior_lead = lead_ns;
-        lead_ns    = data[15:0];
+        take_lead(at_cycle > lead_until, data[15:0]);
         lead_until = at_cycle + 64'd1000000;
       end
       else if (address >= 12'h800 && address < 12'hA00 && address[0]) begin
@@ -414,8 +423,9 @@ package yoakum_qm_model_pkg;
       end
       else if (address == 12'h003) begin
         if (request_cycle > lead_until)
-          prior_lead = lead_ns;
-        lead_ns    = data[15:0];
+          take_lead(1, data[15:0]);
+        else
+          lead_ns = data[15:0];
         lead_until = at_cycle + WRITE_SETTLE;
       end
       else if (address >= 12'h010 && address < 12'h020) begin
@@ -739,10 +749,10 @@ package yoakum_qm_model_pkg;
         forever begin
           found.delete();
           for (int version = 0; version <= int'(rewritten); version++) begin
-            for (int lead = 0; lead <= int'(relead); lead++) begin
+            for (int lead = 0; lead <= (relead ? 2 : 0); lead++) begin
               use_prior   = version == 1;
               force_loose = rewritten;
-              lead_eval   = (lead == 1) ? prior_lead : lead_ns;
+              lead_eval   = (lead == 2) ? older_lead : ((lead == 1) ? prior_lead : lead_ns);
               old_limits  = old_classes;
               judge(p, now, lagged, heads, found);
               judge(p, now, now, heads, found);

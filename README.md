@@ -302,11 +302,15 @@ Open, each with its row in `signoff/pending`:
   three antenna rounds 100 minutes, its sign-off about 130 minutes; r22's
   detailed route 53 minutes, ECO stage 95 minutes). The release build ran over two
   sessions, make resuming from its content stamps (record r19).
-- The bench model accepts only the value before the first and the newest
-  value when `LEAD` is written twice within 16 cycles of an acknowledge.
-  It samples a limit write's acknowledge on the falling `clk_reg` edge, so
-  a descriptor transferred in the 10 ns before that sample may take either
-  limit. The bench also never holds a head in an open class whose window
+- The bench runs one traffic seed each. `+test=latency` failed with seeds
+  11 and 19 of 1 to 40, on a drop that the interface specification
+  requires: the model forgot the `LEAD` value of a write acknowledged less
+  than 16 cycles before the next `LEAD` request. The model now keeps three
+  values in that case. Seeds 1 to 40 of that test pass, and the other
+  eleven bench runs pass with seed 19; no other seed was run.
+- The bench model samples a limit write's acknowledge on the falling
+  `clk_reg` edge, so a descriptor transferred in the 10 ns before that
+  sample may take either limit. The bench also never holds a head in an open class whose window
   end is found and whose next opening is not, with a deadline in that gap,
   so a fault that moves the next-opening estimate late there would pass.
   From a random start with some Verilator seeds (seed 2), 11 of the 12
@@ -333,8 +337,15 @@ Open, each with its row in `signoff/pending`:
   each entry with one delay and writes only the port's own entries;
   `gate_refind` runs one list. On the RTL before the mends
   `bist_stopped_tck` failed with no `tck` edge after the update only, not
-  with one or two. The bench's step that fixes a head's limit once a
-  decision shows it has not been seen to fail on a bad input.
+  with one or two.
+- The bench's step that fixes a head's limit once a decision shows it is
+  seen to fail by `make bench-failure-case` (part of `make
+  failure-cases`), which builds the bench on RTL patched so that a frame
+  meeting a write of its stream's limit takes a torn limit, and requires
+  the model's drop mismatch. Only some traffic seeds reach the fault (6 of
+  seeds 1 to 30, the case runs seed 10), and the case builds the bench
+  with Verilator directly, with the project's models of the two kit cells,
+  not through `signoff`.
 - After a core reset with `tck` stopped, the first capture can show a
   stale BUSY 1 beside RUN 0 and CORE_READY 0.
 - Mutants of the control draw at bccc7f3: 19 of 20 caught. Survivor 108
@@ -379,7 +390,8 @@ corner into `build/signoff/yoakum_qm`, and then the project's own checks
 routed netlist, the clock tree and outline measurements, the IR map, and the
 hand-off views with their consistency check (`make views`).
 `make failure-cases` plants a fault for each of those checks and requires it
-to fail.
+to fail, and does the same for the bench model's step that fixes a head's
+limit (`make bench-failure-case`).
 
 The release run r19's sign-off half took 141 minutes with 6 jobs (drc
 141 minutes, the longest), and its own checks about 10 minutes after it,
