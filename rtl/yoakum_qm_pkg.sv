@@ -58,4 +58,26 @@ package yoakum_qm_pkg;
   localparam int MACRO_SENT  = 11;
   localparam int MACRO_DROP  = 12;
 
+  // Sum with the carries from a prefix tree, since synthesis maps a plain
+  // 32-bit addition to one ripple chain, which does not fit a cycle.
+  function automatic logic [TIME_BITS-1:0] prefix_add(input logic [TIME_BITS-1:0] left,
+                                                      input logic [TIME_BITS-1:0] right,
+                                                      input logic                 carry_in);
+    logic [TIME_BITS-1:0] carry_out;
+    logic [TIME_BITS-1:0] carry_through;
+
+    carry_out     = left & right;
+    carry_through = left ^ right;
+    carry_out[0]  = carry_out[0] | (carry_through[0] & carry_in);
+
+    for (int distance = 1; distance < TIME_BITS; distance *= 2) begin
+      for (int index = TIME_BITS - 1; index >= distance; index--) begin
+        carry_out[index]     = carry_out[index] | (carry_through[index] & carry_out[index - distance]);
+        carry_through[index] = carry_through[index] & carry_through[index - distance];
+      end
+    end
+
+    return left ^ right ^ {carry_out[TIME_BITS-2:0], carry_in};
+  endfunction
+
 endpackage

@@ -235,28 +235,6 @@ module gate_control
   // Adder and comparator per memory
   // The engines of one memory use them in turn, selected by their one-hot
   // phases.
-
-  // Sum with the carries from a prefix tree over the bits. Synthesis maps a
-  // plain 32-bit addition to one ripple chain, which does not fit the
-  // adder's cycle.
-  function automatic logic [TIME_BITS-1:0] prefix_sum(input logic [TIME_BITS-1:0] left,
-                                                      input logic [TIME_BITS-1:0] right);
-    logic [TIME_BITS-1:0] carry_out;
-    logic [TIME_BITS-1:0] carry_through;
-
-    carry_out     = left & right;
-    carry_through = left ^ right;
-
-    for (int distance = 1; distance < TIME_BITS; distance *= 2) begin
-      for (int index = TIME_BITS - 1; index >= distance; index--) begin
-        carry_out[index]     = carry_out[index] | (carry_through[index] & carry_out[index - distance]);
-        carry_through[index] = carry_through[index] & carry_through[index - distance];
-      end
-    end
-
-    return left ^ right ^ {carry_out[TIME_BITS-2:0], 1'b0};
-  endfunction
-
   for (genvar half = 0; half < HALVES; half++) begin : g_shared
 
     logic [TIME_BITS-1:0] start_select;
@@ -283,7 +261,7 @@ module gate_control
     // the adder shares its cycle with neither the select nor the loads.
     always_ff @(posedge clk) begin
       operand         <= start_select;
-      entry_end[half] <= prefix_sum(operand, {2'b00, read_interval[half]});
+      entry_end[half] <= prefix_add(operand, {2'b00, read_interval[half]}, 1'b0);
       checked_end     <= end_select;
     end
 

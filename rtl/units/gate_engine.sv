@@ -77,7 +77,11 @@ module gate_engine
   // List cycle, for classes with one open run per cycle
   logic [TIME_BITS-1:0]          cycle_time;
   logic                          cycle_valid;
-  logic                          cycle_settling;
+  logic                          cycle_closing;
+  logic [1:0]                    cycle_settling;
+  logic [TIME_BITS-1:0]          cycle_left;
+  logic [TIME_BITS-1:0]          cycle_right;
+  logic                          cycle_carry;
   logic [TIME_BITS-1:0]          copy_time;
   logic                          current_checked;
   logic [TIME_BITS-1:0]          cycle_sum;
@@ -92,28 +96,6 @@ module gate_engine
   // --------------------------------------------------------------------------
   // Events
   // --------------------------------------------------------------------------
-
-  // Sum with the carries from a prefix tree, since synthesis maps a plain
-  // 32-bit addition to one ripple chain, which does not fit a cycle.
-  function automatic logic [TIME_BITS-1:0] prefix_add(input logic [TIME_BITS-1:0] left,
-                                                      input logic [TIME_BITS-1:0] right,
-                                                      input logic                 carry_in);
-    logic [TIME_BITS-1:0] carry_out;
-    logic [TIME_BITS-1:0] carry_through;
-
-    carry_out     = left & right;
-    carry_through = left ^ right;
-    carry_out[0]  = carry_out[0] | (carry_through[0] & carry_in);
-
-    for (int distance = 1; distance < TIME_BITS; distance *= 2) begin
-      for (int index = TIME_BITS - 1; index >= distance; index--) begin
-        carry_out[index]     = carry_out[index] | (carry_through[index] & carry_out[index - distance]);
-        carry_through[index] = carry_through[index] & carry_through[index - distance];
-      end
-    end
-
-    return left ^ right ^ {carry_out[TIME_BITS-2:0], carry_in};
-  endfunction
 
   function automatic logic [1:0] count_limit(input logic [1:0] count,
                                              input logic       first,
@@ -424,24 +406,27 @@ module gate_engine
     end
   end
 
-  // The copies wait two cycles after the pass, until copy_time holds the
+  // The copies wait four cycles after the pass, until copy_time holds the
   // new list cycle. The current entry at a rewrite may still hold the old
   // gates, so the transition out of it is not copied.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pass_closing    <= 1'b0;
-      cycle_settling  <= 1'b0;
+      cycle_closing   <= 1'b0;
+      cycle_settling  <= '0;
       cycle_valid     <= 1'b0;
       current_checked <= 1'b0;
     end else if (stop | start | pass_restart) begin
       pass_closing    <= 1'b0;
-      cycle_settling  <= 1'b0;
+      cycle_closing   <= 1'b0;
+      cycle_settling  <= '0;
       cycle_valid     <= 1'b0;
       current_checked <= 1'b0;
     end else begin
       pass_closing   <= visit & ~pass_done & pass_last;
-      cycle_settling <= pass_closing;
-      if (cycle_settling) begin
+      cycle_closing  <= pass_closing;
+      cycle_settling <= {cycle_settling[0], cycle_closing};
+      if (cycle_settling[1]) begin
         cycle_valid <= 1'b1;
       end
       if (advance) begin
@@ -451,16 +436,22 @@ module gate_engine
   end
 
   // One adder takes the list cycle at the pass's end (entry_end less the
-  // start time) and otherwise the current end plus the list cycle.
-  assign cycle_sum = prefix_add(pass_closing ? entry_end : current_end,
-                                pass_closing ? ~cycle_time : cycle_time,
-                                pass_closing);
+  // start time) and otherwise the current end plus the list cycle. Its
+  // operands are registered, because the select's fanout and the adder did
+  // not fit one cycle (run r25's place stage: -2.59 ns at cycle_time).
+  always_ff @(posedge clk) begin
+    cycle_left  <= pass_closing ? entry_end : current_end;
+    cycle_right <= pass_closing ? ~cycle_time : cycle_time;
+    cycle_carry <= pass_closing;
+  end
+
+  assign cycle_sum = prefix_add(cycle_left, cycle_right, cycle_carry);
 
   logic cycle_clock;
 
   clock_gate u_cycle_gate (
     .clk         (clk),
-    .enable      (pass_restart | pass_closing),
+    .enable      (pass_restart | cycle_closing),
     .test_enable (scan_enable),
     .gated_clk   (cycle_clock)
   );
@@ -470,7 +461,9 @@ module gate_engine
   end
 
   // current_end holds the consumed transition's time from one advance to the
-  // next, so the sum registered in the cycle before an advance is its copy.
+  // next, and advances come at least four cycles apart, so the sum that
+  // reaches copy_time two cycles after its operands is that transition's copy
+  // at the next advance.
   always_ff @(posedge clk) begin
     copy_time <= cycle_sum;
   end
