@@ -80,7 +80,6 @@ module gate_engine
   logic                          cycle_closing;
   logic [1:0]                    cycle_settling;
   logic [TIME_BITS-1:0]          cycle_left;
-  logic [TIME_BITS-1:0]          cycle_right;
   logic                          cycle_carry;
   logic [TIME_BITS-1:0]          copy_time;
   logic                          current_checked;
@@ -436,16 +435,17 @@ module gate_engine
   end
 
   // One adder takes the list cycle at the pass's end (entry_end less the
-  // start time) and otherwise the current end plus the list cycle. Its
-  // operands are registered, because the select's fanout and the adder did
-  // not fit one cycle (run r25's place stage: -2.59 ns at cycle_time).
+  // start time) and otherwise the current end plus the list cycle. During
+  // the pass cycle_time holds the complement of the start time, so its
+  // operand needs no select, and the other operand is registered, because
+  // the select's fanout and the adder did not fit one cycle (run r25's
+  // place stage: -2.59 ns at cycle_time).
   always_ff @(posedge clk) begin
     cycle_left  <= pass_closing ? entry_end : current_end;
-    cycle_right <= pass_closing ? ~cycle_time : cycle_time;
     cycle_carry <= pass_closing;
   end
 
-  assign cycle_sum = prefix_add(cycle_left, cycle_right, cycle_carry);
+  assign cycle_sum = prefix_add(cycle_left, cycle_time, cycle_carry);
 
   logic cycle_clock;
 
@@ -457,7 +457,7 @@ module gate_engine
   );
 
   always_ff @(posedge cycle_clock) begin
-    cycle_time <= pass_restart ? current_end : cycle_sum;
+    cycle_time <= pass_restart ? ~current_end : cycle_sum;
   end
 
   // current_end holds the consumed transition's time from one advance to the
