@@ -549,7 +549,28 @@ planned has not been run yet.
        register: the copy's 32-bit sum was a ripple chain in the advance
        cycle. At c5916c3 it comes from a prefix adder and is registered
        before the advance (57,368 um2 an engine, floorplan utilization
-       0.546). Open until run r25 is routed and signed off
+       0.546). That netlist's place stage (run r25) ended at -2.593 ns,
+       see P21. Open until run r26 is routed and signed off
+   * - P21
+     - The place stage of run r25 ended at setup -2.593 ns, TNS -67.1 ns,
+       every endpoint below -0.3 ns a gate engine's ``cycle_time`` or
+       ``copy_time``: ``pass_closing`` reached the 65 operand selects of
+       the list-cycle adder through 3.2 ns of buffers, and the adder,
+       mapped to about 30 gate levels, filled the rest of the cycle.
+     - high
+     - ``cycle_time`` holds the complement of the pass's start time until
+       the pass ends, so it feeds the adder with no select, and the other
+       operand and the carry are registered (0be16cd; 6cb1618 registered
+       both operands, 65 flip-flops an engine, and its floorplan
+       utilization came out at 0.552, over the 55% of the Outline
+       section). The list cycle reaches ``cycle_time`` one cycle later,
+       ``copy_time`` two cycles after its operands, and the copies wait
+       four cycles after the pass. Advances come at least four cycles
+       apart, so a copy still takes the consumed transition's time.
+     - the bench (17 of 17), ``make gate-bound`` with one closed run per
+       class (0 late classes in 40 lists), the floorplan (utilization
+       0.549) and the place stage of run r26
+     - Open until run r26's place stage is read
 
 Review of the bank corridor
 ===========================

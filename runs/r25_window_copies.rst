@@ -92,11 +92,44 @@ smaller than at 92fce3b.
 Figures by stage
 ================
 
-- Place stage at c5916c3 (cores 5 to 14): repair_design found 116,740
-  nets to check and had not ended 80 minutes after the stage began, when
-  this record was written; a stack sample showed it in repairNet's Steiner
-  tree and parasitics updates. r24's whole place stage took 93 to 110
-  minutes. Its setup repair had not begun, so the effect of the prefix
-  adder on the place stage's starting slack is not measured yet.
+The place stage at c5916c3 ran on cores 5 to 14 and was stopped by the
+session's end while its repair_design ran. It was run again at c32ab5d
+(documents only changed since c5916c3, so synthesis, floorplan and global
+placement were kept) on cores 3 to 14 and took 2 hours 18 minutes, about
+2 hours of it in repair_design, mostly on one core (r24's whole stage: 93
+to 110 minutes).
 
-The stages after that are to follow.
+==============================  ==============  ==============
+Place stage                     r24             r25
+==============================  ==============  ==============
+repair_design buffers           12,699          14,505
+Setup repair start (WNS)        -3.683 ns       -7.851 ns
+Endpoints failing at start      1,560           5,361
+End of stage, setup WNS         -0.070 ns       -2.593 ns
+End of stage, TNS               -0.155 ns       -67.1 ns
+End of stage, hold WNS          -0.640 ns       -0.654 ns
+Design area                     3,833,624 um2   3,950,109 um2
+==============================  ==============  ==============
+
+Every endpoint worse than -0.3 ns at the end of the stage was a gate
+engine's ``cycle_time`` or ``copy_time`` register (engines 0, 1 and 3).
+The worst path, from the stage's timing report::
+
+  u_engine.pass_closing$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)    0.501
+  wire29621/X ... fanout27815/X (ten sg13g2_buf_16)        3.159
+  _166382_/Y ... _280254_/Y (32 gate levels)              10.313
+  u_engine.cycle_time[31]$_DFF_P_/D                       required 7.720
+  slack                                                   -2.593
+
+``pass_closing`` selects the 65 operand bits of the list-cycle adder, so
+its buffer tree to the spread engine took 3.2 ns, and synthesis had mapped
+the prefix adder to about 30 levels. The stage ended far from the
+placement target of the specification (-0.42 ns or better), so the clock
+tree stage was stopped after 10 minutes and the layout went no further.
+Commit 6cb1618 registers the adder's operands (65 flip-flops an engine);
+its layout is run r26, from synthesis.
+
+Not run
+=======
+
+r25 has no clock tree, routing or sign-off; its RTL is no longer main's.
