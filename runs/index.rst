@@ -34,7 +34,8 @@ r20   18b408c      ECO test, own extraction  .         .         .          .   
 r21   4f78a03      ECO, whole sign-off       -0.013    -0.013    -0.67      0         9      2.44
 r22   6a3e59e      ECO, partial sign-off     -0.013    -0.013    -0.67      0         0      2.44
 r23   e996a32      global route              -0.092    -0.209    -0.63      241       n/a    .
-r24   0ae8222      ECO (stopped)             -0.070    -0.155    -0.64      0         0      .
+r24   0ae8222      ECO, final stopped        -0.070    -0.155    -0.64      0         0      2.45
+r25   c5916c3      placement (stopped)       -2.593    -67.1     -0.65      n/a       n/a    2.57
 ====  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -61,5 +62,5 @@ Records:
 * r21_eco_closure.rst: the ECO stage of record r20 with its margins and three antenna rounds on the release layout, whole sign-off (SIGNOFF OPEN: setup -0.392 ns, antenna 5 nets, electrical 21 of 28 items), the port buffer item found, and the place stage's port buffers tested on the globally placed database
 * r22_port_buffers.rst: port buffers at the place stage, weak driver edits and a 0.08 ns hold margin in the ECO stage, taken through routing and the ECO stage (a first try stopped on GRT-0232 in hold repair), partial sign-off (port buffer item met, routing without marks, setup -0.395 ns at a macro read path, antenna 4 nets) and the own checks
 * r23_rtl_mends.rst: five RTL mends with their bench tests, read capture registers held at their macro pins from global placement (place stage trials on the previous netlist), and the new layout from synthesis to the end of global route (241 overflow near the core's bottom edge, setup -5.892 ns on global-route parasitics), with the causes
-* r24_queue_band.rst: the queue table's band held at global placement, the macro pin diodes legalized with all cells when locked cells leave no site, and the mended RTL again from synthesis to detailed route (no overflow, setup -1.054 ns at global route, no router violation) and an ECO stage stopped on ODB-0373 at a held clock net, with its fix
-* r25_window_copies.rst: two RTL mends (RUN 0 taken during a core reset; window times copied from the list cycle for classes that open once per cycle) with their bench tests and the gate-bound measurement, the copies' cost in cells and in setup at the place stage, and the new layout from synthesis (at the place stage when written)
+* r24_queue_band.rst: the queue table's band held at global placement, the macro pin diodes legalized with all cells when locked cells leave no site, and the mended RTL again from synthesis to detailed route (no overflow, setup -1.054 ns at global route, no router violation) and the ECO stage: stopped on ODB-0373 at a held clock net, then on DPL-0036, and in its third try through five antenna rounds to 32 antenna nets and setup -0.187 ns on its extraction, with the fixes
+* r25_window_copies.rst: two RTL mends (RUN 0 taken during a core reset; window times copied from the list cycle for classes that open once per cycle) with their bench tests and the gate-bound measurement, the copies' cost in cells and in setup at the place stage, and the new layout from synthesis, whose place stage ended at -2.593 ns at the list-cycle adder

@@ -1,0 +1,60 @@
+===========================================================================
+r26 List-cycle adder with a registered operand
+===========================================================================
+
+Run
+===
+
+``make global-route`` in the main checkout at 0be16cd, flow stages with 12
+threads on cores 3 to 14 (``taskset``), from synthesis, since the gate
+engine changed. A first start at 6cb1618, which registered both operands
+of the adder, was stopped in global placement once its floorplan
+utilization read 0.552.
+
+Cause
+=====
+
+Run r25's place stage ended at setup -2.593 ns with every endpoint below
+-0.3 ns at a gate engine's ``cycle_time`` or ``copy_time`` (record r25,
+design review P21). ``pass_closing`` selected all 65 operand bits of the
+list-cycle adder and reached them through 3.2 ns of buffers, and the adder
+took about 7 ns more.
+
+RTL change
+==========
+
+``cycle_time`` loads the complement of the pass's start time at a pass
+restart. At the pass's end the adder then adds the registered end of the
+pass, that complement and a carry of one, which is the list cycle, and at
+other times the registered current end and the list cycle, which is the
+copy. Only the left operand and the carry in are registered, so the select
+ends at flip-flops and ``cycle_time`` feeds the adder directly. The list
+cycle reaches ``cycle_time`` one cycle after the pass's end, the copies
+wait four cycles instead of two, and ``copy_time`` holds the sum of
+operands taken two cycles before. Advances come at least four cycles
+apart, so each copy still takes the consumed transition's time. The prefix
+adder function moved into the package, where gate_control uses it too.
+
+The bench passes 17 of 17, and ``make gate-bound`` with one closed run per
+class finds no late class in 40 lists; with two closed runs per class it
+finds the same 387 late classes as before (worst 52 reads past one list
+cycle).
+
+Synthesis and placement
+=======================
+
+=====================================  ==============  ==============  ==============
+Figure                                 r25 (c5916c3)   6cb1618         r26 (0be16cd)
+=====================================  ==============  ==============  ==============
+Cells after synthesis                  180,220         181,728         180,401
+Flip-flops                             25,528          26,064          25,808
+Synthesis area (um2)                   3,892,571       3,925,925       3,897,904
+Floorplan utilization                  0.546           0.552           0.549
+Global placement, free area used       70.6%           not read        71.0%
+Global placement, target density       0.71            not read        0.72
+=====================================  ==============  ==============  ==============
+
+The landing check holds the floorplan utilization to 52 to 55%, and above
+55% the specification's Outline section wants the outline derived again,
+which the locked die area does not allow. The place stage and the later
+stages follow.

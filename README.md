@@ -40,8 +40,8 @@ that layout was reached. Commits after e68c808 change the ECO stage
 r21 at 4f78a03 took it through a whole sign-off, SIGNOFF OPEN, see Status),
 the place stage (port buffers, routed in run r22), the RTL, bench, global
 placement and global route stage (seven RTL mends, read capture registers
-at their macros and the queue table's band, records r23, r24 and r25; the
-current RTL's layout, run r25, has no sign-off yet), the landing check of
+at their macros and the queue table's band, records r23 to r26; the
+current RTL's layout, run r26, has no sign-off yet), the landing check of
 the floorplan's utilization, `.ci/run`, pending reasons, records and
 documents;
 release 1.0's hand-off views are those that `make views` builds from a
@@ -89,8 +89,8 @@ them.
 Main carries seven RTL mends since release 1.0 with a bench test for
 each, a bench model change and flow changes (records
 `runs/r23_rtl_mends.rst`, `runs/r24_queue_band.rst` and
-`runs/r25_window_copies.rst`). Their layout is run r25, from synthesis at
-c5916c3, which has no sign-off yet:
+`runs/r25_window_copies.rst` and `runs/r26_adder_operands.rst`). Their
+layout is run r26, from synthesis at 0be16cd, which has no sign-off yet:
 
 - a decision that the flush of a BIST start cuts on its way to `tx_`
   leaves no trace (no answer, head, count or handle), so its request is
@@ -127,13 +127,20 @@ c5916c3, which has no sign-off yet:
   list, so that a new bench run does not run synthesis again;
 - the ECO stage lifts the hold on the clock tree's trunk nets while it
   inserts antenna diodes, and sets it again after (design review P19), and
-  places a diode that finds no site in the antenna repair's reach further
-  out with every other cell locked;
-- the landing check allows the floorplan's utilization up to 55% (54.6%
-  with the window copies, design review P20).
+  removes a diode that finds no site in the antenna repair's reach, and
+  stops its antenna rounds once a round leaves as many nets as it found;
+- the landing check allows the floorplan's utilization up to 55% (54.9%
+  with the window copies and the list-cycle adder's registered operand,
+  design review P20 and P21);
+- the gate engine's list-cycle adder starts from flip-flops: one operand
+  and the carry are registered, and `cycle_time` holds the complement of
+  the pass's start time until the pass ends (design review P21);
+- the bench model keeps three `LEAD` values when a `LEAD` write follows
+  one that has not settled, and `make bench-failure-case` shows the
+  model's step that fixes a head's limit failing on a planted fault.
 
-The bench passes all 17 runs on this RTL. In the landing rehearsal of
-6729a4f the bench took 129 s (its runs 53 s in all, which makes gatesim
+The bench passes all 17 runs on this RTL (`make bench` at 0be16cd). In the
+landing rehearsal of 6729a4f the bench took 129 s (its runs 53 s in all, which makes gatesim
 and mutants slower, as the command notes), coverage read 99.6% of lines
 and 98.97% of branches, and mutants caught 23 of 30 over all modules (the
 same seven survivors as before the mends) and 18 of 20 in the control
@@ -165,19 +172,25 @@ clock tree stage holds; the ECO stage now lifts that hold for the diode
 insertion alone (design review P19). Its second try ran two antenna
 rounds through the held nets and stopped in the third on DPL-0036, a
 diode without a site in the repair's own reach, which the ECO stage now
-places further out (549fe4c). In its third try that fallback placed the
-diode 292 um out and the stage went on to the round's detailed route; it
-had not ended when this was written.
+places further out (549fe4c). Its third try ran five antenna rounds, the
+last three with that fallback, which placed each round's diodes up to 371
+um from their gates and left the same 32 antenna nets; the stage ended
+with no router violation and setup -0.187 ns, hold -0.015 ns at fast on
+its extraction. The fallback now removes the diodes without a site
+instead (record r24). Its final stage was ended by the session's stop, and
+r24 has no sign-off.
 
-Run r25 (record `runs/r25_window_copies.rst`) lays out the current RTL,
-with the two further mends, from synthesis at c5916c3: 180,220 cells,
-floorplan utilization 0.546, 70.6% of the free area at global placement
-(r24: 67.2%). Two earlier starts were stopped, at 369cdc7 for a
-multiplexer per window register (design review P20) and at 92fce3b for a
-ripple-chain sum that began the place stage's setup repair at -6.441 ns.
-When this was written r25 was in its place stage. Every layout figure in
-the table above is of the RTL before the mends (runs r19, r21 and r22),
-and the block is not signed off.
+Run r25 (record `runs/r25_window_copies.rst`) laid out the RTL with the
+two further mends from synthesis at c5916c3 (180,220 cells, floorplan
+utilization 0.546). Its place stage ended at setup -2.593 ns, TNS
+-67.1 ns (r24: -0.070 ns), every endpoint below -0.3 ns at a gate
+engine's list-cycle adder, whose operand select reached 65 bits through
+3.2 ns of buffers (design review P21), so the layout went no further. Run
+r26 (record `runs/r26_adder_operands.rst`) lays out the mended adder from
+synthesis at 0be16cd: 180,401 cells, floorplan utilization 0.549, 71.0%
+of the free area at global placement. Every layout figure in the table
+above is of the RTL before the mends (runs r19, r21 and r22), and the
+block is not signed off.
 
 Figures of this file come from release run r19 at commit e68c808 (record
 `runs/r19_release.rst`, sign-off lines `runs/r19_signoff.txt`), whose
@@ -260,8 +273,9 @@ Open, each with its row in `signoff/pending`:
   leaves bank 2's descriptor macro at A_DOUT[13] after 6.77 ns of its
   8.33 ns period (clock-to-output at slow) and crosses seven buffers,
   1.39 ns, to its read capture register, which the placer put far from
-  the macro; no flow script holds read capture registers at their
-  macros. The next misses (decision checker to the bank ports'
+  the macro. Global placement holds read capture registers at their
+  macro pins since run r24 (design review P16), whose layouts have no
+  sign-off yet. The next misses (decision checker to the bank ports'
   `desc_row`) are 0.26 ns or less. r21's worst path (single-strength
   gates on long wires, time base to `u_wanted_take`), at which the ECO
   stage's weak driver edits were aimed, is not among r22's 25 worst.
@@ -270,7 +284,11 @@ Open, each with its row in `signoff/pending`:
   mode; r21's miss was another output, at 71.8 fF. The port buffer item
   passes (0 ports; r21: 108).
 - Antenna: 4 nets after three antenna rounds (r22 partial; r21: 5; r19,
-  one round: 152).
+  one round: 152). Run r24's ECO stage left 32 nets by the flow's own
+  check after five rounds, the last three without progress, on gate
+  engine register and clock gate inputs and fanout buffers; diodes at
+  their gates did not mend them (record r24), and the cause is not
+  diagnosed.
 - Run r22 has no whole sign-off: drc, rtl, goals and the function groups
   were not run on it (record r22; three partial sign-offs ran every other
   group), and `runs/signoff.csv` keeps r21's figures.
