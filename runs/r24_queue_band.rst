@@ -226,8 +226,14 @@ r24's ``9_eco.odb`` (outside make, 3 threads): the repair inserted 70
 diodes, two found no site and were removed, the other 68 legalized with
 no displacement; the detailed route ended at 0 violations, and the
 antenna check found 33 nets (32 before). These nets are not mended by
-diodes at their gates, as the rounds before showed too; their cause is
-not diagnosed.
+diodes at their gates, as the rounds before showed too. A look at three of
+them in ``9_eco.odb``: ``net33931`` drives eight window registers of one
+gate engine from x 454 to 1,568 um, ``net33859`` four from x 79 to
+1,051 um, and the diodes of the three rounds stand within 50 um of the
+violating register input, so the long nets come from registers of one
+engine spread over a millimetre. Why a diode next to the gate leaves the
+ratio at the limit for no diode (200) was not found; a diode joined to
+the net only through a higher metal would do that.
 
 Not run
 =======
