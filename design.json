@@ -82,7 +82,7 @@
       "+test=latency",
       "+test=refill_race,unserved_queue,lead_boundary",
       "+test=gate_lists",
-      "+test=gate_write_beyond,gate_refind,gate_walk_ahead,gate_refind_long,gate_walk_ahead_runs,gate_restart_copy",
+      "+test=gate_write_beyond,gate_refind,gate_walk_ahead,gate_refind_long,gate_walk_ahead_runs,gate_restart_copy,gate_copy_margins",
       "+test=free_stall",
       "+test=time_step",
       "+test=resets",

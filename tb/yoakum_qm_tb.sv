@@ -2315,6 +2315,165 @@ module yoakum_qm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Decisions within tens of ns of copied window times
+  // --------------------------------------------------------------------------
+
+  // First request edge whose first decision takes now at or after target
+  function automatic longint sample_for(longint target);
+    longint sample;
+    sample = cycle + 4;
+    while (time_for_cycle(sample + 2) < target)
+      sample++;
+    return sample;
+  endfunction
+
+  // Class 7 opens once per list cycle, so from the second cycle on its window
+  // end and next opening are copies taken at its transitions. Each port runs
+  // the list from its own base time and is judged 300 ns into every open run.
+  // The class 7 head ends 17 to 63 ns inside or outside the window end, and
+  // its deadline lies 24 to 56 ns before or after the next opening. A head
+  // that does not fit but is in time for the next opening stays queued, and
+  // the next run's request drops it and judges the head behind it four
+  // cycles later.
+  task automatic test_gate_copy_margins();
+    localparam longint LIST_CYCLE = 3387;
+    localparam longint OPEN_RUN   = 2606;
+    localparam longint PORT_SHIFT = 223;
+    localparam longint PHASE      = 300;
+    localparam longint LEAD_NS    = 144;
+    localparam longint LIMIT_NS   = 20000;
+    localparam int     FIRST      = 3;
+    localparam int     ROUNDS     = 24;
+    localparam int     CASE_KEEP  = 0;
+    localparam int     CASE_SEND  = 1;
+    localparam int     CASE_DROP  = 2;
+    logic [29:0] intervals [GATE_ENTRIES];
+    logic [7:0]  gates     [GATE_ENTRIES];
+    int          cases     [4];
+    longint      base      [PORTS];
+    bit          kept      [PORTS];
+    int          planned   [PORTS];
+    logic [1:0]  expected  [$];
+    logic [1:0]  seen      [$];
+    string       text;
+    longint      start;
+    longint      opening;
+    longint      sample;
+    longint      now;
+    longint      finish;
+    longint      margin;
+    longint      deadline;
+    longint      nearest;
+    longint      farthest;
+    int          length;
+    int          decided;
+    int          judged;
+    bit          matched;
+
+    // Class 7 open in entries 0 and 1, 2606 ns, and closed in entries 2 and 3
+    intervals[0] = 30'd1423;    gates[0] = 8'hC5;
+    intervals[1] = 30'd1183;    gates[1] = 8'h93;
+    intervals[2] = 30'd349;     gates[2] = 8'h2E;
+    intervals[3] = 30'd432;     gates[3] = 8'h58;
+    // A kept head is always followed by one that leaves the queue empty, so
+    // that every kept head is judged first in both of its runs.
+    cases = '{CASE_KEEP, CASE_SEND, CASE_KEEP, CASE_DROP};
+    write_limit(5, 30'(LIMIT_NS));
+    clear_counts(5);
+    register_write(ADDRESS_LEAD, 32'(LEAD_NS));
+    for (int p = 0; p < PORTS; p++)
+      load_list(p, 4, intervals, gates);
+
+    start = time_for_cycle(cycle) + 12000;
+    for (int p = 0; p < PORTS; p++) begin
+      base[p] = start + p * PORT_SHIFT;
+      kept[p] = 0;
+      register_write(ADDRESS_BASE + 12'(2 * p), base[p][31:0]);
+    end
+    register_write(ADDRESS_CONTROL, 32'h1);
+    wait_time(start + (FIRST - 1) * LIST_CYCLE);
+
+    nearest  = OPEN_RUN;
+    farthest = 0;
+    judged   = 0;
+    for (int round = FIRST - 1; round < FIRST + ROUNDS; round++) begin
+      for (int p = 0; p < PORTS; p++) begin
+
+        // Request, and the decisions up to the one that ends it
+        if (round >= FIRST) begin
+          opening = base[p] + round * LIST_CYCLE;
+          sample  = sample_for(opening + PHASE);
+          expected.delete();
+          if (kept[p])
+            expected.push_back(KIND_DROP);
+          case (planned[p])
+            CASE_KEEP: expected.push_back(KIND_NONE);
+            CASE_SEND: expected.push_back(KIND_SEND);
+            default: begin
+              expected.push_back(KIND_DROP);
+              expected.push_back(KIND_NONE);
+            end
+          endcase
+          seen.delete();
+          decided = decisions_seen[p];
+          request_at(p, sample);
+          while (cycle < sample + 30 && (seen.size() == 0 || seen[$] == KIND_DROP)) begin
+            @(negedge clk);
+            if (decisions_seen[p] != decided) begin
+              decided = decisions_seen[p];
+              seen.push_back(model.last_kind[p]);
+            end
+          end
+          judged += seen.size();
+          matched = seen.size() == expected.size();
+          foreach (seen[i])
+            if (matched && seen[i] != expected[i])
+              matched = 0;
+          if (!matched) begin
+            text = "";
+            foreach (seen[i])
+              text = {text, " ", kind_name(seen[i])};
+            if (seen.size() == 0)
+              text = " none at all";
+            text = {text, "; expected"};
+            foreach (expected[i])
+              text = {text, " ", kind_name(expected[i])};
+            fail($sformatf("port %0d, list cycle %0d: decisions%s, with now %0d ns into the class 7 run",
+                           p, round, text, time_for_cycle(sample + 2) - opening));
+          end
+          kept[p] = planned[p] == CASE_KEEP;
+        end
+
+        // Head for the next open run, judged first or behind a kept head
+        if (round + 1 < FIRST + ROUNDS) begin
+          opening    = base[p] + (round + 1) * LIST_CYCLE;
+          sample     = sample_for(opening + PHASE);
+          now        = time_for_cycle(sample + 2 + (kept[p] ? 4 : 0));
+          planned[p] = cases[(round + 1 + p) % 4];
+          margin     = 24 + 8 * (((round + 1) * 7 + p * 3) % 5);
+          finish     = opening + OPEN_RUN + ((planned[p] == CASE_SEND) ? -margin : margin);
+          length     = int'((finish - now - LEAD_NS) / 8) - 20;
+          margin     = now + LEAD_NS + (length + 20) * 8 - opening - OPEN_RUN;
+          if (margin < 0)
+            margin = -margin;
+          if (margin < nearest)
+            nearest = margin;
+          if (margin > farthest)
+            farthest = margin;
+          deadline = 24 + 8 * (((round + 1) * 3 + p) % 5);
+          if (planned[p] == CASE_DROP)
+            deadline = -deadline;
+          deadline += opening + LIST_CYCLE;
+          push_frame(p * CLASSES + 7, 5, length, deadline - LIMIT_NS, 0);
+        end
+      end
+    end
+    $display("copied window times: %0d decisions, frames ending %0d to %0d ns from the window end",
+             judged, nearest, farthest);
+    final_checks();
+  endtask
+
+  // --------------------------------------------------------------------------
   // A queue whose class never opens
   // --------------------------------------------------------------------------
 
@@ -3869,7 +4028,7 @@ module yoakum_qm_tb;
   // that one function took 17 minutes. The processes wait on a number,
   // since a string compare in a wait breaks the generated code.
   int    test_started = -1;
-  string test_names[] = '{"workload", "latency", "refill_race", "gate_lists", "gate_write_beyond", "gate_refind", "unserved_queue", "lead_boundary", "free_stall", "time_step", "resets", "bist", "bist_start_request", "bist_stopped_tck", "bist_start_reset", "registers", "random", "gate_walk_ahead", "gate_refind_long", "bist_reset_rerun", "gate_walk_ahead_runs", "gate_restart_copy"};
+  string test_names[] = '{"workload", "latency", "refill_race", "gate_lists", "gate_write_beyond", "gate_refind", "unserved_queue", "lead_boundary", "free_stall", "time_step", "resets", "bist", "bist_start_request", "bist_stopped_tck", "bist_start_reset", "registers", "random", "gate_walk_ahead", "gate_refind_long", "bist_reset_rerun", "gate_walk_ahead_runs", "gate_restart_copy", "gate_copy_margins"};
 
   task automatic run_test(string name);
     int number = -1;
@@ -3902,6 +4061,7 @@ module yoakum_qm_tb;
   initial forever begin wait (test_started == 19); test_bist_reset_rerun(); test_started = -1; end
   initial forever begin wait (test_started == 20); test_gate_walk_ahead_runs(); test_started = -1; end
   initial forever begin wait (test_started == 21); test_gate_restart_copy(); test_started = -1; end
+  initial forever begin wait (test_started == 22); test_gate_copy_margins(); test_started = -1; end
 
   // +test= names one test or several separated by commas. Each starts from
   // a reset of all three domains and a new model, on the time line of the first.
