@@ -139,8 +139,14 @@ layout is run r26, from synthesis at 0be16cd, which has no sign-off yet:
   one that has not settled, and `make bench-failure-case` shows the
   model's step that fixes a head's limit failing on a planted fault.
 
-The bench passes all 17 runs on this RTL (`make bench` at 0be16cd). In the
-landing rehearsal of 6729a4f the bench took 129 s (its runs 53 s in all, which makes gatesim
+The bench passes all 17 runs on this RTL (`make bench` at 0be16cd). At
+f860abe the function groups (`signoff run --only
+lock,design,bench,coverage,mutants`, 3 cores) caught 23 of 30 mutants over
+all modules and 18 of 20 in the control draw, the same survivors as
+before under the new draw's numbers; the landing rehearsal of 0be16cd
+had caught 22 of 30, missing a carry fault in port 7's list-cycle adder,
+which the bench test `gate_copy_margins` now catches. In the landing
+rehearsal of 6729a4f the bench took 129 s (its runs 53 s in all, which makes gatesim
 and mutants slower, as the command notes), coverage read 99.6% of lines
 and 98.97% of branches, and mutants caught 23 of 30 over all modules (the
 same seven survivors as before the mends) and 18 of 20 in the control
@@ -318,7 +324,10 @@ Open, each with its row in `signoff/pending`:
   35, detailed route 66, ECO stage 48, final 4; sign-off 141 minutes with
   6 jobs, own checks about 10 plus 13 for the views; r21's ECO stage with
   three antenna rounds 100 minutes, its sign-off about 130 minutes; r22's
-  detailed route 53 minutes, ECO stage 95 minutes). The release build ran over two
+  detailed route 53 minutes, ECO stage 95 minutes; r24's ECO stage with
+  five antenna rounds about 4 hours; r25's place stage 2 hours 18
+  minutes, about 2 hours of it in repair_design on mostly one core, where
+  r24's whole place stage took 93 to 110). The release build ran over two
   sessions, make resuming from its content stamps (record r19).
 - The bench runs one traffic seed each. `+test=latency` failed with seeds
   11 and 19 of 1 to 40, on a drop that the interface specification
