@@ -36,6 +36,7 @@ r22   6a3e59e      ECO, partial sign-off     -0.013    -0.013    -0.67      0   
 r23   e996a32      global route              -0.092    -0.209    -0.63      241       n/a    .
 r24   0ae8222      ECO, final stopped        -0.070    -0.155    -0.64      0         0      2.45
 r25   c5916c3      placement (stopped)       -2.593    -67.1     -0.65      n/a       n/a    2.57
+r26   0be16cd      clock tree, global route  -0.612    -6.742    -0.64      .         n/a    2.58
 ====  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -64,3 +65,4 @@ Records:
 * r23_rtl_mends.rst: five RTL mends with their bench tests, read capture registers held at their macro pins from global placement (place stage trials on the previous netlist), and the new layout from synthesis to the end of global route (241 overflow near the core's bottom edge, setup -5.892 ns on global-route parasitics), with the causes
 * r24_queue_band.rst: the queue table's band held at global placement, the macro pin diodes legalized with all cells when locked cells leave no site, and the mended RTL again from synthesis to detailed route (no overflow, setup -1.054 ns at global route, no router violation) and the ECO stage: stopped on ODB-0373 at a held clock net, then on DPL-0036, and in its third try through five antenna rounds to 32 antenna nets and setup -0.187 ns on its extraction, with the fixes
 * r25_window_copies.rst: two RTL mends (RUN 0 taken during a core reset; window times copied from the list cycle for classes that open once per cycle) with their bench tests and the gate-bound measurement, the copies' cost in cells and in setup at the place stage, and the new layout from synthesis, whose place stage ended at -2.593 ns at the list-cycle adder
+* r26_adder_operands.rst: the list-cycle adder's operand registered and cycle_time holding the start's complement during the pass, the mutants redrawn (gate_copy_margins), and the layout from synthesis: placed at -0.612 ns at the adders themselves

@@ -56,5 +56,41 @@ Global placement, target density       0.71            not read        0.72
 
 The landing check holds the floorplan utilization to 52 to 55%, and above
 55% the specification's Outline section wants the outline derived again,
-which the locked die area does not allow. The place stage and the later
-stages follow.
+which the locked die area does not allow.
+
+Place stage
+===========
+
+The stage took 2 hours 9 minutes, 1 hour 58 minutes of it in
+repair_design. The same repair_design on the same database with one thread
+(outside make, core 0, beside other work) took 7,508 s, so the stage's
+time is not lost to the 12 threads waiting on each other.
+
+==============================  ==============  ==============  ==============
+Place stage                     r24             r25             r26
+==============================  ==============  ==============  ==============
+Setup repair start (WNS)        -3.683 ns       -7.851 ns       -4.799 ns
+Endpoints failing at start      1,560           5,361           5,529
+End of stage, setup WNS         -0.070 ns       -2.593 ns       -0.612 ns
+End of stage, TNS               -0.155 ns       -67.1 ns        -6.742 ns
+End of stage, hold WNS          -0.640 ns       -0.654 ns       -0.641 ns
+Design area (um2)               3,833,624       3,950,109       3,964,109
+==============================  ==============  ==============  ==============
+
+The stage misses the placement target of the specification (-0.42 ns or
+better) by 0.19 ns. The misses are now the adders themselves: engine 2's
+``cycle_time`` and ``copy_time`` (worst -0.612 ns) and gate_control's
+shared ``entry_end`` adder (-0.56 ns), each path about 30 gate levels from
+an operand register::
+
+  u_engine.cycle_left[0]$_DFF_P_/Q (sg13g2_sdfrbpq_1)      0.369
+  _171402_/Y ... _171834_/Y (28 gate levels)               8.329
+  u_engine.cycle_time[21]$_DFF_P_/D                        required 7.717
+  slack                                                    -0.612
+
+Synthesis maps the prefix tree of ``prefix_add`` to a chain of about 30
+levels, mostly ``nand3_1``, so a 32-bit add takes about 8 ns at the slow
+corner. The layout went on to the clock tree and global route, since r24's ECO
+stage took setup from -1.161 ns on its extraction to -0.187 ns; an adder
+in two registered halves would remove the miss and needs another
+layout.

@@ -194,7 +194,10 @@ engine's list-cycle adder, whose operand select reached 65 bits through
 3.2 ns of buffers (design review P21), so the layout went no further. Run
 r26 (record `runs/r26_adder_operands.rst`) lays out the mended adder from
 synthesis at 0be16cd: 180,401 cells, floorplan utilization 0.549, 71.0%
-of the free area at global placement. Every layout figure in the table
+of the free area at global placement. Its place stage ended at setup
+-0.612 ns, TNS -6.742 ns (target -0.42 ns), at engine 2's list-cycle
+adder and gate_control's shared adder, each mapped to about 30 gate
+levels, and went on to the clock tree and global route. Every layout figure in the table
 above is of the RTL before the mends (runs r19, r21 and r22), and the
 block is not signed off.
 
