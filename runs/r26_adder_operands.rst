@@ -94,3 +94,30 @@ corner. The layout went on to the clock tree and global route, since r24's ECO
 stage took setup from -1.161 ns on its extraction to -0.187 ns; an adder
 in two registered halves would remove the miss and needs another
 layout.
+
+Clock tree stage
+================
+
+The stage took 12 minutes. Its setup repair on the built tree went from
+-1.614 ns on 1,237 endpoints to -0.362 ns on its own reading, and hold
+repair put in 825 buffers (-0.459 ns at slow before, at bank 1's
+descriptor macro input). The stage's summary, on placement parasitics with
+the tree's latencies:
+
+======  ======  ===========  ===========  ===========
+Check   Corner  r24 WNS      r26 WNS      r26 TNS
+======  ======  ===========  ===========  ===========
+setup   slow    -0.309 ns    -1.073 ns    -131.5 ns
+hold    slow    +0.038 ns    +0.026 ns    0
+setup   fast    +2.073 ns    +2.025 ns    0
+hold    fast    +0.027 ns    -0.028 ns    -0.072 ns
+======  ======  ===========  ===========  ===========
+
+The worst setup endpoints after the tree are the decision checker's
+``head`` registers (-1.073 ns from its head select registers), then engine
+2's ``cycle_time`` (-0.871 ns) and head store entries (-0.62 to -0.72 ns).
+The checker's worst path runs from ``g_select[0].u_head_select`` through
+six ``buf_1`` and ``buf_2`` fanout buffers and an inverter with slews of
+0.6 to 1.5 ns (8.4 ns of data path), against a capture clock 0.31 ns
+earlier than the launch. Why these paths lost about 1 ns between the place
+stage and the tree was not found before this record was written.
