@@ -197,7 +197,10 @@ synthesis at 0be16cd: 180,401 cells, floorplan utilization 0.549, 71.0%
 of the free area at global placement. Its place stage ended at setup
 -0.612 ns, TNS -6.742 ns (target -0.42 ns), at engine 2's list-cycle
 adder and gate_control's shared adder, each mapped to about 30 gate
-levels, and went on to the clock tree and global route. Every layout figure in the table
+levels. After the clock tree it read -1.073 ns, TNS -131.5 ns, worst at
+the decision checker's head registers through weak fanout buffers, with
+hold met at slow (+0.026 ns) and -0.028 ns at fast (record r26). Every
+layout figure in the table
 above is of the RTL before the mends (runs r19, r21 and r22), and the
 block is not signed off.
 
