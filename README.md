@@ -368,7 +368,8 @@ Open, each with its row in `signoff/pending`:
   only; `bist_start_reset` runs 14 chosen pairs of fall time and reset
   length and three masked starts, not a grid; `gate_write_beyond` pairs
   each entry with one delay and writes only the port's own entries;
-  `gate_refind` runs one list. On the RTL before the mends
+  `gate_refind` runs one list, and `gate_copy_margins` one four-entry
+  list a port with class 7 alone opening once per cycle. On the RTL before the mends
   `bist_stopped_tck` failed with no `tck` edge after the update only, not
   with one or two.
 - The bench's step that fixes a head's limit once a decision shows it is
