@@ -251,7 +251,9 @@ set route_antenna_margin  10
 # and the residence-limit macro, which bound it below and above for 261 um
 # to the east and 324 um to the west. A reach of {600 100} left three
 # repair buffers without a site instead (the stage's second try), so the
-# reach upright is 400 um.
+# reach upright is 400 um. Run r26's global route stage stopped on two
+# control register flip-flops in the legalization right after its
+# repair_design, which still had the default reach.
 set route_legalize_displacement {600 400}
 
 set route_setup_passes    2

@@ -127,7 +127,7 @@ unset_case_analysis [get_ports scan_in*]
 estimate_parasitics -placement
 repair_design
 set_placement_padding -global -left 1 -right 1
-detailed_placement
+detailed_placement -max_displacement $route_legalize_displacement
 
 # ----------------------------------------------------------------------------
 # Macro pin diodes
