@@ -121,3 +121,18 @@ six ``buf_1`` and ``buf_2`` fanout buffers and an inverter with slews of
 0.6 to 1.5 ns (8.4 ns of data path), against a capture clock 0.31 ns
 earlier than the launch. Why these paths lost about 1 ns between the place
 stage and the tree was not found before this record was written.
+
+Global route stage
+==================
+
+The first try stopped 11 minutes in, at the legalization right after the
+stage's repair_design (75 buffers in 135 nets, 83 cells resized)::
+
+  [INFO DPL-0035]  u_register_block.u_control_registers.write_limit\[13\]$_DFF_PN0_
+  [INFO DPL-0035]  u_register_block.u_control_registers.write_limit\[9\]$_DFF_PN0_
+  [ERROR DPL-0036] Detailed placement failed.
+
+That legalization used the detailed placer's default reach, while every
+later one in the stage uses ``route_legalize_displacement`` ({600 400} um),
+which was set for the same failure after repair_design in run r13b. It now
+uses it too (1f1e890), and the stage was started again.
