@@ -36,7 +36,7 @@ r22   6a3e59e      ECO, partial sign-off     -0.013    -0.013    -0.67      0   
 r23   e996a32      global route              -0.092    -0.209    -0.63      241       n/a    .
 r24   0ae8222      ECO, final stopped        -0.070    -0.155    -0.64      0         0      2.45
 r25   c5916c3      placement (stopped)       -2.593    -67.1     -0.65      n/a       n/a    2.57
-r26   0be16cd      clock tree, global route  -0.612    -6.742    -0.64      .         n/a    2.58
+r26   0be16cd      clock tree                -0.612    -6.742    -0.64      .         n/a    2.58
 ====  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
 Records:
