@@ -136,3 +136,16 @@ That legalization used the detailed placer's default reach, while every
 later one in the stage uses ``route_legalize_displacement`` ({600 400} um),
 which was set for the same failure after repair_design in run r13b. It now
 uses it too (1f1e890), and the stage was started again.
+
+The second try passed that legalization, met DPL-0036 again at the macro
+pin diodes with the other cells locked and legalized all cells there as
+the stage provides (maximum displacement 124.3 um), and was in its
+router's extra iterations against overflow (18 of 30; r24's route needed
+13) when it was stopped for the session's landing, 30 minutes in. The
+clock tree database ``6_cts.odb`` stands, so the stage starts from it.
+
+Not run
+=======
+
+Global route, detailed route, the ECO stage, the final stage, sign-off and
+the own checks of r26.

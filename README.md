@@ -201,9 +201,10 @@ levels. After the clock tree it read -1.073 ns, TNS -131.5 ns, worst at
 the decision checker's head registers through weak fanout buffers, with
 hold met at slow (+0.026 ns) and -0.028 ns at fast (record r26). Its
 global route stage stopped on DPL-0036 in its first legalization, which
-now takes the stage's wider reach (1f1e890), and was started again; no
-global route, detailed route, ECO stage or sign-off of r26 exists when
-this is written. Every layout figure in the table
+now takes the stage's wider reach (1f1e890); the second try was stopped
+for the landing in its router's extra iterations against overflow (18 of
+30), so no global route, detailed route, ECO stage or sign-off of r26
+exists. Every layout figure in the table
 above is of the RTL before the mends (runs r19, r21 and r22), and the
 block is not signed off.
 
