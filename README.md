@@ -214,8 +214,9 @@ layout is run r18's bit for bit, from run r21 at commit 4f78a03 (record
 `runs/r21_eco_closure.rst`, sign-off lines `runs/r21_signoff.txt`), and
 from run r22 at commit 6a3e59e (record `runs/r22_port_buffers.rst`,
 sign-off lines `runs/r22_signoff.txt`), each as the table names it, and
-the figures of the mended RTL's layout from runs r23 and r24 (records
-`runs/r23_rtl_mends.rst` and `runs/r24_queue_band.rst`).
+the figures of the mended RTL's layout from runs r23 to r26 (records
+`runs/r23_rtl_mends.rst` to `runs/r26_adder_operands.rst`; r26 at
+0be16cd).
 
 Run r22 is the flow of commit 6a3e59e in the main checkout, from the
 floorplan (the place stage's port buffers change a file that every stage
