@@ -95,6 +95,9 @@ stage took setup from -1.161 ns on its extraction to -0.187 ns; an adder
 in two registered halves would remove the miss and needs another
 layout.
 
+The place stage's picture is ``runs/figures/place_r26.png`` (drawn by the
+stage, half size, eight colours).
+
 Clock tree stage
 ================
 
