@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 .PHONY: check bench function signoff full-signoff clean
 
 # Checks run on every landing, each counted
-CHECKS   := function flow-ci
+CHECKS   := function flow-ci antenna-stop
 
 check:
 	@passed=0; failed=0; \

@@ -26,7 +26,7 @@ OPENROAD_RUN    = FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(FLOW_REPORTS) QT_Q
                   openroad -no_init -threads $(FLOW_THREADS) -exit
 
 .PHONY: synth floorplan pdn global-place place cts global-route detail-route final eco \
-        flow-ci early targets FORCE
+        flow-ci early targets antenna-stop FORCE
 
 # ----------------------------------------------------------------------------
 # Input stamps
@@ -138,6 +138,11 @@ early: $(FLOW_RESULTS)/4_global_place.odb
 	signoff run signoff/yoakum_qm.toml --early $(FLOW_RESULTS)/4_global_place.odb
 
 flow-ci: targets early
+
+# The ECO stage's antenna step leaves every kept diode routed, also after a
+# repair that stopped in its legalization (flow/tests/antenna_stop)
+antenna-stop:
+	flow/tests/antenna_stop/run.sh
 
 # ----------------------------------------------------------------------------
 # Hand-off views

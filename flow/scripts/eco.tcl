@@ -442,12 +442,25 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # ----------------------------------------------------------------------------
 
 # The clock tree stage holds its trunk buffers' output nets (dont_touch),
-# and the database refuses any new pin on such a net: run r24's first
-# antenna round stopped on ODB-0373 at a diode for tck_tap. A diode adds
-# only its pin capacitance and moves no trunk buffer, so the hold is
-# lifted for the diode insertion alone and set again after it.
+# and the database refuses any new pin on such a net (ODB-0373). A diode
+# adds only its pin capacitance and moves no trunk buffer, so the hold is
+# lifted while the diodes go in and set again after them.
+#
+# repair_antennas routes the nets that its diodes change, and those of the
+# cells that its legalization moves, only once that legalization has ended.
+# A diode that finds no site near its gate (DPL-0036) stops the
+# legalization and with it that route: each such net keeps its routed wire
+# and its old guides, neither of which reaches the new diode, and the
+# detailed router leaves the diode unconnected, an open in sign-off. After
+# such a stop, the diodes without a site are removed and the others
+# legalized with every other cell locked, inside an incremental global
+# route. Each new diode's pin, and each pin of a cell that the stopped
+# legalization moved, is connected again there, so that the incremental
+# route takes its net as changed: it removes the net's wire and routes it
+# again, and the detailed router then routes it to every pin.
 proc repair_antennas_on_held_nets {args} {
   set block [ord::get_db_block]
+  set diode_master [[ord::get_db] findMaster [lindex $args 0]]
   set held {}
   foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
@@ -455,40 +468,85 @@ proc repair_antennas_on_held_nets {args} {
       lappend held $net
     }
   }
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+
   utl::redirectStringBegin
   set status [catch {repair_antennas {*}$args} result options]
   set output [utl::redirectStringEnd]
   puts -nonewline $output
+
+  if {$status && [string match "*DPL-0036*" $result]} {
+    global_route -start_incremental -allow_congestion
+    set new_diodes {}
+    set moved {}
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} {
+        if {[$inst getMaster] eq $diode_master} {
+          lappend new_diodes $name
+          continue
+        }
+      } elseif {[dict get $before $name] ne [$inst getLocation]} {
+        lappend moved $name
+      }
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    set attempt 0
+    set removed 0
+    while {$status && [string match "*DPL-0036*" $result] && $attempt < 3} {
+      set failed 0
+      foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $output] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst getMaster] ne $diode_master
+            || [lsearch -exact $new_diodes $name] < 0} continue
+        foreach term [$inst getITerms] {
+          $term disconnect
+        }
+        odb::dbInst_destroy $inst
+        incr failed
+      }
+      incr removed $failed
+      if {$failed == 0} break
+      utl::redirectStringBegin
+      set status [catch {detailed_placement} result options]
+      set output [utl::redirectStringEnd]
+      puts -nonewline $output
+      incr attempt
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    set rewired 0
+    foreach name [concat $new_diodes $moved] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        $term disconnect
+        $term connect $net
+      }
+      incr rewired
+    }
+    if {!$status} {
+      global_route -end_incremental -allow_congestion
+    }
+    puts "Antenna repair stopped in its legalization: $removed diodes without a site removed,\
+      [expr {[llength $new_diodes] - $removed}] kept, [llength $moved] moved cells;\
+      $rewired cells' nets routed again by an incremental global route"
+  }
+
   foreach net $held {
     $net setDoNotTouch 1
   }
   puts "Antenna repair: [llength $held] held nets opened for diodes and held again"
-
-  # A diode that finds no site near its gate (DPL-0036) stops the repair's
-  # legalization. Run r24 then placed every new diode with the other cells
-  # locked, up to 370 um away, and three rounds left the same 32 nets. The
-  # diodes that failed are removed instead and the rest legalized again.
-  set diode_master [[ord::get_db] findMaster [lindex $args 0]]
-  set attempt 0
-  while {$status && [string match "*DPL-0036*" $result] && $attempt < 3} {
-    set removed 0
-    foreach {line name} [regexp -all -inline -line {DPL-0035\]\s+(\S+)} $output] {
-      set inst [$block findInst $name]
-      if {$inst eq "NULL" || [$inst getMaster] ne $diode_master} continue
-      foreach term [$inst getITerms] {
-        $term disconnect
-      }
-      odb::dbInst_destroy $inst
-      incr removed
-    }
-    puts "Antenna repair: $removed diodes without a site removed"
-    if {$removed == 0} break
-    utl::redirectStringBegin
-    set status [catch {detailed_placement} result options]
-    set output [utl::redirectStringEnd]
-    puts -nonewline $output
-    incr attempt
-  }
   return -options $options $result
 }
 
