@@ -363,6 +363,14 @@ set eco_tie_distance      20.0
 set eco_diode_distance    30.0
 
 # Leaf clock buffers whose registers see more than this slew at the slow
-# corner (about 150 ps at typical) are resized in each ECO round
+# corner (about 150 ps at typical) are resized in each ECO round and once
+# more after the antenna rounds
 set eco_clock_slew_bound  0.22
 set eco_clock_leaf_buffer sg13g2_buf_4
+
+# Iteration bound of the ECO stage's detailed routes, the router's own
+# default. Each starts from a routed die and reroutes the touched nets.
+# With the detailed routing stage's bound of 10 (route_end_iterations)
+# there, sign-off of the layout of 67480be found one Metal2 spacing
+# violation (M2.b) left by these routes.
+set eco_route_end_iterations 64

@@ -288,44 +288,19 @@ proc cell_nets {inst} {
   return $pairs
 }
 
-# The platform has one set of rules; each corner reads it with its
-# capacitance scale.
-define_process_corner -ext_model_index 0 X
-remove_fillers
-
-set route_arguments [list \
-  -output_drc              $reports/eco_drc.rpt \
-  -droute_end_iter         $route_end_iterations \
-  -verbose                 1]
-
-# ----------------------------------------------------------------------------
-# Repair rounds
-# ----------------------------------------------------------------------------
-
-# Each round repairs on the extraction of the wires as they stand, then
-# reroutes only the nets that the repair touched, so that untouched wires
-# and their timing stay as extracted.
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  # Nets that the repair changes are timed on their new global routes, and
-  # every other net on the extraction. With the SPEF alone the resizer fell
-  # back to wire load models for changed nets (EST-0027), and its -0.356 ns
-  # on r15 try c read -0.927 ns once routed.
-  extract_keeping_wires $results/9_eco_round$round.spef
-  read_corner_spef $results/9_eco_round$round.spef
-
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [cell_nets $inst]]
-  }
-
-  # Leaf clock buffers that the legalization moved away from their
-  # registers drive long wires. Run r15 try c's sign-off found 27 clock pins
-  # over the 150 ps typical slew limit, the worst 233 ps (0.394 ns at slow)
-  # behind a buffer 200 um from its two registers. They are resized on the
-  # extraction alone, since the resizer stopped on a swap made under the
-  # global-route estimate (EST-0104).
-  set clock_buffers 0
-  foreach net [$block getNets] {
+# Leaf clock buffers that the legalization moved away from their
+# registers drive long wires. Run r15 try c's sign-off found 27 clock pins
+# over the 150 ps typical slew limit, the worst 233 ps (0.394 ns at slow)
+# behind a buffer 200 um from its two registers. Each leaf buffer whose
+# registers see more than eco_clock_slew_bound at the slow corner is
+# resized to eco_clock_leaf_buffer, on the extraction alone, since the
+# resizer stopped on a swap made under the global-route estimate
+# (EST-0104). Returns the names of the resized buffers.
+proc resize_slow_clock_leaves {} {
+  global cts_leaf_buffer eco_clock_slew_bound eco_clock_leaf_buffer
+  set larger  [[ord::get_db] findMaster $eco_clock_leaf_buffer]
+  set resized {}
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $cts_leaf_buffer} continue
@@ -336,10 +311,106 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       set slew [expr {max($slew, [get_property $pin slew_max])}]
     }
     if {$slew > $eco_clock_slew_bound} {
-      [$driver getInst] swapMaster [[ord::get_db] findMaster $eco_clock_leaf_buffer]
-      incr clock_buffers
+      puts [format "Leaf clock buffer %s resized: %.3f ns at its registers" [[$driver getInst] getName] $slew]
+      [$driver getInst] swapMaster $larger
+      lappend resized [[$driver getInst] getName]
     }
   }
+  return $resized
+}
+
+# Every cell's place, master and pin nets, for legalize_changed
+proc cell_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName] [cell_nets $inst]]
+  }
+  return $states
+}
+
+# Legalizes the cells that changed since the states were taken (new and
+# resized cells) with every unchanged cell locked, then removes the routed
+# wire of each touched net, so that the incremental global route and the
+# detailed router route it again. A net is touched when a cell on it is
+# new, removed, moved or resized, or when a pin of a kept cell changed net
+# (pin swaps). Returns the counts of touched nets and removed wires.
+#
+# Wire buffers that the repair puts over the bank cluster can lie further
+# from a free site than the legalizer searches among locked cells (four
+# on r15 try c with the repair margins, DPL-0036). Legalization then runs
+# again with every cell free; a kept cell that it moves counts as touched.
+proc legalize_changed {before} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lrange [dict get $before $name] 0 2] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[catch {detailed_placement} message]} {
+    puts "Legalization among locked cells failed ($message); legalizing with every cell free."
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [cell_nets $inst]]
+    if {[dict exists $before $name]} {
+      set was [dict get $before $name]
+      if {$was eq $now} continue
+      foreach {pin net_name} [lindex $was 3] { dict set touched $net_name 1 }
+    }
+    foreach {pin net_name} [lindex $now 3] { dict set touched $net_name 1 }
+  }
+  dict for {name was} $before {
+    if {[$block findInst $name] ne "NULL"} continue
+    foreach {pin net_name} [lindex $was 3] { dict set touched $net_name 1 }
+  }
+  set unrouted 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+  return [list [dict size $touched] $unrouted]
+}
+
+# The platform has one set of rules; each corner reads it with its
+# capacitance scale.
+define_process_corner -ext_model_index 0 X
+remove_fillers
+
+set route_arguments [list \
+  -output_drc              $reports/eco_drc.rpt \
+  -droute_end_iter         $eco_route_end_iterations \
+  -verbose                 1]
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# Each round repairs on the extraction of the wires as they stand, then
+# reroutes only the nets that the repair touched, so that untouched wires
+# and their timing stay as extracted.
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # The round times every net on the extraction of its routed wires.
+  extract_keeping_wires $results/9_eco_round$round.spef
+  read_corner_spef $results/9_eco_round$round.spef
+
+  set before [cell_states]
+
+  set clock_buffers [llength [resize_slow_clock_leaves]]
   puts "Round $round: $clock_buffers leaf clock buffers resized"
 
   # Nets that the repair changes are timed on their new global routes, and
@@ -380,55 +451,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   apply_weak_driver_edits $weak $eco_weak_driver_buffer $round
 
   # Unchanged cells are locked so that only new and resized cells move.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lrange [dict get $before $name] 0 2] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  # Wire buffers that the repair puts over the bank cluster can lie further
-  # from a free site than the legalizer searches among locked cells (four
-  # on r15 try c with the repair margins, DPL-0036). Legalization then runs
-  # again with every cell free; a kept cell that it moves counts as touched.
-  if {[catch {detailed_placement} message]} {
-    puts "Legalization among locked cells failed ($message); legalizing with every cell free."
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    detailed_placement
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # A net is touched when a cell on it is new, removed, moved or resized,
-  # or when a pin of a kept cell changed net (pin swaps).
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName] [cell_nets $inst]]
-    if {[dict exists $before $name]} {
-      set was [dict get $before $name]
-      if {$was eq $now} continue
-      foreach {pin net_name} [lindex $was 3] { dict set touched $net_name 1 }
-    }
-    foreach {pin net_name} [lindex $now 3] { dict set touched $net_name 1 }
-  }
-  dict for {name was} $before {
-    if {[$block findInst $name] ne "NULL"} continue
-    foreach {pin net_name} [lindex $was 3] { dict set touched $net_name 1 }
-  }
-  set unrouted 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-  puts "Round $round: [dict size $touched] nets touched, $unrouted wires removed"
+  lassign [legalize_changed $before] touched unrouted
+  puts "Round $round: $touched nets touched, $unrouted wires removed"
 
   # The repair's own incremental routes leave some overflow on the kept
   # routes (GRT-0116 on r15 try c), which the detailed router clears.
@@ -572,6 +596,28 @@ while {$antenna_round < $eco_antenna_rounds && $antenna_before > 0} {
 }
 puts "Antenna rounds: $antenna_round"
 
+# ----------------------------------------------------------------------------
+# Leaf clock slew on the last wires
+# ----------------------------------------------------------------------------
+
+# The repair, macro pin and antenna edits and their routes come after the
+# round's check of the leaf clock buffers. Each leaf is checked again on an
+# extraction of the wires as they now stand, and a resized one is
+# legalized among locked cells and its nets routed again.
+extract_keeping_wires $results/9_eco_clock.spef
+read_corner_spef $results/9_eco_clock.spef
+set before [cell_states]
+set late_leaves [resize_slow_clock_leaves]
+puts "Leaf clock buffers resized after the antenna rounds: [llength $late_leaves]"
+if {[llength $late_leaves] > 0} {
+  global_route -start_incremental -allow_congestion
+  lassign [legalize_changed $before] touched unrouted
+  puts "Leaf clock buffers: $touched nets touched, $unrouted wires removed"
+  global_route -end_incremental -allow_congestion
+  puts "Leaf clock buffers: [unmark_congested_guides] congested guides unmarked"
+  detailed_route {*}$route_arguments
+}
+
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -594,6 +640,26 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/9_eco.spef
 read_corner_spef $results/9_eco.spef
 report_stage_slack eco
+
+# Clock pins over the leaf bound at the slow corner on the final wires
+set clock_over 0
+set clock_worst 0.0
+set clock_worst_pin ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $eco_clock_slew_bound} { incr clock_over }
+    if {$slew > $clock_worst} {
+      set clock_worst $slew
+      set clock_worst_pin $name
+    }
+  }
+}
+puts [format "%-24s %8d" "clock pins over bound" $clock_over]
+puts [format "worst clock pin slew at slow: %.3f ns at %s" $clock_worst $clock_worst_pin]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical.rpt
 
 # Router violations are left to sign-off's routing check, which lists them.
