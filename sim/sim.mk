@@ -35,7 +35,7 @@ CASE_DB       ?= $(NETSIM_DB)
 OWN_OPENROAD   = openroad -no_init -threads $(SIM_THREADS) -exit
 
 .PHONY: netsim scan-shift memory-bist reset-check clock-tree outline metal5-tracks ir-map ir-before congestion-map own-checks \
-        failure-cases bench-failure-case gate-bound gate-two-runs
+        failure-cases bench-failure-case antenna-stop-failure-case gate-bound gate-two-runs
 
 # ----------------------------------------------------------------------------
 # Netlist simulations
@@ -143,6 +143,7 @@ CONGESTION_MISS := congestion_map_bad.csv:3: 4 columns
 PIN_MISS     := ^FAIL  LEF signal pins against the RTL +tx_valid direction input, RTL output
 SDC_MISS     := ^FAIL  SDC scan read on the netlist +Warning [0-9]+: .*scan_in\[16\]. not found
 TRACKS_MISS  := ^Free across, at least .* FAIL
+ANTENNA_MISS := ^antenna_stop: [0-9]+ diodes kept, 0 reached by their nets, [1-9][0-9]* not
 SETTLE_MISS  := ^MISMATCH cycle [0-9]+: decision drop port 1 class [0-7] handle [0-9a-f]{3} length [0-9]+ at now [0-9]+ is not allowed
 CASE_CLOCK    = CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=tests/cases/clock_tree_late_source.sdc
 CASE_TRACKS   = TRACKS_DB=$(CASES_BUILD)/strap_across.odb TRACKS_FLOOR=$(TRACKS_FLOOR)
@@ -163,7 +164,13 @@ bench-failure-case:
 	@mkdir -p $(CASES_BUILD)
 	$(call expect_failure,limit_write_torn,sim/bench_case.sh latency 10 tests/cases/limit_write_torn.patch,$(SETTLE_MISS))
 
-failure-cases: bench-failure-case
+# The ECO stage's antenna step of 67480be, which leaves the kept diodes of
+# a stopped repair unrouted, must fail the antenna-stop test.
+antenna-stop-failure-case:
+	@mkdir -p $(CASES_BUILD)
+	$(call expect_failure,antenna_step_no_reroute,flow/tests/antenna_stop/run.sh tests/cases/antenna_step_no_reroute.tcl,$(ANTENNA_MISS))
+
+failure-cases: bench-failure-case antenna-stop-failure-case
 	$(call faulty_db,chain)
 	$(call faulty_db,reset)
 	$(call faulty_db,memory)
