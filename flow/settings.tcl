@@ -368,9 +368,10 @@ set eco_diode_distance    30.0
 set eco_clock_slew_bound  0.22
 set eco_clock_leaf_buffer sg13g2_buf_4
 
-# Iteration bound of the ECO stage's detailed routes, the router's own
-# default. Each starts from a routed die and reroutes the touched nets.
-# With the detailed routing stage's bound of 10 (route_end_iterations)
-# there, sign-off of the layout of 67480be found one Metal2 spacing
-# violation (M2.b) left by these routes.
-set eco_route_end_iterations 64
+# Iteration bound of the ECO stage's detailed routes. With the detailed
+# routing stage's bound of 10 (route_end_iterations) there, sign-off of
+# the layout of 67480be found one Metal2 spacing violation (M2.b) left by
+# these routes. In run r28's detailed routing stage the iterations after
+# the seventh took 31 to 43 s each at 23 to 78 violations, so ten more
+# cost about six minutes a route where violations remain.
+set eco_route_end_iterations 20
