@@ -478,7 +478,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # detailed router leaves the diode unconnected, an open in sign-off. After
 # such a stop, the diodes without a site are removed and the others
 # legalized with every other cell locked, inside an incremental global
-# route. Each new diode's pin, and each pin of a cell that the stopped
+# route. The repair makes every cell FIRM for its legalization and makes
+# them PLACED again only when that legalization ends, so each cell that
+# was PLACED before the repair is set PLACED again here. Each new diode's pin, and each pin of a cell that the stopped
 # legalization moved, is connected again there, so that the incremental
 # route takes its net as changed: it removes the net's wire and routes it
 # again, and the detailed router then routes it to every pin.
@@ -494,7 +496,7 @@ proc repair_antennas_on_held_nets {args} {
   }
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [$inst getLocation]
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getPlacementStatus]]
   }
 
   utl::redirectStringBegin
@@ -512,12 +514,14 @@ proc repair_antennas_on_held_nets {args} {
       if {![dict exists $before $name]} {
         if {[$inst getMaster] eq $diode_master} {
           lappend new_diodes $name
-          continue
         }
-      } elseif {[dict get $before $name] ne [$inst getLocation]} {
+        continue
+      }
+      lassign [dict get $before $name] location placement
+      if {$location ne [$inst getLocation]} {
         lappend moved $name
       }
-      if {[$inst getPlacementStatus] eq "PLACED"} {
+      if {$placement eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
       }
@@ -612,6 +616,7 @@ puts "Leaf clock buffers resized after the antenna rounds: [llength $late_leaves
 if {[llength $late_leaves] > 0} {
   global_route -start_incremental -allow_congestion
   lassign [legalize_changed $before] touched unrouted
+  check_placement
   puts "Leaf clock buffers: $touched nets touched, $unrouted wires removed"
   global_route -end_incremental -allow_congestion
   puts "Leaf clock buffers: [unmark_congested_guides] congested guides unmarked"

@@ -21,7 +21,7 @@ global_route -end_incremental -allow_congestion
 set block [ord::get_db_block]
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [$inst getPlacementStatus]
 }
 catch {repair_antennas_on_held_nets sg13g2_antennanp -iterations 1 -ratio_margin 10} message
 puts "Antenna step returned: $message"
@@ -31,6 +31,19 @@ foreach inst [$block getInsts] {
     lappend kept [$inst getName]
   }
 }
+# Cells placed before the step and no longer free to move
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq "PLACED"
+      && [$inst getPlacementStatus] ne "PLACED"} {
+    lappend held $name
+  }
+}
+set file [open held.txt w]
+puts $file [join $held \n]
+close $file
+
 detailed_route -droute_end_iter 10 -verbose 0
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules

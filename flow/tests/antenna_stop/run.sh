@@ -10,7 +10,9 @@
 # with repair_antennas replaced by stopped_repair.tcl (12 diodes on routed
 # nets, 2 of them reported without a site, as the detailed placer reports
 # them), routes, extracts and counts the diode pins that the extraction
-# reaches. It fails unless every kept diode is reached.
+# reaches. It fails unless every kept diode is reached and every cell
+# placed before the step is PLACED after it (the stand-in, like the real
+# command, leaves the cells FIRM when it stops).
 #
 # The block is the flow's own stock example for the kit (gcd), built to
 # detailed routing under build/ on first use (about 2 minutes).
@@ -46,8 +48,8 @@ if start < 0 or end < 0:
 open(sys.argv[2], "w").write(text[start:end + 3])
 PY
 
-rm -f "$work/out.spef" "$work/diodes.txt"
+rm -f "$work/out.spef" "$work/diodes.txt" "$work/held.txt"
 (cd "$work" && BLOCK="$block" PROCEDURE="$work/procedure.tcl" STOPPED="$here/stopped_repair.tcl" \
   openroad -no_init -threads "$threads" -exit "$here/probe.tcl" > "$work/probe.log" 2>&1) \
   || { tail -20 "$work/probe.log"; echo "antenna_stop: the probe run failed"; exit 1; }
-python3 "$here/count_reached.py" "$work/diodes.txt" "$work/out.spef"
+python3 "$here/count_reached.py" "$work/diodes.txt" "$work/out.spef" "$work/held.txt"

@@ -3,17 +3,23 @@
 # stopped on DPL-0036
 # ----------------------------------------------------------------------------
 #
-# Twelve diodes go on routed signal nets, each at the first gate of its
-# net, and the detailed placer legalizes them. Two are then put where no
+# Every placed cell is made FIRM, as the real command does for its
+# legalization. Twelve diodes go on routed signal nets, each at the first
+# gate of its net, and the detailed placer legalizes them. Two are then put where no
 # site is and reported as the detailed placer reports cells it could not
 # place (DPL-0034, DPL-0035), and the call fails with DPL-0036. Like the
 # real command at that point, it leaves the nets' wires and guides as they
-# were.
+# were, and the cells FIRM.
 
 rename repair_antennas real_repair_antennas
 proc repair_antennas {args} {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster [lindex $args 0]]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+    }
+  }
   set count 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
