@@ -592,6 +592,30 @@ planned has not been run yet.
        +0.030 ns at fast after the tree, first-route overflow 14,319
        against 132,252 on 18.0 m of wire against 22.2 m (record r27).
        Open until the layout is routed and signed off
+   * - P23
+     - The sign-off of a clean checkout of 67480be found 143 open nets,
+       each with an antenna diode alone in a piece of its net, and 12
+       clock pins over the slew limit (279.66 ps at typical). A
+       repair_antennas that stops in its legalization (DPL-0036) neither
+       routes its diodes' nets nor makes the cells it set FIRM PLACED
+       again, and the ECO stage's fallback did neither. The antenna
+       rounds' reroutes lengthen leaf clock nets after the ECO round's
+       leaf check.
+     - high
+     - After a stopped repair the kept diodes are legalized inside an
+       incremental global route that reroutes their nets (e2b01ab), and
+       each cell that was PLACED before the repair is PLACED again
+       (ca88ab8). The leaf clock buffers are checked again after the
+       antenna rounds (c9a59da).
+     - ``make antenna-stop`` on the kit's gcd block with a stand-in
+       repair that stops; the ECO stage of run r28 on the current RTL
+     - antenna-stop: 10 of 10 kept diodes reached and no cell left fixed;
+       the steps of 67480be and c9a59da fail it. Run r28's fallback ran
+       in four antenna rounds, and its late leaf check found
+       clk_leaf_buffer_110 at 0.471 ns at slow (7.2 fF on the round's
+       extraction, 56.2 fF after the rounds); the stage stopped on the
+       cells left FIRM before ca88ab8 (record r28). Open until a layout
+       with the repairs is signed off
 
 Review of the bank corridor
 ===========================

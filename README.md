@@ -22,43 +22,26 @@ layouts are kept in `runs/figures`, each named by its run.
 Release 1.0 is commit e68c808. Its release run r19 is one `make signoff
 SIGNOFF_FLAGS=--record` in a clean clone of that commit with an empty build
 folder (record `runs/r19_release.rst`, sign-off lines
-`runs/r19_signoff.txt`; its sign-off half was started again with 6 jobs in
-place of 4, as the record says). **The block is not signed off**: the
-command printed `SIGNOFF FAIL yoakum_qm (not signed off): 24 passed;
-failed: record; open: mutants, antenna, slack, electrical`. record failed
-only because its pending row had nothing left to hold once the run wrote
-`runs/signoff.csv` (row now removed); slack (-0.867 ns), electrical (at
-SRAM macro pins), antenna (152 nets) and mutants (23 of 30) stay open,
-each with its figure and cause below. drc, LVS, routing, IR, clocks, the
-bench and every other group pass, and the project's own checks pass on the
-release netlist (scan shift, memory BIST, reset, clock tree, outline,
-views). `signoff run --release` was not run, since the run did not sign
-off. The release run reproduced run r18's layout bit for bit (the routed,
-ECO and final databases and the netlist), so r18's record describes how
-that layout was reached. Commits after e68c808 change the ECO stage
-(records `runs/r20_macro_pins_eco.rst` and `runs/r21_eco_closure.rst`; run
-r21 at 4f78a03 took it through a whole sign-off, SIGNOFF OPEN, see Status),
-the place stage (port buffers, routed in run r22), the RTL, bench, global
-placement and global route stage (seven RTL mends, read capture registers
-at their macros and the queue table's band, legalization without
-padding from the clock tree stage on, records r23 to r27; the current
-RTL's layout, run r27, has no sign-off yet), the landing check of
-the floorplan's utilization, `.ci/run`, pending reasons, records and
-documents;
-release 1.0's hand-off views are those that `make views` builds from a
-clean checkout of e68c808.
+`runs/r19_signoff.txt`). **Release 1.0 is not signed off**: the command
+printed `SIGNOFF FAIL yoakum_qm (not signed off): 24 passed; failed:
+record; open: mutants, antenna, slack, electrical`, with setup -0.867 ns,
+electrical misses at SRAM macro pins, 152 antenna nets and 23 of 30
+mutants, and record failing on a pending row that the run had made stale.
+drc, LVS, routing, IR, clocks and the bench passed, as did the project's
+own checks on the release netlist. Release 1.0's hand-off views are those
+that `make views` builds from a clean checkout of e68c808. Main has since
+changed the RTL, the bench and the flow, and the section Status gives its
+state.
 
 ## Targets and results
 
-The targets of the specification are compared with the measured figures in the
-following table. Each figure names its run and commit. The block is not signed
-off. Release run r19 (commit e68c808) is the whole sign-off of a clean
-checkout, with the layout of run r18 bit for bit; the figures of the flow's
-stages before sign-off come from r18 and earlier runs, whose records give
-them. Figures marked "mended RTL" are of run r27, the layout of the current
-RTL, which has reached global route and has no sign-off (record
-`runs/r27_relayout.rst`); the last finished layout and sign-off are run
-r21's at 4f78a03, of the RTL before the mends.
+The targets of the specification are compared with the measured figures in
+the following table. Each figure names its run and commit. The block is not
+signed off. Figures marked "mended RTL" are of runs r27 and r28, layouts of
+the current RTL (0be16cd) with the same figures up to detailed routing
+(records `runs/r27_relayout.rst`, `runs/r28_eco_antenna_stop.rst`); neither
+has a finished layout or a sign-off. The routed figures are of runs r19,
+r21 and r22, of the RTL before the mends, whose records give them.
 
 | Target | Specified | Measured | Run, commit |
 |---|---|---|---|
@@ -82,7 +65,7 @@ r21's at 4f78a03, of the RTL before the mends.
 | Coverage | 90% lines and branches | 99.6% and 98.9% | r19 release sign-off (e68c808) |
 | Mutants | 26 of 30, 14 of 20 control | 23 of 30 (miss; 2 others proved equivalent), 19 of 20 control | r19 release sign-off (e68c808) (signoff 1.6d) |
 | Global route | no overflow | mended RTL: no overflow in any route of the stage, setup -0.786 ns at its end on global-route parasitics, map `runs/figures/congestion_r27.png` (r27, 946cd44). Before the mends: no overflow after the first route and after each repair reroute, with Metal4 and Metal5 closed in the pin strips; setup -1.619 ns and hold -0.211 ns on the estimate at the end of the stage (r15 try c: -1.193 ns, -0.085 ns); congestion map `runs/figures/congestion_r13b.png` (r13b, same placement) | r27 (946cd44); r18 (343d433), reproduced bit for bit by r19 (e68c808); r13b (52da400, 9b080c9) |
-| Detailed route | no violation | sign-off's routing group clean (6 of 6 items) and the router left no mark after the ECO stage's third antenna round (r21: 9 Metal2 spacing marks against two clock nets' double-spacing rule; release run r19: 0) | r22 partial sign-off (6a3e59e) |
+| Detailed route | no violation | mended RTL: the detailed routing stage left 23 violations at its bound of 10 iterations, each between a clock net and a signal net, and the ECO stage's last routes 3 shorts of net30041 on Metal4 over u_limit's macro (r28, 0788d3c); the whole sign-off of 67480be found one Metal2 spacing error (M2.b) at 2469.00, 806.83 um. Before the mends: sign-off's routing group clean (6 of 6 items) and the router left no mark after the ECO stage's third antenna round (r21: 9 Metal2 spacing marks against two clock nets' double-spacing rule; release run r19: 0) | r22 partial sign-off (6a3e59e) |
 | Antenna | no violation | 4 nets in sign-off (worst ratio 318.1 on Metal3 against 200) after three antenna rounds in the ECO stage (1,085, 162, 24 nets before them); r21: 5 nets; release run r19, one round: 152 | r22 partial sign-off (6a3e59e) |
 | Electrical | slew, capacitance and fanout limits at every corner; a buffer at each port | 25 of 28 items: every port buffered (item port_buffers, 0 ports; r21: 108), every slew and fanout item met; one macro output over its capacitance limit at slow in each mode (`g_bank[1].u_desc` A_DOUT[13], 66.0 fF against 64 fF; 59.5 fF at typical). r21: 21 of 28; release run r19: 3 slew and 5 capacitance misses at macro pins at slow | r22 partial sign-off (6a3e59e) |
 | Static IR drop | 1.6% (19.2 mV) at the virus power | sign-off at the virus (workload) power, 173.6 mW: 14.06 mV (1.17%) on VDD and 13.98 mV (1.16%) on VSS on the final grid (r21: 14.1 and 14.0 mV at 173.6 mW; r22's partial sign-off at 6a3e59e: 14.1 and 14.0 mV at 174.1 mW); the uniform grid on the same layout: 20.83 and 20.58 mV (fails, `make ir-before` on r18); at 1.25 times the power 17.6 mV against 24 mV; maps `runs/figures/ir_map_before_r18.png`, `ir_map_r18.png` | r19 release sign-off (e68c808); r18 (39cc2a9); r22 partial sign-off (6a3e59e) |
@@ -90,375 +73,149 @@ r21's at 4f78a03, of the RTL before the mends.
 
 ## Status
 
-Main carries seven RTL mends since release 1.0 with a bench test for
-each, a bench model change and flow changes (records
-`runs/r23_rtl_mends.rst`, `runs/r24_queue_band.rst` and
-`runs/r25_window_copies.rst`, `runs/r26_adder_operands.rst` and
-`runs/r27_relayout.rst`). Their layout is run r27, from synthesis at the
-RTL of 0be16cd, which has no sign-off yet:
+Main holds seven RTL mends since release 1.0, each with its bench test
+(records `runs/r23_rtl_mends.rst` to `runs/r26_adder_operands.rst`), and
+flow changes since. The RTL is that of 0be16cd. **No layout of this RTL has
+finished with a passing or recorded sign-off.** The last finished layout of
+it is that of commit 67480be, whose whole `make signoff` from a clean
+checkout failed on the items of the table below, beyond its pending rows.
+The last finished layout with a recorded sign-off is run r21's at 4f78a03,
+of the RTL before the mends (`runs/r21_eco_closure.rst`), and
+`runs/signoff.csv` holds its figures. Run r28 at 0788d3c laid out the
+current RTL again through the ECO stage, which stopped before writing its
+database (record `runs/r28_eco_antenna_stop.rst`); the final stage,
+sign-off and own checks of the current flow have not run on it.
 
-- a decision that the flush of a BIST start cuts on its way to `tx_`
-  leaves no trace (no answer, head, count or handle), so its request is
-  answered after the run (`+test=bist_start_request`);
-- the test data register ends the hiding of the previous result on a run
-  mark from the core, which keeps its value while `tck` is stopped
-  (`+test=bist_stopped_tck`);
-- `rst_n` clears the `tck` copy of CORE_READY at once, so an Update-DR
-  during a core reset is refused, and a start or run cut by a core reset
-  reads back RUN 0 (`+test=bist_start_reset`);
-- a write to a gate-list entry beyond the running list's length leaves
-  the gate engine alone (`+test=gate_write_beyond`);
-- a class whose transitions the walk has passed at its closing is swept
-  at once, so its window times are found again without waiting for the
-  other classes' searches (`+test=gate_refind`);
-- Update-DR takes RUN 0 even during a core reset, so a core reset over
-  step 1 of the BIST sequence no longer leaves the RUN 1 of the run before
-  and a step 2 that changes nothing (`+test=bist_reset_rerun`);
-- a class that opens once per list cycle takes its window times, at each
-  of its transitions, from that transition's time and the list cycle that
-  the walk's first pass measures, so they are exact after every closing
-  (`+test=gate_refind_long`, `+test=gate_restart_copy`,
-  `make gate-bound`); classes with more runs use the walk as before
-  (`+test=gate_walk_ahead_runs`);
-- the bench model lets each descriptor transferred during a limit write
-  take the old or the new limit on its own;
-- global placement holds each macro's read capture registers at its output
-  pins (design review P16), and the ECO stage allows up to five antenna
-  rounds;
-- global placement holds the queue table's band along the core's bottom
-  edge to about 45% of cell area (design review P18), the global route
-  stage legalizes all cells when a macro pin diode finds no site among
-  locked cells, and the synthesis stamp hashes only design.json's file
-  list, so that a new bench run does not run synthesis again;
-- the ECO stage lifts the hold on the clock tree's trunk nets while it
-  inserts antenna diodes, and sets it again after (design review P19), and
-  removes a diode that finds no site in the antenna repair's reach, and
-  stops its antenna rounds once a round leaves as many nets as it found;
-- the landing check allows the floorplan's utilization up to 55% (54.9%
-  with the window copies and the list-cycle adder's registered operand,
-  design review P20 and P21);
-- the gate engine's list-cycle adder starts from flip-flops: one operand
-  and the carry are registered, and `cycle_time` holds the complement of
-  the pass's start time until the pass ends (design review P21);
-- the bench model keeps three `LEAD` values when a `LEAD` write follows
-  one that has not settled, and `make bench-failure-case` shows the
-  model's step that fixes a head's limit failing on a planted fault;
-- the clock tree and global route stages legalize without cell padding,
-  so that their new cells take the gaps that the place stage's padding
-  left (design review P22).
+The failures of the sign-off of 67480be, their causes and repairs are
+listed in the following table.
 
-The bench passes all 17 runs on this RTL (`make bench` at 0be16cd). At
-f860abe the function groups (`signoff run --only
-lock,design,bench,coverage,mutants`, 3 cores) caught 23 of 30 mutants over
-all modules and 18 of 20 in the control draw, the same survivors as
-before under the new draw's numbers; the landing rehearsal of 0be16cd
-had caught 22 of 30, missing a carry fault in port 7's list-cycle adder,
-which the bench test `gate_copy_margins` now catches. In the landing
-rehearsal of 6729a4f the bench took 129 s (its runs 53 s in all, which makes gatesim
-and mutants slower, as the command notes), coverage read 99.6% of lines
-and 98.97% of branches, and mutants caught 23 of 30 over all modules (the
-same seven survivors as before the mends) and 18 of 20 in the control
-draw, whose two survivors cannot show at a pin (pending row). Each bench
-test runs in a process of its own: with all of them in one process the
-bench compile took 17 minutes once the new tests were added.
+| Failure (67480be) | Cause | Repair | On the full design |
+|---|---|---|---|
+| 143 of 154,839 nets open in routing, LVS and parasitics, each with an antenna diode in a piece of its own | repair_antennas routes the nets of its diodes only when its legalization ends; a diode without a site (DPL-0036) stops it first, and the ECO stage's fallback legalized the rest without routing their nets | the fallback legalizes the kept diodes inside an incremental global route that reroutes their nets (e2b01ab), and sets the cells that the stopped repair left FIRM back to PLACED (ca88ab8); `make antenna-stop` | r28: the fallback ran in antenna rounds 2 to 5 (265, 34, 9 and 9 diodes kept); not extracted |
+| Clock slew 279.66 ps against 150 ps at typical in each mode, 12 of 25,808 clock pins | the antenna rounds' reroutes lengthen leaf clock nets after the ECO round's check (r28: clk_leaf_110 from 7.2 to 56.2 fF, 0.471 ns at slow) | the leaf clock buffers are checked again after the antenna rounds and resized (c9a59da) | r28 found clk_leaf_buffer_110 and _109 and resized them; their legalization moved nothing (every cell FIRM, mended by ca88ab8), so the stage stopped |
+| One Metal2 spacing error (M2.b) between clknet_5_18__leaf_clk_tile_4_1 and net34523 at 2469.00, 806.83 um | the router's violations left at the ECO routes' bound of 10 iterations, each against a clock net's double spacing | the ECO routes take their own bound of 20 (0788d3c) | r28: the last routes kept 3 shorts of net30041 on Metal4 over u_limit's macro, cause not read |
+| record: cell area 3.1143e6 against 2.9857e6 um2, excepted endpoints 13,688 against 13,124, power 169.36 against 173.61 mW | `runs/signoff.csv` holds run r21's figures, of the RTL before the mends | a whole sign-off with `--record` of a finished layout of the current RTL | not run |
 
-Run r23, the layout of commit e996a32 from synthesis (record
-`runs/r23_rtl_mends.rst`), placed at -0.092 ns and reached -0.452 ns after
-the clock tree, but its global route stage ended with 241 overflow, all
-within 300 um of the core's bottom edge at x 1,800 to 2,600 um, and setup
--5.892 ns with 722 slew misses on global-route parasitics: the clock
-tree's gate copies and the repairs had filled the queue table's band there
-to 68 to 90% of cell area, and the incremental routes after each repair
-sent repaired nets round detours of up to 13 times their span. Detailed
-routing was stopped in its first pass. Run r24 (record
-`runs/r24_queue_band.rst`, commits a3c711c and 0ae8222) holds that band at
-global placement and took the same RTL to detailed route: placed setup
--0.070 ns, clock tree -0.309 ns at slow, hold +0.038 and +0.027 ns; its
-global route stage left no overflow in any route and ended at setup
--1.054 ns, TNS -210.6 ns, hold -0.150 ns at fast on global-route
-parasitics (r23: 241 overflow, -5.892 ns; r22 before the mends:
--1.411 ns), and its detailed route ended with no router violation
-(1,203 antenna nets before the ECO stage's rounds). Its ECO stage ran
-one repair round (setup -1.161 ns on the extraction at its start, 40 hold
-buffers, a reroute without violations) and stopped in its first antenna
-round on ODB-0373, a diode refused on `tck_tap`, a tck trunk net that the
-clock tree stage holds; the ECO stage now lifts that hold for the diode
-insertion alone (design review P19). Its second try ran two antenna
-rounds through the held nets and stopped in the third on DPL-0036, a
-diode without a site in the repair's own reach, which the ECO stage now
-places further out (549fe4c). Its third try ran five antenna rounds, the
-last three with that fallback, which placed each round's diodes up to 371
-um from their gates and left the same 32 antenna nets; the stage ended
-with no router violation and setup -0.187 ns, hold -0.015 ns at fast on
-its extraction. The fallback now removes the diodes without a site
-instead (record r24). Its final stage was ended by the session's stop, and
-r24 has no sign-off.
-
-Run r25 (record `runs/r25_window_copies.rst`) laid out the RTL with the
-two further mends from synthesis at c5916c3 (180,220 cells, floorplan
-utilization 0.546). Its place stage ended at setup -2.593 ns, TNS
--67.1 ns (r24: -0.070 ns), every endpoint below -0.3 ns at a gate
-engine's list-cycle adder, whose operand select reached 65 bits through
-3.2 ns of buffers (design review P21), so the layout went no further. Run
-r26 (record `runs/r26_adder_operands.rst`) lays out the mended adder from
-synthesis at 0be16cd: 180,401 cells, floorplan utilization 0.549, 71.0%
-of the free area at global placement. Its place stage ended at setup
--0.612 ns, TNS -6.742 ns (target -0.42 ns), at engine 2's list-cycle
-adder and gate_control's shared adder, each mapped to about 30 gate
-levels. After the clock tree it read -1.073 ns, TNS -131.5 ns, worst at
-the decision checker's head registers through weak fanout buffers, with
-hold met at slow (+0.026 ns) and -0.028 ns at fast (record r26). Its
-global route stage stopped on DPL-0036 in its first legalization, which
-now takes the stage's wider reach (1f1e890); the second try was stopped
-for the landing in its router's extra iterations against overflow (18 of
-30).
-
-Run r27 (record `runs/r27_relayout.rst`) lays out the same RTL again from
-synthesis, since the machine was replaced and r26's build folder went with
-it. Its stages up to the clock tree repeated r26's figures, and its first
-global route stage did not converge (extra passes of 5 to 7 minutes, stopped
-89 minutes in). The cause was the clock tree stage's last legalization,
-which kept the place stage's padding of one site each side: seating the
-stage's 8,600 new cells, it moved the placed cells 11.5 um on average and
-added 14% of wire, and the head store and gate engine regions reached 80%
-cell area (map `runs/figures/congestion_r27_padded.png`). The clock tree
-and global route stages now legalize without padding (946cd44, design
-review P22). Run again, the clock tree stage ended at setup -0.248 ns, TNS
--2.5 ns, hold +0.030 ns at fast, and the global route stage left no
-overflow in any route (`runs/figures/congestion_r27.png`) and ended at
-setup -0.786 ns, TNS -302.7 ns, hold -0.210 ns at slow and -0.097 ns at
-fast on global-route parasitics, with 1,055 antenna nets (r24: -1.054 ns,
-1,337 nets). Its detailed route stage was stopped for the landing 89 minutes in, in
-its sixth pass, after five that left 111,941, 45,842, 42,747, 2,241 and
-377 violations (r24: 106,632, 39,551, 37,039, 962, 9), so no routed
-database, ECO stage, final stage or sign-off of r27 exists. Every layout figure in the table above that names runs r19, r21
-and r22 is of the RTL before the mends, and the block is not signed
-off.
-
-Figures of this file come from release run r19 at commit e68c808 (record
-`runs/r19_release.rst`, sign-off lines `runs/r19_signoff.txt`), whose
-layout is run r18's bit for bit, from run r21 at commit 4f78a03 (record
-`runs/r21_eco_closure.rst`, sign-off lines `runs/r21_signoff.txt`), and
-from run r22 at commit 6a3e59e (record `runs/r22_port_buffers.rst`,
-sign-off lines `runs/r22_signoff.txt`), each as the table names it, and
-the figures of the mended RTL's layout from runs r23 to r27 (records
-`runs/r23_rtl_mends.rst` to `runs/r27_relayout.rst`; r27 at 946cd44 on
-the RTL of 0be16cd).
-
-Run r22 is the flow of commit 6a3e59e in the main checkout, from the
-floorplan (the place stage's port buffers change a file that every stage
-hashes) to the final stage, with the ECO stage's weak driver edits
-(`flow/scripts/weak_drivers.tcl`) and a fast hold margin of 0.08 ns; its
-first ECO try stopped in hold repair on GRT-0232 and the incremental route
-now allows congestion from its start. A partial sign-off (slack,
-electrical, antenna, routing, clocks, LVS; drc and the other groups not
-run) gave `SIGNOFF PARTIAL`: routing, LVS and clocks pass; electrical 25
-of 28 items, with every port buffered and one macro output at 66.0 fF
-against 64 fF; setup -0.395 ns on 66 endpoints, at a macro read path whose
-capture register stands far from its macro; hold met, +0.032 ns at fast;
-antenna 4 nets; the router left no mark. A second partial sign-off
-passes equivalence, structure, gatesim and placement on the same
-database, and a third the macros, grid, power, IR (14.1 mV on VDD at
-174.1 mW), corners, parasitics, sdc, constrained, exceptions, size and
-crossings groups; drc, rtl, goals and the function groups were not run
-on r22. The own checks but the IR map
-pass on its netlist (5 of 5, CLOCK TREE PASS with skew 0.484 ns, VIEWS
-AGREE on 41 items). No whole sign-off of r22 exists yet.
-
-Run r21 is `make signoff THREADS=6 SIGNOFF_FLAGS=--record` in the release run's
-clean clone pulled to 4f78a03: make took synthesis to detailed route as
-r19 built them and ran the changed ECO stage (macro pin nets, 100 setup
-passes with a 0.10 ns margin, hold margin 0.05 ns, three antenna rounds),
-the final stage, the whole sign-off and the own checks. Its verdict:
-`SIGNOFF OPEN yoakum_qm (not signed off): 24 passed; open: mutants,
-antenna, slack, electrical`, every miss under its pending row. Against r19:
-setup -0.392 ns on 68 endpoints (was -0.867 ns on 128), antenna 5 nets
-(was 152), electrical 21 of 28 items (was 12): every macro input now within
-its slew limit, one macro output over its capacitance limit, and the port
-buffer item, which failed in r18 and r19 too but was not named in their
-records or pending row. Hold is met at every corner with +0.002 ns at
-fast; drc, LVS, routing, IR and every other group pass. The project's own
-checks pass on its netlist (6 of 6: scan shift, memory BIST, reset, clock
-tree with skew 0.481 ns, outline and Metal5 tracks, views with VIEWS AGREE
-on 41 items).
-
-Release run r19: 24 groups pass, drc among them for the first time on this
-layout (every deck clean), with LVS, routing, IR (14.06 mV), clocks,
-bench, coverage and goals; slack, electrical, antenna and mutants stay
-open under their rows, and record failed only on its own stale row. The
-project's own checks all pass on its netlist: scan shift through all 16
-chains (3,871 shifts), memory BIST of the 13 macros and all at once, the
-four-state reset check, the clock tree targets (skew 0.483 ns), outline,
-Metal5 tracks and the hand-off views (VIEWS AGREE, 41 items).
-
-Closed: the specification and interface specification, the design review
-with R1 to R11, the four cases of the second review, the faults P7 to P9
-(closed on run r15 try c) and P11 and P12 (run r18), the review of the bank
-corridor (P2), the full-size RTL and its freeze, the fixed outline of
-3235.20 x 2163.42 um taken from the settings, the self-checking bench with
-its reference model, coverage in CI, the constraints for the func, scan and
-mbist modes, and the flow from synthesis to GDS with scan replacement and
-stitching, reset trees by location and the ECO stage. Global routing
-without overflow, detailed routing to zero violations, and in the release
-run's sign-off: routing, LVS and IR clean, hold in every mode, the clocks
-group, and every other group but those below. The IR maps before and after
-the east straps are drawn on r18's layout, which is release 1.0's.
-`make congestion-map` draws the global router's congestion
-(`runs/figures/congestion_r13a.png`, `runs/figures/congestion_r13b.png`).
-The hand-off views of release 1.0 and their check (41 items), the netlist
-simulations on the release netlist, and the pin and port budget tables of
-the integration notes from the release run's views. `runs/signoff.csv`
-holds run r21's 18 figures (written by its `--record`; r19's before it).
+Closed: the specification and interface specification, the design
+review, the full-size RTL and its freeze, the fixed outline of 3235.20 x
+2163.42 um, the self-checking bench with its reference model, coverage in
+CI, the constraints for the func, scan and mbist modes, and the flow from
+synthesis to GDS with scan replacement and stitching, reset trees by
+location and the ECO stage. The hand-off views of release 1.0 and their
+check (41 items). The bench passes every run on the current RTL, and the
+landing checks (`make check`) pass.
 
 Open, each with its row in `signoff/pending` where it has one:
 
-- The layout of the mended RTL, run r27, reached global route; its
-  detailed route stage was stopped for the landing, and the detailed
-  route, ECO stage, final stage, sign-off, own checks and views are still
-  to run. The place stage misses the specification's -0.42 ns before the clock tree
-  (-0.612 ns inside the list-cycle and shared adders, design review P21),
-  and the clock tree stage ends at -0.248 ns against 0 ns.
+- A finished layout of the current RTL with the current flow, its whole
+  sign-off with `--record`, the own checks on its netlist (scan shift,
+  memory BIST, reset) and its views (rows `yoakum_qm:parasitics`,
+  `yoakum_qm:lvs`, `yoakum_qm:routing`, `yoakum_qm:drc`,
+  `yoakum_qm:clocks`, `yoakum_qm:record`, with the figures above).
+- The shorts of net30041 on Metal4 over u_limit's macro in r28's ECO
+  routes, and the cause of the leaf clock nets' growth in the antenna
+  rounds.
+- The place stage misses the specification's -0.42 ns before the clock
+  tree (-0.612 ns inside the list-cycle and shared adders, design review
+  P21), and the clock tree stage ends at -0.248 ns against 0 ns (r27,
+  r28).
 - The gate engine's window times for a class with two or more open runs
-  per list cycle (row `gate-two-runs`, weakness entry below).
-- Routed setup: -0.395 ns on 66 endpoints, TNS -4.78 ns (r22 partial
-  sign-off; r21 -0.392 ns on 68, r19 -0.867 ns on 128). The worst path
-  leaves bank 2's descriptor macro at A_DOUT[13] after 6.77 ns of its
-  8.33 ns period (clock-to-output at slow) and crosses seven buffers,
-  1.39 ns, to its read capture register, which the placer put far from
-  the macro. Global placement holds read capture registers at their
-  macro pins since run r24 (design review P16), whose layouts have no
-  sign-off yet. The next misses (decision checker to the bank ports'
-  `desc_row`) are 0.26 ns or less. r21's worst path (single-strength
-  gates on long wires, time base to `u_wanted_take`), at which the ECO
-  stage's weak driver edits were aimed, is not among r22's 25 worst.
-- Electrical (r22 partial): one macro output over its capacitance limit
-  at slow (`g_bank[1].u_desc` A_DOUT[13], 66.0 fF against 64 fF) in each
-  mode; r21's miss was another output, at 71.8 fF. The port buffer item
-  passes (0 ports; r21: 108).
-- Antenna: 4 nets after three antenna rounds (r22 partial; r21: 5; r19,
-  one round: 152). Run r24's ECO stage left 32 nets by the flow's own
-  check after five rounds, the last three without progress, on gate
-  engine register and clock gate inputs and fanout buffers; diodes at
-  their gates did not mend them (record r24), and the cause is not
-  diagnosed.
-- Run r22 has no whole sign-off: drc, rtl, goals and the function groups
-  were not run on it (record r22; three partial sign-offs ran every other
-  group), and `runs/signoff.csv` keeps r21's figures.
+  per list cycle (row `gate-two-runs`, miss below).
+- Routed setup, electrical and antenna misses of the last sign-offs
+  (rows `yoakum_qm:slack`, `yoakum_qm:electrical`, `yoakum_qm:antenna`,
+  figures of the RTL before the mends). Run r28's ECO stage left 7
+  antenna nets after five rounds.
+- Mutants: 23 of 30 caught over all modules, 26 needed (row
+  `yoakum_qm:mutants:all` gives each survivor and why no test from the
+  specification reaches it).
 - The clock balance adds 95 chain buffers to the earlier tiles, padding in
-  the upper tree: a known deviation from a tree without padding.
-- Mutants: 23 of 30 caught over all modules, 26 needed (again in run r21,
-  signoff 1.6d). The seven survivors change no output of the bench's
-  runs (reasons in the pending row). The bench runs memory BIST only on good
-  macros, because it may not reach inside the design to plant a faulty cell,
-  so the BIST's detection of a wrong read (fail flag and signature) is not
-  tested by any bench run. Survivor 1 is of this kind.
-- Known weakness, the size: 86,987 logic cells at `HEAD_DEPTH` 2 (run r09),
-  against the statement's estimate of about 32,000 and within the sign-off
-  bar. 70% of the cells are in head_store, the checker and the gate engines,
-  which hold every queue's two heads and every port's gate state in
-  flip-flops and compare all eight heads of a port at once. `HEAD_DEPTH` 2 is
-  the least that meets the head-drop latency (specification, section Size).
-  The planned size is corrected to the measured one.
-- The kit's SRAM LEFs give antenna values (ANTENNAGATEAREA on the input
-  pins, ANTENNADIFFAREA on the outputs). Whether the flow's antenna check
-  and repair read them at a macro pin was not tested, so the global route
-  stage still puts a diode at each SRAM signal pin or at the gates that an
-  SRAM output drives.
-- Known weakness, run time: a whole `make signoff` from a clean checkout
-  takes longer than one working session (runs r18 and r19 at 12 threads:
-  synthesis to placement about 2 hours, clock tree 9 minutes, global route
-  35, detailed route 66, ECO stage 48, final 4; sign-off 141 minutes with
-  6 jobs, own checks about 10 plus 13 for the views; r21's ECO stage with
-  three antenna rounds 100 minutes, its sign-off about 130 minutes; r22's
-  detailed route 53 minutes, ECO stage 95 minutes; r24's ECO stage with
-  five antenna rounds about 4 hours; r25's place stage 2 hours 18
-  minutes, about 2 hours of it in repair_design on mostly one core, where
-  r24's whole place stage took 93 to 110; r27 from synthesis to global
-  route: synthesis 8 minutes, floorplan to global placement 18, place
-  stage 91, clock tree 12, global route 32). The release build ran over two
-  sessions, make resuming from its content stamps (record r19), and a
-  replaced machine loses the build folder and with it every stage done.
-- The bench runs one traffic seed each. `+test=latency` failed with seeds
-  11 and 19 of 1 to 40, on a drop that the interface specification
-  requires: the model forgot the `LEAD` value of a write acknowledged less
-  than 16 cycles before the next `LEAD` request. The model now keeps three
-  values in that case. Seeds 1 to 40 of that test pass, and the other
-  eleven bench runs pass with seed 19; no other seed was run.
+  the upper tree.
+
+Known weaknesses:
+
+- Size: 86,987 logic cells at `HEAD_DEPTH` 2 (run r09), against the
+  statement's estimate of about 32,000 and within the sign-off bar. 70% of
+  the cells are in head_store, the checker and the gate engines, which
+  hold every queue's two heads and every port's gate state in flip-flops
+  and compare all eight heads of a port at once. `HEAD_DEPTH` 2 is the
+  least that meets the head-drop latency (specification, section Size).
+- Run time: a whole `make signoff` from a clean checkout takes longer than
+  one working session (r28: synthesis 8 minutes, floorplan to global
+  placement 18, place stage 91, clock tree 12, global route 32, detailed
+  route 63, ECO stage about 130 until its stop; sign-off about 130
+  minutes with 6 jobs). make resumes from its content stamps, and a
+  replaced machine loses the build folder and every stage done.
+- The kit's SRAM LEFs give antenna values, but whether the flow's antenna
+  check and repair read them at a macro pin was not tested, so the global
+  route stage still puts a diode at each SRAM signal pin or at the gates
+  that an SRAM output drives.
+- The bench runs one traffic seed each. Seeds 1 to 40 of
+  `+test=latency` pass, and the other runs pass with seed 19; no other
+  seed was run. From a random start with some Verilator seeds (seed 2), 11
+  of the 12 bench runs fail well after reset, which is not diagnosed.
 - The bench model samples a limit write's acknowledge on the falling
   `clk_reg` edge, so a descriptor transferred in the 10 ns before that
-  sample may take either limit. The bench also never holds a head in an open class whose window
-  end is found and whose next opening is not, with a deadline in that gap,
-  so a fault that moves the next-opening estimate late there would pass.
-  From a random start with some Verilator seeds (seed 2), 11 of the 12
-  bench runs fail well after reset, which is not diagnosed.
+  sample may take either limit. The bench never holds a head in an open
+  class whose window end is found and whose next opening is not, with a
+  deadline in that gap, so a fault that moves the next-opening estimate
+  late there would pass.
 - **Miss:** the interface specification's Decision rule gives every class
   its window end and next opening within one list cycle of reads after each
   closing of another class, and the gate engine does not meet that for a
-  class with two or more open runs per list cycle. The engine keeps two
-  times per class, so such a class whose next times the walk has passed at
-  its closing waits for a sweep, and the sweep sets the walk back to the
-  current entry, which restarts the search of any other class under way.
-  `make gate-two-runs` (bench test `gate_two_runs`, not among the landing's
-  bench runs) runs a 34-entry list on all eight ports whose class 7 closes
-  twice per cycle, with a head that must be dropped from 1.2 us after the
-  closing at 4,353 ns. At 8ca69bb it answers none in 18 of 72 requests
-  (every port at 2.00 and 2.13 us, two ports at 2.25 us) and passes with
-  its requests from 2.5 us on. `make gate-bound` finds classes up to 52
-  reads past one list cycle in random lists with two closed runs per class
-  and none with one. A late class answers none where the rule gives a
-  send or a drop, and is never sent or dropped wrongly. There is no mend
-  yet, and run r27 lays out the RTL without one.
-- The new bench tests do not sweep every input of their defects:
-  `bist_start_request` keeps the Update-DR's place within the `clk` period
-  free, and its send and drop cases cover request offsets -3 to +2 edges
-  only; `bist_start_reset` runs 14 chosen pairs of fall time and reset
-  length and three masked starts, not a grid; `gate_write_beyond` pairs
-  each entry with one delay and writes only the port's own entries;
-  `gate_refind` runs one list, and `gate_copy_margins` one four-entry
-  list a port with class 7 alone opening once per cycle. On the RTL before the mends
-  `bist_stopped_tck` failed with no `tck` edge after the update only, not
-  with one or two.
-- The bench's step that fixes a head's limit once a decision shows it is
-  seen to fail by `make bench-failure-case` (part of `make
-  failure-cases`), which builds the bench on RTL patched so that a frame
-  meeting a write of its stream's limit takes a torn limit, and requires
-  the model's drop mismatch. Only some traffic seeds reach the fault (6 of
-  seeds 1 to 30, the case runs seed 10), and the case builds the bench
-  with Verilator directly, with the project's models of the two kit cells,
-  not through `signoff`.
+  class with two or more open runs per list cycle. A class whose next
+  times the walk has passed at its closing waits for a sweep, and the
+  sweep sets the walk back to the current entry, which restarts the
+  search of any other class under way. `make gate-two-runs` (bench test
+  `gate_two_runs`, not among the landing's bench runs) runs a 34-entry
+  list on all eight ports whose class 7 closes twice per cycle, with a
+  head that must be dropped from 1.2 us after the closing at 4,353 ns. It
+  answers none in 18 of 72 requests (every port at 2.00 and 2.13 us, two
+  ports at 2.25 us). `make gate-bound` finds classes up to 52 reads past
+  one list cycle in random lists with two closed runs per class and none
+  with one. A late class answers none where the rule gives a send or a
+  drop, and is never sent or dropped wrongly. There is no mend in main.
+- The bench tests of the RTL mends do not sweep every input of their
+  defects: `bist_start_request` keeps the Update-DR's place within the
+  `clk` period free, and its send and drop cases cover request offsets -3
+  to +2 edges only; `bist_start_reset` runs 14 chosen pairs of fall time
+  and reset length and three masked starts, not a grid;
+  `gate_write_beyond` pairs each entry with one delay and writes only the
+  port's own entries; `gate_refind` runs one list, and
+  `gate_copy_margins` one four-entry list a port with class 7 alone
+  opening once per cycle.
+- The bench runs memory BIST only on good macros, because it may not
+  reach inside the design to plant a faulty cell, so the BIST's detection
+  of a wrong read (fail flag and signature) is not tested by any bench
+  run.
+- The bench model's step that fixes a head's limit is seen to fail by
+  `make bench-failure-case` only with some traffic seeds (6 of seeds 1 to
+  30; the case runs seed 10), and the case builds the bench with
+  Verilator directly, not through `signoff`.
+- The antenna-stop test runs the ECO stage's antenna step on the kit's
+  stock gcd block with a stand-in for a repair that stops, not the real
+  repair_antennas, which does not stop on that block.
 - After a core reset with `tck` stopped, the first capture can show a
   stale BUSY 1 beside RUN 0 and CORE_READY 0.
-- Mutants of the control draw at bccc7f3: 19 of 20 caught. Survivor 108
-  takes the gate engine's record of a rewritten entry from the held access
-  address in every cycle but that of an in-range write. The address is
-  loaded at the access's request, before the write, and held until the
-  next gate-list access, which comes long after the sweep that reads the
-  record (within four cycles while the list runs; a start reloads a
-  stopped list), so the record is the same and no port shows a
-  difference. Survivor 91 of the draw at 2c3d195, which sweeps port 5's
-  gate engine also while no class is lost, is caught by a new test,
-  `gate_walk_ahead` (bccc7f3).
 - A send or drop on `tx_` just before a BIST start is not counted, since
   the run takes the count macros while the update is on its way; the run
   overwrites the counts in any case.
 - Tie cells for macro inputs are made at the floorplan, before the macros
   are placed, and 764 of 1,489 end more than 20 um from their pin (record
   r20). The ECO stage moves them; the placement itself is unchanged.
-- The port budget table of the integration notes, from the Liberty models,
-  leaves -0.01 ns of hold margin on the `reg_` inputs; sign-off's flat
-  timing meets hold there.
+- The port budget table of the integration notes, from the Liberty
+  models, leaves -0.01 ns of hold margin on the `reg_` inputs; sign-off's
+  flat timing meets hold there.
 - An ECO stage and a drc group with 6 jobs do not fit side by side in
-  48 GB (two ECO tries of record r20 were stopped for memory).
-- Port buffers: sign-off's electrical item port_buffers failed in runs r18
-  and r19 (126 ports), and their records, the README and the pending row
-  did not name it, since the group's printed lines left it among "and 4
-  more in report.json"; found in r21 (record r21), met in r22.
-- The sign-off excerpt files of runs r19 and r21 carried fragments of
-  pending reasons after the placeholder where a reason holds a bracket;
-  those lines now end at the placeholder.
+  48 GB.
 - The placement stage names each reset tree buffer and its net alike, and
   the clock tree stage renames the nets, so a placed database cannot be
   read by sign-off's netlist checks.
+
+Figures of this file come from release run r19 at e68c808, run r21 at
+4f78a03, run r22 at 6a3e59e, runs r23 to r27 and run r28 at 0788d3c, each
+as the tables name it, and from the sign-off of a clean checkout of
+67480be as its failures were reported. The landing checks were last run
+on a clean clone of ca88ab8 (section Sign-off).
 
 ## Sign-off
 
@@ -471,38 +228,13 @@ routed netlist, the clock tree and outline measurements, the IR map, and the
 hand-off views with their consistency check (`make views`).
 `make failure-cases` plants a fault for each of those checks and requires it
 to fail, and does the same for the bench model's step that fixes a head's
-limit (`make bench-failure-case`).
+limit (`make bench-failure-case`). Items that fail and are known stand in
+`signoff/pending`, one row each with its figure and cause.
 
-The release run r19's sign-off half took 141 minutes with 6 jobs (drc
-141 minutes, the longest), and its own checks about 10 minutes after it,
-with the views already built (13 minutes beside the drc group).
-Its group lines are in `runs/r19_signoff.txt` and its record in
-`runs/r19_release.rst`. Run r21's sign-off half took about 130 minutes
-with 6 jobs (drc 7,614 s), its own checks about 20 minutes with the views
-(`runs/r21_signoff.txt`, `runs/r21_eco_closure.rst`). The first whole run, on r10, is in
-`runs/r10_signoff.txt`.
-
-The landing of e68c808 took 24.6 minutes, over the 20 minutes that CI aims
-at, mutants taking most of it. `.ci/run` now gives the function groups a
-job for every core (`THREADS=$(nproc)`): a rehearsal on a clean clone of
-commit 8be9962 with an empty home folder passed both landing checks (2
-passed, 0 failed) in 15 minutes 3 seconds on this machine's 15 cores,
-sharing them with a placement run (on ac1e2c8, idle: 15 minutes 13
-seconds). The Makefile sets `PDK_ROOT` and `FLOW_HOME` to the machine's
-install paths where the environment leaves them out (commit 94303b8): a
-rehearsal of `.ci/run` on a clean clone of 94303b8 under `env -i` (no
-environment but a default `PATH`), held to 3 cores beside a detailed route,
-passed both landing checks (2 passed, 0 failed) in 1,978 seconds; the
-first rehearsal under `env -i`, before that commit, stopped in synthesis.
-With the five new bench tests the bench compile took 17 minutes, and a
-rehearsal on a clean clone of 3bdacf2 was on track for about 50 minutes
-before it was stopped. Each test now runs in a process of its own
-(814bb3d): a rehearsal on a clean clone of 814bb3d under `env -i`, held
-to 7 cores beside the clock tree and global route stages, passed both
-landing checks (2 passed, 0 failed) in 18 minutes 39 seconds.
-A rehearsal on a clean clone of fa2fb45, the last commit before this
-README line, under `env -i` on all 15 idle cores passed both (2 passed, 0
-failed) in 12 minutes 14 seconds.
+A whole sign-off takes about 130 minutes with 6 jobs, most of it in the drc
+group (7,614 s in run r21), and the own checks about 20 minutes with the
+views. `.ci/run` installs its packages, empties the home folder and runs
+`make check` with a job for every core.
 
 ## Use
 
@@ -519,15 +251,16 @@ The project needs these tools, installed on the build machine:
 The test command is `make check`. It runs the bench, coverage and mutants
 through `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through global placement with its own checks, `signoff run --early` on the
-placed database, and the floorplan and scan target check. `.ci/run` calls it
-from a clean checkout.
+placed database, the floorplan and scan target check, and `make
+antenna-stop`. `.ci/run` calls it from a clean checkout.
 
 | Target | What it does |
 |---|---|
 | `make check` | the landing checks above |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `global-route`, `detail-route`, `eco` | one flow stage each, rerun when its inputs' content changes |
-| `make eco` | the ECO stage on the routed database: extraction, leaf clock buffer resize, repair_design, setup and hold repair and a reroute of the touched nets, then an antenna round |
+| `make eco` | the ECO stage on the routed database: extraction, leaf clock buffer resize, repair_design, setup and hold repair, macro pin edits and a reroute of the touched nets, antenna rounds, then the leaf clock buffers checked again on the last wires |
+| `make antenna-stop` | the ECO stage's antenna step on the kit's stock gcd block, with a repair that stops in its legalization; every kept diode must be reached by its net (`flow/tests/antenna_stop`) |
 | `make final` | every stage, the ECO stage included, to `build/flow/results/final.gds` |
 | `make signoff` | `make final`, the whole `signoff run`, then `make own-checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make own-checks` | netlist simulations, clock tree, outline and IR map checks, and the hand-off views with their check |
