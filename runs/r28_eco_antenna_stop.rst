@@ -96,8 +96,12 @@ antenna nets left, with seven diodes) on Metal4 at x 654.6 um, y 2029.9
 to 2045.5 um, against VDD and the obstruction of u_limit.u_macro, whose
 outline starts at y 2029.86 um. None of the net's pins lies inside the
 macro. They appeared in the second round's route, the first after a
-fallback's incremental route with ``-allow_congestion``. Their cause was
-not read, since the database was not written.
+fallback's incremental route with ``-allow_congestion``. A probe on the
+detailed route database (diodes beside the net's four gate engine inputs,
+the net's wire removed, an incremental global route with
+``-allow_congestion``) gave the net no guide over the macro, so that
+route alone does not explain them. Their cause was not read, since the
+ECO stage's database was not written.
 
 Not run
 =======
