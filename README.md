@@ -234,7 +234,10 @@ limit (`make bench-failure-case`). Items that fail and are known stand in
 A whole sign-off takes about 130 minutes with 6 jobs, most of it in the drc
 group (7,614 s in run r21), and the own checks about 20 minutes with the
 views. `.ci/run` installs its packages, empties the home folder and runs
-`make check` with a job for every core.
+`make check` with a job for every core. A rehearsal on a clean clone of
+ca88ab8 under `env -i`, held to 12 cores, passed the three landing checks
+(3 passed, 0 failed) in 19 minutes 52 seconds; the commits after it change
+only documents and run records.
 
 ## Use
 
