@@ -111,3 +111,11 @@ The final stage, sign-off and the own checks of r28. The faults that
 the repairs. The fallback's diodes went into incremental routes, but no
 extraction of the stage's last wires shows whether each is connected, and
 the two slow leaves were found but their resize was not legalized.
+
+The ECO stage of ca88ab8 was started again on r28's detailed route
+database (run r29) and stopped for the session's landing 80 minutes in,
+in the second antenna round's route. Up to there it repeated r28: the
+same round 1, 916 antenna nets before the first round and 129 after it,
+and a second repair stopped in its legalization with 3 diodes removed
+and 265 kept.
+
