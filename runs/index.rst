@@ -39,6 +39,7 @@ r25   c5916c3      placement (stopped)       -2.593    -67.1     -0.65      n/a 
 r26   0be16cd      clock tree                -0.612    -6.742    -0.64      .         n/a    2.58
 r27   946cd44      global route              -0.612    -6.742    -0.64      0         n/a    2.58
 r28   0788d3c      ECO stage (stopped)       -0.612    -6.742    -0.64      0         3      2.58
+r29   ca88ab8      ECO stage (stopped)       -0.612    -6.742    -0.64      0         .      2.58
 ====  ===========  ========================  ========  ========  =========  ========  =====  ==========
 
 Records:
@@ -69,4 +70,4 @@ Records:
 * r25_window_copies.rst: two RTL mends (RUN 0 taken during a core reset; window times copied from the list cycle for classes that open once per cycle) with their bench tests and the gate-bound measurement, the copies' cost in cells and in setup at the place stage, and the new layout from synthesis, whose place stage ended at -2.593 ns at the list-cycle adder
 * r26_adder_operands.rst: the list-cycle adder's operand registered and cycle_time holding the start's complement during the pass, the mutants redrawn (gate_copy_margins), and the layout from synthesis: placed at -0.612 ns at the adders themselves
 * r27_relayout.rst: the mended RTL laid out again from synthesis on a new machine, the clock tree stage's legalization with padding that spread the placement and overflowed the first global route, the stages legalized without padding from the clock tree on, and global route without overflow
-* r28_eco_antenna_stop.rst: the layout of 67480be again, through the ECO stage of 0788d3c: the antenna step's fallback in four rounds, leaf clock nets lengthened by the antenna rounds, and the stop on cells that a stopped antenna repair left FIRM
+* r28_eco_antenna_stop.rst (also run r29, the ECO stage of ca88ab8 started again and stopped for the landing): the layout of 67480be again, through the ECO stage of 0788d3c: the antenna step's fallback in four rounds, leaf clock nets lengthened by the antenna rounds, and the stop on cells that a stopped antenna repair left FIRM
